@@ -1,0 +1,175 @@
+===========================
+Sunflower-PCA design review
+===========================
+
+Before design work the architecture was reviewed against the customer's
+requirements by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's hazards. Only faults that could be shown
+with a failing case were reported. The schedule at two units was checked with
+small search models, which found tables that meet all constraints of the
+specification, section Tile schedule. A second design review of the corrected
+architecture found three more cases (R12 to R14). Each finding below has been
+fixed in the specification and the interface description. A row is closed
+when the test or run in its last column has passed and is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Held registers on the shared buses. An idle tile's direction output
+       register kept its last pair with the valid bit set, and valid bits
+       behind a gate enabled by the stage ahead could load 1 but not 0. At
+       full load tile 0 still drove row 15's pair in a cycle when the same
+       lane belonged to row 2 in tile 2, so about 44% of pixels rotated row 2
+       with wrong directions. In the isolated-pixel run tile 3 kept row 12's
+       bits and corrupted rows 13 and 14. The sample bus had no valid bit, so
+       a bubble repeated the previous pixel and R got a 65th update, and the
+       root gate could not close.
+     - Output port registers load zero when their stage holds no vectoring.
+       Valid bits sit on the free-running branch. The sample bus has a valid
+       bit, and a tile's root gate closes only when no valid bit is set in it.
+     - Full-load and isolated-pixel runs bit-exact against the model. An
+       assertion that at most one tile drives a nonzero lane. The idle run
+       with all tile clocks stopped.
+   * - R2
+     - high
+     - A core reset at beat 100 made the formatter's beat 100 the engine's
+       beat 0, and with count framing alone every later block mixed two real
+       blocks.
+     - The count is resynchronized on ``pix_tlast``, and both framing errors
+       drop one block and set STATUS.framing_error (with the change of R13).
+     - A core reset at beat 100 loses one block and the next is bit-exact.
+       Framing runs with an early and with a missing ``pix_tlast`` do the
+       same.
+   * - R3
+     - high
+     - The rotation unit was counted at 5,000 cells. Eight stages of two
+       micro-rotations are 832 add-subtract bit slices on 26 bits, the kit
+       has no full-adder cell, ripple carries miss the clock, and the gain
+       constant 39797 has seven signed digits. A unit is 7,500 to 8,000
+       cells, a tile 20,000 at two units and 12,500 at one.
+     - Estimates corrected. ``UNITS`` is chosen among the admissible values
+       (R6) from trial counts, and the goals follow the choice.
+     - Trial synthesis of the tile at two units and of one unit alone,
+       recorded in runs/ with the choice and its reason.
+   * - R4
+     - high
+     - The four drain ports went north through one 40 um channel: about 148
+       wires against 166 vertical tracks, 99 after the usual layer
+       adjustments, with no vertical layer over the tiles.
+     - The round-robin arbiter and a 34-bit register sit in the channels at
+       the middle of the array, so one path of about 50 wires runs north.
+     - The top's global route, with its congestion map committed, shows no
+       overflow in the channels.
+   * - R5
+     - medium
+     - A 2.1 mm die left no clearance at the keep-out. With a core margin of
+       17.5 um the corridor under the keep-out was 22.5 um, the channel
+       between the northern tiles ran under it, and a 256x64 buffer with its
+       40 um halo needed 824.5 um where 822.5 um were free.
+     - The die is sized by W >= (m + 784.5 + h) / 0.4 and
+       H >= 2m + 2T + 40 + c + W/5, with a corridor c of at least 40 um.
+     - The floorplan check in CI (keep-out clearance, halos, channel widths,
+       corridor height).
+   * - R6
+     - medium
+     - Three units start 16 vectorings in 12 slots, so lanes had two
+       drivers, and with a level longer than the interval the latency
+       monitor paired rows of different pixels. One unit had no table with
+       all levels at 13, because in tile 0 the rotation (7, 8) and the
+       vectoring of row 15 fell in one slot (195 - 93 = 3 x 34), as did (3, 4)
+       and row 11 in tile 3.
+     - A second direction channel at three units, assigned by the table.
+       Lane 0 carries the pixel's parity. A value is admissible only with a
+       table that keeps all levels within 14 cycles.
+     - The schedule generator's check of the table, the schedule assertions
+       in the RTL, and the latency run at the chosen value.
+   * - R7
+     - medium
+     - After a commit of set A, writes of set B that came before the block
+       start were copied with it, and the block used A with ten entries of
+       B. A write of all ones to clear the framing error also cancelled the
+       commit.
+     - The acknowledge of an EIGEN write is held while a commit is pending.
+       The commit is taken at the next block start, or at once with no block
+       in the engine. commit_pending is read only.
+     - The register run writes set B right after committing A. The next
+       block uses exactly A, and the one after the commit of B uses exactly
+       B.
+   * - R8
+     - medium
+     - An acknowledge flag set just before ``rst_n`` had already entered the
+       reg_clk synchronizer, so ``reg_ack`` rose during the reset for an
+       access that the reset had undone.
+     - The core reset is synchronized into reg_clk and clears the
+       acknowledge synchronizer. The read data register has no reset.
+     - A core reset between the core's acknowledge and ``reg_ack``, for a
+       write and for a read, gives no acknowledge until the access has been
+       carried out after the reset.
+   * - R9
+     - low
+     - The factor beat format contradicted itself: a sign-extended entry
+       cannot also hold the row and column in bits 31:24.
+     - Entry in bits 23:0, row in 31:28, column in 27:24.
+     - All factor beats compared with the model in all runs.
+   * - R10
+     - low
+     - Both units of a tile can finish a last-pixel result in one cycle
+       (tile 3 does in one table found), and the drain FIFO took one.
+     - The drain FIFO accepts two entries a cycle.
+     - An RTL assertion that no drain FIFO overflows, and the factor
+       compared in all runs.
+   * - R11
+     - low
+     - The SRAMs' address and write inputs need about 1.0 ns of hold at the
+       slow corner, which hold repair at the fast corner alone misses.
+     - Hold is repaired at both corners, with the SRAM inputs planned for.
+     - Hold at both corners, in both modes, in the first full sign-off pass.
+   * - R12
+     - high
+     - A core reset in the middle of an eigenvector update cleared the
+       entries already written. The rest were written and committed, so a
+       half-zero set became current with no sign to software.
+     - STATUS.reset_seen is set by each core reset (reset value 1), and
+       commits are ignored while it is 1. Software clears it before it
+       reloads all 64 entries, and reads it again after the commit.
+     - The register run with a core reset after half of a reload: the
+       commit is ignored, reset_seen reads 1, and after a full reload the
+       next block is bit-exact.
+   * - R13
+     - medium
+     - A lost beat 255 made the next block's beat 0 arrive at count 255
+       without ``pix_tlast``. Discarding beats up to the next ``pix_tlast``
+       then threw away that intact block too.
+     - A beat 255 without ``pix_tlast`` is kept as beat 0 of a new block. A
+       beat whose ``pix_tlast`` flag alone is lost still costs two blocks,
+       which stands as a known limitation.
+     - The framing run that drops beat 255 of a block: one block is lost and
+       the next is bit-exact.
+   * - R14
+     - medium
+     - The core reset cleared the flops that drive ``reg_ack``, so
+       ``reg_ack`` fell asynchronously under a processor that was sampling
+       it.
+     - The core reset clears only the two stages of the acknowledge
+       synchronizer. ``reg_ack`` comes from two further reg_clk flops, reset
+       only by ``reg_rst_n``.
+     - The R8 runs, with a bench check that ``reg_ack`` changes only at
+       ``reg_clk`` edges outside a register-port reset.
+
+The design review also worked through cases that held, with estimates of
+its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM
+read path (about 1.45 ns of slack), the 13-cycle level, the wire delays of the
+registered buses, hold on the direction bus at the fast corner, idle power
+(about 2% of full load) and quarter-load power (about 28%), the grid's layers
+and directions, and the arithmetic bounds (26 bits hold 2.33 x 2^23, real
+column norms stay below 2^21, scores fit 22 bits, and the gain constant is
+39797).

@@ -1,0 +1,587 @@
+=========================
+Sunflower-PCA interface
+=========================
+
+Sunflower-PCA takes pixels from the focal-plane formatter on one AXI4-Stream
+port and sends scores and factors to the fabric bridge on two more. All three
+run on ``clk``. The payload processor reaches the registers through a
+four-phase request/acknowledge port on ``reg_clk``, which is asynchronous to
+``clk``. The arithmetic behind the values below is given in the Sunflower-PCA
+specification, section Arithmetic.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 11 9 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 133 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register port clock, 50 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register port reset, active low
+   * - ``pix_tvalid``
+     - in
+     - 1
+     - clk
+     - west
+     - pixel beat valid
+   * - ``pix_tready``
+     - out
+     - 1
+     - clk
+     - west
+     - pixel beat accepted
+   * - ``pix_tdata``
+     - in
+     - 64
+     - clk
+     - west
+     - four samples
+   * - ``pix_tlast``
+     - in
+     - 1
+     - clk
+     - west
+     - last beat of a block
+   * - ``sco_tvalid``
+     - out
+     - 1
+     - clk
+     - east
+     - score beat valid
+   * - ``sco_tready``
+     - in
+     - 1
+     - clk
+     - east
+     - score beat accepted
+   * - ``sco_tdata``
+     - out
+     - 32
+     - clk
+     - east
+     - one score
+   * - ``sco_tlast``
+     - out
+     - 1
+     - clk
+     - east
+     - last score of a block
+   * - ``fac_tvalid``
+     - out
+     - 1
+     - clk
+     - east
+     - factor beat valid
+   * - ``fac_tready``
+     - in
+     - 1
+     - clk
+     - east
+     - factor beat accepted
+   * - ``fac_tdata``
+     - out
+     - 32
+     - clk
+     - east
+     - one factor entry with its position
+   * - ``fac_tlast``
+     - out
+     - 1
+     - clk
+     - east
+     - last entry of a block
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - south
+     - access request
+   * - ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - south
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg_clk
+     - south
+     - register number
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - south
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - south
+     - read data, valid while ``reg_ack`` is high
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - south
+     - access done
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - clk
+     - south
+     - holds both resets inactive for scan
+   * - ``scan_in``
+     - in
+     - 20
+     - clk
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - clk
+     - south
+     - chain outputs
+
+``scan_en`` and ``test_mode`` are 0 in functional use. The scan chains are
+described in the specification, section Scan.
+
+Streams
+=======
+
+A transfer takes place at a rising ``clk`` edge at which ``tvalid`` and
+``tready`` are both high. A master holds ``tdata`` and ``tlast`` stable and
+keeps ``tvalid`` high until the transfer, and does not wait for ``tready``
+before raising ``tvalid``. ``tready`` may change in any cycle. There is no
+tkeep, tstrb, tid, tdest or tuser, and all beats are full. Gaps between beats
+are allowed on all three streams. The only exception to these rules is a core
+reset (see Resets).
+
+Pixel stream
+------------
+
+A block is 64 pixels of 16 bands, sent pixel by pixel as 256 beats. Beat b of
+a pixel (b = 0 to 3) carries bands 4b to 4b+3, with band 4b+i in bits
+16i+15:16i as an unsigned sample. ``pix_tlast`` is high on beat 255 of the
+block and low on the others.
+
+For example, a pixel whose band i holds 0x0100 + i is sent as:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Beat of pixel
+     - Bands
+     - ``pix_tdata``
+   * - 0
+     - 3, 2, 1, 0
+     - 0x0103_0102_0101_0100
+   * - 1
+     - 7, 6, 5, 4
+     - 0x0107_0106_0105_0104
+   * - 2
+     - 11, 10, 9, 8
+     - 0x010B_010A_0109_0108
+   * - 3
+     - 15, 14, 13, 12
+     - 0x010F_010E_010D_010C
+
+Pixel p of the block occupies beats 4p to 4p+3. ``pix_tready`` is high while
+a block buffer is free to receive, and low when both buffers hold blocks that
+have not been read out yet. At full load the engine needs 1,088 cycles per
+block and the stream 256, so ``pix_tready`` is low about three quarters of the
+time.
+
+Framing
+~~~~~~~
+
+Accepted beats are counted from 0, and ``pix_tlast`` is checked against the
+count:
+
+- ``pix_tlast`` at count 255: the block is complete and goes to the engine.
+- ``pix_tlast`` at a count below 255: STATUS.framing_error is set, the partial
+  block is dropped, and the next beat is counted as beat 0.
+- Count 255 without ``pix_tlast``: STATUS.framing_error is set, beats 0 to 254
+  are dropped, and this beat is kept as beat 0 of a new block (its sums start
+  with it, and the next beat is beat 1).
+
+A dropped block does not reach the engine and gives no scores, no factor and
+no count in BLOCKS. A lost beat anywhere in a block costs that block alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - What arrives
+     - Outcome
+     - Blocks lost
+   * - 256 beats, ``pix_tlast`` on beat 255
+     - block complete
+     - 0
+   * - beat k < 255 lost
+     - the block's ``pix_tlast`` comes at count 254 and is early, so the block
+       is dropped and the next block is complete
+     - 1
+   * - beat 255 lost
+     - the next block's beat 0 comes at count 255 without ``pix_tlast``. Beats
+       0 to 254 are dropped and the next block is received whole.
+     - 1
+   * - beat 255 present, its ``pix_tlast`` flag missing
+     - the block is dropped, and its beat 255 starts a new block that
+       misaligns the next one. That block is dropped at its beat 254, which
+       starts another block that its beat 255 ends early. The block after is
+       complete.
+     - 2
+   * - core reset while beat 100 is being sent
+     - the count restarts at 0, and the rest of the block ends with an early
+       ``pix_tlast`` and is dropped
+     - 1, besides the blocks that the reset discards
+
+The last case sets framing_error after the reset has cleared it, so after a
+reset in mid-block STATUS reads 0xA once the rest of the block has passed.
+That a missing flag alone costs two blocks is a known limitation of the
+scheme.
+
+Score stream
+------------
+
+Each pixel gives four beats, scores k = 0 to 3 in that order, and the pixels
+of a block leave in order, so a block is 256 beats with ``sco_tlast`` on the
+last (pixel 63, k = 3). ``sco_tdata`` holds the 22-bit score sign-extended to
+32 bits. A score of -3 is 0xFFFF_FFFD, and the largest, 1,048,560, is
+0x000F_FFF0.
+
+Factor stream
+-------------
+
+A block's factor is 136 beats in row-major order of the upper triangle:
+(0,0), (0,1) to (0,15), (1,1) to (1,15), and so on to (15,15), which carries
+``fac_tlast``. Each beat is::
+
+    fac_tdata[31:28]  row i
+    fac_tdata[27:24]  column j
+    fac_tdata[23:0]   R[i][j], 24-bit two's complement, 3 fraction bits
+
+For example, R[2][5] = -3 is beat 34 (counting from 0) and reads
+0x25FF_FFFD. A block's factor stream starts after its last pixel has passed
+through the tiles.
+
+The two output streams are independent. Scores of one block may leave before
+or after the factor of the block ahead, and the consumer must not rely on any
+order between the streams.
+
+Registers
+=========
+
+``reg_addr`` numbers 32-bit registers. Addresses that are not listed read 0
+and ignore writes, and all requests are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 10 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00 to 0x3F
+     - EIGEN
+     - read, write
+     - 0
+     - pending entry E[k][b] at address 16k + b, signed Q1.15 in bits 15:0.
+       Bits 31:16 read 0 and are ignored on a write.
+   * - 0x40
+     - CONTROL
+     - write
+     - 0
+     - bit 0 = 1 commits the pending set, and 0 does nothing. Reads 0.
+       Ignored while STATUS.reset_seen is 1.
+   * - 0x41
+     - STATUS
+     - read, bits 1 and 3 write 1 to clear
+     - 0x8
+     - see below
+   * - 0x42
+     - BLOCKS
+     - read
+     - 0
+     - blocks whose factor stream has ended (``fac_tlast`` accepted), 32 bits,
+       wraps
+   * - 0x43
+     - LEVEL_LATENCY
+     - read
+     - 0
+     - longest level of the diagonal chain since the core reset, in cycles, in
+       bits 7:0. Reads 13 in normal operation.
+
+For example, entry 7 of eigenvector 2 is at 0x27, and 0.5 is written there as
+0x0000_4000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 20 8 44
+
+   * - Bit
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - commit_pending
+     - read only
+     - 0
+     - a commit waits for the next block start
+   * - 1
+     - framing_error
+     - write 1 to clear
+     - 0
+     - a block has been dropped by the framing rules
+   * - 2
+     - engine_busy
+     - read only
+     - 0
+     - a block is in the engine, from its first pixel's start until its last
+       scores are in the score FIFO and its last factor entry is in its drain
+       buffer
+   * - 3
+     - reset_seen
+     - write 1 to clear
+     - 1
+     - a core reset has happened. Commits are ignored while it is 1.
+   * - 31:4
+     -
+     - read only
+     - 0
+     - read 0
+
+Eigenvector sets
+----------------
+
+EIGEN reads and writes reach the pending set. The projector uses the current
+set, which changes only on a commit and only between blocks, so each block
+is projected with one set. A commit makes the pending set current at
+the next block start, or at once when no block is in the engine
+(engine_busy is 0), in which case it has been taken before ``reg_ack`` rises.
+Until it is taken, commit_pending reads 1, and an EIGEN write waits for it:
+its ``reg_ack`` is held until the commit has been taken, and the write then
+goes into the pending set. A set therefore cannot be torn by a late write.
+
+Both sets are 0 after a core reset, so all scores are 0 until the first
+commit.
+
+Software follows this sequence after every core reset, when reset_seen
+reads 1:
+
+1. Write STATUS = 0x8 to clear reset_seen.
+2. Write all 64 EIGEN entries.
+3. Write CONTROL = 0x1.
+4. Read STATUS. If reset_seen is 1, a core reset came during the sequence and
+   the commit was ignored, so the sequence starts again at step 1.
+
+Software clears framing_error by writing 0x2 alone, and writes bit 3 only in
+step 1. A write that is repeated after a core reset (see Where requests meet)
+then cannot clear the reset_seen that the reset has set.
+
+To change the set in normal operation, software writes the entries that
+change and commits. It may start on the next set at once, since each write
+waits for the commit ahead of it.
+
+Handshake
+---------
+
+1. The processor drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
+   ``reg_req`` at the same ``reg_clk`` edge or later, and holds all four until
+   it sees ``reg_ack`` high.
+2. The access is carried out in the clk domain, and ``reg_ack`` rises.
+   For a read, ``reg_rdata`` is valid from the edge at which
+   ``reg_ack`` rises until ``reg_ack`` falls. For a write it has no defined
+   value.
+3. The processor drops ``reg_req``, and may then change the other inputs.
+4. ``reg_ack`` falls. The processor raises ``reg_req`` again only after it
+   has seen ``reg_ack`` low.
+
+``reg_ack`` changes only at ``reg_clk`` edges, apart from its asynchronous
+fall at a register-port reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Bound
+   * - ``reg_req`` high to ``reg_ack`` high
+     - 8 ``reg_clk`` cycles at most
+   * - ``reg_req`` low to ``reg_ack`` low
+     - 8 ``reg_clk`` cycles at most
+   * - EIGEN write while commit_pending is 1
+     - the wait for the commit, then as above
+
+The request passes two clk flops, the access takes up to two clk cycles, and
+the acknowledge passes four ``reg_clk`` flops on the way back (two to
+synchronize and two to drive ``reg_ack``). This comes to five or six
+``reg_clk`` cycles. The commit's wait lasts until the next block start or
+until the engine is empty, whichever comes first. It has no bound while the
+score stream is held off in the middle of a block.
+
+Resets
+======
+
+Each reset is asserted asynchronously. A domain leaves reset at the second
+rising edge of its clock after its reset input rises. No port accepts a
+transfer while the logic behind it is in reset. ``pix_tready``,
+``sco_tvalid`` and ``fac_tvalid`` are low during a core reset, ``reg_ack`` is
+low during a register-port reset, and a register access that meets a core
+reset waits until the reset has ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Port
+     - Core reset alone
+     - Register-port reset alone
+   * - ``pix_tready``
+     - low from the fall of ``rst_n``, high again within four clk cycles
+       after ``rst_n`` rises
+     - unaffected
+   * - ``sco_tvalid``, ``fac_tvalid``
+     - low from the fall of ``rst_n``. A packet in progress ends without
+       ``tlast``.
+     - unaffected
+   * - ``reg_ack``
+     - does not rise for an access cut off by the reset (see Where requests
+       meet)
+     - low from the fall of ``reg_rst_n`` until the reset ends
+   * - ``reg_rdata``
+     - unchanged (its register has no reset)
+     - unchanged
+   * - requests
+     - wait and are carried out after the reset
+     - carried out in the clk domain as usual, acknowledged after the reset if
+       ``reg_req`` is still high
+
+A core reset discards all blocks that have not completely left on both
+streams, the block being received included. It clears both eigenvector sets,
+BLOCKS, LEVEL_LATENCY, framing_error and commit_pending, and sets reset_seen,
+so STATUS reads 0x8. The formatter's rest of a cut block is then dropped by
+the framing rules, and the next block is processed normally.
+
+A register-port reset returns the reg_clk side of the handshake to idle. The
+clk side is not reset, so an access is carried out once whatever the reset
+does, and it is not repeated. An EIGEN write held behind a commit is still
+carried out when the commit is taken, and a request raised after the reset
+is served after it. The eigenvector sets, the other registers, the engine and
+the streams are not touched.
+
+A transfer offered in the first cycle after a reset ends is handled like any
+other. A pixel beat offered then is held until ``pix_tready`` rises and is
+taken as beat 0 of a block. A register request raised in the first
+``reg_clk`` cycle after either reset ends is carried out and acknowledged
+within the bounds above.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - commit and a block start at about the same time
+     - The order is free. The block uses either the old set or the new one,
+       never a mix. Every block whose last pixel beat is accepted after
+       ``reg_ack`` has risen for the commit uses the new set, and every block
+       whose first score left before ``reg_req`` rose uses the old one.
+   * - commit with no block in the engine
+     - taken at once, before ``reg_ack`` rises
+   * - commit while a commit is pending
+     - no change, acknowledged as usual
+   * - commit while reset_seen is 1
+     - ignored, commit_pending stays 0
+   * - EIGEN write while a commit is pending
+     - ``reg_ack`` is held until the commit has been taken, then the write
+       goes into the pending set
+   * - EIGEN read while a commit is pending
+     - carried out at once, returns the pending entry
+   * - STATUS write 1 to clear and a new framing error in the same cycle
+     - the new error wins and framing_error stays 1
+   * - BLOCKS or LEVEL_LATENCY read while it changes
+     - the order is free, and the read returns the old or the new value
+   * - register access during a core reset
+     - waits, and is carried out after the reset ends
+   * - core reset after an access was carried out, before its acknowledge
+       has reached ``reg_ack``'s output flops
+     - ``reg_ack`` does not rise for it. If ``reg_req`` is still high when the
+       reset ends, the access is carried out again and acknowledged then.
+   * - core reset after the acknowledge has reached ``reg_ack``'s output flops
+     - ``reg_ack`` rises or stays high for at least one ``reg_clk`` cycle and
+       then falls, even with ``reg_req`` still high. The access took place
+       before the reset. If ``reg_req`` is still high when the reset ends, the
+       access is carried out once more and ``reg_ack`` rises again.
+   * - register-port reset during an access
+     - ``reg_ack`` falls at once and stays low during the reset. The access
+       is carried out once. If ``reg_req`` is still high when the reset ends,
+       ``reg_ack`` rises for it without a repeat. If ``reg_req`` falls during
+       the reset, the access ends without an acknowledge.
+   * - score stream held off
+     - the score FIFO fills, the engine stops starting pixels, and the block
+       buffers fill until ``pix_tready`` stays low. Nothing is lost.
+   * - factor stream held off
+     - blocks already in the engine finish into their drain buffers. A block
+       whose drain buffer has not streamed out yet waits with the engine
+       idle, and scores already made keep leaving.
+   * - both output streams held off
+     - the engine stops at whichever of the two cases comes first. Both
+       streams resume in order when released, with no beat lost or
+       repeated.
+   * - drain buffer still full when the next block would start
+     - the block does not start, bubbles pass until the buffer has streamed
+       out, and the block then starts with no loss
+   * - framing error while earlier blocks are in the buffers or the engine
+     - only the block being received is dropped
+   * - ``pix_tvalid`` during a core reset
+     - not accepted, ``pix_tready`` is low
+
+A block's factor is made only after its last pixel has started, and a pixel
+starts only when the score FIFO has room. The consumer must therefore take
+scores without waiting for the factor of the same block. It may hold the
+factor stream while it takes the scores of the next block.

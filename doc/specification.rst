@@ -1,0 +1,1032 @@
+===========================
+Sunflower-PCA specification
+===========================
+
+The engine
+==========
+
+Sunflower-PCA is the principal-component projection engine of the payload
+processor. It receives a hyperspectral image as blocks of 64 pixels with 16
+bands each, removes the block mean of each band, and projects each centered
+pixel onto four eigenvectors. The same centered pixels update the block's
+16x16 upper-triangular factor R by CORDIC Givens rotations. Scores leave on one
+stream while the block is processed, and the factor leaves on another at the
+end of the block. The payload processor computes the eigenvectors from the
+factors and loads them through a register port.
+
+The design is hardened on IHP SG13G2 at 133 MHz. The top level
+``sunflower_pca`` contains four SRAMs and four instances (``u_tile0`` to
+``u_tile3``) of one hardened partition, ``rotation_tile``. The rotation array
+is the triangular array of Givens rotations described in "Implementation QR
+decomposition based on triangular systolic array", folded onto four tiles.
+Each tile owns four columns of R and two rotation units, and the rows of a
+pixel follow each other down the diagonal. With two units a tile takes one
+pixel every 17 cycles.
+
+Ports, stream formats and registers are given in the Sunflower-PCA interface
+description. The tools that run each step of the flow are listed in
+tools/README.rst.
+
+Arithmetic
+==========
+
+The values below are reproduced bit for bit by the testbench's reference
+model, which works pixel by pixel, and within a pixel row by row (row i's
+vectoring, then its rotations in column order). The hardware runs the same
+operations in the order of its schedule, but each one reads the same
+operands that it reads in the model, so the results agree.
+
+Block mean and centering
+------------------------
+
+A block is 64 pixels. For each band b, the 64 unsigned 16-bit samples are
+summed into a 22-bit sum, and the mean is rounded half up::
+
+    mean_b = (sum_b + 32) >> 6
+    c      = sample - mean_b          (17-bit signed)
+
+For example, if band 3 of a block adds up to 64,032 the mean is
+(64,032 + 32) >> 6 = 1,001, and a sample of 990 is centered to -11. A sum of
+64,031 gives a mean of 1,000.
+
+Rotations
+---------
+
+Column j of the array takes ``x_j = c_j << 3``, a 24-bit two's-complement value
+with three fraction bits. The entries of R are held in this format. The first
+pixel of a block reads 0 in place of R, and after the 64th pixel
+the 136 entries are the block's factor.
+
+A rotation unit sign-extends its two inputs to 26 bits and runs 16
+micro-rotations, i = 0 to 15::
+
+    x' = x + d_i * (y >>> i)
+    y' = y - d_i * (x >>> i)
+
+The shifts are arithmetic and truncate towards minus infinity, and the sums
+wrap at 26 bits. Direction bit ``b_i = 1`` means ``d_i = -1``. In vectoring,
+``b_i`` is the sign bit of y before micro-rotation i, so y >= 0 gives
+``d_i = +1`` and rotates y towards zero from above. In rotation the 16 bits are
+given. We call the results after micro-rotation 15 x16 and y16. Each 26-bit
+result v is then corrected for the CORDIC gain::
+
+    g(v) = sat24((v * 39797 + 32768) >>> 16)
+
+The constant 39797 is 1/K in unsigned Q0.16 (0.60725), where K = 1.64676 is
+the product of sqrt(1 + 2^-2i) over i = 0 to 15. ``sat24`` clamps to
+[-2^23, 2^23 - 1].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 54
+
+   * - Operation
+     - x input
+     - y input
+     - Results
+   * - vectoring of row i
+     - R[i][i]
+     - x_i
+     - new R[i][i] = g(x16) and the direction word b[15:0], while y16 is
+       dropped
+   * - rotation (i, j), j > i
+     - R[i][j]
+     - x_j
+     - new R[i][j] = g(x16), and g(y16) as x_j for row i+1
+
+R[i][i] starts at 0, and a vectoring step cannot make x smaller, so R[i][i]
+stays non-negative. The 16 micro-rotations turn through about 100 degrees in
+total, which covers all inputs without a quadrant step.
+
+The 26 bits leave two guard bits above the stored 24. A pair of stored values
+has a magnitude of at most sqrt(2) x 2^23, and the CORDIC growth of 1.647 takes
+that to 2.33 x 2^23, below the 2^25 that 26 bits hold. Real data stays far
+lower: a centered column of one block has a norm of about 2^21 at most (half
+of its samples at 0 and half at 65,535, with three fraction bits), and the
+entries of R and the x values stay within that norm. Saturation therefore
+cannot be reached from the ports, and it is exercised by the rotation unit's
+test in tests/unit/.
+
+Scores
+------
+
+Eigenvector entries ``E[k][b]`` are signed Q1.15. Score k of a pixel is rounded
+half up to an integer::
+
+    s_k = (sum over b of c_b * E[k][b]  +  2^14) >>> 15
+
+The sum needs 36 bits, and ``|s_k| <= 1,048,560``, so a score fits 22 bits.
+For example, a pixel with c_0 = 5, E[k][0] = 0x4000 (0.5) and all other
+products zero gives (81,920 + 16,384) >>> 15 = 3, and c_0 = -5 gives -2. A
+half is rounded towards plus infinity.
+
+Factor order
+------------
+
+The factor leaves in row-major order of the upper triangle. Entry (i, j) is
+written into the drain buffer at::
+
+    a(i, j) = 16*i - i*(i-1)/2 + (j - i)
+
+so R[0][0] is at 0, R[2][5] at 34 and R[15][15] at 135.
+
+Units and data flow
+===================
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ``pixel_input``
+     - Registers the pixel stream at the west edge, checks the framing, writes
+       each beat into the free 256x64 block buffer at its beat count, and sums
+       the 16 bands. When a block is complete its sums become that buffer's
+       means. Holds ``pix_tready`` low while no buffer is free.
+   * - ``center_stream``
+     - Reads a full buffer back with four reads per pixel and puts one
+       centered sample per cycle on the sample bus.
+   * - ``engine_sequencer``
+     - Runs the slot counter (0 to 16) and decides in slot 0 whether a pixel
+       starts.
+   * - ``projector``
+     - Four multiply-accumulate lanes, one per eigenvector, on the current
+       eigenvector set.
+   * - ``score_fifo``
+     - Holds scores until the score stream takes them.
+   * - ``factor_drain``
+     - Round-robin arbiter over the four tiles' drain ports and a 34-bit
+       register {valid, buffer select, row, column, entry} in the channels at
+       the middle of the array. Writes each entry into the block's 256x32
+       drain buffer and streams a complete buffer out.
+   * - ``register_port``
+     - The request/acknowledge crossing and the registers, which are in the
+       clk domain.
+   * - ``latency_monitor``
+     - Measures the level of the diagonal chain on lane 0 of the direction
+       bus.
+   * - ``direction_or``
+     - ORs the four tiles' direction outputs, and asserts that at most one
+       tile drives a nonzero lane in any cycle.
+   * - ``sram_256x64``, ``sram_256x32``
+     - Wrappers of RM_IHPSG13_1P_256x64_c2_bm_bist and
+       RM_IHPSG13_1P_256x32_c2_bm_bist, with A_DLY tied to 1, the BIST inputs
+       tied to 0 and A_BM all ones.
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - Wrappers of the kit's clock gate (sg13g2_slgcp_1), the two-flop
+       synchronizer used for all crossings, and the reset synchronizer.
+
+Blocks alternate between the two block buffers, and also between the two
+drain buffers. A block buffer is written at one beat per cycle, so it fills in
+256 cycles while the engine needs 64 x 17 = 1,088 cycles for a block. At full
+load the input is therefore held off about three quarters of the time.
+
+``center_stream`` places band b of a pixel in slot b of the 17-cycle interval
+and leaves slot 16 idle. The sample bus carries ``smp_valid``, ``smp_data``,
+``smp_first``, ``smp_last``, ``smp_parity`` and the free-running ``smp_sync``,
+which marks slot 0. The SRAM's read data goes straight into a register beside
+the macro's pins, because it arrives 5.2 ns after the clock at the slow
+corner.
+
+``engine_sequencer`` starts a pixel in slot 0 only when three things hold: the
+block is complete in its buffer, the score FIFO has room for all pixels in
+flight, and, for the first pixel of a block, the drain buffer that the block
+will use is empty. Otherwise the interval passes as a bubble with
+``smp_valid`` low. Nothing inside the engine stalls, so back-pressure only
+delays the next start. The block is "in the engine" from its first pixel's
+start until its last scores are in the score FIFO and its last factor entry is
+in its drain buffer.
+
+The projector multiplies each sample (17 bits signed) by the entry of the
+current set for its band (16 bits signed) as the sample passes. A pixel's
+four sums are complete one slot after band 15, and its scores follow after the
+lanes' pipeline. The
+current set changes only between the last sample of one block and the first
+sample of the next.
+
+Tile
+----
+
+Tile k owns columns k, 7-k, 8+k and 15-k. Column j has j+1 entries, so each
+tile holds (k+1) + (8-k) + (9+k) + (16-k) = 34 entries in flops. Column j's x
+value stays in the tile that owns column j for its whole way down, from the
+sample bus to row j, where it is vectored against R[j][j]. The only traffic
+between tiles is the direction bits.
+
+Every tile port is registered at the tile's edge, apart from the clock, the
+reset, the scan ports and the ``tile_id`` strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 8 48
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, and the core reset already synchronized (and held
+       inactive in test) by the top
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the tile's four chains (``scan_out`` tied to 0 in the RTL)
+   * - ``tile_id``
+     - in
+     - 2
+     - static strap k, tied at the top
+   * - ``smp_valid``
+     - in
+     - 1
+     - this slot carries a sample of a started pixel
+   * - ``smp_data``
+     - in
+     - 17
+     - centered sample, signed
+   * - ``smp_first``, ``smp_last``
+     - in
+     - 1
+     - the pixel is the first or the last of its block (with each sample)
+   * - ``smp_parity``
+     - in
+     - 1
+     - toggles with each started pixel
+   * - ``smp_sync``
+     - in
+     - 1
+     - slot 0 marker, every 17 cycles in the cycle that carries band 0
+   * - ``dir_in_valid``
+     - in
+     - 8
+     - ORed direction bus, lane s valid
+   * - ``dir_in_bits``
+     - in
+     - 16
+     - lane s pair in bits 2s+1:2s (bit 2s is micro-rotation 2s)
+   * - ``dir_in_row``, ``dir_in_parity``
+     - in
+     - 4, 1
+     - row and pixel parity, with lane 0
+   * - ``dir_out_valid``, ``dir_out_bits``, ``dir_out_row``,
+       ``dir_out_parity``
+     - out
+     - 8, 16, 4, 1
+     - this tile's direction output port register
+   * - ``drn_valid``
+     - out
+     - 1
+     - the drain FIFO's head is valid
+   * - ``drn_data``
+     - out
+     - 32
+     - {row[3:0], column[3:0], entry[23:0]}
+   * - ``drn_ready``
+     - in
+     - 1
+     - pop, from the top's arbiter
+
+A tile contains:
+
+- The factor bank, 34 entries of 24 bits. Entry R[i][j] of the tile's
+  column c (0 to 3 for k, 7-k, 8+k, 15-k) is at index base[c] + i, with
+  base = {0, k+1, 9, 18+k}.
+- Two rotation units (``UNITS``). Each can vector or rotate and starts one
+  operation per cycle.
+- Two staging registers per column for x values and samples that wait for
+  their next operation.
+- The direction output port register (8 lanes of a valid bit and a pair, plus
+  row and parity with lane 0), the input port register for the ORed bus with
+  a one-cycle delayed copy, and one 16-bit direction word per row.
+- A history of the pixel flags {valid, first, last, parity}, captured in
+  slot 0 of each interval and kept for 12 intervals (pixel ages 0 to 11).
+- The drain FIFO, 8 entries of 32 bits. It accepts two entries a cycle,
+  because both units can finish a last-pixel result in the same cycle, and
+  pops one when ``drn_ready`` is high. Overflow is asserted against in the
+  RTL.
+- The slot counter, aligned by ``smp_sync``, which indexes the schedule.
+
+A vectoring unit sends the pair of each micro stage through the output port
+register onto the direction bus. The register loads zero whenever its stage
+holds no vectoring of a valid pixel, so an idle tile drives zeros into the OR.
+The top ORs the four buses in the channel at the middle of the array and
+returns the result to all four input port registers in the next cycle.
+
+Tile schedule
+=============
+
+Rotation unit pipeline
+----------------------
+
+An operation started in cycle t passes through eleven registered stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Stage
+   * - t
+     - operand stage: operand selection, R read from the bank (0 for a block's
+       first pixel), x source selected
+   * - t+1 to t+8
+     - micro stage s = 0 to 7, micro-rotations 2s and 2s+1
+   * - t+9, t+10
+     - gain correction
+   * - t+11
+     - result in the unit's output register. The new R is written to the bank
+       at the end of t+11 (well before the next pixel reads it at t+17), and
+       the new x_j can feed an operand stage in t+11.
+
+In vectoring, the pair of micro stage s is produced in cycle t+1+s and loaded
+into the output port register at the end of that cycle. Lane s is therefore on
+the bus in cycle t+2+s and in all input port registers in t+3+s.
+
+The 13-cycle level
+------------------
+
+Tile time 0 is the cycle in which band 0 of a pixel is in the tile's sample
+input port register, and band j is there in cycle j. Row i is vectored at
+V_i = 13i, in the tile that owns column i. The rotation (i, i+1) in the tile
+that owns column i+1 starts at V_i + 2, so that each of its micro
+stages takes its pair straight from the input port register as it arrives. Its
+result is x_{i+1} for row i+1, which is ready for the next vectoring's operand
+stage 13 cycles after row i's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Cycle
+     - Step
+     - Where
+   * - V_i
+     - operand stage of row i's vectoring
+     - tile owning column i
+   * - V_i + 1
+     - micro stage 0 (pair 0) into the output port register
+     - same tile
+   * - V_i + 2
+     - OR across the top into the tiles' input port registers, while the
+       rotation (i, i+1) runs its operand stage
+     - top, tile owning column i+1
+   * - V_i + 3 to V_i + 10
+     - the rotation's eight micro stages, pair s taken live in V_i + 3 + s
+     - tile owning column i+1
+   * - V_i + 11, V_i + 12
+     - gain correction
+     - same tile
+   * - V_i + 13 = V_{i+1}
+     - operand stage of row i+1's vectoring
+     - same tile
+
+The level is 13 cycles against the bound of 14 in the customer's
+requirements, section Fixed latency, and it runs through both tiles' port
+registers as that section describes.
+
+Constraints
+-----------
+
+Each tile follows a fixed table that repeats every 17 cycles. For each
+operation it gives the unit, the mode, the entry, the pixel age
+a = floor(R/17) and the slot R mod 17, where R is the operation's start time
+in tile time. A table is valid when it meets all of the following.
+
+1. V_i = 13i. Because 13 and 17 are coprime, the 16 values of V_i mod 17 are
+   all different, so the array starts one vectoring per slot at most and no
+   lane of the direction bus ever has two drivers.
+2. The rotation (i, i+1) starts at R = V_i + 2.
+3. The other rotations (i, j) start at V_i + 2 <= R_ij <= V_i + 19.
+4. R_ij >= R_{i-1,j} + 11, because x_j comes from the row above, and
+   V_j = R_{j-1,j} + 11.
+5. R_0j >= j, because sample j arrives in cycle j.
+6. A tile starts at most ``UNITS`` operations in each slot. With 34 operations
+   and two units this means both units are busy in all 17 slots.
+7. Only the vectoring (0, 0) starts at time 0, the cycle in which the pixel's
+   flags are captured into the history.
+8. A column has two staging registers. A value waits in one for at most one
+   interval, and no register is overwritten while its value waits.
+9. With the arbiter serving each tile every fourth cycle, no drain FIFO holds
+   more than its 8 entries.
+
+The bounds V_i + 2 and V_i + 19 come from the way a rotation gets its
+direction pairs. A rotation that starts at V_i + 2 takes each pair live from
+the input port register as it arrives. A later rotation picks pair s up one
+cycle before its micro stage s: from the input port register when it starts at
+V_i + 3, from a one-cycle delayed copy of that register at V_i + 4, and from
+the row's word in the direction store from V_i + 5 on. The store is written
+from the delayed copy and keeps one 16-bit word per row (rows 0 to 14, since
+row 15 has no rotation). The next pixel's row i overwrites the word 17 cycles
+later, and rule 3 keeps the starts within V_i + 19 to stay clear of that.
+
+The largest pixel age in a table is 11 (row 15 is vectored at 195 = 11 x 17 +
+8), which sets the depth of the flag history.
+
+Other unit counts
+-----------------
+
+``UNITS`` may be 1, 2 or 3, for a pixel interval of 34, 17 or 12 cycles, and
+the projector and the sample bus are widened or narrowed to match. A value is
+admissible only with a table that keeps all levels within 14 cycles. So far
+only the two-unit table exists, and the tile refuses to elaborate with any
+other value.
+
+- With one unit, no table has all levels at 13. In tile 0 the rotation (7, 8)
+  and the vectoring of row 15 fall in the same slot (195 - 93 = 3 x 34), and
+  tile 3 has the same clash between (3, 4) and row 11. Some levels then take
+  14 cycles.
+- With three units, 16 vectorings start in 12 slots, so the direction bus
+  needs a second channel with separate lanes, and the table assigns each
+  vectoring a channel. The level of 13 is longer than the interval of 12, so
+  the latency monitor pairs rows by the parity that lane 0 carries.
+
+The table follows. It is generated by scripts/tile_schedule.py, which checks
+all rules above and fails on a table that breaks one, and which also writes
+the SystemVerilog package that the tile reads, indexed by ``tile_id`` and
+slot. At run time, assertions in the RTL check that the direction bus has one
+driver per lane and that no drain FIFO overflows, and the testbench checks
+that LEVEL_LATENCY reads 13.
+
+.. include:: schedule_table.rst
+
+Sizing
+======
+
+The tile's size is set by its rotation units. The estimates below count 832
+add-subtract bit slices per unit (eight stages of two micro-rotations on 26
+bits) with prefix carries, since the kit has no full-adder cell and ripple
+carries miss the clock, and a gain multiplier of seven signed digits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Estimate (cells)
+   * - rotation unit with gain correction, each
+     - 7,500
+   * - factor bank (816 flops, operand and write selection)
+     - 2,500
+   * - direction ports and store, drain FIFO, staging, schedule
+     - 2,500
+   * - **tile at two units** (about 12,500 at one unit)
+     - **20,000**
+   * - eigenvector registers, pending and current (2,048 flops), register
+       port
+     - 4,500
+   * - projector (four signed 17x16 multiply-accumulate lanes)
+     - 4,400
+   * - pixel input, means, centering, SRAM wrappers
+     - 3,500
+   * - score FIFO, factor drain, sequencer, latency monitor
+     - 3,000
+   * - **top**
+     - **15,400**
+
+The whole design is then about 95,000 cells (four tiles and the top),
+against the 80,000 of the customer's requirements.
+
+``UNITS`` is set from trial synthesis of the tile at two units and of one
+rotation unit alone. Among the admissible values, the one whose tile count
+comes nearest 16,000 cells is taken, and the bench figures follow it. The
+pixel interval is limited to 17 cycles, which one unit (34 cycles) would miss,
+so the choice lies between two and three units while that limit stands.
+
+Trial synthesis
+---------------
+
+No trial synthesis has been recorded in runs/ yet, so ``UNITS`` stays at 2 and
+the sizes in this document are estimates. The trial counts and the choice
+they lead to will be entered here with the name of their run.
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Clock
+     - Period
+     - Mode
+     - Drives
+   * - ``clk``
+     - 7.518 ns (133 MHz)
+     - func
+     - the engine, the tiles and the registers
+   * - ``reg_clk``
+     - 20 ns (50 MHz)
+     - func
+     - the acknowledge synchronizer and reg_ack's two output flops
+   * - both
+     - 40 ns (25 MHz)
+     - shift
+     - the scan chains, with both clock ports driven by the tester
+
+``clk`` and ``reg_clk`` are asynchronous. ``clk`` enters on the south edge in
+the channel between tiles 0 and 1, runs north to the middle of the array where
+the four tiles' clock pins meet, and continues from there to the top's logic.
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low. Each is
+asserted asynchronously and released through a two-flop ``reset_sync`` in its
+domain, so a domain leaves reset at the second rising edge of its clock after
+the reset input rises. When ``test_mode`` is 1 the synchronized resets are
+held inactive.
+
+A core reset empties the engine and the tiles, frees all buffers, restarts
+the beat count, clears both eigenvector sets, BLOCKS, LEVEL_LATENCY, the
+framing error and the commit, and sets STATUS.reset_seen. Either reset also
+passes (ANDed) through a ``reset_sync`` clocked by ``reg_clk``, which clears
+the two stages of the acknowledge synchronizer. ``reg_ack``'s two output flops
+are reset only by ``reg_rst_n``, so a core reset cannot make ``reg_ack`` fall
+between ``reg_clk`` edges. ``reg_rdata``'s register is in the clk domain and
+has no reset.
+
+A register-port reset returns the reg_clk side of the handshake to idle with
+``reg_ack`` low. The clk side is not reset and keeps following ``reg_req``
+through its synchronizer. When the processor's reset drops the request, the
+clk side drops its acknowledge flag. The registers and the engine are not
+touched.
+
+What each reset alone shows at the ports is given in the interface
+description, section Resets.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``reg_req``
+     - reg_clk to clk
+     - ``sync_2ff``
+   * - ``reg_addr``, ``reg_we``, ``reg_wdata``
+     - reg_clk to clk
+     - held by the handshake, taken once the synchronized request is seen
+   * - acknowledge flag
+     - clk to reg_clk
+     - ``sync_2ff``, then two flops
+   * - read data register to ``reg_rdata``
+     - clk to reg_clk
+     - held by the handshake while ``reg_ack`` is high
+   * - ``rst_n``
+     - into clk
+     - ``reset_sync``
+   * - ``reg_rst_n``
+     - into reg_clk
+     - ``reset_sync``
+   * - ``rst_n`` and ``reg_rst_n`` ANDed
+     - into reg_clk
+     - ``reset_sync``, clearing the acknowledge synchronizer
+
+No crossing has a hold check, and each has a maximum delay. Paths from
+reg_clk into clk are bounded at 15 ns from the reg_clk edge, port budget
+included, which is just under two clk periods, because the synchronized
+request qualifies the held address and data two clk edges after it arrives.
+Paths from clk into reg_clk are bounded at one reg_clk period (20 ns), because
+``reg_ack`` follows the read data by at least three reg_clk edges. The resets
+are bounded at one period of their own clock.
+
+Scan
+----
+
+The flow swaps the flops for mux-D scan flops of the kit (the
+sg13g2_sdfrbp_1 family) after the floorplan, and stitches the chains by
+location after a first global placement. The RTL carries the scan ports, with
+the top's ``scan_out`` bits tied to 0 and the tiles' wired through. Clock
+gates take ``scan_en`` on their SCE pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chains (``scan_in``, ``scan_out`` bits)
+     - Flops
+   * - 0 to 3
+     - the top. Chain 3 ends with the few reg_clk flops, behind a
+       lockup latch (sg13g2_dllrq_1, RESET_B tied high).
+   * - 4k+4 to 4k+7
+     - tile k, on the tile's ``scan_in[3:0]`` and ``scan_out[3:0]``
+
+The tester sees twenty chains of similar length, about 800 flops each
+(estimate). No chain ends on a synchronizer's first stage.
+
+Clock gating
+============
+
+Each tile's whole tree sits behind a root clock gate at the tile's clock pin.
+Its enable is a register that ORs all valid bits in the tile (pipeline
+stages, flag history, staging, FIFO not empty, output port registers) with the
+valid inputs at the tile's pins. The slot counter, the valid bits, the
+activity logic and the input port registers stay on a free-running branch.
+The input port registers must capture a sample in the cycle it arrives, while
+a gate opened by that sample would open one cycle too late.
+
+Below the root gate, each data register group (operand stage, each micro
+stage, the gain stages, bank entries, direction words, staging registers, FIFO
+entries, output port data) is behind a ``clock_gate`` of its group. An enable
+worked out from the current stage's valid bits would arrive late against the
+gate's setup, so we take each enable from a register that the stage ahead
+loads one cycle earlier. No valid bit sits behind a gate that cannot clear it.
+Idle adders and multipliers are kept quiet by holding their operand registers,
+not by gating further down.
+
+The top gates its registers in the same way: the pending eigenvector set by
+entry on a write, the current set on a commit, and each mean set, sum group,
+FIFO entry and drain register by a separate enable.
+
+About 150 of the tile's roughly 3,300 flops are on the free-running branch,
+so about 95% are behind gates (estimate). The target is 90% over the whole
+design.
+
+Floorplan
+=========
+
+The tiles form a 2x2 array at the south of the die with 40 um channels between
+them. They are mirrored so that all tiles' pins lie on its two inner edges
+next to the inner corner, where the direction OR, the sample bus fan-out, the
+clock, the drain arbiter and the scan and reset lines all meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Instance
+     - Position, orientation
+     - Pins face
+   * - ``u_tile0``
+     - south-west, R0
+     - north and east
+   * - ``u_tile1``
+     - south-east, MY
+     - north and west
+   * - ``u_tile2``
+     - north-west, MX
+     - south and east
+   * - ``u_tile3``
+     - north-east, R180
+     - south and west
+
+In the tile's outline (R0) the signal pins are on the north and east edges,
+within the quarter of each edge nearest the north-east corner. The tile
+routes on Metal1 to Metal4, and its supply pins are its Metal5 straps.
+
+The process monitor's keep-out is a square of side W/5, centered on the north
+edge of the die, and blocks all layers. The band north of the array holds the
+input side west of the keep-out (pixel logic, the two 256x64 buffers stacked
+with their pins facing south, and the centering logic) and the output side
+east of it (factor drain buffers, score FIFO, both output streams). The
+projector and the eigenvector registers sit in the west column beside the
+array, with the register port at its south end. A corridor at least 40 um tall
+runs below the keep-out and carries the sample bus from the centering logic to
+the middle of the array, the score path to the east, and the drain path from
+the middle of the array to the drain buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Die edge
+     - Pins
+   * - west
+     - ``pix_*``
+   * - east
+     - ``sco_*``, ``fac_*``
+   * - south
+     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - north
+     - none (keep-out)
+
+Die size
+--------
+
+The tile is square at 58% starting utilization, so its side follows from the
+cell area A of its synthesized netlist::
+
+    T = sqrt(A / 0.58)
+
+rounded up to whole rows and sites. West of the keep-out the die has 0.4 W,
+which must hold the core margin m, a 256x64 buffer (784.5 um wide) and its
+halo h towards the keep-out. The height must hold both margins, two tiles with
+their channel, the corridor c and the keep-out::
+
+    W >= (m + 784.5 + h) / 0.4
+    H >= 2m + 2T + 40 + c + W/5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Quantity
+     - Value
+     - Source
+   * - tile cell area A (20,000 cells at about 20.5 um2)
+     - 410,000 um2
+     - estimate
+   * - tile side T
+     - about 840 um
+     - from A
+   * - core margin m, halo h, corridor c
+     - 17.5, 40, 40 um
+     - chosen
+   * - die width W
+     - 2,105 um
+     - (17.5 + 784.5 + 40) / 0.4
+   * - die height H
+     - 2,216 um
+     - 35 + 1,680 + 40 + 40 + 421
+
+With these values the west column beside the array is
+W - 2m - (2T + 40) = 350 um wide, and the band north of the array is
+c + W/5 = 461 um tall, which holds the two stacked buffers (2 x 118.8 um) with
+their halos. At one unit the tile would be about 670 um. The figures in this
+table are estimates until trial synthesis gives A, and the CI floorplan check
+holds the placed design to the formulas (keep-out clearance, halos, channel
+widths and corridor height).
+
+Scan, the clock tree and timing repair are expected to add 25 to 30% to the
+synthesized area, so a tile's final utilization will be well above the
+starting 58%.
+
+Power grid
+==========
+
+A tile has Metal1 rails, sparse vertical Metal4 straps and horizontal Metal5
+straps, and the Metal5 straps are its supply pins. The top has Metal1 rails
+in its rows, horizontal Metal5 straps over the SRAMs to reach their
+vertical Metal4 pins (VDD!, VDDARRAY! and VSS!, with VDDARRAY! on VDD), and
+vertical TopMetal1 straps over the whole die except the keep-out. TopMetal1
+joins the tiles' Metal5 pins where the two cross. TopMetal2 belongs to the
+chip.
+
+The static drops of the two levels add, so the 3% per rail is shared out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Limit
+     - Feed points
+   * - ``rotation_tile``
+     - 1.5% (16.2 mV)
+     - its Metal5 pins where the top's TopMetal1 straps cross them
+   * - ``sunflower_pca``
+     - 1.5% (16.2 mV)
+     - its TopMetal1 straps where the chip's TopMetal2 grid crosses them
+
+The drops are computed at the slow corner (1.08 V) with the power of the
+full-load run. Until chip integration gives its TopMetal2 grid, the top's run
+records the strap pitch it assumed.
+
+Timing
+======
+
+Both levels are timed at the slow corner (1.08 V, 125 C, maximum RC) and the
+fast corner (1.32 V, -40 C, minimum RC) with a derate of 5% early and late on
+cells and nets. Setup and hold are met at both corners in both modes. The
+kit's fast SRAM view is characterized at -55 C rather than -40 C, and we use it
+at the fast corner as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Value
+     - Note
+   * - ``clk`` period
+     - 7.518 ns
+     - 133 MHz
+   * - ``reg_clk`` period
+     - 20 ns
+     - 50 MHz
+   * - shift period
+     - 40 ns
+     - 25 MHz, both clocks
+   * - uncertainty
+     - 225 ps setup, 50 ps hold
+     - all clocks and modes
+
+Internal paths
+--------------
+
+A clk path has about 6.3 ns for logic and wire: 7.518 ns less 0.225 ns of
+uncertainty, about 0.5 ns of clock-to-output, about 0.25 ns of setup and
+0.18 ns for the scan flop's input mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Path
+     - Delay, slow corner
+     - Margin
+   * - micro-rotation pair (two 26-bit add-subtracts in series, the second
+       selected by the first one's sign in vectoring)
+     - about 4.8 ns, 5.0 ns derated
+     - about 1.3 ns (estimate)
+   * - SRAM read data into the register beside the macro
+     - 5.2 ns clock to output
+     - about 1.45 ns (estimate)
+   * - SRAM address, data and enable inputs
+     - up to about 1.0 ns of hold
+     - repaired at both corners
+
+The SRAM's hold requirement is largest at the slow corner, so hold is
+repaired at both corners and not at the fast one alone.
+
+Top ports
+---------
+
+Port budgets count from the mean clock arrival at the port registers. Each
+output comes straight from a flop. Each port is driven by sg13g2_buf_4 and
+loads 10 fF. The "inside" columns give what is left for the path between the
+pin and its register after the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 15 15
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+     - Inside, inputs
+     - Inside, outputs
+   * - pixel stream (``pix_*``)
+     - clk
+     - 3.4 ns
+     - 3.4 ns
+     - 3.89 ns
+     - 3.89 ns
+   * - score and factor streams (``sco_*``, ``fac_*``)
+     - clk
+     - 4.1 ns
+     - 4.1 ns
+     - 3.19 ns
+     - 3.19 ns
+   * - register port (``reg_*``)
+     - reg_clk
+     - 8 ns
+     - 8 ns
+     - 11.78 ns
+     - 11.78 ns
+   * - test ports, func mode
+     - clk
+     - 50%
+     - 50%
+     - 3.53 ns
+     - 3.53 ns
+   * - all ports, shift mode
+     - both
+     - 50%
+     - 50%
+     - 19.78 ns
+     - 19.78 ns
+
+The pixel budget is short because the formatter is adjacent, and the streams'
+budget is long because the fabric bridge is across the die.
+
+Tile ports
+----------
+
+Each tile port is registered at the tile's edge, so a path between two tiles,
+or between a tile and the top, spends one period on three parts. We give 30%
+of the period to the sending tile (clock to output and the way to its pin),
+40% to the route in the top and 30% to the receiving tile (the way to its
+register and setup). A tile input therefore arrives 70% into the period, and a
+tile output leaves 70% of it to the outside, both against the tile's mean
+clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tile ports
+     - Outside delay
+     - In ns
+     - Inside the tile
+   * - inputs (``smp_*``, ``dir_in_*``, ``drn_ready``, ``rst_n``,
+       ``tile_id``)
+     - 70% of the period
+     - 5.26 ns
+     - 2.03 ns
+   * - outputs (``dir_out_*``, ``drn_valid``, ``drn_data``)
+     - 70% of the period
+     - 5.26 ns
+     - 2.03 ns
+   * - scan ports, func mode
+     - 50% of the period
+     - 3.76 ns
+     - 3.53 ns
+   * - all ports, shift mode
+     - 50% of the period
+     - 20 ns
+     - 19.78 ns
+
+The inside budget, 0.3 P - 0.225 ns = 2.03 ns, holds a buffer and a short wire
+between a pin and its port register. The reset comes from the top's
+synchronizer register and ``tile_id`` is a strap, so both take the budget of a
+data input. The top's route then gets the rest of the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Route in the top
+     - Budget
+     - Derivation
+   * - tile to tile (direction bus, through ``direction_or``)
+     - 3.23 ns
+     - P - 0.225 - 2 x 2.03
+   * - top register to tile (sample bus, ``drn_ready``)
+     - 5.26 ns
+     - P - 0.225 - 2.03
+   * - tile to top register (drain port)
+     - 5.26 ns
+     - P - 0.225 - 2.03
+
+Each figure includes the top register's clock-to-output and setup where one
+is at the end, and the repeaters and the OR gate on the way. The top is timed
+against the tiles' Liberty views, and a flat timing run over both levels
+confirms the split.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Target (standard cells, slow corner)
+     - Limit
+     - Estimate
+   * - idle power, as a share of full load
+     - at most 15%
+     - about 2%
+   * - quarter-load power, as a share of full load
+     - at most 40%
+     - about 28%
+   * - flops behind clock gates
+     - at least 90%
+     - about 95% in a tile
+
+The three powers come from three runs of the testbench on the final netlists
+of the top and the four tiles with their extracted parasitics, summed over
+both levels. SRAM macros are reported beside them and left out of the ratios.
+
+- Full load is the sustained workload run: pixels are always offered, both
+  output streams are always ready, and the engine starts a pixel every 17
+  cycles. Power is averaged over four blocks after the first block has left
+  the engine.
+- Quarter load offers pixels at a quarter of that rate, one pixel every 68
+  cycles on average, with the streams ready. Power is averaged over four
+  blocks in the same way.
+- Idle runs the clocks with no pixels offered after the engine has drained,
+  so all four root gates are closed. Power is averaged over 2,000 cycles.
+
+The share of gated flops is counted on the final netlists, with each tile
+counted four times. A flop counts as gated when its clock pin is reached
+through a clock gate.
+
+Figures from simulation
+=======================
+
+The testbench prints two figures, which the customer's exit criteria call
+for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Figure
+     - Limit
+     - Run
+   * - ``pixel_interval_cycles``
+     - at most 17
+     - sustained workload (``+test=workload``), the cycles from one block's
+       ``sco_tlast`` to the next, divided by 64
+   * - ``level_latency_cycles``
+     - at most 14
+     - isolated pixels (``+test=latency``), read from LEVEL_LATENCY
