@@ -1,0 +1,23 @@
+# Tools of the flow; no other make file names them
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+EQ_THREADS ?= 8
+
+# Synthesis
+SYNTH_CMD = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route
+PNR_CMD = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# Simulation
+SIM_CMD = poppy sim
+
+# Equivalence
+# The reference is the RTL as one flat module of word-level cells. The scan
+# outputs leave it and a copy of the netlist, and the job holds the test pins
+# at their functional values.
+EQ_CMD = env EQ_THREADS=$(EQ_THREADS) PYTHON=$(PYTHON) tools/equivalence.sh
+EQ_JOB_TILE = tools/eq_rotation_tile.yaml
+EQ_SCRIPTS = tools/equivalence.sh tools/strip_ports.py
