@@ -1,0 +1,11 @@
+# Picture of a layout from its DEF
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_def $::env(DEF)
+
+# Cells and the straps of the grid, without the rails under the cells
+save_image -width 1200 \
+  -display_option {Layers/Metal1 false} \
+  -display_option {Layers/Via1 false} \
+  $::env(IMAGE)

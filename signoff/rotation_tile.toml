@@ -1,0 +1,58 @@
+include = "signoff/rotation_tile.limits.toml"
+design = "designs/rotation_tile.json"
+
+[files]
+synth = "build/tile/synth/synth.v"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rotation_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rotation_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Tile port budgets: every data port is registered at the tile edge, so the
+# period is split 30% sending tile, 40% top route, 30% receiving tile
+[[timing.port]]
+name = ["smp_*", "dir_in_*", "drn_ready", "dir_out_*", "drn_valid", "drn_data*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n", "scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# tile_id is tied to a constant at the top
+[[timing.port]]
+name = ["tile_id*"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
