@@ -18,6 +18,12 @@ set options [list -top $top]
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend options -blackbox $box
 }
+# Module boundaries kept at the top, so that every cell name starts with its
+# unit and the floorplan can group units by name
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
+if {$keep_hierarchy} {
+  set_keep_hierarchy -all -across
+}
 read_rtl {*}$options {*}$::env(SYNTH_RTL)
 
 # Registers as written
@@ -36,7 +42,11 @@ report_estimate > $out/estimate.rpt
 report_cell_usage > $out/cell_usage.rpt
 
 # Netlist and the constraints it was made with
-write_netlist $out/synth.v
+if {$keep_hierarchy} {
+  write_netlist -flat -paths $out/synth.v
+} else {
+  write_netlist $out/synth.v
+}
 file copy -force $::env(SYNTH_SDC) $out/synth.sdc
 
 # Cell counts
