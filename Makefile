@@ -18,6 +18,11 @@ SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEFS := $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
 SRAM_LIBS_SLOW := $(SRAMS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
 SRAM_LIBS_FAST := $(SRAMS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(KIT_DIR)/sg13g2.map
+
+# GDS merge, by KLayout's Python module
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Synthesis
 # The scan twins of the flops stay free for the scan swap after the floorplan.
@@ -47,8 +52,9 @@ COMMON_SCRIPTS := $(wildcard flow/common/*.tcl)
 stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS) $(4) \
   -- $(1)/$(2).odb -- env $(5) $(PNR_CMD) $(3)
 
-.PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-abstract \
-  tile-picture tile-equivalence tile-early top-floorplan top-place top-groute ci-flow clean-tile FORCE
+.PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
+  tile-final tile-eco tile-gds tile-views tile-abstract tile-picture tile-equivalence tile-early \
+  ci-flow tile-check clean-tile FORCE
 
 all: tile-groute
 
@@ -73,6 +79,11 @@ TILE_ENV := BUILD_DIR=$(TILE) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) SCAN_PINS_
 tile-floorplan: $(TILE)/stamps/01_floorplan
 tile-place: $(TILE)/stamps/05_place
 tile-groute: $(TILE)/stamps/06_groute
+tile-cts: $(TILE)/stamps/07_cts
+tile-global: $(TILE)/stamps/08_global
+tile-route: $(TILE)/stamps/09_route
+tile-final: $(TILE)/stamps/final
+tile-eco: $(TILE)/stamps/11_eco
 
 $(TILE)/stamps/01_floorplan: $(TILE)/stamps/synth FORCE
 	@$(call stage,$(TILE),01_floorplan,flow/tile/floorplan.tcl,$(TILE_NETLIST) $(TILE_SDC),$(TILE_ENV))
@@ -91,6 +102,39 @@ $(TILE)/stamps/05_place: $(TILE)/stamps/04_stitch FORCE
 
 $(TILE)/stamps/06_groute: $(TILE)/stamps/05_place FORCE
 	@$(call stage,$(TILE),06_groute,flow/tile/groute.tcl,$(TILE)/05_place.odb $(TILE_SDC),$(TILE_ENV))
+
+$(TILE)/stamps/07_cts: $(TILE)/stamps/06_groute FORCE
+	@$(call stage,$(TILE),07_cts,flow/tile/cts.tcl,$(TILE)/06_groute.odb $(TILE_SDC),$(TILE_ENV))
+
+$(TILE)/stamps/08_global: $(TILE)/stamps/07_cts FORCE
+	@$(call stage,$(TILE),08_global,flow/tile/route.tcl,$(TILE)/07_cts.odb $(TILE_SDC),$(TILE_ENV) ROUTE_STEP=global)
+
+$(TILE)/stamps/09_route: $(TILE)/stamps/08_global FORCE
+	@$(call stage,$(TILE),09_route,flow/tile/route.tcl,$(TILE)/08_global.odb $(TILE_SDC),$(TILE_ENV) ROUTE_STEP=detail)
+
+$(TILE)/stamps/10_fill: $(TILE)/stamps/09_route FORCE
+	@$(call stage,$(TILE),10_fill,flow/tile/fill.tcl,$(TILE)/09_route.odb,$(TILE_ENV))
+
+$(TILE)/stamps/11_eco: $(TILE)/stamps/10_fill FORCE
+	@$(call stage,$(TILE),11_eco,flow/tile/eco.tcl,$(TILE)/10_fill.odb $(TILE_SDC),$(TILE_ENV))
+
+# Final database
+# An ECO round runs only when sign-off finds something left to mend; set
+# TILE_FINAL=11_eco then.
+TILE_FINAL ?= 10_fill
+
+$(TILE)/stamps/final: $(TILE)/stamps/$(TILE_FINAL) FORCE
+	@scripts/stamp $@ $(TILE)/logs/final.log $(TILE)/$(TILE_FINAL).odb $(TILE)/$(TILE_FINAL).def -- \
+	  $(TILE)/final.odb $(TILE)/final.def -- \
+	  sh -c 'cp $(TILE)/$(TILE_FINAL).odb $(TILE)/final.odb && cp $(TILE)/$(TILE_FINAL).def $(TILE)/final.def'
+
+# Tile GDS, streamed from the final DEF over the kit's cell layouts
+tile-gds: $(TILE)/stamps/gds
+
+$(TILE)/stamps/gds: $(TILE)/stamps/final FORCE
+	@scripts/stamp $@ $(TILE)/logs/gds.log flow/common/gds.py $(TILE)/final.def -- $(TILE)/final.gds -- \
+	  env CELL_GDS=$(CELL_GDS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LAYER_MAP=$(LAYER_MAP) \
+	  $(GDS_PYTHON) flow/common/gds.py $(TILE)/final.def $(TILE)/final.gds
 
 # Tile views for the top
 # Each corner is written in a session of its own, since with several corners
@@ -113,6 +157,18 @@ $(TILE)/stamps/views_%: $(TILE)/stamps/$(TILE_VIEW_SOURCE) $(TILE_VIEWS)/views.s
 	  env BUILD_DIR=$(TILE) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) CORNER=$* \
 	  LIBS="$(VIEW_LIBS_$*)" KIT_DIR=$(KIT_DIR) SCAN_PINS_FREE=1 \
 	  SDC=$(TILE_VIEWS)/views.sdc $(PNR_CMD) flow/tile/abstract.tcl
+
+# Routed tile views for the top and the hand-off
+# As above, one corner a session, from the constraints without driving cells.
+TILE_HANDOFF := $(TILE)/handoff
+
+tile-views: $(TILE)/stamps/handoff_slow $(TILE)/stamps/handoff_typical $(TILE)/stamps/handoff_fast
+
+$(TILE)/stamps/handoff_%: $(TILE)/stamps/final $(TILE_VIEWS)/views.sdc FORCE
+	@scripts/stamp $@ $(TILE)/logs/handoff_$*.log flow/tile/views.tcl flow/common/constraints.tcl \
+	  $(TILE)/final.odb $(TILE_VIEWS)/views.sdc -- $(TILE_HANDOFF)/rotation_tile_$*.lib -- \
+	  env BUILD_DIR=$(TILE) VIEW_DIR=$(TILE_HANDOFF) CORNER=$* LIBS="$(VIEW_LIBS_$*)" KIT_DIR=$(KIT_DIR) \
+	  SCAN_PINS_FREE=1 SDC=$(TILE_VIEWS)/views.sdc $(PNR_CMD) flow/tile/views.tcl
 
 # Tile picture
 tile-picture: doc/images/rotation_tile_placed.png
@@ -140,7 +196,7 @@ synth-top: $(TOP)/stamps/synth
 $(TOP)/stamps/synth: $(TILE)/stamps/views_slow FORCE
 	@scripts/stamp $@ $(TOP)/logs/synth.log $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) \
 	  $(TILE_VIEWS)/rotation_tile_slow.lib $(TILE_VIEWS)/rotation_tile.lef -- $(TOP_NETLIST) -- \
-	  env SYNTH_TOP=sunflower_pca SYNTH_DIR=$(TOP)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	  env SYNTH_TOP=sunflower_pca SYNTH_KEEP_HIERARCHY=1 SYNTH_DIR=$(TOP)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_VIEWS)/rotation_tile_slow.lib" \
 	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_VIEWS)/rotation_tile.lef" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES=rotation_tile SYNTH_RTL="$(TOP_RTL)" \
@@ -148,34 +204,13 @@ $(TOP)/stamps/synth: $(TILE)/stamps/views_slow FORCE
 	  $(SYNTH_CMD) $(SYNTH_SCRIPT)
 
 # Top layout
-TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE=1 \
-  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" KIT_DIR=$(KIT_DIR) \
-  LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)" \
-  TILE_LEF=$(TILE_VIEWS)/rotation_tile.lef TILE_LIB_SLOW=$(TILE_VIEWS)/rotation_tile_slow.lib \
-  TILE_LIB_FAST=$(TILE_VIEWS)/rotation_tile_fast.lib
-TOP_VIEWS := $(TILE_VIEWS)/rotation_tile.lef $(TILE_VIEWS)/rotation_tile_slow.lib $(TILE_VIEWS)/rotation_tile_fast.lib
+include flow/top/top.mk
 
-top-floorplan: $(TOP)/stamps/01_floorplan
-top-place: $(TOP)/stamps/05_place
-top-groute: $(TOP)/stamps/06_groute
-
-$(TOP)/stamps/01_floorplan: $(TOP)/stamps/synth tile-abstract FORCE
-	@$(call stage,$(TOP),01_floorplan,flow/top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(wildcard flow/top/*.tcl),$(TOP_ENV))
-
-$(TOP)/stamps/02_scan: $(TOP)/stamps/01_floorplan FORCE
-	@$(call stage,$(TOP),02_scan,flow/top/scan.tcl,$(TOP)/01_floorplan.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) SCAN_STEP=swap)
-
-$(TOP)/stamps/03_pdn: $(TOP)/stamps/02_scan FORCE
-	@$(call stage,$(TOP),03_pdn,flow/top/pdn.tcl,$(TOP)/02_scan.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
-
-$(TOP)/stamps/04_stitch: $(TOP)/stamps/03_pdn FORCE
-	@$(call stage,$(TOP),04_stitch,flow/top/scan.tcl,$(TOP)/03_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) SCAN_STEP=stitch)
-
-$(TOP)/stamps/05_place: $(TOP)/stamps/04_stitch FORCE
-	@$(call stage,$(TOP),05_place,flow/top/place.tcl,$(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
-
-$(TOP)/stamps/06_groute: $(TOP)/stamps/05_place FORCE
-	@$(call stage,$(TOP),06_groute,flow/top/groute.tcl,$(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+# Floorplan and scan targets of the placed tile
+tile-check: $(TILE)/stamps/05_place
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/05_place.def CHECK_FLOORPLAN_DEF=$(TILE)/01_floorplan.def \
+	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS= \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check_floorplan.log
 
 clean-tile:
 	rm -rf $(TILE)

@@ -1,0 +1,99 @@
+# Sunflower-PCA top level, functional mode
+
+set core_period 7.518
+set register_period 20.0
+
+# Clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test pins
+# functional mode: test mode low, so the resets reach the flops
+set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off also holds scan enable low. The layout flow sets SCAN_PINS_FREE and
+# leaves it free instead, so that placement and repair also see the shift
+# paths with this one file. test_mode stays held there too, because it only
+# selects the static reset bypass.
+if {![info exists ::env(SCAN_PINS_FREE)]} {
+  # functional mode: scan enable low
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads at the boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_side [at_mean_arrival clk]
+set register_side [at_mean_arrival reg_clk]
+
+# Pixel stream
+set pixel_inputs [get_ports {pix_tvalid pix_tlast pix_tdata[*]}]
+set_input_delay {*}$core_side -max 3.4 $pixel_inputs
+set_input_delay {*}$core_side -min 0.0 $pixel_inputs
+set_output_delay {*}$core_side -max 3.4 [get_ports pix_tready]
+set_output_delay {*}$core_side -min 0.0 [get_ports pix_tready]
+
+# Score and factor streams
+set stream_inputs [get_ports {sco_tready fac_tready}]
+set stream_outputs [get_ports {sco_tvalid sco_tlast sco_tdata[*] fac_tvalid fac_tlast fac_tdata[*]}]
+set_input_delay {*}$core_side -max 4.1 $stream_inputs
+set_input_delay {*}$core_side -min 0.0 $stream_inputs
+set_output_delay {*}$core_side -max 4.1 $stream_outputs
+set_output_delay {*}$core_side -min 0.0 $stream_outputs
+
+# Register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay {*}$register_side -max 8.0 $register_inputs
+set_input_delay {*}$register_side -min 0.0 $register_inputs
+set_output_delay {*}$register_side -max 8.0 $register_outputs
+set_output_delay {*}$register_side -min 0.0 $register_outputs
+
+# Test ports, half the core period
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_side -max [expr {0.5 * $core_period}] $test_inputs
+set_input_delay {*}$core_side -min 0.0 $test_inputs
+set_output_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports scan_out[*]]
+set_output_delay {*}$core_side -min 0.0 [get_ports scan_out[*]]
+
+# Resets
+set_input_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports rst_n]
+set_input_delay {*}$core_side -min 0.0 [get_ports rst_n]
+set_input_delay {*}$register_side -max 8.0 [get_ports reg_rst_n]
+set_input_delay {*}$register_side -min 0.0 [get_ports reg_rst_n]
+
+# Both resets are asserted asynchronously and released through two-flop
+# synchronizers (rst_n in both domains), so a late release only costs one
+# more cycle. A bound of one period of the reset's own clock keeps the release
+# skew between the synchronizers small, and removal is not checked.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $register_period
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Crossings between the asynchronous clocks
+# reg_req reaches clk through a two-flop synchronizer, and address, write data
+# and reg_we are taken two clk edges after the first stage sees reg_req, with
+# all of them held by the processor. A bound just under two clk periods from
+# the reg_clk edge, port budget included, keeps them settled before use.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 15.0
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The acknowledge flag reaches reg_clk through a two-flop synchronizer.
+# reg_rdata is loaded from a clk register no later than the flag rises, and
+# reg_ack follows at least three reg_clk edges later, so one reg_clk period,
+# port budget included, leaves the read data settled at the pins. The scan
+# path through the lockup latch into the reg_clk flops stays within it too.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $register_period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

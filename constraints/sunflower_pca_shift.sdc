@@ -1,0 +1,50 @@
+# Sunflower-PCA top level, scan shift mode
+
+set period 40.0
+
+# Clocks
+# The tester drives both clock ports from one 25 MHz source in phase, so the
+# chain that passes from clk flops through the lockup latch into the reg_clk
+# flops is timed as an ordinary path.
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name reg_clk -period $period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test pins
+# shift: scan enable high, flops take scan data and clock gates stay open
+set_case_analysis 1 [get_ports scan_en]
+# shift: test mode high, resets held inactive
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads at the boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_side [at_mean_arrival clk]
+set register_side [at_mean_arrival reg_clk]
+set half_period [expr {0.5 * $period}]
+
+# Core clock ports
+set core_inputs [get_ports {rst_n pix_tvalid pix_tlast pix_tdata[*] sco_tready fac_tready scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {pix_tready sco_tvalid sco_tlast sco_tdata[*] fac_tvalid fac_tlast fac_tdata[*] scan_out[*]}]
+set_input_delay {*}$core_side -max $half_period $core_inputs
+set_input_delay {*}$core_side -min 0.0 $core_inputs
+set_output_delay {*}$core_side -max $half_period $core_outputs
+set_output_delay {*}$core_side -min 0.0 $core_outputs
+
+# Register port
+set register_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay {*}$register_side -max $half_period $register_inputs
+set_input_delay {*}$register_side -min 0.0 $register_inputs
+set_output_delay {*}$register_side -max $half_period $register_outputs
+set_output_delay {*}$register_side -min 0.0 $register_outputs

@@ -1,0 +1,100 @@
+# Top level floorplan: die, rows, keep-out, macros and pins
+
+source flow/common/lef.tcl
+read_lef $::env(TILE_LEF)
+source flow/common/kit.tcl
+read_liberty -corner slow $::env(TILE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+source flow/common/constraints.tcl
+read_verilog $::env(NETLIST)
+link_design sunflower_pca
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Sizes from the abstracts
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no abstract for $name"
+  }
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+lassign [master_size rotation_tile] tile_side tile_height
+if {$tile_side != $tile_height} {
+  error "rotation_tile is $tile_side by $tile_height um, not square"
+}
+lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] block_buffer_width block_buffer_height
+
+# Grids
+# The margin is a whole number of sites (0.48 um) and of rows (3.78 um, nine
+# horizontal tracks), so rows and cell pins fall on the tracks.
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+set site_width 0.48
+set row_height 3.78
+set track_pitch 0.42
+set margin 30.24
+set halo 40.0
+set channel 40.0
+set corridor 40.0
+
+# Die
+# West of the keep-out, whose west edge lies at 0.4 W, a block buffer and its
+# halo must fit beside the core margin. The height holds the tile array, its
+# channel, the corridor and the keep-out. W is rounded to 2.4 um so that W/5
+# and the keep-out edges lie on the 5 nm grid and on the site grid.
+set width [expr {max(($margin + $block_buffer_width + $halo) / 0.4, 2 * $margin + 2 * $tile_side + $channel)}]
+set width [snap_up $width 2.4]
+set keepout_side [expr {$width / 5}]
+set height [expr {2 * $margin + 2 * $tile_side + $channel + $corridor + $keepout_side}]
+set height [expr {2 * $margin + [snap_up [expr {$height - 2 * $margin}] $row_height]}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source flow/common/tracks.tcl
+make_tracks TopMetal1
+puts [format "die %.2f x %.2f um, tile %.2f um, keep-out %.2f um" $width $height $tile_side $keepout_side]
+
+# Process monitor keep-out
+# The monitor's analog lines run straight up to the pads, so the square is
+# closed to cells and to wires and vias on every layer.
+set keepout_box [list [expr {0.4 * $width}] [expr {$height - $keepout_side}] [expr {0.6 * $width}] $height]
+lassign [lmap value $keepout_box {ord::microns_to_dbu $value}] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+  }
+}
+
+# Rows stop at the keep-out, or their Metal1 rails would cross it
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set pitch [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  set west_sites [expr {($keepout_x0 - $row_x) / $pitch}]
+  set east_x [expr {$row_x + (($keepout_x1 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {([$box xMax] - $east_x) / $pitch}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $pitch
+  odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $pitch
+}
+
+source flow/top/macros.tcl
+source flow/top/regions.tcl
+source flow/top/pins.tcl
+
+write_db $::env(BUILD_DIR)/01_floorplan.odb
+write_def $::env(BUILD_DIR)/01_floorplan.def

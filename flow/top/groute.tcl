@@ -1,0 +1,35 @@
+# Top level global route
+
+read_db $::env(BUILD_DIR)/05_place.odb
+source flow/common/kit.tcl
+read_liberty -corner slow $::env(TILE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+source flow/common/constraints.tcl
+read_constraints $::env(SDC)
+
+# Layers
+# Signals stay on Metal2 to Metal5 and TopMetal2 stays empty. Over the tiles
+# only Metal5 is free, so the channels and the corridor carry the rest, and
+# every layer keeps 85% of its tracks for them.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.15
+
+# Any overflow left stops the stage. The router may end with overflow that
+# it leaves to detailed routing, so its report is checked as well.
+set congestion_report $::env(BUILD_DIR)/06_groute_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "global route leaves overflow, see $congestion_report"
+}
+
+# Slack on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end
+
+write_db $::env(BUILD_DIR)/06_groute.odb
+write_def $::env(BUILD_DIR)/06_groute.def
+write_guides $::env(BUILD_DIR)/06_groute.guide

@@ -1,0 +1,124 @@
+# Top level placement
+
+read_db $::env(BUILD_DIR)/04_stitch.odb
+source flow/common/kit.tcl
+read_liberty -corner slow $::env(TILE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+source flow/common/constraints.tcl
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+
+# Every endpoint constrained
+# Timing is brought up to date first, so that the timer's notes on the tile
+# models go to the log and the report holds only the gaps.
+file mkdir $::env(BUILD_DIR)/reports
+set gaps_report $::env(BUILD_DIR)/reports/05_place_check_setup.rpt
+report_worst_slack -max
+check_setup -verbose > $gaps_report
+set file [open $gaps_report]
+set gaps [string trim [read $file]]
+close $file
+if {$gaps ne ""} {
+  error "the constraints leave paths or ports open:\n$gaps"
+}
+
+# Macros legal
+# Each is fixed, inside the core, on the manufacturing grid, clear of the
+# other macros and clear of the keep-out, whose obstructions are the only ones
+# in the block.
+proc overlap {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name leaves the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlap $box [$other getBBox]]} {
+      error "macro $name overlaps [$other getName]"
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    if {[overlap $box [$obstruction getBBox]]} {
+      error "macro $name lies in the keep-out"
+    }
+  }
+}
+
+# Buffers
+# The buffers of synthesis were chosen without places and go; placement and
+# repair put their own in by distance. Each port gets a buffer of its own.
+remove_buffers
+buffer_ports
+
+# Global placement
+set_routing_layers -signal Metal2-Metal5
+global_placement -timing_driven -density 0.60
+
+# Repair
+# The kit allows 2.5 ns slews, at which the reset and scan enable trees come
+# out as long chains of weak buffers that miss recovery by a nanosecond. The
+# repair aims at 0.6 ns instead, which only the layout sees.
+estimate_parasitics -placement
+set_max_transition 0.6 [current_design]
+repair_design
+repair_timing -setup -setup_margin 0.1
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Supply pins connected
+# Each supply pin of every cell and macro is on a supply net of its kind, and
+# each net's grid reaches all of them.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [$iterm getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Slack at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 5 -format end
+report_design_area
+
+# Slack in functional mode, scan enable held low as sign-off holds it
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 3 -format end
+
+write_db $::env(BUILD_DIR)/05_place.odb
+write_def $::env(BUILD_DIR)/05_place.def
+write_verilog $::env(BUILD_DIR)/05_place.v
