@@ -505,10 +505,10 @@ so STATUS reads 0x8. The formatter's rest of a cut block is then dropped by
 the framing rules, and the next block is processed normally.
 
 A register-port reset returns the reg_clk side of the handshake to idle. The
-clk side is not reset, so an access is carried out once whatever the reset
-does, and it is not repeated. An EIGEN write held behind a commit is still
-carried out when the commit is taken, and a request raised after the reset
-is served after it. The eigenvector sets, the other registers, the engine and
+clk side is not reset, so an access that has started is carried out once
+and is not repeated. The exception is an EIGEN write held behind a commit:
+if ``reg_req`` falls before the commit is taken, the write is dropped, so a
+request raised after the reset is never acknowledged with the old access. The eigenvector sets, the other registers, the engine and
 the streams are not touched.
 
 A transfer offered in the first cycle after a reset ends is handled like any

@@ -89,6 +89,12 @@ module register_port (
         access_done       <= 1'b1;
         eigen_write_group <= 4'd0;
       end
+      // A request withdrawn while its write waits for a commit (only a register-port reset can do
+      // that) is dropped, so a later request is never acknowledged with the old access.
+      if (access_busy & !execute & !request) begin
+        access_busy       <= 1'b0;
+        eigen_write_group <= 4'd0;
+      end
       if (access_done & !request) begin
         access_done <= 1'b0;
       end
