@@ -65,17 +65,19 @@ set north_step 0.96
 set east_step 0.84
 set group_gap 10.08
 
-# North edge: direction buses next to the corner, then samples and drain
+# North edge: direction buses next to the corner, then samples
 set distance 20.16
 set distance [place_pin_row north Metal2 $distance $north_step {dir_out_valid* dir_out_bits* dir_out_row* dir_out_parity}]
 set distance [place_pin_row north Metal2 [expr {$distance + $group_gap}] $north_step {dir_in_valid* dir_in_bits* dir_in_row* dir_in_parity}]
 set distance [place_pin_row north Metal2 [expr {$distance + $group_gap}] $north_step {smp_sync smp_valid smp_first smp_last smp_parity smp_data*}]
-set distance [place_pin_row north Metal2 [expr {$distance + $group_gap}] $north_step {drn_ready drn_valid drn_data*}]
 
-# East edge: clock, reset, scan and tile number, which come up the channel
+# East edge: clock, reset, drain, scan and tile number
+# The drain port faces the vertical channel, where the arbiter sits, so that
+# its 34 wires leave the crowded crossing of the two channels.
 set distance 20.16
 set distance [place_pin_row east Metal3 $distance $east_step {clk}]
 set distance [place_pin_row east Metal3 [expr {$distance + $group_gap}] $east_step {rst_n}]
+set distance [place_pin_row east Metal3 [expr {$distance + $group_gap}] $east_step {drn_ready drn_valid drn_data*}]
 set distance [place_pin_row east Metal3 [expr {$distance + $group_gap}] $east_step {scan_en test_mode scan_in* scan_out*}]
 set distance [place_pin_row east Metal3 [expr {$distance + $group_gap}] $east_step {tile_id*}]
 
