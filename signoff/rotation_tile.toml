@@ -6,6 +6,13 @@ synth = "build/tile/synth/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
+# Kit memories, for the top's bench that tests the tile in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rotation_tile_func.sdc"]
@@ -13,6 +20,12 @@ sdc = ["constraints/rotation_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rotation_tile_shift.sdc"]
+
+# Inputs that the tile's logic never reads
+[[allow]]
+what = "unread_input"
+names = ["dir_in_row", "dir_in_parity", "test_mode"]
+reason = "the row on lane 0 is only compared with the store table by an assertion in simulation, the parity rides the shared direction bus for the top's latency monitor, and the top's reset synchronizer already holds the tile's reset inactive in test mode"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
