@@ -190,15 +190,15 @@ $(TILE)/stamps/equivalence: $(TILE)/stamps/05_place FORCE
 tile-early: $(TILE)/stamps/05_place
 	signoff run signoff/rotation_tile.toml --early $(TILE)/05_place.def
 
-# Top synthesis, with the tile as a black box from its views
+# Top synthesis, with the tile as a black box from its routed views
 synth-top: $(TOP)/stamps/synth
 
-$(TOP)/stamps/synth: $(TILE)/stamps/views_slow FORCE
+$(TOP)/stamps/synth: $(TILE)/stamps/handoff_slow FORCE
 	@scripts/stamp $@ $(TOP)/logs/synth.log $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) \
-	  $(TILE_VIEWS)/rotation_tile_slow.lib $(TILE_VIEWS)/rotation_tile.lef -- $(TOP_NETLIST) -- \
+	  $(TILE_HANDOFF)/rotation_tile_slow.lib $(TILE_HANDOFF)/rotation_tile.lef -- $(TOP_NETLIST) -- \
 	  env SYNTH_TOP=sunflower_pca SYNTH_KEEP_HIERARCHY=1 SYNTH_DIR=$(TOP)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_VIEWS)/rotation_tile_slow.lib" \
-	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_VIEWS)/rotation_tile.lef" \
+	  SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES=rotation_tile SYNTH_RTL="$(TOP_RTL)" \
 	  SYNTH_SDC=$(TOP_SDC) SDC_INCLUDE_DIR=$(SDC_INCLUDE_DIR) SCAN_PINS_FREE=1 \
 	  $(SYNTH_CMD) $(SYNTH_SCRIPT)

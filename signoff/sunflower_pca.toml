@@ -24,9 +24,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Hardened rotation tile
 [[macro]]
 name = "rotation_tile"
-lef = "build/tile/views/rotation_tile.lef"
+lef = "build/tile/handoff/rotation_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/views/rotation_tile_slow.lib", typical = "build/tile/views/rotation_tile_typical.lib", fast = "build/tile/views/rotation_tile_fast.lib" }
+lib = { slow = "build/tile/handoff/rotation_tile_slow.lib", typical = "build/tile/handoff/rotation_tile_typical.lib", fast = "build/tile/handoff/rotation_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

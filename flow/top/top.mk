@@ -3,9 +3,9 @@
 TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE=1 \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" KIT_DIR=$(KIT_DIR) \
   LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)" \
-  TILE_LEF=$(TILE_VIEWS)/rotation_tile.lef TILE_LIB_SLOW=$(TILE_VIEWS)/rotation_tile_slow.lib \
-  TILE_LIB_FAST=$(TILE_VIEWS)/rotation_tile_fast.lib
-TOP_VIEWS := $(TILE_VIEWS)/rotation_tile.lef $(TILE_VIEWS)/rotation_tile_slow.lib $(TILE_VIEWS)/rotation_tile_fast.lib
+  TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef TILE_LIB_SLOW=$(TILE_HANDOFF)/rotation_tile_slow.lib \
+  TILE_LIB_FAST=$(TILE_HANDOFF)/rotation_tile_fast.lib
+TOP_VIEWS := $(TILE_HANDOFF)/rotation_tile.lef $(TILE_HANDOFF)/rotation_tile_slow.lib $(TILE_HANDOFF)/rotation_tile_fast.lib
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl
 
 .PHONY: top-floorplan top-place top-groute top-pictures top-check
@@ -15,7 +15,7 @@ top-place: $(TOP)/stamps/05_place
 top-groute: $(TOP)/stamps/06_groute
 
 # Stages
-$(TOP)/stamps/01_floorplan: $(TOP)/stamps/synth tile-abstract FORCE
+$(TOP)/stamps/01_floorplan: $(TOP)/stamps/synth tile-views FORCE
 	@$(call stage,$(TOP),01_floorplan,flow/top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_ENV))
 
 $(TOP)/stamps/02_scan: $(TOP)/stamps/01_floorplan FORCE
@@ -37,7 +37,7 @@ $(TOP)/stamps/06_groute: $(TOP)/stamps/05_place FORCE
 top-pictures: $(TOP)/stamps/05_place
 	mkdir -p doc/images $(TOP)/reports
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/05_place.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	  MACRO_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_VIEWS)/rotation_tile.lef \
+	  MACRO_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef \
 	  PLACED_IMAGE=doc/images/sunflower_pca_placed.png \
 	  CONGESTION_IMAGE=doc/images/sunflower_pca_congestion.png \
 	  CONGESTION_TABLE=$(TOP)/reports/congestion.csv \
@@ -46,5 +46,5 @@ top-pictures: $(TOP)/stamps/05_place
 # Floorplan and scan targets of the placed top
 top-check: $(TOP)/stamps/05_place
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/05_place.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	  MACRO_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_VIEWS)/rotation_tile.lef \
+	  MACRO_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
