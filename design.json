@@ -55,6 +55,7 @@
     "top": "sunflower_pca_tb",
     "files": [
       "tb/sunflower_model.sv",
+      "tb/sunflower_stimulus.sv",
       "tb/sunflower_pca_tb.sv"
     ],
     "inc": [],

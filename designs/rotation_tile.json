@@ -43,6 +43,7 @@
       "rtl/sunflower_pca.sv",
       "rtl/sync_2ff.sv",
       "tb/sunflower_model.sv",
+      "tb/sunflower_stimulus.sv",
       "tb/sunflower_pca_tb.sv"
     ],
     "inc": [],
