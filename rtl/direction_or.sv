@@ -38,7 +38,8 @@ module direction_or (
       assign claiming[tile] = tile_valid[tile][lane];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Checked only out of reset, since a random start holds any value
+    always_ff @(posedge clk) begin
       if (rst_n) begin
         one_driver : assert ((driving & (driving - 4'd1)) == 4'd0);
         one_valid  : assert ((claiming & (claiming - 4'd1)) == 4'd0);

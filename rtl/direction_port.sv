@@ -67,7 +67,7 @@ module direction_port #(
 
   // Lane 0 must carry the row that the store table gives it a cycle later
   always_ff @(posedge clk) begin
-    if (in_valid_q[0]) begin
+    if (rst_n & in_valid_q[0]) begin
       assert (in_row_q == STORE_ROW[slot_next][0]);
     end
   end
