@@ -21,3 +21,9 @@ SIM_CMD = poppy sim
 EQ_CMD = env EQ_THREADS=$(EQ_THREADS) PYTHON=$(PYTHON) tools/equivalence.sh
 EQ_JOB_TILE = tools/eq_rotation_tile.yaml
 EQ_SCRIPTS = tools/equivalence.sh tools/strip_ports.py
+
+# Simulation runs of the project's own checks
+# $(call sim_run,TOP,FILES,LOG): four-state, seed 1, exits non-zero on an error
+SIM_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+sim_run = $(SIM_CMD) $(2) --timescale 1ns/1ps --top $(1) --seed 1 --threads 1 > $(3) 2>&1
