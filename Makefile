@@ -54,7 +54,8 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
 
 .PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
   tile-final tile-eco tile-gds tile-views tile-abstract tile-picture tile-equivalence tile-early \
-  ci-flow tile-check clean-tile FORCE
+  ci-flow tile-check model-check unit-test schedule-check function-top \
+  function-tile top-early ci clean-tile FORCE
 
 all: tile-groute
 
@@ -188,7 +189,7 @@ $(TILE)/stamps/equivalence: $(TILE)/stamps/05_place FORCE
 
 # Tile constraints and taps before routing
 tile-early: $(TILE)/stamps/05_place
-	signoff run signoff/rotation_tile.toml --early $(TILE)/05_place.def
+	signoff run signoff/rotation_tile.toml --early $(TILE)/05_place.def --out build/ci/early-tile
 
 # Top synthesis, with the tile as a black box from its routed views
 synth-top: $(TOP)/stamps/synth
@@ -202,6 +203,40 @@ $(TOP)/stamps/synth: $(TILE)/stamps/handoff_slow FORCE
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES=rotation_tile SYNTH_RTL="$(TOP_RTL)" \
 	  SYNTH_SDC=$(TOP_SDC) SDC_INCLUDE_DIR=$(SDC_INCLUDE_DIR) SCAN_PINS_FREE=1 \
 	  $(SYNTH_CMD) $(SYNTH_SCRIPT)
+
+# Own checks of the model, the rotation unit and the schedule table
+SIM_DIR := build/sim
+
+model-check:
+	@mkdir -p $(SIM_DIR)
+	$(call sim_run,model_check_tb,tb/sunflower_model.sv tests/model_check_tb.sv,$(SIM_DIR)/model_check.log)
+	@tail -n 1 $(SIM_DIR)/model_check.log
+
+unit-test:
+	@mkdir -p $(SIM_DIR)
+	$(call sim_run,rotation_unit_tb,tb/sunflower_model.sv rtl/clock_gate.sv rtl/rotation_unit.sv $(SIM_CELL_MODELS) tests/unit/rotation_unit_tb.sv,$(SIM_DIR)/rotation_unit.log)
+	@tail -n 1 $(SIM_DIR)/rotation_unit.log
+
+schedule-check:
+	$(PYTHON) scripts/tile_schedule.py --check rtl/tile_schedule_pkg.sv
+
+# Sign-off of the function at both levels: lock, design, testbench and mutants
+function-top:
+	signoff run signoff/sunflower_pca.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-top
+
+function-tile:
+	signoff run signoff/rotation_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-tile
+
+# Early sign-off of the top on its placed database
+top-early: $(TOP)/stamps/05_place
+	signoff run signoff/sunflower_pca.toml --early $(TOP)/05_place.def --out build/ci/early-top
+
+# Continuous integration; .ci/run calls this, the README's test command
+CI_STEPS := schedule-check model-check unit-test function-top function-tile ci-flow tile-early \
+  tile-check top-place top-early top-check
+
+ci:
+	scripts/ci_steps build/ci/logs $(CI_STEPS)
 
 # Top layout
 include flow/top/top.mk

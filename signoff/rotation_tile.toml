@@ -69,3 +69,9 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Activity for power: the sustained full-load run, over whole blocks
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
