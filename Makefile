@@ -171,8 +171,13 @@ $(TILE)/stamps/handoff_%: $(TILE)/stamps/final $(TILE_VIEWS)/views.sdc FORCE
 	  env BUILD_DIR=$(TILE) VIEW_DIR=$(TILE_HANDOFF) CORNER=$* LIBS="$(VIEW_LIBS_$*)" KIT_DIR=$(KIT_DIR) \
 	  SCAN_PINS_FREE=1 SDC=$(TILE_VIEWS)/views.sdc $(PNR_CMD) flow/tile/views.tcl
 
-# Tile picture
-tile-picture: doc/images/rotation_tile_placed.png
+# Tile pictures, placed and routed
+tile-picture: doc/images/rotation_tile_placed.png doc/images/rotation_tile_routed.png
+
+doc/images/rotation_tile_routed.png: $(TILE)/stamps/final
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/final.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  IMAGE=$@ WIDTH=480 openroad -threads 2 -no_splash -exit flow/common/picture.tcl > $(TILE)/logs/picture_routed.log 2>&1
 
 doc/images/rotation_tile_placed.png: $(TILE)/stamps/05_place
 	mkdir -p $(dir $@)

@@ -5,7 +5,11 @@ read_lef $::env(CELL_LEF)
 read_def $::env(DEF)
 
 # Cells and the straps of the grid, without the rails under the cells
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/Metal1 false} \
   -display_option {Layers/Via1 false} \
   $::env(IMAGE)

@@ -1,0 +1,67 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at the slow
+corner for setup (``func`` mode) and at the fast corner for hold; overflow is
+in global-route tracks over the adjusted capacity; area is the standard-cell
+area and the utilization of the core. The record of each run is beside this
+file under the name in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 18 9 7 7 9 7 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - trial-synthesis
+     - 17cac51
+     - synthesis, tile and unit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile 393,683 um2, unit 107,680 um2
+   * - tile_route (drain port north)
+     - a2a25ce
+     - tile GDS, partial sign-off
+     - +0.376
+     - 0
+     - +0.076
+     - 2
+     - 0
+     - 473,230 um2, 69.5%
+   * - tile_clock_slew
+     - a2a25ce
+     - tile clock tree
+     - +0.56
+     - 0
+     - +0.10
+     - 
+     - 
+     - 68.8%
+   * - tile_signoff (drain port east)
+     - f885ab7
+     - tile, whole sign-off
+     - +0.591
+     - 0
+     - +0.090
+     - 1
+     - 0
+     - 469,501 um2, 68.9%
+   * - top_trial_placement
+     - cfa2c1f
+     - top global route
+     - +0.096
+     - 0
+     - 
+     - 533
+     - 
+     - 

@@ -1,0 +1,83 @@
+# Sunflower-PCA
+
+Sunflower-PCA is the principal-component projection engine of a hyperspectral
+satellite payload. It takes 64-pixel blocks of 16-band spectra on a 64-bit
+AXI4-Stream, removes each band's block mean, projects every centered pixel
+onto four eigenvectors loaded over a register port, and updates the block's
+16x16 upper-triangular factor by CORDIC Givens rotations. Scores and the
+factor leave on two 32-bit AXI4-Streams. The block is hardened on IHP SG13G2
+at 133 MHz as the top level `sunflower_pca`, which holds four instances of one
+hardened partition, `rotation_tile`, and four SRAMs.
+
+<img src="doc/images/rotation_tile_routed.png" width="320" alt="Routed rotation tile">
+
+*The routed rotation tile, 846.72 um square, pins at its north-east corner
+(run `tile_signoff`, commit f885ab7).*
+
+**Status: not signed off.** The tile is routed and passes timing, DRC, LVS and
+antennas; the top is placed and its global route still overflows. Every open
+item stands in `signoff/pending` with its figure.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner with 5% OCV | 133 MHz (7.518 ns), setup and hold met | tile routed: setup +0.591 ns, hold +0.090 ns (fast corner); top placed: setup +0.096 ns | `tile_signoff`, `top_trial_placement` |
+| Pixel interval | at most 17 cycles | 17 | testbench `workload`, commit 26778ae |
+| Level of the diagonal chain | at most 14 cycles | 13 | testbench `latency`, commit 26778ae |
+| Tile outline | square at 58% starting utilization | 846.72 um, 57.8% | `tile_signoff` |
+| Channels between tiles | at most 40 um | 40 um | `top_trial_placement` |
+| Top global route | no overflow | 533 tracks over adjusted capacity | `top_trial_placement` (miss) |
+| Cells, estimated | 16,000 a tile, 16,000 in the top | 26,508 a tile, 17,638 in the top (synthesis) | `trial-synthesis` |
+| Static IR drop | 1.5% per level | tile: 0.73% to 0.88% on VDD, vectorless estimate only | `tile_signoff` (miss: not measured by sign-off) |
+| DRC and LVS | clean | tile clean; top not run | `tile_signoff` |
+| Idle and quarter-load power | at most 15% and 40% of full load | not measured yet | |
+| Flops behind clock gates | at least 90% | not measured by a script yet | |
+
+## Building and testing
+
+The test command, which `.ci/run` calls on a clean checkout, is
+
+    make ci
+
+It runs the schedule table's check, the reference model's typed-in cases, the
+rotation unit's saturation test, the sign-off of the function at both levels
+(testbench and mutants), the tile's flow through placement with its
+equivalence proof, the top through placement, the early sign-off of both
+levels and the floorplan checks, and ends with a count of passed and failed
+steps. Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth-tile`, `make synth-top` | netlists under `build/tile/synth`, `build/top/synth` |
+| `make tile-place`, `make tile-groute` | the tile through placement or global route |
+| `make tile-gds`, `make tile-views` | the routed tile's GDS, LEF and Liberty at three corners |
+| `make top-place`, `make top-groute` | the top through placement or global route |
+| `make tile-picture`, `make top-pictures` | the pictures in `doc/images` |
+
+The build folder `build/` is never committed. Each stage saves its database
+and reruns only when the content of its inputs changes.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which judges every
+level from `signoff/NAME.toml` and is the only sign-off: a level is signed off
+when it prints SIGNOFF PASS. Synthesis, place and route, simulation and
+equivalence run on the team's tools, which `tools/README.rst` lists with their
+versions and the steps they run. OpenROAD draws the pictures and KLayout
+merges the GDS. The flow uses the IHP SG13G2 kit as installed under
+`$PDK_ROOT`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/` | testbench and reference model, typed-in cases, unit test |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
+| `tools/` | everything that names the team's tools |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `scripts/` | schedule generator, floorplan check, build helpers |
