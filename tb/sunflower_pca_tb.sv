@@ -388,6 +388,17 @@ module sunflower_pca_tb;
     end
   end
 
+  // reg_ack moves only on a reg_clk edge, or with the register-port reset,
+  // because the processor samples it on reg_clk and is not held by a core reset
+  realtime reg_clk_edge_time = 0.0;
+
+  always @(posedge reg_clk)
+    reg_clk_edge_time = $realtime;
+
+  always @(reg_ack)
+    if (checking && reg_rst_n === 1'b1 && $realtime != reg_clk_edge_time)
+      fail("reg_ack changed between reg_clk edges");
+
   // Register port checks
   initial begin
     forever begin
@@ -921,6 +932,45 @@ module sunflower_pca_tb;
       while (reg_ack !== 1'b0);
     endtask
 
+    // A core reset while reg_ack is high, away from any reg_clk edge. reg_ack may only fall on a
+    // reg_clk edge, which the edge monitor checks, and the held request is served again after it.
+    task core_reset_with_acknowledge(logic [7:0] address);
+      int edges;
+
+      @(negedge reg_clk);
+      #2ps;
+      drive_reg_addr = address;
+      drive_reg_we = 1'b0;
+      drive_reg_req = 1'b1;
+      -> drive_update;
+      do
+        @(negedge reg_clk);
+      while (reg_ack !== 1'b1);
+      #3ns;
+      drive_rst_n = 1'b0;
+      -> drive_update;
+      core_reset_model();
+      repeat (6)
+        @(negedge reg_clk);
+      @(posedge clk);
+      #1ns;
+      release_core_reset();
+
+      edges = 0;
+      do begin
+        @(negedge reg_clk);
+        #2ps;
+        edges++;
+        if (edges > ACCESS_LIMIT)
+          fail($sformatf("read of %h not served again after the core reset", address));
+      end while (reg_ack !== 1'b1);
+      drive_reg_req = 1'b0;
+      -> drive_update;
+      do
+        @(negedge reg_clk);
+      while (reg_ack !== 1'b0);
+    endtask
+
     task test_core_reset();
       logic [31:0] data;
       int latency;
@@ -947,6 +997,10 @@ module sunflower_pca_tb;
       if (data !== 32'h0)
         fail($sformatf("read across the core reset returned %h, not the cleared entry", data));
       check_status("status after the core resets");
+
+      // Core reset with reg_ack high
+      core_reset_with_acknowledge(STATUS);
+      check_status("status after the reset under a held acknowledge");
 
       // Core reset during an update
       register_write(STATUS, RESET_SEEN);
