@@ -141,7 +141,7 @@ when the test or run in its last column has passed and is recorded in runs/.
      - STATUS.reset_seen is set by each core reset (reset value 1), and
        commits are ignored while it is 1. Software clears it before it
        reloads all 64 entries, and reads it again after the commit.
-     - The register run with a core reset after half of a reload: the
+     - The core reset run, with a core reset after half of a reload: the
        commit is ignored, reset_seen reads 1, and after a full reload the
        next block is bit-exact.
    * - R13
@@ -162,8 +162,11 @@ when the test or run in its last column has passed and is recorded in runs/.
      - The core reset clears only the two stages of the acknowledge
        synchronizer. ``reg_ack`` comes from two further reg_clk flops, reset
        only by ``reg_rst_n``.
-     - The R8 runs, with a bench check that ``reg_ack`` changes only at
-       ``reg_clk`` edges outside a register-port reset.
+     - The core reset run, which resets the core while ``reg_ack`` is high
+       and away from any ``reg_clk`` edge, with a bench check that
+       ``reg_ack`` changes only at ``reg_clk`` edges outside a register-port
+       reset. A copy of the design with ``reg_ack`` taken from the
+       synchronizer fails it.
 
 The design review also worked through cases that held, with estimates of
 its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM
