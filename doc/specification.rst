@@ -496,17 +496,50 @@ The whole design is then about 95,000 cells (four tiles and the top),
 against the 80,000 of the customer's requirements.
 
 ``UNITS`` is set from trial synthesis of the tile at two units and of one
-rotation unit alone. Among the admissible values, the one whose tile count
-comes nearest 16,000 cells is taken, and the bench figures follow it. The
-pixel interval is limited to 17 cycles, which one unit (34 cycles) would miss,
-so the choice lies between two and three units while that limit stands.
+rotation unit alone. The rule is to take, among the admissible values, the one
+whose tile count comes nearest 16,000 cells, and the bench figures follow it.
 
 Trial synthesis
 ---------------
 
-No trial synthesis has been recorded in runs/ yet, so ``UNITS`` stays at 2 and
-the sizes in this document are estimates. The trial counts and the choice
-they lead to will be entered here with the name of their run.
+Run ``trial-synthesis`` (slow corner, wire estimate from the technology LEF,
+every RTL register kept) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Design
+     - Cells
+     - Flops
+     - Clock gates
+     - Area (um2)
+   * - rotation tile, ``UNITS`` = 2
+     - 26,508
+     - 3,395
+     - 91
+     - 393,683
+   * - rotation unit alone
+     - 7,569
+     - 791
+     - 11
+     - 107,680
+   * - top, tiles as black boxes
+     - 17,638
+     -
+     -
+     -
+
+Taking one unit and its operand selection off the two-unit count gives about
+18,500 cells at one unit, which is nearer 16,000. We keep two units all the
+same, because one unit gives one pixel every 34 cycles and misses the
+customer's throughput of one pixel per 17 cycles, which is also the
+specification's goal for ``bench_pixel_interval_cycles``. One unit also has no
+table with every level at 13 cycles. Three units would be further still from
+16,000. The whole design comes to about 124,000 cells against the 80,000 of the
+customer's requirements, and this stands as a miss. Most of the excess over
+the estimates is in the tile's operand selection, direction port and store,
+drain FIFO and schedule control.
 
 Clocks, resets and test
 =======================
@@ -740,29 +773,30 @@ their channel, the corridor c and the keep-out::
    * - Quantity
      - Value
      - Source
-   * - tile cell area A (20,000 cells at about 20.5 um2)
-     - 410,000 um2
-     - estimate
+   * - tile cell area A (run ``trial-synthesis``)
+     - 393,683 um2
+     - synthesis
    * - tile side T
-     - about 840 um
-     - from A
-   * - core margin m, halo h, corridor c
-     - 17.5, 40, 40 um
+     - 846.72 um
+     - from A, a multiple of 3.36 um so that mirrored copies keep their pins
+       on tracks (57.8% at the floorplan)
+   * - core margin m, halo h
+     - 30.24, 40 um
      - chosen
    * - die width W
-     - 2,105 um
-     - (17.5 + 784.5 + 40) / 0.4
+     - 2,138.40 um
+     - at least (30.24 + 784.5 + 40) / 0.4 = 2,136.9, rounded up to the grid
    * - die height H
-     - 2,216 um
-     - 35 + 1,680 + 40 + 40 + 421
+     - 2,264.22 um
+     - 2m + 2T + 40 + c + W/5 with c = 42.6 um. The keep-out reaches the
+       die edge, so the top margin lies under it, and the corridor between
+       the array and the keep-out measures 72.96 um
 
-With these values the west column beside the array is
-W - 2m - (2T + 40) = 350 um wide, and the band north of the array is
-c + W/5 = 461 um tall, which holds the two stacked buffers (2 x 118.8 um) with
-their halos. At one unit the tile would be about 670 um. The figures in this
-table are estimates until trial synthesis gives A, and the CI floorplan check
-holds the placed design to the formulas (keep-out clearance, halos, channel
-widths and corridor height).
+The west column beside the array is then W - 2m - (2T + 40) = 344 um wide, and
+the band north of the array holds the two stacked buffers (2 x 118.8 um) with
+their halos. The floorplan check in CI holds the placed design to these
+formulas (keep-out size and place, halos, channel widths and corridor height).
+Run ``top_trial_placement`` measured channels of 39.84 and 39.90 um.
 
 Scan, the clock tree and timing repair are expected to add 25 to 30% to the
 synthesized area, so a tile's final utilization will be well above the
