@@ -65,3 +65,12 @@ file under the name in the first column.
      - 533
      - 
      - 
+   * - tile_signoff_pass
+     - 3427c20
+     - tile, whole sign-off, PASS
+     - +0.591
+     - 0
+     - +0.090
+     - 
+     - 0
+     - 469,501 um2, 68.9%
