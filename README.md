@@ -14,25 +14,27 @@ hardened partition, `rotation_tile`, and four SRAMs.
 *The routed rotation tile, 846.72 um square, pins at its north-east corner
 (run `tile_signoff`, commit f885ab7).*
 
-**Status: not signed off.** The tile is routed and passes timing, DRC, LVS and
-antennas; the top is placed and its global route still overflows. Every open
-item stands in `signoff/pending` with its figure.
+**Status: the top is not signed off.** The rotation tile signs off
+(SIGNOFF PASS, run `tile_signoff_pass`, commit 3427c20). The top is placed and
+globally routed; its open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 133 MHz (7.518 ns), setup and hold met | tile routed: setup +0.591 ns, hold +0.090 ns (fast corner); top placed: setup +0.096 ns | `tile_signoff`, `top_trial_placement` |
-| Pixel interval | at most 17 cycles | 17 | testbench `workload`, commit 26778ae |
-| Level of the diagonal chain | at most 14 cycles | 13 | testbench `latency`, commit 26778ae |
+| Core clock, slow corner with 5% OCV | 133 MHz (7.518 ns), setup and hold met | tile signed off: setup +0.591 ns, hold +0.090 ns (fast corner); top placed: setup +0.096 ns | `tile_signoff_pass`, `top_trial_placement` |
+| Pixel interval | at most 17 cycles | 17 | testbench `workload`, `tile_signoff_pass` |
+| Level of the diagonal chain | at most 14 cycles | 13 | testbench `latency`, `tile_signoff_pass` |
 | Tile outline | square at 58% starting utilization | 846.72 um, 57.8% | `tile_signoff` |
-| Channels between tiles | at most 40 um | 40 um | `top_trial_placement` |
-| Top global route | no overflow | 533 tracks over adjusted capacity | `top_trial_placement` (miss) |
-| Cells, estimated | 16,000 a tile, 16,000 in the top | 26,508 a tile, 17,638 in the top (synthesis) | `trial-synthesis` |
-| Static IR drop | 1.5% per level | tile: 0.73% to 0.88% on VDD, vectorless estimate only | `tile_signoff` (miss: not measured by sign-off) |
-| DRC and LVS | clean | tile clean; top not run | `tile_signoff` |
+| Channels between tiles | at most 40 um | 39.84 and 39.90 um | `top_trial_placement` |
+| Top global route | no overflow | 0 after regions for the input side | `top_global_route` |
+| Cells, estimated | 16,000 a tile, 16,000 in the top | 26,508 a tile, 17,638 in the top (synthesis) | `trial-synthesis` (miss) |
+| Static IR drop | 1.5% per level | tile 0.09% fed over its Metal5 pins; top not measured | `tile_signoff_pass` |
+| DRC and LVS | clean | tile clean; top not judged yet | `tile_signoff_pass` |
+| Full-load power, one tile | | 42.05 mW (workload run, typical corner) | `tile_signoff_pass` |
 | Idle and quarter-load power | at most 15% and 40% of full load | not measured yet | |
 | Flops behind clock gates | at least 90% | not measured by a script yet | |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 76.7% and 75% (listed, see `signoff/pending`) | CI, commit 801b135 |
 
 ## Building and testing
 
