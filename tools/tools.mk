@@ -27,3 +27,15 @@ EQ_SCRIPTS = tools/equivalence.sh tools/strip_ports.py
 SIM_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 sim_run = $(SIM_CMD) $(2) --timescale 1ns/1ps --top $(1) --seed 1 --threads 1 > $(3) 2>&1
+
+# Gate-level runs of the bench for the power figures, every flop starting at
+# a random value and timing checks off
+# $(call sim_gates,TOP,FILES,LOG): a whole run
+# $(call sim_window,TOP,FILES,LOG,ACTIVITY,SCOPE,FROM_PS,TO_PS): net activity
+# of SCOPE written to ACTIVITY (SAIF) from FROM_PS, and the run stopped at TO_PS
+# $(call sim_ended_at,LOG,TO_PS): the windowed run stopped at its time limit,
+# at its last event before TO_PS, which lies less than 10 ns before it
+sim_gates = $(SIM_CMD) $(2) -nospecify -initreg random:1 --timescale 1ns/1ps --top $(1) --seed 1 --threads 4 > $(3) 2>&1
+sim_window = $(SIM_CMD) $(2) -nospecify -initreg random:1 --timescale 1ns/1ps --top $(1) --seed 1 --threads 4 \
+  --activity $(4) --activity-scope $(5) --activity-from $(6) -timeout $(7) --status $(3).status --status-ended > $(3) 2>&1
+sim_ended_at = awk -v limit=$(2) '$$1 == "timeout" && $$2 <= limit && $$2 > limit - 10000 {ended = 1} END {exit !ended}' $(1).status
