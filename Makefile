@@ -246,6 +246,9 @@ ci:
 # Top layout
 include flow/top/top.mk
 
+# Own checks: clock-gate share, four-state reset, scan shift, power figures
+include scripts/checks.mk
+
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE)/stamps/05_place
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/05_place.def CHECK_FLOORPLAN_DEF=$(TILE)/01_floorplan.def \
