@@ -74,3 +74,12 @@ file under the name in the first column.
      - 
      - 0
      - 469,501 um2, 68.9%
+   * - own_checks
+     - ff2848c
+     - own checks on the routed tile and placed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -32,8 +32,8 @@ globally routed; its open items stand in `signoff/pending` with their figures.
 | Static IR drop | 1.5% per level | tile 0.09% fed over its Metal5 pins; top not measured | `tile_signoff_pass` |
 | DRC and LVS | clean | tile clean; top not judged yet | `tile_signoff_pass` |
 | Full-load power, one tile | | 42.05 mW (workload run, typical corner) | `tile_signoff_pass` |
-| Idle and quarter-load power | at most 15% and 40% of full load | not measured yet | |
-| Flops behind clock gates | at least 90% | not measured by a script yet | |
+| Idle and quarter-load power | at most 15% and 40% of full load | 7.0% and 31.0% of 152.2 mW (top's share estimated from its placed netlist) | `own_checks` |
+| Flops behind clock gates | at least 90% | 93.4% over the design, 92.6% in a tile | `own_checks` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 76.7% and 75% (listed, see `signoff/pending`) | CI, commit 801b135 |
 
 ## Building and testing
