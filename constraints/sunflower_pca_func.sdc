@@ -61,11 +61,16 @@ set_output_delay {*}$register_side -max 8.0 $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
 
 # Test ports, half the core period
+# Chain 3 ends in the register port's flops, behind a lockup latch, so its
+# output is timed against reg_clk, at half that clock's period.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_side -max [expr {0.5 * $core_period}] $test_inputs
 set_input_delay {*}$core_side -min 0.0 $test_inputs
-set_output_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports scan_out[*]]
-set_output_delay {*}$core_side -min 0.0 [get_ports scan_out[*]]
+set core_chain_outputs [get_ports [lmap chain {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {string cat "scan_out\[$chain\]"}]]
+set_output_delay {*}$core_side -max [expr {0.5 * $core_period}] $core_chain_outputs
+set_output_delay {*}$core_side -min 0.0 $core_chain_outputs
+set_output_delay {*}$register_side -max [expr {0.5 * $register_period}] [get_ports {scan_out[3]}]
+set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[3]}]
 
 # Resets
 set_input_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports rst_n]

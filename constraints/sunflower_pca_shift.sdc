@@ -34,8 +34,10 @@ set register_side [at_mean_arrival reg_clk]
 set half_period [expr {0.5 * $period}]
 
 # Core clock ports
+# Chain 3 ends in the register port's flops, so scan_out[3] goes with them.
 set core_inputs [get_ports {rst_n pix_tvalid pix_tlast pix_tdata[*] sco_tready fac_tready scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {pix_tready sco_tvalid sco_tlast sco_tdata[*] fac_tvalid fac_tlast fac_tdata[*] scan_out[*]}]
+set core_chain_outputs [lmap chain {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {string cat "scan_out\[$chain\]"}]
+set core_outputs [get_ports [concat {pix_tready sco_tvalid sco_tlast sco_tdata[*] fac_tvalid fac_tlast fac_tdata[*]} $core_chain_outputs]]
 set_input_delay {*}$core_side -max $half_period $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
 set_output_delay {*}$core_side -max $half_period $core_outputs
@@ -43,8 +45,18 @@ set_output_delay {*}$core_side -min 0.0 $core_outputs
 
 # Register port
 set register_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_rdata[*] reg_ack}]
+set register_outputs [get_ports {reg_rdata[*] reg_ack scan_out[3]}]
 set_input_delay {*}$register_side -max $half_period $register_inputs
 set_input_delay {*}$register_side -min 0.0 $register_inputs
 set_output_delay {*}$register_side -max $half_period $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
+
+# Register port inputs
+# In shift every flop takes its scan input, so the paths from the register
+# port's inputs into the request synchronizer and the address and data
+# registers on clk carry nothing; the scan chain itself only passes from clk
+# into reg_clk. As in functional mode these paths keep a bound, here one
+# period without the clock latencies, and no hold check against the later
+# clk tree.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $period
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

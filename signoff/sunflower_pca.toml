@@ -39,3 +39,53 @@ reason = "scan chains are stitched after the first global placement"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# Cells and inputs that the netlist is allowed
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch at the end of scan chain 3, between the last clk flop and the register port's reg_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register takes more than bits 15:0 of a write, and bits 31:16 are ignored (Sunflower-PCA interface, Registers)"
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_register_port.u_request_sync.stage1"]
+reason = "the register port's request, asynchronous to clk, enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+reason = "the processor holds address, write data and direction while reg_req is high, and clk takes them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.access_done"]
+to = ["u_register_port.u_acknowledge_sync.stage1"]
+reason = "the acknowledge flag returns to reg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.reg_rdata"]
+to = ["reg_rdata"]
+reason = "the read data register on clk is loaded before the acknowledge flag rises and is held while reg_ack is high; the processor reads reg_rdata only after reg_ack, which follows at least three reg_clk edges later through the acknowledge synchronizer"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_acknowledge_reset.stage1", "u_acknowledge_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer on clk, and through the acknowledge reset's on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.stage1", "u_port_reset.stage2", "u_acknowledge_reset.stage1", "u_acknowledge_reset.stage2"]
+modes = ["func"]
+reason = "the register port reset is asserted asynchronously and released through its synchronizers on reg_clk"

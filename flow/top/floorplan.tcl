@@ -93,6 +93,19 @@ foreach row [$block getRows] {
 }
 
 source flow/top/macros.tcl
+
+# Buffers and tie cells
+# The buffers of synthesis were chosen without places and go; placement and
+# repair put their own in by distance. Each SRAM has about 200 test and mask
+# pins tied to constants, and every flop without a reset has its reset pin
+# tied high. Shared tie cells send those wires across the die, and out of
+# the strip between the block buffers, where the few tracks past the lower
+# buffer are needed for data. Every tied pin gets a tie cell of its own,
+# ahead of the regions, which then place each one beside its pin.
+remove_buffers
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+
 source flow/top/regions.tcl
 source flow/top/pins.tcl
 

@@ -21,7 +21,7 @@ save_image -width 1600 \
 # has no tracks over them below Metal5.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.15
-global_route -allow_congestion -congestion_iterations 20
+global_route -allow_congestion -congestion_iterations 20 -verbose
 gui::set_heatmap Routing DisplayMin 50
 gui::set_heatmap Routing ShowLegend 1
 gui::dump_heatmap Routing $::env(CONGESTION_TABLE)

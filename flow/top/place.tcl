@@ -63,15 +63,88 @@ foreach inst $macros {
   }
 }
 
-# Buffers
-# The buffers of synthesis were chosen without places and go; placement and
-# repair put their own in by distance. Each port gets a buffer of its own.
-remove_buffers
+# Port buffers
+# Every port that switches keeps a buffer of its own, so the nets between
+# ports and buffers are left alone by repair, which would otherwise fold
+# some of these buffers into its own trees.
 buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Read data registers
+# An SRAM's read data comes 5.2 ns after its clock at the slow corner, so
+# the register that takes each bit stands right under its pin, at the edge
+# of the macro's halo. Left to the placer, the upper block buffer's
+# registers drift towards the ends of the strip, where their outputs leave
+# it, and miss setup. A scan flop is wider than the pin pitch, so the
+# registers alternate between the two rows under the halo, and stay fixed.
+set halo [ord::microns_to_dbu 40.0]
+set site_width [ord::microns_to_dbu 0.48]
+set row_height [ord::microns_to_dbu 3.78]
+set core_y [[$block getCoreArea] yMin]
+proc row_orientation {block y} {
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at [ord::dbu_to_microns $y] um"
+}
+set fixed 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set top_row [expr {$core_y + (([[$sram getBBox] yMin] - $halo - $core_y) / $row_height - 1) * $row_height}]
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$iterm getNet]]
+    }
+  }
+  set index 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x net
+    set y [expr {$top_row - ($index % 2) * $row_height}]
+    incr index
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} {
+        continue
+      }
+      set left [expr {(($x - [[$flop getMaster] getWidth] / 2) / $site_width) * $site_width}]
+      $flop setOrient [row_orientation $block $y]
+      $flop setLocation $left $y
+      $flop setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+}
+puts "read data registers fixed under their pins: $fixed"
 
 # Global placement
 set_routing_layers -signal Metal2-Metal5
 global_placement -timing_driven -density 0.60
+
+# Regions released
+# The regions have placed their cells. Repair and clock buffers join no
+# region, and the legalizer would push every one that lands inside a region
+# out of it, up to 600 um away into the channels, so the regions go now.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Repair
 # The kit allows 2.5 ns slews, at which the reset and scan enable trees come

@@ -138,8 +138,8 @@ set register_flops [concat \
 
 # Stitching
 # scan_in[c] feeds the first flop of chain c and each flop's Q the next one's
-# scan input. The port buffer of scan_out[c], which the RTL ties low, takes
-# the last flop's Q instead, and a tie cell left without loads goes.
+# scan input. scan_out[c], which the RTL ties low, leaves its tie cell for
+# the last flop's Q, and the tie cell goes.
 set ties {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -207,26 +207,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set run [concat $run $register_flops]
   }
 
-  set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
-  set buffer [$driver getInst]
-  set inputs {}
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie [[[$port getNet] getFirstOutput] getInst]
+  if {[[$tie getMaster] getName] ne "sg13g2_tielo"} {
+    error "scan_out\[$chain\] is driven by [[$tie getMaster] getName], not a tie cell"
   }
-  if {[llength $inputs] != 1} {
-    error "scan_out\[$chain\] is driven by [[$buffer getMaster] getName], not a buffer"
-  }
-  set input [lindex $inputs 0]
-  lappend ties [$input getNet]
-  $input disconnect
-  $input connect $previous
+  lappend ties $tie
+  $port disconnect
+  $port connect $previous
   puts "scan chain $chain: [llength $run] flops"
 }
-foreach net [lsort -unique $ties] {
+foreach tie $ties {
+  set net [[$tie findITerm L_LO] getNet]
   if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
-    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
   }
 }

@@ -8,11 +8,16 @@ TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE
 TOP_VIEWS := $(TILE_HANDOFF)/rotation_tile.lef $(TILE_HANDOFF)/rotation_tile_slow.lib $(TILE_HANDOFF)/rotation_tile_fast.lib
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl
 
-.PHONY: top-floorplan top-place top-groute top-pictures top-check
+.PHONY: top-floorplan top-place top-groute top-cts top-global top-route top-final top-gds top-pictures top-check
 
 top-floorplan: $(TOP)/stamps/01_floorplan
 top-place: $(TOP)/stamps/05_place
 top-groute: $(TOP)/stamps/06_groute
+top-cts: $(TOP)/stamps/07_cts
+top-global: $(TOP)/stamps/08_global
+top-route: $(TOP)/stamps/09_route
+top-final: $(TOP)/stamps/final
+top-gds: $(TOP)/stamps/gds
 
 # Stages
 $(TOP)/stamps/01_floorplan: $(TOP)/stamps/synth tile-views FORCE
@@ -32,6 +37,36 @@ $(TOP)/stamps/05_place: $(TOP)/stamps/04_stitch FORCE
 
 $(TOP)/stamps/06_groute: $(TOP)/stamps/05_place FORCE
 	@$(call stage,$(TOP),06_groute,flow/top/groute.tcl,$(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+
+$(TOP)/stamps/07_cts: $(TOP)/stamps/06_groute FORCE
+	@$(call stage,$(TOP),07_cts,flow/top/cts.tcl,$(TOP)/06_groute.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+
+$(TOP)/stamps/08_global: $(TOP)/stamps/07_cts FORCE
+	@$(call stage,$(TOP),08_global,flow/top/route.tcl,$(TOP)/07_cts.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTE_STEP=global)
+
+$(TOP)/stamps/09_route: $(TOP)/stamps/08_global FORCE
+	@$(call stage,$(TOP),09_route,flow/top/route.tcl,$(TOP)/08_global.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTE_STEP=detail)
+
+$(TOP)/stamps/10_fill: $(TOP)/stamps/09_route FORCE
+	@$(call stage,$(TOP),10_fill,flow/top/fill.tcl,$(TOP)/09_route.odb,$(TOP_ENV))
+
+# Final database
+TOP_FINAL ?= 10_fill
+
+$(TOP)/stamps/final: $(TOP)/stamps/$(TOP_FINAL) FORCE
+	@scripts/stamp $@ $(TOP)/logs/final.log $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).def -- \
+	  $(TOP)/final.odb $(TOP)/final.def -- \
+	  sh -c 'cp $(TOP)/$(TOP_FINAL).odb $(TOP)/final.odb && cp $(TOP)/$(TOP_FINAL).def $(TOP)/final.def'
+
+# Top GDS, streamed from the final DEF over the kit's cells, the SRAMs and
+# the routed tile
+TOP_LAYOUTS := $(CELL_GDS) $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) $(TILE)/final.gds
+
+$(TOP)/stamps/gds: $(TOP)/stamps/final $(TILE)/stamps/gds FORCE
+	@scripts/stamp $@ $(TOP)/logs/gds.log flow/top/gds.py $(TOP)/final.def $(TOP_LAYOUTS) -- $(TOP)/final.gds -- \
+	  env CELL_GDS="$(TOP_LAYOUTS)" TECH_LEF=$(TECH_LEF) \
+	  CELL_LEF="$(CELL_LEF) $(SRAM_LEFS) $(abspath $(TILE_HANDOFF)/rotation_tile.lef)" LAYER_MAP=$(LAYER_MAP) \
+	  $(GDS_PYTHON) flow/top/gds.py $(TOP)/final.def $(TOP)/final.gds
 
 # Pictures of the placed top and of its congestion
 top-pictures: $(TOP)/stamps/05_place

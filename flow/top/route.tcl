@@ -1,0 +1,127 @@
+# Top level routing: global routes with repair, then detailed routes
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  read_db $::env(BUILD_DIR)/07_cts.odb
+} else {
+  read_db $::env(BUILD_DIR)/08_global.odb
+}
+source flow/common/kit.tcl
+read_liberty -corner slow $::env(TILE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+source flow/common/constraints.tcl
+
+# Constraints against the tree
+# A first timing update, on the constraints as they stand before the tree,
+# puts the timer's note on the tiles' tied strap pins into the log, not into
+# the strict reading that follows.
+read_constraints $::env(SDC)
+report_worst_slack -max
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+file mkdir $::env(BUILD_DIR)/reports
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  # Diodes at the gates that the tiles drive
+  # The tile's abstract carries no antenna figures, so the router can't see
+  # how much of the tile's own metal hangs on a net that it drives. A diode
+  # beside every gate on such a net protects it whatever the tile holds.
+  # The tile has diodes at its own inputs already. A diode's name leaves out
+  # brackets, which the parasitics file would escape.
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "rotation_tile"} {
+      continue
+    }
+    foreach output [$tile getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [[$gate getMaster] isBlock]} {
+          continue
+        }
+        set name [string map {\[ _ \] {}} "[$gate getName]_[[$load getMTerm] getName]_diode"]
+        set diode [odb::dbInst_create $block $diode_master $name]
+        [$diode findITerm A] connect $net
+        lassign [$gate getLocation] x y
+        $diode setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
+    }
+  }
+  puts "diodes at gates driven by the tiles: $diodes"
+  detailed_placement
+  global_connect
+
+  # Layers
+  # As at the global route stage: Metal2 to Metal5, every layer keeping 85%
+  # of its tracks. TopMetal1 holds the grid and TopMetal2 stays empty.
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2-Metal5 0.15
+  global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/08_global_congestion.rpt
+
+  # Repair on the routes
+  # Extracted, the routed wires took 0.08 ns off a hold margin of 0.1 ns at
+  # the SRAMs' data inputs, so hold keeps 0.15 ns here.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.15
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/08_global_congestion.rpt
+
+  # Antennas on the routes
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  check_placement -verbose
+  check_antennas
+
+  write_db $::env(BUILD_DIR)/08_global.odb
+  write_def $::env(BUILD_DIR)/08_global.def
+  write_guides $::env(BUILD_DIR)/08_global.guide
+  estimate_parasitics -global_routing
+} else {
+  # Detailed routes
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $::env(BUILD_DIR)/reports/09_route_drc.rpt -verbose 1
+
+  # Antennas left by the router
+  # Each round of diodes reroutes their nets, so it runs only where the
+  # router's own cure left something.
+  if {[check_antennas -report_file $::env(BUILD_DIR)/reports/09_route_antenna.rpt] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+      -output_drc $::env(BUILD_DIR)/reports/09_route_drc.rpt -verbose 1
+    check_antennas -report_file $::env(BUILD_DIR)/reports/09_route_antenna.rpt
+  }
+  check_placement -verbose
+
+  write_db $::env(BUILD_DIR)/09_route.odb
+  write_def $::env(BUILD_DIR)/09_route.def
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules -for_timing
+}
+
+# Timing
+set stage [expr {$::env(ROUTE_STEP) eq "global" ? "08_global" : "09_route"}]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner {slow fast} {
+  puts "setup and recovery, $corner corner"
+  report_check_types -scenes $corner -max_delay -recovery
+  puts "hold and removal, $corner corner"
+  report_check_types -scenes $corner -min_delay -removal
+}
+report_check_types -max_fanout -max_slew -max_capacitance -violators \
+  > $::env(BUILD_DIR)/reports/${stage}_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $::env(BUILD_DIR)/reports/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $::env(BUILD_DIR)/reports/${stage}_hold.rpt
