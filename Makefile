@@ -55,9 +55,9 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
 .PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
   tile-final tile-eco tile-gds tile-views tile-abstract tile-picture tile-equivalence tile-early \
   ci-flow tile-check model-check unit-test schedule-check function-top \
-  function-tile top-early ci clean-tile FORCE
+  function-tile top-early ci signoff signoff-tile signoff-top clean-tile FORCE
 
-all: tile-groute
+all: top-gds
 
 ci-flow: tile-place tile-equivalence
 
@@ -235,6 +235,20 @@ function-tile:
 # Early sign-off of the top on its placed database
 top-early: $(TOP)/stamps/05_place
 	signoff run signoff/sunflower_pca.toml --early $(TOP)/05_place.def --out build/ci/early-top
+
+# Whole sign-off of every level from the sources, the tile first, then the top,
+# and the own checks; every step runs and the count of failures ends it
+signoff-tile: tile-gds tile-views
+	signoff run signoff/rotation_tile.toml -j 4
+
+signoff-top: top-gds
+	signoff run signoff/sunflower_pca.toml -j 4
+
+SIGNOFF_STEPS := tile-gds tile-views top-gds signoff-tile signoff-top check-gating check-xreset \
+  check-scan-tile check-scan-top check-power
+
+signoff:
+	scripts/ci_steps build/signoff-logs $(SIGNOFF_STEPS)
 
 # Continuous integration; .ci/run calls this, the README's test command
 CI_STEPS := schedule-check model-check unit-test function-top function-tile ci-flow tile-early \

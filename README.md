@@ -56,6 +56,7 @@ steps. Other targets:
 | `make tile-gds`, `make tile-views` | the routed tile's GDS, LEF and Liberty at three corners |
 | `make top-place`, `make top-groute` | the top through placement or global route |
 | `make tile-picture`, `make top-pictures` | the pictures in `doc/images` |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on the tile and then the top, and the own checks (clock-gate share, four-state reset, scan shift, power figures) |
 
 The build folder `build/` is never committed. Each stage saves its database
 and reruns only when the content of its inputs changes.
