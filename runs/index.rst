@@ -83,3 +83,12 @@ file under the name in the first column.
      - 
      - 
      - 
+   * - top_signoff
+     - 970173c
+     - top, whole sign-off, FAIL (drc)
+     - +0.529
+     - 0
+     - +0.029
+     - 0
+     - 48
+     - 477,499 um2
