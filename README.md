@@ -86,4 +86,4 @@ merges the GDS. The flow uses the IHP SG13G2 kit as installed under
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | schedule generator, floorplan check, build helpers |
+| `scripts/` | schedule generator, own checks, floorplan check, stage stamps |
