@@ -21,3 +21,26 @@ rotation_tile,setup_slack_ns,0.590507
 rotation_tile,synth_cells,26508
 rotation_tile,timed_endpoints,14238
 rotation_tile,wire_length_um,1.17461e+06
+sunflower_pca,bench_cycles,11591
+sunflower_pca,bench_idle_from_ns,15389.3
+sunflower_pca,bench_idle_to_ns,105605
+sunflower_pca,bench_level_latency_cycles,13
+sunflower_pca,bench_pixel_interval_cycles,17
+sunflower_pca,bench_quarter_from_ns,14787.9
+sunflower_pca,bench_quarter_pixel_interval_cycles,68
+sunflower_pca,bench_quarter_to_ns,145661
+sunflower_pca,bench_workload_from_ns,24982.3
+sunflower_pca,bench_workload_to_ns,74059.8
+sunflower_pca,cell_area_um2,477106
+sunflower_pca,core_area_um2,4.5792e+06
+sunflower_pca,die_area_um2,4.84181e+06
+sunflower_pca,excepted_endpoints,208
+sunflower_pca,exceptions,14
+sunflower_pca,hold_slack_ns,0.040127
+sunflower_pca,max_delays_ns,82.518
+sunflower_pca,period_ns,7.518
+sunflower_pca,power_mw,187.431
+sunflower_pca,setup_slack_ns,0.568233
+sunflower_pca,synth_cells,17742
+sunflower_pca,timed_endpoints,21607
+sunflower_pca,wire_length_um,1.91818e+06

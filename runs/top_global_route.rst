@@ -44,8 +44,9 @@ missed setup by 0.26 ns.
 
    before  [INFO GRT-9010] 335 gcell edges exceed the adjusted capacity by 533 tracks; all have free tracks.
            [INFO GRT-9011] Tightest area (1195.2, 1728.0) (1224.0, 1756.8) um: 148% of what detailed routing can fill
-   after   Total          2125377        258395           12.16%             0 /  0 /  0
-           [INFO GRT-9011] Tightest area (331.2, 1742.4) (360.0, 1771.2) um: 104% of what detailed routing can fill
+   after   Metal2          335073         51731           15.44%             0 /  0 /  0
+           Metal4          333689         75373           22.59%             0 /  0 /  0
+           [INFO GRT-9011] Tightest area (345.6, 1742.4) (374.4, 1771.2) um: 109% of what detailed routing can fill
 
 ==============================================  ==============  ============
 Placement                                       Overflow        WNS, func
@@ -58,6 +59,7 @@ a tie cell for each tied pin                    393             -0.133 ns
 ties in their loads' regions                    7               -0.255 ns
 read registers fixed, regions released          14              +0.576 ns
 sample bus registers in the west channel        0               +0.707 ns
+block buffers moved 0.64 um east (sign-off)     0               +0.656 ns
 ==============================================  ==============  ============
 
 Overflow is in tracks at the global route stage, slack at the slow corner
@@ -73,9 +75,12 @@ up at its edge among the tiles' pins), routability-driven placement (33),
 and a region for the drain arbiter level with the northern tiles' drain
 pins (28, since the southern tiles' 68 wires then ran up the same channel).
 
-The crossing of the channels stays the tightest place after the clock tree,
-the diodes at the gates that the tiles drive and the hold buffers: the
-global route of the routing stage ends 21 tracks over, one on each of 21
-gcell edges there, and the detailed router still finishes without a
+The last row is the floorplan that went to sign-off: the block buffers'
+halos now end at the keep-out (see top_back_end). The crossing of the
+channels stays the tightest place after the clock tree, the diodes at the
+gates that the tiles drive and the hold buffers. The global route of the
+routing stage ends 2 tracks over there, one on each of two gcell edges (21
+on the floorplan before), and the detailed router finishes without a
 violation. The congestion picture in doc/images is drawn from OpenROAD's
-own global route of the placement, not from the flow's router.
+own global route of the placement, not from the flow's router; that route
+ends one track over on Metal5.

@@ -21,14 +21,10 @@ file mkdir $::env(BUILD_DIR)/reports
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.18
 
 # Clock port buffers
-# The builder gives a clock whose few registers stand near its pin no tree
-# at all (reg_clk has 8), and every port that switches needs a buffer.
-set block [ord::get_db_block]
+# Each clock port drives its tree through a buffer of its own. Sign-off
+# wants one at every port that switches, and the builder gives reg_clk,
+# whose 8 flops stand near its pin, no tree at all.
 foreach port {clk reg_clk} {
-  set loads [[[$block findBTerm $port] getNet] getITerms]
-  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8}} {
-    continue
-  }
   insert_buffer -net $port -buffer_cell sg13g2_buf_8 -buffer_name ${port}_port -net_name ${port}_port
 }
 detailed_placement

@@ -38,13 +38,21 @@ set sram_gap [expr {2 * $halo + 40.0}]
 set upper_y [snap_down [expr {$height - $margin - $block_buffer_height}] $track_pitch]
 set lower_y [snap_down [expr {$upper_y - $sram_gap - $block_buffer_height}] $track_pitch]
 
-# Block buffers against the west edge of the core
+# Block buffers west of the keep-out
+# Their halos end exactly at the keep-out. The rounding of the die width
+# leaves 0.64 um to spare, and at the keep-out that would be one site in each
+# row, where a lone filler breaks the kit's least pSD area; at the west edge
+# of the core the halo covers it.
 set block_buffers [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {[llength $block_buffers] != 2} {
   error "expected two block buffers, found [llength $block_buffers]"
 }
+set block_x [expr {0.4 * $width - $halo - $block_buffer_width}]
+if {$block_x < $margin} {
+  error "the block buffers and their halos do not fit west of the keep-out"
+}
 foreach buffer $block_buffers y [list $upper_y $lower_y] {
-  place_macro -macro_name $buffer -location [list $margin $y] -orientation R0 -exact
+  place_macro -macro_name $buffer -location [list $block_x $y] -orientation R0 -exact
 }
 
 # Drain buffers beside the keep-out, leaving the east edge to the stream pins
