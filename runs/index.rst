@@ -92,3 +92,12 @@ file under the name in the first column.
      - 0
      - 48
      - 477,499 um2
+   * - top_back_end
+     - 75801a3
+     - top, whole sign-off, OPEN (mutants)
+     - +0.568
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 477,106 um2, 79.3%

@@ -42,3 +42,6 @@ die area                        4.84 mm2
 The levels check passed against the tile's passing run. Not run: flat timing
 across the hierarchy, which is the project's own script and is not written
 yet.
+
+The fix was then run: run ``top_back_end`` placed the buffers so that their
+halos end at the keep-out, and its whole sign-off found no DRC marker.

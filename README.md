@@ -14,30 +14,28 @@ hardened partition, `rotation_tile`, and four SRAMs.
 *The routed rotation tile, 846.72 um square, pins at its north-east corner
 (run `tile_signoff`, commit f885ab7).*
 
-**Status: the top is not signed off.** The rotation tile signs off
-(SIGNOFF PASS, run `tile_signoff_pass`, commit 3427c20). The top's first whole
-sign-off (run `top_signoff`) passed timing, LVS, IR drop, power and the
-function checks but failed 48 DRC markers of the kit's pSD area rule at the
-keep-out's edge; that and the other open items stand in `signoff/pending`
-with their figures.
+**Status: not signed off.** The rotation tile signs off (SIGNOFF PASS, run
+`tile_signoff_pass`, commit 3427c20). The top's whole run (`top_back_end`)
+gives SIGNOFF OPEN: every check passes except mutants (24 of 30 caught, at
+least 26 needed), which stands in `signoff/pending` with its reasons.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 133 MHz (7.518 ns), setup and hold met | tile: setup +0.591 ns, hold +0.090 ns (fast corner); top routed: setup +0.529 ns, hold +0.029 ns | `tile_signoff_pass`, `top_signoff` |
+| Core clock, slow corner with 5% OCV | 133 MHz (7.518 ns), setup and hold met | tile: setup +0.591 ns, hold +0.090 ns (fast corner); top: setup +0.568 ns, hold +0.040 ns | `tile_signoff_pass`, `top_back_end` |
 | Pixel interval | at most 17 cycles | 17 | testbench `workload`, `tile_signoff_pass` |
 | Level of the diagonal chain | at most 14 cycles | 13 | testbench `latency`, `tile_signoff_pass` |
 | Tile outline | square at 58% starting utilization | 846.72 um, 57.8% | `tile_signoff` |
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um | `top_trial_placement` |
 | Top global route | no overflow | 0 after regions for the input side | `top_global_route` |
 | Cells, estimated | 16,000 a tile, 16,000 in the top | 26,508 a tile, 17,638 in the top (synthesis) | `trial-synthesis` (miss) |
-| Static IR drop | 1.5% per level | tile 0.09% fed over its Metal5 pins; top 0.37% | `tile_signoff_pass`, `top_signoff` |
-| DRC and LVS | clean | tile clean; top LVS clean, 48 pSD area markers (miss) | `tile_signoff_pass`, `top_signoff` |
+| Static IR drop | 1.5% per level | tile 0.09% fed over its Metal5 pins; top 0.32% fed over its TopMetal1 straps | `tile_signoff_pass`, `top_back_end` |
+| DRC and LVS | clean | both levels clean (density rules not run) | `tile_signoff_pass`, `top_back_end` |
 | Full-load power, one tile | | 42.05 mW (workload run, typical corner) | `tile_signoff_pass` |
 | Idle and quarter-load power | at most 15% and 40% of full load | 7.0% and 31.0% of 152.2 mW (top's share estimated from its placed netlist) | `own_checks` |
 | Flops behind clock gates | at least 90% | 93.4% over the design, 92.6% in a tile | `own_checks` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 76.7% and 75% (listed, see `signoff/pending`) | CI, commit 801b135 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 80% and 75% (miss, listed in `signoff/pending`) | `top_back_end` |
 
 ## Building and testing
 
