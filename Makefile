@@ -225,12 +225,15 @@ unit-test:
 schedule-check:
 	$(PYTHON) scripts/tile_schedule.py --check rtl/tile_schedule_pkg.sv
 
-# Sign-off of the function at both levels: lock, design, testbench and mutants
+# Sign-off of the function at both levels: lock, design, testbench, mutants
+# and coverage
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
 function-top:
-	signoff run signoff/sunflower_pca.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-top
+	signoff run signoff/sunflower_pca.toml --only $(FUNCTION_CHECKS) -j 4 --out build/ci/signoff-top
 
 function-tile:
-	signoff run signoff/rotation_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-tile
+	signoff run signoff/rotation_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out build/ci/signoff-tile
 
 # Early sign-off of the top on its placed database
 top-early: $(TOP)/stamps/05_place
@@ -251,11 +254,12 @@ signoff:
 	scripts/ci_steps build/signoff-logs $(SIGNOFF_STEPS)
 
 # Continuous integration; .ci/run calls this, the README's test command
-CI_STEPS := schedule-check model-check unit-test function-top function-tile ci-flow tile-early \
-  tile-check top-place top-early top-check
+# Three lanes run side by side: the top's function, the tile's function, and
+# the own checks with the flow through placement at both levels.
+CI_FLOW_STEPS := schedule-check model-check unit-test ci-flow tile-early tile-check top-place top-early top-check
 
 ci:
-	scripts/ci_steps build/ci/logs $(CI_STEPS)
+	scripts/ci_lanes build/ci/logs function-top function-tile "$(CI_FLOW_STEPS)"
 
 # Top layout
 include flow/top/top.mk
