@@ -45,7 +45,7 @@ TOP_NETLIST := $(TOP)/synth/synth.v
 # Constraints
 TILE_SDC ?= constraints/rotation_tile_func.sdc
 TOP_SDC ?= constraints/sunflower_pca_func.sdc
-COMMON_SCRIPTS := $(wildcard flow/common/*.tcl)
+COMMON_SCRIPTS := $(addprefix flow/common/,kit.tcl constraints.tcl stages.tcl lef.tcl tracks.tcl)
 
 # A layout stage, run once its inputs change
 # $(call stage,FOLDER,NAME,SCRIPT,INPUTS,ENVIRONMENT)
@@ -90,13 +90,13 @@ $(TILE)/stamps/01_floorplan: $(TILE)/stamps/synth FORCE
 	@$(call stage,$(TILE),01_floorplan,flow/tile/floorplan.tcl,$(TILE_NETLIST) $(TILE_SDC),$(TILE_ENV))
 
 $(TILE)/stamps/02_scan: $(TILE)/stamps/01_floorplan FORCE
-	@$(call stage,$(TILE),02_scan,flow/tile/scan.tcl,$(TILE)/01_floorplan.odb $(TILE_SDC),$(TILE_ENV) SCAN_STEP=swap)
+	@$(call stage,$(TILE),02_scan,flow/common/scan_swap.tcl,$(TILE)/01_floorplan.odb,$(TILE_ENV))
 
 $(TILE)/stamps/03_pdn: $(TILE)/stamps/02_scan FORCE
 	@$(call stage,$(TILE),03_pdn,flow/tile/pdn.tcl,$(TILE)/02_scan.odb $(TILE_SDC),$(TILE_ENV))
 
 $(TILE)/stamps/04_stitch: $(TILE)/stamps/03_pdn FORCE
-	@$(call stage,$(TILE),04_stitch,flow/tile/scan.tcl,$(TILE)/03_pdn.odb $(TILE_SDC),$(TILE_ENV) SCAN_STEP=stitch)
+	@$(call stage,$(TILE),04_stitch,flow/tile/scan.tcl,$(TILE)/03_pdn.odb $(TILE_SDC),$(TILE_ENV))
 
 $(TILE)/stamps/05_place: $(TILE)/stamps/04_stitch FORCE
 	@$(call stage,$(TILE),05_place,flow/tile/place.tcl,$(TILE)/04_stitch.odb $(TILE_SDC),$(TILE_ENV))
@@ -114,10 +114,10 @@ $(TILE)/stamps/09_route: $(TILE)/stamps/08_global FORCE
 	@$(call stage,$(TILE),09_route,flow/tile/route.tcl,$(TILE)/08_global.odb $(TILE_SDC),$(TILE_ENV) ROUTE_STEP=detail)
 
 $(TILE)/stamps/10_fill: $(TILE)/stamps/09_route FORCE
-	@$(call stage,$(TILE),10_fill,flow/tile/fill.tcl,$(TILE)/09_route.odb,$(TILE_ENV))
+	@$(call stage,$(TILE),10_fill,flow/common/fill.tcl,$(TILE)/09_route.odb,$(TILE_ENV))
 
 $(TILE)/stamps/11_eco: $(TILE)/stamps/10_fill FORCE
-	@$(call stage,$(TILE),11_eco,flow/tile/eco.tcl,$(TILE)/10_fill.odb $(TILE_SDC),$(TILE_ENV))
+	@$(call stage,$(TILE),11_eco,flow/common/eco.tcl,$(TILE)/10_fill.odb $(TILE_SDC),$(TILE_ENV) ROUTING_TOP_LAYER=Metal4)
 
 # Final database
 # An ECO round runs only when sign-off finds something left to mend; set

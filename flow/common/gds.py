@@ -1,4 +1,4 @@
-# GDS of a routed level: its DEF streamed over the kit's cell layouts
+# GDS of a routed level: its DEF streamed over the layouts of its cells and macros
 import os
 import sys
 
@@ -7,9 +7,13 @@ import klayout.db as db
 def_file, gds_file = sys.argv[1:3]
 
 # Cell layouts
+# At the top, the tile's GDS carries its own copies of the kit's cells, which
+# are the same as the kit's, so a cell already read keeps its first layout.
 cells = db.Layout()
+first_wins = db.LoadLayoutOptions()
+first_wins.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in os.environ["CELL_GDS"].split():
-    cells.read(path)
+    cells.read(path, first_wins)
 
 # DEF reader
 # The LEF files are named with full paths, so the vias don't depend on the
@@ -30,11 +34,9 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # Every placed cell needs its layout
-empty = sorted(
-    cell.name
-    for cell in layout.each_cell()
-    if cell.cell_index() != top.cell_index() and cell.is_empty()
-)
+# Only the cells placed in the level are checked, since the kit's SRAM
+# layouts hold a few empty cells of their own.
+empty = sorted({inst.cell.name for inst in top.each_inst() if inst.cell.is_empty()})
 if empty:
     sys.exit(f"{def_file}: no layout for {', '.join(empty)}")
 

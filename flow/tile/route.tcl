@@ -7,6 +7,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 }
 source flow/common/kit.tcl
 source flow/common/constraints.tcl
+source flow/common/stages.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -52,59 +53,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/08_global_congestion.rpt
 
   # Repair on the routes
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.1
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/08_global_congestion.rpt
-
-  # Antennas on the routes
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  check_placement -verbose
-  check_antennas
-
-  write_db $::env(BUILD_DIR)/08_global.odb
-  write_def $::env(BUILD_DIR)/08_global.def
-  write_guides $::env(BUILD_DIR)/08_global.guide
-  estimate_parasitics -global_routing
+  repair_routed 08_global 0.1
 } else {
   # Detailed routes
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 \
-    -output_drc $::env(BUILD_DIR)/reports/09_route_drc.rpt -verbose 1
-
-  # Antennas left by the router
-  # Each round of diodes reroutes their nets, so it runs only where the
-  # router's own cure left something.
-  if {[check_antennas -report_file $::env(BUILD_DIR)/reports/09_route_antenna.rpt] > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 \
-      -output_drc $::env(BUILD_DIR)/reports/09_route_drc.rpt -verbose 1
-    check_antennas -report_file $::env(BUILD_DIR)/reports/09_route_antenna.rpt
-  }
+  route_details 09_route Metal4
   check_placement -verbose
-
-  write_db $::env(BUILD_DIR)/09_route.odb
-  write_def $::env(BUILD_DIR)/09_route.def
+  write_stage 09_route
   extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules -for_timing
 }
 
 # Timing
-set stage [expr {$::env(ROUTE_STEP) eq "global" ? "08_global" : "09_route"}]
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner {slow fast} {
-  puts "setup and recovery, $corner corner"
-  report_check_types -scenes $corner -max_delay -recovery
-  puts "hold and removal, $corner corner"
-  report_check_types -scenes $corner -min_delay -removal
-}
-report_check_types -max_fanout -max_slew -max_capacitance -violators \
-  > $::env(BUILD_DIR)/reports/${stage}_electrical.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $::env(BUILD_DIR)/reports/${stage}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  > $::env(BUILD_DIR)/reports/${stage}_hold.rpt
+report_stage [expr {$::env(ROUTE_STEP) eq "global" ? "08_global" : "09_route"}]

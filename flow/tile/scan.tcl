@@ -1,10 +1,6 @@
-# Rotation tile scan: flop swap after the floorplan, chains after a rough placement
+# Rotation tile scan chains, stitched by location after a rough placement
 
-if {$::env(SCAN_STEP) eq "swap"} {
-  read_db $::env(BUILD_DIR)/01_floorplan.odb
-} else {
-  read_db $::env(BUILD_DIR)/03_pdn.odb
-}
+read_db $::env(BUILD_DIR)/03_pdn.odb
 source flow/common/kit.tcl
 source flow/common/constraints.tcl
 read_constraints $::env(SDC)
@@ -12,109 +8,71 @@ read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-if {$::env(SCAN_STEP) eq "swap"} {
-  # Mux-D flops
-  # scan_replace crashes on this kit once the power grid is built, so the
-  # kit's scan twins go in here by hand, ahead of the grid. Each keeps the
-  # name of the flop it replaces, and its scan input stays open until the
-  # chains are stitched.
-  set twins {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-  }
-  set scan_enable [[$block findBTerm scan_en] getNet]
-  set swapped 0
-  foreach flop [$block getInsts] {
-    set master [[$flop getMaster] getName]
-    if {![dict exists $twins $master]} {
-      continue
-    }
-    set name [$flop getName]
-    set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name.scan]
-    foreach iterm [$flop getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        [$twin findITerm [[$iterm getMTerm] getName]] connect $net
-      }
-    }
-    [$twin findITerm SCE] connect $scan_enable
-    odb::dbInst_destroy $flop
-    $twin rename $name
-    incr swapped
-  }
-  puts "scan flops: $swapped"
+# Rough placement
+global_placement
 
-  write_db $::env(BUILD_DIR)/02_scan.odb
-  write_def $::env(BUILD_DIR)/02_scan.def
-} else {
-  # Rough placement
-  global_placement
-
-  # Chain order
-  # The flops are taken in strips of four rows from the north edge, where the
-  # scan pins are, in a serpentine, and cut into four runs of equal length.
-  set top [[$block getCoreArea] yMax]
-  set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-  set keyed {}
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set band [expr {($top - [$box yMin]) / $strip}]
-    lappend keyed [list $band [expr {$band % 2 ? $x : -$x}] $inst]
+# Chain order
+# The flops are taken in strips of four rows from the north edge, where the
+# scan pins are, in a serpentine, and cut into four runs of equal length.
+set top [[$block getCoreArea] yMax]
+set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set keyed {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
   }
-  set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-  set chains 4
-  set count [llength $flops]
-  if {$count < $chains} {
-    error "only $count scan flops for $chains chains"
-  }
-
-  # Stitching
-  # scan_in[c] feeds the first flop of chain c and each flop's Q the next one's
-  # scan input. The port buffer of scan_out[c], which the RTL ties low, takes
-  # the last flop's Q instead, and the tie cell left without loads goes.
-  set ties {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $port connect $previous
-    }
-    foreach flop [lrange $flops $first $last] {
-      [$flop findITerm SCD] connect $previous
-      set output [$flop findITerm Q]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$flop getName].scan_q"]
-        $output connect $previous
-      }
-    }
-    set buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
-    set master [[$buffer getMaster] getName]
-    if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
-      error "scan_out\[$chain\] is driven by $master, not by a buffer"
-    }
-    set input [$buffer getFirstInput]
-    lappend ties [$input getNet]
-    $input disconnect
-    $input connect $previous
-    puts "scan chain $chain: [expr {$last - $first + 1}] flops"
-  }
-  foreach net [lsort -unique $ties] {
-    if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
-      odb::dbInst_destroy [[$net getFirstOutput] getInst]
-      odb::dbNet_destroy $net
-    }
-  }
-
-  write_db $::env(BUILD_DIR)/04_stitch.odb
-  write_def $::env(BUILD_DIR)/04_stitch.def
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set band [expr {($top - [$box yMin]) / $strip}]
+  lappend keyed [list $band [expr {$band % 2 ? $x : -$x}] $inst]
 }
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+set chains 4
+set count [llength $flops]
+if {$count < $chains} {
+  error "only $count scan flops for $chains chains"
+}
+
+# Stitching
+# scan_in[c] feeds the first flop of chain c and each flop's Q the next one's
+# scan input. The port buffer of scan_out[c], which the RTL ties low, takes
+# the last flop's Q instead, and the tie cell left without loads goes.
+set ties {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $previous
+  }
+  foreach flop [lrange $flops $first $last] {
+    [$flop findITerm SCD] connect $previous
+    set output [$flop findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName].scan_q"]
+      $output connect $previous
+    }
+  }
+  set buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+  set master [[$buffer getMaster] getName]
+  if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
+    error "scan_out\[$chain\] is driven by $master, not by a buffer"
+  }
+  set input [$buffer getFirstInput]
+  lappend ties [$input getNet]
+  $input disconnect
+  $input connect $previous
+  puts "scan chain $chain: [expr {$last - $first + 1}] flops"
+}
+foreach net [lsort -unique $ties] {
+  if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+write_db $::env(BUILD_DIR)/04_stitch.odb
+write_def $::env(BUILD_DIR)/04_stitch.def

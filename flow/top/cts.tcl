@@ -2,9 +2,8 @@
 
 read_db $::env(BUILD_DIR)/06_groute.odb
 source flow/common/kit.tcl
-read_liberty -corner slow $::env(TILE_LIB_SLOW)
-read_liberty -corner fast $::env(TILE_LIB_FAST)
 source flow/common/constraints.tcl
+source flow/common/stages.tcl
 read_constraints $::env(SDC)
 
 file mkdir $::env(BUILD_DIR)/reports
@@ -34,46 +33,14 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # Repair at both corners
-# Hold is repaired with both libraries loaded, so that the slow corner's
-# hold into the SRAMs (about 1 ns) is covered as well as the fast one's. A
-# margin of 0.1 ns is kept for the routed wires and the extraction at
-# sign-off.
+# The slow corner's hold into the SRAMs (about 1 ns) is the largest. A margin
+# of 0.1 ns is kept for the routed wires and the extraction at sign-off.
+repair_placed 0.1
+
+write_stage 07_cts
+
+# Timing and limits
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement -verbose
-
-write_db $::env(BUILD_DIR)/07_cts.odb
-write_def $::env(BUILD_DIR)/07_cts.def
-
-# Limits
-# The tree builder can leave a small clock net without buffers, and the
-# kit's fanout limit of 8 then fails on it; stop here rather than at sign-off.
-estimate_parasitics -placement
-report_check_types -max_fanout -max_slew -max_capacitance -violators \
-  > $::env(BUILD_DIR)/reports/07_cts_electrical.rpt
-set report [open $::env(BUILD_DIR)/reports/07_cts_electrical.rpt]
-set electrical [string trim [read $report]]
-close $report
-if {[string match "*fanout*" $electrical]} {
-  error "fanout limit broken after the tree:\n$electrical"
-}
-
-# Timing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner {slow fast} {
-  puts "setup and recovery, $corner corner"
-  report_check_types -scenes $corner -max_delay -recovery
-  puts "hold and removal, $corner corner"
-  report_check_types -scenes $corner -min_delay -removal
-}
+report_stage 07_cts
+stop_on_fanout 07_cts
 report_clock_skew
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $::env(BUILD_DIR)/reports/07_cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  > $::env(BUILD_DIR)/reports/07_cts_hold.rpt

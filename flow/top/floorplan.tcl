@@ -3,8 +3,6 @@
 source flow/common/lef.tcl
 read_lef $::env(TILE_LEF)
 source flow/common/kit.tcl
-read_liberty -corner slow $::env(TILE_LIB_SLOW)
-read_liberty -corner fast $::env(TILE_LIB_FAST)
 source flow/common/constraints.tcl
 read_verilog $::env(NETLIST)
 link_design sunflower_pca

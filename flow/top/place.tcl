@@ -2,8 +2,6 @@
 
 read_db $::env(BUILD_DIR)/04_stitch.odb
 source flow/common/kit.tcl
-read_liberty -corner slow $::env(TILE_LIB_SLOW)
-read_liberty -corner fast $::env(TILE_LIB_FAST)
 source flow/common/constraints.tcl
 read_constraints $::env(SDC)
 

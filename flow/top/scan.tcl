@@ -1,60 +1,12 @@
-# Top level scan: flop swap after the floorplan, chains after a rough placement
+# Top level scan chains, stitched by location after a rough placement
 
-if {$::env(SCAN_STEP) eq "swap"} {
-  read_db $::env(BUILD_DIR)/01_floorplan.odb
-} else {
-  read_db $::env(BUILD_DIR)/03_pdn.odb
-}
+read_db $::env(BUILD_DIR)/03_pdn.odb
 source flow/common/kit.tcl
-read_liberty -corner slow $::env(TILE_LIB_SLOW)
-read_liberty -corner fast $::env(TILE_LIB_FAST)
 source flow/common/constraints.tcl
 read_constraints $::env(SDC)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-if {$::env(SCAN_STEP) eq "swap"} {
-  # Mux-D flops
-  # scan_replace crashes on this kit once the power grid is built, so the
-  # kit's scan twins go in by hand, ahead of the grid. Each keeps the name of
-  # the flop it replaces, and its scan input stays open until stitching.
-  set twins {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-  }
-  set scan_enable [[$block findBTerm scan_en] getNet]
-  set swapped 0
-  foreach flop [$block getInsts] {
-    set master [[$flop getMaster] getName]
-    if {![dict exists $twins $master]} {
-      continue
-    }
-    set name [$flop getName]
-    set group [$flop getGroup]
-    set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name.scan]
-    if {$group ne "NULL"} {
-      $group addInst $twin
-    }
-    foreach iterm [$flop getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        [$twin findITerm [[$iterm getMTerm] getName]] connect $net
-      }
-    }
-    [$twin findITerm SCE] connect $scan_enable
-    odb::dbInst_destroy $flop
-    $twin rename $name
-    incr swapped
-  }
-  puts "scan flops: $swapped"
-
-  write_db $::env(BUILD_DIR)/02_scan.odb
-  write_def $::env(BUILD_DIR)/02_scan.def
-  exit
-}
 
 # Rough placement
 set_routing_layers -signal Metal2-Metal5

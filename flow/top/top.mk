@@ -2,13 +2,13 @@
 
 TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE=1 \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" KIT_DIR=$(KIT_DIR) \
-  LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)" \
-  TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef TILE_LIB_SLOW=$(TILE_HANDOFF)/rotation_tile_slow.lib \
-  TILE_LIB_FAST=$(TILE_HANDOFF)/rotation_tile_fast.lib
+  LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" \
+  LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(TILE_HANDOFF)/rotation_tile_fast.lib" \
+  TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef
 TOP_VIEWS := $(TILE_HANDOFF)/rotation_tile.lef $(TILE_HANDOFF)/rotation_tile_slow.lib $(TILE_HANDOFF)/rotation_tile_fast.lib
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl
 
-.PHONY: top-floorplan top-place top-groute top-cts top-global top-route top-final top-gds top-pictures top-check
+.PHONY: top-floorplan top-place top-groute top-cts top-global top-route top-final top-eco top-gds top-pictures top-check
 
 top-floorplan: $(TOP)/stamps/01_floorplan
 top-place: $(TOP)/stamps/05_place
@@ -17,6 +17,7 @@ top-cts: $(TOP)/stamps/07_cts
 top-global: $(TOP)/stamps/08_global
 top-route: $(TOP)/stamps/09_route
 top-final: $(TOP)/stamps/final
+top-eco: $(TOP)/stamps/11_eco
 top-gds: $(TOP)/stamps/gds
 
 # Stages
@@ -24,13 +25,13 @@ $(TOP)/stamps/01_floorplan: $(TOP)/stamps/synth tile-views FORCE
 	@$(call stage,$(TOP),01_floorplan,flow/top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_ENV))
 
 $(TOP)/stamps/02_scan: $(TOP)/stamps/01_floorplan FORCE
-	@$(call stage,$(TOP),02_scan,flow/top/scan.tcl,$(TOP)/01_floorplan.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) SCAN_STEP=swap)
+	@$(call stage,$(TOP),02_scan,flow/common/scan_swap.tcl,$(TOP)/01_floorplan.odb,$(TOP_ENV))
 
 $(TOP)/stamps/03_pdn: $(TOP)/stamps/02_scan FORCE
 	@$(call stage,$(TOP),03_pdn,flow/top/pdn.tcl,$(TOP)/02_scan.odb,$(TOP_ENV))
 
 $(TOP)/stamps/04_stitch: $(TOP)/stamps/03_pdn FORCE
-	@$(call stage,$(TOP),04_stitch,flow/top/scan.tcl,$(TOP)/03_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) SCAN_STEP=stitch)
+	@$(call stage,$(TOP),04_stitch,flow/top/scan.tcl,$(TOP)/03_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/05_place: $(TOP)/stamps/04_stitch FORCE
 	@$(call stage,$(TOP),05_place,flow/top/place.tcl,$(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
@@ -48,9 +49,14 @@ $(TOP)/stamps/09_route: $(TOP)/stamps/08_global FORCE
 	@$(call stage,$(TOP),09_route,flow/top/route.tcl,$(TOP)/08_global.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTE_STEP=detail)
 
 $(TOP)/stamps/10_fill: $(TOP)/stamps/09_route FORCE
-	@$(call stage,$(TOP),10_fill,flow/top/fill.tcl,$(TOP)/09_route.odb,$(TOP_ENV))
+	@$(call stage,$(TOP),10_fill,flow/common/fill.tcl,$(TOP)/09_route.odb,$(TOP_ENV))
+
+$(TOP)/stamps/11_eco: $(TOP)/stamps/10_fill FORCE
+	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,$(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5)
 
 # Final database
+# As at the tile, set TOP_FINAL=11_eco when sign-off finds something left to
+# mend.
 TOP_FINAL ?= 10_fill
 
 $(TOP)/stamps/final: $(TOP)/stamps/$(TOP_FINAL) FORCE
@@ -63,10 +69,10 @@ $(TOP)/stamps/final: $(TOP)/stamps/$(TOP_FINAL) FORCE
 TOP_LAYOUTS := $(CELL_GDS) $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) $(TILE)/final.gds
 
 $(TOP)/stamps/gds: $(TOP)/stamps/final $(TILE)/stamps/gds FORCE
-	@scripts/stamp $@ $(TOP)/logs/gds.log flow/top/gds.py $(TOP)/final.def $(TOP_LAYOUTS) -- $(TOP)/final.gds -- \
+	@scripts/stamp $@ $(TOP)/logs/gds.log flow/common/gds.py $(TOP)/final.def $(TOP_LAYOUTS) -- $(TOP)/final.gds -- \
 	  env CELL_GDS="$(TOP_LAYOUTS)" TECH_LEF=$(TECH_LEF) \
 	  CELL_LEF="$(CELL_LEF) $(SRAM_LEFS) $(abspath $(TILE_HANDOFF)/rotation_tile.lef)" LAYER_MAP=$(LAYER_MAP) \
-	  $(GDS_PYTHON) flow/top/gds.py $(TOP)/final.def $(TOP)/final.gds
+	  $(GDS_PYTHON) flow/common/gds.py $(TOP)/final.def $(TOP)/final.gds
 
 # Pictures of the placed top and of its congestion
 top-pictures: $(TOP)/stamps/05_place

@@ -1,4 +1,4 @@
-# Top level fill
+# Fill of a routed level
 
 read_db $::env(BUILD_DIR)/09_route.odb
 file mkdir $::env(BUILD_DIR)/reports

@@ -1,8 +1,16 @@
-# Rotation tile ECO round on the routed and filled database
+# ECO round on a routed and filled level
 
 read_db $::env(BUILD_DIR)/10_fill.odb
 source flow/common/kit.tcl
 source flow/common/constraints.tcl
+source flow/common/stages.tcl
+
+# Constraints against the tree
+# At the top, a first timing update on the constraints as they stand before
+# the tree puts the timer's note on the tiles' tied strap pins into the log,
+# not into the strict reading that follows.
+read_constraints $::env(SDC)
+report_worst_slack -max
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -34,6 +42,7 @@ remove_fillers
 set before [net_pins $block]
 
 # Repair
+set_routing_layers -signal Metal2-$::env(ROUTING_TOP_LAYER) -clock Metal2-$::env(ROUTING_TOP_LAYER)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
@@ -56,31 +65,15 @@ dict for {name pins} [net_pins $block] {
 }
 puts "nets routed again: $rerouted"
 global_route -end_incremental
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 \
-  -output_drc $::env(BUILD_DIR)/reports/11_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(BUILD_DIR)/reports/11_eco_antenna.rpt
+route_details 11_eco $::env(ROUTING_TOP_LAYER)
 
 # Fill again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $::env(BUILD_DIR)/11_eco.odb
-write_def $::env(BUILD_DIR)/11_eco.def
+write_stage 11_eco
 
 # Timing
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules -for_timing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner {slow fast} {
-  puts "setup and recovery, $corner corner"
-  report_check_types -scenes $corner -max_delay -recovery
-  puts "hold and removal, $corner corner"
-  report_check_types -scenes $corner -min_delay -removal
-}
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $::env(BUILD_DIR)/reports/11_eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  > $::env(BUILD_DIR)/reports/11_eco_hold.rpt
+report_stage 11_eco
