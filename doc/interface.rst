@@ -434,7 +434,8 @@ Handshake
    For a read, ``reg_rdata`` is valid from the edge at which
    ``reg_ack`` rises until ``reg_ack`` falls. For a write it has no defined
    value.
-3. The processor drops ``reg_req``, and may then change the other inputs.
+3. The processor drops ``reg_req``, and may change the other inputs from then
+   on.
 4. ``reg_ack`` falls. The processor raises ``reg_req`` again only after it
    has seen ``reg_ack`` low.
 
@@ -540,6 +541,11 @@ Where requests meet
    * - EIGEN write while a commit is pending
      - ``reg_ack`` is held until the commit has been taken, then the write
        goes into the pending set
+   * - register-port reset with an EIGEN write held behind a commit, and
+       ``reg_req`` falling at about the cycle in which the commit is taken
+     - The order is free. The write goes into the pending set once, or is
+       dropped. Inputs that change after ``reg_req`` has fallen are never
+       taken for it.
    * - EIGEN read while a commit is pending
      - carried out at once, returns the pending entry
    * - STATUS write 1 to clear and a new framing error in the same cycle

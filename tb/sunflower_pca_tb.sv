@@ -12,6 +12,10 @@ module sunflower_pca_tb;
   localparam int ACCESS_BOUND = 8;
   localparam int READY_BOUND = 4;
 
+  // A commit made while a block runs is taken in slot 3 of the interval after the block's last pixel,
+  // 1,067 cycles after the block's first score beat at full rate.
+  localparam int COMMIT_CYCLE = BLOCK_CYCLES - 21;
+
   localparam logic [7:0] CONTROL = 8'h40;
   localparam logic [7:0] STATUS = 8'h41;
   localparam logic [7:0] BLOCKS = 8'h42;
@@ -1062,6 +1066,55 @@ module sunflower_pca_tb;
       final_checks();
     endtask
 
+    // A held eigenvector write whose request falls, in a register-port reset, near the cycle in which its
+    // commit is taken. The write may go in or be dropped, but the inputs that the processor sets after
+    // the fall must not be taken for it.
+    task withdraw_near_commit(int offset);
+      longint began;
+      logic [15:0] previous;
+      logic [15:0] requested;
+      logic [31:0] data;
+
+      push_block(source.block(DATA_RANDOM));
+      wait_started(blocks_started + 1, "block under a withdrawn write");
+      began = start_cycle[score_queue[0].number];
+      commit();
+      previous = pending_set[2][12];
+      requested = 16'(source.word());
+
+      @(negedge reg_clk);
+      #2ps;
+      drive_reg_addr = 8'h2c;
+      drive_reg_we = 1'b1;
+      drive_reg_wdata = 32'(requested);
+      drive_reg_req = 1'b1;
+      -> drive_update;
+      while (cycle < began + COMMIT_CYCLE + offset)
+        @(negedge clk);
+      #2ps;
+      if (reg_ack !== 1'b0)
+        fail("an eigenvector write was acknowledged while the commit was pending");
+      drive_reg_rst_n = 1'b0;
+      drive_reg_req = 1'b0;
+      -> drive_update;
+      #1ns;
+      drive_reg_addr = 8'h2d;
+      drive_reg_wdata = 32'(~requested);
+      -> drive_update;
+      repeat (5) @(posedge reg_clk);
+      #1ns;
+      drive_reg_rst_n = 1'b1;
+      -> drive_update;
+
+      check_read(8'h2d, 32'(pending_set[2][13]), '1, $sformatf("entry beside a write withdrawn at offset %0d", offset));
+      register_read(8'h2c, data);
+      if (data === 32'(requested))
+        written(8'h2c, data);
+      else if (data !== 32'(previous))
+        fail($sformatf("write withdrawn at offset %0d left %h, neither the old %h nor the requested %h", offset, data,
+                       previous, requested));
+    endtask
+
     // Register-port reset
     task test_reg_reset();
       logic [31:0] data;
@@ -1113,11 +1166,15 @@ module sunflower_pca_tb;
         fail("a block was lost across the register-port reset");
 
       // Held write dropped by the reset
+      // A short block sets framing_error first, so that a STATUS write made from the inputs that follow
+      // the dropped request would show.
+      push_beats(source.block(DATA_RANDOM), 0, 9, 1'b1);
       register_write(8'h12, 32'h00000777);
       push_block(source.block(DATA_RANDOM));
       wait_started(blocks_started + 1, "block under a pending commit");
       commit();
-      check_read(STATUS, COMMIT_PENDING, COMMIT_PENDING, "commit pending before the held write");
+      check_read(STATUS, COMMIT_PENDING | FRAMING_ERROR, COMMIT_PENDING | FRAMING_ERROR,
+                 "commit pending before the held write");
       @(negedge reg_clk);
       #2ps;
       drive_reg_addr = 8'h12;
@@ -1134,14 +1191,28 @@ module sunflower_pca_tb;
       drive_reg_rst_n = 1'b0;
       drive_reg_req = 1'b0;
       -> drive_update;
+
+      // The processor may change the other inputs once reg_req is low, and the synchronized request
+      // is still high for a few clk cycles then.
+      #1ns;
+      drive_reg_addr = STATUS;
+      drive_reg_wdata = FRAMING_ERROR;
+      -> drive_update;
       repeat (5) @(posedge reg_clk);
       #1ns;
       drive_reg_rst_n = 1'b1;
       -> drive_update;
       check_read(8'h12, 32'h00000777, '1, "held write dropped by the register-port reset");
+      check_status("no access made from the inputs after the dropped request");
       push_block(source.block(DATA_RANDOM));
       wait_idle("blocks after the dropped write", 4 * BLOCK_CYCLES);
       check_read(8'h12, 32'h00000777, '1, "dropped write still absent after the commit");
+
+      // Withdrawn around the commit
+      // A trial every second cycle, so that one still meets the commit if its latency moves by a few cycles.
+      for (int offset = -3; offset <= 1; offset += 2)
+        withdraw_near_commit(offset);
+      wait_idle("blocks under withdrawn writes", 4 * BLOCK_CYCLES);
       final_checks();
     endtask
 
