@@ -57,7 +57,7 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
   ci-flow tile-check model-check unit-test schedule-check function-top \
   function-tile top-early ci signoff signoff-tile signoff-top clean-tile FORCE
 
-all: top-gds
+all: top-gds top-views
 
 ci-flow: tile-place tile-equivalence
 
@@ -247,8 +247,8 @@ signoff-tile: tile-gds tile-views
 signoff-top: top-gds
 	signoff run signoff/sunflower_pca.toml -j 4
 
-SIGNOFF_STEPS := tile-gds tile-views top-gds signoff-tile signoff-top check-gating check-xreset \
-  check-scan-tile check-scan-top check-power
+SIGNOFF_STEPS := tile-gds tile-views top-gds top-views signoff-tile signoff-top check-gating check-xreset \
+  check-scan-tile check-scan-top check-power check-flat-timing
 
 signoff:
 	scripts/ci_steps build/signoff-logs $(SIGNOFF_STEPS)

@@ -2,13 +2,13 @@
 
 CHECK_DIR := build/checks
 
-.PHONY: check-gating check-xreset check-scan-tile check-scan-top check-power
+.PHONY: check-gating check-xreset check-scan-tile check-scan-top check-power check-flat-timing
 
-# Clock-gate share
-GATING_TILE_NETLIST ?= $(TILE)/05_place.v
-GATING_TOP_NETLIST ?= $(TOP)/05_place.v
+# Clock-gate share, on the final netlists
+GATING_TILE_NETLIST ?= $(TILE_HANDOFF)/rotation_tile.v
+GATING_TOP_NETLIST ?= $(TOP_HANDOFF)/sunflower_pca.v
 
-check-gating: $(TILE)/stamps/05_place $(TOP)/stamps/05_place
+check-gating: $(TILE)/stamps/handoff_slow $(TOP)/stamps/views_slow
 	@mkdir -p $(CHECK_DIR)
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
 	  LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
@@ -25,22 +25,22 @@ check-xreset:
 	timeout 900 $(call sim_run,xreset_tb,$(XRESET_FILES),$(CHECK_DIR)/xreset.log) || { tail -n 20 $(CHECK_DIR)/xreset.log; false; }
 	@grep '^XRESET PASS' $(CHECK_DIR)/xreset.log
 
-# Scan shift through every chain
+# Scan shift through every chain of the final netlists
 # The chains' lengths come from tracing the netlist; the shift bench checks
 # that every chain takes exactly that many cycles.
-SCAN_TILE_NETLIST ?= $(TILE)/05_place.v
-SCAN_TOP_NETLIST ?= $(TOP)/05_place.v
+SCAN_TILE_NETLIST ?= $(TILE_HANDOFF)/rotation_tile.v
+SCAN_TOP_NETLIST ?= $(TOP_HANDOFF)/sunflower_pca.v
 SCAN_CHAIN_LENGTHS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LIBS="$(CELL_LIB_SLOW)" \
   openroad -no_splash -threads 1 -exit scripts/scan_chains.tcl
 
-$(CHECK_DIR)/scan_tile/chains.args: $(SCAN_TILE_NETLIST) scripts/scan_chains.tcl | $(TILE)/stamps/05_place
+$(CHECK_DIR)/scan_tile/chains.args: $(SCAN_TILE_NETLIST) scripts/scan_chains.tcl | $(TILE)/stamps/handoff_slow
 	@mkdir -p $(dir $@)
 	MACRO_LEFS= NETLIST=$(SCAN_TILE_NETLIST) DESIGN=rotation_tile CHAINS=4 TILE_CHAINS= OUTPUT=$@ \
 	  $(SCAN_CHAIN_LENGTHS) > $(dir $@)chains.log 2>&1 || { rm -f $@; tail -n 5 $(dir $@)chains.log; false; }
 	grep '^chain' $(dir $@)chains.log
 
 $(CHECK_DIR)/scan_top/chains.args: $(SCAN_TOP_NETLIST) $(CHECK_DIR)/scan_tile/chains.args scripts/scan_chains.tcl \
-  | $(TOP)/stamps/05_place
+  | $(TOP)/stamps/views_slow
 	@mkdir -p $(dir $@)
 	MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" NETLIST=$(SCAN_TOP_NETLIST) DESIGN=sunflower_pca \
 	  CHAINS=20 TILE_CHAINS=$(CHECK_DIR)/scan_tile/chains.args OUTPUT=$@ \
@@ -60,28 +60,29 @@ check-scan-top: $(CHECK_DIR)/scan_top/chains.args
 	@grep '^SCAN PASS' $(CHECK_DIR)/scan_top/shift.log
 
 # Standard-cell power at the slow corner over the bench's windows
-# The bench runs on the placed top's netlist with the routed tile in each tile
+# The bench runs on the final top netlist with the routed tile in each tile
 # instance, from a random start as in silicon, once whole to find its window
 # and once more up to the window's end for the activity. The simulator counts
 # the stop at the end as a failure, so that run is judged by where it stopped
-# and by the bench's own messages. The tiles are timed with their extracted
-# parasitics, the top with wires estimated from placement and an ideal clock.
+# and by the bench's own messages. Both levels are timed with their built
+# clock trees and extracted parasitics.
 POWER_RUNS := workload quarter idle
 POWER_DIR := $(CHECK_DIR)/power
-POWER_TOP_NETLIST ?= $(TOP)/05_place.v
-POWER_TOP_DEF ?= $(TOP)/05_place.def
+POWER_TOP_NETLIST ?= $(TOP_HANDOFF)/sunflower_pca.v
+POWER_TOP_SPEF ?= $(TOP_HANDOFF)/sunflower_pca_slow.spef
 POWER_TILE_NETLIST ?= $(TILE_HANDOFF)/rotation_tile.v
 POWER_TILE_SPEF ?= $(TILE_HANDOFF)/rotation_tile_slow.spef
 POWER_BENCH := $(filter tb/%,$(shell cat tb/bench.f))
 POWER_SIM_FILES = $(POWER_BENCH) $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS)
-POWER_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) KIT_DIR=$(KIT_DIR) SAIF_SCOPE=sunflower_pca_tb/dut
+POWER_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SAIF_SCOPE=sunflower_pca_tb/dut
 POWER_TILE_ENV = LEVEL=tile MACRO_LEFS= LIBS="$(CELL_LIB_SLOW)" NETLIST=$(POWER_TILE_NETLIST) \
   SDC=$(TILE_SDC) SPEF=$(POWER_TILE_SPEF)
 POWER_TOP_ENV = LEVEL=top MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" \
-  LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" DEF=$(POWER_TOP_DEF) SDC=$(TOP_SDC)
+  LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" NETLIST=$(POWER_TOP_NETLIST) \
+  SDC=$(TOP_SDC) SPEF=$(POWER_TOP_SPEF)
 
-$(POWER_DIR)/%.power: $(POWER_SIM_FILES) $(POWER_TOP_DEF) $(POWER_TILE_SPEF) scripts/power.tcl tools/tools.mk \
-  | $(TILE)/stamps/handoff_slow $(TOP)/stamps/05_place
+$(POWER_DIR)/%.power: $(POWER_SIM_FILES) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF) scripts/power.tcl tools/tools.mk \
+  | $(TILE)/stamps/handoff_slow $(TOP)/stamps/views_slow
 	@mkdir -p $(POWER_DIR)
 	timeout 1800 $(call sim_gates,sunflower_pca_tb,$(POWER_SIM_FILES) +test=$*,$(POWER_DIR)/$*.log) \
 	  || { tail -n 5 $(POWER_DIR)/$*.log; false; }
@@ -104,3 +105,35 @@ $(POWER_DIR)/%.power: $(POWER_SIM_FILES) $(POWER_TOP_DEF) $(POWER_TILE_SPEF) scr
 
 check-power: $(POWER_RUNS:%=$(POWER_DIR)/%.power)
 	tclsh scripts/power_figures.tcl $^ | tee $(POWER_DIR)/figures.log
+
+# Flat timing across the hierarchy
+# Each mode and corner is timed in sessions of its own: the tile alone, the
+# top on the tile's models, and the top with the routed tile's netlist and
+# parasitics in every tile instance. Every session runs, and the summary
+# then sets them side by side.
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+FLAT_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
+
+# $(call flat_session,MODE,CORNER,SCOPE)
+flat_session = env SCOPE=$(3) MODE=$(1) CORNER=$(2) LIBS="$(FLAT_LIBS_$(2))" \
+  SDC=constraints/$(if $(filter tile,$(3)),rotation_tile,sunflower_pca)_$(1).sdc \
+  TILE_NETLIST=$(TILE_HANDOFF)/rotation_tile.v TILE_SPEF=$(TILE_HANDOFF)/rotation_tile_$(2).spef \
+  TILE_LIB=$(TILE_HANDOFF)/rotation_tile_$(2).lib \
+  TOP_NETLIST=$(TOP_HANDOFF)/sunflower_pca.v TOP_SPEF=$(TOP_HANDOFF)/sunflower_pca_$(2).spef \
+  BASELINES="$(if $(filter flat,$(3)),$(FLAT_DIR)/$(1)_$(2)_tile.txt $(FLAT_DIR)/$(1)_$(2)_top.txt)" \
+  OUTPUT=$(FLAT_DIR)/$(1)_$(2)_$(3).txt timeout 900 $(PNR_CMD) scripts/flat_timing.tcl \
+  > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 5 $(FLAT_DIR)/$(1)_$(2)_$(3).log; failed=1; };
+
+check-flat-timing: $(FLAT_CORNERS:%=$(TOP)/stamps/views_%) $(FLAT_CORNERS:%=$(TILE)/stamps/handoff_%)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.txt
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach scope,tile top flat, \
+	  $(call flat_session,$(mode),$(corner),$(scope))))) \
+	grep -h '^\(tile\|top\|flat\) \|^FAIL' $(FLAT_DIR)/*.log || true; \
+	SCOPE=summary tclsh scripts/flat_timing.tcl $(FLAT_DIR) | tee $(FLAT_DIR)/summary.log; \
+	test $$failed = 0
+	@grep -q '^FLAT TIMING PASS' $(FLAT_DIR)/summary.log

@@ -12,21 +12,30 @@ foreach library $::env(LIBS) {
   read_liberty $library
 }
 
-# Routed tile with its extracted parasitics, once for each of its instances,
-# or the placed top with estimated wires and an ideal clock
+# Final netlist of one level with its built tree and extracted parasitics,
+# the tile once for each of its instances
+read_verilog $::env(NETLIST)
 if {$level eq "tile"} {
-  read_verilog $::env(NETLIST)
   link_design rotation_tile
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
   set instances {u_tile0 u_tile1 u_tile2 u_tile3}
 } else {
-  read_def $::env(DEF)
-  read_sdc $::env(SDC)
-  source $::env(KIT_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  link_design sunflower_pca
   set instances {{}}
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# Every driver must have its parasitics.
+utl::teeStringBegin
+report_parasitic_annotation
+set log [utl::teeStringEnd]
+if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
+  error "unread annotation report"
+}
+if {$unannotated || $partial} {
+  error "$::env(SPEF): $unannotated drivers without parasitics and $partial with only a part"
 }
 
 # Net activity of the window, by instance path

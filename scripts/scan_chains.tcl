@@ -28,8 +28,9 @@ if {$::env(TILE_CHAINS) ne ""} {
 }
 
 # The next scan input on a net: a flop's scan data pin, a latch's D pin, a
-# tile's scan_in pin or the chain's own scan_out port, found through buffers
-# and inverters. Returns the kind, the object and the inverters passed.
+# tile's scan_in pin or the chain's own scan_out port, found through buffers,
+# hold delay cells and inverters. Returns the kind, the object and the
+# inverters passed.
 proc next_stage {net end} {
   set queue [list $net 0]
   set seen {}
@@ -60,7 +61,7 @@ proc next_stage {net end} {
       if {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
         return [list latch $iterm $inversions]
       }
-      if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master -> kind]} {
         set passed [expr {$inversions + ($kind eq "inv")}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {

@@ -8,7 +8,8 @@ TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE
 TOP_VIEWS := $(TILE_HANDOFF)/rotation_tile.lef $(TILE_HANDOFF)/rotation_tile_slow.lib $(TILE_HANDOFF)/rotation_tile_fast.lib
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl
 
-.PHONY: top-floorplan top-place top-groute top-cts top-global top-route top-final top-eco top-gds top-pictures top-check
+.PHONY: top-floorplan top-place top-groute top-cts top-global top-route top-final top-eco top-gds top-pictures \
+  top-check top-views
 
 top-floorplan: $(TOP)/stamps/01_floorplan
 top-place: $(TOP)/stamps/05_place
@@ -73,6 +74,36 @@ $(TOP)/stamps/gds: $(TOP)/stamps/final $(TILE)/stamps/gds FORCE
 	  env CELL_GDS="$(TOP_LAYOUTS)" TECH_LEF=$(TECH_LEF) \
 	  CELL_LEF="$(CELL_LEF) $(SRAM_LEFS) $(abspath $(TILE_HANDOFF)/rotation_tile.lef)" LAYER_MAP=$(LAYER_MAP) \
 	  $(GDS_PYTHON) flow/common/gds.py $(TOP)/final.def $(TOP)/final.gds
+
+# Top views for chip integration
+# Each corner is written in a session of its own, from the constraints
+# without driving cells, with the tile's and memories' models of that corner.
+TOP_HANDOFF := $(TOP)/handoff
+SRAM_LIBS_TYPICAL := $(SRAMS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
+TOP_VIEW_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib
+TOP_VIEW_LIBS_typical := $(CELL_LIB_TYPICAL) $(SRAM_LIBS_TYPICAL) $(TILE_HANDOFF)/rotation_tile_typical.lib
+TOP_VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(TILE_HANDOFF)/rotation_tile_fast.lib
+TOP_VIEW_ONCE := $(addprefix $(TOP_HANDOFF)/sunflower_pca,.lef .v .sdc)
+TOP_VIEW_CORNERS := slow typical fast
+
+top-views: $(TOP)/stamps/views_check
+
+$(TOP_HANDOFF)/views.sdc: $(TOP_SDC) FORCE
+	@mkdir -p $(TOP_HANDOFF)
+	@grep -v '^set_driving_cell' $(TOP_SDC) > $@
+
+$(TOP)/stamps/views_%: $(TOP)/stamps/final $(TILE)/stamps/handoff_% $(TOP_HANDOFF)/views.sdc FORCE
+	@scripts/stamp $@ $(TOP)/logs/views_$*.log flow/top/views.tcl flow/common/constraints.tcl \
+	  $(TOP)/final.odb $(TOP_HANDOFF)/views.sdc $(TOP_VIEW_LIBS_$*) -- \
+	  $(TOP_HANDOFF)/sunflower_pca_$*.lib $(TOP_HANDOFF)/sunflower_pca_$*.spef $(if $(filter slow,$*),$(TOP_VIEW_ONCE)) -- \
+	  env VIEW_STEP=write BUILD_DIR=$(TOP) VIEW_DIR=$(TOP_HANDOFF) CORNER=$* LIBS="$(TOP_VIEW_LIBS_$*)" \
+	  KIT_DIR=$(KIT_DIR) SCAN_PINS_FREE=1 SDC=$(TOP_HANDOFF)/views.sdc $(PNR_CMD) flow/top/views.tcl
+
+# The check reads every view back, so it follows all three corners.
+$(TOP)/stamps/views_check: $(TOP_VIEW_CORNERS:%=$(TOP)/stamps/views_%) FORCE
+	@scripts/stamp $@ $(TOP)/logs/views_check.log flow/top/views.tcl $(TOP_VIEW_ONCE) \
+	  $(TOP_VIEW_CORNERS:%=$(TOP_HANDOFF)/sunflower_pca_%.lib) -- -- \
+	  env VIEW_STEP=check VIEW_DIR=$(TOP_HANDOFF) LEFS="$(TECH_LEF) $(CELL_LEF)" $(PNR_CMD) flow/top/views.tcl
 
 # Pictures of the placed top and of its congestion
 top-pictures: $(TOP)/stamps/05_place
