@@ -424,9 +424,12 @@ the input port register as it arrives. A later rotation picks pair s up one
 cycle before its micro stage s: from the input port register when it starts at
 V_i + 3, from a one-cycle delayed copy of that register at V_i + 4, and from
 the row's word in the direction store from V_i + 5 on. The store is written
-from the delayed copy and keeps one 16-bit word per row (rows 0 to 14, since
-row 15 has no rotation). The next pixel's row i overwrites the word 17 cycles
-later, and rule 3 keeps the starts within V_i + 19 to stay clear of that.
+from the delayed copy and keeps one 16-bit word for each row that a rotation
+of some tile reads from it. In the table that is rows 0 to 10: the rotations
+of rows 11 to 14 all start by V_i + 4, and row 15 has no rotation, so those
+rows keep no word (the package's STORE_READ, which the generator's check
+recomputes). The next pixel's row i overwrites the word 17 cycles later, and
+rule 3 keeps the starts within V_i + 19 to stay clear of that.
 
 The largest pixel age in a table is 11 (row 15 is vectored at 195 = 11 x 17 +
 8), which sets the depth of the flag history.

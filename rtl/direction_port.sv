@@ -73,47 +73,53 @@ module direction_port #(
   end
 
   // Direction store
+  // Rows that no rotation reads from the store (STORE_READ) keep no word,
+  // since every tile takes their pairs from the input or delayed register.
   logic [15:0] word [ROWS + 1];
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic row_enable;
-    logic row_enable_q;
-    logic row_clock;
-    logic [15:0] value;
+    if (STORE_READ[r]) begin : g_stored
+      logic row_enable;
+      logic row_enable_q;
+      logic row_clock;
+      logic [15:0] value;
 
-    always_comb begin
-      row_enable = 1'b0;
-      for (int s = 0; s < LANES; s++) begin
-        if (in_valid_q[s] && STORE_ROW[slot_next][s] == 4'(r)) begin
-          row_enable = 1'b1;
+      always_comb begin
+        row_enable = 1'b0;
+        for (int s = 0; s < LANES; s++) begin
+          if (in_valid_q[s] && STORE_ROW[slot_next][s] == 4'(r)) begin
+            row_enable = 1'b1;
+          end
         end
       end
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        row_enable_q <= 1'b0;
-      end else begin
-        row_enable_q <= row_enable;
-      end
-    end
-
-    clock_gate u_clock_gate (
-      .clk         (tree_clk),
-      .enable      (row_enable_q),
-      .test_enable (scan_en),
-      .gated_clk   (row_clock)
-    );
-
-    always_ff @(posedge row_clock) begin
-      for (int s = 0; s < LANES; s++) begin
-        if (delayed_valid_q[s] && STORE_ROW[slot][s] == 4'(r)) begin
-          value[2 * s +: 2] <= delayed_bits_q[2 * s +: 2];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          row_enable_q <= 1'b0;
+        end else begin
+          row_enable_q <= row_enable;
         end
       end
-    end
 
-    assign word[r] = value;
+      clock_gate u_clock_gate (
+        .clk         (tree_clk),
+        .enable      (row_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        for (int s = 0; s < LANES; s++) begin
+          if (delayed_valid_q[s] && STORE_ROW[slot][s] == 4'(r)) begin
+            value[2 * s +: 2] <= delayed_bits_q[2 * s +: 2];
+          end
+        end
+      end
+
+      assign word[r] = value;
+    end else begin : g_unread
+      assign word[r] = '0;
+    end
   end
 
   // Row 15 is never rotated, so it has no word

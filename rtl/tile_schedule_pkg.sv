@@ -158,6 +158,9 @@ package tile_schedule_pkg;
     '{4'd14, 4'd10, 4'd6, 4'd2, 4'd15, 4'd11, 4'd7, 4'd3}
   };
 
+  // Rows whose word the rotations of some tile read from the direction store
+  localparam logic [14:0] STORE_READ = 15'b000011111111111;
+
   // Unit that writes each factor bank entry
   localparam int ENTRY_UNIT [4][34] = '{
     '{0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 0, 1, 0, 1, 1, 1, 1, 1, 1, 1, 1},

@@ -248,6 +248,16 @@ def build():
     return table
 
 
+def store_reads(tiles):
+    rows = set()
+    for tile in tiles:
+        for slot in tile["slots"]:
+            for op in slot:
+                if op["active"] and not op["vectoring"] and not op["live"] and op["direction_source"] == STORE:
+                    rows.add(op["row"])
+    return rows
+
+
 def idle_operation():
     return dict(active=0, vectoring=0, live=0, direction_source=0, age=0, row=0, column=0,
                 x_source=0, x_index=0, x_destination=0)
@@ -359,8 +369,13 @@ def package_text(table):
     for slot in range(PERIOD):
         values = ", ".join(literal(4, store_row(slot, lane)) for lane in range(LANES))
         lines.append(f"    '{{{values}}}" + ("," if slot < PERIOD - 1 else ""))
+    read = store_reads(table["tiles"])
+    bits = "".join("1" if row in read else "0" for row in reversed(range(BANDS - 1)))
     lines += [
         "  };",
+        "",
+        "  // Rows whose word the rotations of some tile read from the direction store",
+        f"  localparam logic [{BANDS - 2}:0] STORE_READ = {BANDS - 1}'b{bits};",
         "",
         "  // Unit that writes each factor bank entry",
         "  localparam int ENTRY_UNIT [4][34] = '{",
@@ -408,6 +423,10 @@ def parse_package(text):
     samples = [[number(v) for v in leaf.split(",")] for leaf in re.findall(r"'\{([^{}]*)\}", block("SAMPLE_STAGING"))]
     owners = [[number(v) for v in leaf.split(",")] for leaf in re.findall(r"'\{([^{}]*)\}", block("ENTRY_UNIT"))]
     table["store_row"] = [[number(v) for v in leaf.split(",")] for leaf in re.findall(r"'\{([^{}]*)\}", block("STORE_ROW"))]
+    found = re.search(rf"localparam logic \[{BANDS - 2}:0\] STORE_READ = {BANDS - 1}'b([01]{{{BANDS - 1}}});", text)
+    if not found:
+        raise ValueError("STORE_READ not found")
+    table["store_read"] = {row for row, bit in enumerate(reversed(found.group(1))) if bit == "1"}
     for tile in range(TILES):
         first = tile * period * units
         slots = [operations[first + s * units: first + (s + 1) * units] for s in range(period)]
@@ -580,6 +599,11 @@ def check(table):
         if written != (BANDS - 1) * LANES:
             fault(f"direction store: {written} lane writes per interval, needs {(BANDS - 1) * LANES}")
 
+    # Only rows that some rotation reads from the store keep a word
+    read = store_reads(table["tiles"])
+    if table["store_read"] != read:
+        fault(f"direction store: rows {sorted(table['store_read'])} keep a word, rotations read {sorted(read)}")
+
     # Drain
     for tile, written in enumerate(arrivals):
         for phase in range(ARBITER_TURN):
@@ -629,7 +653,8 @@ def table_text(table):
         "each direction pair straight from the direction input register as the pair arrives. Later",
         "rotations take the pair from the input register (3 cycles), from its delayed copy (4 cycles)",
         "or from the row's word in the direction store (5 cycles or more). The store keeps one word per",
-        "row, which the next pixel overwrites 17 cycles later.",
+        "row that some rotation reads from it, which the next pixel overwrites 17 cycles later. Rows",
+        f"{', '.join(str(r) for r in sorted(set(range(BANDS - 1)) - table['store_read']))} are never read from the store in any tile, so they keep no word.",
         "",
         "The direction bus takes one cycle from a tile's output register through the top's OR to",
         "every tile's input register. A vectoring started at time t shows pair s in its tile's output",
