@@ -55,7 +55,7 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
 .PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
   tile-final tile-eco tile-gds tile-views tile-abstract tile-picture tile-equivalence tile-early \
   ci-flow tile-check model-check unit-test schedule-check function-top \
-  function-tile top-early ci signoff signoff-tile signoff-top clean-tile FORCE
+  function-tile top-early ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
 
 all: top-gds top-views
 
@@ -239,6 +239,30 @@ function-tile:
 top-early: $(TOP)/stamps/05_place
 	signoff run signoff/sunflower_pca.toml --early $(TOP)/05_place.def --out build/ci/early-top
 
+# Feed points of both grids for the static drop, from the final layouts
+# The files that sign-off includes are committed; make feed-points fails when
+# the layouts now give other points, and make update-feed-points rewrites
+# them.
+FEEDS_DIR := build/feeds
+FEED_POINTS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+  TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef TILE_DEF=$(TILE)/final.def TOP_DEF=$(TOP)/final.def \
+  TILE_FEEDS=$(FEEDS_DIR)/rotation_tile.feeds.toml TOP_FEEDS=$(FEEDS_DIR)/sunflower_pca.feeds.toml \
+  openroad -no_splash -threads 1 -exit scripts/feed_points.tcl > $(FEEDS_DIR)/feed_points.log 2>&1 \
+  || { tail -n 5 $(FEEDS_DIR)/feed_points.log; false; }
+
+feed-points: $(TILE)/stamps/final $(TOP)/stamps/final
+	@mkdir -p $(FEEDS_DIR)
+	@rm -f $(FEEDS_DIR)/*.toml
+	$(FEED_POINTS)
+	cmp $(FEEDS_DIR)/rotation_tile.feeds.toml signoff/rotation_tile.feeds.toml
+	cmp $(FEEDS_DIR)/sunflower_pca.feeds.toml signoff/sunflower_pca.feeds.toml
+
+update-feed-points: $(TILE)/stamps/final $(TOP)/stamps/final
+	@mkdir -p $(FEEDS_DIR)
+	@rm -f $(FEEDS_DIR)/*.toml
+	$(FEED_POINTS)
+	cp $(FEEDS_DIR)/rotation_tile.feeds.toml $(FEEDS_DIR)/sunflower_pca.feeds.toml signoff/
+
 # Whole sign-off of every level from the sources, the tile first, then the top,
 # and the own checks; every step runs and the count of failures ends it
 signoff-tile: tile-gds tile-views
@@ -247,7 +271,7 @@ signoff-tile: tile-gds tile-views
 signoff-top: top-gds
 	signoff run signoff/sunflower_pca.toml -j 4
 
-SIGNOFF_STEPS := tile-gds tile-views top-gds top-views signoff-tile signoff-top check-gating check-xreset \
+SIGNOFF_STEPS := tile-gds tile-views top-gds top-views feed-points signoff-tile signoff-top check-gating check-xreset \
   check-scan-tile check-scan-top check-power check-flat-timing
 
 signoff:

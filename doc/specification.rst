@@ -808,33 +808,138 @@ starting 58%.
 Power grid
 ==========
 
-A tile has Metal1 rails, sparse vertical Metal4 straps and horizontal Metal5
-straps, and the Metal5 straps are its supply pins. The top has Metal1 rails
-in its rows, horizontal Metal5 straps over the SRAMs to reach their
-vertical Metal4 pins (VDD!, VDDARRAY! and VSS!, with VDDARRAY! on VDD), and
-vertical TopMetal1 straps over the whole die except the keep-out. TopMetal1
-joins the tiles' Metal5 pins where the two cross. TopMetal2 belongs to the
-chip.
+A tile has Metal1 rails, vertical Metal4 straps every 60.48 um and horizontal
+Metal5 straps every 30.24 um, and the Metal5 straps are its supply pins. The
+top has Metal1 rails in its rows, horizontal Metal5 straps over the SRAMs to
+reach their vertical Metal4 pins (VDD!, VDDARRAY! and VSS!, with VDDARRAY! on
+VDD), and vertical TopMetal1 straps 4 um wide over the whole die except the
+keep-out, one of each net every 75.6 um. Over each tile a TopVia1 array joins
+every TopMetal1 strap to each Metal5 pin of its net that it crosses. TopMetal2
+belongs to the chip.
 
-The static drops of the two levels add, so the 3% per rail is shared out:
+Feed points
+-----------
+
+The static drops of the two levels add, so the 3% per rail is shared out
+equally. Each level's drop is computed with the supply held only where the
+level above connects to it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 14 66
 
    * - Level
      - Limit
      - Feed points
    * - ``rotation_tile``
-     - 1.5% (16.2 mV)
-     - its Metal5 pins where the top's TopMetal1 straps cross them
+     - 1.5%
+     - the TopVia1 arrays that the top places over a tile, 297 on each net
+       (27 Metal5 pins, each crossed by 11 TopMetal1 straps of its net)
    * - ``sunflower_pca``
-     - 1.5% (16.2 mV)
-     - its TopMetal1 straps where the chip's TopMetal2 grid crosses them
+     - 1.5%
+     - its TopMetal1 straps where the chip's TopMetal2 straps cross them,
+       317 on VDD and 330 on VSS
 
-The drops are computed at the slow corner (1.08 V) with the power of the
-full-load run. Until chip integration gives its TopMetal2 grid, the top's run
-records the strap pitch it assumed.
+``scripts/feed_points.tcl`` finds these points in the routed layouts of both
+levels, and ``make update-feed-points`` writes them into
+``signoff/rotation_tile.feeds.toml`` and ``signoff/sunflower_pca.feeds.toml``,
+which the two sign-off configurations include. ``make feed-points``, a step
+of ``make signoff``, fails when the layouts give other points than the
+committed files, for example after a change of either grid or of the tiles'
+size or placement.
+
+The tiles are mirrored, so the TopMetal1 straps cross them at two different
+sets of places. The Metal5 pins of ``u_tile0`` and ``u_tile2`` reach up to
+65.1 um beyond their last via, those of ``u_tile1`` and ``u_tile3`` 63.9 um.
+The tile is analysed with the vias of ``u_tile0``, the wider spread.
+
+TopMetal2 at chip integration
+-----------------------------
+
+The top's drop rests on this TopMetal2 grid, which the chip must provide or
+better:
+
+- horizontal VDD and VSS straps in pairs across the block's whole width,
+  kept out of the keep-out, which blocks all layers;
+- at most 200 um from one pair to the next, with the outermost pairs at most
+  100 um inside the block's south and north edges;
+- a TopVia2 array on every crossing of a TopMetal2 strap with a TopMetal1
+  strap of the same net.
+
+A pair every 150 to 200 um is usual for the top metal of a chip around a
+block of about 2 mm, and it leaves most of TopMetal2 to the chip's own
+wiring. We analyse the coarsest case that the rule allows: pairs every 200 um
+from 100 um above the south edge, one more pair 100 um below the north edge,
+and the two straps of a pair 15 um apart. A finer grid only adds feed points.
+The drop in the chip's own grid and in the TopVia2 arrays belongs to the
+chip, so each crossing is taken as an ideal source of 4 um square on the
+TopMetal1 strap.
+
+Results
+-------
+
+The sign-off command computes power and drop at the typical corner (1.20 V,
+25 C), with the activity of the full-load run, so the shares below are of
+1.20 V and the limit of a level is 18 mV. The figures come from ``signoff run
+signoff/NAME.toml --only power,ir -j 4`` with the feed points included, on the
+routed layouts that the flow of commit 75801a3 built (the flow of commit
+1e80a4c gives the same DEF files). Each tile counts in the top with the
+42.05 mW of its own run.
+The column "all pins" comes from the whole sign-off runs ``tile_signoff_pass``
+and ``top_back_end``, which fed each grid over all of its supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 18 18 38
+
+   * - Level
+     - Rail
+     - All pins
+     - Feed points
+     - Worst cell (um)
+   * - ``rotation_tile``
+     - VDD
+     - 0.092% (1.10 mV)
+     - 0.098% (1.18 mV)
+     - ``clkbuf_leaf_0__00021_`` (21.6, 551.4)
+   * - ``rotation_tile``
+     - VSS
+     - 0.080% (0.96 mV)
+     - 0.085% (1.02 mV)
+     - ``_29383_`` (693.7, 184.9)
+   * - ``sunflower_pca``
+     - VDD
+     - 0.317% (3.80 mV)
+     - 0.321% (3.86 mV)
+     - ``u_projector._09935_`` (48.6, 1054.9)
+   * - ``sunflower_pca``
+     - VSS
+     - 0.227% (2.72 mV)
+     - 0.228% (2.73 mV)
+     - ``clkbuf_4_1_0_clk`` (1227.3, 1572.2)
+   * - both levels
+     - VDD
+     -
+     - 0.419% (5.04 mV)
+     - against 3%
+   * - both levels
+     - VSS
+     -
+     - 0.312% (3.75 mV)
+     - against 3%
+
+The real feed points add at most 0.1 mV to any cell of a tile and 0.3 mV in
+the top, so both levels keep a wide margin. Most of the drop lies in the via
+stacks that take the supply down to the Metal1 rails. In the top these have a
+single cut on each of Via1 to Via4, and the worst stack carries 46 uA, about
+0.9 mV a level. A tile's stacks from Metal4 have four cuts a level.
+
+The same runs with ``corner = "slow_1p08V_125C"`` in ``[power]`` (35.46 mW a
+tile, 158.0 mW in all) give 0.099% on VDD and 0.086% on VSS in the tile,
+0.334% and 0.239% in the top, and 0.434% and 0.325% for both levels, so the
+shares hardly depend on the corner. The sheet resistances are the technology
+LEF's, with no allowance for 125 C. Even 40% more resistance would leave the
+sum of the levels under 0.7%.
 
 Timing
 ======

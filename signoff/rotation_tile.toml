@@ -1,4 +1,4 @@
-include = "signoff/rotation_tile.limits.toml"
+include = ["signoff/rotation_tile.limits.toml", "signoff/rotation_tile.feeds.toml"]
 design = "designs/rotation_tile.json"
 
 [files]
@@ -70,8 +70,11 @@ output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# Activity for power: the sustained full-load run, over whole blocks
+# Activity for power: the sustained full-load run, over whole blocks, at the
+# slow corner where the specification's power and drop targets stand. The
+# feed points of the drop come from the included feeds file.
 [power]
+corner = "slow_1p08V_125C"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"

@@ -1,4 +1,4 @@
-include = "signoff/sunflower_pca.limits.toml"
+include = ["signoff/sunflower_pca.limits.toml", "signoff/sunflower_pca.feeds.toml"]
 design = "design.json"
 
 [files]
@@ -34,8 +34,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# Activity for power: the sustained full-load run, over whole blocks
+# Activity for power: the sustained full-load run, over whole blocks, at the
+# slow corner where the specification's power and drop targets stand. The
+# feed points of the drop come from the included feeds file.
 [power]
+corner = "slow_1p08V_125C"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"

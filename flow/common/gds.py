@@ -40,5 +40,8 @@ empty = sorted({inst.cell.name for inst in top.each_inst() if inst.cell.is_empty
 if empty:
     sys.exit(f"{def_file}: no layout for {', '.join(empty)}")
 
-layout.write(gds_file)
+# No time stamps, so that the same layout always gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"wrote {gds_file}: top cell {top.name}, {layout.cells()} cells")
