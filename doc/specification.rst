@@ -756,10 +756,10 @@ the middle of the array to the drain buffers.
 Die size
 --------
 
-The tile is square at 58% starting utilization, so its side follows from the
-cell area A of its synthesized netlist::
+The tile is square at 58% starting utilization, so its core side follows from
+the cell area A of its synthesized netlist::
 
-    T = sqrt(A / 0.58)
+    T = sqrt(A / 0.58) + 2 x 11.34
 
 rounded up to whole rows and sites. West of the keep-out the die has 0.4 W,
 which must hold the core margin m, a 256x64 buffer (784.5 um wide) and its
@@ -776,13 +776,14 @@ their channel, the corridor c and the keep-out::
    * - Quantity
      - Value
      - Source
-   * - tile cell area A (run ``trial-synthesis``)
-     - 393,683 um2
-     - synthesis
+   * - tile cell area A (frozen RTL)
+     - 386,197 um2
+     - synthesis, as the floorplan counts it
    * - tile side T
-     - 846.72 um
-     - from A, a multiple of 3.36 um so that mirrored copies keep their pins
-       on tracks (57.8% at the floorplan)
+     - 840.00 um
+     - the core side sqrt(A / 0.58) = 816.0 um plus two row margins of
+       11.34 um, rounded up to a multiple of 3.36 um so that mirrored copies
+       keep their pins on tracks (57.7% of the rows at the floorplan)
    * - core margin m, halo h
      - 30.24, 40 um
      - chosen
@@ -790,10 +791,10 @@ their channel, the corridor c and the keep-out::
      - 2,138.40 um
      - at least (30.24 + 784.5 + 40) / 0.4 = 2,136.9, rounded up to the grid
    * - die height H
-     - 2,264.22 um
-     - 2m + 2T + 40 + c + W/5 with c = 42.6 um. The keep-out reaches the
-       die edge, so the top margin lies under it, and the corridor between
-       the array and the keep-out measures 72.96 um
+     - 2,249.10 um
+     - 2m + 2T + 40 + c + W/5 with c = 40 um, the core height rounded up
+       to whole rows of 3.78 um. The keep-out reaches the die edge, so the
+       top margin lies under it
 
 The west column beside the array is then W - 2m - (2T + 40) = 344 um wide, and
 the band north of the array holds the two stacked buffers (2 x 118.8 um) with
@@ -1172,3 +1173,32 @@ for:
    * - ``level_latency_cycles``
      - at most 14
      - isolated pixels (``+test=latency``), read from LEVEL_LATENCY
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1e91366 (2026-12-21). The last change before the
+freeze removed the direction-store words of rows 11 to 14, which no rotation
+of any tile reads. It was found while the top's surviving mutants were
+analysed, and it took the tile from 26,508 to 26,121 cells. From the freeze
+on, an RTL change needs a reason from a sign-off report, a review or a
+failing test, and its commit names that reason.
+
+The outlines at the freeze, which the floorplan scripts derive as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Width
+     - Height
+     - Area
+   * - ``rotation_tile``
+     - 840.00 um
+     - 840.00 um
+     - 705,600 um2 (57.7% of the rows at the floorplan)
+   * - ``sunflower_pca``
+     - 2,138.40 um
+     - 2,249.10 um
+     - 4,809,475 um2

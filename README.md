@@ -19,6 +19,10 @@ hardened partition, `rotation_tile`, and four SRAMs.
 gives SIGNOFF OPEN: every check passes except mutants (24 of 30 caught, at
 least 26 needed), which stands in `signoff/pending` with its reasons.
 
+The RTL is frozen at commit 1e91366 (the specification, section RTL freeze):
+from there an RTL change needs a reason from a report, a review or a failing
+test.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
