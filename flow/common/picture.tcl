@@ -2,6 +2,11 @@
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(DEF)
 
 # Cells and the straps of the grid, without the rails under the cells

@@ -105,7 +105,15 @@ $(TOP)/stamps/views_check: $(TOP_VIEW_CORNERS:%=$(TOP)/stamps/views_%) FORCE
 	  $(TOP_VIEW_CORNERS:%=$(TOP_HANDOFF)/sunflower_pca_%.lib) -- -- \
 	  env VIEW_STEP=check VIEW_DIR=$(TOP_HANDOFF) LEFS="$(TECH_LEF) $(CELL_LEF)" $(PNR_CMD) flow/top/views.tcl
 
-# Pictures of the placed top and of its congestion
+# Pictures of the placed and routed top and of its congestion
+top-pictures: doc/images/sunflower_pca_routed.png
+
+doc/images/sunflower_pca_routed.png: $(TOP)/stamps/final
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" IMAGE=$@ WIDTH=480 \
+	  openroad -threads 2 -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
+
 top-pictures: $(TOP)/stamps/05_place
 	mkdir -p doc/images $(TOP)/reports
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/05_place.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
