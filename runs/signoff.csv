@@ -31,16 +31,16 @@ sunflower_pca,bench_quarter_pixel_interval_cycles,68
 sunflower_pca,bench_quarter_to_ns,145661
 sunflower_pca,bench_workload_from_ns,24982.3
 sunflower_pca,bench_workload_to_ns,74059.8
-sunflower_pca,cell_area_um2,477106
-sunflower_pca,core_area_um2,4.5792e+06
-sunflower_pca,die_area_um2,4.84181e+06
+sunflower_pca,cell_area_um2,477356
+sunflower_pca,core_area_um2,4.54778e+06
+sunflower_pca,die_area_um2,4.80948e+06
 sunflower_pca,excepted_endpoints,208
 sunflower_pca,exceptions,14
-sunflower_pca,hold_slack_ns,0.040127
+sunflower_pca,hold_slack_ns,0.033338
 sunflower_pca,max_delays_ns,82.518
 sunflower_pca,period_ns,7.518
-sunflower_pca,power_mw,187.431
-sunflower_pca,setup_slack_ns,0.568233
-sunflower_pca,synth_cells,17742
+sunflower_pca,power_mw,156.104
+sunflower_pca,setup_slack_ns,0.206279
+sunflower_pca,synth_cells,17658
 sunflower_pca,timed_endpoints,21607
-sunflower_pca,wire_length_um,1.91818e+06
+sunflower_pca,wire_length_um,1.93312e+06
