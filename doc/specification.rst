@@ -539,8 +539,10 @@ same, because one unit gives one pixel every 34 cycles and misses the
 customer's throughput of one pixel per 17 cycles, which is also the
 specification's goal for ``bench_pixel_interval_cycles``. One unit also has no
 table with every level at 13 cycles. Three units would be further still from
-16,000. The whole design comes to about 124,000 cells against the 80,000 of the
-customer's requirements, and this stands as a miss. Most of the excess over
+16,000. The whole design came to about 124,000 cells against the 80,000 of the
+customer's requirements, and this stands as a miss. With the frozen RTL a
+tile synthesizes to 26,121 cells and the top to 17,658, about 122,000 in all
+(118,445 without buffers and ties, run ``freeze_signoff``). Most of the excess over
 the estimates is in the tile's operand selection, direction port and store,
 drain FIFO and schedule control.
 
@@ -834,12 +836,13 @@ level above connects to it:
      - Feed points
    * - ``rotation_tile``
      - 1.5%
-     - the TopVia1 arrays that the top places over a tile, 297 on each net
-       (27 Metal5 pins, each crossed by 11 TopMetal1 straps of its net)
+     - the TopVia1 arrays that the top places over a tile: in ``u_tile0``,
+       270 on VDD and 297 on VSS, each where a TopMetal1 strap crosses a
+       Metal5 pin of its net
    * - ``sunflower_pca``
      - 1.5%
      - its TopMetal1 straps where the chip's TopMetal2 straps cross them,
-       317 on VDD and 330 on VSS
+       317 on VDD and 324 on VSS
 
 ``scripts/feed_points.tcl`` finds these points in the routed layouts of both
 levels, and ``make update-feed-points`` writes them into
@@ -850,9 +853,10 @@ committed files, for example after a change of either grid or of the tiles'
 size or placement.
 
 The tiles are mirrored, so the TopMetal1 straps cross them at two different
-sets of places. The Metal5 pins of ``u_tile0`` and ``u_tile2`` reach up to
-65.1 um beyond their last via, those of ``u_tile1`` and ``u_tile3`` 63.9 um.
-The tile is analysed with the vias of ``u_tile0``, the wider spread.
+sets of places. ``u_tile0`` and ``u_tile2`` get 270 VDD arrays, and a point
+of their Metal5 pins lies up to 71.8 um from the nearest one; ``u_tile1`` and
+``u_tile3`` get 297, and 57.2 um. The tile is analysed with the vias of
+``u_tile0``, the sparser set.
 
 TopMetal2 at chip integration
 -----------------------------
@@ -879,68 +883,52 @@ TopMetal1 strap.
 Results
 -------
 
-The sign-off command computes power and drop at the typical corner (1.20 V,
-25 C), with the activity of the full-load run, so the shares below are of
-1.20 V and the limit of a level is 18 mV. The figures come from ``signoff run
-signoff/NAME.toml --only power,ir -j 4`` with the feed points included, on the
-routed layouts that the flow of commit 75801a3 built (the flow of commit
-1e80a4c gives the same DEF files). Each tile counts in the top with the
-42.05 mW of its own run.
-The column "all pins" comes from the whole sign-off runs ``tile_signoff_pass``
-and ``top_back_end``, which fed each grid over all of its supply pins.
+The sign-off configurations compute power and drop at the slow corner
+(1.08 V, 125 C), where the requirements' targets stand, with the activity of
+the full-load run, so a level's limit of 1.5% is 16.2 mV. The figures come
+from the whole sign-off runs of the frozen RTL (``freeze_signoff``), in which
+each tile counts in the top with the 35.02 mW of its own run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 18 18 38
+   :widths: 22 10 26 42
 
    * - Level
      - Rail
-     - All pins
-     - Feed points
+     - Drop
      - Worst cell (um)
    * - ``rotation_tile``
      - VDD
-     - 0.092% (1.10 mV)
-     - 0.098% (1.18 mV)
-     - ``clkbuf_leaf_0__00021_`` (21.6, 551.4)
+     - 0.117% (1.26 mV)
+     - ``g_unit[1].u_unit.g_micro[5].x_q[20]`` (18.8, 566.5)
    * - ``rotation_tile``
      - VSS
-     - 0.080% (0.96 mV)
-     - 0.085% (1.02 mV)
-     - ``_29383_`` (693.7, 184.9)
+     - 0.096% (1.04 mV)
+     - ``_29622_`` (321.7, 616.5)
    * - ``sunflower_pca``
      - VDD
-     - 0.317% (3.80 mV)
-     - 0.321% (3.86 mV)
-     - ``u_projector._09935_`` (48.6, 1054.9)
+     - 0.374% (4.04 mV)
+     - ``clkbuf_leaf_10_clk`` (357.4, 1379.2)
    * - ``sunflower_pca``
      - VSS
-     - 0.227% (2.72 mV)
-     - 0.228% (2.73 mV)
-     - ``clkbuf_4_1_0_clk`` (1227.3, 1572.2)
+     - 0.286% (3.08 mV)
+     - ``load_slew8412`` (375.8, 1376.1)
    * - both levels
      - VDD
-     -
-     - 0.419% (5.04 mV)
+     - 0.491%
      - against 3%
    * - both levels
      - VSS
-     -
-     - 0.312% (3.75 mV)
+     - 0.382%
      - against 3%
 
-The real feed points add at most 0.1 mV to any cell of a tile and 0.3 mV in
-the top, so both levels keep a wide margin. Most of the drop lies in the via
-stacks that take the supply down to the Metal1 rails. In the top these have a
-single cut on each of Via1 to Via4, and the worst stack carries 46 uA, about
-0.9 mV a level. A tile's stacks from Metal4 have four cuts a level.
-
-The same runs with ``corner = "slow_1p08V_125C"`` in ``[power]`` (35.46 mW a
-tile, 158.0 mW in all) give 0.099% on VDD and 0.086% on VSS in the tile,
-0.334% and 0.239% in the top, and 0.434% and 0.325% for both levels, so the
-shares hardly depend on the corner. The sheet resistances are the technology
-LEF's, with no allowance for 125 C. Even 40% more resistance would leave the
-sum of the levels under 0.7%.
+Most of the drop lies in the via stacks that take the supply down to the
+Metal1 rails. In the top these have a single cut on each of Via1 to Via4; a
+tile's stacks from Metal4 have four cuts a level. Run ``feed_points``
+compared the real feed points with feeding every supply pin on the earlier,
+846.72 um tile: they added at most 0.1 mV in a tile and 0.3 mV in the top.
+The sheet resistances are the technology LEF's, with no allowance for 125 C.
+Even 40% more resistance would leave the sum of the levels under 0.7%.
 
 Timing
 ======
@@ -1124,16 +1112,16 @@ Power
 
    * - Target (standard cells, slow corner)
      - Limit
-     - Estimate
+     - Measured (run ``clean_signoff``)
    * - idle power, as a share of full load
      - at most 15%
-     - about 2%
+     - 7.7% (11.64 of 151.68 mW)
    * - quarter-load power, as a share of full load
      - at most 40%
-     - about 28%
+     - 31.5% (47.76 of 151.68 mW)
    * - flops behind clock gates
      - at least 90%
-     - about 95% in a tile
+     - 93.34% (92.55% in a tile, 95.68% in the top)
 
 The three powers come from three runs of the testbench on the final netlists
 of the top and the four tiles with their extracted parasitics, summed over

@@ -33,7 +33,7 @@ Routability-driven placement made the first case worse (85 edges). Both
 attempts were reverted, so the views stay on nominal wires. The boundary
 arcs of the tile are therefore a little optimistic for setup at the slow
 corner and for hold at the fast one; the flat timing run over both levels,
-also on nominal wires, keeps +0.243 ns of hold at the tile ports at the fast
-corner. The crossing is the top's most crowded place, and small changes of
+also on nominal wires, keeps +0.322 ns of hold at the tile ports at the fast
+corner (run ``clean_signoff``). The crossing is the top's most crowded place, and small changes of
 the tile's timing move its congestion; a channel wider than the 40 um that
 the specification allows would relieve it.

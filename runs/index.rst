@@ -101,3 +101,57 @@ file under the name in the first column.
      - 0
      - 0
      - 477,106 um2, 79.3%
+   * - feed_points
+     - 75801a3
+     - power and drop at real feed points, both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 0.098% tile, 0.321% top (VDD)
+   * - corner_views (not taken)
+     - 1e91366
+     - top global route on corner-scaled tile views
+     - 
+     - 
+     - 
+     - 17
+     - 
+     - 
+   * - store_rows
+     - 1e91366
+     - tile and top routed, timing sign-off
+     - +0.431
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - tile 386,062 um2 synthesized, 840.00 um
+   * - freeze_signoff (tile)
+     - a7640bb
+     - tile, whole sign-off, PASS
+     - +0.431
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 460,096 um2, 68.7%
+   * - freeze_signoff (top)
+     - a7640bb
+     - top, whole sign-off, FAIL only on the stale pending row
+     - +0.206
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 477,356 um2, 78.8%
+   * - clean_signoff
+     - 8a19c39
+     - make signoff on a clean clone, both levels PASS, own checks pass
+     - +0.206
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - as freeze_signoff

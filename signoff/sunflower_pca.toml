@@ -1,9 +1,8 @@
 include = ["signoff/sunflower_pca.limits.toml", "signoff/sunflower_pca.feeds.toml"]
 design = "design.json"
 
-# At about 120,000 cells the mutants' proofs of equivalence and the analysis
-# that sets a mutant aside need more than their default time, and under load
-# they ended undecided in some runs and not in others.
+# At about 120,000 cells several of the mutants' proofs of equivalence ended
+# undecided at the default time-outs.
 patience = 3
 
 [files]

@@ -9,15 +9,18 @@ factor leave on two 32-bit AXI4-Streams. The block is hardened on IHP SG13G2
 at 133 MHz as the top level `sunflower_pca`, which holds four instances of one
 hardened partition, `rotation_tile`, and four SRAMs.
 
-<img src="doc/images/rotation_tile_routed.png" width="320" alt="Routed rotation tile">
+<img src="doc/images/sunflower_pca_routed.png" width="320" alt="Routed top level">
 
-*The routed rotation tile, 846.72 um square, pins at its north-east corner
-(run `tile_signoff`, commit f885ab7).*
+*The routed top, 2,138.40 x 2,249.10 um, with the four 840.00 um tiles, the
+SRAMs along the north edge and the process monitor's keep-out between them
+(run `freeze_signoff`, commit a7640bb).*
 
-**Status: not signed off.** The rotation tile signs off (SIGNOFF PASS, run
-`tile_signoff_pass`, commit 3427c20). The top's whole run (`top_back_end`)
-gives SIGNOFF OPEN: every check passes except mutants (24 of 30 caught, at
-least 26 needed), which stands in `signoff/pending` with its reasons.
+**Status: signed off.** On the frozen RTL, `make signoff` on a clean clone
+gave SIGNOFF PASS for `rotation_tile` and `sunflower_pca`, and every own
+check passed (run `clean_signoff`). Two items stay outside that verdict: the
+design is about 122,000 cells against the 80,000 that the requirements
+estimate, and the kit's density rules were not run, since the block carries
+no metal fill.
 
 The RTL is frozen at commit 1e91366 (the specification, section RTL freeze):
 from there an RTL change needs a reason from a report, a review or a failing
@@ -25,21 +28,25 @@ test.
 
 ## Targets and results
 
+Figures from run `freeze_signoff` unless another run is named.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 133 MHz (7.518 ns), setup and hold met | tile: setup +0.591 ns, hold +0.090 ns (fast corner); top: setup +0.568 ns, hold +0.040 ns | `tile_signoff_pass`, `top_back_end` |
-| Pixel interval | at most 17 cycles | 17 | testbench `workload`, `tile_signoff_pass` |
-| Level of the diagonal chain | at most 14 cycles | 13 | testbench `latency`, `tile_signoff_pass` |
-| Tile outline | square at 58% starting utilization | 846.72 um, 57.8% | `tile_signoff` |
-| Channels between tiles | at most 40 um | 39.84 and 39.90 um | `top_trial_placement` |
-| Top global route | no overflow | 0 after regions for the input side | `top_global_route` |
-| Cells, estimated | 16,000 a tile, 16,000 in the top | 26,508 a tile, 17,638 in the top (synthesis) | `trial-synthesis` (miss) |
-| Static IR drop | 1.5% per level | tile 0.09% fed over its Metal5 pins; top 0.32% fed over its TopMetal1 straps | `tile_signoff_pass`, `top_back_end` |
-| DRC and LVS | clean | both levels clean (density rules not run) | `tile_signoff_pass`, `top_back_end` |
-| Full-load power, one tile | | 42.05 mW (workload run, typical corner) | `tile_signoff_pass` |
-| Idle and quarter-load power | at most 15% and 40% of full load | 7.0% and 31.0% of 152.2 mW (top's share estimated from its placed netlist) | `own_checks` |
-| Flops behind clock gates | at least 90% | 93.4% over the design, 92.6% in a tile | `own_checks` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 80% and 75% (miss, listed in `signoff/pending`) | `top_back_end` |
+| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.431 ns setup, +0.094 ns hold (fast); top +0.206 ns, +0.033 ns | |
+| Scan shift, 25 MHz | setup and hold met | tile +13.74 ns, +0.094 ns; top +15.57 ns, +0.033 ns | |
+| Flat timing over both levels | met | setup +0.274 ns (slow), hold +0.061 ns (fast), each tile instance with its own parasitics | `clean_signoff` |
+| Pixel interval | at most 17 cycles | 17 | testbench `workload` |
+| Level of the diagonal chain | at most 14 cycles | 13 | testbench `latency` |
+| Tile outline | square at 58% starting utilization | 840.00 um, 57.7% of the rows | `store_rows` |
+| Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | `clean_signoff` |
+| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 26,121 a tile, 17,658 in the top, about 122,000 in all (synthesis; miss) | `store_rows`, `trial-synthesis` |
+| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.117%, top 0.374% (VDD); 0.491% in all | |
+| DRC, LVS, antennas | clean | both levels clean (density rules not run) | |
+| Power, full load (slow corner) | | tile 35.02 mW; top 156.1 mW with tiles and SRAMs | |
+| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 7.7% and 31.5% of 151.7 mW | `clean_signoff` |
+| Flops behind clock gates | at least 90% | 93.34% over the design, 92.55% in a tile, 95.68% in the top | `clean_signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 97%, 90%; top 90%, 90% | |
+| Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
 
 ## Building and testing
 
@@ -47,21 +54,25 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the schedule table's check, the reference model's typed-in cases, the
-rotation unit's saturation test, the sign-off of the function at both levels
-(testbench and mutants), the tile's flow through placement with its
-equivalence proof, the top through placement, the early sign-off of both
-levels and the floorplan checks, and ends with a count of passed and failed
-steps. Other targets:
+It runs three lanes side by side: the sign-off of the function at the top
+(testbench, mutants and coverage), the same at the tile, and the schedule
+table's check, the reference model's typed-in cases, the rotation unit's
+saturation test, the tile's flow through placement with its equivalence
+proof, the top through placement, the early sign-off of both levels and the
+floorplan checks. It ends with a count of passed and failed steps and took
+12 minutes on a clean clone. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth-tile`, `make synth-top` | netlists under `build/tile/synth`, `build/top/synth` |
 | `make tile-place`, `make tile-groute` | the tile through placement or global route |
-| `make tile-gds`, `make tile-views` | the routed tile's GDS, LEF and Liberty at three corners |
+| `make tile-gds`, `make tile-views` | the routed tile's GDS, and its LEF, netlist, SDC, SPEF and Liberty at three corners under `build/tile/handoff` |
+| `make top-gds`, `make top-views` | the routed top's GDS, and the same views under `build/top/handoff` |
+| `make tile-eco`, `make top-eco` | an ECO round of repair and rerouting on the routed database (`TILE_FINAL=11_eco` or `TOP_FINAL=11_eco` takes it) |
+| `make feed-points`, `make update-feed-points` | the grids' feed points for the static drop, checked against or written to `signoff/*.feeds.toml` |
 | `make top-place`, `make top-groute` | the top through placement or global route |
 | `make tile-picture`, `make top-pictures` | the pictures in `doc/images` |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on the tile and then the top, and the own checks (clock-gate share, four-state reset, scan shift, power figures) |
+| `make signoff` | both levels rebuilt to GDS with their views, the feed points checked, the sign-off command on the tile and then the top, and the own checks (clock-gate share, four-state reset, scan shift through all twenty chains, power figures, flat timing across the hierarchy) |
 
 The build folder `build/` is never committed. Each stage saves its database
 and reruns only when the content of its inputs changes.
@@ -85,7 +96,7 @@ merges the GDS. The flow uses the IHP SG13G2 kit as installed under
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configurations, locked limits, generated feed points and the pending list (empty) |
+| `doc/` | specification (with the floorplan, power grid, timing budgets and RTL freeze), interface, design review, schedule table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | schedule generator, own checks, floorplan check, stage stamps |
