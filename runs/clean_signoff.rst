@@ -40,13 +40,13 @@ Flat timing puts the routed tile's netlist and parasitics into all four tile
 instances of the top's final netlist, one mode and corner a session (slack
 in ns, TNS 0 everywhere):
 
-==========  ===============  ===============  ===============  ===============
-Mode        Flat setup,      Flat hold,       Top on tile      Tile alone,
-            slow             fast             views, s / h     s / h
-==========  ===============  ===============  ===============  ===============
-func        +0.274           +0.061           +0.274 / +0.072  +0.455 / +0.103
-shift       +15.900          +0.061           +15.900 / +0.072 +13.866 / +0.103
-==========  ===============  ===============  ===============  ===============
+==========  ============  ============  ==================  ==================
+Mode        Flat setup,   Flat hold,    Top on tile views,  Tile alone,
+            slow          fast          setup / hold        setup / hold
+==========  ============  ============  ==================  ==================
+func        +0.274        +0.061        +0.274 / +0.072     +0.455 / +0.103
+shift       +15.900       +0.061        +15.900 / +0.072    +13.866 / +0.103
+==========  ============  ============  ==================  ==================
 
 The flat design's worst hold at the fast corner (+0.061 ns) is below the top's
 on the tile's views (+0.072 ns), because the tiles' flops join the mean clock

@@ -97,6 +97,6 @@ merges the GDS. The flow uses the IHP SG13G2 kit as installed under
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits, generated feed points and the pending list (empty) |
-| `doc/` | specification (with the floorplan, power grid, timing budgets and RTL freeze), interface, design review, schedule table |
+| `doc/` | specification (with the floorplan, power grid, timing budgets and RTL freeze), interface, integration notes, design review, schedule table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | schedule generator, own checks, floorplan check, stage stamps |
