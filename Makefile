@@ -53,7 +53,7 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
   -- $(1)/$(2).odb -- env $(5) $(PNR_CMD) $(3)
 
 .PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
-  tile-final tile-eco tile-gds tile-views tile-abstract tile-picture tile-equivalence tile-early \
+  tile-final tile-eco tile-gds tile-views tile-picture tile-equivalence tile-early \
   ci-flow tile-check model-check unit-test schedule-check function-top \
   function-tile top-early ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
 
@@ -137,31 +137,19 @@ $(TILE)/stamps/gds: $(TILE)/stamps/final FORCE
 	  env CELL_GDS=$(CELL_GDS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LAYER_MAP=$(LAYER_MAP) \
 	  $(GDS_PYTHON) flow/common/gds.py $(TILE)/final.def $(TILE)/final.gds
 
-# Tile views for the top
-# Each corner is written in a session of its own, since with several corners
-# loaded every view gets the slow corner's clock to output. The constraints
-# lose their driving cells, which would otherwise count into every arc.
-TILE_VIEW_SOURCE ?= 06_groute
-VIEW_LIBS_slow := $(CELL_LIB_SLOW)
-VIEW_LIBS_typical := $(CELL_LIB_TYPICAL)
-VIEW_LIBS_fast := $(CELL_LIB_FAST)
-
-tile-abstract: $(TILE)/stamps/views_slow $(TILE)/stamps/views_typical $(TILE)/stamps/views_fast
-
+# Constraints of the tile's views
+# The driving cells are left out, since they would count into every arc.
 $(TILE_VIEWS)/views.sdc: $(TILE_SDC) FORCE
 	@mkdir -p $(TILE_VIEWS)
 	@grep -v '^set_driving_cell' $(TILE_SDC) > $@
 
-$(TILE)/stamps/views_%: $(TILE)/stamps/$(TILE_VIEW_SOURCE) $(TILE_VIEWS)/views.sdc FORCE
-	@scripts/stamp $@ $(TILE)/logs/views_$*.log flow/tile/abstract.tcl flow/common/constraints.tcl \
-	  $(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_VIEWS)/views.sdc -- $(TILE_VIEWS)/rotation_tile_$*.lib -- \
-	  env BUILD_DIR=$(TILE) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) CORNER=$* \
-	  LIBS="$(VIEW_LIBS_$*)" KIT_DIR=$(KIT_DIR) SCAN_PINS_FREE=1 \
-	  SDC=$(TILE_VIEWS)/views.sdc $(PNR_CMD) flow/tile/abstract.tcl
-
 # Routed tile views for the top and the hand-off
-# As above, one corner a session, from the constraints without driving cells.
+# Each corner is written in a session of its own, since with several corners
+# loaded every view gets the slow corner's clock to output.
 TILE_HANDOFF := $(TILE)/handoff
+VIEW_LIBS_slow := $(CELL_LIB_SLOW)
+VIEW_LIBS_typical := $(CELL_LIB_TYPICAL)
+VIEW_LIBS_fast := $(CELL_LIB_FAST)
 
 tile-views: $(TILE)/stamps/handoff_slow $(TILE)/stamps/handoff_typical $(TILE)/stamps/handoff_fast
 

@@ -10,3 +10,14 @@ proc read_constraints {file} {
     error "$file: $warning"
   }
 }
+
+# Constraints against a built tree
+# A first timing update, on the constraints as they stand before the tree,
+# puts the timer's note on the top's tied tile strap pins into the log, not
+# into the strict reading that follows.
+proc read_constraints_after_tree {file} {
+  read_constraints $file
+  report_worst_slack -max
+  set ::clock_tree_built 1
+  read_constraints $file
+}

@@ -9,14 +9,7 @@ source flow/common/kit.tcl
 source flow/common/constraints.tcl
 source flow/common/stages.tcl
 
-# Constraints against the tree
-# A first timing update, on the constraints as they stand before the tree,
-# puts the timer's note on the tiles' tied strap pins into the log, not into
-# the strict reading that follows.
-read_constraints $::env(SDC)
-report_worst_slack -max
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_constraints_after_tree $::env(SDC)
 
 set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports

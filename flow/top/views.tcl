@@ -25,15 +25,8 @@ if {$::env(VIEW_STEP) eq "write"} {
     error "$spef: some drivers have no parasitics"
   }
 
-  # Constraints against the tree
-  # A first timing update, before the tree's latencies are read, puts the
-  # timer's note on the tiles' tied strap pins into the log rather than into
-  # the strict reading.
   source flow/common/constraints.tcl
-  read_constraints $::env(SDC)
-  report_worst_slack -max
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
+  read_constraints_after_tree $::env(SDC)
 
   write_timing_model -library_name sunflower_pca_$corner $::env(VIEW_DIR)/sunflower_pca_$corner.lib
   report_worst_slack -max
