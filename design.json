@@ -90,7 +90,7 @@
   },
   "goal": {
     "figure": "bench_pixel_interval_cycles",
-    "claimed": 17
+    "claimed": 34
   },
   "lineage": {
     "kind": "own",

@@ -65,7 +65,7 @@ load_ff = 10.0
 # Throughput and the diagonal chain
 [[goal]]
 figure = "bench_pixel_interval_cycles"
-max = 17
+max = 34                        # one rotation unit a tile, set by the trial synthesis
 
 [[goal]]
 figure = "bench_level_latency_cycles"
