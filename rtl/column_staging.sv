@@ -1,6 +1,7 @@
 // Column staging registers: x values and samples that wait for their operation
 module column_staging #(
-  parameter int UNITS = 2
+  parameter int UNITS = 1,
+  parameter int STAGING = 2
 ) (
   input  logic               clk,
   input  logic               tree_clk,
@@ -16,7 +17,7 @@ module column_staging #(
   input  logic [1:0]         gain_destination [UNITS],
   input  logic signed [23:0] result [UNITS],
 
-  output logic signed [23:0] staged [4][tile_schedule_pkg::STAGING]
+  output logic signed [23:0] staged [4][STAGING]
 );
 
   import tile_schedule_pkg::*;
@@ -31,8 +32,15 @@ module column_staging #(
   end
   assign source_value[UNITS] = sample;
 
+  // A column position keeps only the registers that its table uses
   for (genvar c = 0; c < 4; c++) begin : g_column
-    for (genvar r = 0; r < STAGING; r++) begin : g_register
+    localparam int USED = staging_of(UNITS, c);
+
+    for (genvar r = USED; r < STAGING; r++) begin : g_unused
+      assign staged[c][r] = '0;
+    end
+
+    for (genvar r = 0; r < USED; r++) begin : g_register
       logic                    capture;
       logic [SOURCE_WIDTH-1:0] source;
       logic                    capture_q;
@@ -44,7 +52,7 @@ module column_staging #(
       always_comb begin
         capture = 1'b0;
         source = SOURCE_WIDTH'(UNITS);
-        if (sample_arrival[c] && SAMPLE_STAGING[tile_id][c] == 2'(r + 1)) begin
+        if (sample_arrival[c] && SAMPLE_STAGING[UNITS][tile_id][c] == 2'(r + 1)) begin
           capture = 1'b1;
         end
         for (int u = 0; u < UNITS; u++) begin

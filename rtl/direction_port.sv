@@ -1,17 +1,17 @@
 // Direction bus ports and the direction store. Pairs arrive lane by lane in the
 // input register, and a delayed copy of that register writes them into one word
-// per row, which the next pixel overwrites 17 cycles later. Each unit takes the
+// per row, which the next pixel overwrites a pixel interval later. Each unit takes the
 // pair for its next micro stage from the input register, the delayed copy or
 // the store.
 module direction_port #(
-  parameter int UNITS = 2
+  parameter int UNITS = 1
 ) (
   input  logic             clk,
   input  logic             tree_clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [4:0]       slot,
-  input  logic [4:0]       slot_next,
+  input  logic [5:0]       slot,
+  input  logic [5:0]       slot_next,
 
   input  logic [7:0]       dir_in_valid,
   input  logic [15:0]      dir_in_bits,
@@ -68,7 +68,7 @@ module direction_port #(
   // Lane 0 must carry the row that the store table gives it a cycle later
   always_ff @(posedge clk) begin
     if (rst_n & in_valid_q[0]) begin
-      assert (in_row_q == STORE_ROW[slot_next][0]);
+      assert (in_row_q == STORE_ROW[UNITS][slot_next][0]);
     end
   end
 
@@ -78,7 +78,7 @@ module direction_port #(
   logic [15:0] word [ROWS + 1];
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    if (STORE_READ[r]) begin : g_stored
+    if (STORE_READ[UNITS][r]) begin : g_stored
       logic row_enable;
       logic row_enable_q;
       logic row_clock;
@@ -87,7 +87,7 @@ module direction_port #(
       always_comb begin
         row_enable = 1'b0;
         for (int s = 0; s < LANES; s++) begin
-          if (in_valid_q[s] && STORE_ROW[slot_next][s] == 4'(r)) begin
+          if (in_valid_q[s] && STORE_ROW[UNITS][slot_next][s] == 4'(r)) begin
             row_enable = 1'b1;
           end
         end
@@ -110,7 +110,7 @@ module direction_port #(
 
       always_ff @(posedge row_clock) begin
         for (int s = 0; s < LANES; s++) begin
-          if (delayed_valid_q[s] && STORE_ROW[slot][s] == 4'(r)) begin
+          if (delayed_valid_q[s] && STORE_ROW[UNITS][slot][s] == 4'(r)) begin
             value[2 * s +: 2] <= delayed_bits_q[2 * s +: 2];
           end
         end

@@ -3,7 +3,7 @@
 // The port's ready is registered at the tile edge, so an entry shown on
 // drn_data leaves at the end of the cycle in which the ready register is set.
 module drain_fifo #(
-  parameter int UNITS = 2
+  parameter int UNITS = 1
 ) (
   input  logic             clk,
   input  logic             tree_clk,
@@ -20,8 +20,8 @@ module drain_fifo #(
   output logic [2:0]       activity
 );
 
-  localparam int DEPTH = 8;
-  localparam int POINTER = 3;
+  localparam int DEPTH = tile_schedule_pkg::DRAIN_DEPTH_OF[UNITS];
+  localparam int POINTER = $clog2(DEPTH);
   localparam int COUNT = POINTER + 1;
 
   logic [UNITS-1:0]   write_q;

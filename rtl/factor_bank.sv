@@ -1,6 +1,6 @@
 // Factor bank: the tile's 34 entries of R, each behind its own clock gate
 module factor_bank #(
-  parameter int UNITS = 2
+  parameter int UNITS = 1
 ) (
   input  logic              clk,
   input  logic              tree_clk,
@@ -50,7 +50,7 @@ module factor_bank #(
     );
 
     always_ff @(posedge entry_clock) begin
-      value <= result[ENTRY_UNIT[tile_id][e]];
+      value <= result[ENTRY_UNIT[UNITS][tile_id][e]];
     end
 
     assign entry[e] = value;

@@ -1,10 +1,11 @@
 // Rotation tile: four paired columns of the factor R and UNITS rotation units.
-// A fixed table, repeated every pixel interval, tells each unit which entry to
-// vector or rotate in each slot and for which pixel. Column values stay in the
+// A fixed table, repeated every pixel interval (34 cycles with one unit, 17
+// with two), tells each unit which entry to vector or rotate in each slot and
+// for which pixel. Column values stay in the
 // tile from the sample bus down to their vectoring, and only direction pairs
 // travel between tiles, on the bus that the top ORs together.
 module rotation_tile #(
-  parameter int UNITS = 2
+  parameter int UNITS = tile_schedule_pkg::BUILT_UNITS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,11 +38,14 @@ module rotation_tile #(
 
   import tile_schedule_pkg::*;
 
-  // Only two units have a schedule table, so any other value stops
+  // Only one and two units have a schedule table, so any other value stops
   // elaboration on the missing module below.
-  if (UNITS != SCHEDULE_UNITS) begin : g_no_schedule
+  if (UNITS < 1 || UNITS > 2) begin : g_no_schedule
     rotation_tile_without_schedule u_stop ();
   end
+
+  localparam int MAX_AGE = MAX_AGE_OF[UNITS];
+  localparam int STAGING = 2;
 
   localparam int TAG_WIDTH = 12;
   localparam int MICRO_STAGES = 8;
@@ -93,8 +97,8 @@ module rotation_tile #(
   assign sample = {{4{smp_data_q[16]}}, smp_data_q, 3'b000};
 
   // Schedule
-  logic [4:0]             slot;
-  logic [4:0]             slot_next;
+  logic [5:0]             slot;
+  logic [5:0]             slot_next;
   logic [UNITS-1:0]       start_enable;
   logic [UNITS-1:0]       start_valid;
   operation_t             operation [UNITS];
@@ -257,7 +261,8 @@ module rotation_tile #(
 
   // Column staging
   column_staging #(
-    .UNITS (UNITS)
+    .UNITS   (UNITS),
+    .STAGING (STAGING)
   ) u_staging (
     .clk              (clk),
     .tree_clk         (tree_clk),

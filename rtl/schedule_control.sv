@@ -3,7 +3,8 @@
 // ahead from the schedule table and registered, so that the operand muxes and
 // the operand register's clock gate are driven straight from flops.
 module schedule_control #(
-  parameter int UNITS = 2
+  parameter int UNITS = 1,
+  parameter int MAX_AGE = tile_schedule_pkg::MAX_AGE_OF[UNITS]
 ) (
   input  logic                                 clk,
   input  logic                                 tree_clk,
@@ -17,8 +18,8 @@ module schedule_control #(
   input  logic                                 sample_parity,
   input  logic                                 sample_sync,
 
-  output logic [4:0]                           slot,
-  output logic [4:0]                           slot_next,
+  output logic [5:0]                           slot,
+  output logic [5:0]                           slot_next,
 
   output logic [UNITS-1:0]                     start_enable,
   output logic [UNITS-1:0]                     start_valid,
@@ -29,12 +30,15 @@ module schedule_control #(
   output logic [UNITS-1:0]                     operation_parity,
 
   output logic [3:0]                           sample_arrival,
-  output logic [tile_schedule_pkg::MAX_AGE:0]  history_valid
+  output logic [MAX_AGE:0]                     history_valid
 );
 
   import tile_schedule_pkg::*;
 
   localparam int DEPTH = MAX_AGE + 1;
+  localparam int PERIOD = PERIOD_OF[UNITS];
+  localparam int SPACING = BAND_SPACING_OF[UNITS];
+  localparam logic [5:0] LAST_SLOT = 6'(PERIOD - 1);
 
   typedef struct packed {
     logic valid;
@@ -46,16 +50,16 @@ module schedule_control #(
   // Slot counter
   // The counter locks onto the first sync after reset. The top sends the sync
   // in every interval, long before the first pixel of a block is complete.
-  logic [4:0] slot_q;
+  logic [5:0] slot_q;
 
   assign slot = slot_q;
-  assign slot_next = (slot_q == 5'(PERIOD - 1)) ? 5'd0 : slot_q + 5'd1;
+  assign slot_next = (slot_q == LAST_SLOT) ? 6'd0 : slot_q + 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q <= '0;
     end else if (sample_sync) begin
-      slot_q <= 5'd1;
+      slot_q <= 6'd1;
     end else begin
       slot_q <= slot_next;
     end
@@ -77,8 +81,8 @@ module schedule_control #(
       shift_enable <= 1'b0;
       valid_q <= '0;
     end else begin
-      shift_enable <= (slot_q == 5'(PERIOD - 1));
-      if (slot_q == 5'd0) begin
+      shift_enable <= (slot_q == LAST_SLOT);
+      if (slot_q == 6'd0) begin
         valid_q <= {valid_q[DEPTH-2:0], sample_valid};
       end
     end
@@ -102,8 +106,8 @@ module schedule_control #(
   // Flags by age, one cycle ahead
   // Position 0 is the sample input register and position a + 1 is history
   // entry a. Seen from the cycle before, the pixel of age a is at position
-  // a + 1 in slots 1 to 15, and at position a in slot 0 (the history shifts at
-  // its end) and in slot 16 (the next interval starts).
+  // a + 1 in slots 1 to PERIOD - 2, and at position a in slot 0 (the history
+  // shifts at its end) and in the last slot (the next interval starts).
   flags_t known [DEPTH + 1];
 
   assign known[0] = '{sample_valid, sample_first, sample_last, sample_parity};
@@ -113,7 +117,7 @@ module schedule_control #(
 
   logic ahead_shift;
 
-  assign ahead_shift = (slot_q != 5'd0) && (slot_q != 5'(PERIOD - 1));
+  assign ahead_shift = (slot_q != 6'd0) && (slot_q != LAST_SLOT);
 
   // Operations
   // The only operation with age 0 in slot 0 is tile 0's vectoring of row 0,
@@ -133,9 +137,9 @@ module schedule_control #(
     operation_t operation_q;
     logic [5:0] entry_q;
 
-    assign next = OPERATION[tile_id][slot_next][u];
+    assign next = OPERATION[UNITS][tile_id][slot_next][u];
     assign flags = known[next.age + 4'(ahead_shift)];
-    assign early = (slot_next == 5'd0) && (next.age == 4'd0);
+    assign early = (slot_next == 6'd0) && (next.age == 4'd0);
     assign start = next.active && (early || flags.valid);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -169,15 +173,15 @@ module schedule_control #(
   end
 
   // Samples that wait
-  // A band that is not used in its own cycle goes into a staging register at
-  // the end of that cycle. Band 0 is always used at once.
+  // A band that is not used while it is on the bus goes into a staging
+  // register at the end of its last cycle there. Band 0 is always used at once.
   logic current_valid;
 
   assign current_valid = known[4'(ahead_shift)].valid;
 
   for (genvar c = 0; c < 4; c++) begin : g_sample
-    assign sample_arrival[c] = (SAMPLE_STAGING[tile_id][c] != 2'd0)
-                               && (slot_next == {1'b0, column_number(tile_id, 2'(c))})
+    assign sample_arrival[c] = (SAMPLE_STAGING[UNITS][tile_id][c] != 2'd0)
+                               && (slot_next == 6'(SPACING * column_number(tile_id, 2'(c)) + SPACING - 1))
                                && current_valid;
   end
 
