@@ -1,13 +1,16 @@
-// Reads a started pixel back from its block buffer and puts its centered bands on the sample bus. The
-// four words of the pixel are read at slots 0, 4, 8 and 12, each landing in a register beside its macro
-// two cycles later. One band per cycle is then selected with its block mean, and the difference leaves
-// from the bus register, band b in slot 5 + b (mod 17), so the bus idles once per interval.
-module center_stream (
+// Reads a started pixel back from its block buffer and puts its centered bands on the sample bus, one band
+// every BAND_SPACING cycles. The four words of the pixel are read at slots 0, 4, 8 and 12 times the
+// spacing, each landing in a register beside its macro two cycles later. Each band is then selected with
+// its block mean, and the difference leaves from the bus register, band b from slot 5 + b x spacing and
+// held for the spacing, so the bus idles for the rest of the interval.
+module center_stream #(
+  parameter int BAND_SPACING = 2
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic [4:0]            slot,
+  input  logic [5:0]            slot,
   input  logic                  pixel_valid,
   input  logic                  pixel_buffer,
   input  logic [5:0]            pixel_index,
@@ -28,27 +31,40 @@ module center_stream (
   output logic                  smp_sync
 );
 
-  logic            read_slot;
-  logic [1:0]      read_pending;
-  logic            address_clk;
-  logic [1:0]      capture_clk;
-  logic [1:0][63:0] captured;
+  localparam int WORD_SHIFT = $clog2(4 * BAND_SPACING);
+  localparam int BAND_SHIFT = $clog2(BAND_SPACING);
+  localparam int STEPS = 16 * BAND_SPACING;
+  localparam int STEP_WIDTH = $clog2(STEPS);
+  localparam logic [STEP_WIDTH-1:0] LAST_STEP = STEP_WIDTH'(STEPS - 1);
+  localparam logic [STEP_WIDTH-1:0] PHASE_MASK = STEP_WIDTH'(BAND_SPACING - 1);
 
-  logic [4:0]      select_band;
-  logic            select_load;
-  logic            select_buffer;
-  logic            select_first;
-  logic            select_last;
-  logic            select_parity;
-  logic            select_clk;
-  logic [15:0]     select_sample;
-  logic [15:0]     select_mean;
+  logic                  read_slot;
+  logic [1:0]            read_pending;
+  logic                  address_clk;
+  logic [1:0]            capture_clk;
+  logic [1:0][63:0]      captured;
 
-  logic            difference_valid;
-  logic            bus_clk;
+  logic [STEP_WIDTH-1:0] select_step;
+  logic [3:0]            select_band;
+  logic                  select_band_end;
+  logic                  select_load;
+  logic                  select_take;
+  logic                  select_buffer;
+  logic                  select_first;
+  logic                  select_last;
+  logic                  select_parity;
+  logic                  select_clk;
+  logic [15:0]           select_sample;
+  logic [15:0]           select_mean;
+
+  logic                  difference_valid;
+  logic                  difference_take;
+  logic                  bus_clk;
 
   // Word reads
-  assign read_slot = pixel_valid & (slot[1:0] == 2'd0) & !slot[4];
+  assign read_slot = pixel_valid
+                   & (slot[WORD_SHIFT-1:0] == '0)
+                   & (slot < 6'(STEPS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +85,7 @@ module center_stream (
   );
 
   always_ff @(posedge address_clk) begin
-    read_address <= {pixel_index, slot[3:2]};
+    read_address <= {pixel_index, slot[WORD_SHIFT +: 2]};
   end
 
   // Read data registers beside the macros
@@ -91,24 +107,32 @@ module center_stream (
   end
 
   // Band select
+  // select_load covers every cycle of the pixel's bands, and select_take only the first cycle of each
+  // band, so the select and bus registers load once a band and hold it for the spacing.
+  assign select_band     = select_step[BAND_SHIFT +: 4];
+  assign select_band_end = ((select_step & PHASE_MASK) == PHASE_MASK);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_band   <= 5'd0;
+      select_step   <= '0;
       select_load   <= 1'b0;
+      select_take   <= 1'b0;
       select_buffer <= 1'b0;
       select_first  <= 1'b0;
       select_last   <= 1'b0;
       select_parity <= 1'b0;
-    end else if (slot == 5'd2) begin
-      select_band   <= 5'd0;
+    end else if (slot == 6'd2) begin
+      select_step   <= '0;
       select_load   <= pixel_valid;
+      select_take   <= pixel_valid;
       select_buffer <= pixel_buffer;
       select_first  <= pixel_first;
       select_last   <= pixel_last;
       select_parity <= pixel_parity;
     end else begin
-      select_band <= select_band + 5'd1;
-      if (select_band == 5'd15) begin
+      select_step <= select_step + 1'b1;
+      select_take <= select_load & select_band_end & (select_step != LAST_STEP);
+      if (select_step == LAST_STEP) begin
         select_load <= 1'b0;
       end
     end
@@ -116,20 +140,21 @@ module center_stream (
 
   clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (select_load),
+    .enable      (select_take),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
 
   always_ff @(posedge select_clk) begin
     select_sample <= captured[select_buffer][16 * select_band[1:0] +: 16];
-    select_mean   <= band_mean[select_buffer][select_band[3:0]];
+    select_mean   <= band_mean[select_buffer][select_band];
   end
 
   // Sample bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       difference_valid <= 1'b0;
+      difference_take  <= 1'b0;
       smp_valid        <= 1'b0;
       smp_first        <= 1'b0;
       smp_last         <= 1'b0;
@@ -137,17 +162,18 @@ module center_stream (
       smp_sync         <= 1'b0;
     end else begin
       difference_valid <= select_load;
+      difference_take  <= select_take;
       smp_valid        <= difference_valid;
       smp_first        <= select_first;
       smp_last         <= select_last;
       smp_parity       <= select_parity;
-      smp_sync         <= (slot == 5'd4);
+      smp_sync         <= (slot == 6'd4);
     end
   end
 
   clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (difference_valid),
+    .enable      (difference_take),
     .test_enable (scan_en),
     .gated_clk   (bus_clk)
   );

@@ -1,8 +1,12 @@
-// Decides once every 17 cycles whether a pixel enters the engine. A pixel starts at slot 0 only when its
-// block is complete in a block buffer, the score FIFO has a place for it, and, for the first pixel of a
-// block, the drain buffer that the block will use is empty. Otherwise the interval passes as a bubble,
-// so nothing behind the sequencer ever stalls. The pixel registers hold for the whole interval.
-module engine_sequencer (
+// Decides once every pixel interval (PERIOD cycles) whether a pixel enters the engine. A pixel starts at
+// slot 0 only when its block is complete in a block buffer, the score FIFO has a place for it, and, for
+// the first pixel of a block, the drain buffer that the block will use is empty. Otherwise the interval
+// passes as a bubble, so nothing behind the sequencer ever stalls. The pixel registers hold for the whole
+// interval.
+module engine_sequencer #(
+  parameter int PERIOD = 34,
+  parameter int SCORE_PIXELS = 2
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -14,7 +18,7 @@ module engine_sequencer (
   output logic       commit_window,
   output logic       engine_busy,
 
-  output logic [4:0] slot,
+  output logic [5:0] slot,
   output logic       pixel_valid,
   output logic       pixel_buffer,
   output logic [5:0] pixel_index,
@@ -23,34 +27,34 @@ module engine_sequencer (
   output logic       pixel_parity
 );
 
-  localparam logic [4:0] LAST_SLOT = 5'd16;
-  localparam logic [2:0] SCORE_PIXELS = 3'd4;
+  localparam logic [5:0] LAST_SLOT = 6'(PERIOD - 1);
+  localparam int CREDIT_WIDTH = $clog2(SCORE_PIXELS + 1);
 
-  logic       decide;
-  logic       start;
-  logic       consume_buffer;
-  logic [5:0] next_index;
-  logic       drain_select;
-  logic       block_open;
-  logic [2:0] credits;
+  logic                    decide;
+  logic                    start;
+  logic                    consume_buffer;
+  logic [5:0]              next_index;
+  logic                    drain_select;
+  logic                    block_open;
+  logic [CREDIT_WIDTH-1:0] credits;
 
   // Slot counter
   assign decide = (slot == LAST_SLOT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= 5'd0;
+      slot <= 6'd0;
     end else if (decide) begin
-      slot <= 5'd0;
+      slot <= 6'd0;
     end else begin
-      slot <= slot + 5'd1;
+      slot <= slot + 6'd1;
     end
   end
 
   // Start decision
   assign start = decide
                & block_ready[consume_buffer]
-               & (credits != 3'd0)
+               & (credits != '0)
                & ((next_index != 6'd0) | !drain_busy[drain_select]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,8 +98,8 @@ module engine_sequencer (
   end
 
   // Buffer handover
-  // The last pixel's final word is read at slot 12, so the block buffer goes back to the input side
-  // at the end of that pixel's interval.
+  // The last pixel's final word is read in slot 12, or slot 24 at two cycles a band, so the block
+  // buffer goes back to the input side at the end of that pixel's interval.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_release <= 2'b00;
@@ -109,26 +113,32 @@ module engine_sequencer (
   end
 
   // Score FIFO credits
+  // With the stream taking every beat, a credit comes back 29 cycles after its pixel's decision at one
+  // band a cycle, and 45 cycles after at two. The next decision comes before that and the one after
+  // it comes later, so two places keep the engine at one pixel per interval.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits <= SCORE_PIXELS;
+      credits <= CREDIT_WIDTH'(SCORE_PIXELS);
     end else if (start & !pixel_freed) begin
-      credits <= credits - 3'd1;
+      credits <= credits - 1'b1;
     end else if (pixel_freed & !start) begin
-      credits <= credits + 3'd1;
+      credits <= credits + 1'b1;
     end
   end
 
   // Eigenvector commit window
-  // The projector takes a pixel's first entries at the end of slot 5 and its last ones at the end of
-  // slot 3 of the next interval, so a new set is copied at the end of slot 4. The window is flagged in
-  // slot 3, when this interval starts a block or no block is open, so the copy enable is a register.
+  // The projector takes a pixel's entries as its bands pass, from slot 5 to slot 3 of the next
+  // interval, or to slot 2 at two cycles a band. A set is copied two cycles after the window is
+  // flagged, so from slot 4 on. An interval that starts a block flags slot 2 alone, and an interval
+  // with no pixel and no block open flags every slot from 2 on. A commit on an idle engine is then
+  // taken within four cycles, before reg_ack can rise, where a single slot would leave it waiting up
+  // to a whole interval.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_window <= 1'b0;
       engine_busy   <= 1'b0;
     end else begin
-      commit_window <= (slot == 5'd2) & (pixel_valid ? pixel_first : !block_open);
+      commit_window <= pixel_valid ? (pixel_first & (slot == 6'd2)) : (!block_open & (slot >= 6'd2));
       engine_busy   <= (|block_ready) | block_open | (|drain_busy);
     end
   end

@@ -1,7 +1,8 @@
 // Measures the diagonal chain on lane 0 of the direction bus. It follows one pixel at a time: a row 0
 // pair starts the count, and each following row r + 1 of the same parity closes one level of r. Pixels of
-// one parity are 34 cycles apart, so the first such row after row r always belongs to the followed pixel.
-// The longest level since reset is kept for LEVEL_LATENCY.
+// one parity are at least two intervals apart (34 or 68 cycles), longer than any level, so the first such
+// row after row r always belongs to the followed pixel. The longest level since reset is kept for
+// LEVEL_LATENCY.
 module latency_monitor (
   input  logic       clk,
   input  logic       rst_n,

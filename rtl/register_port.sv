@@ -150,7 +150,8 @@ module register_port (
       commit_pending <= 1'b0;
       commit_load    <= 1'b0;
     end else begin
-      commit_load <= commit_window & commit_pending;
+      // The window can stay open for many cycles, and one copy is enough.
+      commit_load <= commit_window & commit_pending & !commit_load;
       if (commit_load) begin
         commit_pending <= 1'b0;
       end

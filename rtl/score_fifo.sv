@@ -1,6 +1,8 @@
 // Holds finished pixels' scores until the score stream takes them, four beats a pixel. The sequencer
 // reserves a place here for every pixel it starts, so a push never finds the FIFO full.
-module score_fifo (
+module score_fifo #(
+  parameter int DEPTH = 2
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -16,37 +18,39 @@ module score_fifo (
   output logic             sco_tlast
 );
 
-  localparam int DEPTH = 4;
+  // The pointers wrap on their own, so DEPTH is a power of two.
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  logic [DEPTH-1:0]       entry_load;
-  logic [DEPTH-1:0]       entry_clk;
-  logic [3:0][21:0]       entry_score [DEPTH];
-  logic                   entry_block_last [DEPTH];
+  logic [DEPTH-1:0]         entry_load;
+  logic [DEPTH-1:0]         entry_clk;
+  logic [3:0][21:0]         entry_score [DEPTH];
+  logic                     entry_block_last [DEPTH];
 
-  logic [1:0]             write_pointer;
-  logic [1:0]             read_pointer;
-  logic [2:0]             entry_count;
-  logic [2:0]             count_next;
-  logic                   occupied;
-  logic                   push;
-  logic                   pop;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   entry_count;
+  logic [COUNT_WIDTH-1:0]   count_next;
+  logic                     occupied;
+  logic                     push;
+  logic                     pop;
 
-  logic [1:0]             beat;
-  logic                   take;
-  logic                   output_clk;
-  logic [21:0]            output_score;
+  logic [1:0]               beat;
+  logic                     take;
+  logic                     output_clk;
+  logic [21:0]              output_score;
 
   // Entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_load    <= '0;
-      write_pointer <= 2'd0;
+      write_pointer <= '0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        entry_load[entry] <= score_next & (write_pointer == entry[1:0]);
+        entry_load[entry] <= score_next & (write_pointer == POINTER_WIDTH'(entry));
       end
       if (score_next) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
     end
   end
@@ -78,29 +82,29 @@ module score_fifo (
   always_comb begin
     count_next = entry_count;
     if (push & !pop) begin
-      count_next = entry_count + 3'd1;
+      count_next = entry_count + 1'b1;
     end
     if (pop & !push) begin
-      count_next = entry_count - 3'd1;
+      count_next = entry_count - 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_count  <= 3'd0;
+      entry_count  <= '0;
       occupied     <= 1'b0;
-      read_pointer <= 2'd0;
+      read_pointer <= '0;
       beat         <= 2'd0;
       pixel_freed  <= 1'b0;
     end else begin
       entry_count <= count_next;
-      occupied    <= (count_next != 3'd0);
+      occupied    <= (count_next != '0);
       pixel_freed <= pop;
       if (take) begin
         beat <= beat + 2'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
     end
   end

@@ -1,5 +1,7 @@
 // Sunflower-PCA engine top: block buffers, centering, projector, tile array and factor drain
-module sunflower_pca (
+module sunflower_pca #(
+  parameter int UNITS = tile_schedule_pkg::BUILT_UNITS
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reg_clk,
@@ -33,6 +35,13 @@ module sunflower_pca (
   output logic [19:0] scan_out
 );
 
+  // Pixel interval and band spacing of the tiles' schedule
+  localparam int PERIOD = tile_schedule_pkg::PERIOD_OF[UNITS];
+  localparam int BAND_SPACING = tile_schedule_pkg::BAND_SPACING_OF[UNITS];
+
+  // Pixels that may hold a place in the score FIFO
+  localparam int SCORE_PIXELS = 2;
+
   logic                   core_rst_n;
   logic                   port_rst_n;
   logic                   acknowledge_reset_n;
@@ -49,7 +58,7 @@ module sunflower_pca (
   logic [7:0]             block_read_address;
   logic [1:0][63:0]       block_read_data;
 
-  logic [4:0]             slot;
+  logic [5:0]             slot;
   logic                   pixel_valid;
   logic                   pixel_buffer;
   logic [5:0]             pixel_index;
@@ -157,7 +166,10 @@ module sunflower_pca (
     .rdata (block_read_data[1])
   );
 
-  engine_sequencer u_engine_sequencer (
+  engine_sequencer #(
+    .PERIOD       (PERIOD),
+    .SCORE_PIXELS (SCORE_PIXELS)
+  ) u_engine_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .block_ready   (block_ready),
@@ -176,7 +188,9 @@ module sunflower_pca (
     .pixel_parity  (pixel_parity)
   );
 
-  center_stream u_center_stream (
+  center_stream #(
+    .BAND_SPACING (BAND_SPACING)
+  ) u_center_stream (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -200,7 +214,9 @@ module sunflower_pca (
   );
 
   // Scores
-  projector u_projector (
+  projector #(
+    .BAND_SPACING (BAND_SPACING)
+  ) u_projector (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -214,7 +230,9 @@ module sunflower_pca (
     .score_block_last (score_block_last)
   );
 
-  score_fifo u_score_fifo (
+  score_fifo #(
+    .DEPTH (SCORE_PIXELS)
+  ) u_score_fifo (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
