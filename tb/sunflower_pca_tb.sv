@@ -4,17 +4,25 @@ module sunflower_pca_tb;
   import sunflower_stimulus::*;
 
   localparam real REGISTER_PERIOD_NS = 20.0;
-  localparam int PIXEL_INTERVAL = 17;
+
+  // Rotation units per tile, which must match the design's own default. A tile starts 34 operations
+  // for each pixel, at most one per unit in each cycle.
+  localparam int UNITS = 1;
+  localparam int TILE_OPERATIONS = 34;
+  localparam int PIXEL_INTERVAL = (TILE_OPERATIONS + UNITS - 1) / UNITS;
   localparam int BLOCK_CYCLES = PIXEL_INTERVAL * PIXELS;
-  localparam int LEVEL_CYCLES = 13;
+
+  // The one-unit schedule has no table with every level at 13 cycles, and its longest level is 14.
+  localparam int LEVEL_CYCLES = (UNITS == 1) ? 14 : 13;
   localparam int LEVEL_BOUND = 14;
+
   localparam int ACCESS_LIMIT = 5000;
   localparam int ACCESS_BOUND = 8;
   localparam int READY_BOUND = 4;
 
-  // A commit made while a block runs is taken in slot 3 of the interval after the block's last pixel,
-  // 1,067 cycles after the block's first score beat at full rate.
-  localparam int COMMIT_CYCLE = BLOCK_CYCLES - 21;
+  // Withdrawals step this many cycles, at most this many times, to cross the commit
+  localparam int WITHDRAW_STEP = 2;
+  localparam int WITHDRAW_TRIES = 6;
 
   localparam logic [7:0] CONTROL = 8'h40;
   localparam logic [7:0] STATUS = 8'h41;
@@ -115,7 +123,7 @@ module sunflower_pca_tb;
   string test_name = "workload";
   int seed = 1;
   real clock_period_ns = 7.518;
-  real watchdog_ns = 0.0;
+  int watchdog_blocks = 0;
   int errors = 0;
   int error_limit = 1;
   longint cycle = 0;
@@ -160,6 +168,7 @@ module sunflower_pca_tb;
   bit commit_may_wait = 1'b0;
   bit read_active = 1'b0;
   logic [31:0] last_reg_rdata = '0;
+  longint last_request_cycle = 0;
   longint last_ack_cycle = 0;
 
   // Output handshakes
@@ -485,6 +494,7 @@ module sunflower_pca_tb;
       drive_reg_req = 1'b1;
       -> drive_update;
       read_active = !write;
+      last_request_cycle = cycle;
       edges = 0;
       do begin
         @(negedge reg_clk);
@@ -587,6 +597,10 @@ module sunflower_pca_tb;
       repeat (count) @(negedge clk);
     endtask
 
+    task wait_pixels(int count);
+      wait_cycles(count * PIXEL_INTERVAL);
+    endtask
+
     task check_ready_after_reset();
       repeat (READY_BOUND) @(posedge clk);
       @(negedge clk);
@@ -684,28 +698,34 @@ module sunflower_pca_tb;
     endtask
 
     // Level latency
+    task check_level(logic [31:0] level, string what);
+      if (level > LEVEL_BOUND)
+        fail($sformatf("%s: level latency %0d exceeds the bound of %0d", what, level, LEVEL_BOUND));
+      else if (level != LEVEL_CYCLES)
+        fail($sformatf("%s: level latency %0d, expected the schedule's longest level of %0d", what, level,
+                       LEVEL_CYCLES));
+    endtask
+
     task test_latency();
-      logic [31:0] level;
-      logic [31:0] longest;
+      logic [31:0] full_rate;
+      logic [31:0] spread;
 
       setup();
       check_read(LEVEL_LATENCY, 0, '1, "level latency before any pixel");
       push_block(source.block(DATA_RANDOM));
       wait_idle("latency, full rate", 4 * BLOCK_CYCLES);
-      register_read(LEVEL_LATENCY, longest);
+      register_read(LEVEL_LATENCY, full_rate);
 
       wait_cycles(500);
       sco_ready_percent = 5;
       push_block(source.block(DATA_RANDOM));
       wait_idle("latency, spread pixels", 40 * BLOCK_CYCLES);
       sco_ready_percent = 100;
-      register_read(LEVEL_LATENCY, level);
-      if (level > longest)
-        longest = level;
+      register_read(LEVEL_LATENCY, spread);
 
-      $display("FIGURE level_latency_cycles %0d", longest);
-      if (longest != LEVEL_CYCLES)
-        fail($sformatf("level latency %0d, expected %0d (bound %0d)", longest, LEVEL_CYCLES, LEVEL_BOUND));
+      $display("FIGURE level_latency_cycles %0d", (spread > full_rate) ? spread : full_rate);
+      check_level(full_rate, "full rate");
+      check_level(spread, "spread pixels");
       final_checks();
     endtask
 
@@ -757,19 +777,21 @@ module sunflower_pca_tb;
     endtask
 
     // Output backpressure
+    // The phases are counted in pixel intervals, so that the factor stream is held off long enough
+    // for both drain buffers to fill at any unit count.
     task backpressure_phases();
       int percents[5] = '{0, 10, 50, 90, 100};
 
       fac_ready_percent = 0;
       sco_ready_percent = 50;
-      wait_cycles(3000);
+      wait_pixels(176);
       fac_ready_percent = 50;
       sco_ready_percent = 0;
-      wait_cycles(1500);
+      wait_pixels(88);
       while (backpressure_running) begin
         sco_ready_percent = percents[source.below(5)];
         fac_ready_percent = percents[source.below(5)];
-        wait_cycles(100 + source.below(700));
+        wait_pixels(6 + source.below(41));
       end
       sco_ready_percent = 100;
       fac_ready_percent = 100;
@@ -1057,6 +1079,7 @@ module sunflower_pca_tb;
       while (score_index < 100)
         @(negedge clk);
       core_reset(6);
+      repeat (2) @(posedge clk);
       register_write(STATUS, RESET_SEEN);
       load_staged_set(0, BANDS * VECTORS - 1);
       commit();
@@ -1066,10 +1089,37 @@ module sunflower_pca_tb;
       final_checks();
     endtask
 
+    // Commit point
+    // The acknowledge of a write held behind a commit leaves the core domain when the commit is taken,
+    // and an ordinary access adds only the request's crossing to the same return path. The held
+    // acknowledge less the shortest ordinary one thus places the commit, within about a reg_clk period,
+    // in cycles after the block's first score beat.
+    task find_commit(output int estimate);
+      logic [31:0] data;
+      int shortest;
+      longint began;
+
+      shortest = ACCESS_LIMIT;
+      repeat (4) begin
+        register_read(STATUS, data);
+        if (last_ack_cycle - last_request_cycle < shortest)
+          shortest = int'(last_ack_cycle - last_request_cycle);
+      end
+
+      push_block(source.block(DATA_RANDOM));
+      wait_started(blocks_started + 1, "block under the held write");
+      began = start_cycle[score_queue[0].number];
+      commit();
+      register_write(8'h2c, 32'(source.word()));
+      if (last_ack_edges <= ACCESS_BOUND)
+        fail("an eigenvector write was not held behind the pending commit");
+      estimate = int'(last_ack_cycle - began) - shortest;
+    endtask
+
     // A held eigenvector write whose request falls, in a register-port reset, near the cycle in which its
     // commit is taken. The write may go in or be dropped, but the inputs that the processor sets after
     // the fall must not be taken for it.
-    task withdraw_near_commit(int offset);
+    task withdraw_near_commit(int offset, output bit taken);
       longint began;
       logic [15:0] previous;
       logic [15:0] requested;
@@ -1081,6 +1131,8 @@ module sunflower_pca_tb;
       commit();
       previous = pending_set[2][12];
       requested = 16'(source.word());
+      if (requested == previous)
+        requested = ~previous;
 
       @(negedge reg_clk);
       #2ps;
@@ -1089,11 +1141,12 @@ module sunflower_pca_tb;
       drive_reg_wdata = 32'(requested);
       drive_reg_req = 1'b1;
       -> drive_update;
-      while (cycle < began + COMMIT_CYCLE + offset)
+      while (cycle < began + offset)
         @(negedge clk);
       #2ps;
       if (reg_ack !== 1'b0)
-        fail("an eigenvector write was acknowledged while the commit was pending");
+        fail($sformatf("an eigenvector write withdrawn %0d cycles after the first score beat was acknowledged first",
+                       offset));
       drive_reg_rst_n = 1'b0;
       drive_reg_req = 1'b0;
       -> drive_update;
@@ -1106,13 +1159,61 @@ module sunflower_pca_tb;
       drive_reg_rst_n = 1'b1;
       -> drive_update;
 
-      check_read(8'h2d, 32'(pending_set[2][13]), '1, $sformatf("entry beside a write withdrawn at offset %0d", offset));
+      check_read(8'h2d, 32'(pending_set[2][13]), '1, $sformatf("entry beside a write withdrawn at cycle %0d", offset));
       register_read(8'h2c, data);
-      if (data === 32'(requested))
+      taken = data === 32'(requested);
+      if (taken)
         written(8'h2c, data);
       else if (data !== 32'(previous))
-        fail($sformatf("write withdrawn at offset %0d left %h, neither the old %h nor the requested %h", offset, data,
+        fail($sformatf("write withdrawn at cycle %0d left %h, neither the old %h nor the requested %h", offset, data,
                        previous, requested));
+    endtask
+
+    // Withdrawals step from the estimate, away from the first outcome, until one gives the other
+    // outcome, and a last one falls in the cycle between. A run that never sees both outcomes has
+    // missed the case.
+    task withdraw_around_commit();
+      int estimate;
+      int offset;
+      int step;
+      int latest_dropped;
+      int earliest_taken;
+      bit first;
+      bit taken;
+
+      find_commit(estimate);
+      latest_dropped = -1;
+      earliest_taken = -1;
+      offset = estimate;
+      for (int trial = 0; trial < WITHDRAW_TRIES; trial++) begin
+        withdraw_near_commit(offset, taken);
+        if (taken && (earliest_taken < 0 || offset < earliest_taken))
+          earliest_taken = offset;
+        if (!taken && offset > latest_dropped)
+          latest_dropped = offset;
+        if (trial == 0) begin
+          first = taken;
+          step = taken ? -WITHDRAW_STEP : WITHDRAW_STEP;
+        end else if (taken != first) begin
+          break;
+        end
+        offset += step;
+      end
+
+      if (earliest_taken < 0 || latest_dropped < 0) begin
+        fail($sformatf("withdrawals from cycle %0d to %0d after the first score beat were all %s, none met the commit",
+                       estimate, offset - step, first ? "taken" : "dropped"));
+        return;
+      end
+      if (earliest_taken - latest_dropped > 1) begin
+        withdraw_near_commit(latest_dropped + 1, taken);
+        if (taken)
+          earliest_taken = latest_dropped + 1;
+        else
+          latest_dropped++;
+      end
+      $display("commit estimated at cycle %0d after the first score beat", estimate);
+      $display("withdrawals dropped up to cycle %0d and taken from %0d", latest_dropped, earliest_taken);
     endtask
 
     // Register-port reset
@@ -1158,6 +1259,9 @@ module sunflower_pca_tb;
       #1ns;
       drive_reg_rst_n = 1'b1;
       -> drive_update;
+
+      // The domain leaves reset at the second reg_clk edge, and the write is raised in the cycle after.
+      repeat (2) @(posedge reg_clk);
       register_write(8'h0b, 32'h00001111);
       check_read(8'h0b, 32'h00001111, '1, "write in the first cycle after the register-port reset");
 
@@ -1209,9 +1313,7 @@ module sunflower_pca_tb;
       check_read(8'h12, 32'h00000777, '1, "dropped write still absent after the commit");
 
       // Withdrawn around the commit
-      // A trial every second cycle, so that one still meets the commit if its latency moves by a few cycles.
-      for (int offset = -3; offset <= 1; offset += 2)
-        withdraw_near_commit(offset);
+      withdraw_around_commit();
       wait_idle("blocks under withdrawn writes", 4 * BLOCK_CYCLES);
       final_checks();
     endtask
@@ -1311,10 +1413,11 @@ module sunflower_pca_tb;
   bench_tests tests;
 
   // Watchdog
+  // Each run is allowed a number of full-rate blocks, so that the limit follows the pixel interval.
   initial begin
-    wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
-    fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+    wait (watchdog_blocks > 0);
+    #(watchdog_blocks * BLOCK_CYCLES * clock_period_ns);
+    fail($sformatf("watchdog: the run did not end within %0d blocks of %0d cycles", watchdog_blocks, BLOCK_CYCLES));
     $finish;
   end
 
@@ -1334,43 +1437,43 @@ module sunflower_pca_tb;
     tests.power_on_reset();
     case (test_name)
       "workload": begin
-        watchdog_ns = 200000.0;
+        watchdog_blocks = 24;
         tests.test_workload();
       end
       "latency": begin
-        watchdog_ns = 300000.0;
+        watchdog_blocks = 24;
         tests.test_latency();
       end
       "quarter": begin
-        watchdog_ns = 300000.0;
+        watchdog_blocks = 32;
         tests.test_quarter();
       end
       "idle": begin
-        watchdog_ns = 200000.0;
+        watchdog_blocks = 32;
         tests.test_idle();
       end
       "backpressure": begin
-        watchdog_ns = 600000.0;
+        watchdog_blocks = 40;
         tests.test_backpressure();
       end
       "registers": begin
-        watchdog_ns = 300000.0;
+        watchdog_blocks = 32;
         tests.test_registers();
       end
       "core_reset": begin
-        watchdog_ns = 400000.0;
+        watchdog_blocks = 40;
         tests.test_core_reset();
       end
       "reg_reset": begin
-        watchdog_ns = 200000.0;
+        watchdog_blocks = 40;
         tests.test_reg_reset();
       end
       "framing": begin
-        watchdog_ns = 300000.0;
+        watchdog_blocks = 32;
         tests.test_framing();
       end
       "data": begin
-        watchdog_ns = 300000.0;
+        watchdog_blocks = 40;
         tests.test_data();
       end
       default: fail($sformatf("unknown test %s", test_name));
