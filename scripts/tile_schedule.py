@@ -757,19 +757,24 @@ def check_size(units, table):
     return faults
 
 
+# The FIFO loads its head into the port register in a cycle in which the
+# register is empty or popped. The arbiter grants a shown head in its turn,
+# the tile registers the grant, and the head leaves a cycle later. A result
+# is written at the end of its cycle, and the depth counts the FIFO without
+# the port register, as the RTL's overflow assertion does.
 def drain_depth(written, phase):
     stored = 0
     shown = False
+    ready = False
     deepest = 0
     pending = list(written)
     t = min(written)
     while pending or stored or shown:
-        popped = shown and t % ARBITER_TURN == phase
-        if popped:
-            shown = False
-        if not shown and stored:
-            stored -= 1
-            shown = True
+        popped = shown and ready
+        load = (not shown or popped) and stored > 0
+        ready = shown and not popped and not ready and t % ARBITER_TURN == phase
+        shown = (shown and not popped) or load
+        stored -= int(load)
         while pending and pending[0] == t:
             pending.pop(0)
             stored += 1
@@ -840,8 +845,8 @@ def table_text(tables):
         "takes each direction pair straight from the direction input register as the pair arrives. Later",
         "rotations take the pair from the input register (3 cycles), from its delayed copy (4 cycles) or",
         "from the row's word in the direction store (5 cycles or more). The store keeps one word per row",
-        f"that some rotation reads from it, which the next pixel overwrites {period} cycles later. Rows",
-        f"{', '.join(str(r) for r in sorted(set(range(BANDS - 1)) - built['store_read']))} are never read from the store in any tile, so they keep no word.",
+        f"that some rotation reads from it, which the next pixel overwrites {period} cycles later.",
+        unread_rows(built),
         "",
         "The direction bus takes one cycle from a tile's output register through the top's OR to",
         "every tile's input register. A vectoring started at time t shows pair s in its tile's output",
@@ -946,6 +951,13 @@ def table_text(tables):
         "",
     ]
     return "\n".join(lines)
+
+
+def unread_rows(table):
+    rows = sorted(set(range(BANDS - 1)) - table["store_read"])
+    if len(rows) == 1:
+        return f"Row {rows[0]} is never read from the store in any tile, so it keeps no word."
+    return f"Rows {', '.join(str(r) for r in rows)} are never read from the store in any tile, so they keep no word."
 
 
 def grid(header, rows):
