@@ -55,7 +55,7 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
 .PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
   tile-final tile-eco tile-gds tile-views tile-picture tile-equivalence tile-early \
   ci-flow tile-check model-check unit-test schedule-check function-top \
-  function-tile top-early ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
+  function-tile top-early count-tile ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
 
 all: top-gds top-views
 
@@ -71,6 +71,17 @@ $(TILE)/stamps/synth: FORCE
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES= SYNTH_RTL="$(TILE_RTL)" \
 	  SYNTH_SDC=$(TILE_SDC) SDC_INCLUDE_DIR=$(SDC_INCLUDE_DIR) SCAN_PINS_FREE=1 \
 	  $(SYNTH_CMD) $(SYNTH_SCRIPT)
+
+# Cell counts by module, from a synthesis that keeps the hierarchy
+COUNTS := build/counts
+
+count-tile: FORCE
+	@mkdir -p $(COUNTS)/tile
+	env SYNTH_TOP=rotation_tile SYNTH_DIR=$(COUNTS)/tile SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_KEEP_HIERARCHY=1 \
+	  SYNTH_LIBS="$(CELL_LIB_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES= SYNTH_RTL="$(TILE_RTL)" \
+	  SYNTH_SDC=$(TILE_SDC) SDC_INCLUDE_DIR=$(SDC_INCLUDE_DIR) SCAN_PINS_FREE=1 \
+	  $(SYNTH_CMD) $(SYNTH_SCRIPT) > $(COUNTS)/tile.log 2>&1
 
 # Tile layout
 TILE_ENV := BUILD_DIR=$(TILE) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) SCAN_PINS_FREE=1 \

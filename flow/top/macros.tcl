@@ -20,7 +20,15 @@ set tiles [instances_of rotation_tile]
 if {[llength $tiles] != 4} {
   error "expected four rotation_tile instances, found [llength $tiles]"
 }
+# TOP_ARRAY=center, a variant kept for comparison, centres the array across
+# the die and leaves a column on each side.
+set array_side [expr {[info exists ::env(TOP_ARRAY)] ? $::env(TOP_ARRAY) : "east"}]
 set east_x [snap_down [expr {$width - $margin - $tile_side}] $site_width]
+if {$array_side eq "center"} {
+  set east_x [snap_down [expr {($width + $channel) / 2}] $site_width]
+} elseif {$array_side ne "east"} {
+  error "TOP_ARRAY is east or center, not $array_side"
+}
 set west_x [snap_up [expr {$east_x - $channel - $tile_side}] $site_width]
 set south_y $margin
 set north_y [snap_down [expr {$south_y + $tile_side + $channel}] $track_pitch]

@@ -114,7 +114,10 @@ if {![llength $input_cells]} {
 
 # West column
 # The projector and the register port with its eigenvector registers stay
-# in the column west of the array, under the input side. Left free, the
+# in the column west of the array, under the input side. The latency monitor
+# joins them: it reads six wires of the direction bus at the middle of the
+# array but feeds only the register port, and left at the middle its cells
+# take tracks in the crossing of the channels, the top's most crowded place. Left free, the
 # placer strings the projector's 7,000 cells along the channel between the
 # northern tiles, half way to the score FIFO, and the channel overflows. The
 # registers are found by name, and their logic by the module path in its
@@ -122,7 +125,8 @@ if {![llength $input_cells]} {
 set members [dict create]
 set data_pins {}
 foreach inst [$block getInsts] {
-  if {![string match u_projector.* [$inst getName]] && ![string match u_register_port.* [$inst getName]]} {
+  if {![string match u_projector.* [$inst getName]] && ![string match u_register_port.* [$inst getName]] \
+      && ![string match u_latency_monitor.* [$inst getName]]} {
     continue
   }
   dict set members $inst 1
@@ -131,7 +135,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![dict size $members]} {
-  error "no projector or register port cells for the west column"
+  error "no projector, register port or latency monitor cells for the west column"
 }
 set input_members [dict create]
 foreach inst $input_cells {
@@ -210,15 +214,52 @@ foreach inst $bus_registers {
 }
 puts "sample bus: [llength $bus_registers] registers"
 
+# Drain path
+# The drain arbiter and its entry register stay in the crossing of the
+# channels and in the channel between the northern tiles, which leads to the
+# drain buffers. Left free, the placer strings them east along the channel
+# between the eastern tiles, whose tracks the tiles' pins at the crossing
+# need. The buffers' write and read logic stays free to go to the buffers.
+# The registers are found by name and their logic as the logic in front of
+# their data pins.
+set drain_path_box [list [expr {$west_x + $tile_side}] [expr {$south_y + $tile_side}] $east_x $array_top]
+set drain_path [odb::dbRegion_create $block drain_path]
+$drain_path setRegionType INCLUSIVE
+odb::dbBox_create $drain_path {*}[lmap value $drain_path_box {ord::microns_to_dbu $value}]
+set drain_group [odb::dbGroup_create $drain_path drain_path]
+set arbiter_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isSequential] && ([string match u_factor_drain.entry_* $name] || \
+      [string match u_factor_drain.*grant* $name])} {
+    lappend arbiter_registers $inst
+  }
+}
+if {![llength $arbiter_registers]} {
+  error "no drain arbiter registers for the drain path"
+}
+set arbiter_pins [lmap inst $arbiter_registers {$inst findITerm D}]
+set drain_cells [concat $arbiter_registers [lmap gate [fan_in [lsearch -all -inline -not $arbiter_pins NULL]] \
+  {expr {[$gate getGroup] eq "NULL" ? $gate : [continue]}}]]
+foreach inst $drain_cells {
+  $drain_group addInst $inst
+}
+puts "drain path: [llength $drain_cells] cells"
+
 # Output side
 # The score FIFO sits east of the drain buffers, next to the score pins, and
 # the projector's scores run east along the corridor to it. Left free, the
 # placer strings it along the channel between the western tiles, half way
 # between the projector and the pins, and that channel overflows.
-set output_box [list [expr {$drain_x + $drain_buffer_width + $halo}] $array_top [expr {$width - $margin}] [expr {$height - $margin}]]
+set output_boxes [list [list [expr {$drain_x + $drain_buffer_width + $halo}] $array_top [expr {$width - $margin}] [expr {$height - $margin}]]]
+if {$array_side eq "center"} {
+  lappend output_boxes [list [expr {$east_x + $tile_side + $halo}] $margin [expr {$width - $margin}] $array_top]
+}
 set output [odb::dbRegion_create $block output_side]
 $output setRegionType INCLUSIVE
-odb::dbBox_create $output {*}[lmap value $output_box {ord::microns_to_dbu $value}]
+foreach box $output_boxes {
+  odb::dbBox_create $output {*}[lmap value $box {ord::microns_to_dbu $value}]
+}
 set output_group [odb::dbGroup_create $output output_side]
 set output_cells 0
 foreach inst [$block getInsts] {
