@@ -12,6 +12,9 @@ specification, section Tile schedule. A second design review of the corrected
 architecture found three more cases (R12 to R14). Each finding below has been
 fixed in the specification and the interface description. A row is closed
 when the test or run in its last column has passed and is recorded in runs/.
+A third review covered the change to one rotation unit a tile (34-cycle
+schedule, projector and sample bus at the new rate, the floorplan's
+arithmetic) and found no serious fault. Its findings are R15 to R19.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +170,52 @@ when the test or run in its last column has passed and is recorded in runs/.
        ``reg_ack`` changes only at ``reg_clk`` edges outside a register-port
        reset. A copy of the design with ``reg_ack`` taken from the
        synchronizer fails it.
+   * - R15
+     - low
+     - The schedule check's model of the drain FIFO let an entry leave in the
+       cycle after it was shown, one cycle before the RTL can: the arbiter
+       grants a shown head, the tile registers the grant, and the head leaves
+       a cycle later. In tile 1, with grants in cycles 0 mod 4, results
+       written at the end of cycles 39 to 41 and 50 to 52 reach 3 entries in
+       the RTL where the check counted 2. A later table could have passed the
+       check and overflowed the FIFO.
+     - The check models the registered grant. It now finds 2, 3, 3 and 4
+       entries in the four tiles against the FIFO's 4.
+     - The schedule check in CI, and the drain FIFO's overflow assertion in
+       every run of the testbench.
+   * - R16
+     - low
+     - The register-port run that withdraws an EIGEN write compared the
+       neighbouring entry's read with the sign-extended value. A negative
+       entry (seed 2: 0xDC74) read back as 0x0000DC74, which is right, since
+       bits 31:16 read 0, and the run failed.
+     - The comparison masks the expected value to 16 bits, as the other
+       reads do.
+     - The ``reg_reset`` run at seeds 1 to 6.
+   * - R17
+     - low
+     - The interface bounded the wait of a commit during a block by the
+       2,140 cycles measured from the block's first score beat. A commit made
+       in slot 3 of a block's first interval, just after that interval's
+       window, stays pending for 64 x 34 + 1 = 2,177 cycles.
+     - The interface gives 2,177 cycles as the longest time that
+       commit_pending stays 1 at full load.
+     - Not tested. No run makes a commit in slot 3 of a block's first
+       interval and times commit_pending.
+   * - R18
+     - low
+     - The generated schedule table read "Rows 14 are never read from the
+       store".
+     - The generator writes the singular for one row.
+     - The generated table.
+   * - R19
+     - note
+     - Levels 1 to 13 now take exactly 14 cycles, the requirements' bound,
+       so the direction bus's path from a tile through the top's OR can no
+       longer take an extra register if it misses timing.
+     - None needed now. The smaller tiles shorten that route, and its
+       slack is read at every layout run.
+     - Flat timing across both levels at the slow corner.
 
 The design review also worked through cases that held, with estimates of
 its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM

@@ -225,8 +225,8 @@ For example, a pixel whose band i holds 0x0100 + i is sent as:
 
 Pixel p of the block occupies beats 4p to 4p+3. ``pix_tready`` is high while
 a block buffer is free to receive, and low when both buffers hold blocks that
-have not been read out yet. At full load the engine needs 1,088 cycles per
-block and the stream 256, so ``pix_tready`` is low about three quarters of the
+have not been read out yet. At full load the engine needs 2,176 cycles per
+block and the stream 256, so ``pix_tready`` is low about seven eighths of the
 time.
 
 Framing
@@ -350,7 +350,7 @@ and ignore writes, and all requests are acknowledged.
      - read
      - 0
      - longest level of the diagonal chain since the core reset, in cycles, in
-       bits 7:0. Reads 13 in normal operation.
+       bits 7:0. Reads 14 in normal operation.
 
 For example, entry 7 of eigenvector 2 is at 0x27, and 0.5 is written there as
 0x0000_4000.
@@ -368,7 +368,7 @@ For example, entry 7 of eigenvector 2 is at 0x27, and 0.5 is written there as
      - commit_pending
      - read only
      - 0
-     - a commit waits for the next block start
+     - a commit waits for the block in the engine to pass the projector
    * - 1
      - framing_error
      - write 1 to clear
@@ -397,9 +397,12 @@ Eigenvector sets
 
 EIGEN reads and writes reach the pending set. The projector uses the current
 set, which changes only on a commit and only between blocks, so each block
-is projected with one set. A commit makes the pending set current at
-the next block start, or at once when no block is in the engine
-(engine_busy is 0), in which case it has been taken before ``reg_ack`` rises.
+is projected with one set. A commit makes the pending set current once the
+projector has taken the last sample of the block ahead: at the next block's
+start when that block follows at once, otherwise in the pixel interval after
+the last pixel of the block ahead started. With no pixel being projected
+(engine_busy is 0, or a block is only draining its factor) it is taken at
+once, before ``reg_ack`` rises.
 Until it is taken, commit_pending reads 1, and an EIGEN write waits for it:
 its ``reg_ack`` is held until the commit has been taken, and the write then
 goes into the pending set. A set therefore cannot be torn by a late write.
@@ -458,9 +461,11 @@ fall at a register-port reset.
 The request passes two clk flops, the access takes up to two clk cycles, and
 the acknowledge passes four ``reg_clk`` flops on the way back (two to
 synchronize and two to drive ``reg_ack``). This comes to five or six
-``reg_clk`` cycles. The commit's wait lasts until the next block start or
-until the engine is empty, whichever comes first. It has no bound while the
-score stream is held off in the middle of a block.
+``reg_clk`` cycles. The commit's wait lasts until the last pixel of the block
+in the engine has started and passed the projector. At full load
+commit_pending stays 1 for at most 2,177 ``clk`` cycles, for a commit made
+just after a block's first pixel has passed its window. The wait has no
+bound while the score stream is held off in the middle of a block.
 
 Resets
 ======

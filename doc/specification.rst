@@ -19,9 +19,9 @@ The design is hardened on IHP SG13G2 at 133 MHz. The top level
 ``u_tile3``) of one hardened partition, ``rotation_tile``. The rotation array
 is the triangular array of Givens rotations described in "Implementation QR
 decomposition based on triangular systolic array", folded onto four tiles.
-Each tile owns four columns of R and two rotation units, and the rows of a
-pixel follow each other down the diagonal. With two units a tile takes one
-pixel every 17 cycles.
+Each tile owns four columns of R and one rotation unit, and the rows of a
+pixel follow each other down the diagonal. With one unit a tile takes one
+pixel every 34 cycles (section Trial synthesis gives the reason).
 
 Ports, stream formats and registers are given in the Sunflower-PCA interface
 description. The tools that run each step of the flow are listed in
@@ -149,15 +149,18 @@ Top
        means. Holds ``pix_tready`` low while no buffer is free.
    * - ``center_stream``
      - Reads a full buffer back with four reads per pixel and puts one
-       centered sample per cycle on the sample bus.
+       centered sample on the sample bus every ``BAND_SPACING`` cycles.
    * - ``engine_sequencer``
-     - Runs the slot counter (0 to 16) and decides in slot 0 whether a pixel
-       starts.
+     - Runs the slot counter (0 to ``PERIOD`` - 1), decides in slot 0 whether
+       a pixel starts, keeps the score FIFO's credits and flags the window in
+       which a committed eigenvector set is copied.
    * - ``projector``
      - Four multiply-accumulate lanes, one per eigenvector, on the current
-       eigenvector set.
+       eigenvector set. At one unit per tile each lane has a single 17x8
+       multiplier.
    * - ``score_fifo``
-     - Holds scores until the score stream takes them.
+     - Holds the scores of up to two pixels until the score stream takes
+       them.
    * - ``factor_drain``
      - Round-robin arbiter over the four tiles' drain ports and a 34-bit
        register {valid, buffer select, row, column, entry} in the channels at
@@ -180,17 +183,56 @@ Top
      - Wrappers of the kit's clock gate (sg13g2_slgcp_1), the two-flop
        synchronizer used for all crossings, and the reset synchronizer.
 
+The pixel interval follows from ``UNITS``, the number of rotation units per
+tile. It is a parameter of ``sunflower_pca`` and of ``rotation_tile``, and
+both take their default from the schedule package's ``BUILT_UNITS``, since
+the tiles are hardened with their own default. The design is built with one
+unit. Two units still elaborate and give the timing of the two-unit table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``UNITS``
+     - ``PERIOD`` (cycles a pixel)
+     - ``BAND_SPACING`` (cycles a band)
+     - Idle bus cycles a pixel
+   * - 1
+     - 34
+     - 2
+     - 2
+   * - 2
+     - 17
+     - 1
+     - 1
+
 Blocks alternate between the two block buffers, and also between the two
 drain buffers. A block buffer is written at one beat per cycle, so it fills in
-256 cycles while the engine needs 64 x 17 = 1,088 cycles for a block. At full
-load the input is therefore held off about three quarters of the time.
+256 cycles while the engine needs 64 x 34 = 2,176 cycles for a block. At full
+load the input is therefore held off about seven eighths of the time.
 
-``center_stream`` places band b of a pixel in slot b of the 17-cycle interval
-and leaves slot 16 idle. The sample bus carries ``smp_valid``, ``smp_data``,
-``smp_first``, ``smp_last``, ``smp_parity`` and the free-running ``smp_sync``,
-which marks slot 0. The SRAM's read data goes straight into a register beside
-the macro's pins, because it arrives 5.2 ns after the clock at the slow
-corner.
+Sample bus
+~~~~~~~~~~
+
+``center_stream`` reads the four 64-bit words of a pixel 4 x ``BAND_SPACING``
+cycles apart, in slots 0, 8, 16 and 24 with one unit. The SRAM's read data
+goes straight into a register beside the macro's pins, because it arrives
+5.2 ns after the clock at the slow corner. Each word is in that register in
+the cycle in which its first band is selected.
+
+``smp_sync`` marks the cycle that carries band 0, which is slot 5 of the
+sequencer. Counting that cycle as 0, band b is on the bus in cycles
+``BAND_SPACING`` x b to ``BAND_SPACING`` x b + ``BAND_SPACING`` - 1. With one
+unit, band b is held in cycles 2b and 2b+1, and cycles 32 and 33 are idle.
+``smp_valid`` is high in all 32 band cycles of a started pixel, and low in the
+idle cycles and in a bubble. ``smp_first``, ``smp_last`` and ``smp_parity`` go
+with every sample. ``smp_sync`` is high every ``PERIOD`` cycles whether a
+pixel has started or not, which keeps the tiles' slot counters aligned. For
+example, a pixel started for one interval has band 0 on the bus in slots 5
+and 6 of that interval, and band 15 in slots 1 and 2 of the next one.
+
+Sequencer
+~~~~~~~~~
 
 ``engine_sequencer`` starts a pixel in slot 0 only when three things hold: the
 block is complete in its buffer, the score FIFO has room for all pixels in
@@ -201,12 +243,54 @@ delays the next start. The block is "in the engine" from its first pixel's
 start until its last scores are in the score FIFO and its last factor entry is
 in its drain buffer.
 
+The sequencer holds one credit for each place in the score FIFO. It takes one
+for every pixel it starts and gets it back when the pixel's fourth score moves
+to the stream's output register. When the stream takes every beat, a credit
+comes back 45 cycles after its pixel's start decision (29 with two units). The
+next decision comes one interval later, before that, and the one after comes
+later than that, so two places keep the engine at one pixel per interval. The
+FIFO has these two places of four scores each. A stream that falls further
+behind holds off the next start.
+
+The projector takes each entry of the current set as its band passes, from
+slot 5 until slot 2 of the next interval (slot 3 with two units). A committed
+set is therefore copied at the end of slot 4 or later of an interval that no
+pixel straddles. The sequencer flags the window two cycles before the copy in
+two cases:
+
+- In slot 2 of an interval that starts the first pixel of a block. The copy
+  then falls between the last band of the block ahead and band 0 of the new
+  block.
+- In every slot from 2 on of an interval in which no pixel starts and no
+  block is open.
+
+A commit on an idle engine is therefore taken within four cycles of the
+access, before ``reg_ack`` can rise. A commit made while a block runs is taken
+at the end of slot 4 of the interval after the block's last pixel, which is
+2,139 cycles after the block's first score beat at full rate (1,067 with two
+units). The current set thus changes only between the last sample of one
+block and the first sample of the next.
+
+Projector
+~~~~~~~~~
+
 The projector multiplies each sample (17 bits signed) by the entry of the
-current set for its band (16 bits signed) as the sample passes. A pixel's
-four sums are complete one slot after band 15, and its scores follow after the
-lanes' pipeline. The
-current set changes only between the last sample of one block and the first
-sample of the next.
+current set for its band (16 bits signed) as the sample passes. A full 17x16
+product does not fit the clock period at the slow corner, so each lane forms
+it from two 17x8 products, one with the entry's unsigned low byte and one with
+its signed high byte, which is added eight places up. Both go into a 37-bit
+accumulator that starts from 2^14, and its top 22 bits are the score rounded
+half up.
+
+With one unit each lane has a single multiplier, which it uses twice per band.
+It takes the low byte in the band's first cycle and the high byte in the
+second, and the accumulator adds one product a cycle. With two units a lane
+has two multipliers and adds both products in the band's one cycle. The sums
+are the same, so the scores are bit-exact in both cases. A pixel's four sums
+are complete two cycles after its last bus cycle, and they reach the score
+FIFO in the cycle after. Every pipeline register of the projector is behind a
+clock gate opened by its stage's valid bit, so the operand and product
+registers hold their values while the bus idles.
 
 Tile
 ----
@@ -264,7 +348,7 @@ reset, the scan ports and the ``tile_id`` strap.
    * - ``smp_sync``
      - in
      - 1
-     - slot 0 marker, every 17 cycles in the cycle that carries band 0
+     - slot 0 marker, every 34 cycles in the cycle that carries band 0
    * - ``dir_in_valid``
      - in
      - 8
@@ -300,19 +384,18 @@ A tile contains:
 - The factor bank, 34 entries of 24 bits. Entry R[i][j] of the tile's
   column c (0 to 3 for k, 7-k, 8+k, 15-k) is at index base[c] + i, with
   base = {0, k+1, 9, 18+k}.
-- Two rotation units (``UNITS``). Each can vector or rotate and starts one
+- One rotation unit (``UNITS`` = 1). It can vector or rotate and starts one
   operation per cycle.
-- Two staging registers per column for x values and samples that wait for
-  their next operation.
+- Staging registers for x values and samples that wait for their next
+  operation, one each for the columns k, 7-k and 8+k and two for column 15-k.
 - The direction output port register (8 lanes of a valid bit and a pair, plus
   row and parity with lane 0), the input port register for the ORed bus with
   a one-cycle delayed copy, and one 16-bit direction word per row.
 - A history of the pixel flags {valid, first, last, parity}, captured in
-  slot 0 of each interval and kept for 12 intervals (pixel ages 0 to 11).
-- The drain FIFO, 8 entries of 32 bits. It accepts two entries a cycle,
-  because both units can finish a last-pixel result in the same cycle, and
-  pops one when ``drn_ready`` is high. Overflow is asserted against in the
-  RTL.
+  slot 0 of each interval and kept for 7 intervals (pixel ages 0 to 6).
+- The drain FIFO, 4 entries of 32 bits. It accepts the unit's last-pixel
+  result in the cycle in which it is finished and pops one entry when
+  ``drn_ready`` is high. Overflow is asserted against in the RTL.
 - The slot counter, aligned by ``smp_sync``, which indexes the schedule.
 
 A vectoring unit sends the pair of each micro stage through the output port
@@ -344,23 +427,23 @@ An operation started in cycle t passes through eleven registered stages.
      - gain correction
    * - t+11
      - result in the unit's output register. The new R is written to the bank
-       at the end of t+11 (well before the next pixel reads it at t+17), and
+       at the end of t+11 (well before the next pixel reads it at t+34), and
        the new x_j can feed an operand stage in t+11.
 
 In vectoring, the pair of micro stage s is produced in cycle t+1+s and loaded
 into the output port register at the end of that cycle. Lane s is therefore on
 the bus in cycle t+2+s and in all input port registers in t+3+s.
 
-The 13-cycle level
-------------------
+Levels of the diagonal chain
+----------------------------
 
 Tile time 0 is the cycle in which band 0 of a pixel is in the tile's sample
-input port register, and band j is there in cycle j. Row i is vectored at
-V_i = 13i, in the tile that owns column i. The rotation (i, i+1) in the tile
-that owns column i+1 starts at V_i + 2, so that each of its micro
-stages takes its pair straight from the input port register as it arrives. Its
-result is x_{i+1} for row i+1, which is ready for the next vectoring's operand
-stage 13 cycles after row i's.
+input port register. Band j is there in cycles 2j and 2j + 1, since the top
+holds each band on the sample bus for two cycles. Row i is vectored at V_i, in
+the tile that owns column i. The rotation (i, i+1), in the tile that owns
+column i+1, starts at V_{i+1} - 11, so that its result x_{i+1} reaches the
+unit's output register exactly when row i+1's vectoring takes it. A level
+V_{i+1} - V_i is 13 or 14 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -376,88 +459,93 @@ stage 13 cycles after row i's.
      - micro stage 0 (pair 0) into the output port register
      - same tile
    * - V_i + 2
-     - OR across the top into the tiles' input port registers, while the
-       rotation (i, i+1) runs its operand stage
-     - top, tile owning column i+1
-   * - V_i + 3 to V_i + 10
-     - the rotation's eight micro stages, pair s taken live in V_i + 3 + s
+     - OR across the top into the tiles' input port registers
+     - top
+   * - V_i + 2 or V_i + 3
+     - operand stage of the rotation (i, i+1), on a level of 13 or 14
      - tile owning column i+1
-   * - V_i + 11, V_i + 12
+   * - then 8 cycles
+     - the rotation's micro stages, pair s taken live from the input port
+       register (level 13) or from it a cycle after it arrived (level 14)
+     - same tile
+   * - then 2 cycles
      - gain correction
      - same tile
-   * - V_i + 13 = V_{i+1}
+   * - V_{i+1}
      - operand stage of row i+1's vectoring
      - same tile
 
-The level is 13 cycles against the bound of 14 in the customer's
-requirements, section Fixed latency, and it runs through both tiles' port
-registers as that section describes.
+With one unit, every tile starts exactly one operation in each of the 34
+slots, and a level of 13 everywhere puts two fixed operations of some tile
+into one slot (in tile 0, the rotation (7, 8) and the vectoring of row 15 are
+102 cycles apart). The generator therefore chooses each level's length by a
+constraint model that keeps as many levels at 13 as a valid table allows, and
+then the fewest cycles of waiting. The result is 13 cycles for levels 0 and
+14 and 14 cycles for levels 1 to 13. The longest level is 14, the bound of
+the customer's requirements, section Fixed latency, and every level runs
+through both tiles' port registers as that section describes.
 
 Constraints
 -----------
 
-Each tile follows a fixed table that repeats every 17 cycles. For each
-operation it gives the unit, the mode, the entry, the pixel age
-a = floor(R/17) and the slot R mod 17, where R is the operation's start time
-in tile time. A table is valid when it meets all of the following.
+Each tile follows a fixed table that repeats every 34 cycles. For each
+operation it gives the mode, the entry, the pixel age a = floor(R/34) and the
+slot R mod 34, where R is the operation's start time in tile time. A table is
+valid when it meets all of the following.
 
-1. V_i = 13i. Because 13 and 17 are coprime, the 16 values of V_i mod 17 are
-   all different, so the array starts one vectoring per slot at most and no
-   lane of the direction bus ever has two drivers.
-2. The rotation (i, i+1) starts at R = V_i + 2.
-3. The other rotations (i, j) start at V_i + 2 <= R_ij <= V_i + 19.
-4. R_ij >= R_{i-1,j} + 11, because x_j comes from the row above, and
-   V_j = R_{j-1,j} + 11.
-5. R_0j >= j, because sample j arrives in cycle j.
-6. A tile starts at most ``UNITS`` operations in each slot. With 34 operations
-   and two units this means both units are busy in all 17 slots.
+1. V_0 = 0 and every level V_{i+1} - V_i is at most 14. The 16 values of
+   V_i mod 34 are all different, so the array starts one vectoring per slot
+   at most and no lane of the direction bus ever has two drivers.
+2. The rotation (i, i+1) starts at R = V_{i+1} - 11, and at least 2 cycles
+   after V_i.
+3. The other rotations (i, j) start at V_i + 2 <= R_ij <= V_i + 36.
+4. R_ij >= R_{i-1,j} + 11, because x_j comes from the row above.
+5. R_0j >= 2j, because sample j arrives in cycle 2j.
+6. A tile starts at most ``UNITS`` operations in each slot. With 34
+   operations and one unit this means the unit is busy in all 34 slots.
 7. Only the vectoring (0, 0) starts at time 0, the cycle in which the pixel's
    flags are captured into the history.
-8. A column has two staging registers. A value waits in one for at most one
-   interval, and no register is overwritten while its value waits.
+8. A value waits in a staging register of its column for at most one
+   interval, and no register is overwritten while its value waits. The
+   registers are counted by column position, since all tiles are one design.
 9. With the arbiter serving each tile every fourth cycle, no drain FIFO holds
-   more than its 8 entries.
+   more than its 4 entries.
 
-The bounds V_i + 2 and V_i + 19 come from the way a rotation gets its
+The bounds V_i + 2 and V_i + 36 come from the way a rotation gets its
 direction pairs. A rotation that starts at V_i + 2 takes each pair live from
 the input port register as it arrives. A later rotation picks pair s up one
 cycle before its micro stage s: from the input port register when it starts at
 V_i + 3, from a one-cycle delayed copy of that register at V_i + 4, and from
 the row's word in the direction store from V_i + 5 on. The store is written
 from the delayed copy and keeps one 16-bit word for each row that a rotation
-of some tile reads from it. In the table that is rows 0 to 10: the rotations
-of rows 11 to 14 all start by V_i + 4, and row 15 has no rotation, so those
-rows keep no word (the package's STORE_READ, which the generator's check
-recomputes). The next pixel's row i overwrites the word 17 cycles later, and
-rule 3 keeps the starts within V_i + 19 to stay clear of that.
+of some tile reads from it, which is rows 0 to 13 (the package's STORE_READ,
+which the generator's check recomputes). Row 14's rotation starts by V_14 + 4
+and row 15 has no rotation. The next pixel's row i overwrites the word 34
+cycles later, and rule 3 keeps the starts within V_i + 36 to stay clear of
+that.
 
-The largest pixel age in a table is 11 (row 15 is vectored at 195 = 11 x 17 +
-8), which sets the depth of the flag history.
+The largest pixel age in the table is 6 (row 15 is vectored at 208 = 6 x 34 +
+4), which sets the depth of the flag history.
 
 Other unit counts
 -----------------
 
-``UNITS`` may be 1, 2 or 3, for a pixel interval of 34, 17 or 12 cycles, and
-the projector and the sample bus are widened or narrowed to match. A value is
-admissible only with a table that keeps all levels within 14 cycles. So far
-only the two-unit table exists, and the tile refuses to elaborate with any
-other value.
-
-- With one unit, no table has all levels at 13. In tile 0 the rotation (7, 8)
-  and the vectoring of row 15 fall in the same slot (195 - 93 = 3 x 34), and
-  tile 3 has the same clash between (3, 4) and row 11. Some levels then take
-  14 cycles.
-- With three units, 16 vectorings start in 12 slots, so the direction bus
-  needs a second channel with separate lanes, and the table assigns each
-  vectoring a channel. The level of 13 is longer than the interval of 12, so
-  the latency monitor pairs rows by the parity that lane 0 carries.
+``UNITS`` may be 1 or 2, for a pixel interval of 34 or 17 cycles, and the
+projector and the sample bus are matched to it (one band every two cycles,
+or every cycle). The package holds a table for each, and the generator checks
+both by the same rules. The two-unit table keeps every level at 13. Only one
+unit is built. Three units (12 cycles) have no table: 16 vectorings would start
+in 12 slots, so the direction bus would need a second channel with separate
+lanes, and the tile refuses to elaborate with that value.
 
 The table follows. It is generated by scripts/tile_schedule.py, which checks
 all rules above and fails on a table that breaks one, and which also writes
-the SystemVerilog package that the tile reads, indexed by ``tile_id`` and
-slot. At run time, assertions in the RTL check that the direction bus has one
-driver per lane and that no drain FIFO overflows, and the testbench checks
-that LEVEL_LATENCY reads 13.
+the SystemVerilog package that the tile reads, indexed by ``UNITS``,
+``tile_id`` and slot. The constraint model needs the Python package
+``ortools`` when the table is generated again. The check reads the package
+alone and needs nothing beyond Python. At run time, assertions in the RTL
+check that the direction bus has one driver per lane and that no drain FIFO
+overflows, and the testbench checks that LEVEL_LATENCY reads 14.
 
 .. include:: schedule_table.rst
 
@@ -467,46 +555,61 @@ Sizing
 The tile's size is set by its rotation units. The estimates below count 832
 add-subtract bit slices per unit (eight stages of two micro-rotations on 26
 bits) with prefix carries, since the kit has no full-adder cell and ripple
-carries miss the clock, and a gain multiplier of seven signed digits.
+carries miss the clock, and a gain multiplier of seven signed digits. The
+measured column is the synthesis of the built design (one unit a tile, run
+``one_unit``), counted by module in a synthesis that keeps the hierarchy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 55 20 25
 
    * - Unit
      - Estimate (cells)
-   * - rotation unit with gain correction, each
+     - Measured (cells)
+   * - rotation unit with gain correction
      - 7,500
-   * - factor bank (816 flops, operand and write selection)
+     - 9,084
+   * - factor bank (816 flops, write enables)
      - 2,500
-   * - direction ports and store, drain FIFO, staging, schedule
+     - 1,055
+   * - operand selection, direction ports and store, drain FIFO, staging,
+       schedule
      - 2,500
-   * - **tile at two units** (about 12,500 at one unit)
-     - **20,000**
+     - 3,995
+   * - **tile at one unit**
+     - **12,500**
+     - **13,998** (flat)
    * - eigenvector registers, pending and current (2,048 flops), register
        port
      - 4,500
-   * - projector (four signed 17x16 multiply-accumulate lanes)
+     - 6,027
+   * - projector (four lanes, one 17x8 multiplier each)
      - 4,400
+     - 4,968
    * - pixel input, means, centering, SRAM wrappers
      - 3,500
-   * - score FIFO, factor drain, sequencer, latency monitor
+     - 2,807
+   * - score FIFO, factor drain, sequencer, latency monitor, glue
      - 3,000
+     - 1,516
    * - **top**
      - **15,400**
+     - **15,361**
 
-The whole design is then about 95,000 cells (four tiles and the top),
-against the 80,000 of the customer's requirements.
+The whole design is then 4 x 13,998 + 15,361 = 71,353 synthesized cells,
+against the 80,000 of the customer's requirements, and both levels are below
+the 16,000 cells that the requirements estimate for each.
 
-``UNITS`` is set from trial synthesis of the tile at two units and of one
-rotation unit alone. The rule is to take, among the admissible values, the one
-whose tile count comes nearest 16,000 cells, and the bench figures follow it.
+``UNITS`` is set from trial synthesis. The rule is to take, among the
+admissible values, the one whose tile count comes nearest 16,000 cells, and
+the bench figures follow it.
 
 Trial synthesis
 ---------------
 
 Run ``trial-synthesis`` (slow corner, wire estimate from the technology LEF,
-every RTL register kept) gave these counts.
+every RTL register kept) synthesized the tile at two units and one rotation
+unit alone, and run ``one_unit`` the tile at one unit.
 
 .. list-table::
    :header-rows: 1
@@ -517,34 +620,35 @@ every RTL register kept) gave these counts.
      - Flops
      - Clock gates
      - Area (um2)
-   * - rotation tile, ``UNITS`` = 2
-     - 26,508
-     - 3,395
-     - 91
-     - 393,683
+   * - rotation tile, ``UNITS`` = 2 (RTL frozen at 1e91366)
+     - 26,121
+     -
+     -
+     - 386,197
    * - rotation unit alone
      - 7,569
      - 791
      - 11
      - 107,680
-   * - top, tiles as black boxes
-     - 17,638
+   * - rotation tile, ``UNITS`` = 1
+     - 13,998
+     - 2,329
+     - 72
+     - 230,066
+   * - top at one unit, tiles as black boxes
+     - 15,361
      -
      -
      -
 
-Taking one unit and its operand selection off the two-unit count gives about
-18,500 cells at one unit, which is nearer 16,000. We keep two units all the
-same, because one unit gives one pixel every 34 cycles and misses the
-customer's throughput of one pixel per 17 cycles, which is also the
-specification's goal for ``bench_pixel_interval_cycles``. One unit also has no
-table with every level at 13 cycles. Three units would be further still from
-16,000. The whole design came to about 124,000 cells against the 80,000 of the
-customer's requirements, and this stands as a miss. With the frozen RTL a
-tile synthesizes to 26,121 cells and the top to 17,658, about 122,000 in all
-(118,445 without buffers and ties, run ``freeze_signoff``). Most of the excess over
-the estimates is in the tile's operand selection, direction port and store,
-drain FIFO and schedule control.
+One unit is nearest 16,000 cells a tile, so the design is built with one
+unit and takes one pixel every 34 cycles, which section 3 of the customer's
+requirements accepts after trial synthesis. The two-unit design, which had
+been kept for the throughput of one pixel per 17 cycles, came to about
+122,000 cells in all and was 50% over the requirements' estimate. The
+specification's limit for ``bench_pixel_interval_cycles`` is now 34, and the
+projector and the sample bus are matched to it. Three units would be further
+from 16,000 still.
 
 Clocks, resets and test
 =======================
@@ -778,14 +882,14 @@ their channel, the corridor c and the keep-out::
    * - Quantity
      - Value
      - Source
-   * - tile cell area A (frozen RTL)
-     - 386,197 um2
+   * - tile cell area A (one unit)
+     - 230,124 um2
      - synthesis, as the floorplan counts it
    * - tile side T
-     - 840.00 um
-     - the core side sqrt(A / 0.58) = 816.0 um plus two row margins of
+     - 655.20 um
+     - the core side sqrt(A / 0.58) = 629.9 um plus two row margins of
        11.34 um, rounded up to a multiple of 3.36 um so that mirrored copies
-       keep their pins on tracks (57.7% of the rows at the floorplan)
+       keep their pins on tracks (57.4% of the rows at the floorplan)
    * - core margin m, halo h
      - 30.24, 40 um
      - chosen
@@ -793,16 +897,60 @@ their channel, the corridor c and the keep-out::
      - 2,138.40 um
      - at least (30.24 + 784.5 + 40) / 0.4 = 2,136.9, rounded up to the grid
    * - die height H
-     - 2,249.10 um
+     - 1,878.66 um
      - 2m + 2T + 40 + c + W/5 with c = 40 um, the core height rounded up
        to whole rows of 3.78 um. The keep-out reaches the die edge, so the
        top margin lies under it
 
-The west column beside the array is then W - 2m - (2T + 40) = 344 um wide, and
-the band north of the array holds the two stacked buffers (2 x 118.8 um) with
-their halos. The floorplan check in CI holds the placed design to these
-formulas (keep-out size and place, halos, channel widths and corridor height).
-Run ``top_trial_placement`` measured channels of 39.84 and 39.90 um.
+With the one-unit tile the block buffer beside the keep-out, not the tile
+array, sets the die's width. The west column beside the array is then
+W - 2m - (2T + 40) = 727 um wide, and the band north of the array holds the
+two stacked buffers (2 x 118.8 um) with their halos. The floorplan check in CI
+holds the placed design to these formulas (keep-out size and place, halos,
+channel widths and corridor height).
+
+The die is 4,017,327 um2. At placement the macros take 2,002,486 um2 and the
+standard cells 418,724 um2 of 1,566,934 um2 of rows (26.7%), which leaves
+1,148,210 um2 of rows, 28.6% of the die, as white space (run ``one_unit``).
+Most of it is in the west column, whose width the block buffer sets.
+
+Placement of the array
+----------------------
+
+Two placements of the array and the logic beside it were taken to global
+route on the same netlist (run ``one_unit``). In the chosen one the array sits
+in the south-east corner and the west column holds the input side, the
+projector, the register port and the latency monitor, as the data flow runs
+from the pixel pins in the west to the stream pins in the east. In the other,
+the array is centred across the die with a column on each side, and the score
+FIFO also takes the east column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at global route
+     - Array south-east (chosen)
+     - Array centred
+   * - die area
+     - 4,017,327 um2
+     - 4,017,327 um2
+   * - wire length
+     - 2,023,747 um
+     - 2,129,018 um
+   * - gcell edges over capacity
+     - 0
+     - 29, at the crossing of the channels
+   * - worst setup slack
+     - +0.496 ns
+     - +0.583 ns
+
+Centring the array gives no area, since the block buffer fixes the width, and
+it lengthens the wires from the input side and the projector to the middle of
+the array. Both placements overflowed at the crossing of the channels until
+the drain arbiter with its entry register was held in the crossing and the
+channel between the northern tiles, and the latency monitor was moved into
+the west column (section Floorplan, and the placement regions of the flow).
 
 Scan, the clock tree and timing repair are expected to add 25 to 30% to the
 synthesized area, so a tile's final utilization will be well above the
@@ -1128,14 +1276,16 @@ of the top and the four tiles with their extracted parasitics, summed over
 both levels. SRAM macros are reported beside them and left out of the ratios.
 
 - Full load is the sustained workload run: pixels are always offered, both
-  output streams are always ready, and the engine starts a pixel every 17
-  cycles. Power is averaged over four blocks after the first block has left
-  the engine.
-- Quarter load offers pixels at a quarter of that rate, one pixel every 68
-  cycles on average, with the streams ready. Power is averaged over four
-  blocks in the same way.
+  output streams are always ready, and the engine starts a pixel every 34
+  cycles. Power is averaged over the window that the run prints
+  (``workload_from_ns`` to ``workload_to_ns``, six blocks after the first has
+  left the engine).
+- Quarter load offers pixels at a quarter of that rate, one pixel every 136
+  cycles on average, with the streams ready. Power is averaged over the
+  run's printed window in the same way.
 - Idle runs the clocks with no pixels offered after the engine has drained,
-  so all four root gates are closed. Power is averaged over 2,000 cycles.
+  so all four root gates are closed. Power is averaged over the run's printed
+  window of about 12,000 cycles.
 
 The share of gated flops is counted on the final netlists, with each tile
 counted four times. A flop counts as gated when its clock pin is reached
@@ -1155,7 +1305,7 @@ for:
      - Limit
      - Run
    * - ``pixel_interval_cycles``
-     - at most 17
+     - at most 34
      - sustained workload (``+test=workload``), the cycles from one block's
        ``sco_tlast`` to the next, divided by 64
    * - ``level_latency_cycles``

@@ -155,3 +155,21 @@ file under the name in the first column.
      - 0
      - 0
      - as freeze_signoff
+   * - one_unit (array south-east)
+     - bfa5ef1
+     - synthesis of both levels, top through global route
+     - +0.496
+     - 0
+     - 
+     - 0
+     - 
+     - tile 230,066 um2 synthesized; top 418,724 um2, 26.7%
+   * - one_unit (array centred)
+     - bfa5ef1
+     - top through global route
+     - +0.583
+     - 0
+     - 
+     - 29 edges
+     - 
+     - 419,079 um2, 26.8%
