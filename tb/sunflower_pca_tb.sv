@@ -821,6 +821,7 @@ module sunflower_pca_tb;
       int set_p;
       int set_a;
       int set_b;
+      int set_c;
       longint held_ack_cycle;
 
       // After reset
@@ -904,6 +905,31 @@ module sunflower_pca_tb;
                        completed[block_n + 1].set_number, completed[block_n + 2].set_number, set_p, set_a, set_b));
       for (int address = 0; address < BANDS * VECTORS; address += 5)
         check_read(8'(address), 32'(pending_set[address / BANDS][address % BANDS]) & 32'hffff, '1, "set B read back");
+
+      // Commit while the score stream holds a block off
+      // The held block runs on bubbles, and none of them may take the commit, so its later scores
+      // still use set B.
+      staged = source.random_set();
+      load_staged_set(0, BANDS * VECTORS - 1);
+      block_n = completed.size();
+      push_block(source.block(DATA_RANDOM));
+      wait_started(block_n + 1, "block held off by the score stream");
+      while (score_index < 24 * VECTORS)
+        @(negedge clk);
+      sco_ready_percent = 0;
+      wait_pixels(6);
+      commit();
+      set_c = last_commit_number;
+      wait_pixels(6);
+      check_read(STATUS, COMMIT_PENDING | ENGINE_BUSY, COMMIT_PENDING | ENGINE_BUSY,
+                 "commit still pending while the score stream holds the block");
+      sco_ready_percent = 100;
+      push_block(source.block(DATA_RANDOM));
+      wait_idle("commit under a held score stream", 6 * BLOCK_CYCLES);
+
+      if (completed[block_n].set_number != set_b || completed[block_n + 1].set_number != set_c)
+        fail($sformatf("blocks around the held stream ran with sets %0d %0d, planned %0d %0d",
+                       completed[block_n].set_number, completed[block_n + 1].set_number, set_b, set_c));
       final_checks();
     endtask
 
@@ -1159,7 +1185,7 @@ module sunflower_pca_tb;
       drive_reg_rst_n = 1'b1;
       -> drive_update;
 
-      check_read(8'h2d, 32'(pending_set[2][13]), '1, $sformatf("entry beside a write withdrawn at cycle %0d", offset));
+      check_read(8'h2d, 32'(pending_set[2][13]) & 32'hffff, '1, $sformatf("entry beside a write withdrawn at cycle %0d", offset));
       register_read(8'h2c, data);
       taken = data === 32'(requested);
       if (taken)
