@@ -165,9 +165,10 @@ VIEW_LIBS_fast := $(CELL_LIB_FAST)
 tile-views: $(TILE)/stamps/handoff_slow $(TILE)/stamps/handoff_typical $(TILE)/stamps/handoff_fast
 
 $(TILE)/stamps/handoff_%: $(TILE)/stamps/final $(TILE_VIEWS)/views.sdc FORCE
-	@scripts/stamp $@ $(TILE)/logs/handoff_$*.log flow/tile/views.tcl flow/common/constraints.tcl \
+	@scripts/stamp $@ $(TILE)/logs/handoff_$*.log flow/tile/views.tcl flow/common/constraints.tcl scripts/lef_antenna.tcl \
 	  $(TILE)/final.odb $(TILE_VIEWS)/views.sdc -- $(TILE_HANDOFF)/rotation_tile_$*.lib -- \
 	  env BUILD_DIR=$(TILE) VIEW_DIR=$(TILE_HANDOFF) CORNER=$* LIBS="$(VIEW_LIBS_$*)" KIT_DIR=$(KIT_DIR) \
+	  ANTENNA_LEFS="$(CELL_LEF)" \
 	  SCAN_PINS_FREE=1 SDC=$(TILE_VIEWS)/views.sdc $(PNR_CMD) flow/tile/views.tcl
 
 # Tile pictures, placed and routed
@@ -289,6 +290,7 @@ include flow/top/top.mk
 
 # Own checks: clock-gate share, four-state reset, scan shift, power figures
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE)/stamps/05_place

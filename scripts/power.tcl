@@ -108,6 +108,14 @@ proc annotate {nets} {
   list $driven $annotated $unknown
 }
 
+# Files of this run, named in the report with their digests
+proc digest {file} {
+  lindex [exec sha256sum $file] 0
+}
+puts [format "POWER %s %s from netlist %s %s parasitics %s %s library %s activity %s" $run $level \
+  $::env(NETLIST) [digest $::env(NETLIST)] $::env(SPEF) [digest $::env(SPEF)] \
+  [file tail [lindex $::env(LIBS) 0]] $::env(SAIF)]
+
 # Report
 # Standard-cell power leaves out the macro and pad groups: the memories and,
 # at the top, the tiles.

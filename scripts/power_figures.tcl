@@ -14,10 +14,16 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
-# Figures of each run, one line a level or tile instance
+# Figures of each run, one line a level or tile instance, and the files
+# that each level was timed with
 foreach file $argv {
   set channel [open $file]
   foreach line [split [string trim [read $channel]] "\n"] {
+    if {[regexp {^POWER (\S+) (tile|top) from (netlist \S+ \S+ parasitics \S+ \S+ library \S+ activity \S+)$} $line \
+          -> run level files]} {
+      set sources($run,$level) $files
+      continue
+    }
     if {![regexp {^POWER (\S+) (\S+) ([0-9.]+) mW, nets (\d+) driven (\d+) annotated (\d+) unknown$} $line \
           -> run part milliwatts driven annotated unknown]} {
       error "$file: unread line: $line"
@@ -38,7 +44,39 @@ foreach run $runs {
       error "no power figure for $part in the $run run"
     }
   }
+  foreach level {tile top} {
+    if {![info exists sources($run,$level)]} {
+      error "the $run run names no files of the $level"
+    }
+  }
 }
+
+# Bench runs and files
+# Each run's bench log lies beside its figures, and its first line names the
+# test, seed and clock period.
+foreach file $argv {
+  set run [file rootname [file tail $file]]
+  set log [file rootname $file].log
+  set channel [open $log]
+  set bench [split [string trim [read $channel]] "\n"]
+  close $channel
+  set window {}
+  foreach edge {from to} {
+    set line [lsearch -inline -regexp $bench "^FIGURE ${run}_${edge}_ns "]
+    if {$line eq ""} {
+      error "$log: no FIGURE ${run}_${edge}_ns"
+    }
+    lappend window [lindex $line 2]
+  }
+  if {"BENCH PASS" ni $bench} {
+    error "$log: no BENCH PASS"
+  }
+  puts [format "run %s: bench %s (%s), window %s to %s ns" $run $log [lindex $bench 0] {*}$window]
+  foreach level {tile top} {
+    puts "run $run $level: $sources($run,$level)"
+  }
+}
+puts ""
 
 # Table, in mW
 puts [format "%-10s %9s %9s %9s %9s %9s %9s %9s" run top u_tile0 u_tile1 u_tile2 u_tile3 tiles design]

@@ -21,6 +21,16 @@ sdc = ["constraints/rotation_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/rotation_tile_shift.sdc"]
 
+# Committed abstract and timing models, which must equal the hand-off's from
+# this checkout (make update-views copies them)
+[[rebuilt]]
+committed = "views/rotation_tile.lef"
+built = "build/handoff/rotation_tile/rotation_tile.lef"
+
+[[rebuilt]]
+committed = "views/rotation_tile_*.lib"
+built = "build/handoff/rotation_tile/rotation_tile_*.lib"
+
 # Inputs that the tile's logic never reads
 [[allow]]
 what = "unread_input"

@@ -47,6 +47,11 @@ if {$corner eq "slow"} {
   set file [open $lef w]
   puts -nonewline $file [join $kept "\n"]
   close $file
+
+  # Antenna figures of the pins, from this database and the cells' LEF
+  source scripts/lef_antenna.tcl
+  add_antenna_figures $lef $::env(ANTENNA_LEFS)
+
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
     $::env(VIEW_DIR)/rotation_tile.v
   write_sdc $::env(VIEW_DIR)/rotation_tile.sdc

@@ -95,11 +95,15 @@ $(TOP_HANDOFF)/views.sdc: $(TOP_SDC) FORCE
 	@mkdir -p $(TOP_HANDOFF)
 	@grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
+# The abstract's antenna figures add up the gate and diffusion areas of these LEFs.
+TOP_ANTENNA_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef
+
 $(TOP)/stamps/views_%: $(TOP)/stamps/final $(TILE)/stamps/handoff_% $(TOP_HANDOFF)/views.sdc FORCE
-	@scripts/stamp $@ $(TOP)/logs/views_$*.log flow/top/views.tcl flow/common/constraints.tcl \
-	  $(TOP)/final.odb $(TOP_HANDOFF)/views.sdc $(TOP_VIEW_LIBS_$*) -- \
+	@scripts/stamp $@ $(TOP)/logs/views_$*.log flow/top/views.tcl flow/common/constraints.tcl scripts/lef_antenna.tcl \
+	  $(TOP)/final.odb $(TOP_HANDOFF)/views.sdc $(TOP_VIEW_LIBS_$*) $(TOP_ANTENNA_LEFS) -- \
 	  $(TOP_HANDOFF)/sunflower_pca_$*.lib $(TOP_HANDOFF)/sunflower_pca_$*.spef $(if $(filter slow,$*),$(TOP_VIEW_ONCE)) -- \
 	  env VIEW_STEP=write BUILD_DIR=$(TOP) VIEW_DIR=$(TOP_HANDOFF) CORNER=$* LIBS="$(TOP_VIEW_LIBS_$*)" \
+	  ANTENNA_LEFS="$(TOP_ANTENNA_LEFS)" \
 	  KIT_DIR=$(KIT_DIR) SCAN_PINS_FREE=1 SDC=$(TOP_HANDOFF)/views.sdc $(PNR_CMD) flow/top/views.tcl
 
 # The check reads every view back, so it follows all three corners.

@@ -104,6 +104,11 @@ if {$::env(VIEW_STEP) eq "write" && $corner eq "slow"} {
   close $file
   puts "abstract: $blocked blocked outside the keep-out $keep_out"
 
+  # Antenna figures of the pins, from this database and the LEFs of the
+  # cells, memories and tile
+  source scripts/lef_antenna.tcl
+  add_antenna_figures $lef $::env(ANTENNA_LEFS)
+
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
     $::env(VIEW_DIR)/sunflower_pca.v
   write_sdc $::env(VIEW_DIR)/sunflower_pca.sdc
