@@ -1315,12 +1315,14 @@ for:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 1e91366 (2026-12-21). The last change before the
-freeze removed the direction-store words of rows 11 to 14, which no rotation
-of any tile reads. It was found while the top's surviving mutants were
-analysed, and it took the tile from 26,508 to 26,121 cells. From the freeze
-on, an RTL change needs a reason from a sign-off report, a review or a
-failing test, and its commit names that reason.
+The RTL was first frozen at commit 1e91366 with two units a tile. It was
+changed after that freeze for one reason, the trial synthesis (section Trial
+synthesis, run ``one_unit``): the two-unit tile counted 26,121 cells against
+the 16,000 of the customer's requirements, and one unit is the size nearest
+that figure. The RTL is frozen again at commit 22c1bcc (2026-12-21), with one
+rotation unit a tile and one pixel every 34 cycles. From the freeze on, an RTL
+change needs a reason from a sign-off report, a review or a failing test, and
+its commit names that reason.
 
 The outlines at the freeze, which the floorplan scripts derive as above:
 
@@ -1333,10 +1335,10 @@ The outlines at the freeze, which the floorplan scripts derive as above:
      - Height
      - Area
    * - ``rotation_tile``
-     - 840.00 um
-     - 840.00 um
-     - 705,600 um2 (57.7% of the rows at the floorplan)
+     - 655.20 um
+     - 655.20 um
+     - 429,287 um2 (57.4% of the rows at the floorplan)
    * - ``sunflower_pca``
      - 2,138.40 um
-     - 2,249.10 um
-     - 4,809,475 um2
+     - 1,878.66 um
+     - 4,017,327 um2

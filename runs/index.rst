@@ -173,3 +173,30 @@ file under the name in the first column.
      - 29 edges
      - 
      - 419,079 um2, 26.8%
+   * - one_unit_signoff (tile)
+     - 495033b
+     - tile, whole sign-off, PASS
+     - +0.528
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 283,538 um2, 70.7%
+   * - one_unit_signoff (top)
+     - 495033b
+     - top, whole sign-off, PASS; own checks pass
+     - +0.533
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 431,265 um2
+   * - corner_views (third attempt, one unit)
+     - 495033b
+     - top routed on scaled tile views, sign-off slack only (not taken)
+     - +0.012
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 
