@@ -833,7 +833,9 @@ within the quarter of each edge nearest the north-east corner. The tile
 routes on Metal1 to Metal4, and its supply pins are its Metal5 straps.
 
 The process monitor's keep-out is a square of side W/5, centered on the north
-edge of the die, and blocks all layers. The band north of the array holds the
+edge of the die, and blocks all layers. Rows stop a site (0.48 um) short of
+it, because a cell's n-well reaches 0.24 um past its outline, and the
+floorplan check holds every cell and row 0.24 um clear of it. The band north of the array holds the
 input side west of the keep-out (pixel logic, the two 256x64 buffers stacked
 with their pins facing south, and the centering logic) and the output side
 east of it (factor drain buffers, score FIFO, both output streams). The

@@ -427,6 +427,26 @@ set intruders [lsort -unique $intruders]
 verdict "keep-out empty" [expr {![llength $intruders]}] \
   "[llength $intruders] objects inside[expr {[llength $intruders] ? ": [lrange $intruders 0 9]" : ""}]"
 
+# Clearance of the cells' own layers
+# A cell's n-well reaches 0.24 um past its outline, so no standard cell or
+# row may end closer than that to the keep-out.
+set clearance [ord::microns_to_dbu 0.24]
+set near {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [inside [$inst getBBox] [expr {$keep_x0 - $clearance}] \
+      [expr {$keep_y0 - $clearance}] [expr {$keep_x1 + $clearance}] [expr {$keep_y1 + $clearance}]]} {
+    lappend near [$inst getName]
+  }
+}
+foreach row [$block getRows] {
+  if {[inside [$row getBBox] [expr {$keep_x0 - $clearance}] [expr {$keep_y0 - $clearance}] \
+      [expr {$keep_x1 + $clearance}] [expr {$keep_y1 + $clearance}]]} {
+    lappend near "row [$row getName]"
+  }
+}
+verdict "keep-out clearance" [expr {![llength $near]}] \
+  "[llength $near] cells or rows within 0.24 um[expr {[llength $near] ? ": [lrange $near 0 9]" : ""}]"
+
 # Tile array
 # Four tiles, 2x2, south-west R0, south-east MY, north-west MX, north-east
 # R180, channels at most 40 um and every signal pin on an edge that faces the

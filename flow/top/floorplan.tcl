@@ -71,7 +71,9 @@ foreach layer [[$db getTech] getLayers] {
   }
 }
 
-# Rows stop at the keep-out, or their Metal1 rails would cross it
+# Rows stop a site short of the keep-out. Ending at its edge, their Metal1
+# rails would touch it and a cell's n-well, which reaches 0.24 um past its
+# outline, would cross into it.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1} {
@@ -82,8 +84,8 @@ foreach row [$block getRows] {
   set orientation [$row getOrient]
   set pitch [$row getSpacing]
   lassign [$row getOrigin] row_x row_y
-  set west_sites [expr {($keepout_x0 - $row_x) / $pitch}]
-  set east_x [expr {$row_x + (($keepout_x1 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+  set west_sites [expr {($keepout_x0 - $row_x) / $pitch - 1}]
+  set east_x [expr {$row_x + (($keepout_x1 - $row_x + $pitch - 1) / $pitch + 1) * $pitch}]
   set east_sites [expr {([$box xMax] - $east_x) / $pitch}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $pitch
