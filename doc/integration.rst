@@ -3,111 +3,378 @@ Sunflower-PCA integration notes
 ===============================
 
 Sunflower-PCA is delivered as one hard block, ``sunflower_pca``, which holds
-four instances of the hardened ``rotation_tile`` and four SRAMs. These notes
-give what the chip needs to place it, feed it, time it and test it. Ports,
-registers and protocols are in the Sunflower-PCA interface description; the
-floorplan, grid and budgets are derived in the specification.
+four instances of the hardened ``rotation_tile`` and four SRAMs. Each tile
+has one rotation unit, so the block takes one pixel every 34 cycles. These
+notes give what the chip needs to place it, feed it, time it and test it.
+Ports, registers and protocols are in the Sunflower-PCA interface
+description, and the floorplan, grid and budgets are derived in the
+specification.
+
+Every figure below was read from the build that run ``one_unit_signoff``
+signed off, in its hand-off views, layouts and sign-off reports, and is
+refreshed each time the block is closed again.
 
 Views
 =====
 
-``make top-gds top-views`` builds everything below from a clean checkout,
-the tile's own views under ``build/tile/handoff`` on the way. The figures in these notes come from run ``clean_signoff``.
+``make handoff`` builds both levels from the checkout, gathers their views
+under ``build/handoff``, reads every view back, and writes
+``build/handoff/manifest.txt`` with each file's SHA-256 digest and size, the
+commit that made them and whether the tree was clean.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 40 60
 
-   * - File under ``build/top/handoff``
+   * - File under ``build/handoff/sunflower_pca``
      - Content
+   * - ``sunflower_pca.gds``
+     - the merged layout, tiles and SRAMs included
    * - ``sunflower_pca.lef``
-     - abstract, 2,138.40 x 2,249.10 um
+     - abstract, 2,138.40 x 1,878.66 um, with antenna figures on every signal
+       pin
    * - ``sunflower_pca_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
    * - ``sunflower_pca_slow.spef`` (and the other corners)
-     - the top's extracted wires
+     - the top's extracted wires, the same nominal extraction at every corner
    * - ``sunflower_pca.v``
      - final netlist without fill cells, with the tiles as instances
-   * - ``sunflower_pca.sdc``
-     - the functional constraints as signed off
-   * - ``build/top/final.gds``
-     - the merged layout, tiles and SRAMs included
+   * - ``sunflower_pca_func.sdc``, ``sunflower_pca_shift.sdc``
+     - the constraints of each mode as signed off, with every port budget
+       written against the register clock pin that it counts from
 
-The tile's views have the same form and are needed only for flat timing of
-the whole block.
+``build/handoff/rotation_tile`` holds the same set for the tile, which the
+chip needs only for flat timing of the whole block.
 
-Outline and pins
-================
+Each corner's netlist, parasitics and model are read back in a fresh OpenROAD
+session in each mode. The netlist must link, every driver must carry
+parasitics, each mode's constraints must apply without a warning, and the
+pins of the model and of the abstract must equal the netlist's ports. KLayout
+reads each GDS back, and its one top cell must have the abstract's outline.
 
-The block is placed unrotated. Its 258 signal pins lie on Metal2, Metal3 and
-Metal4: pixels on the west edge, both output streams on the east edge, and
-the register port, clocks, resets and scan ports on the south edge. The
-north edge is taken by the keep-out of the process and temperature monitor,
-427.68 um square and centred on that edge, which the block leaves empty on
-every layer for the monitor's lines to the pads. The abstract blocks Metal1
-to Metal5 over the rest of the die. TopMetal1 over the block carries only the
-block's supply straps, and the chip should route none of its own wires there,
-although the abstract leaves the gaps between the straps open.
+The abstracts and timing models of both levels are also kept in the
+repository under ``views/``, so that they can be taken from a checkout. Their
+header names the script that generated them. ``make update-views`` copies
+them from the hand-off folder, and ``make check-views`` fails where the
+hand-off now gives other files. Sign-off compares them too. An abstract must
+equal the rebuilt one byte for byte, and a model's figures may differ by 1%
+or 0.5 ps. In run ``one_unit_signoff`` all eight committed views equal the
+hand-off's. The copies leave out the writer's first line, which names the tool
+and its version, and any date, so that a rebuild of the same layout gives the
+same files.
+
+Placement and outline
+=====================
+
+The block is placed unrotated, with its north edge towards the pads that the
+process and temperature monitor's analog lines run to. The monitor's
+keep-out is the square from (855.36, 1450.98) to (1283.04, 1878.66) in block
+coordinates, 427.68 um on a side (a fifth of the block's width) and centred
+on the north edge at x = 1,069.20 um. The chip must place the block so that
+this square lies under the monitor's lines. The block leaves it empty on
+every layer, apart from the well and implant edges of a few fill cells
+(section Known limitations), and the abstract leaves it open on every layer.
+
+The abstract blocks Metal1 to Metal5 over the rest of the die. TopMetal1 over
+the block carries only the block's supply straps, and the chip should route
+none of its own wires there, although the abstract leaves the gaps between
+the straps open. TopMetal2 belongs to the chip.
+
+Pins
+====
+
+The 258 signal pins are 0.2 by 0.72 um and lie on three edges. The spans
+give the pin centres:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um)
+   * - west
+     - pixel stream, ``pix_*`` (67)
+     - Metal3
+     - y 1,308.3 to 1,433.5
+   * - east
+     - score stream, ``sco_*`` (35)
+     - Metal3
+     - y 1,412.5 to 1,505.7
+   * - east
+     - factor stream, ``fac_*`` (35)
+     - Metal3
+     - y 1,583.0 to 1,677.9
+   * - south
+     - register port, both clocks and resets, ``scan_*`` and
+       ``test_mode`` (121)
+     - Metal2 (76) and Metal4 (45)
+     - x 30.7 to 1,452.5
+   * - north
+     - none, the keep-out's edge
+     -
+     -
+
+On the south edge the register port lies between x = 365.8 and 745.9 um,
+apart from ``reg_wdata[23:16]``, which sit at the west end (x = 30.7 to
+33.6 um). ``reg_ack`` is at x = 717.12 um, ``reg_clk`` at 718.08 um and
+``reg_rst_n`` at 727.68 um, all on Metal2. The top's own chains,
+``scan_in[3:0]`` and ``scan_out[3:0]``, follow at x = 741.1 to 747.8 um. The
+core pins lie in the channel between ``u_tile0`` and ``u_tile1`` (x = 1,413.12
+to 1,452.96 um): ``rst_n`` (Metal2) at 1,413.12 um, ``test_mode`` (Metal4) at
+1,420.80 um, ``clk`` (Metal4) and ``scan_en`` (Metal2) at 1,421.76 um, and
+the tiles' chains, ``scan_in[19:4]`` and ``scan_out[19:4]``, from 1,413.1 to
+1,452.5 um.
 
 Supplies
 ========
 
 VDD and VSS are the vertical TopMetal1 straps, 4 um wide, one of each every
-75.6 um, which are the block's supply pins. The chip feeds them from a
-TopMetal2 grid that must meet the rule in the specification, section Power
-grid: horizontal VDD and VSS pairs at most 200 um apart, the outer pairs at
-most 100 um inside the south and north edges, a TopVia2 array on every
-crossing with a strap of the same net, and nothing inside the keep-out. With
-that grid the block's drop is 0.49% on VDD and 0.38% on VSS at the slow
-corner, tiles included, out of the 3% of the requirements; the drop in the
-chip's own grid and in the TopVia2 arrays comes on top.
+75.6 um (VSS from x = 48.24 um, VDD from x = 86.04 um), which are the block's
+supply pins. They run from about 30 um above the south edge to about 30 um
+below the north edge, and the eleven under the keep-out stop at
+y = 1,449.34 um. VSS has more straps off that pitch: one in the channel
+between the tile columns at x = 1,429.20 um, and short pieces beside the
+keep-out, level with the SRAMs, at x = 834.12 and 1,285.56 um. That gives 27
+VDD and 34 VSS shapes.
 
-Clocks and timing
+The chip feeds the straps from a TopMetal2 grid that must meet the rule in
+the specification, section Power grid: horizontal VDD and VSS pairs at most
+200 um apart, the outer pairs at most 100 um inside the south and north
+edges, a TopVia2 array on every crossing with a strap of the same net, and
+nothing inside the keep-out. The block's static drop was computed for the
+coarsest such grid. Its pairs are centred at y = 100, 300, 500 and so on to
+1,700 um, with one more at 1,778.66 um (100 um below the north edge), and the
+VDD strap of a pair lies 7.5 um below the centre and the VSS strap 7.5 um
+above it. Each crossing with a strap of the same net is a feed point, 4 um
+square, 255 on VDD and 272 on VSS. The tile was fed in the same way at the
+TopVia1 arrays that the top places over ``u_tile0`` and ``u_tile2`` (180 on
+VDD and 168 on VSS). There a point of the tile's Metal5 straps lies up to
+68.4 um from the nearest array, against 61.4 um over the mirrored ``u_tile1``
+and ``u_tile3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Static drop, slow corner
+     - VDD
+     - VSS
+     - Limit
+   * - ``sunflower_pca``
+     - 0.279% (3.01 mV)
+     - 0.295% (3.19 mV)
+     - 1.5%
+   * - ``rotation_tile``
+     - 0.101% (1.09 mV)
+     - 0.080% (0.87 mV)
+     - 1.5%
+   * - both levels
+     - 0.379%
+     - 0.375%
+     - 3%
+
+The drop in the chip's own grid and in the TopVia2 arrays comes on top. At
+the slow corner the full-load run draws 88.2 mW, tiles and SRAMs included.
+
+Clocks and resets
 =================
 
 ``clk`` runs at 133 MHz and ``reg_clk`` at 50 MHz, asynchronous to it, and
-both at 25 MHz in scan shift. The block's clock trees start at its clock
-pins. Its clock-to-output ranges show the insertion delay that the chip must
-balance against:
+both at 25 MHz in scan shift, where the tester drives them from one source in
+phase. The block's clock trees start at its clock pins, so the chip delivers
+each clock to its pin and balances against the insertion delay below: the
+mean clock arrival at the block's port registers, which the port budgets
+count from, and the clock-to-output range of the timing models.
 
-=========  ================  ================
-Corner     ``clk`` outputs   ``reg_clk`` outputs
-=========  ================  ================
-slow       2.68 to 4.64 ns   0.93 to 0.94 ns
-typical    1.71 to 2.94 ns   0.58 to 0.59 ns
-fast       1.15 to 1.93 ns   0.39 ns
-=========  ================  ================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` at port registers
+     - ``reg_clk`` at port registers
+     - ``clk`` to outputs
+     - ``reg_clk`` to outputs
+   * - slow
+     - 2.099 ns
+     - 0.318 ns
+     - 2.59 to 4.01 ns
+     - 0.80 to 0.82 ns
+   * - typical
+     - 1.320 ns
+     - 0.195 ns
+     - 1.66 to 2.54 ns
+     - 0.50 to 0.51 ns
+   * - fast
+     - 0.884 ns
+     - 0.128 ns
+     - 1.11 to 1.67 ns
+     - 0.33 to 0.34 ns
+
+The arrivals are sign-off's, on maximum RC at the slow corner and minimum RC
+at the fast one. In functional mode the 149 port registers of ``clk`` lie
+within 0.120 ns of that mean at the slow corner (0.062 ns typical, 0.032 ns
+fast), and the two of ``reg_clk`` within 0.005 ns. The clock-to-output
+ranges are read from the timing models with an ideal clock edge at the pin
+and no load outside it. The upper ends of the ``clk`` range belong to
+``scan_out``. On the stream and register outputs ``clk`` reaches at most
+3.49 ns at the slow corner (``fac_tlast``). ``reg_clk`` drives ``reg_ack``
+and ``scan_out[3]``, whereas ``reg_rdata`` is launched by ``clk``.
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+active low and asserted asynchronously, and each is released inside the
+block through two-flop synchronizers (``rst_n`` in both clock domains), so
+the chip can drive them from any source. What each reset alone does at the
+ports is in the interface description, section Resets. In functional use
+``scan_en`` and ``test_mode`` are tied low, and in scan ``test_mode`` holds
+both internal resets inactive.
+
+Timing
+======
 
 The port budgets that the block was signed off with are in the
 specification, section Top ports: 3.4 ns on the pixel stream and 4.1 ns on
 both output streams, each counted from the mean clock arrival at the block's
-port registers, and 8 ns on the register port.
+port registers, and 8 ns on the register port. The hand-off's SDC files hold
+them with the rest of each mode's constraints, resolved against the built
+clock tree at the slow corner.
 
-The timing models leave out the path exceptions that name ``-through`` or
-``-to`` points (the timer says so when it writes them), so the crossings of
-the register port, which ``sunflower_pca.sdc`` bounds with a maximum delay
-and no hold check between ``clk`` and ``reg_clk``, must be declared again at
-the chip. The models are computed on the kit's nominal extraction at every
-corner; sign-off itself used maximum RC at the slow corner and minimum RC at
-the fast one. The thinnest margin of the block is hold at the fast corner,
-+0.033 ns, into a drain SRAM's write data.
+The register port crosses between the two clocks. In the timing models its
+inputs set up to ``clk`` and ``reg_rdata`` is launched by ``clk``, although
+the processor times all of them against ``reg_clk``. The block bounds those
+paths with these exceptions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Paths
+     - Exception
+     - Reason
+   * - ``reg_clk`` to ``clk``
+     - maximum delay 15.0 ns without clock latency, no hold check
+     - ``reg_req`` enters through a two-flop synchronizer, and the held
+       address, write data and ``reg_we`` are taken two ``clk`` edges after
+       it
+   * - ``clk`` to ``reg_clk``
+     - maximum delay 20.0 ns without clock latency, no hold check
+     - the acknowledge returns through a two-flop synchronizer, and
+       ``reg_rdata`` is loaded before it rises
+   * - from ``rst_n``
+     - maximum delay 7.518 ns, no hold check
+     - released through synchronizers, asserted asynchronously
+   * - from ``reg_rst_n``
+     - maximum delay 20.0 ns, no hold check
+     - released through synchronizers, asserted asynchronously
+   * - ``reg_clk`` to ``clk``, shift mode
+     - maximum delay 40.0 ns without clock latency, no hold check
+     - while shifting, the register port's inputs carry nothing into the
+       ``clk`` flops, and the chain into the ``reg_clk`` flops is timed
+       normally
+
+The timing models leave out every exception that names a ``-to`` or
+``-through`` point (the timer warns when it writes them), so the chip must
+declare the ones between the clocks again, in functional and in shift mode.
+Declaring the reset bounds again does no harm. The models are written from
+the functional constraints with ``scan_en`` left free, so they also hold the
+scan paths.
+
+The thinnest margin of the block is hold at the fast corner, +0.083 ns inside
+the tile, into the scan input of a drain FIFO register. In the top it is
++0.105 ns, from the pixel input's write-data registers into block buffer 0.
+Setup keeps +0.528 ns in the tile and +0.533 ns in the top at the slow corner,
+and the flat timing over both levels keeps +0.540 ns of setup and +0.106 ns
+of hold.
 
 Test
 ====
 
 Scan uses ``scan_en``, ``test_mode`` and twenty chains on ``scan_in[19:0]``
-and ``scan_out[19:0]``. Chains 0 to 3 are the top's own (1,129 to 1,130
-flops, chain 3 ending through a lockup latch in the register port's
-``reg_clk`` flops), and chains 4k + 4 to 4k + 7 run through tile k (831 or
-832 flops each). ``test_mode`` holds both internal resets inactive, and both
-clock ports are driven by the tester in shift.
+and ``scan_out[19:0]``. For shift the tester holds ``scan_en`` and
+``test_mode`` high. The lengths below were traced in the final netlists and
+checked by a shift simulation through every chain (2,122 shift cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Flops each
+     - Note
+   * - 0 to 3
+     - 1,052 (chain 3 1,053)
+     - the top's own. Chain 3 ends through a lockup latch in the register
+       port's eight ``reg_clk`` flops
+   * - 4k + 4 to 4k + 7
+     - 582 (chain 4k + 7 583)
+     - through tile k, on its ``scan_in[3:0]`` and ``scan_out[3:0]``
+
+The chains hold all 13,525 flops of the block, 4,209 in the top and 2,329 in
+each tile.
+
+Antennas
+========
+
+The abstract gives each signal pin the gate area and the diffusion area that
+it reaches inside the block, so that the chip's antenna check can judge the
+nets that it routes to the block. The views script adds them up from the final
+layout: the input gates of the cells, SRAMs and tiles on the pin's net, and
+the drivers and diodes on it, each with its figures from the kit's cell LEF,
+the SRAMs' LEFs or the tile's abstract. The router's abstract writer gives
+the same areas, and its layers, the layer that joins the pin to those gates
+or diodes inside the block, are kept with its partial metal areas and
+ratios. The hand-off read-back sets every figure of each abstract, as
+OpenROAD reads it, against a sum over the final layout.
+
+In the top's abstract 120 inputs carry gate area and all 122 outputs carry
+their driver's diffusion area (0.7086 um2). The other 16 inputs,
+``reg_wdata[31:16]``, reach no gate. The top's inputs have no diodes of their
+own, so a long chip net into one of them needs the chip's own diode
+(``sg13g2_antennanp``) near the pin.
+
+Each of the tile's 62 inputs has a diode next to its pin inside the tile,
+which its abstract shows as 2.0154 um2 of diffusion. Of these inputs, 56
+also carry gate area. The other six (``dir_in_parity``, ``dir_in_row[3:0]`` and
+``test_mode``) reach no gate in the one-unit tile. With these figures the
+antenna check of the top's layout sees the 224 tile inputs with gates, with
+the diode's allowance, and finds no violation. Where a writer gives no layer,
+the script puts the gate area on the pin's own layer and the diffusion on the
+highest layer of the pin's net, which is safe but strict.
+
+Known limitations
+=================
+
+- The block carries fill cells but no metal or active fill, and the kit's
+  density rules were not run on either level. The 862 rules of the kit's
+  DRC deck that were run found nothing at either level.
+- Fill cells in the rows between the SRAMs on both sides of the keep-out
+  (y = 1,651.5 to 1,686.1 um) reach into it with their NWell by 0.24 um and
+  their pSD by 0.07 um. No other drawn shape lies inside it, and DRC
+  passed.
+- The top's DRC and LVS take the tiles and SRAMs as black boxes. The tile is
+  checked in its own sign-off and the SRAMs are the kit's, so the merged GDS
+  has not been checked as one layout.
+- The timing models and the SPEF files of both levels are computed on the
+  kit's nominal extraction at every corner, whereas sign-off scales its
+  capacitance by 1.12 at the slow corner and 0.88 at the fast one. The
+  models are therefore a little optimistic for setup at the slow corner and
+  for hold at the fast one. Tile views with scaled wires were tried and not
+  taken, since the flat timing over both levels then missed by 21 ps (run
+  ``corner_views``).
+- The models leave out the crossing exceptions (section Timing).
+- The kit's fast SRAM view is characterized at -55 C and is used at the
+  fast corner of -40 C as it is.
+- The power figure comes from activity without cell delays, so glitch power
+  is left out.
 
 Left to the chip
 ================
 
-- Antennas: the abstract carries no antenna figures, and the block's own
-  input pins have no diode, so long chip nets into them need the chip's own
-  protection.
-- Fill and density: the block carries fill cells but no metal or active
-  fill, and the kit's density rules were not run on it. The chip's fill must
-  cover the block.
+- The chip's fill must cover the block and leave the keep-out empty.
+- The exceptions between ``clk`` and ``reg_clk`` in section Timing must be
+  declared again.
+- Long chip nets into the top's inputs need diodes near the pins.
+- The TopMetal2 grid and its share of the drop are the chip's, as under
+  Supplies.

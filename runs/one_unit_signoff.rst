@@ -75,11 +75,29 @@ The tiles fall to 1.5 mW each. The top's idle registers were not broken down
 further. The ratios stay clear of their limits (10.8% against 15%, 33.9%
 against 40%), so no share was moved.
 
+Keep-out clearance
+------------------
+
+Reading the final layout for the integration notes showed fill cells in the
+strip between the block buffers, and beside the drain buffers, whose n-well
+reached 0.24 um and whose p-implant reached 0.07 um into the keep-out, at
+y = 1,651.5 to 1,686.1 um on both of its sides. The rows ended exactly at the
+keep-out's edge, and a cell's n-well reaches 0.24 um past its outline. DRC
+passed, and the floorplan check only looked for objects inside the square.
+The requirements close the keep-out to all layers, so the rows now stop a
+site short of it, and the floorplan check has a new item that no cell or row
+ends within 0.24 um of it. On the build above that item failed
+(``FAIL keep-out clearance: 212 cells or rows within 0.24 um``), and on the
+rebuilt top it passes. Placement and global route came out the same (wire
+length 2,023,747 um, setup +0.496 ns). The sign-off of the rebuilt top is run
+``one_unit_clean``.
+
 Hold and mutants
 ----------------
 
-The thinnest hold margin is now 105 ps, from the pixel input's write-data
-registers into block buffer 0 at the fast corner. The drain buffers' write
+The top's thinnest hold margin is now 105 ps, from the pixel input's
+write-data registers into block buffer 0 at the fast corner (inside a tile
+it is 83 ps). The drain buffers' write
 data (33 ps in the two-unit build, design review R11) are no longer among
 the five worst paths of any group, so they keep more than 105 ps.
 
