@@ -75,7 +75,14 @@ $(HANDOFF_CHECKS)/sunflower_pca.check: $(HANDOFF_CHECKS)/sunflower_pca.gather $(
 
 # Both levels with a manifest of every file's digest and size, the commit and
 # whether the tree was clean; each GDS is read back on the way
+# The power figures go with the views, with the reports of each level and run
+# that name the bench run, netlist and parasitics they came from. They are
+# made by make check-power, which make signoff runs first.
 handoff: $(HANDOFF_CHECKS)/rotation_tile.check $(HANDOFF_CHECKS)/sunflower_pca.check
+	@test -s $(POWER_DIR)/figures.log || { echo "handoff: no power figures, run make check-power first" >&2; false; }
+	@rm -rf $(HANDOFF_DIR)/power
+	@mkdir -p $(HANDOFF_DIR)/power
+	cp $(POWER_DIR)/figures.log $(POWER_RUNS:%=$(POWER_DIR)/%.power) $(HANDOFF_DIR)/power/
 	$(GDS_PYTHON) scripts/handoff.py manifest $(HANDOFF_DIR)
 
 # Sign-off compares the committed views with the hand-off's.
