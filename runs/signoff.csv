@@ -31,16 +31,16 @@ sunflower_pca,bench_quarter_pixel_interval_cycles,136
 sunflower_pca,bench_quarter_to_ns,276535
 sunflower_pca,bench_workload_from_ns,33410
 sunflower_pca,bench_workload_to_ns,131565
-sunflower_pca,cell_area_um2,431265
+sunflower_pca,cell_area_um2,433867
 sunflower_pca,core_area_um2,3.77803e+06
 sunflower_pca,die_area_um2,4.01733e+06
 sunflower_pca,excepted_endpoints,208
 sunflower_pca,exceptions,14
-sunflower_pca,hold_slack_ns,0.105036
+sunflower_pca,hold_slack_ns,0.024771
 sunflower_pca,max_delays_ns,82.518
 sunflower_pca,period_ns,7.518
-sunflower_pca,power_mw,88.2184
-sunflower_pca,setup_slack_ns,0.532981
+sunflower_pca,power_mw,88.2977
+sunflower_pca,setup_slack_ns,0.37205
 sunflower_pca,synth_cells,15361
 sunflower_pca,timed_endpoints,20361
-sunflower_pca,wire_length_um,1.64678e+06
+sunflower_pca,wire_length_um,1.83123e+06

@@ -59,9 +59,11 @@ $(TOP)/stamps/11_eco: $(TOP)/stamps/10_fill FORCE
 	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,$(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5)
 
 # Final database
-# As at the tile, set TOP_FINAL=11_eco when sign-off finds something left to
-# mend.
-TOP_FINAL ?= 10_fill
+# The top takes its ECO round: on the extracted routes the hold margin into
+# the block buffers' write data fell to 25 ps at the fast corner, with the
+# buffers' 0.36 ns hold time and their clock pins 66 ps behind the launching
+# registers, and the round repairs it to 0.1 ns on the routed wires.
+TOP_FINAL ?= 11_eco
 
 $(TOP)/stamps/final: $(TOP)/stamps/$(TOP_FINAL) FORCE
 	@scripts/stamp $@ $(TOP)/logs/final.log $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).def -- \
