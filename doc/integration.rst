@@ -12,7 +12,11 @@ specification.
 
 Every figure below was read from the build that run ``one_unit_signoff``
 signed off, in its hand-off views, layouts and sign-off reports, and is
-refreshed each time the block is closed again.
+refreshed each time the block is closed again. The top was rebuilt after that
+run, with its rows kept clear of the keep-out and an ECO round for hold (run
+``one_unit_clean``, release 1.0). Its outline, pins, keep-out and feed points
+came out the same, but the clock arrivals and slack figures below were not
+read again on the rebuilt top.
 
 Views
 =====

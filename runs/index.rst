@@ -200,3 +200,21 @@ file under the name in the first column.
      - 0
      - 0
      - 
+   * - one_unit_clean
+     - cae5624
+     - make signoff on a clean clone, both levels PASS, exit criteria PASS
+     - +0.372
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - top 435,086 um2; tile as one_unit_signoff
+   * - release_1_0
+     - cae5624
+     - signoff --release on both levels, PASS
+     - +0.372
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - as one_unit_clean

@@ -13,24 +13,27 @@ hardened partition, `rotation_tile`, and four SRAMs.
 
 *The routed top, 2,138.40 x 1,878.66 um, with the four 655.20 um tiles, the
 SRAMs along the north edge and the process monitor's keep-out between them
-(run `one_unit_signoff`).*
+(run `one_unit_clean`).*
 
-**Status: both levels pass sign-off.** With one rotation unit a tile, the
-sign-off command gave SIGNOFF PASS for `rotation_tile` and `sunflower_pca`, and
-every own check passed (run `one_unit_signoff`). One item stays outside that
+**Status: release 1.0, signed off.** Release 1.0 is commit cae5624. On it,
+`make signoff` from a clean clone gave SIGNOFF PASS for `rotation_tile` and
+`sunflower_pca`, every own check passed and every exit criterion held in that
+one run (run `one_unit_clean`), and `signoff run --release` passed on both
+levels with nothing open (run `release_1_0`). One item stays outside that
 verdict: the kit's density rules were not run, since the block carries no
 metal fill.
 
 Known limits, each written up in its run record:
 
-- The design places 88,031 cells (71,353 synthesized) against the about
-  80,000 placed cells of the requirements (run `one_unit_signoff`).
+- The design places 88,420 cells (71,353 synthesized) against the about
+  80,000 placed cells of the requirements (run `one_unit_clean`).
 - The tiles' timing views use the kit's nominal wires at every corner.
   Views with the wires scaled as sign-off scales them were built once more
   and not taken, since flat timing then failed by 21 ps on a path inside the
   top (run `corner_views`).
-- Five of the top's 30 drawn mutants and four of the tile's survive, none of
-  them reachable from the ports (run `one_unit_signoff`).
+- Three of the top's 30 drawn mutants and two of the tile's survive, and two
+  of 20 in control logic at each level, none of them reachable from the
+  ports (run `one_unit_signoff`).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
@@ -40,23 +43,23 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from run `one_unit_signoff` (RTL of commit 22c1bcc, flow of commit
-bfa5ef1) unless another run is named.
+Figures from run `one_unit_clean` (`make signoff` on a clean clone of commit
+cae5624) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.528 ns setup, +0.083 ns hold (fast); top +0.533 ns, +0.105 ns | |
-| Scan shift, 25 MHz | setup and hold met | tile +13.77 ns, +0.083 ns; top +15.65 ns, +0.105 ns | |
-| Flat timing over both levels | met | setup +0.540 ns (slow), hold +0.106 ns (fast), each tile instance with its own parasitics | |
+| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.528 ns setup, +0.083 ns hold (fast); top +0.372 ns, +0.119 ns | |
+| Scan shift, 25 MHz | setup and hold met | tile +13.77 ns, +0.083 ns; top +16.36 ns, +0.119 ns | |
+| Flat timing over both levels | met | setup +0.512 ns (slow), hold +0.106 ns (fast), each tile instance with its own parasitics | |
 | Pixel interval | at most 34 cycles | 34 | testbench `workload` |
 | Level of the diagonal chain | at most 14 cycles | 14 (13 on levels 0 and 14) | testbench `latency` |
 | Tile outline | square at 58% starting utilization | 655.20 um, 57.4% of the rows | `one_unit` |
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | |
-| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,361 in the top, 71,353 in all (synthesis); placed 16,284 a tile, 22,895 in the top, 88,031 in all | `one_unit` |
-| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.101%, top 0.295%; 0.396% in all | |
+| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,361 in the top, 71,353 in all (synthesis); placed 16,284 a tile, 23,284 in the top, 88,420 in all | `one_unit`, `one_unit_clean` |
+| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.101%, top 0.329%; 0.430% in all | |
 | DRC, LVS, antennas | clean | both levels clean (density rules not run) | |
-| Power, full load (slow corner) | | tile 19.62 mW; top 88.22 mW with tiles and SRAMs | |
-| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 10.8% and 33.9% of 86.15 mW | |
+| Power, full load (slow corner) | | tile 19.62 mW; top 88.30 mW with tiles and SRAMs | |
+| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 10.8% and 33.9% of 86.23 mW | |
 | Flops behind clock gates | at least 90% | 93.37% over the design, 92.44% in a tile, 95.41% in the top | |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90%; top 90%, 90% | |
 | Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
@@ -81,7 +84,7 @@ floorplan checks. It ends with a count of passed and failed steps and took
 | `make tile-place`, `make tile-groute` | the tile through placement or global route |
 | `make tile-gds`, `make tile-views` | the routed tile's GDS, and its LEF, netlist, SDC, SPEF and Liberty at three corners under `build/tile/handoff` |
 | `make top-gds`, `make top-views` | the routed top's GDS, and the same views under `build/top/handoff` |
-| `make tile-eco`, `make top-eco` | an ECO round of repair and rerouting on the routed database (`TILE_FINAL=11_eco` or `TOP_FINAL=11_eco` takes it) |
+| `make tile-eco`, `make top-eco` | an ECO round of repair and rerouting on the routed database; the top takes it by default (`TOP_FINAL=11_eco`), the tile when `TILE_FINAL=11_eco` is set |
 | `make feed-points`, `make update-feed-points` | the grids' feed points for the static drop, checked against or written to `signoff/*.feeds.toml` |
 | `make top-place`, `make top-groute` | the top through placement or global route |
 | `make tile-picture`, `make top-pictures` | the pictures in `doc/images` |
