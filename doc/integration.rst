@@ -15,8 +15,9 @@ signed off, in its hand-off views, layouts and sign-off reports, and is
 refreshed each time the block is closed again. The top was rebuilt after that
 run, with its rows kept clear of the keep-out and an ECO round for hold (run
 ``one_unit_clean``, release 1.0). Its outline, pins, keep-out and feed points
-came out the same, but the clock arrivals and slack figures below were not
-read again on the rebuilt top.
+came out the same. The clock arrivals, clock-to-output ranges and slack
+figures below were read again on the rebuilt top; the other timing figures
+were not.
 
 Views
 =====
@@ -167,20 +168,21 @@ and ``u_tile3``.
      - VSS
      - Limit
    * - ``sunflower_pca``
-     - 0.279% (3.01 mV)
-     - 0.295% (3.19 mV)
+     - 0.329% (3.55 mV)
+     - 0.242% (2.61 mV)
      - 1.5%
    * - ``rotation_tile``
      - 0.101% (1.09 mV)
      - 0.080% (0.87 mV)
      - 1.5%
    * - both levels
-     - 0.379%
-     - 0.375%
+     - 0.430%
+     - 0.322%
      - 3%
 
 The drop in the chip's own grid and in the TopVia2 arrays comes on top. At
-the slow corner the full-load run draws 88.2 mW, tiles and SRAMs included.
+the slow corner the full-load run draws 88.3 mW, tiles and SRAMs included.
+The top's figures are those of release 1.0 (run ``one_unit_clean``).
 
 Clocks and resets
 =================
@@ -202,29 +204,29 @@ count from, and the clock-to-output range of the timing models.
      - ``clk`` to outputs
      - ``reg_clk`` to outputs
    * - slow
-     - 2.099 ns
+     - 2.012 ns
      - 0.318 ns
-     - 2.59 to 4.01 ns
-     - 0.80 to 0.82 ns
+     - 2.45 to 3.87 ns
+     - 0.81 ns
    * - typical
-     - 1.320 ns
+     - 1.251 ns
      - 0.195 ns
-     - 1.66 to 2.54 ns
+     - 1.55 to 2.44 ns
      - 0.50 to 0.51 ns
    * - fast
-     - 0.884 ns
+     - 0.826 ns
      - 0.128 ns
-     - 1.11 to 1.67 ns
-     - 0.33 to 0.34 ns
+     - 1.05 to 1.60 ns
+     - 0.34 ns
 
-The arrivals are sign-off's, on maximum RC at the slow corner and minimum RC
-at the fast one. In functional mode the 149 port registers of ``clk`` lie
-within 0.120 ns of that mean at the slow corner (0.062 ns typical, 0.032 ns
-fast), and the two of ``reg_clk`` within 0.005 ns. The clock-to-output
-ranges are read from the timing models with an ideal clock edge at the pin
-and no load outside it. The upper ends of the ``clk`` range belong to
-``scan_out``. On the stream and register outputs ``clk`` reaches at most
-3.49 ns at the slow corner (``fac_tlast``). ``reg_clk`` drives ``reg_ack``
+The arrivals and the clock-to-output ranges are those of release 1.0 (run
+``one_unit_clean``). The arrivals are sign-off's, on maximum RC at the slow
+corner and minimum RC at the fast one. The clock-to-output ranges are read
+from the timing models with an ideal clock edge at the pin and no load
+outside it. The upper ends of the ``clk`` range belong to ``scan_out``. The
+spread of the port registers' arrivals around the mean was read on the
+build of run ``one_unit_signoff`` (0.120 ns for ``clk`` at the slow corner)
+and not again on the release. ``reg_clk`` drives ``reg_ack``
 and ``scan_out[3]``, whereas ``reg_rdata`` is launched by ``clk``.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
@@ -287,10 +289,10 @@ scan paths.
 
 The thinnest margin of the block is hold at the fast corner, +0.083 ns inside
 the tile, into the scan input of a drain FIFO register. In the top it is
-+0.105 ns, from the pixel input's write-data registers into block buffer 0.
-Setup keeps +0.528 ns in the tile and +0.533 ns in the top at the slow corner,
-and the flat timing over both levels keeps +0.540 ns of setup and +0.106 ns
-of hold.
++0.119 ns, from the drain arbiter's write address into drain buffer 0.
+Setup keeps +0.528 ns in the tile and +0.372 ns in the top at the slow corner,
+and the flat timing over both levels keeps +0.512 ns of setup and +0.106 ns
+of hold (release 1.0, run ``one_unit_clean``).
 
 Test
 ====
