@@ -7,7 +7,7 @@ foreach lib $::env(LIBS) {
 source $::env(KIT_DIR)/setRC.tcl
 read_spef $::env(SPEF)
 
-# The mode's file sources the sign-off command's helper for the port budgets,
+# The mode's file sources the sign-off command's port-budget procedures,
 # which the chip does not have. Read against the built tree and the slow
 # corner's parasitics, every budget is written with the register clock pin
 # that it counts from. The scan pins are held as sign-off holds them.
