@@ -200,8 +200,12 @@ arithmetic) and found no serious fault. Its findings are R15 to R19.
        window, stays pending for 64 x 34 + 1 = 2,177 cycles.
      - The interface gives 2,177 cycles as the longest time that
        commit_pending stays 1 at full load.
-     - Not tested. No run makes a commit in slot 3 of a block's first
-       interval and times commit_pending.
+     - The ``registers`` run. At full load it steps commits one reg_clk
+       period at a time across a block start and times each from the port
+       by an EIGEN write held behind it. It fails on a wait over 2,177
+       cycles once the port's stated latency is taken off, and when no
+       commit of the sweep lands just after the window. The first long wait
+       measures 2,174 to 2,183 cycles.
    * - R18
      - low
      - The generated schedule table read "Rows 14 are never read from the

@@ -24,6 +24,18 @@ module sunflower_pca_tb;
   localparam int WITHDRAW_STEP = 2;
   localparam int WITHDRAW_TRIES = 6;
 
+  // A commit made just after the copy window of a block's first interval waits for the whole block.
+  localparam int COMMIT_WAIT_BOUND = BLOCK_CYCLES + 1;
+
+  // An ordinary access takes five or six reg_clk cycles, and a held write adds its own access of up
+  // to two clk cycles once the commit is taken.
+  localparam int ACCESS_LATENCY_MAX = 6;
+  localparam int HELD_ACCESS_CYCLES = 2;
+
+  // Commit sweep
+  localparam int COMMIT_SWEEP_LEAD = 12;
+  localparam int COMMIT_SWEEP_POINTS = 10;
+
   localparam logic [7:0] CONTROL = 8'h40;
   localparam logic [7:0] STATUS = 8'h41;
   localparam logic [7:0] BLOCKS = 8'h42;
@@ -133,6 +145,7 @@ module sunflower_pca_tb;
   // Pixel stream
   beat_t beat_queue[$];
   bit presented = 1'b0;
+  longint presented_cycle = 0;
   bit final_pending = 1'b0;
   bit commit_active = 1'b0;
   int hold_count = -1;
@@ -170,6 +183,12 @@ module sunflower_pca_tb;
   logic [31:0] last_reg_rdata = '0;
   longint last_request_cycle = 0;
   longint last_ack_cycle = 0;
+  realtime last_request_time = 0.0;
+  realtime last_ack_time = 0.0;
+  longint held_first_beat_cycle = -1;
+  realtime held_first_beat_time = 0.0;
+  bit held_first_beat_at[longint];
+  bit refill_running = 1'b0;
 
   // Output handshakes
   int sco_ready_percent = 100;
@@ -257,6 +276,7 @@ module sunflower_pca_tb;
     pix_tdata = beat_queue[0].data;
     pix_tlast = beat_queue[0].last;
     presented = 1'b1;
+    presented_cycle = cycle;
     final_pending = completing;
   endfunction
 
@@ -281,6 +301,11 @@ module sunflower_pca_tb;
   function automatic void accept_beat();
     frame_event_t frame_event;
 
+    if (framer.count == 0 && cycle > presented_cycle) begin
+      held_first_beat_cycle = cycle;
+      held_first_beat_time = $realtime;
+      held_first_beat_at[cycle] = 1'b1;
+    end
     frame_event = framer.push(pix_tdata, pix_tlast);
     void'(beat_queue.pop_front());
     presented = 1'b0;
@@ -495,6 +520,7 @@ module sunflower_pca_tb;
       -> drive_update;
       read_active = !write;
       last_request_cycle = cycle;
+      last_request_time = $realtime;
       edges = 0;
       do begin
         @(negedge reg_clk);
@@ -506,6 +532,7 @@ module sunflower_pca_tb;
       read_data = reg_rdata;
       last_ack_edges = edges;
       last_ack_cycle = cycle;
+      last_ack_time = $realtime;
       if (edges > ACCESS_BOUND && !may_wait)
         fail($sformatf("the access to %h took %0d reg_clk cycles", address, edges));
       if (!write && $isunknown(read_data))
@@ -930,7 +957,112 @@ module sunflower_pca_tb;
       if (completed[block_n].set_number != set_b || completed[block_n + 1].set_number != set_c)
         fail($sformatf("blocks around the held stream ran with sets %0d %0d, planned %0d %0d",
                        completed[block_n].set_number, completed[block_n + 1].set_number, set_b, set_c));
+
+      sweep_commit_wait();
       final_checks();
+    endtask
+
+    task keep_input_full();
+      while (refill_running) begin
+        if (beat_queue.size() < BEATS)
+          push_block(source.block(DATA_RANDOM));
+        @(negedge clk);
+      end
+    endtask
+
+    // Longest commit wait
+    // At full load the first beat of a block waits for a block buffer, which the block two ahead frees
+    // at a fixed point of its run, so these beats are taken exactly BLOCK_CYCLES apart and mark the
+    // block boundaries. Commits step one reg_clk period at a time from COMMIT_SWEEP_LEAD cycles before
+    // a boundary, and an eigenvector write behind each one times its wait. The sweep stops at the first
+    // commit that waits for a whole block. The write puts back the entry's own value, so the two sets
+    // stay equal whichever block takes the commit.
+    //
+    // From the commit's request to the held write's acknowledge the port adds an ordinary access (the
+    // request's two clk flops and access, and the acknowledge's four reg_clk flops) and the held
+    // write's own access. Their upper end is taken off, so the wait reported is a lower estimate. Their
+    // lower end is one clk and three reg_clk periods, when each first flop samples at once. The first
+    // long wait after a commit taken at once comes within one sweep step of the window, so it must lie
+    // within that spread and that step of the bound.
+    task sweep_commit_wait();
+      real period;
+      real latency_max;
+      real latency_min;
+      real reach;
+      real target;
+      real offset;
+      real previous;
+      real wait_cycles;
+      real longest;
+      realtime boundary;
+      realtime request_time;
+      longint predicted;
+      int entry;
+      bit held;
+      bit taken_before;
+
+      period = clock_period_ns;
+      latency_max = ACCESS_LATENCY_MAX * REGISTER_PERIOD_NS + HELD_ACCESS_CYCLES * period;
+      latency_min = period + 3.0 * REGISTER_PERIOD_NS;
+      target = -COMMIT_SWEEP_LEAD * period;
+      offset = target;
+      reach = 0.0;
+      longest = 0.0;
+      held = 1'b0;
+      taken_before = 1'b0;
+
+      refill_running = 1'b1;
+      fork
+        keep_input_full();
+      join_none
+
+      for (int step = 0; step < COMMIT_SWEEP_POINTS && !held; step++) begin
+        while (held_first_beat_cycle < 0 || held_first_beat_time + BLOCK_CYCLES * period + target < $realtime + 1.0)
+          @(negedge clk);
+        predicted = held_first_beat_cycle + BLOCK_CYCLES;
+        boundary = held_first_beat_time + BLOCK_CYCLES * period;
+        #(boundary + target - $realtime);
+
+        register_write(CONTROL, 32'h1);
+        request_time = last_request_time;
+        previous = offset;
+        offset = request_time - boundary;
+
+        // The next request aims half a period after this one, so that it takes the next reg_clk edge
+        // although the edges drift against the blocks by a small fraction of a period.
+        target = offset + REGISTER_PERIOD_NS / 2.0;
+
+        entry = source.below(BANDS * VECTORS);
+        commit_may_wait = 1'b1;
+        register_write(8'(entry), {16'(source.word()), pending_set[entry / BANDS][entry % BANDS]});
+        wait_cycles = ((last_ack_time - request_time) - latency_max) / period;
+
+        if (!held_first_beat_at.exists(predicted))
+          fail($sformatf("the block after cycle %0d did not start at full rate", predicted - BLOCK_CYCLES));
+        if (wait_cycles > COMMIT_WAIT_BOUND)
+          fail($sformatf("a commit %0.1f cycles from a block boundary waited %0.1f cycles, over the bound of %0d",
+                         offset / period, wait_cycles, COMMIT_WAIT_BOUND));
+
+        held = last_ack_edges > ACCESS_BOUND;
+        if (!held) begin
+          $display("commit %0.1f cycles from a block boundary: taken at once", offset / period);
+          taken_before = 1'b1;
+        end else begin
+          $display("commit %0.1f cycles from a block boundary: waited %0.1f to %0.1f cycles", offset / period,
+                   wait_cycles, wait_cycles + (latency_max - latency_min) / period);
+          longest = wait_cycles;
+          reach = (latency_max - latency_min + offset - previous) / period;
+        end
+      end
+      refill_running = 1'b0;
+
+      $display("FIGURE commit_wait_cycles %0d", int'($floor(longest)));
+      if (!held || !taken_before)
+        fail("the commit sweep did not cross a block's commit window");
+      else if (longest < COMMIT_WAIT_BOUND - reach)
+        fail($sformatf("longest commit wait %0.1f cycles, more than %0.1f below the bound of %0d", longest, reach,
+                       COMMIT_WAIT_BOUND));
+      wait_idle("commit wait sweep", 6 * BLOCK_CYCLES);
     endtask
 
     // Access across a core reset
@@ -1483,7 +1615,7 @@ module sunflower_pca_tb;
         tests.test_backpressure();
       end
       "registers": begin
-        watchdog_blocks = 32;
+        watchdog_blocks = 40;
         tests.test_registers();
       end
       "core_reset": begin
