@@ -88,3 +88,19 @@ corner = "slow_1p08V_125C"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# The tile alone, as each of the four tiles, with drain stalls that fill its FIFO and core resets in traffic
+[[extra_bench]]
+top = "rotation_tile_tb"
+files = ["tb/sunflower_model.sv", "tests/rotation_tile_tb.sv"]
+plusargs = [
+  "+tile=0 +seed=1",
+  "+tile=1 +seed=2",
+  "+tile=2 +seed=3",
+  "+tile=3 +seed=4",
+  "+tile=0 +drain_stall=38 +seed=5",
+  "+tile=1 +drain_stall=32 +seed=6",
+  "+tile=2 +drain_stall=28 +seed=7",
+  "+tile=3 +core_reset +seed=8",
+  "+tile=1 +core_reset +seed=9"
+]
