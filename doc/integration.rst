@@ -77,8 +77,9 @@ keep-out is the square from (855.36, 1450.98) to (1283.04, 1878.66) in block
 coordinates, 427.68 um on a side (a fifth of the block's width) and centred
 on the north edge at x = 1,069.20 um. The chip must place the block so that
 this square lies under the monitor's lines. The block leaves it empty on
-every layer, apart from the well and implant edges of a few fill cells
-(section Known limitations), and the abstract leaves it open on every layer.
+every layer, and the abstract leaves it open on every layer. In the release
+GDS the only shape inside the square is the keep-out's own outline on the
+boundary layer (189/4).
 
 The abstract blocks Metal1 to Metal5 over the rest of the die. TopMetal1 over
 the block carries only the block's supply straps, and the chip should route
@@ -142,7 +143,15 @@ below the north edge, and the eleven under the keep-out stop at
 y = 1,449.34 um. VSS has more straps off that pitch: one in the channel
 between the tile columns at x = 1,429.20 um, and short pieces beside the
 keep-out, level with the SRAMs, at x = 834.12 and 1,285.56 um. That gives 27
-VDD and 34 VSS shapes.
+VDD and 34 VSS shapes. The grid generator adds these pieces by its channel
+repair. Each lies in a channel between two blocked areas (the tile columns,
+or an SRAM's halo and the keep-out) in which the regular pitch puts only a
+VDD strap, and it spans that channel's rows so that their VSS rails are fed.
+The channel between the tile columns, for example, runs from x = 1,413.12 to
+1,452.96 um and holds the VDD strap at 1,446.84 um, while the VSS straps on
+either side fall over the tiles. The pieces are the same with the SRAM and
+tile grids left out of the generator's run, so they come from the core grid
+alone.
 
 The chip feeds the straps from a TopMetal2 grid that must meet the rule in
 the specification, section Power grid: horizontal VDD and VSS pairs at most
@@ -352,13 +361,13 @@ highest layer of the pin's net, which is safe but strict.
 Known limitations
 =================
 
-- The block carries fill cells but no metal or active fill, and the kit's
-  density rules were not run on either level. The 862 rules of the kit's
-  DRC deck that were run found nothing at either level.
-- Fill cells in the rows between the SRAMs on both sides of the keep-out
-  (y = 1,651.5 to 1,686.1 um) reach into it with their NWell by 0.24 um and
-  their pSD by 0.07 um. No other drawn shape lies inside it, and DRC
-  passed.
+- The block carries fill cells but no metal or active fill. The kit's
+  density rules, run on the release GDS of both levels outside sign-off
+  (run ``layout_extra_checks``), fail on every metal layer, as expected
+  without fill. The merged top reads 29.3% Activ, 23.6% Metal1, 8.7% to
+  12.1% on Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35%
+  (25% on TopMetal1). The 862 rules of the kit's DRC deck that sign-off
+  runs found nothing at either level.
 - The top's DRC and LVS take the tiles and SRAMs as black boxes. The tile is
   checked in its own sign-off and the SRAMs are the kit's, so the merged GDS
   has not been checked as one layout.

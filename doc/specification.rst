@@ -393,10 +393,23 @@ A tile contains:
   a one-cycle delayed copy, and one 16-bit direction word per row.
 - A history of the pixel flags {valid, first, last, parity}, captured in
   slot 0 of each interval and kept for 7 intervals (pixel ages 0 to 6).
-- The drain FIFO, 4 entries of 32 bits. It accepts the unit's last-pixel
-  result in the cycle in which it is finished and pops one entry when
-  ``drn_ready`` is high. Overflow is asserted against in the RTL.
+- The drain FIFO, 4 entries of 32 bits, behind the ``drn_valid`` and
+  ``drn_data`` port register. It accepts the unit's last-pixel result in the
+  cycle in which it is finished and pops one entry when ``drn_ready`` is
+  high. Overflow is asserted against in the RTL.
 - The slot counter, aligned by ``smp_sync``, which indexes the schedule.
+
+The drain port register holds the FIFO's head, so up to five entries can be
+waiting in a tile. A result written at the end of cycle t shows on
+``drn_valid`` in cycle t+2 when the FIFO is empty. The tile registers
+``drn_ready``, and the granted entry leaves the port register one cycle
+later, so the arbiter must not grant the same tile in the cycle after a
+grant. The top's arbiter grants each tile at most once every four cycles.
+
+After a reset the slot counter takes its phase from the first ``smp_sync``,
+and a pixel that starts in that interval is lost. The top meets this, since
+it sends ``smp_sync`` in every interval and no pixel reaches the tiles before
+a whole block has been written into a block buffer.
 
 A vectoring unit sends the pair of each micro stage through the output port
 register onto the direction bus. The register loads zero whenever its stage
@@ -599,6 +612,50 @@ measured column is the synthesis of the built design (one unit a tile, run
 The whole design is then 4 x 13,998 + 15,361 = 71,353 synthesized cells,
 against the 80,000 of the customer's requirements, and both levels are below
 the 16,000 cells that the requirements estimate for each.
+
+Layout adds cells. The routed design of run ``one_unit_clean`` places
+16,284 cells a tile and 23,284 in the top, 88,420 in all, which is 10.5% over
+the requirements' estimate of about 80,000 placed cells. Fill cells are not
+counted. The table sorts the placed cells of that build by what put them
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Placed cells
+     - Tile
+     - Top
+   * - synthesized logic, after placement removed synthesis's buffers
+     - 13,571
+     - 14,221
+   * - timing, slew and fanout repair buffers
+     - 1,968
+     - 3,950
+   * - tie cells
+     - 1
+     - 2,524
+   * - hold buffers
+     - 16
+     - 1,280
+   * - clock tree buffers and inverters
+     - 545
+     - 764
+   * - port buffers
+     - 121
+     - 261
+   * - antenna diodes
+     - 62
+     - 284
+   * - **total**
+     - **16,284**
+     - **23,284**
+
+The top gives every tied pin a tie cell of its own (1,881 reset pins of
+flops without a reset and the SRAMs' tied test and mask pins), so that no
+tie net crosses the die, where the tile shares one tie cell through its
+repair buffers. The top's repair buffers drive the long wires from the
+input column to the four tiles and the SRAMs.
 
 ``UNITS`` is set from trial synthesis. The rule is to take, among the
 admissible values, the one whose tile count comes nearest 16,000 cells, and
