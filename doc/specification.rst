@@ -846,6 +846,16 @@ entries, output port data) is behind a ``clock_gate`` of its group. An enable
 worked out from the current stage's valid bits would arrive late against the
 gate's setup, so we take each enable from a register that the stage ahead
 loads one cycle earlier. No valid bit sits behind a gate that cannot clear it.
+
+In the rotation unit, stage n of an operation started in cycle t loads at the
+end of cycle t + n (section Rotation unit pipeline), and only for an
+operation of a valid pixel. The one exception is tile 0's vectoring of row 0,
+which starts in the first cycle of an interval, while its pixel's valid flag
+is still on the sample bus: tile 0 opens its operand stage in that cycle of
+every interval, and the operand stage passes the operation on only if the
+sample input register holds a valid sample. The tile testbench checks every
+stage clock of the unit against this rule in every cycle.
+
 Idle adders and multipliers are kept quiet by holding their operand registers,
 not by gating further down.
 

@@ -1,3 +1,43 @@
+// The stage clocks of the rotation unit, at the kit's clock-gate cells, which keep their instance paths in the
+// RTL and in the flat netlists of the mutants alike. A probe bound into every gate cell finds from its own path
+// whether it is one of the unit's stage gates, and which.
+package stage_clock_probe_pkg;
+  logic [10:0] stage_clock = '0;
+  int probes = 0;
+endpackage
+
+module stage_clock_probe (
+  input wire GCLK
+);
+  int stage = -1;
+
+  initial begin
+    string path;
+    string key;
+    int at;
+
+    path = $sformatf("%m");
+    key = "u_unit.g_stage_clock[";
+    for (int i = 0; i + key.len() <= path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        at = i + key.len();
+        stage = 0;
+        while (at < path.len() && path[at] >= "0" && path[at] <= "9") begin
+          stage = stage * 10 + (path[at] - "0");
+          at++;
+        end
+        stage_clock_probe_pkg::probes++;
+        break;
+      end
+  end
+
+  always @(GCLK)
+    if (stage >= 0 && stage < 11)
+      stage_clock_probe_pkg::stage_clock[stage] = GCLK;
+endmodule
+
+bind sg13g2_slgcp_1 stage_clock_probe u_stage_clock_probe (.GCLK(GCLK));
+
 // Testbench of one rotation tile, with the top and the other three tiles played from the reference model
 module rotation_tile_tb;
   import sunflower_model::*;
@@ -11,6 +51,7 @@ module rotation_tile_tb;
   localparam int ARBITER_TURN = 4;
   localparam int DRAIN_DEPTH = 4;
   localparam int PATTERNS = 6;
+  localparam int STAGES = 11;
 
   typedef struct packed {
     logic parity;
@@ -159,6 +200,16 @@ module rotation_tile_tb;
   direction_bus_t own_at[longint];
   direction_bus_t other_at[longint];
   logic [31:0] drain_write_at[longint];
+
+  // Rotation unit stages: the stages that must load at the end of a cycle, and those that may
+  logic [STAGES-1:0] stage_must_at[longint];
+  logic [STAGES-1:0] stage_may_at[longint];
+  int stage_loads[STAGES];
+
+  // The unit's stage clocks, as the probes bound into the kit's clock-gate cells see them
+  logic [STAGES-1:0] stage_clock;
+
+  assign stage_clock = stage_clock_probe_pkg::stage_clock;
 
   // Drain port: the FIFO behind the port register, and the arbiter's turn
   logic [31:0] stored[$];
@@ -319,6 +370,17 @@ module rotation_tile_tb;
         end
       end
 
+    // Stage n of an operation started in cycle t loads at the end of cycle t + n
+    for (int i = 0; i < BANDS; i++)
+      for (int j = i; j < BANDS; j++)
+        if (owner(j) == tile)
+          for (int n = 0; n < STAGES; n++) begin
+            at = time_zero + start_time[i][j] + n;
+            if (!stage_must_at.exists(at))
+              stage_must_at[at] = '0;
+            stage_must_at[at][n] = 1'b1;
+          end
+
     if (pixel.last) begin
       for (int i = 0; i < BANDS; i++)
         for (int j = i; j < BANDS; j++)
@@ -363,6 +425,35 @@ module rotation_tile_tb;
     else if (shown && drn_data !== head)
       fail($sformatf("drained entry (%0d, %0d) = %h, expected (%0d, %0d) = %h", drn_data[31:28], drn_data[27:24],
                      drn_data[23:0], head[31:28], head[27:24], head[23:0]));
+  endfunction
+
+  // The stage clocks of the rotation unit, just after a rising edge: each stage's gated clock pulses at the
+  // end of exactly those cycles in which the schedule has the stage load an operation of a valid pixel. Tile
+  // 0 may also open its operand stage in the first cycle of every interval, for its vectoring of row 0,
+  // whose pixel's valid flag is still on the sample bus.
+  function automatic void judge_stage_clocks();
+    longint ended;
+    logic [STAGES-1:0] must;
+    logic [STAGES-1:0] may;
+    logic [STAGES-1:0] pulsed;
+
+    ended = cycle - 1;
+    must = stage_must_at.exists(ended) ? stage_must_at[ended] : '0;
+    may = stage_may_at.exists(ended) ? stage_may_at[ended] : '0;
+    stage_must_at.delete(ended);
+    stage_may_at.delete(ended);
+    pulsed = stage_clock;
+    if ($isunknown(pulsed))
+      fail($sformatf("unknown stage clock of the rotation unit: %b", pulsed));
+    for (int n = 0; n < STAGES; n++) begin
+      if (pulsed[n] === 1'b1)
+        stage_loads[n]++;
+      if (pulsed[n] === 1'b1 && !must[n] && !may[n])
+        fail($sformatf("stage %0d of the rotation unit loaded at the end of cycle %0d with no operation in it", n,
+                       ended));
+      if (pulsed[n] !== 1'b1 && must[n])
+        fail($sformatf("stage %0d of the rotation unit did not load at the end of cycle %0d", n, ended));
+    end
   endfunction
 
   // The port register takes the FIFO's head when it is empty or popped. A granted head leaves at the end of
@@ -420,6 +511,11 @@ module rotation_tile_tb;
       if (intervals.size() > 0 && synced)
         current = intervals.pop_front();
       synced = 1'b1;
+      if (tile == 0) begin
+        if (!stage_may_at.exists(cycle + 1))
+          stage_may_at[cycle + 1] = '0;
+        stage_may_at[cycle + 1][0] = 1'b1;
+      end
       if (current != null && current.valid) begin
         current.parity = parity;
         parity = !parity;
@@ -449,6 +545,8 @@ module rotation_tile_tb;
     own_at.delete();
     other_at.delete();
     drain_write_at.delete();
+    stage_must_at.delete();
+    stage_may_at.delete();
     stored.delete();
     shown = 1'b0;
     granted = 1'b0;
@@ -490,6 +588,12 @@ module rotation_tile_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    #(clock_period_ns / 4.0);
+    if (checking)
+      judge_stage_clocks();
+  end
 
   // Inputs change on the falling edge, and outputs are judged just before
   initial begin
@@ -550,6 +654,13 @@ module rotation_tile_tb;
       fail($sformatf("%0d core resets took place, expected 2", resets_done));
     $display("tile %0d: %0d entries drained, deepest drain FIFO %0d of %0d", tile, entries_taken, deepest,
              DRAIN_DEPTH);
+    if (stage_clock_probe_pkg::probes != STAGES)
+      fail($sformatf("%0d stage clock probes found in the rotation unit, expected %0d", stage_clock_probe_pkg::probes,
+                     STAGES));
+    for (int n = 0; n < STAGES; n++)
+      if (stage_loads[n] == 0)
+        fail($sformatf("stage %0d of the rotation unit never loaded", n));
+    $display("tile %0d: rotation unit stage loads %p", tile, stage_loads);
     finished = 1'b1;
     if (errors == 0)
       $display("BENCH PASS");
