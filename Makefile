@@ -271,6 +271,12 @@ signoff-tile: tile-gds tile-views
 signoff-top: top-gds
 	signoff run signoff/sunflower_pca.toml -j 4
 
+# Layout checks outside sign-off: the stricter antenna deck (judged) and the
+# density rules (reported) on both levels; FULL=1 adds the whole deck on the
+# top's GDS as one layout
+layout-checks: tile-gds top-gds
+	FULL=$(FULL) scripts/layout_extra_checks.sh build/layout-checks $(TILE)/final.gds $(TOP)/final.gds
+
 SIGNOFF_STEPS := tile-gds tile-views top-gds top-views feed-points signoff-tile signoff-top check-gating check-xreset \
   check-scan-tile check-scan-top check-power check-flat-timing
 
