@@ -218,3 +218,21 @@ file under the name in the first column.
      - 0
      - 0
      - as one_unit_clean
+   * - post_release_signoff
+     - c43c752
+     - make signoff with an empty build folder, both levels PASS, exit criteria PASS, views as release 1.0
+     - +0.372
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - as one_unit_clean
+   * - bench_additions
+     - b5fde5f
+     - tile function checks with the tile testbench and its stage-clock check, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

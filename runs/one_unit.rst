@@ -71,14 +71,14 @@ rows (28.6% of the die) stay empty, most of it in the west column.
 
 Global route, in four rounds on both placements of the array:
 
-=====================================================  ===========  ===========
+====================================================== ===========  ===========
 Round                                                  South-east   Centred
-=====================================================  ===========  ===========
+====================================================== ===========  ===========
 1. no region for the drain arbiter or latency monitor  1 edge       31 edges
 2. latency monitor in the west column                  19 edges     27 edges
 3. the whole factor drain in the drain path region     39 edges     80 edges
 4. the arbiter and entry register alone in that region 0            29 edges
-=====================================================  ===========  ===========
+====================================================== ===========  ===========
 
 Every overflow sat at the crossing of the channels or at the mouths of the
 channels next to it, and the nets named were the factor drain's. In round 1
