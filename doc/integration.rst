@@ -358,12 +358,19 @@ the diode's allowance, and finds no violation. Where a writer gives no layer,
 the script puts the gate area on the pin's own layer and the diffusion on the
 highest layer of the pin's net, which is safe but strict.
 
+The kit's antenna deck lets a diode protect every gate of its net, even where
+only a metal above the gate's own joins them. A stricter form of the deck
+(``make layout-checks``) counts each layer's metal unless the net, joined up
+to that layer, already reaches a diode. On the final GDS of the tile and of
+the top with its tiles and SRAMs merged it finds no marker (run
+``layout_checks``).
+
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``layout_extra_checks``), fail on every metal layer, as expected
+  (run ``layout_checks``), fail on every metal layer, as expected
   without fill. The merged top reads 29.3% Activ, 23.6% Metal1, 8.7% to
   12.1% on Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35%
   (25% on TopMetal1). The 862 rules of the kit's DRC deck that sign-off

@@ -20,20 +20,37 @@ SRAMs along the north edge and the process monitor's keep-out between them
 `sunflower_pca`, every own check passed and every exit criterion held in that
 one run (run `one_unit_clean`), and `signoff run --release` passed on both
 levels with nothing open (run `release_1_0`). One item stays outside that
-verdict: the kit's density rules were not run, since the block carries no
-metal fill.
+verdict: the kit's density rules, run outside sign-off, fail on every metal
+layer, since the block carries no metal or active fill, which is left to the
+chip (run `layout_checks`).
+
+Since the release, the RTL and the layout are unchanged. The testbench times
+the longest commit wait at full load, a tile testbench checks one tile alone
+as each tile number and checks the rotation unit's stage clocks, and `make
+layout-checks` runs a stricter antenna deck and the density rules on both
+levels (runs `bench_additions`, `layout_checks`).
 
 Known limits, each written up in its run record:
 
 - The design places 88,420 cells (71,353 synthesized) against the about
-  80,000 placed cells of the requirements (run `one_unit_clean`).
+  80,000 placed cells of the requirements (run `one_unit_clean`); the
+  specification, section Sizing, sorts the placed cells by what put them
+  there.
 - The tiles' timing views use the kit's nominal wires at every corner.
   Views with the wires scaled as sign-off scales them were built once more
   and not taken, since flat timing then failed by 21 ps on a path inside the
   top (run `corner_views`).
-- Three of the top's 30 drawn mutants and two of the tile's survive, and two
-  of 20 in control logic at each level, none of them reachable from the
-  ports (run `one_unit_signoff`).
+- Three of the top's 30 drawn mutants survive and two of its 20 in control
+  logic (run `one_unit_signoff`). One of the tile's 30 survives its main and
+  tile benches, and two of its 20 in control; the main bench alone, which
+  binds at a release, catches 28 of 30 in the whole run and 27 of 30 in the
+  function checks of CI, which keep a mutant that the whole run sets aside
+  (runs `post_release_signoff`, `bench_additions`). None of the survivors is
+  reachable from the ports under the interface's rules.
+- The kit's density rules fail on every metal layer without fill: the top
+  reads 29.3% Activ, 23.6% Metal1, 8.7% to 12.1% on Metal2 to Metal5 and 9.7%
+  on TopMetal1, against minimums of 35% (25% on TopMetal1) (run
+  `layout_checks`).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
@@ -57,11 +74,11 @@ cae5624) unless another run is named.
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | |
 | Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,361 in the top, 71,353 in all (synthesis); placed 16,284 a tile, 23,284 in the top, 88,420 in all | `one_unit`, `one_unit_clean` |
 | Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.101%, top 0.329%; 0.430% in all | |
-| DRC, LVS, antennas | clean | both levels clean (density rules not run) | |
+| DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | antenna and density `layout_checks` |
 | Power, full load (slow corner) | | tile 19.62 mW; top 88.30 mW with tiles and SRAMs | |
 | Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 10.8% and 33.9% of 86.23 mW | |
 | Flops behind clock gates | at least 90% | 93.37% over the design, 92.44% in a tile, 95.41% in the top | |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90%; top 90%, 90% | |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 97%, 90% with its tile bench (93%, 90% by the main bench alone); top 90%, 90% | tile `post_release_signoff` |
 | Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
 
 ## Building and testing
@@ -91,6 +108,7 @@ floorplan checks. It ends with a count of passed and failed steps and took
 | `make handoff` | both levels' GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode under `build/handoff`, read back, with `manifest.txt` |
 | `make update-views`, `make check-views` | the committed abstracts and timing models under `views/`, written or compared |
 | `make count-tile` | the tile synthesized with its hierarchy, for the cells by module |
+| `make layout-checks` | the stricter antenna deck (judged) and the density rules (reported) on both levels' GDS under `build/layout-checks`; `FULL=1` adds the kit's whole deck on the top's GDS as one layout |
 | `make signoff` | both levels rebuilt to GDS with their views, the feed points checked, the sign-off command on the tile and then the top, the own checks (clock-gate share, four-state reset, scan shift through all twenty chains, power figures, flat timing across the hierarchy), the hand-off, and the exit criteria of that run (`make exit-summary`) |
 
 The build folder `build/` is never committed. Each stage saves its database
@@ -113,7 +131,7 @@ only Python.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | testbench and reference model, typed-in cases, unit test |
+| `tb/`, `tests/` | testbench and reference model, tile testbench, typed-in cases, unit test, own checks' benches |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
 | `tools/` | everything that names the team's tools |
