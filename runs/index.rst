@@ -236,3 +236,12 @@ file under the name in the first column.
      - 
      - 
      - 
+   * - layout_checks
+     - 498bf0e
+     - stricter antenna deck on both levels' GDS, PASS; density rules reported, below the kit's minimums without fill
+     - 
+     - 
+     - 
+     - 
+     - 0 antenna
+     - 
