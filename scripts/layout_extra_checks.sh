@@ -122,7 +122,7 @@ if full:
             rules, cells = markers(path)
             by_rule.update(rules)
             by_cell.update(cells)
-        print(f"REPORT full deck sunflower_pca: {sum(by_rule.values())} markers in {len(paths)} reports")
+        print(f"REPORT full deck sunflower_pca: {sum(by_rule.values())} markers")
         for rule, count in sorted(by_rule.items()):
             print(f"  rule {rule}: {count}")
         for cell, count in sorted(by_cell.items()):
