@@ -375,9 +375,12 @@ Known limitations
   12.1% on Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35%
   (25% on TopMetal1). The 862 rules of the kit's DRC deck that sign-off
   runs found nothing at either level.
-- The top's DRC and LVS take the tiles and SRAMs as black boxes. The tile is
-  checked in its own sign-off and the SRAMs are the kit's, so the merged GDS
-  has not been checked as one layout.
+- The top's DRC and LVS in sign-off take the tiles and SRAMs as black
+  boxes; the tile is checked in its own sign-off. The kit's whole DRC deck
+  without density, run outside sign-off on the merged GDS as one layout
+  (run ``layout_checks``), finds only 1,536 Metal1 pin shapes off grid, all
+  inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the 256x32).
+  The merged GDS has not been through LVS as one layout.
 - The timing models and the SPEF files of both levels are computed on the
   kit's nominal extraction at every corner, whereas sign-off scales its
   capacitance by 1.12 at the slow corner and 0.88 at the fast one. The

@@ -74,13 +74,14 @@ What the tile bench catches
   entries shows it, and tile 0, where the top's bench meets the tile's
   mutants, reaches two. The drain-stall runs fill it.
 - Mutant 7, stage 5's clock gate held open (``valid[4]`` stuck at 1 at the
-  gate): it changes only power. The ``--only`` runs, as in CI, keep it: in
-  this run the main bench's ten runs pass with it, and so do the nine tile
-  runs without the stage-clock check (both rerun by hand on the mutant
-  netlist), while the stage-clock check fails it in the first idle cycle of
-  stage 5. Whole runs set it aside by rule and draw another in its place
-  (run ``post_release_signoff``: "set aside by rule, without proof, and
-  redrawn: 7").
+  gate): it changes only power. Without the stage-clock check no bench
+  catches it: the main bench's ten runs and the nine tile runs of commit
+  8346bc4 pass with it (rerun by hand on the mutant netlist), and the whole
+  run ``post_release_signoff`` set it aside by rule as a survivor and drew
+  another in its place ("set aside by rule, without proof, and redrawn: 7").
+  The stage-clock check fails it in the first idle cycle of stage 5. Since
+  the tile bench now catches it, the main bench alone, which binds at a
+  release, reads 27 of 30 (90%) of the same draw.
 
 Survivors
 ---------

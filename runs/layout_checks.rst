@@ -3,7 +3,8 @@ Layout checks outside sign-off
 
 Run ``layout_checks``, 2026-12-21: ``scripts/layout_extra_checks.sh`` (the
 script behind ``make layout-checks``) of commit 498bf0e on the final GDS of
-both levels, built by run ``post_release_signoff`` and equal by digest to
+both levels, with ``FULL=1`` for the whole deck on the top, built by run
+``post_release_signoff`` and equal by digest to
 release 1.0's (``rotation_tile.gds`` 04c24b94..., ``sunflower_pca.gds``
 db4b881a..., the top with its tiles and SRAMs merged). None of these checks
 is part of sign-off, and the sign-off verdicts do not depend on them.
@@ -52,3 +53,25 @@ TopMetal1     0.00%          9.71%              25% to 70%
 Every metal layer is below the kit's minimum at both levels, and the top's
 Activ too. The chip's fill must bring them up and leave the process
 monitor's keep-out empty (the integration notes, section Known limitations).
+
+The whole deck on the merged top
+--------------------------------
+
+Sign-off's DRC of the top takes the tiles and SRAMs as black boxes. With
+``FULL=1`` the script also runs the kit's whole deck without density, in
+four parts, on the top's GDS with the tiles and SRAMs merged. It took 137
+minutes, most of it in the deck's maximal rule set, which found nothing:
+
+::
+
+    REPORT full deck sunflower_pca: 1536 markers in 1 reports
+      rule metal1_pin_Offgrid: 1536
+      in cell RM_IHPSG13_1P_256x32_c2_bm_bist: 512
+      in cell RM_IHPSG13_1P_256x64_c2_bm_bist: 1024
+
+Every marker is a Metal1 pin shape off the manufacturing grid inside the
+kit's own SRAM cells, which the block places as delivered; the "1 reports"
+is the kit's one merged report file, a count that the script no longer
+prints. No marker lies in the tiles or in the top's own cells and wires. The
+markers are listed here, not waived: they belong to the kit's SRAM layouts,
+and the chip's DRC meets them wherever those SRAMs are placed.

@@ -45,10 +45,11 @@ by the main bench alone                28 of 30, 18 of 20   27 of 30, 18 of 20
 lines / branches covered               99.7% / 97.8%        99.5% / 99.0%
 =====================================  ===================  ===================
 
-The tile's extra bench caught mutant 8, the drain FIFO's port-register
-enable. The whole run set the tile's mutant 7 (a stage clock gate held
-open) aside by rule and drew another in its place; its survivors are 12 in
-all and 101 and 108 in control (run ``bench_additions``). The top's
+The tile's extra bench, still without its stage-clock check, caught mutant
+8, the drain FIFO's port-register enable. No bench caught the tile's mutant
+7 (a stage clock gate held open), which the run set aside by rule and
+replaced by another draw; the tile's survivors are 12 in all and 101 and 108
+in control (run ``bench_additions``). The top's
 survivors are 24, 25 and 31 in all and 93 and 103 in control, as in run
 ``one_unit_signoff``.
 

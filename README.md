@@ -43,10 +43,9 @@ Known limits, each written up in its run record:
 - Three of the top's 30 drawn mutants survive and two of its 20 in control
   logic (run `one_unit_signoff`). One of the tile's 30 survives its main and
   tile benches, and two of its 20 in control; the main bench alone, which
-  binds at a release, catches 28 of 30 in the whole run and 27 of 30 in the
-  function checks of CI, which keep a mutant that the whole run sets aside
-  (runs `post_release_signoff`, `bench_additions`). None of the survivors is
-  reachable from the ports under the interface's rules.
+  binds at a release, catches 27 of 30 (runs `bench_additions`,
+  `final_clean`). None of the survivors is reachable from the ports under
+  the interface's rules.
 - The kit's density rules fail on every metal layer without fill: the top
   reads 29.3% Activ, 23.6% Metal1, 8.7% to 12.1% on Metal2 to Metal5 and 9.7%
   on TopMetal1, against minimums of 35% (25% on TopMetal1) (run
@@ -78,7 +77,7 @@ cae5624) unless another run is named.
 | Power, full load (slow corner) | | tile 19.62 mW; top 88.30 mW with tiles and SRAMs | |
 | Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 10.8% and 33.9% of 86.23 mW | |
 | Flops behind clock gates | at least 90% | 93.37% over the design, 92.44% in a tile, 95.41% in the top | |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 97%, 90% with its tile bench (93%, 90% by the main bench alone); top 90%, 90% | tile `post_release_signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 97%, 90% with its tile bench (90%, 90% by the main bench alone); top 90%, 90% | tile `final_clean` |
 | Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
 
 ## Building and testing
