@@ -245,3 +245,12 @@ file under the name in the first column.
      - 
      - 0 antenna
      - 
+   * - final_clean
+     - 1364f1c
+     - make signoff on a clean clone, both levels PASS, exit criteria PASS, views as release 1.0
+     - +0.372
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - as one_unit_clean

@@ -28,7 +28,10 @@ Since the release, the RTL and the layout are unchanged. The testbench times
 the longest commit wait at full load, a tile testbench checks one tile alone
 as each tile number and checks the rotation unit's stage clocks, and `make
 layout-checks` runs a stricter antenna deck and the density rules on both
-levels (runs `bench_additions`, `layout_checks`).
+levels (runs `bench_additions`, `layout_checks`). `make signoff` on a clean
+clone of commit 1364f1c, with these, gave SIGNOFF PASS at both levels and
+the exit criteria again, with the release's layouts and views (run
+`final_clean`).
 
 Known limits, each written up in its run record:
 
