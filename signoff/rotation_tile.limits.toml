@@ -21,3 +21,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0                # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.225]
+
+# Outline: square at 58% starting utilization, 655.20 um on a side at the RTL
+# freeze (the synthesized cells' area over 0.58, plus the row margins, on the
+# 3.36 um pitch of both routing directions)
+[[goal]]
+figure = "die_area_um2"
+max = 429300                    # 655.20 um x 655.20 um = 429,287 um2
