@@ -165,7 +165,7 @@ VIEW_LIBS_fast := $(CELL_LIB_FAST)
 tile-views: $(TILE)/stamps/handoff_slow $(TILE)/stamps/handoff_typical $(TILE)/stamps/handoff_fast
 
 $(TILE)/stamps/handoff_%: $(TILE)/stamps/final $(TILE_VIEWS)/views.sdc FORCE
-	@scripts/stamp $@ $(TILE)/logs/handoff_$*.log flow/tile/views.tcl flow/common/constraints.tcl scripts/lef_antenna.tcl \
+	@scripts/stamp $@ $(TILE)/logs/handoff_$*.log flow/tile/views.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl scripts/lef_antenna.tcl \
 	  $(TILE)/final.odb $(TILE_VIEWS)/views.sdc -- $(TILE_HANDOFF)/rotation_tile_$*.lib -- \
 	  env BUILD_DIR=$(TILE) VIEW_DIR=$(TILE_HANDOFF) CORNER=$* LIBS="$(VIEW_LIBS_$*)" KIT_DIR=$(KIT_DIR) \
 	  ANTENNA_LEFS="$(CELL_LEF)" \

@@ -9,13 +9,13 @@ source flow/common/constraints.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-# Parasitics
-# The kit's extraction rules hold one set of values, so every corner's view
-# is timed on the same nominal wires.
+# Parasitics of this corner's wires
+source flow/common/corner_wires.tcl
 set corner $::env(CORNER)
 set spef $::env(VIEW_DIR)/rotation_tile_$corner.spef
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $spef
+scale_spef_capacitance $spef $corner
 read_spef $spef
 
 write_timing_model -library_name rotation_tile_$corner $::env(VIEW_DIR)/rotation_tile_$corner.lib

@@ -10,13 +10,13 @@ if {$::env(VIEW_STEP) eq "write"} {
   }
   source $::env(KIT_DIR)/setRC.tcl
 
-  # Parasitics
-  # The kit's extraction rules hold one set of values, so every corner's view
-  # is timed on the same nominal wires.
+  # Parasitics of this corner's wires
+  source flow/common/corner_wires.tcl
   set corner $::env(CORNER)
   set spef $::env(VIEW_DIR)/sunflower_pca_$corner.spef
   extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
   write_spef $spef
+  scale_spef_capacitance $spef $corner
   utl::teeStringBegin
   read_spef $spef
   report_parasitic_annotation
