@@ -37,7 +37,7 @@ TOP_RTL ?= rtl/tile_schedule_pkg.sv $(filter-out rtl/tile_schedule_pkg.sv,$(wild
 
 # Build folders
 TILE := build/tile
-TOP := build/top
+TOP ?= build/top
 TILE_VIEWS := $(TILE)/views
 TILE_NETLIST := $(TILE)/synth/synth.v
 TOP_NETLIST := $(TOP)/synth/synth.v

@@ -6,11 +6,25 @@ source flow/common/constraints.tcl
 source flow/common/stages.tcl
 read_constraints_after_tree $::env(SDC)
 
+# Each corner's wires, as sign-off scales them, where the level asks
+set corner_wires [expr {[info exists ::env(CORNER_WIRES)] && $::env(CORNER_WIRES)}]
+if {$corner_wires} {
+  source flow/common/corner_wires.tcl
+  set_corner_wire_estimates $::env(KIT_DIR)/setRC.tcl
+}
+proc extract_wires {spef} {
+  if {$::corner_wires} {
+    read_corner_parasitics $::env(KIT_DIR)/rcx_patterns.rules $spef
+  } else {
+    extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules -for_timing
+  }
+}
+
 set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports
 
 # Wires as routed
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules -for_timing
+extract_wires $::env(BUILD_DIR)/10_fill.spef
 
 # Each net's pins, with their cells, places and orientations
 proc net_pins {block} {
@@ -67,5 +81,5 @@ check_placement -verbose
 write_stage 11_eco
 
 # Timing
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules -for_timing
+extract_wires $::env(BUILD_DIR)/11_eco.spef
 report_stage 11_eco

@@ -3,6 +3,8 @@
 source flow/common/lef.tcl
 read_lef $::env(TILE_LEF)
 source flow/common/kit.tcl
+source flow/common/corner_wires.tcl
+set_corner_wire_estimates $::env(KIT_DIR)/setRC.tcl
 source flow/common/constraints.tcl
 read_verilog $::env(NETLIST)
 link_design sunflower_pca
@@ -43,12 +45,22 @@ set channel 40.0
 set corridor 40.0
 
 # Die
-# West of the keep-out, whose west edge lies at 0.4 W, a block buffer and its
-# halo must fit beside the core margin. The height holds the tile array, its
-# channel, the corridor and the keep-out. W is rounded to 2.4 um so that W/5
-# and the keep-out edges lie on the 5 nm grid and on the site grid.
-set width [expr {max(($margin + $block_buffer_width + $halo) / 0.4, 2 * $margin + 2 * $tile_side + $channel)}]
+# The tile array fills the south-east of the core; the channel between the
+# northern tiles must pass east of the keep-out, whose east edge lies at
+# 0.6 W, so W >= (m + T + 40) / 0.4 (design review R5). West of the array
+# the column holds the two block buffers standing and the input logic,
+# projector and register port beside them; its width is the choice that the
+# outlines compared in the specification's Floorplan section make, and
+# TOP_WIDTH sets it for such a comparison. The height holds the tile array,
+# its channel, the corridor and the keep-out. W is rounded to 2.4 um so that
+# W/5 and the keep-out edges lie on the 5 nm grid and on the site grid.
+set least_width [expr {($margin + $tile_side + $channel) / 0.4}]
+set width [expr {[info exists ::env(TOP_WIDTH)] && $::env(TOP_WIDTH) ne "" ? $::env(TOP_WIDTH) : 1900.8}]
 set width [snap_up $width 2.4]
+if {$width < $least_width} {
+  error [format "a die %.2f um wide puts the keep-out over the channel between the northern tiles (at least %.2f um)" \
+    $width $least_width]
+}
 set keepout_side [expr {$width / 5}]
 set height [expr {2 * $margin + 2 * $tile_side + $channel + $corridor + $keepout_side}]
 set height [expr {2 * $margin + [snap_up [expr {$height - 2 * $margin}] $row_height]}]

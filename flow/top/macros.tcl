@@ -20,15 +20,7 @@ set tiles [instances_of rotation_tile]
 if {[llength $tiles] != 4} {
   error "expected four rotation_tile instances, found [llength $tiles]"
 }
-# TOP_ARRAY=center, a variant kept for comparison, centres the array across
-# the die and leaves a column on each side.
-set array_side [expr {[info exists ::env(TOP_ARRAY)] ? $::env(TOP_ARRAY) : "east"}]
 set east_x [snap_down [expr {$width - $margin - $tile_side}] $site_width]
-if {$array_side eq "center"} {
-  set east_x [snap_down [expr {($width + $channel) / 2}] $site_width]
-} elseif {$array_side ne "east"} {
-  error "TOP_ARRAY is east or center, not $array_side"
-}
 set west_x [snap_up [expr {$east_x - $channel - $tile_side}] $site_width]
 set south_y $margin
 set north_y [snap_down [expr {$south_y + $tile_side + $channel}] $track_pitch]
@@ -38,40 +30,51 @@ foreach tile $tiles x [list $west_x $east_x $west_x $east_x] y [list $south_y $s
 }
 set array_top [expr {$north_y + $tile_side}]
 
-# SRAM rows
-# Each side of the keep-out holds two buffers stacked at the north edge of the
-# core, pins facing south. Between the two stands a strip as wide as both
-# halos plus 40 um, for the registers that face the upper buffer's pins.
-set sram_gap [expr {2 * $halo + 40.0}]
-set upper_y [snap_down [expr {$height - $margin - $block_buffer_height}] $track_pitch]
-set lower_y [snap_down [expr {$upper_y - $sram_gap - $block_buffer_height}] $track_pitch]
-
-# Block buffers west of the keep-out
-# Their halos end exactly at the keep-out. The rounding of the die width
-# leaves 0.64 um to spare, and at the keep-out that would be one site in each
-# row, where a lone filler breaks the kit's least pSD area; at the west edge
-# of the core the halo covers it.
+# Block buffers standing at the west edge
+# Turned by R90, a 256x64 buffer stands 784.48 um tall and 118.78 um wide,
+# with the pins of its south edge now on its east edge, facing the input
+# logic of the west column. The two stand one above the other against the
+# west edge of the core, the lower one at the south edge and the upper one at
+# the north edge; the pixel pins enter the west edge in the gap between them.
 set block_buffers [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {[llength $block_buffers] != 2} {
   error "expected two block buffers, found [llength $block_buffers]"
 }
-set block_x [expr {0.4 * $width - $halo - $block_buffer_width}]
-if {$block_x < $margin} {
-  error "the block buffers and their halos do not fit west of the keep-out"
+set block_x $margin
+set block_right [expr {$block_x + $block_buffer_height}]
+set lower_block_y [snap_up $margin $track_pitch]
+set upper_block_y [snap_down [expr {$height - $margin - $block_buffer_width}] $track_pitch]
+set block_gap [expr {$upper_block_y - $lower_block_y - $block_buffer_width}]
+if {$block_gap < $halo} {
+  error [format "the block buffers leave a gap of %.2f um between them, less than a halo" $block_gap]
 }
-foreach buffer $block_buffers y [list $upper_y $lower_y] {
-  place_macro -macro_name $buffer -location [list $block_x $y] -orientation R0 -exact
+foreach buffer $block_buffers y [list $upper_block_y $lower_block_y] {
+  place_macro -macro_name $buffer -location [list $block_x $y] -orientation R90 -exact
+}
+if {$block_right + $halo >= $west_x - $halo} {
+  error "the block buffers and their halos reach the tile array"
 }
 
-# Drain buffers beside the keep-out, leaving the east edge to the stream pins
+# Drain buffers flat at the north edge east of the keep-out
+# Each side of the keep-out held two buffers in release 1.0; now only the
+# drain buffers stay there, stacked at the north edge of the core with their
+# pins facing south, and the strip between them as wide as both halos plus
+# 40 um, for the registers that face the upper buffer's pins. The east edge
+# stays free for the stream pins.
+lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] drain_buffer_width drain_buffer_height
+set drain_gap [expr {2 * $halo + 40.0}]
+set upper_y [snap_down [expr {$height - $margin - $drain_buffer_height}] $track_pitch]
+set lower_y [snap_down [expr {$upper_y - $drain_gap - $drain_buffer_height}] $track_pitch]
+if {$lower_y - $halo < $array_top} {
+  error "the lower drain buffer's halo reaches the tile array"
+}
 set drain_x [snap_up [expr {0.6 * $width + $halo}] $site_width]
 set drain_buffers [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 if {[llength $drain_buffers] != 2} {
   error "expected two drain buffers, found [llength $drain_buffers]"
 }
-lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] drain_buffer_width
-if {$drain_x + $drain_buffer_width > $width - $margin} {
-  error "the drain buffers do not fit east of the keep-out"
+if {$drain_x + $drain_buffer_width + $halo > $width - $margin} {
+  error "the drain buffers and their halos do not fit east of the keep-out"
 }
 foreach buffer $drain_buffers y [list $upper_y $lower_y] {
   place_macro -macro_name $buffer -location [list $drain_x $y] -orientation R0 -exact
@@ -79,7 +82,8 @@ foreach buffer $drain_buffers y [list $upper_y $lower_y] {
 
 # Rows and halos
 # The rows are cut at every macro. An SRAM's halo is a placement blockage, so
-# that its pins keep room for their wires.
+# that its pins keep room for their wires; at the core's edge it lies in the
+# margin.
 cut_rows
 set halo_dbu [ord::microns_to_dbu $halo]
 foreach buffer [concat $block_buffers $drain_buffers] {

@@ -2,6 +2,8 @@
 
 read_db $::env(BUILD_DIR)/04_stitch.odb
 source flow/common/kit.tcl
+source flow/common/corner_wires.tcl
+set_corner_wire_estimates $::env(KIT_DIR)/setRC.tcl
 source flow/common/constraints.tcl
 read_constraints $::env(SDC)
 
@@ -79,14 +81,17 @@ foreach bterm [$block getBTerms] {
 
 # Read data registers
 # An SRAM's read data comes 5.2 ns after its clock at the slow corner, so
-# the register that takes each bit stands right under its pin, at the edge
-# of the macro's halo. Left to the placer, the upper block buffer's
-# registers drift towards the ends of the strip, where their outputs leave
-# it, and miss setup. A scan flop is wider than the pin pitch, so the
-# registers alternate between the two rows under the halo, and stay fixed.
+# the register that takes each bit stands right in front of its pin, at the
+# edge of the macro's halo. Left to the placer, the registers of a buffer
+# drift towards the ends of its pin edge and miss setup. A flat buffer's pins
+# face south: a scan flop is wider than their pitch, so its registers
+# alternate between the two rows under the halo. A standing buffer's pins
+# face east, a row or more apart, so each register stands in the row of its
+# pin, just east of the halo. The registers stay fixed.
 set halo [ord::microns_to_dbu 40.0]
 set site_width [ord::microns_to_dbu 0.48]
 set row_height [ord::microns_to_dbu 3.78]
+set core_x [[$block getCoreArea] xMin]
 set core_y [[$block getCoreArea] yMin]
 proc row_orientation {block y} {
   foreach row [$block getRows] {
@@ -101,25 +106,38 @@ foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
     continue
   }
-  set top_row [expr {$core_y + (([[$sram getBBox] yMin] - $halo - $core_y) / $row_height - 1) * $row_height}]
+  set sram_box [$sram getBBox]
+  set orientation [$sram getOrient]
+  if {$orientation ni {R0 R90}} {
+    error "[$sram getName] is turned $orientation; the read data registers know R0 (pins south) and R90 (pins east)"
+  }
   set pins {}
   foreach iterm [$sram getITerms] {
     if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       set box [$iterm getBBox]
-      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$iterm getNet]]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$iterm getNet]]
     }
   }
   set index 0
-  foreach pin [lsort -integer -index 0 $pins] {
-    lassign $pin x net
-    set y [expr {$top_row - ($index % 2) * $row_height}]
+  foreach pin [lsort -integer -index [expr {$orientation eq "R0" ? 0 : 1}] $pins] {
+    lassign $pin pin_x pin_y net
+    if {$orientation eq "R0"} {
+      set top_row [expr {$core_y + (([$sram_box yMin] - $halo - $core_y) / $row_height - 1) * $row_height}]
+      set y [expr {$top_row - ($index % 2) * $row_height}]
+    } else {
+      set y [expr {$core_y + (($pin_y - $core_y) / $row_height) * $row_height}]
+    }
     incr index
     foreach load [$net getITerms] {
       set flop [$load getInst]
       if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} {
         continue
       }
-      set left [expr {(($x - [[$flop getMaster] getWidth] / 2) / $site_width) * $site_width}]
+      if {$orientation eq "R0"} {
+        set left [expr {(($pin_x - [[$flop getMaster] getWidth] / 2) / $site_width) * $site_width}]
+      } else {
+        set left [expr {$core_x + (([$sram_box xMax] + $halo - $core_x + $site_width - 1) / $site_width) * $site_width}]
+      }
       $flop setOrient [row_orientation $block $y]
       $flop setLocation $left $y
       $flop setPlacementStatus FIRM
@@ -127,11 +145,16 @@ foreach sram [$block getInsts] {
     }
   }
 }
-puts "read data registers fixed under their pins: $fixed"
+puts "read data registers fixed in front of their pins: $fixed"
 
 # Global placement
 set_routing_layers -signal Metal2-Metal5
 global_placement -timing_driven -density 0.60
+
+# Tie cells shared
+source flow/top/ties.tcl
+share_ties $block sg13g2_tielo L_LO 8 30.0
+share_ties $block sg13g2_tiehi L_HI 8 30.0
 
 # Regions released
 # The regions have placed their cells. Repair and clock buffers join no

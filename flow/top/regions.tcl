@@ -44,59 +44,11 @@ proc placed_area {inst} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
-# Strip between the block buffers
-# The upper buffer's pins face a strip closed by the lower buffer, the die
-# edge and the keep-out, so every wire out of it must pass the lower buffer
-# through the two narrow gaps at its ends. Only the upper buffer's own cells
-# stay in it: the gates and ties that drive its pins alone, and the
-# registers that take its read data.
-set upper_buffer [$block findInst [lindex $block_buffers 0]]
-set strip_cells {}
-foreach iterm [$upper_buffer getITerms] {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$iterm isOutputSignal]} {
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-        lappend strip_cells [$load getInst]
-      }
-    }
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-    continue
-  }
-  set private 1
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [$load getInst] ne $upper_buffer} {
-      set private 0
-    }
-  }
-  if {$private && ![llength [$net getBTerms]]} {
-    lappend strip_cells [$driver getInst]
-  }
-}
-set strip_cells [lsort -unique $strip_cells]
-set strip_box [list $margin [expr {$lower_y + $block_buffer_height + $halo}] [expr {0.4 * $width}] [expr {$upper_y - $halo}]]
-set strip [odb::dbRegion_create $block upper_buffer_strip]
-$strip setRegionType INCLUSIVE
-odb::dbBox_create $strip {*}[lmap value $strip_box {ord::microns_to_dbu $value}]
-set strip_group [odb::dbGroup_create $strip upper_buffer_strip]
-foreach inst $strip_cells {
-  $strip_group addInst $inst
-}
-puts "upper buffer strip: [llength $strip_cells] cells"
-
 # Input side
-# The pixel input, the rest of the centering logic and the lower buffer's
-# cells stay west of the keep-out, in the corridor under the lower buffer and
-# in the top of the west column, next to the pixel pins. The corridor alone
-# holds too little once the halos are out, and the placer then spreads this
-# logic east along the corridor and down the channel between the northern
-# tiles, which overflows.
+# The pixel input, the rest of the centering logic and the block buffers'
+# wrappers stand in a strip along the buffers' east faces, where their pins
+# are, over the whole height of the core, and in the gap between the two
+# buffers behind the pixel pins.
 set input_cells {}
 set bus_registers {}
 foreach inst [$block getInsts] {
@@ -114,10 +66,11 @@ if {![llength $input_cells]} {
 
 # West column
 # The projector and the register port with its eigenvector registers stay
-# in the column west of the array, under the input side. The latency monitor
-# joins them: it reads six wires of the direction bus at the middle of the
-# array but feeds only the register port, and left at the middle its cells
-# take tracks in the crossing of the channels, the top's most crowded place. Left free, the
+# in the column between the input strip and the array, and in the band north
+# of the array west of the keep-out. The latency monitor joins them: it reads
+# six wires of the direction bus at the middle of the array but feeds only
+# the register port, and left at the middle its cells take tracks in the
+# crossing of the channels, the top's most crowded place. Left free, the
 # placer strings the projector's 7,000 cells along the channel between the
 # northern tiles, half way to the score FIFO, and the channel overflows. The
 # registers are found by name, and their logic by the module path in its
@@ -148,11 +101,13 @@ foreach gate [fan_in $data_pins] {
 }
 set column_cells [dict keys $members]
 
-# Split of the column
-# The input side takes the corridor west of the keep-out and the top of the
-# column. The boundary between the two is set where both are filled alike,
-# input area / (corridor + width x (array top - split)) = column area /
-# (width x (split - margin)).
+# Split of the west
+# The input strip of width S runs the core's height Hc from the buffers'
+# halo at x0; the column takes the rest up to the channel west of the tiles
+# (width X1, height Ha from the core's foot to the array's top) and the band
+# north of the array up to the keep-out (width X2, height Hb). With the gap
+# between the buffers, of area G, S is set where both are filled alike:
+# input area / (S Hc + G) = column area / ((X1 - S) Ha + (X2 - S) Hb).
 set input_area 0.0
 foreach inst $input_cells {
   set input_area [expr {$input_area + [placed_area $inst]}]
@@ -161,18 +116,24 @@ set column_area 0.0
 foreach inst $column_cells {
   set column_area [expr {$column_area + [placed_area $inst]}]
 }
+set strip_left [expr {$block_right + $halo}]
 set column_right [expr {$west_x - $halo}]
-set column_width [expr {$column_right - $margin}]
-set corridor_box [list $margin $array_top [expr {0.4 * $width}] [expr {$lower_y - $halo}]]
-lassign $corridor_box x0 y0 x1 y1
-set corridor_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-set input_floor [expr {($column_area * ($corridor_area + $column_width * $array_top) + \
-  $input_area * $column_width * $margin) / ($column_width * ($input_area + $column_area))}]
-set input_floor [snap_down $input_floor $row_height]
+set core_top [expr {$height - $margin}]
+set gap_box [list $margin [expr {$lower_block_y + $block_buffer_width + $halo}] $strip_left [expr {$upper_block_y - $halo}]]
+lassign $gap_box x0 y0 x1 y1
+set gap_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+set core_height [expr {$core_top - $margin}]
+set column_height [expr {$array_top - $margin}]
+set band_height [expr {$core_top - $array_top}]
+set column_width [expr {$column_right - $strip_left}]
+set band_width [expr {0.4 * $width - $strip_left}]
+set strip_width [expr {($input_area * ($column_width * $column_height + $band_width * $band_height) - \
+  $column_area * $gap_area) / ($core_height * ($input_area + $column_area))}]
+set strip_right [snap_up [expr {$strip_left + $strip_width}] $site_width]
 
 set input [odb::dbRegion_create $block input_side]
 $input setRegionType INCLUSIVE
-foreach box [list $corridor_box [list $margin $input_floor $column_right $array_top]] {
+foreach box [list [list $strip_left $margin $strip_right $core_top] $gap_box] {
   odb::dbBox_create $input {*}[lmap value $box {ord::microns_to_dbu $value}]
 }
 set input_group [odb::dbGroup_create $input input_side]
@@ -182,47 +143,59 @@ foreach inst $input_cells {
 
 set column [odb::dbRegion_create $block west_column]
 $column setRegionType INCLUSIVE
-odb::dbBox_create $column {*}[lmap value [list $margin $margin $column_right $input_floor] {ord::microns_to_dbu $value}]
+foreach box [list [list $strip_right $margin $column_right $array_top] \
+    [list $strip_right $array_top [expr {0.4 * $width}] $core_top]] {
+  odb::dbBox_create $column {*}[lmap value $box {ord::microns_to_dbu $value}]
+}
 set column_group [odb::dbGroup_create $column west_column]
 foreach inst $column_cells {
   $column_group addInst $inst
 }
 
-# Fill of both
-set fill [expr {100.0 * ($input_area + $column_area) / ($corridor_area + $column_width * ($array_top - $margin))}]
-puts [format "input side: %d cells, %.0f um2; west column: %d cells, %.0f um2; split at %.2f um, %.0f%% full" \
-  [llength $input_cells] $input_area [llength $column_cells] $column_area $input_floor $fill]
+# Fill of each
+set input_fill [expr {100.0 * $input_area / (($strip_right - $strip_left) * $core_height + $gap_area)}]
+set column_fill [expr {100.0 * $column_area / (($column_right - $strip_right) * $column_height + \
+  (0.4 * $width - $strip_right) * $band_height)}]
+puts [format "input side: %d cells, %.0f um2, strip %.2f to %.2f um, %.0f%% full; west column: %d cells, %.0f um2, %.0f%% full" \
+  [llength $input_cells] $input_area $strip_left $strip_right $input_fill [llength $column_cells] $column_area $column_fill]
 
 # Sample bus registers
 # The sample bus leaves from registers in the channel west of the tiles,
-# level with the foot of the input side, so that it runs down that channel
-# to the projector and along the channel between the tiles to their sample
-# pins. Launched from the corridor, it would take the channel between the
-# northern tiles, which the drain path needs.
+# level with the channel between them, so that it runs east along that
+# channel to the tiles' sample pins at the middle of the array and west to
+# the projector.
 set bus_area 0.0
 foreach inst $bus_registers {
   set bus_area [expr {$bus_area + [placed_area $inst]}]
 }
 set bus_height [snap_up [expr {$bus_area / 0.5 / ($west_x - $column_right)}] $row_height]
+set bus_middle [expr {$south_y + $tile_side + $channel / 2}]
 set bus [odb::dbRegion_create $block sample_bus]
 $bus setRegionType INCLUSIVE
-odb::dbBox_create $bus {*}[lmap value [list $column_right $input_floor $west_x [expr {$input_floor + $bus_height}]] \
-  {ord::microns_to_dbu $value}]
+odb::dbBox_create $bus {*}[lmap value [list $column_right [expr {$bus_middle - $bus_height / 2}] $west_x \
+  [expr {$bus_middle + $bus_height / 2}]] {ord::microns_to_dbu $value}]
 set bus_group [odb::dbGroup_create $bus sample_bus]
 foreach inst $bus_registers {
   $bus_group addInst $inst
 }
 puts "sample bus: [llength $bus_registers] registers"
 
+# Crossing of the channels
+# The pins of all four tiles lie along the edges that meet here, and the
+# wires to them need every track of the crossing. It holds no cells; the
+# drain arbiter stands north of it and the direction OR beside it.
+set crossing [list [expr {$west_x + $tile_side}] [expr {$south_y + $tile_side}] $east_x $north_y]
+odb::dbBlockage_create $block {*}[lmap value $crossing {ord::microns_to_dbu $value}]
+
 # Drain path
-# The drain arbiter and its entry register stay in the crossing of the
-# channels and in the channel between the northern tiles, which leads to the
-# drain buffers. Left free, the placer strings them east along the channel
-# between the eastern tiles, whose tracks the tiles' pins at the crossing
-# need. The buffers' write and read logic stays free to go to the buffers.
-# The registers are found by name and their logic as the logic in front of
-# their data pins.
-set drain_path_box [list [expr {$west_x + $tile_side}] [expr {$south_y + $tile_side}] $east_x $array_top]
+# The drain arbiter and its entry register stay in the channel between the
+# northern tiles, which leads to the drain buffers, beyond the quarter of
+# the channel next to the crossing: along that quarter the northern tiles
+# have their pins, whose wires need the channel's upright tracks. Left free,
+# the placer strings them east along the channel between the eastern tiles,
+# whose tracks the tiles' pins at the crossing need. The registers are found
+# by name and their logic as the logic in front of their data pins.
+set drain_path_box [list [expr {$west_x + $tile_side}] $north_y $east_x $array_top]
 set drain_path [odb::dbRegion_create $block drain_path]
 $drain_path setRegionType INCLUSIVE
 odb::dbBox_create $drain_path {*}[lmap value $drain_path_box {ord::microns_to_dbu $value}]
@@ -246,15 +219,38 @@ foreach inst $drain_cells {
 }
 puts "drain path: [llength $drain_cells] cells"
 
+# Drain buffers' write side
+# The rest of the factor drain, its write data registers and the logic of
+# the drain buffers' pins, stays beside the drain buffers: in the corridor
+# under the lower one, from the keep-out to the output side, and in the strip
+# between the two, which the upper one's pins face. Left free, the placer put
+# the write data registers in the channel between the southern tiles, below
+# the crossing, and every write data wire then crossed it twice.
+set drain_write_boxes [list \
+  [list [expr {0.6 * $width}] $array_top [expr {$drain_x + $drain_buffer_width + $halo}] [expr {$lower_y - $halo}]] \
+  [list $drain_x [expr {$lower_y + $drain_buffer_height + $halo}] [expr {$drain_x + $drain_buffer_width}] \
+    [expr {$upper_y - $halo}]]]
+set drain_write [odb::dbRegion_create $block drain_write]
+$drain_write setRegionType INCLUSIVE
+foreach box $drain_write_boxes {
+  odb::dbBox_create $drain_write {*}[lmap value $box {ord::microns_to_dbu $value}]
+}
+set drain_write_group [odb::dbGroup_create $drain_write drain_write]
+set drain_write_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_factor_drain.* [$inst getName]] && [$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    $drain_write_group addInst $inst
+    incr drain_write_cells
+  }
+}
+puts "drain write side: $drain_write_cells cells"
+
 # Output side
 # The score FIFO sits east of the drain buffers, next to the score pins, and
 # the projector's scores run east along the corridor to it. Left free, the
 # placer strings it along the channel between the western tiles, half way
 # between the projector and the pins, and that channel overflows.
 set output_boxes [list [list [expr {$drain_x + $drain_buffer_width + $halo}] $array_top [expr {$width - $margin}] [expr {$height - $margin}]]]
-if {$array_side eq "center"} {
-  lappend output_boxes [list [expr {$east_x + $tile_side + $halo}] $margin [expr {$width - $margin}] $array_top]
-}
 set output [odb::dbRegion_create $block output_side]
 $output setRegionType INCLUSIVE
 foreach box $output_boxes {

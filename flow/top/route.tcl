@@ -6,6 +6,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   read_db $::env(BUILD_DIR)/08_global.odb
 }
 source flow/common/kit.tcl
+source flow/common/corner_wires.tcl
+set_corner_wire_estimates $::env(KIT_DIR)/setRC.tcl
 source flow/common/constraints.tcl
 source flow/common/stages.tcl
 
@@ -67,7 +69,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   route_details 09_route Metal5
   check_placement -verbose
   write_stage 09_route
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules -for_timing
+  read_corner_parasitics $::env(KIT_DIR)/rcx_patterns.rules $::env(BUILD_DIR)/09_route.spef
 }
 
 # Timing

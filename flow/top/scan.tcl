@@ -2,6 +2,8 @@
 
 read_db $::env(BUILD_DIR)/03_pdn.odb
 source flow/common/kit.tcl
+source flow/common/corner_wires.tcl
+set_corner_wire_estimates $::env(KIT_DIR)/setRC.tcl
 source flow/common/constraints.tcl
 read_constraints $::env(SDC)
 

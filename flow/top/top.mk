@@ -1,9 +1,9 @@
 # Top level layout, included by the Makefile after the tile's rules
 
-# Array placement: east (the floorplan) or center (a variant for comparison)
-TOP_ARRAY ?= east
+# Die width: empty for the floorplan's own, or a width in um for a comparison of outlines
+TOP_WIDTH ?=
 
-TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE=1 TOP_ARRAY=$(TOP_ARRAY) \
+TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE=1 TOP_WIDTH=$(TOP_WIDTH) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" KIT_DIR=$(KIT_DIR) \
   LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" \
   LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(TILE_HANDOFF)/rotation_tile_fast.lib" \
@@ -26,37 +26,37 @@ top-gds: $(TOP)/stamps/gds
 
 # Stages
 $(TOP)/stamps/01_floorplan: $(TOP)/stamps/synth tile-views FORCE
-	@$(call stage,$(TOP),01_floorplan,flow/top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_ENV))
+	@$(call stage,$(TOP),01_floorplan,flow/top/floorplan.tcl,flow/common/corner_wires.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_ENV))
 
 $(TOP)/stamps/02_scan: $(TOP)/stamps/01_floorplan FORCE
 	@$(call stage,$(TOP),02_scan,flow/common/scan_swap.tcl,$(TOP)/01_floorplan.odb,$(TOP_ENV))
 
 $(TOP)/stamps/03_pdn: $(TOP)/stamps/02_scan FORCE
-	@$(call stage,$(TOP),03_pdn,flow/top/pdn.tcl,$(TOP)/02_scan.odb,$(TOP_ENV))
+	@$(call stage,$(TOP),03_pdn,flow/top/pdn.tcl,flow/common/corner_wires.tcl $(TOP)/02_scan.odb,$(TOP_ENV))
 
 $(TOP)/stamps/04_stitch: $(TOP)/stamps/03_pdn FORCE
-	@$(call stage,$(TOP),04_stitch,flow/top/scan.tcl,$(TOP)/03_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call stage,$(TOP),04_stitch,flow/top/scan.tcl,flow/common/corner_wires.tcl $(TOP)/03_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/05_place: $(TOP)/stamps/04_stitch FORCE
-	@$(call stage,$(TOP),05_place,flow/top/place.tcl,$(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call stage,$(TOP),05_place,flow/top/place.tcl,flow/common/corner_wires.tcl flow/top/ties.tcl $(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/06_groute: $(TOP)/stamps/05_place FORCE
-	@$(call stage,$(TOP),06_groute,flow/top/groute.tcl,$(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call stage,$(TOP),06_groute,flow/top/groute.tcl,flow/common/corner_wires.tcl $(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/07_cts: $(TOP)/stamps/06_groute FORCE
-	@$(call stage,$(TOP),07_cts,flow/top/cts.tcl,$(TOP)/06_groute.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call stage,$(TOP),07_cts,flow/top/cts.tcl,flow/common/corner_wires.tcl $(TOP)/06_groute.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/08_global: $(TOP)/stamps/07_cts FORCE
-	@$(call stage,$(TOP),08_global,flow/top/route.tcl,$(TOP)/07_cts.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTE_STEP=global)
+	@$(call stage,$(TOP),08_global,flow/top/route.tcl,flow/common/corner_wires.tcl $(TOP)/07_cts.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTE_STEP=global)
 
 $(TOP)/stamps/09_route: $(TOP)/stamps/08_global FORCE
-	@$(call stage,$(TOP),09_route,flow/top/route.tcl,$(TOP)/08_global.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTE_STEP=detail)
+	@$(call stage,$(TOP),09_route,flow/top/route.tcl,flow/common/corner_wires.tcl $(TOP)/08_global.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTE_STEP=detail)
 
 $(TOP)/stamps/10_fill: $(TOP)/stamps/09_route FORCE
 	@$(call stage,$(TOP),10_fill,flow/common/fill.tcl,$(TOP)/09_route.odb,$(TOP_ENV))
 
 $(TOP)/stamps/11_eco: $(TOP)/stamps/10_fill FORCE
-	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,$(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5)
+	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,flow/common/corner_wires.tcl $(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5 CORNER_WIRES=1)
 
 # Final database
 # The top takes its ECO round: on the extracted routes the hold margin into
@@ -101,7 +101,7 @@ $(TOP_HANDOFF)/views.sdc: $(TOP_SDC) FORCE
 TOP_ANTENNA_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef
 
 $(TOP)/stamps/views_%: $(TOP)/stamps/final $(TILE)/stamps/handoff_% $(TOP_HANDOFF)/views.sdc FORCE
-	@scripts/stamp $@ $(TOP)/logs/views_$*.log flow/top/views.tcl flow/common/constraints.tcl scripts/lef_antenna.tcl \
+	@scripts/stamp $@ $(TOP)/logs/views_$*.log flow/top/views.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl scripts/lef_antenna.tcl \
 	  $(TOP)/final.odb $(TOP_HANDOFF)/views.sdc $(TOP_VIEW_LIBS_$*) $(TOP_ANTENNA_LEFS) -- \
 	  $(TOP_HANDOFF)/sunflower_pca_$*.lib $(TOP_HANDOFF)/sunflower_pca_$*.spef $(if $(filter slow,$*),$(TOP_VIEW_ONCE)) -- \
 	  env VIEW_STEP=write BUILD_DIR=$(TOP) VIEW_DIR=$(TOP_HANDOFF) CORNER=$* LIBS="$(TOP_VIEW_LIBS_$*)" \
