@@ -6,6 +6,9 @@ source flow/common/constraints.tcl
 source flow/common/stages.tcl
 read_constraints_after_tree $::env(SDC)
 
+# Hold margin: 0.1 ns, or the level's own
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.1}]
+
 # Each corner's wires, as sign-off scales them, where the level asks
 set corner_wires [expr {[info exists ::env(CORNER_WIRES)] && $::env(CORNER_WIRES)}]
 if {$corner_wires} {
@@ -52,7 +55,7 @@ set_routing_layers -signal Metal2-$::env(ROUTING_TOP_LAYER) -clock Metal2-$::env
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Rerouting

@@ -30,14 +30,120 @@ foreach port {clk reg_clk} {
 }
 detailed_placement
 
+# Clock pins moved up the tree
+# The tree balances every sink alike. Where a register should see the clock
+# earlier, its pin moves up its branch to the net of the same clock phase
+# whose slow-corner arrival lies closest to a target, among the nets that
+# still have room under the kit's fanout limit of 8, and the tree above
+# stays as built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+proc clock_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+proc earlier_clock_net {pin target} {
+  set net [$pin getNet]
+  set chosen $net
+  set chosen_arrival [clock_arrival $pin]
+  set inversions 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || ![string match clk* [$cell getName]]} {
+      break
+    }
+    if {[string match *inv* [[$cell getMaster] getName]]} {
+      incr inversions
+    }
+    set net [$input getNet]
+    if {$inversions % 2} {
+      continue
+    }
+    set arrival [clock_arrival $input]
+    set fanout [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$fanout < 8 && abs($target - $arrival) < abs($target - $chosen_arrival)} {
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+  }
+  list $chosen $chosen_arrival
+}
+set block [ord::get_db_block]
+
+# Registers of the stream ready inputs clocked at the mean arrival
+# sco_tready and fac_tready may change from 0 to 4.1 ns after the mean clock
+# arrival. A register that takes one of them over a short path, with its
+# clock later than the mean, needed a delay cell at the fast corner, and hold
+# repair put it on the port's own buffer, where every long path of the same
+# input paid about twice as much at the slow corner. Such registers on the
+# free-running tree move to the net whose arrival lies closest to the mean,
+# so that the input's window is met where it is captured.
+set mean [mean_clock_arrival clk slow]
+foreach port {sco_tready fac_tready} {
+  set seen [dict create]
+  set queue [list [[$block findBTerm $port] getNet]]
+  set registers {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[[$cell getMaster] isSequential]} {
+        lappend registers $cell
+      } elseif {![[$cell getMaster] isBlock]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach register [lsort -unique $registers] {
+    set pin [$register findITerm CLK]
+    if {$pin eq "NULL" || ![string match clknet_* [[$pin getNet] getName]] || [string match *__* [[$pin getNet] getName]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival <= $mean} {
+      continue
+    }
+    lassign [earlier_clock_net $pin $mean] chosen chosen_arrival
+    if {$chosen ne [$pin getNet]} {
+      $pin disconnect
+      $pin connect $chosen
+      puts [format "%s (%s): clock at %.3f ns, mean %.3f ns, moved to %s at %.3f ns (slow corner)" \
+        [$register getName] $port $arrival $mean [$chosen getName] $chosen_arrival]
+    }
+  }
+}
+detailed_placement
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # Repair at both corners
-# The slow corner's hold into the SRAMs (about 1 ns) is the largest. A margin
-# of 0.1 ns is kept for the routed wires and the extraction at sign-off.
-repair_placed 0.1
+# Hold keeps 0.05 ns beyond the constraints' own 0.05 ns of uncertainty.
+# Release 1.0 kept 0.1 ns here and 0.15 ns on the global routes, because its
+# stages timed nominal wires at the fast corner, where sign-off takes the
+# capacitance 12% lower, and the routed wires then took 0.08 ns off the
+# SRAMs' data inputs. The stages now time each corner's own wires, and the
+# larger margin bought delay cells on about 2,000 short paths (scan data and
+# the register port's copies between gated trees) that only extraction
+# differences could have broken.
+repair_placed 0.05
 
 write_stage 07_cts
 

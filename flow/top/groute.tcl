@@ -15,11 +15,25 @@ set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.15
 
 # Any overflow left stops the stage. The router may end with overflow that
-# it leaves to detailed routing, so its report is checked as well.
+# it leaves to detailed routing, so its report is checked as well. A run that
+# compares outlines (KEEP_OVERFLOW=1) counts the overflowed gcell edges and
+# goes on to time the routes; its database is not for detailed routing.
 set congestion_report $::env(BUILD_DIR)/06_groute_congestion.rpt
 file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+set keep_overflow [expr {[info exists ::env(KEEP_OVERFLOW)] && $::env(KEEP_OVERFLOW) eq "1"}]
+if {$keep_overflow} {
+  global_route -congestion_report_file $congestion_report -verbose -allow_congestion
+} else {
+  global_route -congestion_report_file $congestion_report -verbose
+}
+set overflowed 0
+if {[file exists $congestion_report]} {
+  set file [open $congestion_report]
+  set overflowed [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "gcell edges over capacity: $overflowed"
+if {$overflowed && !$keep_overflow} {
   error "global route leaves overflow, see $congestion_report"
 }
 

@@ -2,8 +2,10 @@
 
 # Die width: empty for the floorplan's own, or a width in um for a comparison of outlines
 TOP_WIDTH ?=
+# 1 lets a comparison of outlines go on past overflow at global route
+KEEP_OVERFLOW ?=
 
-TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE=1 TOP_WIDTH=$(TOP_WIDTH) \
+TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE=1 TOP_WIDTH=$(TOP_WIDTH) KEEP_OVERFLOW=$(KEEP_OVERFLOW) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" KIT_DIR=$(KIT_DIR) \
   LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" \
   LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(TILE_HANDOFF)/rotation_tile_fast.lib" \
@@ -56,7 +58,7 @@ $(TOP)/stamps/10_fill: $(TOP)/stamps/09_route FORCE
 	@$(call stage,$(TOP),10_fill,flow/common/fill.tcl,$(TOP)/09_route.odb,$(TOP_ENV))
 
 $(TOP)/stamps/11_eco: $(TOP)/stamps/10_fill FORCE
-	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,flow/common/corner_wires.tcl $(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5 CORNER_WIRES=1)
+	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,flow/common/corner_wires.tcl $(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5 CORNER_WIRES=1 HOLD_MARGIN=0.05)
 
 # Final database
 # The top takes its ECO round: on the extracted routes the hold margin into
