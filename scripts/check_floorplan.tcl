@@ -523,11 +523,14 @@ if {[llength $tiles] != 4} {
 }
 
 # SRAMs
-# Block buffers (256x64) west of the keep-out and drain buffers (256x32) east
-# of it, all with their pins, which lie along one edge, facing south, and no
-# cell within their halo.
+# Block buffers (256x64) stand in the west column, west of the tile array
+# and of the keep-out, turned so that their pins, which lie along one edge of
+# the memory, face east towards the input logic; drain buffers (256x32) lie
+# flat east of the keep-out with their pins facing south. No cell stands
+# within a memory's halo.
 set wrong {}
 set count 0
+set array_west [lindex [lsort -integer [lmap tile $tiles {[$tile getBBox] xMin}]] 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match RM_IHPSG13_* $master]} {
@@ -536,18 +539,24 @@ foreach inst [$block getInsts] {
   incr count
   set box [$inst getBBox]
   set name [$inst getName]
-  if {[string match *_256x64_* $master] && [$box xMax] > $keep_x0} {
-    lappend wrong "$name not west of the keep-out"
-  }
-  if {[string match *_256x32_* $master] && [$box xMin] < $keep_x1} {
-    lappend wrong "$name not east of the keep-out"
+  if {[string match *_256x64_* $master]} {
+    set facing east
+    if {[$box xMax] > $keep_x0 || ($array_west ne "" && [$box xMax] > $array_west)} {
+      lappend wrong "$name not in the west column"
+    }
+  } else {
+    set facing south
+    if {[$box xMin] < $keep_x1} {
+      lappend wrong "$name not east of the keep-out"
+    }
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[[$iterm getBBox] yMin] > [$box yMin]} {
-      lappend wrong "$name [$inst getOrient] has [[$iterm getMTerm] getName] off its south edge"
+    set pin [$iterm getBBox]
+    if {($facing eq "east" && [$pin xMax] < [$box xMax]) || ($facing eq "south" && [$pin yMin] > [$box yMin])} {
+      lappend wrong "$name [$inst getOrient] has [[$iterm getMTerm] getName] off its $facing edge"
       break
     }
   }
