@@ -46,7 +46,22 @@ if {$::env(SCOPE) ne "summary"} {
 
   # Parasitics, each tile instance from its own copy of the tile's file
   # A warning while reading, such as a net that the netlist lacks, stops the
-  # run, since the timer would go on without that part.
+  # run, since the timer would go on without that part. Two tied pins of a
+  # tile may share one tie cell at the top, so their two nets inside the tile
+  # become one net here: the reader then sums their entries (STA-3280) and
+  # counts a capacitor between them at both ends (STA-3493), which is right
+  # for one net. Those two warnings pass on nets that a tie cell drives.
+  proc tied {net} {
+    if {$net eq ""} {
+      return 0
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        return 1
+      }
+    }
+    return 0
+  }
   foreach {path spef} $spefs {
     utl::teeStringBegin
     if {$path eq ""} {
@@ -55,7 +70,15 @@ if {$::env(SCOPE) ne "summary"} {
       read_spef -path $path $spef
     }
     set log [utl::teeStringEnd]
-    if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $log warning]} {
+    foreach warning [regexp -all -inline {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $log] {
+      if {$path ne "" && [regexp {STA-3280\] [^:]+: several entries for (\S+) are summed} $warning -> name]
+          && [tied [get_nets -quiet $name]]} {
+        continue
+      }
+      if {$path ne "" && [regexp {STA-3493\] [^:]+: a capacitor joins two nodes of net (\S+) and} $warning -> name]
+          && [tied [get_nets -quiet -of_objects [get_pins -quiet "$path/$name"]]]} {
+        continue
+      }
       error "$spef: $warning"
     }
   }
@@ -185,6 +208,74 @@ if {$::env(SCOPE) ne "summary"} {
     }
   }
 
+  # Clock arrivals of clk in the flat design
+  # Mean, earliest and latest arrival at the clock pins of the top's port
+  # registers (those that take an input or drive an output on clk), of all
+  # the top's registers and of each tile's registers, from the tree as built
+  # and routed; the port budgets count from the mean over the registers.
+  if {$scope eq "flat" && $mode eq "func"} {
+    proc clock_pins {cells} {
+      set pins {}
+      foreach cell $cells {
+        set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+        if {[llength $pin] == 1} {
+          lappend pins $pin
+        }
+      }
+      return $pins
+    }
+    proc arrivals {pins} {
+      set times [lmap pin $pins {
+        set time [get_property $pin arrival_max_rise]
+        expr {$time eq "" ? [continue] : $time}
+      }]
+      if {![llength $times]} {
+        error "no clock arrival at [llength $pins] clock pins"
+      }
+      list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]
+    }
+    set clk [get_clocks clk]
+    set top_registers {}
+    foreach register [all_registers -clock $clk -cells] {
+      if {![regexp {^u_tile[0-3]/} [get_full_name $register]]} {
+        lappend top_registers $register
+      }
+    }
+    set port_registers {}
+    foreach register [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+      if {[lsearch -exact $top_registers $register] >= 0} {
+        lappend port_registers $register
+      }
+    }
+    set port_registers [lsort -unique $port_registers]
+    set groups [list ports $port_registers top $top_registers]
+    foreach tile $tiles {
+      lappend groups $tile [lmap register [all_registers -clock $clk -cells] {
+        expr {[string match $tile/* [get_full_name $register]] ? $register : [continue]}
+      }]
+    }
+    foreach {group cells} $groups {
+      lassign [arrivals [clock_pins $cells]] mean earliest latest count
+      dict set figures clock_${group}_mean $mean
+      dict set figures clock_${group}_earliest $earliest
+      dict set figures clock_${group}_latest $latest
+      puts [format "clk at %s registers (%d): mean %.3f ns, %.3f to %.3f ns" $group $count $mean $earliest $latest]
+    }
+  }
+
+  # Worst paths of the flat design
+  if {$scope eq "flat"} {
+    foreach {side delay count} {setup max 3 hold min 1} {
+      foreach end [find_timing_paths -path_delay $delay -group_path_count $count -sort_by_slack] {
+        puts [format "worst %s %s %s: %s to %s, %.3f ns" $side $mode $corner \
+          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+          [sta::time_sta_ui [$end slack]]]
+      }
+    }
+  }
+
   # Verdict
   puts [format "%s %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f), %d unconstrained endpoints" \
     $scope $mode $corner [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] \
@@ -258,6 +349,14 @@ foreach mode {func shift} {
     puts [format "%-6s %-5s   tile alone inside %6.3f %6.3f, at its ports %6.3f %6.3f" \
       $mode $corner [dict get $tile setup_inside] [dict get $tile hold_inside] \
       [dict get $tile setup_ports] [dict get $tile hold_ports]]
+    if {$mode eq "func"} {
+      set line [format "%-6s %-5s   clk mean, earliest, latest:" $mode $corner]
+      foreach group {ports top u_tile0 u_tile1 u_tile2 u_tile3} {
+        append line [format " %s %.3f %.3f %.3f;" $group [dict get $flat clock_${group}_mean] \
+          [dict get $flat clock_${group}_earliest] [dict get $flat clock_${group}_latest]]
+      }
+      puts [string trimright $line ";"]
+    }
     foreach {scope figures} [list tile $tile top $top flat $flat] {
       if {[dict get $figures verdict] ne "pass"} {
         puts "FAIL $mode $corner: the $scope session failed"
