@@ -55,7 +55,7 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
 .PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
   tile-final tile-eco tile-gds tile-views tile-picture tile-equivalence tile-early \
   ci-flow tile-check model-check unit-test schedule-check function-top \
-  function-tile top-early count-tile ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
+  function-tile top-early count-tile count-placed ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
 
 all: top-gds top-views
 
@@ -82,6 +82,16 @@ count-tile: FORCE
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES= SYNTH_RTL="$(TILE_RTL)" \
 	  SYNTH_SDC=$(TILE_SDC) SDC_INCLUDE_DIR=$(SDC_INCLUDE_DIR) SCAN_PINS_FREE=1 \
 	  $(SYNTH_CMD) $(SYNTH_SCRIPT) > $(COUNTS)/tile.log 2>&1
+
+# Placed cells of both routed levels by cause
+count-placed: $(TILE)/stamps/final $(TOP)/stamps/final
+	@mkdir -p $(COUNTS)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS= DEF=$(TILE)/final.def \
+	  openroad -no_splash -threads 1 -exit scripts/placed_cells.tcl > $(COUNTS)/placed_tile.log 2>&1
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" \
+	  DEF=$(TOP)/final.def openroad -no_splash -threads 1 -exit scripts/placed_cells.tcl > $(COUNTS)/placed_top.log 2>&1
+	@echo "rotation_tile:"; grep -v '^\[' $(COUNTS)/placed_tile.log
+	@echo "sunflower_pca:"; grep -v '^\[' $(COUNTS)/placed_top.log
 
 # Tile layout
 TILE_ENV := BUILD_DIR=$(TILE) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) SCAN_PINS_FREE=1 \
@@ -265,11 +275,15 @@ update-feed-points: $(TILE)/stamps/final $(TOP)/stamps/final
 
 # Whole sign-off of every level from the sources, the tile first, then the top,
 # and the own checks; every step runs and the count of failures ends it
+# RELEASE=1 runs both levels with the release bars, under which nothing may
+# stand open.
+SIGNOFF_ARGS := -j 4 $(if $(filter 1,$(RELEASE)),--release)
+
 signoff-tile: tile-gds tile-views
-	signoff run signoff/rotation_tile.toml -j 4
+	signoff run signoff/rotation_tile.toml $(SIGNOFF_ARGS)
 
 signoff-top: top-gds
-	signoff run signoff/sunflower_pca.toml -j 4
+	signoff run signoff/sunflower_pca.toml $(SIGNOFF_ARGS)
 
 # Layout checks outside sign-off: the stricter antenna deck (judged) and the
 # density rules (reported) on both levels; FULL=1 adds the whole deck on the
