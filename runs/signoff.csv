@@ -33,16 +33,16 @@ sunflower_pca,bench_quarter_pixel_interval_cycles,136
 sunflower_pca,bench_quarter_to_ns,276535
 sunflower_pca,bench_workload_from_ns,33410
 sunflower_pca,bench_workload_to_ns,131565
-sunflower_pca,cell_area_um2,435086
-sunflower_pca,core_area_um2,3.77803e+06
-sunflower_pca,die_area_um2,4.01733e+06
+sunflower_pca,cell_area_um2,418511
+sunflower_pca,core_area_um2,3.26256e+06
+sunflower_pca,die_area_um2,3.48474e+06
 sunflower_pca,excepted_endpoints,208
 sunflower_pca,exceptions,14
-sunflower_pca,hold_slack_ns,0.119343
+sunflower_pca,hold_slack_ns,0.090078
 sunflower_pca,max_delays_ns,82.518
 sunflower_pca,period_ns,7.518
 sunflower_pca,power_mw,88.3041
-sunflower_pca,setup_slack_ns,0.37199
-sunflower_pca,synth_cells,15361
+sunflower_pca,setup_slack_ns,0.542715
+sunflower_pca,synth_cells,15326
 sunflower_pca,timed_endpoints,20361
-sunflower_pca,wire_length_um,1.83254e+06
+sunflower_pca,wire_length_um,1.89209e+06

@@ -1,10 +1,6 @@
 include = ["signoff/sunflower_pca.limits.toml", "signoff/sunflower_pca.feeds.toml"]
 design = "design.json"
 
-# At about 120,000 cells several of the mutants' proofs of equivalence ended
-# undecided at the default time-outs.
-patience = 3
-
 [files]
 synth = "build/top/synth/synth.v"
 def = "build/top/final.def"
