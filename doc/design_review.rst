@@ -14,7 +14,10 @@ fixed in the specification and the interface description. A row is closed
 when the test or run in its last column has passed and is recorded in runs/.
 A third review covered the change to one rotation unit a tile (34-cycle
 schedule, projector and sample bus at the new rate, the floorplan's
-arithmetic) and found no serious fault. Its findings are R15 to R19.
+arithmetic) and found no serious fault. Its findings are R15 to R19. A
+fourth review covered the smaller top of release 1.1 (block buffers standing
+at the west edge, the die's derivation, the grid over standing memories and
+the clock plan); its findings are R20 to R25.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +223,69 @@ arithmetic) and found no serious fault. Its findings are R15 to R19.
      - None needed now. The smaller tiles shorten that route, and its
        slack is read at every layout run.
      - Flat timing across both levels at the slow corner.
+
+   * - R20
+     - medium
+     - The feed point counts in the specification (270 and 297 arrays a
+       tile, 317 and 324 at the top) exceed what the new grid can give: at
+       most 9 TopMetal1 straps a net cross a 655.20 um tile, so at most 198
+       arrays, and about 235 and 225 feed points at the top.
+     - The counts were release 1.0's. The feed points were found again on
+       the new layout (160 VDD and 168 VSS arrays in ``u_tile1``, 238 and
+       231 at the top) and written into the sign-off configurations, and the
+       specification takes them from the script's log.
+     - ``make feed-points`` in the release run, and the drop at both levels
+       in its sign-off.
+   * - R21
+     - low
+     - The tile was analysed with the vias of the tile that has the fewest
+       arrays of both nets together; for one rail another tile can be
+       sparser (with the new straps ``u_tile0`` has 160 VDD and 189 VSS
+       arrays, ``u_tile1`` 160 and 168).
+     - The feed point script takes each rail's worst tile on its own: the
+       fewest arrays of that net, then the farthest point from one. Both
+       rails now come from ``u_tile1``.
+     - ``make update-feed-points``, whose log lists every tile's counts.
+   * - R22
+     - medium
+     - Channels of 40 um, which is no multiple of either track pitch, would
+       put the mirrored tiles' pins off the tracks next to the crossing.
+     - None needed in the layout: the floorplan snaps the channels down to
+       39.84 um between the columns and 39.90 um between the rows, so the
+       tile origins stay on the site and track grids. The specification now
+       gives those widths.
+     - The floorplan check in CI (channels 39.84, 39.84, 39.90, 39.90 um).
+   * - R23
+     - medium
+     - The plan said the tree balances every sink within 0.2 ns, yet that
+       registers arrived up to 0.8 ns after the mean, and it did not say what
+       the mean is.
+     - The 0.2 ns is the tree builder's target, not a result. The mean is
+       the constraints' mean clock arrival over the block's registers at
+       each corner, and the specification now gives the arrivals that the
+       routed tree reaches (top registers 1.786 to 2.141 ns, tiles' 1.859 to
+       2.039 ns at the slow corner).
+     - The flat timing check, which measures the arrivals on every build.
+   * - R24
+     - low
+     - H = 2m + 2T + 40 + c + W/5 counts a top margin that the keep-out
+       covers, so the corridor comes out 72.5 um, not 40 um, and 57,480 um2
+       could be saved.
+     - None. East of the keep-out the two drain buffers, the strip between
+       them and the lower one's halo need 397.6 um above the array; without
+       the margin 392.2 um are left. The specification now gives this
+       reason.
+     - The floorplan stage, which stops when the lower drain buffer's halo
+       reaches the array.
+   * - R25
+     - low
+     - The die derivation said T is rounded to whole rows (655.20 um is
+       173.33 rows) and that a standing buffer takes m + 118.78 + 40 um of a
+       column that already excludes m.
+     - Wording corrected: T is a multiple of 3.36 um and leaves a part row,
+       and the buffer takes 118.78 + 40 um. The 57.4% of rows is the tile
+       floorplan's own measure.
+     - None needed.
 
 The design review also worked through cases that held, with estimates of
 its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM

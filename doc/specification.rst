@@ -613,49 +613,78 @@ The whole design is then 4 x 13,998 + 15,361 = 71,353 synthesized cells,
 against the 80,000 of the customer's requirements, and both levels are below
 the 16,000 cells that the requirements estimate for each.
 
-Layout adds cells. The routed design of run ``one_unit_clean`` places
-16,284 cells a tile and 23,284 in the top, 88,420 in all, which is 10.5% over
-the requirements' estimate of about 80,000 placed cells. Fill cells are not
-counted. The table sorts the placed cells of that build by what put them
-there.
+Layout adds cells. The routed design of run ``area_recovery`` places 16,284
+cells a tile and 21,376 in the top, 86,512 in all, which is 8.1% over the
+requirements' estimate of about 80,000 placed cells (release 1.0: 23,284 in
+the top, 88,420 in all). Fill cells are not counted. With the tile unchanged,
+four tiles and the top's synthesized cells alone come to 80,497. The table
+sorts the placed cells by what put them there (``make count-placed``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
    * - Placed cells
      - Tile
      - Top
+     - Top, release 1.0
    * - synthesized logic, after placement removed synthesis's buffers
      - 13,571
+     - 14,017
      - 14,221
    * - timing, slew and fanout repair buffers
      - 1,968
+     - 5,063
      - 3,950
    * - tie cells
      - 1
+     - 508
      - 2,524
    * - hold buffers
      - 16
+     - 458
      - 1,280
    * - clock tree buffers and inverters
      - 545
+     - 820
      - 764
    * - port buffers
      - 121
+     - 239
      - 261
    * - antenna diodes
      - 62
+     - 270
      - 284
+   * - scan lockup latch
+     - 0
+     - 1
+     - counted with the logic
    * - **total**
      - **16,284**
+     - **21,376**
      - **23,284**
 
-The top gives every tied pin a tie cell of its own (1,881 reset pins of
-flops without a reset and the SRAMs' tied test and mask pins), so that no
-tie net crosses the die, where the tile shares one tie cell through its
-repair buffers. The top's repair buffers drive the long wires from the
-input column to the four tiles and the SRAMs.
+The floorplan gives every tied pin a tie cell of its own (1,881 reset pins of
+flops without a reset, the SRAMs' tied test and mask pins and the tiles'
+strap pins), so that the regions can place each beside its pin. After
+placement the pins of one constant share a tie cell, up to eight pins whose
+cells lie within 30 um of the first, so that no tie net runs far: 2,524 tie
+cells become 508.
+
+The hold buffers fell because the stages now time each corner's wires and
+keep 0.05 ns of hold margin rather than 0.1 to 0.15 ns (section Clocks). Of
+the 458 left, 260 stand in front of the SRAMs' inputs (233 on write data, 25
+on addresses, 2 on read enables), whose hold time is 1.05 ns at the slow
+corner, 116 on scan data paths, 72 on the data inputs of registers and 10 on
+branches that end in further buffers.
+
+The repair buffers rose. About 2,000 of them drive the register port's and
+the projector's nets: the eigenvector registers and the projector's
+multipliers share a column 290 um wide and 1,350 um tall plus the band north
+of the array, where release 1.0 gave them 727 um by 1,043 um, so their wires
+are longer. The slow corner's wires, 12% heavier in the stages' estimates,
+add to that.
 
 ``UNITS`` is set from trial synthesis. The rule is to take, among the
 admissible values, the one whose tile count comes nearest 16,000 cells, and
@@ -737,6 +766,36 @@ Clocks
 ``clk`` and ``reg_clk`` are asynchronous. ``clk`` enters on the south edge in
 the channel between tiles 0 and 1, runs north to the middle of the array where
 the four tiles' clock pins meet, and continues from there to the top's logic.
+
+The tree builder is asked for at most 0.2 ns of skew, and the tiles' clock
+pins are driven earlier by the latency that their views give. The port
+budgets count from the mean clock arrival, which the constraints take at
+each corner as the mean over the block's registers. The registers on the
+free-running tree that take ``sco_tready`` or ``fac_tready`` (the score
+FIFO's output and count registers, the factor drain's stream and buffer
+state) are hung on the tree net of the same phase whose arrival at the slow
+corner lies closest to that mean, where the ready inputs' window of 0 to
+4.1 ns starts. Left at their leaves, up to 0.8 ns after the mean in the tree
+stage's estimate, they needed delay cells at the fast corner, and hold repair
+put one on the port's own buffer (0.61 ns in the trial with the tiles' views
+on each corner's wires), which the long paths of the same input then paid at
+the slow corner.
+
+The flat timing check measures the routed tree. At the slow corner the
+clock reaches the top's registers between 1.786 and 2.141 ns (mean 1.949 ns),
+its port registers between 1.816 and 2.032 ns (mean 1.916 ns), and each
+tile's registers between 1.859 and 2.039 ns (mean 1.975 ns), so the tree
+is balanced across the hierarchy to 26 ps of mean and spreads 0.355 ns in
+all, gated branches included. At the fast corner the means are 0.772,
+0.763 and 0.792 ns (run ``area_recovery``).
+
+The memories' clock pins stay at the leaves of the tree. Hanging them on a
+net about 0.6 ns earlier at the slow corner (0.28 ns earlier at the pin, after
+the buffer in front of it, and 0.11 ns at the fast corner) took the delay
+cells on their write data from 233 to 165 and gave their read paths 0.27 ns,
+but their read data then reached registers on gated branches too early, and
+the top's hold buffers rose from 458 to 564 while its routed setup slack
+fell from +0.30 to +0.24 ns (run ``area_recovery``).
 
 Resets
 ------
@@ -870,8 +929,8 @@ design.
 Floorplan
 =========
 
-The tiles form a 2x2 array at the south of the die with 40 um channels between
-them. They are mirrored so that all tiles' pins lie on its two inner edges
+The tiles form a 2x2 array in the south-east corner of the core with 40 um
+channels between them. They are mirrored so that all tiles' pins lie on its two inner edges
 next to the inner corner, where the direction OR, the sample bus fan-out, the
 clock, the drain arbiter and the scan and reset lines all meet.
 
@@ -902,15 +961,30 @@ routes on Metal1 to Metal4, and its supply pins are its Metal5 straps.
 The process monitor's keep-out is a square of side W/5, centered on the north
 edge of the die, and blocks all layers. Rows stop a site (0.48 um) short of
 it, because a cell's n-well reaches 0.24 um past its outline, and the
-floorplan check holds every cell and row 0.24 um clear of it. The band north of the array holds the
-input side west of the keep-out (pixel logic, the two 256x64 buffers stacked
-with their pins facing south, and the centering logic) and the output side
-east of it (factor drain buffers, score FIFO, both output streams). The
-projector and the eigenvector registers sit in the west column beside the
-array, with the register port at its south end. A corridor at least 40 um tall
-runs below the keep-out and carries the sample bus from the centering logic to
-the middle of the array, the score path to the east, and the drain path from
-the middle of the array to the drain buffers.
+floorplan check holds every cell and row 0.24 um clear of it.
+
+West of the array the column holds the input side. The two 256x64 block
+buffers stand (turned R90, 118.78 um wide and 784.48 um tall) one above the
+other against the west edge of the core, the lower one at its south edge and
+the upper one at its north edge, with their pins, which lie along one edge of
+the memory, facing east. The pixel pins enter the west edge in the gap
+between them. The pixel logic, the centering logic and the buffers' wrappers
+take a strip along the buffers' pins over the whole height of the core, and
+the gap between the buffers behind the pixel pins. The projector, the
+register port with its eigenvector registers and the latency monitor take the
+rest of the column up to the array, and the band north of the array west of
+the keep-out. East of the keep-out the two 256x32 drain buffers lie flat,
+stacked at the north edge of the core with their pins facing south; the
+factor drain's write side stands in the corridor under them and in the strip
+between them, and the score FIFO east of them, next to the stream pins. A
+corridor at least 40 um tall runs below the keep-out and carries the score
+path east and the drain path from the channel between the northern tiles to
+the drain buffers. The sample bus leaves from registers in the channel west
+of the tiles, level with the channel between them.
+
+The crossing of the channels holds no cells, since the pins of all four tiles
+lie along the edges that meet there and their wires need its tracks; the
+drain arbiter stands in the channel between the northern tiles next to it.
 
 .. list-table::
    :header-rows: 1
@@ -919,7 +993,7 @@ the middle of the array to the drain buffers.
    * - Die edge
      - Pins
    * - west
-     - ``pix_*``
+     - ``pix_*`` (67), in the gap between the two block buffers
    * - east
      - ``sco_*``, ``fac_*``
    * - south
@@ -927,6 +1001,25 @@ the middle of the array to the drain buffers.
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
    * - north
      - none (keep-out)
+
+The register port and the top's own four chains enter the south edge under
+the west column, east of the lower block buffer; the clocks, the resets and
+the tiles' chains in the mouth of the channel between the southern tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Memory
+     - Orientation
+     - Place
+   * - ``u_block_buffer0``, ``u_block_buffer1`` (256x64)
+     - R90, pins east
+     - west edge of the core, upper and lower
+   * - ``u_drain_buffer0``, ``u_drain_buffer1`` (256x32)
+     - R0, pins south
+     - north edge of the core east of the keep-out, upper and lower, their
+       halos ending at the keep-out
 
 Die size
 --------
@@ -936,13 +1029,33 @@ the cell area A of its synthesized netlist::
 
     T = sqrt(A / 0.58) + 2 x 11.34
 
-rounded up to whole rows and sites. West of the keep-out the die has 0.4 W,
-which must hold the core margin m, a 256x64 buffer (784.5 um wide) and its
-halo h towards the keep-out. The height must hold both margins, two tiles with
-their channel, the corridor c and the keep-out::
+rounded up to a multiple of 3.36 um, which both track pitches divide, so
+that mirrored copies keep their pins on tracks; the tile's rows leave a part
+row unused. The channels are snapped down to the site and track grids, to
+39.84 um between the columns of tiles and 39.90 um between the rows. The
+channel between the northern tiles must pass east of the keep-out, whose east edge lies at 0.6 W; the array sits
+in the south-east corner of the core, so that channel lies at x = W - m - T -
+40 and::
 
-    W >= (m + 784.5 + h) / 0.4
-    H >= 2m + 2T + 40 + c + W/5
+    W >= (m + T + 40) / 0.4 = 1,813.6 um          (design review R5)
+
+The height holds both margins, two tiles with their channel, the corridor c
+and the keep-out::
+
+    H = 2m + 2T + 40 + c + W/5
+
+rounded up to whole rows. The top margin stays in H, although the keep-out
+covers it in the middle, because east of the keep-out the two drain buffers,
+the strip between them (two halos and 40 um) and the lower one's halo need
+2 x 118.78 + 120 + 40 = 397.6 um above the array, and H - m - (m + 2T + 40)
+leaves 422.4 um. West of the array the column is W - 2m - (2T + 40) wide, and
+a standing block buffer with its halo takes 118.78 + 40 um of it.
+Between the two levels of the standing buffers, which must leave at least a
+halo between them, the core is H - 2m tall, and 2 x 784.48 + 40 = 1,609 um
+fits from the least width up. So W is not set by a memory as in release 1.0,
+where a flat 256x64 buffer beside the keep-out needed W >= 2,137 um, but by
+the fill of the west column and the congestion at the crossing of the
+channels, which three outlines measured (section Placement of the array).
 
 .. list-table::
    :header-rows: 1
@@ -963,63 +1076,86 @@ their channel, the corridor c and the keep-out::
      - 30.24, 40 um
      - chosen
    * - die width W
-     - 2,138.40 um
-     - at least (30.24 + 784.5 + 40) / 0.4 = 2,136.9, rounded up to the grid
+     - 1,900.80 um
+     - at least 1,813.6 um; chosen among three outlines
    * - die height H
-     - 1,878.66 um
+     - 1,833.30 um
      - 2m + 2T + 40 + c + W/5 with c = 40 um, the core height rounded up
        to whole rows of 3.78 um. The keep-out reaches the die edge, so the
        top margin lies under it
 
-With the one-unit tile the block buffer beside the keep-out, not the tile
-array, sets the die's width. The west column beside the array is then
-W - 2m - (2T + 40) = 727 um wide, and the band north of the array holds the
-two stacked buffers (2 x 118.8 um) with their halos. The floorplan check in CI
-holds the placed design to these formulas (keep-out size and place, halos,
-channel widths and corridor height).
-
-The die is 4,017,327 um2. At placement the macros take 2,002,486 um2 and the
-standard cells 418,724 um2 of 1,566,934 um2 of rows (26.7%), which leaves
-1,148,210 um2 of rows, 28.6% of the die, as white space (run ``one_unit``).
-Most of it is in the west column, whose width the block buffer sets.
+The die is 3,484,737 um2, 13.3% below release 1.0's 4,017,327 um2 and below
+the target of 3,600,000 um2. At placement the macros take 2,002,486 um2 and
+the standard cells 410,584 um2 (run ``area_recovery``). The input strip and
+the west column are each 51% full at placement, against 33% in release 1.0.
+The floorplan check in CI holds the placed design to these rules (keep-out
+size and place, halos, channel widths, corridor height, memory orientations
+and pin sides).
 
 Placement of the array
 ----------------------
 
-Two placements of the array and the logic beside it were taken to global
-route on the same netlist (run ``one_unit``). In the chosen one the array sits
-in the south-east corner and the west column holds the input side, the
-projector, the register port and the latency monitor, as the data flow runs
-from the pixel pins in the west to the stream pins in the east. In the other,
-the array is centred across the die with a column on each side, and the score
-FIFO also takes the east column.
+Release 1.0 compared two placements of the array on one outline (run
+``one_unit``): the array in the south-east corner (chosen), with 0 overflowed
+gcell edges and 2,023,747 um of wire, against the array centred, with 29 and
+2,129,018 um. The array stays in the south-east corner, since the data flow
+runs from the pixel pins in the west to the stream pins in the east.
+
+Three outlines of the new floorplan were taken to global route on the same
+netlist, with the tiles' views on each corner's wires (run
+``area_recovery``). Fill is that of the input strip and of the west column
+at placement; the slack is the worst setup slack at global route over all
+modes, with ideal clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Figure at global route
-     - Array south-east (chosen)
-     - Array centred
-   * - die area
-     - 4,017,327 um2
-     - 4,017,327 um2
+     - W = 1,852.80 um
+     - W = 1,900.80 um (chosen)
+     - W = 1,948.80 um
+   * - die
+     - 1,852.80 x 1,821.96 um, 3,375,728 um2
+     - 1,900.80 x 1,833.30 um, 3,484,737 um2
+     - 1,948.80 x 1,840.86 um, 3,587,468 um2
+   * - fill, input strip and column
+     - 58%, 59%
+     - 51%, 51%
+     - 46%, 46%
    * - wire length
-     - 2,023,747 um
-     - 2,129,018 um
+     - 2,284,718 um
+     - 2,228,335 um
+     - 2,137,905 um
    * - gcell edges over capacity
+     - 5, north channel at the crossing and at its top
      - 0
-     - 29, at the crossing of the channels
+     - 14, north channel at the crossing
    * - worst setup slack
-     - +0.496 ns
-     - +0.583 ns
+     - -0.173 ns
+     - -0.078 ns
+     - -0.097 ns
 
-Centring the array gives no area, since the block buffer fixes the width, and
-it lengthens the wires from the input side and the projector to the middle of
-the array. Both placements overflowed at the crossing of the channels until
-the drain arbiter with its entry register was held in the crossing and the
-channel between the northern tiles, and the latency monitor was moved into
-the west column (section Floorplan, and the placement regions of the flow).
+All three overflows lie where the channel between the northern tiles leaves
+the crossing, and they are within the 15% of tracks that global routing
+keeps back, not beyond the layers' real capacity. The overflow does not
+shrink with the die: at that place it follows the placement of the drain
+arbiter and of the repair buffers, which moves from run to run, so it is
+marginal on every outline. The narrowest outline is the smallest but also
+the slowest and fullest; the chosen one is the smallest that ended global
+route without overflow. The congestion maps of the three show the same
+picture elsewhere: the busiest places are the crossing, the strip along the
+block buffers' pins and the column next to it.
+
+Release 1.0's channel overflow was cured by regions, and two more were
+needed here. Left free, the placer put the factor drain's write data
+registers below the crossing, half way between the tiles' drain ports and
+nothing, so every write data wire crossed the crossing twice (151 tracks over
+capacity); the write side now stays beside the drain buffers. The crossing
+itself is closed to cells. Holding the channels near the crossing to 30% of
+cells, or starting the drain arbiter's region a quarter tile north of the
+crossing, made the overflow worse (1,027 and 280 tracks), because the logic
+that serves the tiles' pins then stood further from them.
 
 Scan, the clock tree and timing repair are expected to add 25 to 30% to the
 synthesized area, so a tile's final utilization will be well above the
@@ -1030,12 +1166,25 @@ Power grid
 
 A tile has Metal1 rails, vertical Metal4 straps every 60.48 um and horizontal
 Metal5 straps every 30.24 um, and the Metal5 straps are its supply pins. The
-top has Metal1 rails in its rows, horizontal Metal5 straps over the SRAMs to
-reach their vertical Metal4 pins (VDD!, VDDARRAY! and VSS!, with VDDARRAY! on
-VDD), and vertical TopMetal1 straps 4 um wide over the whole die except the
-keep-out, one of each net every 75.6 um. Over each tile a TopVia1 array joins
-every TopMetal1 strap to each Metal5 pin of its net that it crosses. TopMetal2
-belongs to the chip.
+top has Metal1 rails in its rows and vertical TopMetal1 straps 4 um wide over
+the whole die except the keep-out, one of each net every 75.6 um, VDD first at
+20 um into the core and VSS 37.8 um after it. Over each tile a TopVia1 array
+joins every TopMetal1 strap to each Metal5 pin of its net that it crosses.
+TopMetal2 belongs to the chip.
+
+A memory's supply pins are Metal4 strips across its depth: VDD! over the
+periphery on the pin side (64 short strips and 4 across the whole depth),
+VDDARRAY! over the array on the far side (64), and VSS! over the whole depth
+(68 in a 256x64); VDDARRAY! is tied to VDD. A flat drain buffer has them
+upright, so horizontal Metal5 straps (2 um every 15 um) cross them and carry
+the supply up to the TopMetal1 straps. A standing block buffer has them
+running east-west, parallel to Metal5, so the TopMetal1 straps themselves
+cross them and join each strip through stacked vias: with the buffers at
+x = 30.24 to 149.02 um, VDD crosses them at 50.24 um (over VDDARRAY!) and at
+125.84 um (over VDD!), and VSS at 88.04 um. The power stage of the flow
+checks every Metal4 strip of every memory for a via to the grid and stops if
+one has none; before the straps were moved to start with VDD, the 64 short
+VDD! strips of each block buffer had none.
 
 Feed points
 -----------
@@ -1053,13 +1202,13 @@ level above connects to it:
      - Feed points
    * - ``rotation_tile``
      - 1.5%
-     - the TopVia1 arrays that the top places over a tile: in ``u_tile0``,
-       270 on VDD and 297 on VSS, each where a TopMetal1 strap crosses a
+     - the TopVia1 arrays that the top places over a tile: in ``u_tile1``,
+       160 on VDD and 168 on VSS, each where a TopMetal1 strap crosses a
        Metal5 pin of its net
    * - ``sunflower_pca``
      - 1.5%
      - its TopMetal1 straps where the chip's TopMetal2 straps cross them,
-       317 on VDD and 324 on VSS
+       238 on VDD and 231 on VSS
 
 ``scripts/feed_points.tcl`` finds these points in the routed layouts of both
 levels, and ``make update-feed-points`` writes them into
@@ -1070,10 +1219,13 @@ committed files, for example after a change of either grid or of the tiles'
 size or placement.
 
 The tiles are mirrored, so the TopMetal1 straps cross them at two different
-sets of places. ``u_tile0`` and ``u_tile2`` get 270 VDD arrays, and a point
-of their Metal5 pins lies up to 71.8 um from the nearest one; ``u_tile1`` and
-``u_tile3`` get 297, and 57.2 um. The tile is analysed with the vias of
-``u_tile0``, the sparser set.
+sets of places. Every tile gets 160 VDD arrays; a point of a VDD Metal5 pin
+lies up to 56.8 um from the nearest one in ``u_tile0`` and ``u_tile2`` and
+71.4 um in ``u_tile1`` and ``u_tile3``. ``u_tile0`` and ``u_tile2`` get 189
+VSS arrays (37.8 um at most), ``u_tile1`` and ``u_tile3`` 168 (73.0 um).
+Each rail of the tile is analysed with the sparsest set of that rail, which
+is ``u_tile1``'s for both (the numbers are from the feed point script's log
+on the build of run ``area_recovery``).
 
 TopMetal2 at chip integration
 -----------------------------
