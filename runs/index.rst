@@ -254,3 +254,12 @@ file under the name in the first column.
      - 0
      - 0
      - as one_unit_clean
+   * - area_recovery
+     - 3aea379
+     - top in the 1,900.80 x 1,833.30 um outline, three outlines at global route, sign-off of the top (all but the record, then recorded) and the tile
+     - +0.543
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - top 418,511 um2 of cells, die 3,484,737 um2
