@@ -30,6 +30,8 @@ command -v klayout > /dev/null || { echo "layout checks: klayout is not installe
 
 rm -rf "$out"
 mkdir -p "$out"
+# The decks take a relative report path from the layout's own folder
+out=$(cd "$out" && pwd)
 summary=$out/summary.txt
 
 # The stricter antenna deck, written from the kit's at run time: the net's
