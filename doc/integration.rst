@@ -10,14 +10,13 @@ Ports, registers and protocols are in the Sunflower-PCA interface
 description, and the floorplan, grid and budgets are derived in the
 specification.
 
-Every figure below was read from the build that run ``one_unit_signoff``
-signed off, in its hand-off views, layouts and sign-off reports, and is
-refreshed each time the block is closed again. The top was rebuilt after that
-run, with its rows kept clear of the keep-out and an ECO round for hold (run
-``one_unit_clean``, release 1.0). Its outline, pins, keep-out and feed points
-came out the same. The clock arrivals, clock-to-output ranges and slack
-figures below were read again on the rebuilt top; the other timing figures
-were not.
+For release 1.1 the top was rebuilt on a smaller outline, with the two
+block buffers standing at the west edge and the two drain buffers east of
+the keep-out (run ``area_recovery``). The tile's layout is unchanged, and
+the views of both levels are now written on each corner's wires. Every
+figure below was read from that build, in its hand-off views, layouts and
+sign-off reports, unless it names another run, and is refreshed each time
+the block is closed again.
 
 Views
 =====
@@ -36,12 +35,15 @@ commit that made them and whether the tree was clean.
    * - ``sunflower_pca.gds``
      - the merged layout, tiles and SRAMs included
    * - ``sunflower_pca.lef``
-     - abstract, 2,138.40 x 1,878.66 um, with antenna figures on every signal
+     - abstract, 1,900.80 x 1,833.30 um, with antenna figures on every signal
        pin
    * - ``sunflower_pca_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
+       computed on its corner's wires
    * - ``sunflower_pca_slow.spef`` (and the other corners)
-     - the top's extracted wires, the same nominal extraction at every corner
+     - the top's extracted wires at each corner: the nominal extraction with
+       its capacitance scaled by 1.12 at the slow corner and 0.88 at the
+       fast one, as sign-off scales it
    * - ``sunflower_pca.v``
      - final netlist without fill cells, with the tiles as instances
    * - ``sunflower_pca_func.sdc``, ``sunflower_pca_shift.sdc``
@@ -63,28 +65,80 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. In run ``one_unit_signoff`` all eight committed views equal the
-hand-off's. The copies leave out the writer's first line, which names the tool
-and its version, and any date, so that a rebuild of the same layout gives the
-same files.
+or 0.5 ps. On the build of run ``area_recovery`` all eight committed views
+equal the hand-off's. The copies leave out the writer's first line, which
+names the tool and its version, and any date, so that a rebuild of the same
+layout gives the same files.
 
 Placement and outline
 =====================
 
 The block is placed unrotated, with its north edge towards the pads that the
 process and temperature monitor's analog lines run to. The monitor's
-keep-out is the square from (855.36, 1450.98) to (1283.04, 1878.66) in block
-coordinates, 427.68 um on a side (a fifth of the block's width) and centred
-on the north edge at x = 1,069.20 um. The chip must place the block so that
+keep-out is the square from (760.32, 1453.14) to (1140.48, 1833.30) in block
+coordinates, 380.16 um on a side (a fifth of the block's width) and centred
+on the north edge at x = 950.40 um. The chip must place the block so that
 this square lies under the monitor's lines. The block leaves it empty on
 every layer, and the abstract leaves it open on every layer. In the release
-GDS the only shape inside the square is the keep-out's own outline on the
-boundary layer (189/4).
+GDS no shape reaches into the square. The only shape over it is the block's
+own outline on the boundary layer (189/4).
 
 The abstract blocks Metal1 to Metal5 over the rest of the die. TopMetal1 over
 the block carries only the block's supply straps, and the chip should route
 none of its own wires there, although the abstract leaves the gaps between
 the straps open. TopMetal2 belongs to the chip.
+
+Inside the block the tiles form a 2x2 array in the south-east corner of the
+core. The two 256x64 block buffers stand turned at the west edge, and the two
+256x32 drain buffers lie flat east of the keep-out. The final layout places
+them as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 22 28
+
+   * - Instance
+     - Orientation
+     - Lower left corner (um)
+     - Place
+   * - ``u_block_buffer0.u_macro``
+     - R90, pins east
+     - (30.24, 1,018.50)
+     - west edge, upper
+   * - ``u_block_buffer1.u_macro``
+     - R90, pins east
+     - (30.24, 30.24)
+     - west edge, lower
+   * - ``u_drain_buffer0.u_macro``
+     - R0, pins south
+     - (1,180.80, 1,684.20)
+     - east of the keep-out, upper
+   * - ``u_drain_buffer1.u_macro``
+     - R0, pins south
+     - (1,180.80, 1,445.22)
+     - east of the keep-out, lower
+   * - ``u_tile0``
+     - R0
+     - (520.32, 30.24)
+     - array, south-west
+   * - ``u_tile1``
+     - MY
+     - (1,215.36, 30.24)
+     - array, south-east
+   * - ``u_tile2``
+     - MX
+     - (520.32, 725.34)
+     - array, north-west
+   * - ``u_tile3``
+     - R180
+     - (1,215.36, 725.34)
+     - array, north-east
+
+A standing block buffer takes 118.78 by 784.48 um, a drain buffer 416.64 by
+118.78 um and a tile 655.20 um square. The block buffers leave the west edge
+free from y = 814.72 to 1,018.50 um. The drain buffers start 40.32 um east of
+the keep-out. The channel between the tile columns runs from x = 1,175.52 to
+1,215.36 um, and the one between the tile rows from y = 685.44 to 725.34 um.
 
 Pins
 ====
@@ -103,70 +157,77 @@ give the pin centres:
    * - west
      - pixel stream, ``pix_*`` (67)
      - Metal3
-     - y 1,308.3 to 1,433.5
+     - y 863.1 to 966.4
    * - east
      - score stream, ``sco_*`` (35)
      - Metal3
-     - y 1,412.5 to 1,505.7
+     - y 1,578.8 to 1,763.6
    * - east
      - factor stream, ``fac_*`` (35)
      - Metal3
-     - y 1,583.0 to 1,677.9
+     - y 1,606.5 to 1,637.6
    * - south
      - register port, both clocks and resets, ``scan_*`` and
        ``test_mode`` (121)
-     - Metal2 (76) and Metal4 (45)
-     - x 30.7 to 1,452.5
+     - Metal2 (79) and Metal4 (42)
+     - x 189.1 to 1,214.4
    * - north
      - none, the keep-out's edge
      -
      -
 
-On the south edge the register port lies between x = 365.8 and 745.9 um,
-apart from ``reg_wdata[23:16]``, which sit at the west end (x = 30.7 to
-33.6 um). ``reg_ack`` is at x = 717.12 um, ``reg_clk`` at 718.08 um and
-``reg_rst_n`` at 727.68 um, all on Metal2. The top's own chains,
-``scan_in[3:0]`` and ``scan_out[3:0]``, follow at x = 741.1 to 747.8 um. The
-core pins lie in the channel between ``u_tile0`` and ``u_tile1`` (x = 1,413.12
-to 1,452.96 um): ``rst_n`` (Metal2) at 1,413.12 um, ``test_mode`` (Metal4) at
-1,420.80 um, ``clk`` (Metal4) and ``scan_en`` (Metal2) at 1,421.76 um, and
-the tiles' chains, ``scan_in[19:4]`` and ``scan_out[19:4]``, from 1,413.1 to
-1,452.5 um.
+The pixel pins enter the west edge in the gap between the two block buffers.
+On the east edge the factor stream's pins lie inside the score stream's span,
+and two score pins (``sco_tdata[1]`` and ``sco_tdata[3]``) sit among them.
+
+On the south edge the register port lies between x = 306.2 and 507.8 um, apart
+from ``reg_wdata[17:16]``, which sit further west at x = 189.12 um, 40 um east
+of the lower block buffer. ``reg_clk`` is at x = 483.84 um, ``reg_rst_n`` at
+492.48 um and ``reg_ack`` at 493.44 um, all on Metal2. The top's own chains
+lie at the east end of the register port, with ``scan_out[3:0]`` at x = 484.8
+to 488.6 um and ``scan_in[3:0]`` at 508.8 to 509.8 um. The core pins lie in
+the channel between ``u_tile0`` and ``u_tile1`` (x = 1,175.52 to 1,215.36 um):
+``rst_n`` (Metal2) at 1,176.00 um, ``test_mode`` (Metal4) at 1,183.68 um,
+``clk`` (Metal4) and ``scan_en`` (Metal2) at 1,184.64 um, and the tiles'
+chains, ``scan_in[19:4]`` and ``scan_out[19:4]``, from 1,176.0 to 1,214.4 um.
 
 Supplies
 ========
 
-VDD and VSS are the vertical TopMetal1 straps, 4 um wide, one of each every
-75.6 um (VSS from x = 48.24 um, VDD from x = 86.04 um), which are the block's
-supply pins. They run from about 30 um above the south edge to about 30 um
-below the north edge, and the eleven under the keep-out stop at
-y = 1,449.34 um. VSS has more straps off that pitch: one in the channel
-between the tile columns at x = 1,429.20 um, and short pieces beside the
-keep-out, level with the SRAMs, at x = 834.12 and 1,285.56 um. That gives 27
-VDD and 34 VSS shapes. The grid generator adds these pieces by its channel
-repair. Each lies in a channel between two blocked areas (the tile columns,
-or an SRAM's halo and the keep-out) in which the regular pitch puts only a
-VDD strap, and it spans that channel's rows so that their VSS rails are fed.
-The channel between the tile columns, for example, runs from x = 1,413.12 to
-1,452.96 um and holds the VDD strap at 1,446.84 um, while the VSS straps on
-either side fall over the tiles. The pieces are the same with the SRAM and
-tile grids left out of the generator's run, so they come from the core grid
-alone.
+VDD and VSS are the vertical TopMetal1 straps, which are the block's supply
+pins. They are 4 um wide, one of each every 75.6 um, with VDD from x = 50.24
+um (20 um into the core) and VSS from x = 88.04 um. They run from about 30 um
+above the south edge to about 30 um below the north edge, and the ten under
+the keep-out stop at y = 1,451.50 um (VDD) and 1,452.15 um (VSS), below its
+south edge. Each net has two more pieces off that pitch. VSS has two in the
+channel between the tile columns at x = 1,196.36 um, one beside each row of
+tiles. VDD has two beside the keep-out at x = 1,159.88 um, level with the
+drain buffers. That gives 27 VDD and 26 VSS shapes. The grid generator adds
+these pieces by its channel repair. Each lies in a channel between two blocked
+areas (the tile columns, or the keep-out and a drain buffer's halo) in which
+the regular pitch puts a strap of the other net only, and it spans that
+channel's rows so that their rails of its own net are fed. The channel between
+the tile columns, for example, holds the VDD strap at 1,184.24 um, while the
+VSS straps on either side (1,146.44 and 1,222.04 um) fall over the tiles.
+Beside the keep-out, the channel between x = 1,140.48 um and the drain buffers
+holds only the VSS strap at 1,146.44 um.
 
-The chip feeds the straps from a TopMetal2 grid that must meet the rule in
-the specification, section Power grid: horizontal VDD and VSS pairs at most
-200 um apart, the outer pairs at most 100 um inside the south and north
-edges, a TopVia2 array on every crossing with a strap of the same net, and
-nothing inside the keep-out. The block's static drop was computed for the
-coarsest such grid. Its pairs are centred at y = 100, 300, 500 and so on to
-1,700 um, with one more at 1,778.66 um (100 um below the north edge), and the
-VDD strap of a pair lies 7.5 um below the centre and the VSS strap 7.5 um
+The chip feeds the straps from a TopMetal2 grid that must meet the rule in the
+specification, section TopMetal2 at chip integration: horizontal VDD and VSS
+pairs at most 200 um apart, the outer pairs at most 100 um inside the south
+and north edges, a TopVia2 array on every crossing with a strap of the same
+net, and nothing inside the keep-out. The block's static drop was computed for
+the coarsest such grid. Its pairs are centred at y = 100, 300, 500 and so on
+to 1,700 um, with one more at 1,733.30 um (100 um below the north edge), and
+the VDD strap of a pair lies 7.5 um below the centre and the VSS strap 7.5 um
 above it. Each crossing with a strap of the same net is a feed point, 4 um
-square, 255 on VDD and 272 on VSS. The tile was fed in the same way at the
-TopVia1 arrays that the top places over ``u_tile0`` and ``u_tile2`` (180 on
-VDD and 168 on VSS). There a point of the tile's Metal5 straps lies up to
-68.4 um from the nearest array, against 61.4 um over the mirrored ``u_tile1``
-and ``u_tile3``.
+square, 238 on VDD and 231 on VSS. The tile was fed in the same way at the
+TopVia1 arrays that the top places over ``u_tile1``, which has the sparsest
+arrays of both nets (160 on VDD and 168 on VSS). There a point of the tile's
+Metal5 straps lies up to 71.4 um (VDD) and 73.0 um (VSS) from the nearest
+array. ``u_tile3`` gets the same arrays. ``u_tile0`` and ``u_tile2`` get 160
+on VDD and 189 on VSS, and there no point lies more than 56.8 um (VDD) and
+37.8 um (VSS) from the nearest array.
 
 .. list-table::
    :header-rows: 1
@@ -177,21 +238,22 @@ and ``u_tile3``.
      - VSS
      - Limit
    * - ``sunflower_pca``
-     - 0.329% (3.55 mV)
-     - 0.242% (2.61 mV)
+     - 0.456% (4.93 mV)
+     - 0.496% (5.36 mV)
      - 1.5%
    * - ``rotation_tile``
      - 0.101% (1.09 mV)
      - 0.080% (0.87 mV)
      - 1.5%
    * - both levels
-     - 0.430%
-     - 0.322%
+     - 0.557%
+     - 0.576%
      - 3%
 
 The drop in the chip's own grid and in the TopVia2 arrays comes on top. At
-the slow corner the full-load run draws 88.3 mW, tiles and SRAMs included.
-The top's figures are those of release 1.0 (run ``one_unit_clean``).
+the slow corner the full-load run draws 88.4 mW, tiles and SRAMs included,
+with each tile counted at the 19.62 mW of its own run. The drops and the
+power come from the sign-off of both levels in run ``area_recovery``.
 
 Clocks and resets
 =================
@@ -200,7 +262,7 @@ Clocks and resets
 both at 25 MHz in scan shift, where the tester drives them from one source in
 phase. The block's clock trees start at its clock pins, so the chip delivers
 each clock to its pin and balances against the insertion delay below: the
-mean clock arrival at the block's port registers, which the port budgets
+mean clock arrival over the top's own registers, which the port budgets
 count from, and the clock-to-output range of the timing models.
 
 .. list-table::
@@ -208,34 +270,38 @@ count from, and the clock-to-output range of the timing models.
    :widths: 16 21 21 21 21
 
    * - Corner
-     - ``clk`` at port registers
-     - ``reg_clk`` at port registers
+     - ``clk``, mean arrival
+     - ``reg_clk``, mean arrival
      - ``clk`` to outputs
      - ``reg_clk`` to outputs
    * - slow
-     - 2.012 ns
-     - 0.318 ns
-     - 2.45 to 3.87 ns
-     - 0.81 ns
+     - 1.884 ns
+     - 0.138 ns
+     - 2.30 to 4.10 ns
+     - 0.59 to 0.62 ns
    * - typical
-     - 1.251 ns
-     - 0.195 ns
-     - 1.55 to 2.44 ns
-     - 0.50 to 0.51 ns
+     - 1.174 ns
+     - 0.087 ns
+     - 1.42 to 2.43 ns
+     - 0.36 to 0.38 ns
    * - fast
-     - 0.826 ns
-     - 0.128 ns
-     - 1.05 to 1.60 ns
-     - 0.34 ns
+     - 0.776 ns
+     - 0.060 ns
+     - 0.92 to 1.50 ns
+     - 0.24 to 0.25 ns
 
-The arrivals and the clock-to-output ranges are those of release 1.0 (run
-``one_unit_clean``). The arrivals are sign-off's, on maximum RC at the slow
-corner and minimum RC at the fast one. The clock-to-output ranges are read
-from the timing models with an ideal clock edge at the pin and no load
-outside it. The upper ends of the ``clk`` range belong to ``scan_out``. The
-spread of the port registers' arrivals around the mean was read on the
-build of run ``one_unit_signoff`` (0.120 ns for ``clk`` at the slow corner)
-and not again on the release. ``reg_clk`` drives ``reg_ack``
+All these figures are from run ``area_recovery``. The arrivals are
+sign-off's, which times the top with the tiles' timing models and scales the
+wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+Sign-off also holds the port registers to the mean. At the slow corner every
+``clk`` port register lies within 0.130 ns of it (0.050 ns at the fast
+corner), and the farthest is the pixel stream's ``pix_tready`` register. The
+two ``reg_clk`` port registers lie within 0.001 ns. The flat timing over
+both levels, which counts 213 registers at the ports, gives their mean as
+1.916 ns at the slow corner and 0.763 ns at the fast one, as in the
+specification. The clock-to-output ranges are read from the timing models
+with an ideal clock edge at the pin and no load outside it. The upper ends
+of the ``clk`` range belong to ``scan_out``. ``reg_clk`` drives ``reg_ack``
 and ``scan_out[3]``, whereas ``reg_rdata`` is launched by ``clk``.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
@@ -251,10 +317,10 @@ Timing
 
 The port budgets that the block was signed off with are in the
 specification, section Top ports: 3.4 ns on the pixel stream and 4.1 ns on
-both output streams, each counted from the mean clock arrival at the block's
-port registers, and 8 ns on the register port. The hand-off's SDC files hold
-them with the rest of each mode's constraints, resolved against the built
-clock tree at the slow corner.
+both output streams, each counted from the mean clock arrival over the top's
+own registers (section Clocks and resets), and 8 ns on the register port.
+The hand-off's SDC files hold them with the rest of each mode's
+constraints, resolved against the built clock tree at the slow corner.
 
 The register port crosses between the two clocks. In the timing models its
 inputs set up to ``clk`` and ``reg_rdata`` is launched by ``clk``, although
@@ -298,10 +364,10 @@ scan paths.
 
 The thinnest margin of the block is hold at the fast corner, +0.083 ns inside
 the tile, into the scan input of a drain FIFO register. In the top it is
-+0.119 ns, from the drain arbiter's write address into drain buffer 0.
-Setup keeps +0.528 ns in the tile and +0.372 ns in the top at the slow corner,
-and the flat timing over both levels keeps +0.512 ns of setup and +0.106 ns
-of hold (release 1.0, run ``one_unit_clean``).
++0.090 ns, from the factor drain's write data into drain buffer 1. Setup
+keeps +0.528 ns in the tile and +0.543 ns in the top at the slow corner. The
+flat timing over both levels keeps +0.431 ns of setup at the slow corner and
++0.100 ns of hold at the fast one (run ``area_recovery``).
 
 Test
 ====
@@ -344,14 +410,14 @@ ratios. The hand-off read-back sets every figure of each abstract, as
 OpenROAD reads it, against a sum over the final layout.
 
 In the top's abstract 120 inputs carry gate area and all 122 outputs carry
-their driver's diffusion area (0.7086 um2). The other 16 inputs,
-``reg_wdata[31:16]``, reach no gate. The top's inputs have no diodes of their
-own, so a long chip net into one of them needs the chip's own diode
-(``sg13g2_antennanp``) near the pin.
+their driver's diffusion area (0.7086 um2, or 0.7068 um2 on five stream
+outputs). The other 16 inputs, ``reg_wdata[31:16]``, reach no gate. The top's
+inputs have no diodes of their own, so a long chip net into one of them needs
+the chip's own diode (``sg13g2_antennanp``) near the pin.
 
 Each of the tile's 62 inputs has a diode next to its pin inside the tile,
-which its abstract shows as 2.0154 um2 of diffusion. Of these inputs, 56
-also carry gate area. The other six (``dir_in_parity``, ``dir_in_row[3:0]`` and
+which its abstract shows as 2.0154 um2 of diffusion. Of these inputs, 56 also
+carry gate area. The other six (``dir_in_parity``, ``dir_in_row[3:0]`` and
 ``test_mode``) reach no gate in the one-unit tile. With these figures the
 antenna check of the top's layout sees the 224 tile inputs with gates, with
 the diode's allowance, and finds no violation. Where a writer gives no layer,
@@ -361,33 +427,33 @@ highest layer of the pin's net, which is safe but strict.
 The kit's antenna deck lets a diode protect every gate of its net, even where
 only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
-to that layer, already reaches a diode. On the final GDS of the tile and of
-the top with its tiles and SRAMs merged it finds no marker (run
-``layout_checks``).
+to that layer, already reaches a diode. On release 1.0's final GDS of the
+tile and of the top with its tiles and SRAMs merged it found no marker (run
+``layout_checks``). The tile's GDS is the same in this release. The
+stricter deck's result on the new top was not read again.
 
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``layout_checks``), fail on every metal layer, as expected
-  without fill. The merged top reads 29.3% Activ, 23.6% Metal1, 8.7% to
-  12.1% on Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35%
-  (25% on TopMetal1). The 862 rules of the kit's DRC deck that sign-off
-  runs found nothing at either level.
+  (``make layout-checks`` on the build of run ``area_recovery``), fail on
+  every metal layer, as expected without fill. The merged top reads 30.0%
+  Activ, 25.5% Metal1, 9.8% to 13.7% on Metal2 to Metal5 and 9.8% on
+  TopMetal1, against minimums of 35% (25% on TopMetal1). The 862 rules of
+  the kit's DRC deck that sign-off runs found nothing at either level.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
-  boxes; the tile is checked in its own sign-off. The kit's whole DRC deck
-  without density, run outside sign-off on the merged GDS as one layout
-  (run ``layout_checks``), finds only 1,536 Metal1 pin shapes off grid, all
-  inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the 256x32).
-  The merged GDS has not been through LVS as one layout.
-- The timing models and the SPEF files of both levels are computed on the
-  kit's nominal extraction at every corner, whereas sign-off scales its
-  capacitance by 1.12 at the slow corner and 0.88 at the fast one. The
-  models are therefore a little optimistic for setup at the slow corner and
-  for hold at the fast one. Tile views with scaled wires were tried and not
-  taken, since the flat timing over both levels then missed by 21 ps (run
-  ``corner_views``).
+  boxes, and the tile is checked in its own sign-off. The kit's whole DRC
+  deck without density, run outside sign-off on release 1.0's merged GDS as
+  one layout (run ``layout_checks``), found only 1,536 Metal1 pin shapes off
+  grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
+  256x32). Its result on the new top was not read again. The merged GDS
+  has not been through LVS as one layout.
+- The timing models and the SPEF files of both levels are computed on each
+  corner's wires in the way sign-off computes them: the kit's nominal
+  extraction with its capacitance scaled by 1.12 at the slow corner and
+  0.88 at the fast one. The wire resistance is the nominal one at every
+  corner, in the views as in sign-off.
 - The models leave out the crossing exceptions (section Timing).
 - The kit's fast SRAM view is characterized at -55 C and is used at the
   fast corner of -40 C as it is.

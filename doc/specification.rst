@@ -1255,8 +1255,9 @@ Results
 The sign-off configurations compute power and drop at the slow corner
 (1.08 V, 125 C), where the requirements' targets stand, with the activity of
 the full-load run, so a level's limit of 1.5% is 16.2 mV. The figures come
-from the whole sign-off runs of the frozen RTL (``freeze_signoff``), in which
-each tile counts in the top with the 35.02 mW of its own run.
+from the sign-off of the smaller top and of the tile with its new feed points
+(run ``area_recovery``), in which each tile counts in the top with the
+19.62 mW of its own run and the top draws 88.40 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -1268,36 +1269,42 @@ each tile counts in the top with the 35.02 mW of its own run.
      - Worst cell (um)
    * - ``rotation_tile``
      - VDD
-     - 0.117% (1.26 mV)
-     - ``g_unit[1].u_unit.g_micro[5].x_q[20]`` (18.8, 566.5)
+     - 0.101% (1.09 mV)
+     - a filler at (12.0, 582.1)
    * - ``rotation_tile``
      - VSS
-     - 0.096% (1.04 mV)
-     - ``_29622_`` (321.7, 616.5)
+     - 0.080% (0.87 mV)
+     - a filler at (254.4, 533.0)
    * - ``sunflower_pca``
      - VDD
-     - 0.374% (4.04 mV)
-     - ``clkbuf_leaf_10_clk`` (357.4, 1379.2)
+     - 0.456% (4.93 mV)
+     - ``u_factor_drain._0588_`` (1,212.1, 1,364.9)
    * - ``sunflower_pca``
      - VSS
-     - 0.286% (3.08 mV)
-     - ``load_slew8412`` (375.8, 1376.1)
+     - 0.496% (5.36 mV)
+     - ``clkbuf_5_3__f_clk`` (1,184.4, 1,368.0)
    * - both levels
      - VDD
-     - 0.491%
+     - 0.557%
      - against 3%
    * - both levels
      - VSS
-     - 0.382%
+     - 0.576%
      - against 3%
+
+Release 1.0's top dropped at most 0.329% (run ``one_unit_clean``). The worst cells now lie at the top of the
+channel between the northern tiles, under the drain buffers and beside the
+keep-out, which cuts the straps and the chip's TopMetal2 pairs above
+1,453 um; the drain arbiter and the clock buffers that feed the drain
+side stand there. The narrower die also has fewer straps, so the top has
+238 VDD and 231 VSS feed points against 317 and 324. The memories' own
+supply pins sit within 0.01 mV of the supply.
 
 Most of the drop lies in the via stacks that take the supply down to the
 Metal1 rails. In the top these have a single cut on each of Via1 to Via4; a
-tile's stacks from Metal4 have four cuts a level. Run ``feed_points``
-compared the real feed points with feeding every supply pin on the earlier,
-846.72 um tile: they added at most 0.1 mV in a tile and 0.3 mV in the top.
-The sheet resistances are the technology LEF's, with no allowance for 125 C.
-Even 40% more resistance would leave the sum of the levels under 0.7%.
+tile's stacks from Metal4 have four cuts a level. The sheet resistances are
+the technology LEF's, with no allowance for 125 C. Even 40% more resistance
+would leave the sum of the levels under 0.9%.
 
 Timing
 ======

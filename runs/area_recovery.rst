@@ -93,6 +93,15 @@ between the northern tiles. W = 1,900.80 um was taken: the smallest outline
 that ended global route without overflow. The narrowest one was not tried
 further.
 
+The floorplan check in CI now expects the block buffers standing in the west
+column with their pins facing east and the drain buffers flat east of the
+keep-out facing south. On a copy of the placed DEF with ``u_block_buffer0``
+turned R270 and ``u_drain_buffer0`` turned MX it failed as it should::
+
+    FAIL SRAM sides: 4 SRAMs, {u_block_buffer0.u_macro R270 has A_DIN[32] off its east edge}
+      {u_drain_buffer0.u_macro MX has A_DIN[16] off its south edge}
+    17 passed, 1 failed
+
 Grid over the standing memories
 -------------------------------
 
@@ -167,6 +176,23 @@ stages in ``u_tile1`` and ``u_tile2`` (+0.454 ns). The top's own worst are
 (+0.528, +0.537 and +0.541 ns). The thinnest hold is 0.090 ns in the top,
 0.083 ns in the tile (sample data register into the drain FIFO) and
 0.100 ns flat (pixel write data into ``u_block_buffer0``).
+
+Power and drop
+--------------
+
+At the slow corner the standard cells draw 87.78 mW at full load, 29.85 mW
+at quarter load (34.0%) and 9.62 mW idle (11.0%), against 86.23, 29.21 and
+9.28 mW in release 1.0. The parasitics from which the power check takes
+both levels' wires now carry the slow corner's capacitance (x1.12), where
+release 1.0's were nominal, and the top has 1,113 more repair buffers. With
+the SRAMs the top draws 88.40 mW in sign-off (88.30 mW).
+
+The top's static drop rose from 0.329% to 0.496% (VSS; VDD 0.456%). The
+worst cells now stand at the top of the channel between the northern tiles,
+under the drain buffers and beside the keep-out, which cuts the straps and
+the chip's TopMetal2 pairs above 1,453 um, and the narrower die has 238 VDD
+and 231 VSS feed points against 317 and 324. The memories' supply pins sit
+within 0.01 mV of the supply. The tile's drop is unchanged at 0.101%.
 
 Not done
 --------
