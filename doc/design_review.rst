@@ -230,7 +230,8 @@ the clock plan); its findings are R20 to R25.
        tile, 317 and 324 at the top) exceed what the new grid can give: at
        most 9 TopMetal1 straps a net cross a 655.20 um tile, so at most 198
        arrays, and about 235 and 225 feed points at the top.
-     - The counts were release 1.0's. The feed points were found again on
+     - The counts came from an earlier layout and had not been updated
+       (release 1.0's top had 255 and 272). The feed points were found again on
        the new layout (160 VDD and 168 VSS arrays in ``u_tile1``, 238 and
        231 at the top) and written into the sign-off configurations, and the
        specification takes them from the script's log.

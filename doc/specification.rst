@@ -1292,13 +1292,13 @@ from the sign-off of the smaller top and of the tile with its new feed points
      - 0.576%
      - against 3%
 
-Release 1.0's top dropped at most 0.329% (run ``one_unit_clean``). The worst cells now lie at the top of the
-channel between the northern tiles, under the drain buffers and beside the
-keep-out, which cuts the straps and the chip's TopMetal2 pairs above
-1,453 um; the drain arbiter and the clock buffers that feed the drain
-side stand there. The narrower die also has fewer straps, so the top has
-238 VDD and 231 VSS feed points against 317 and 324. The memories' own
-supply pins sit within 0.01 mV of the supply.
+Release 1.0's top dropped at most 0.329% (run ``one_unit_clean``). The worst
+cells now lie at the top of the channel between the northern tiles, under the
+drain buffers and beside the keep-out, which cuts the straps and the chip's
+TopMetal2 pairs above 1,453 um; the drain arbiter and the clock buffers that
+feed the drain side stand there. The narrower die also has fewer straps, so
+the top has 238 VDD and 231 VSS feed points against 255 and 272. The memories'
+own supply pins sit within 0.01 mV of the supply.
 
 Most of the drop lies in the via stacks that take the supply down to the
 Metal1 rails. In the top these have a single cut on each of Via1 to Via4; a

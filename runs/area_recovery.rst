@@ -191,7 +191,7 @@ The top's static drop rose from 0.329% to 0.496% (VSS; VDD 0.456%). The
 worst cells now stand at the top of the channel between the northern tiles,
 under the drain buffers and beside the keep-out, which cuts the straps and
 the chip's TopMetal2 pairs above 1,453 um, and the narrower die has 238 VDD
-and 231 VSS feed points against 317 and 324. The memories' supply pins sit
+and 231 VSS feed points against 255 and 272. The memories' supply pins sit
 within 0.01 mV of the supply. The tile's drop is unchanged at 0.101%.
 
 Not done
