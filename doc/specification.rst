@@ -611,7 +611,9 @@ measured column is the synthesis of the built design (one unit a tile, run
 
 The whole design is then 4 x 13,998 + 15,361 = 71,353 synthesized cells,
 against the 80,000 of the customer's requirements, and both levels are below
-the 16,000 cells that the requirements estimate for each.
+the 16,000 cells that the requirements estimate for each. Synthesized on the
+tiles' views of each corner's wires, the top's netlist has 15,326 cells (run
+``area_recovery``), and the design 71,318.
 
 Layout adds cells. The routed design of run ``area_recovery`` places 16,284
 cells a tile and 21,376 in the top, 86,512 in all, which is 8.1% over the
