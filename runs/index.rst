@@ -263,3 +263,12 @@ file under the name in the first column.
      - 0
      - 0
      - top 418,511 um2 of cells, die 3,484,737 um2
+   * - release_1_1
+     - 3aea379
+     - make signoff RELEASE=1 on a clean clone, both levels SIGNOFF PASS under the release bars, exit criteria PASS, 56 minutes
+     - +0.543
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - as area_recovery

@@ -11,48 +11,55 @@ hardened partition, `rotation_tile`, and four SRAMs.
 
 <img src="doc/images/sunflower_pca_routed.png" width="320" alt="Routed top level">
 
-*The routed top, 2,138.40 x 1,878.66 um, with the four 655.20 um tiles, the
-SRAMs along the north edge and the process monitor's keep-out between them
-(run `one_unit_clean`).*
+*The routed top, 1,900.80 x 1,833.30 um, with the four 655.20 um tiles in the
+south-east, the two block buffers standing at the west edge, the drain
+buffers beside the process monitor's keep-out (run `area_recovery`, the layout
+that release 1.1 rebuilt).*
 
-**Status: release 1.0, signed off.** Release 1.0 is commit cae5624. On it,
-`make signoff` from a clean clone gave SIGNOFF PASS for `rotation_tile` and
-`sunflower_pca`, every own check passed and every exit criterion held in that
-one run (run `one_unit_clean`), and `signoff run --release` passed on both
-levels with nothing open (run `release_1_0`). One item stays outside that
-verdict: the kit's density rules, run outside sign-off, fail on every metal
-layer, since the block carries no metal or active fill, which is left to the
-chip (run `layout_checks`).
+**Status: release 1.1, signed off.** Release 1.1 is commit 3aea379. It
+recovers area at the top: the die is 3,484,737 um2, 13.3% below release
+1.0's 4,017,327 um2, around the same tiles and the same RTL. The timing
+views of both levels are now written on each corner's wires, as sign-off
+scales them.
 
-Since the release, the RTL and the layout are unchanged. The testbench times
-the longest commit wait at full load, a tile testbench checks one tile alone
-as each tile number and checks the rotation unit's stage clocks, and `make
-layout-checks` runs a stricter antenna deck and the density rules on both
-levels (runs `bench_additions`, `layout_checks`). `make signoff` on a clean
-clone of commit 1364f1c, with these, gave SIGNOFF PASS at both levels and
-the exit criteria again, with the release's layouts and views (run
-`final_clean`).
+## Closed and open
 
-Known limits, each written up in its run record:
+Closed: on commit 3aea379, `make signoff RELEASE=1` from a clean clone
+rebuilt both levels in 56 minutes and gave SIGNOFF PASS for `rotation_tile`
+(30 passed) and `sunflower_pca` (32 passed) under the release bars, with the
+lock compared, the committed views equal to the rebuilt ones, every own check
+passed and every exit criterion held in that one run (run `release_1_1`).
+signoff/pending is empty.
 
-- The design places 88,420 cells (71,353 synthesized) against the about
-  80,000 placed cells of the requirements (run `one_unit_clean`); the
-  specification, section Sizing, sorts the placed cells by what put them
-  there.
-- The tiles' timing views use the kit's nominal wires at every corner.
-  Views with the wires scaled as sign-off scales them were built once more
-  and not taken, since flat timing then failed by 21 ps on a path inside the
-  top (run `corner_views`).
+Release 1.0 (commit cae5624) stays buildable: `git checkout cae5624`, a fresh
+`build/` and `make signoff` rebuild it. Its sign-off configuration predates
+the tile's outline goal that the locked limits gained later, so its lock
+check now reports the tile's limits file as changed (runs `release_1_0`,
+`one_unit_clean`).
+
+Open, each written up in its run record:
+
+- The design places 86,512 cells (16,284 a tile and 21,376 in the top)
+  against the about 80,000 placed cells of the requirements; four tiles and
+  the top's synthesized cells alone come to 80,497 (specification, section
+  Sizing, run `area_recovery`).
+- Global routing of the top ends without overflow, but where the channel
+  between the northern tiles leaves the crossing it is marginal: small
+  changes of the netlist gave one to seven overflowed gcell edges there (run
+  `area_recovery`). A narrower outline (1,852.80 um) overflowed there and
+  was not taken further.
 - Three of the top's 30 drawn mutants survive and two of its 20 in control
-  logic (run `one_unit_signoff`). One of the tile's 30 survives its main and
-  tile benches, and two of its 20 in control; the main bench alone, which
-  binds at a release, catches 27 of 30 (runs `bench_additions`,
-  `final_clean`). None of the survivors is reachable from the ports under
-  the interface's rules.
-- The kit's density rules fail on every metal layer without fill: the top
-  reads 29.3% Activ, 23.6% Metal1, 8.7% to 12.1% on Metal2 to Metal5 and 9.7%
-  on TopMetal1, against minimums of 35% (25% on TopMetal1) (run
-  `layout_checks`).
+  logic. Two of the tile's 30 survive its main bench, which binds at a
+  release (8 and 12), and two of its 20 in control; the tile bench catches 8
+  (runs `bench_additions`, `release_1_1`). None of the survivors is
+  reachable from the ports under the interface's rules.
+- The top's hold margin is +0.090 ns against release 1.0's +0.119 ns, since
+  the stages now keep 0.05 ns rather than 0.1 to 0.15 ns on each corner's
+  wires, and its repair buffers rose by 1,113 in the narrower west column
+  (run `area_recovery`).
+- The kit's density rules fail on every metal layer without fill, which is
+  left to the chip (run `layout_checks`, on release 1.0's layout; not run
+  again on the new top).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
@@ -62,25 +69,27 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from run `one_unit_clean` (`make signoff` on a clean clone of commit
-cae5624) unless another run is named.
+Figures from run `release_1_1` (`make signoff RELEASE=1` on a clean clone of
+commit 3aea379) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.528 ns setup, +0.083 ns hold (fast); top +0.372 ns, +0.119 ns | |
-| Scan shift, 25 MHz | setup and hold met | tile +13.77 ns, +0.083 ns; top +16.36 ns, +0.119 ns | |
-| Flat timing over both levels | met | setup +0.512 ns (slow), hold +0.106 ns (fast), each tile instance with its own parasitics | |
+| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.528 ns setup, +0.083 ns hold (fast); top +0.543 ns, +0.090 ns | |
+| Scan shift, 25 MHz | setup and hold met | tile +13.77 ns, +0.083 ns; top +16.02 ns, +0.090 ns | |
+| Flat timing over both levels | met | setup +0.431 ns (slow), hold +0.100 ns (fast), each tile instance with its own parasitics | |
+| Clock arrival of `clk` | port budgets count from the mean | 1.916 ns at the port registers (slow), tiles 1.975 ns, top's registers 1.786 to 2.141 ns | flat timing |
+| Top outline | at most 3,600,000 um2 | 1,900.80 x 1,833.30 um, 3,484,737 um2 | |
 | Pixel interval | at most 34 cycles | 34 | testbench `workload` |
 | Level of the diagonal chain | at most 14 cycles | 14 (13 on levels 0 and 14) | testbench `latency` |
-| Tile outline | square at 58% starting utilization | 655.20 um, 57.4% of the rows | `one_unit` |
+| Tile outline | square at 58% starting utilization, at most 429,300 um2 | 655.20 um, 429,287 um2, 57.4% of the rows | `one_unit` |
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | |
-| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,361 in the top, 71,353 in all (synthesis); placed 16,284 a tile, 23,284 in the top, 88,420 in all | `one_unit`, `one_unit_clean` |
-| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.101%, top 0.329%; 0.430% in all | |
-| DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | antenna and density `layout_checks` |
-| Power, full load (slow corner) | | tile 19.62 mW; top 88.30 mW with tiles and SRAMs | |
-| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 10.8% and 33.9% of 86.23 mW | |
-| Flops behind clock gates | at least 90% | 93.37% over the design, 92.44% in a tile, 95.41% in the top | |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 97%, 90% with its tile bench (90%, 90% by the main bench alone); top 90%, 90% | tile `final_clean` |
+| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,326 in the top (synthesis); placed 16,284 a tile, 21,376 in the top, 86,512 in all | `area_recovery` |
+| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.101%, top 0.496%; 0.597% in all | |
+| DRC, LVS, antennas | clean | both levels clean; density rules fail without fill | density `layout_checks` |
+| Power, full load (slow corner) | | tile 19.62 mW; top 88.40 mW with tiles and SRAMs | |
+| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.0% and 34.0% | |
+| Flops behind clock gates | at least 90% | 93.37% over the design, 92.44% in a tile | |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90% by its main bench, which binds at a release (97% with the tile bench, run `final_clean`); top 90%, 90% | |
 | Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
 
 ## Building and testing
@@ -95,7 +104,7 @@ table's check, the reference model's typed-in cases, the rotation unit's
 saturation test, the tile's flow through placement with its equivalence
 proof, the top through placement, the early sign-off of both levels and the
 floorplan checks. It ends with a count of passed and failed steps and took
-12 minutes on a clean clone. Other targets:
+17 minutes on a clean clone of commit 3aea379. Other targets:
 
 | Target | Result |
 |---|---|
@@ -105,13 +114,14 @@ floorplan checks. It ends with a count of passed and failed steps and took
 | `make top-gds`, `make top-views` | the routed top's GDS, and the same views under `build/top/handoff` |
 | `make tile-eco`, `make top-eco` | an ECO round of repair and rerouting on the routed database; the top takes it by default (`TOP_FINAL=11_eco`), the tile when `TILE_FINAL=11_eco` is set |
 | `make feed-points`, `make update-feed-points` | the grids' feed points for the static drop, checked against or written to `signoff/*.feeds.toml` |
-| `make top-place`, `make top-groute` | the top through placement or global route |
+| `make top-place`, `make top-groute` | the top through placement or global route; `TOP_WIDTH` and `TOP` build another outline in another folder for a comparison, and `KEEP_OVERFLOW=1` lets such a run go on past overflow |
 | `make tile-picture`, `make top-pictures` | the pictures in `doc/images` |
 | `make handoff` | both levels' GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode under `build/handoff`, read back, with `manifest.txt` |
 | `make update-views`, `make check-views` | the committed abstracts and timing models under `views/`, written or compared |
 | `make count-tile` | the tile synthesized with its hierarchy, for the cells by module |
+| `make count-placed` | the placed cells of both routed levels sorted by what put them there |
 | `make layout-checks` | the stricter antenna deck (judged) and the density rules (reported) on both levels' GDS under `build/layout-checks`; `FULL=1` adds the kit's whole deck on the top's GDS as one layout |
-| `make signoff` | both levels rebuilt to GDS with their views, the feed points checked, the sign-off command on the tile and then the top, the own checks (clock-gate share, four-state reset, scan shift through all twenty chains, power figures, flat timing across the hierarchy), the hand-off, and the exit criteria of that run (`make exit-summary`) |
+| `make signoff` | both levels rebuilt to GDS with their views, the feed points checked, the sign-off command on the tile and then the top, the own checks (clock-gate share, four-state reset, scan shift through all twenty chains, power figures, flat timing across the hierarchy), the hand-off, and the exit criteria of that run (`make exit-summary`); `RELEASE=1` runs both levels with the release bars |
 
 The build folder `build/` is never committed. Each stage saves its database
 and reruns only when the content of its inputs changes.
