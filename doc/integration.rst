@@ -427,28 +427,27 @@ highest layer of the pin's net, which is safe but strict.
 The kit's antenna deck lets a diode protect every gate of its net, even where
 only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
-to that layer, already reaches a diode. On release 1.0's final GDS of the
-tile and of the top with its tiles and SRAMs merged it found no marker (run
-``layout_checks``). The tile's GDS is the same in this release. The
-stricter deck's result on the new top was not read again.
+to that layer, already reaches a diode. On the final GDS of the tile and of
+the top with its tiles and SRAMs merged it found no marker (run
+``layout_checks_1_1``).
 
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (``make layout-checks`` on the build of run ``area_recovery``), fail on
+  (run ``layout_checks_1_1``), fail on
   every metal layer, as expected without fill. The merged top reads 30.0%
   Activ, 25.5% Metal1, 9.8% to 13.7% on Metal2 to Metal5 and 9.8% on
   TopMetal1, against minimums of 35% (25% on TopMetal1). The 862 rules of
   the kit's DRC deck that sign-off runs found nothing at either level.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
   boxes, and the tile is checked in its own sign-off. The kit's whole DRC
-  deck without density, run outside sign-off on release 1.0's merged GDS as
-  one layout (run ``layout_checks``), found only 1,536 Metal1 pin shapes off
+  deck without density, run outside sign-off on the merged GDS as one
+  layout (run ``layout_checks_1_1``), found only 1,536 Metal1 pin shapes off
   grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
-  256x32). Its result on the new top was not read again. The merged GDS
-  has not been through LVS as one layout.
+  256x32), as on release 1.0's layout. The merged GDS has not been through
+  LVS as one layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
   extraction with its capacitance scaled by 1.12 at the slow corner and

@@ -272,3 +272,12 @@ file under the name in the first column.
      - 0
      - 0
      - as area_recovery
+   * - layout_checks_1_1
+     - be55fcf
+     - stricter antenna deck on both levels' GDS, PASS; density reported; the kit's whole deck on the merged top, 1,536 off-grid pins inside the SRAMs only
+     - 
+     - 
+     - 
+     - 
+     - 0 antenna
+     - 

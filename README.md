@@ -58,8 +58,11 @@ Open, each written up in its run record:
   wires, and its repair buffers rose by 1,113 in the narrower west column
   (run `area_recovery`).
 - The kit's density rules fail on every metal layer without fill, which is
-  left to the chip (run `layout_checks`, on release 1.0's layout; not run
-  again on the new top).
+  left to the chip: the top reads 30.0% Activ, 25.5% Metal1, 9.8% to 13.7%
+  on Metal2 to Metal5 and 9.8% on TopMetal1, against minimums of 35% (25% on
+  TopMetal1). The kit's whole deck on the merged top finds 1,536 off-grid
+  Metal1 pin shapes inside the kit's SRAM cells and nothing else (run
+  `layout_checks_1_1`).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
@@ -85,7 +88,7 @@ commit 3aea379) unless another run is named.
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | |
 | Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,326 in the top (synthesis); placed 16,284 a tile, 21,376 in the top, 86,512 in all | `area_recovery` |
 | Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.101%, top 0.496%; 0.597% in all | |
-| DRC, LVS, antennas | clean | both levels clean; density rules fail without fill | density `layout_checks` |
+| DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | antenna and density `layout_checks_1_1` |
 | Power, full load (slow corner) | | tile 19.62 mW; top 88.40 mW with tiles and SRAMs | |
 | Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.0% and 34.0% | |
 | Flops behind clock gates | at least 90% | 93.37% over the design, 92.44% in a tile | |
