@@ -152,7 +152,7 @@ set_routing_layers -signal Metal2-Metal5
 global_placement -timing_driven -density 0.60
 
 # Tie cells shared
-source flow/top/ties.tcl
+source flow/common/ties.tcl
 share_ties $block sg13g2_tielo L_LO 8 30.0
 share_ties $block sg13g2_tiehi L_HI 8 30.0
 

@@ -1,8 +1,9 @@
-# Shared tie cells, sourced by the top's placement
+# Shared tie cells, sourced by the top's placement and both spare stages
 #
-# The floorplan gives every tied pin a tie cell of its own, so that the
-# regions can place each one beside its pin. Once the cells are placed, the
-# pins of one constant that stand close together share a tie cell: up to
+# The top's floorplan and the spare stages give every tied pin a tie cell of
+# its own, so that each can be placed beside its pin. Once the cells are
+# placed, the pins of one constant that stand close together share a tie
+# cell: up to
 # max_fanout pins (the kit's fanout limit is 8) whose cells lie within reach
 # (Manhattan distance, um) of the first one's, so that no tie net runs far.
 # The tie cell kept moves to the middle of its loads; the legalizer then
@@ -15,12 +16,12 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc share_ties {block master_name output max_fanout reach} {
+proc share_ties {block master_name output max_fanout reach {pattern *}} {
   set reach_dbu [ord::microns_to_dbu $reach]
   # Each tie cell with its one load
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ne $master_name || ![string match $pattern [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm $output] getNet]
@@ -29,7 +30,7 @@ proc share_ties {block master_name output max_fanout reach} {
     }
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-      error "[$inst getName] drives [llength $loads] pins; the floorplan gives each tie cell one"
+      error "[$inst getName] drives [llength $loads] pins; sharing starts from one tie cell a pin"
     }
     set load [lindex $loads 0]
     lassign [inst_centre [$load getInst]] x y
