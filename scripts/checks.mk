@@ -81,7 +81,7 @@ POWER_TOP_ENV = LEVEL=top MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile
   LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" NETLIST=$(POWER_TOP_NETLIST) \
   SDC=$(TOP_SDC) SPEF=$(POWER_TOP_SPEF)
 
-$(POWER_DIR)/%.power: $(POWER_SIM_FILES) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF) scripts/power.tcl tools/tools.mk \
+$(POWER_DIR)/%.power: $(POWER_SIM_FILES) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF) scripts/power.tcl flow/common/annotation.tcl tools/tools.mk \
   | $(TILE)/stamps/handoff_slow $(TOP)/stamps/views_slow
 	@mkdir -p $(POWER_DIR)
 	timeout 1800 $(call sim_gates,sunflower_pca_tb,$(POWER_SIM_FILES) +test=$*,$(POWER_DIR)/$*.log) \

@@ -84,13 +84,8 @@ if {$::env(SCOPE) ne "summary"} {
   }
 
   # Every driver must have its parasitics before the constraints are timed.
-  utl::teeStringBegin
-  report_parasitic_annotation -report_unannotated
-  set log [utl::teeStringEnd]
-  if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
-    error "unread annotation report"
-  }
+  source flow/common/annotation.tcl
+  lassign [unannotated_drivers] unannotated partial
   if {$unannotated || $partial} {
     error "$unannotated drivers without parasitics and $partial with only a part"
   }

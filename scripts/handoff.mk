@@ -54,7 +54,7 @@ read_back = env DESIGN=$(1) DROP=$(HANDOFF_DIR)/$(1) CORNER=$(2) MODE=$(3) TECH_
 # $(call antenna_back,DESIGN,LEFS,DEF)
 antenna_back = env TECH_LEF=$(TECH_LEF) LEFS="$(2)" ABSTRACT=$(HANDOFF_DIR)/$(1)/$(1).lef DEF=$(3) \
   openroad -python -no_splash -exit scripts/lef_antenna_check.py
-HANDOFF_CHECK_SCRIPTS := scripts/handoff_check.tcl scripts/lef_antenna_check.py flow/common/constraints.tcl
+HANDOFF_CHECK_SCRIPTS := scripts/handoff_check.tcl scripts/lef_antenna_check.py flow/common/constraints.tcl flow/common/annotation.tcl
 HANDOFF_SRAM_LIBS_slow := $(SRAM_LIBS_SLOW)
 HANDOFF_SRAM_LIBS_typical := $(SRAM_LIBS_TYPICAL)
 HANDOFF_SRAM_LIBS_fast := $(SRAM_LIBS_FAST)

@@ -23,14 +23,9 @@ foreach lib $::env(LIBS) {
 # Netlist and parasitics
 read_verilog $drop/$design.v
 link_design $design
-utl::teeStringBegin
 read_spef $drop/${design}_$corner.spef
-report_parasitic_annotation
-set log [utl::teeStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
-  error "unread annotation report"
-}
+source flow/common/annotation.tcl
+lassign [unannotated_drivers] unannotated partial
 if {$unannotated || $partial} {
   fail "${design}_$corner.spef: $unannotated drivers without parasitics and $partial with only a part"
 }

@@ -27,13 +27,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 # Every driver must have its parasitics.
-utl::teeStringBegin
-report_parasitic_annotation
-set log [utl::teeStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
-  error "unread annotation report"
-}
+source flow/common/annotation.tcl
+lassign [unannotated_drivers] unannotated partial
 if {$unannotated || $partial} {
   error "$::env(SPEF): $unannotated drivers without parasitics and $partial with only a part"
 }

@@ -17,12 +17,11 @@ if {$::env(VIEW_STEP) eq "write"} {
   extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
   write_spef $spef
   scale_spef_capacitance $spef $corner
-  utl::teeStringBegin
   read_spef $spef
-  report_parasitic_annotation
-  set log [utl::teeStringEnd]
-  if {![regexp {Found 0 unannotated drivers} $log] || ![regexp {Found 0 partially unannotated drivers} $log]} {
-    error "$spef: some drivers have no parasitics"
+  source flow/common/annotation.tcl
+  lassign [unannotated_drivers] unannotated partial
+  if {$unannotated || $partial} {
+    error "$spef: $unannotated drivers without parasitics and $partial with only a part"
   }
 
   source flow/common/constraints.tcl
