@@ -128,6 +128,18 @@ foreach port {sco_tready fac_tready} {
     }
   }
 }
+
+# Emptied leaves
+# A leaf whose registers all moved up leaves its buffer driving nothing.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {![string match clknet_* [$net getName]] || $driver eq "NULL" || [llength [$net getITerms]] > 1} {
+    continue
+  }
+  puts "[[$driver getInst] getName] drives no clock pin after the moves and goes"
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+}
 detailed_placement
 
 # Port budgets against the built tree
