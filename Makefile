@@ -52,14 +52,14 @@ COMMON_SCRIPTS := $(addprefix flow/common/,kit.tcl constraints.tcl stages.tcl le
 stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS) $(4) \
   -- $(1)/$(2).odb -- env $(5) $(PNR_CMD) $(3)
 
-.PHONY: all synth-tile synth-top tile-floorplan tile-place tile-groute tile-cts tile-global tile-route \
+.PHONY: all synth-tile synth-top tile-floorplan tile-place tile-spares tile-groute tile-cts tile-global tile-route \
   tile-final tile-eco tile-gds tile-views tile-picture tile-equivalence tile-early \
   ci-flow tile-check model-check unit-test schedule-check function-top \
   function-tile top-early count-tile count-placed ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
 
 all: top-gds top-views
 
-ci-flow: tile-place tile-equivalence
+ci-flow: tile-spares tile-equivalence
 
 # Tile synthesis
 synth-tile: $(TILE)/stamps/synth
@@ -100,6 +100,7 @@ TILE_ENV := BUILD_DIR=$(TILE) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) SCAN_PINS_
 
 tile-floorplan: $(TILE)/stamps/01_floorplan
 tile-place: $(TILE)/stamps/05_place
+tile-spares: $(TILE)/stamps/05_spares
 tile-groute: $(TILE)/stamps/06_groute
 tile-cts: $(TILE)/stamps/07_cts
 tile-global: $(TILE)/stamps/08_global
@@ -122,8 +123,11 @@ $(TILE)/stamps/04_stitch: $(TILE)/stamps/03_pdn FORCE
 $(TILE)/stamps/05_place: $(TILE)/stamps/04_stitch FORCE
 	@$(call stage,$(TILE),05_place,flow/tile/place.tcl,$(TILE)/04_stitch.odb $(TILE_SDC),$(TILE_ENV))
 
-$(TILE)/stamps/06_groute: $(TILE)/stamps/05_place FORCE
-	@$(call stage,$(TILE),06_groute,flow/tile/groute.tcl,$(TILE)/05_place.odb $(TILE_SDC),$(TILE_ENV))
+$(TILE)/stamps/05_spares: $(TILE)/stamps/05_place FORCE
+	@$(call stage,$(TILE),05_spares,flow/tile/spares.tcl,flow/common/spares.tcl flow/common/ties.tcl $(TILE)/05_place.odb $(TILE_SDC),$(TILE_ENV))
+
+$(TILE)/stamps/06_groute: $(TILE)/stamps/05_spares FORCE
+	@$(call stage,$(TILE),06_groute,flow/tile/groute.tcl,$(TILE)/05_spares.odb $(TILE_SDC),$(TILE_ENV))
 
 $(TILE)/stamps/07_cts: $(TILE)/stamps/06_groute FORCE
 	@$(call stage,$(TILE),07_cts,flow/tile/cts.tcl,$(TILE)/06_groute.odb $(TILE_SDC),$(TILE_ENV))
@@ -189,22 +193,22 @@ doc/images/rotation_tile_routed.png: $(TILE)/stamps/final
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/final.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  IMAGE=$@ WIDTH=480 openroad -threads 2 -no_splash -exit flow/common/picture.tcl > $(TILE)/logs/picture_routed.log 2>&1
 
-doc/images/rotation_tile_placed.png: $(TILE)/stamps/05_place
+doc/images/rotation_tile_placed.png: $(TILE)/stamps/05_spares
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/05_place.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/05_spares.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  IMAGE=$@ openroad -threads 2 -no_splash -exit flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
-# Tile equivalence, placed and stitched netlist against the RTL
+# Tile equivalence, placed and stitched netlist with its spares against the RTL
 tile-equivalence: $(TILE)/stamps/equivalence
 
-$(TILE)/stamps/equivalence: $(TILE)/stamps/05_place FORCE
-	@scripts/stamp $@ $(TILE)/logs/equivalence.log $(TILE)/05_place.v $(TILE_RTL) $(EQ_JOB_TILE) $(EQ_SCRIPTS) -- -- \
-	  $(EQ_CMD) $(TILE)/eq rotation_tile $(EQ_JOB_TILE) $(TILE)/05_place.v $(TILE)/synth/stages \
+$(TILE)/stamps/equivalence: $(TILE)/stamps/05_spares FORCE
+	@scripts/stamp $@ $(TILE)/logs/equivalence.log $(TILE)/05_spares.v $(TILE_RTL) $(EQ_JOB_TILE) $(EQ_SCRIPTS) -- -- \
+	  $(EQ_CMD) $(TILE)/eq rotation_tile $(EQ_JOB_TILE) $(TILE)/05_spares.v $(TILE)/synth/stages \
 	  $(CELL_LIB_SLOW) scan_out $(TILE_RTL)
 
 # Tile constraints and taps before routing
-tile-early: $(TILE)/stamps/05_place
-	signoff run signoff/rotation_tile.toml --early $(TILE)/05_place.def --out build/ci/early-tile
+tile-early: $(TILE)/stamps/05_spares
+	signoff run signoff/rotation_tile.toml --early $(TILE)/05_spares.def --out build/ci/early-tile
 
 # Top synthesis, with the tile as a black box from its routed views
 synth-top: $(TOP)/stamps/synth
@@ -246,8 +250,8 @@ function-tile:
 	signoff run signoff/rotation_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out build/ci/signoff-tile
 
 # Early sign-off of the top on its placed database
-top-early: $(TOP)/stamps/05_place
-	signoff run signoff/sunflower_pca.toml --early $(TOP)/05_place.def --out build/ci/early-top
+top-early: $(TOP)/stamps/05_spares
+	signoff run signoff/sunflower_pca.toml --early $(TOP)/05_spares.def --out build/ci/early-top
 
 # Feed points of both grids for the static drop, from the final layouts
 # The files that sign-off includes are committed; make feed-points fails when
@@ -300,7 +304,7 @@ signoff:
 # Continuous integration; .ci/run calls this, the README's test command
 # Three lanes run side by side: the top's function, the tile's function, and
 # the own checks with the flow through placement at both levels.
-CI_FLOW_STEPS := schedule-check model-check unit-test ci-flow tile-early tile-check top-place top-early top-check
+CI_FLOW_STEPS := schedule-check model-check unit-test ci-flow tile-early tile-check top-spares top-early top-check
 
 ci:
 	scripts/ci_lanes build/ci/logs function-top function-tile "$(CI_FLOW_STEPS)"
@@ -313,8 +317,8 @@ include scripts/checks.mk
 include scripts/handoff.mk
 
 # Floorplan and scan targets of the placed tile
-tile-check: $(TILE)/stamps/05_place
-	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/05_place.def CHECK_FLOORPLAN_DEF=$(TILE)/01_floorplan.def \
+tile-check: $(TILE)/stamps/05_spares
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/05_spares.def CHECK_FLOORPLAN_DEF=$(TILE)/01_floorplan.def \
 	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS= \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check_floorplan.log
 

@@ -1,6 +1,6 @@
 # Rotation tile global route
 
-read_db $::env(BUILD_DIR)/05_place.odb
+read_db $::env(BUILD_DIR)/05_spares.odb
 source flow/common/kit.tcl
 source flow/common/constraints.tcl
 read_constraints $::env(SDC)

@@ -1,6 +1,6 @@
 # Top level global route
 
-read_db $::env(BUILD_DIR)/05_place.odb
+read_db $::env(BUILD_DIR)/05_spares.odb
 source flow/common/kit.tcl
 source flow/common/corner_wires.tcl
 set_corner_wire_estimates $::env(KIT_DIR)/setRC.tcl

@@ -13,11 +13,12 @@ TOP_ENV := BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_PINS_FREE
 TOP_VIEWS := $(TILE_HANDOFF)/rotation_tile.lef $(TILE_HANDOFF)/rotation_tile_slow.lib $(TILE_HANDOFF)/rotation_tile_fast.lib
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/macros.tcl flow/top/regions.tcl flow/top/pins.tcl
 
-.PHONY: top-floorplan top-place top-groute top-cts top-global top-route top-final top-eco top-gds top-pictures \
+.PHONY: top-floorplan top-place top-spares top-groute top-cts top-global top-route top-final top-eco top-gds top-pictures \
   top-check top-views
 
 top-floorplan: $(TOP)/stamps/01_floorplan
 top-place: $(TOP)/stamps/05_place
+top-spares: $(TOP)/stamps/05_spares
 top-groute: $(TOP)/stamps/06_groute
 top-cts: $(TOP)/stamps/07_cts
 top-global: $(TOP)/stamps/08_global
@@ -40,10 +41,13 @@ $(TOP)/stamps/04_stitch: $(TOP)/stamps/03_pdn FORCE
 	@$(call stage,$(TOP),04_stitch,flow/top/scan.tcl,flow/common/corner_wires.tcl $(TOP)/03_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/05_place: $(TOP)/stamps/04_stitch FORCE
-	@$(call stage,$(TOP),05_place,flow/top/place.tcl,flow/common/corner_wires.tcl flow/top/ties.tcl $(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call stage,$(TOP),05_place,flow/top/place.tcl,flow/common/corner_wires.tcl flow/common/ties.tcl $(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
-$(TOP)/stamps/06_groute: $(TOP)/stamps/05_place FORCE
-	@$(call stage,$(TOP),06_groute,flow/top/groute.tcl,flow/common/corner_wires.tcl $(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+$(TOP)/stamps/05_spares: $(TOP)/stamps/05_place FORCE
+	@$(call stage,$(TOP),05_spares,flow/top/spares.tcl,flow/common/corner_wires.tcl flow/common/spares.tcl flow/common/ties.tcl $(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+
+$(TOP)/stamps/06_groute: $(TOP)/stamps/05_spares FORCE
+	@$(call stage,$(TOP),06_groute,flow/top/groute.tcl,flow/common/corner_wires.tcl $(TOP)/05_spares.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/07_cts: $(TOP)/stamps/06_groute FORCE
 	@$(call stage,$(TOP),07_cts,flow/top/cts.tcl,flow/common/corner_wires.tcl $(TOP)/06_groute.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
@@ -103,7 +107,7 @@ $(TOP_HANDOFF)/views.sdc: $(TOP_SDC) FORCE
 TOP_ANTENNA_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef
 
 $(TOP)/stamps/views_%: $(TOP)/stamps/final $(TILE)/stamps/handoff_% $(TOP_HANDOFF)/views.sdc FORCE
-	@scripts/stamp $@ $(TOP)/logs/views_$*.log flow/top/views.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl scripts/lef_antenna.tcl \
+	@scripts/stamp $@ $(TOP)/logs/views_$*.log flow/top/views.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl flow/common/annotation.tcl scripts/lef_antenna.tcl \
 	  $(TOP)/final.odb $(TOP_HANDOFF)/views.sdc $(TOP_VIEW_LIBS_$*) $(TOP_ANTENNA_LEFS) -- \
 	  $(TOP_HANDOFF)/sunflower_pca_$*.lib $(TOP_HANDOFF)/sunflower_pca_$*.spef $(if $(filter slow,$*),$(TOP_VIEW_ONCE)) -- \
 	  env VIEW_STEP=write BUILD_DIR=$(TOP) VIEW_DIR=$(TOP_HANDOFF) CORNER=$* LIBS="$(TOP_VIEW_LIBS_$*)" \
@@ -125,9 +129,9 @@ doc/images/sunflower_pca_routed.png: $(TOP)/stamps/final
 	  MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" IMAGE=$@ WIDTH=480 \
 	  openroad -threads 2 -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
 
-top-pictures: $(TOP)/stamps/05_place
+top-pictures: $(TOP)/stamps/05_spares
 	mkdir -p doc/images $(TOP)/reports
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/05_place.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/05_spares.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  MACRO_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef \
 	  PLACED_IMAGE=doc/images/sunflower_pca_placed.png \
 	  CONGESTION_IMAGE=doc/images/sunflower_pca_congestion.png \
@@ -135,7 +139,7 @@ top-pictures: $(TOP)/stamps/05_place
 	  openroad -no_splash -threads $(PNR_THREADS) -exit flow/top/pictures.tcl > $(TOP)/logs/pictures.log 2>&1
 
 # Floorplan and scan targets of the placed top
-top-check: $(TOP)/stamps/05_place
-	CHECK_LEVEL=top CHECK_DEF=$(TOP)/05_place.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+top-check: $(TOP)/stamps/05_spares
+	CHECK_LEVEL=top CHECK_DEF=$(TOP)/05_spares.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  MACRO_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_HANDOFF)/rotation_tile.lef \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log

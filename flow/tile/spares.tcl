@@ -1,0 +1,33 @@
+# Rotation tile spare cells
+
+read_db $::env(BUILD_DIR)/05_place.odb
+source flow/common/kit.tcl
+source flow/common/constraints.tcl
+source flow/common/stages.tcl
+source flow/common/spares.tcl
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+
+# Clusters
+# One general cluster in the middle of each quarter of the core, so that a
+# change of up to 8 flops and 30 gates finds all its cells within 320 um of
+# any cell of the tile.
+insert_spares $block {
+  c0 general 168.0 168.0
+  c1 general 487.0 168.0
+  c2 general 168.0 487.0
+  c3 general 487.0 487.0
+} clk
+spare_reach $block 320.0 {}
+
+# Supply pins
+global_connect
+
+write_stage 05_spares
+write_verilog $::env(BUILD_DIR)/05_spares.v
+
+# Timing
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
