@@ -14,6 +14,11 @@ proc cause {inst} {
   switch -glob -- $master {
     sg13g2_fill_* -
     sg13g2_decap_* {return fill}
+  }
+  if {[string match spare_* $name]} {
+    return "spare cells"
+  }
+  switch -glob -- $master {
     sg13g2_antennanp {return "antenna diodes"}
     sg13g2_tiehi -
     sg13g2_tielo {return "tie cells"}
@@ -33,18 +38,40 @@ proc cause {inst} {
 }
 
 set counts [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict incr counts [cause $inst]
+set cell_area 0.0
+set spare_area 0.0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set kind [cause $inst]
+  dict incr counts $kind
+  if {$kind ni {fill macros}} {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {$kind eq "spare cells"} {
+      set spare_area [expr {$spare_area + $area}]
+    }
+  }
 }
 set placed 0
 foreach kind {"synthesized logic" "timing, slew and fanout repair" "tie cells" "hold buffers" \
-    "clock tree buffers and inverters" "port buffers" "antenna diodes" "scan lockup latch"} {
+    "clock tree buffers and inverters" "port buffers" "antenna diodes" "scan lockup latch" "spare cells"} {
   set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
   puts [format "%-34s %7d" $kind $count]
   incr placed $count
   dict unset counts $kind
 }
 puts [format "%-34s %7d" "placed cells" $placed]
+
+# Utilization of the rows, spares counted
+# Rows under macros are not made, so the rows' area is what cells can take.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+puts [format "%-34s %7.0f um2 (spare cells %.0f um2)" "standard cell area" $cell_area $spare_area]
+puts [format "%-34s %7.1f%% of %.0f um2 of rows" "utilization" [expr {100.0 * $cell_area / $row_area}] $row_area]
 foreach kind {fill macros} {
   if {[dict exists $counts $kind]} {
     puts [format "%-34s %7d (not counted)" $kind [dict get $counts $kind]]
