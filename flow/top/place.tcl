@@ -148,8 +148,12 @@ foreach sram [$block getInsts] {
 puts "read data registers fixed in front of their pins: $fixed"
 
 # Global placement
+# Timing-driven placement buffers the netlist as it goes, and only its
+# passes below 20% overflow keep their buffers. Trees kept from the earlier
+# pass were built around cells that were still heaped, and left the channels
+# more crowded and many trees for setup repair to rebuild.
 set_routing_layers -signal Metal2-Metal5
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0.2
 
 # Tie cells shared
 source flow/common/ties.tcl
