@@ -615,12 +615,12 @@ the 16,000 cells that the requirements estimate for each. Synthesized on the
 tiles' views of each corner's wires, the top's netlist has 15,326 cells (run
 ``area_recovery``), and the design 71,318.
 
-Layout adds cells. The routed design of run ``area_recovery`` places 16,284
-cells a tile and 21,376 in the top, 86,512 in all, which is 8.1% over the
-requirements' estimate of about 80,000 placed cells (release 1.0: 23,284 in
-the top, 88,420 in all). Fill cells are not counted. With the tile unchanged,
-four tiles and the top's synthesized cells alone come to 80,497. The table
-sorts the placed cells by what put them there (``make count-placed``).
+Layout adds cells. The routed design of run ``spare_cells`` places 16,477
+cells a tile and 21,784 in the top, 87,692 in all, which is 9.6% over the
+requirements' estimate of about 80,000 placed cells. Of these, 1,326 are
+spare cells (section Spare cells); without them the design places 86,366
+(release 1.1: 86,512). Fill cells are not counted. The table sorts the placed
+cells by what put them there (``make count-placed``).
 
 .. list-table::
    :header-rows: 1
@@ -629,43 +629,47 @@ sorts the placed cells by what put them there (``make count-placed``).
    * - Placed cells
      - Tile
      - Top
-     - Top, release 1.0
+     - Top, release 1.1
    * - synthesized logic, after placement removed synthesis's buffers
-     - 13,571
+     - 13,565
+     - 14,178
      - 14,017
-     - 14,221
    * - timing, slew and fanout repair buffers
-     - 1,968
+     - 1,972
+     - 4,996
      - 5,063
-     - 3,950
    * - tie cells
      - 1
      - 508
-     - 2,524
+     - 508
    * - hold buffers
-     - 16
+     - 23
+     - 323
      - 458
-     - 1,280
    * - clock tree buffers and inverters
-     - 545
+     - 509
+     - 835
      - 820
-     - 764
    * - port buffers
      - 121
      - 239
-     - 261
+     - 239
    * - antenna diodes
      - 62
+     - 274
      - 270
-     - 284
    * - scan lockup latch
      - 0
      - 1
-     - counted with the logic
+     - 1
+   * - spare cells, with their ties
+     - 224
+     - 430
+     - 0
    * - **total**
-     - **16,284**
+     - **16,477**
+     - **21,784**
      - **21,376**
-     - **23,284**
 
 The floorplan gives every tied pin a tie cell of its own (1,881 reset pins of
 flops without a reset, the SRAMs' tied test and mask pins and the tiles'
@@ -674,19 +678,31 @@ placement the pins of one constant share a tie cell, up to eight pins whose
 cells lie within 30 um of the first, so that no tie net runs far: 2,524 tie
 cells become 508.
 
-The hold buffers fell because the stages now time each corner's wires and
-keep 0.05 ns of hold margin rather than 0.1 to 0.15 ns (section Clocks). Of
-the 458 left, 260 stand in front of the SRAMs' inputs (233 on write data, 25
-on addresses, 2 on read enables), whose hold time is 1.05 ns at the slow
-corner, 116 on scan data paths, 72 on the data inputs of registers and 10 on
-branches that end in further buffers.
+Release 1.1's 5,063 repair buffers of the top were traced to the step and
+the net tree that made each of them (run ``spare_cells``). Timing-driven
+global placement made 3,104 of them, of which 1,832 survived, design repair
+at the 0.6 ns slew target 1,981 (996 survived) and setup repair the rest. By
+tree, 1,120 drive ``scan_en`` to its 4,249 pins, 821 serve the projector's
+band select and multiplier operands, 749 the register port's write data and
+decode into the 64 pending entries, 527 the reset to its 2,323 pins, and 423
+the pixel input. The kit's fanout limit of 8 alone needs 1,562 of them, and
+3,284 stand in the west column and the input strip.
 
-The repair buffers rose. About 2,000 of them drive the register port's and
-the projector's nets: the eigenvector registers and the projector's
-multipliers share a column 290 um wide and 1,350 um tall plus the band north
-of the array, where release 1.0 gave them 727 um by 1,043 um, so their wires
-are longer. The slow corner's wires, 12% heavier in the stages' estimates,
-add to that.
+Two causes lie in the settings. Global placement kept the trees of its early
+buffering passes, made while the cells were still heaped, which crowded the
+channels and which setup repair then rebuilt. It now keeps only the buffers
+of its passes below 20% overflow. That removed the overflow at the crossing
+(section Spare cells) and left 4,996 repair buffers in the top. The layout
+also times ``scan_en`` at the core clock, although sign-off holds it constant
+in every mode, and a multicycle path on it would save about 600 more; it was
+not taken, because it rests on the tester's timing of scan enable, which no
+testbench asserts yet. The reset tree and the write data fan-out follow from
+the frozen RTL.
+
+The hold buffers fell to 323. Of these, 127 drive the SRAMs' inputs (116
+write data, 10 address and 1 read enable pins), whose hold time is 1.05 ns at
+the slow corner, 91 drive further hold buffers, 47 scan data pins among
+others and 58 other data inputs.
 
 ``UNITS`` is set from trial synthesis. The rule is to take, among the
 admissible values, the one whose tile count comes nearest 16,000 cells, and
@@ -1162,6 +1178,193 @@ that serves the tiles' pins then stood further from them.
 Scan, the clock tree and timing repair are expected to add 25 to 30% to the
 synthesized area, so a tile's final utilization will be well above the
 starting 58%.
+
+Spare cells
+===========
+
+Both levels carry spare cells from their first base, so that a change of
+function can be made later in metal alone. They stand in clusters, each with
+its own clock gate for its flops, and a metal change takes cells from the
+nearest cluster that holds what it needs. The integration notes, section
+Metal-only changes, tell how such a change is made. The figures below are
+from run ``spare_cells``.
+
+Sizing
+------
+
+Each level is sized for the change that it is expected to take next. At the
+top this is a read-only 16-bit counter register on the register port: 16
+flops, 16 XOR or XNOR cells for the increment, a carry of about 15 NAND and
+inverter pairs, 16 AND-OR cells for its share of the read multiplexer and a
+few gates of address decode, about 16 flops and 65 gates in all. Two register
+clusters at the register port's read path hold 16 flops and 92 gates. In a
+tile the change may be up to 8 flops and 30 gates anywhere, so every cell of
+the tile must lie within reach of one complete general cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Cell
+     - General
+     - Register
+     - Why
+   * - sg13g2_sdfrbpq_1
+     - 8
+     - 8
+     - the design's scan flop with reset, so a taken flop keeps its reset
+       and its chain
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 6, 6
+     - 8, 6
+     - any function, and the most frequent two-input gates of both netlists
+   * - sg13g2_inv_1
+     - 6
+     - 6
+     - inversions and carries
+   * - sg13g2_mux2_1
+     - 4
+     - 4
+     - load or hold of a register bit
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 2, 2
+     - 6, 4
+     - increments and compares (the tile's netlist has 1,023 XNOR and 619
+       XOR cells)
+   * - sg13g2_a22oi_1, sg13g2_o21ai_1
+     - 2, 2
+     - 8, 2
+     - the read multiplexer's AND-OR form, the most frequent complex gate of
+       the top, and the tile's most frequent OR-AND
+   * - sg13g2_buf_2
+     - 2
+     - 2
+     - a new net with several loads or a long route
+   * - sg13g2_antennanp
+     - 2
+     - 2
+     - antenna repair of rerouted nets without a new cell
+   * - sg13g2_slgcp_1, hold flop
+     - 1, 1
+     - 1, 1
+     - the cluster's clock gate and the flop that holds its enable low
+   * - tie cells
+     - 12
+     - 17
+     - every tied input, shared within the cluster
+
+A general cluster has 56 cells and a register cluster 75. The tile has four
+general clusters, 224 cells or 1.4% of its 16,477 placed cells, since four
+already bring every cell within 320 um. The top has two register and five
+general clusters, 430 cells or 2.0% of its 21,784. The spares take 4,035 um2
+of a tile's 288,504 um2 of cells (72.0% of its rows, against 70.7% without
+them) and 7,468 um2 of the top's 428,383 um2 (39.2% of all its rows, the
+channels and halos included).
+
+Places
+------
+
+A cluster is set out at half density around its centre after placement, in
+a stage of its own, and the legalizer moves the design's cells out of its way
+(22 um at most in the tile, 79 um at most in the top). The stage fails if a
+cell of the design lies beyond the level's reach from every cluster's centre,
+or if a spare cell stands in a channel between the tiles, where the global
+route is most crowded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Level
+     - Cluster
+     - Centre (um)
+     - Place
+   * - tile
+     - c0 to c3
+     - 168 or 487, 168 or 487
+     - the middle of each quarter of the core
+   * - top
+     - c0, c1 (register)
+     - 430, 260 and 430, 400
+     - the register port's read data and blocks registers
+   * - top
+     - c2, c3
+     - 290, 790 and 350, 1,200
+     - the west column, beside the pixel pins and further north
+   * - top
+     - c4
+     - 480, 1,600
+     - the north of the column and the band north-west of the array
+   * - top
+     - c5
+     - 1,000, 1,420
+     - the corridor under the keep-out
+   * - top
+     - c6
+     - 1,600, 1,560
+     - the east side, at the score FIFO and the stream outputs
+
+Every cell of a tile lies within 320 um of a cluster (the farthest 317.5 um),
+and every cell of the top outside the channels within 480 um (the farthest
+473.2 um, in the centering logic at the north-west corner of the column).
+The channels hold no cluster. Their cells (the sample bus registers, the
+drain arbiter, clock and repair buffers) lie up to 1,125 um from one.
+
+Clocks, scan and ties
+---------------------
+
+A metal change can add no buffer to the clock tree, so every spare flop is
+placed on the clock before the tree is built. The flops of a cluster hang on
+the cluster's own clock gate (8 flops, the tree's leaf size), whose clock pin
+is on the root clock net, so the tree builder balances its branch with the
+others. The gate's test enable is on ``scan_en``, as for every other gate.
+Its functional enable is held low by the cluster's hold flop, a flop on the
+free-running clock whose reset pin is tied active. A tie cell cannot hold it,
+because the timer then reads the gate as stopped even in shift mode, where
+the test enable opens it, and would leave the spare flops' shift paths and
+the chain flop after them untimed. A change that takes the cluster's flops
+moves the gate's enable pin to the enable that it needs. Until then the
+spare flops draw no clock power in functional mode, and they count as gated
+flops (93.30% of all flops are behind gates).
+
+Each cluster's flops are stitched, in order along the row, between the chain
+flop nearest the cluster and the next flop of its chain, both on the same
+clock port, so a taken flop keeps its place in the chain and the shift check
+runs through all of them.
+
+Every spare input gets a tie cell of its own when the spares are placed, and
+the pins of one constant then share a tie cell, up to 8 pins within 30 um,
+within their cluster only. Gates, diodes and tie cells are kept from repair
+(``dont_touch``), and their outputs are left open. The flops and clock gates
+stay free, because the tree builder must connect their clock pins.
+
+Crossing of the channels
+------------------------
+
+The spares stay out of the channels, but adding them changed the top's
+netlist and placement a little, and the global route at the crossing, which
+was marginal in release 1.1, overflowed by 1 and then by 68 gcell edges on
+two such netlists. The cause was the placer's own buffering: timing-driven
+global placement buffered the netlist in an early pass while the cells were
+still heaped, kept those trees, and they crowded the channels. The placement
+now keeps only the buffers of its passes below 20% overflow (section Sizing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Crossing, after placement
+     - Release 1.1
+     - With spares
+   * - gcell edges over capacity, global route stage
+     - 0
+     - 0
+   * - tightest area of the global route (28.8 um square)
+     - 115%, at the crossing
+     - 114%, at the crossing
+   * - congestion map: worst gcell within 120 um, gcells at 95% or more
+     - 100%, 15 of 256
+     - 100%, 17 of 256
 
 Power grid
 ==========
