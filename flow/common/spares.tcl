@@ -97,7 +97,7 @@ proc nearest {insts x y} {
 # The timer reads a tied-low enable as a stopped clock even in shift mode,
 # where the test enable opens the gate, and would leave the spare flops'
 # shift paths and the chain flop after them untimed.
-proc insert_spare_cluster {block name kind x_um y_um clock_net scan_net} {
+proc insert_spare_cluster {block name kind x_um y_um clock_net gate_clock_net scan_net} {
   set db [ord::get_db]
   set cells {}
   foreach {cell count} [dict get $::spare_mixes $kind] {
@@ -140,7 +140,7 @@ proc insert_spare_cluster {block name kind x_um y_um clock_net scan_net} {
   set hold [$block findInst spare_${name}_hold]
   set gated_clock [odb::dbNet_create $block spare_${name}_gclk]
   set enable [odb::dbNet_create $block spare_${name}_enable]
-  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm CLK] connect $gate_clock_net
   [$gate findITerm GCLK] connect $gated_clock
   [$gate findITerm GATE] connect $enable
   [$hold findITerm CLK] connect $clock_net
@@ -243,17 +243,21 @@ proc stitch_spares {block name clock_port_name x y} {
 }
 
 # Whole plan
-# clusters: name kind x y (um). The ties of each cluster are shared inside it
-# only, the cells are legalized, and the spares and their ties stay fixed
-# from here on.
-proc insert_spares {block clusters clock_port_name} {
+# clusters: name kind x y (um). The clusters' clock gates hang on the clock
+# net given, by default the port's own, and their hold flops on the port's
+# net. The ties of each cluster are shared inside it only, the cells are
+# legalized, and the spares and their ties stay fixed from here on.
+proc insert_spares {block clusters clock_port_name {gate_clock_net ""}} {
   set clock_net [[$block findBTerm $clock_port_name] getNet]
+  if {$gate_clock_net eq ""} {
+    set gate_clock_net $clock_net
+  }
   set flops [chain_flops $block]
   foreach {name kind x y} $clusters {
     set centre_x [ord::microns_to_dbu $x]
     set centre_y [ord::microns_to_dbu $y]
     set scan_net [[[nearest $flops $centre_x $centre_y] findITerm SCE] getNet]
-    insert_spare_cluster $block $name $kind $x $y $clock_net $scan_net
+    insert_spare_cluster $block $name $kind $x $y $clock_net $gate_clock_net $scan_net
     stitch_spares $block $name $clock_port_name $centre_x $centre_y
     share_ties $block sg13g2_tielo L_LO 8 30.0 spare_${name}_tie*
     share_ties $block sg13g2_tiehi L_HI 8 30.0 spare_${name}_tie*

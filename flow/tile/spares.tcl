@@ -12,13 +12,16 @@ set block [ord::get_db_block]
 # Clusters
 # One general cluster in the middle of each quarter of the core, so that a
 # change of up to 8 flops and 30 gates finds all its cells within 320 um of
-# any cell of the tile.
+# any cell of the tile. Their clock gates hang behind the tile's root clock
+# gate, as every data register's gate does, so that a change to such a
+# register only drives a spare gate's enable.
+set root_clock [[[$block findInst u_activity.u_root.u_cell] findITerm GCLK] getNet]
 insert_spares $block {
   c0 general 168.0 168.0
   c1 general 487.0 168.0
   c2 general 168.0 487.0
   c3 general 487.0 487.0
-} clk
+} clk $root_clock
 spare_reach $block 320.0 {}
 
 # Supply pins
