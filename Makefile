@@ -315,6 +315,7 @@ include flow/top/top.mk
 # Own checks: clock-gate share, four-state reset, scan shift, power figures
 include scripts/checks.mk
 include scripts/handoff.mk
+include flow/eco.mk
 
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE)/stamps/05_spares
