@@ -10,18 +10,18 @@ rotation_tile,bench_quarter_pixel_interval_cycles,136
 rotation_tile,bench_quarter_to_ns,276535
 rotation_tile,bench_workload_from_ns,33410
 rotation_tile,bench_workload_to_ns,131565
-rotation_tile,cell_area_um2,288504
+rotation_tile,cell_area_um2,285548
 rotation_tile,core_area_um2,400875
 rotation_tile,die_area_um2,429287
 rotation_tile,excepted_endpoints,0
 rotation_tile,exceptions,4
-rotation_tile,hold_slack_ns,0.083728
+rotation_tile,hold_slack_ns,0.078755
 rotation_tile,period_ns,7.518
-rotation_tile,power_mw,19.5095
-rotation_tile,setup_slack_ns,0.420901
+rotation_tile,power_mw,19.1586
+rotation_tile,setup_slack_ns,0.466506
 rotation_tile,synth_cells,13998
-rotation_tile,timed_endpoints,9880
-rotation_tile,wire_length_um,632033
+rotation_tile,timed_endpoints,9952
+rotation_tile,wire_length_um,630702
 sunflower_pca,bench_commit_wait_cycles,2174
 sunflower_pca,bench_cycles,20309
 sunflower_pca,bench_idle_from_ns,15389.3
@@ -33,16 +33,16 @@ sunflower_pca,bench_quarter_pixel_interval_cycles,136
 sunflower_pca,bench_quarter_to_ns,276535
 sunflower_pca,bench_workload_from_ns,33410
 sunflower_pca,bench_workload_to_ns,131565
-sunflower_pca,cell_area_um2,428383
+sunflower_pca,cell_area_um2,427805
 sunflower_pca,core_area_um2,3.26256e+06
 sunflower_pca,die_area_um2,3.48474e+06
 sunflower_pca,excepted_endpoints,208
 sunflower_pca,exceptions,14
-sunflower_pca,hold_slack_ns,0.080242
+sunflower_pca,hold_slack_ns,0.077387
 sunflower_pca,max_delays_ns,82.518
 sunflower_pca,period_ns,7.518
 sunflower_pca,power_mw,88.2637
-sunflower_pca,setup_slack_ns,0.4745
-sunflower_pca,synth_cells,15329
-sunflower_pca,timed_endpoints,20361
-sunflower_pca,wire_length_um,1.80431e+06
+sunflower_pca,setup_slack_ns,0.692609
+sunflower_pca,synth_cells,15268
+sunflower_pca,timed_endpoints,20487
+sunflower_pca,wire_length_um,1.82755e+06
