@@ -615,12 +615,12 @@ the 16,000 cells that the requirements estimate for each. Synthesized on the
 tiles' views of each corner's wires, the top's netlist has 15,326 cells (run
 ``area_recovery``), and the design 71,318.
 
-Layout adds cells. The routed design of run ``spare_cells`` places 16,477
-cells a tile and 21,784 in the top, 87,692 in all, which is 9.6% over the
-requirements' estimate of about 80,000 placed cells. Of these, 1,326 are
-spare cells (section Spare cells); without them the design places 86,366
-(release 1.1: 86,512). Fill cells are not counted. The table sorts the placed
-cells by what put them there (``make count-placed``).
+Layout adds cells. The routed design of release 1.2 (run ``release_1_2``)
+places 16,490 cells a tile and 21,444 in the top, 87,404 in all, which is
+9.3% over the requirements' estimate of about 80,000 placed cells. Of these,
+1,326 are spare cells (section Spare cells); without them the design places
+86,078 (release 1.1: 86,512). Fill cells are not counted. The table sorts the
+placed cells by what put them there (``make count-placed``).
 
 .. list-table::
    :header-rows: 1
@@ -631,24 +631,24 @@ cells by what put them there (``make count-placed``).
      - Top
      - Top, release 1.1
    * - synthesized logic, after placement removed synthesis's buffers
-     - 13,565
-     - 14,178
+     - 13,496
+     - 14,048
      - 14,017
    * - timing, slew and fanout repair buffers
-     - 1,972
-     - 4,996
+     - 2,094
+     - 4,760
      - 5,063
    * - tie cells
      - 1
-     - 508
+     - 502
      - 508
    * - hold buffers
-     - 23
-     - 323
+     - 22
+     - 413
      - 458
    * - clock tree buffers and inverters
-     - 509
-     - 835
+     - 470
+     - 773
      - 820
    * - port buffers
      - 121
@@ -656,7 +656,7 @@ cells by what put them there (``make count-placed``).
      - 239
    * - antenna diodes
      - 62
-     - 274
+     - 278
      - 270
    * - scan lockup latch
      - 0
@@ -667,8 +667,8 @@ cells by what put them there (``make count-placed``).
      - 430
      - 0
    * - **total**
-     - **16,477**
-     - **21,784**
+     - **16,490**
+     - **21,444**
      - **21,376**
 
 The floorplan gives every tied pin a tie cell of its own (1,881 reset pins of
@@ -692,17 +692,18 @@ Two causes lie in the settings. Global placement kept the trees of its early
 buffering passes, made while the cells were still heaped, which crowded the
 channels and which setup repair then rebuilt. It now keeps only the buffers
 of its passes below 20% overflow. That removed the overflow at the crossing
-(section Spare cells) and left 4,996 repair buffers in the top. The layout
+(section Spare cells) and left 4,760 repair buffers in the top. The layout
 also times ``scan_en`` at the core clock, although sign-off holds it constant
 in every mode, and a multicycle path on it would save about 600 more; it was
 not taken, because it rests on the tester's timing of scan enable, which no
 testbench asserts yet. The reset tree and the write data fan-out follow from
 the frozen RTL.
 
-The hold buffers fell to 323. Of these, 127 drive the SRAMs' inputs (116
-write data, 10 address and 1 read enable pins), whose hold time is 1.05 ns at
-the slow corner, 91 drive further hold buffers, 47 scan data pins among
-others and 58 other data inputs.
+The hold buffers fell to 413. Of these, 126 drive the SRAMs' inputs (105
+write data, 17 address and 4 other pins), whose hold time is 1.05 ns at the
+slow corner, 129 scan data pins, 102 further hold buffers and 56 other data
+inputs. Scan data took more of them than in release 1.1, which had 116
+there; the cause was not traced.
 
 ``UNITS`` is set from trial synthesis. The rule is to take, among the
 admissible values, the one whose tile count comes nearest 16,000 cells, and
@@ -800,12 +801,14 @@ on each corner's wires), which the long paths of the same input then paid at
 the slow corner.
 
 The flat timing check measures the routed tree. At the slow corner the
-clock reaches the top's registers between 1.786 and 2.141 ns (mean 1.949 ns),
-its port registers between 1.816 and 2.032 ns (mean 1.916 ns), and each
-tile's registers between 1.859 and 2.039 ns (mean 1.975 ns), so the tree
-is balanced across the hierarchy to 26 ps of mean and spreads 0.355 ns in
-all, gated branches included. At the fast corner the means are 0.772,
-0.763 and 0.792 ns (run ``area_recovery``).
+clock reaches the top's registers between 1.870 and 2.153 ns (mean 2.098 ns),
+its port registers between 1.948 and 2.132 ns (mean 2.083 ns), and each
+tile's registers between 2.001 and 2.155 ns (means 2.075 to 2.077 ns), so
+the tree is balanced across the hierarchy to 23 ps of mean and spreads
+0.285 ns in all, gated branches and spare clusters included. At the fast
+corner the means are 0.847, 0.849 and 0.836 to 0.838 ns (run
+``release_1_2``; release 1.1 had means of 1.949, 1.916 and 1.975 ns at the
+slow corner).
 
 The memories' clock pins stay at the leaves of the tree. Hanging them on a
 net about 0.6 ns earlier at the slow corner (0.28 ns earlier at the pin, after
@@ -1187,7 +1190,7 @@ function can be made later in metal alone. They stand in clusters, each with
 its own clock gate for its flops, and a metal change takes cells from the
 nearest cluster that holds what it needs. The integration notes, section
 Metal-only changes, tell how such a change is made. The figures below are
-from run ``spare_cells``.
+from run ``spare_cells`` on the build of release 1.2.
 
 Sizing
 ------
@@ -1254,11 +1257,11 @@ the tile must lie within reach of one complete general cluster.
      - every tied input, shared within the cluster
 
 A general cluster has 56 cells and a register cluster 75. The tile has four
-general clusters, 224 cells or 1.4% of its 16,477 placed cells, since four
+general clusters, 224 cells or 1.4% of its 16,490 placed cells, since four
 already bring every cell within 320 um. The top has two register and five
-general clusters, 430 cells or 2.0% of its 21,784. The spares take 4,035 um2
-of a tile's 288,504 um2 of cells (72.0% of its rows, against 70.7% without
-them) and 7,468 um2 of the top's 428,383 um2 (39.2% of all its rows, the
+general clusters, 430 cells or 2.0% of its 21,444. The spares take 4,035 um2
+of a tile's 285,548 um2 of cells (71.2% of its rows, against 70.7% in release
+1.1) and 7,468 um2 of the top's 427,805 um2 (39.1% of all its rows, the
 channels and halos included).
 
 Places
@@ -1266,7 +1269,7 @@ Places
 
 A cluster is set out at half density around its centre after placement, in
 a stage of its own, and the legalizer moves the design's cells out of its way
-(22 um at most in the tile, 79 um at most in the top). The stage fails if a
+(22 um at most in the tile, 78 um at most in the top). The stage fails if a
 cell of the design lies beyond the level's reach from every cluster's centre,
 or if a spare cell stands in a channel between the tiles, where the global
 route is most crowded.
@@ -1306,18 +1309,20 @@ route is most crowded.
 
 Every cell of a tile lies within 320 um of a cluster (the farthest 317.5 um),
 and every cell of the top outside the channels within 480 um (the farthest
-473.2 um, in the centering logic at the north-west corner of the column).
+471.3 um, in the centering logic at the north-west corner of the column).
 The channels hold no cluster. Their cells (the sample bus registers, the
-drain arbiter, clock and repair buffers) lie up to 1,125 um from one.
+drain arbiter, clock and repair buffers) lie up to 1,124 um from one.
 
 Clocks, scan and ties
 ---------------------
 
 A metal change can add no buffer to the clock tree, so every spare flop is
 placed on the clock before the tree is built. The flops of a cluster hang on
-the cluster's own clock gate (8 flops, the tree's leaf size), whose clock pin
-is on the root clock net, so the tree builder balances its branch with the
-others. The gate's test enable is on ``scan_en``, as for every other gate.
+the cluster's own clock gate (8 flops, the tree's leaf size), which the tree
+builder balances with the others. In the top the gate's clock pin is on the
+root clock net. In a tile it hangs behind the tile's root clock gate, as every
+data register's gate does, so that taking over such a register only drives
+the spare gate's enable. The gate's test enable is on ``scan_en``, as for every other gate.
 Its functional enable is held low by the cluster's hold flop, a flop on the
 free-running clock whose reset pin is tied active. A tie cell cannot hold it,
 because the timer then reads the gate as stopped even in shift mode, where
@@ -1361,10 +1366,10 @@ now keeps only the buffers of its passes below 20% overflow (section Sizing).
      - 0
    * - tightest area of the global route (28.8 um square)
      - 115%, at the crossing
-     - 114%, at the crossing
+     - 108%, at the crossing
    * - congestion map: worst gcell within 120 um, gcells at 95% or more
      - 100%, 15 of 256
-     - 100%, 17 of 256
+     - 100%, 9 of 256
 
 Power grid
 ==========
@@ -1460,9 +1465,9 @@ Results
 The sign-off configurations compute power and drop at the slow corner
 (1.08 V, 125 C), where the requirements' targets stand, with the activity of
 the full-load run, so a level's limit of 1.5% is 16.2 mV. The figures come
-from the sign-off of the smaller top and of the tile with its new feed points
-(run ``area_recovery``), in which each tile counts in the top with the
-19.62 mW of its own run and the top draws 88.40 mW in all.
+from the sign-off of release 1.2 (run ``release_1_2``), in which each tile
+counts in the top with the 19.16 mW of its own run and the top draws
+86.80 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -1474,36 +1479,39 @@ from the sign-off of the smaller top and of the tile with its new feed points
      - Worst cell (um)
    * - ``rotation_tile``
      - VDD
-     - 0.101% (1.09 mV)
-     - a filler at (12.0, 582.1)
+     - 0.105% (1.13 mV)
+     - ``g_unit[0].u_unit.g_micro[5].x_q[6]`` (21.7, 575.1)
    * - ``rotation_tile``
      - VSS
-     - 0.080% (0.87 mV)
-     - a filler at (254.4, 533.0)
+     - 0.075% (0.81 mV)
+     - ``_15403_`` (129.2, 555.9)
    * - ``sunflower_pca``
      - VDD
-     - 0.456% (4.93 mV)
-     - ``u_factor_drain._0588_`` (1,212.1, 1,364.9)
+     - 0.343% (3.70 mV)
+     - ``_2413_`` (1,234.0, 706.6)
    * - ``sunflower_pca``
      - VSS
-     - 0.496% (5.36 mV)
-     - ``clkbuf_5_3__f_clk`` (1,184.4, 1,368.0)
+     - 0.337% (3.64 mV)
+     - ``clkbuf_leaf_1_clk`` (1,187.3, 755.6)
    * - both levels
      - VDD
-     - 0.557%
+     - 0.447%
      - against 3%
    * - both levels
      - VSS
-     - 0.576%
+     - 0.412%
      - against 3%
 
-Release 1.0's top dropped at most 0.329% (run ``one_unit_clean``). The worst
-cells now lie at the top of the channel between the northern tiles, under the
-drain buffers and beside the keep-out, which cuts the straps and the chip's
-TopMetal2 pairs above 1,453 um; the drain arbiter and the clock buffers that
-feed the drain side stand there. The narrower die also has fewer straps, so
-the top has 238 VDD and 231 VSS feed points against 255 and 272. The memories'
-own supply pins sit within 0.01 mV of the supply.
+Release 1.0's top dropped at most 0.329% (run ``one_unit_clean``) and release
+1.1's 0.496% (run ``release_1_1``), whose worst cells lay at the top of the
+channel between the northern tiles, under the drain buffers and beside the
+keep-out, which cuts the straps and the chip's TopMetal2 pairs above
+1,453 um. In release 1.2 the worst cells lie in the channels at the crossing (a gate
+of the top's own logic and a clock buffer) and the corner under the drain
+buffers is no longer the worst. The change came with the new placement
+(section Sizing); its cause was not traced further. The narrower die has 238 VDD and 231 VSS feed
+points against release 1.0's 255 and 272. The memories' own supply pins sit
+within 0.01 mV of the supply.
 
 Most of the drop lies in the via stacks that take the supply down to the
 Metal1 rails. In the top these have a single cut on each of Via1 to Via4; a
@@ -1693,16 +1701,16 @@ Power
 
    * - Target (standard cells, slow corner)
      - Limit
-     - Measured (run ``clean_signoff``)
+     - Measured (run ``release_1_2``)
    * - idle power, as a share of full load
      - at most 15%
-     - 7.7% (11.64 of 151.68 mW)
+     - 11.5% (9.88 of 86.16 mW)
    * - quarter-load power, as a share of full load
      - at most 40%
-     - 31.5% (47.76 of 151.68 mW)
+     - 34.4% (29.64 of 86.16 mW)
    * - flops behind clock gates
      - at least 90%
-     - 93.34% (92.55% in a tile, 95.68% in the top)
+     - 93.30% (92.39% in a tile, 95.32% in the top)
 
 The three powers come from three runs of the testbench on the final netlists
 of the top and the four tiles with their extracted parasitics, summed over

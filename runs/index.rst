@@ -281,3 +281,21 @@ file under the name in the first column.
      - 
      - 0 antenna
      - 
+   * - spare_cells
+     - ae2e22d
+     - spare clusters at both levels, the top's repair buffers traced by step and tree, placement trials at global route (three seeds), the placer's early buffers dropped
+     - +0.693
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - top 427,805 um2 of cells (7,468 spare), tile 285,548 um2 (4,035 spare), 71.2% of its rows
+   * - release_1_2
+     - eefdb8b
+     - make signoff RELEASE=1 on a clean clone, both levels SIGNOFF PASS under the release bars, exit criteria PASS, 47 minutes
+     - +0.693
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - as spare_cells

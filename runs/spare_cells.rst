@@ -3,9 +3,10 @@ Spare cells and the top's repair buffers
 
 Runs ``spare_cells``: spare cell clusters added to both levels in a stage
 after placement, and the top's repair buffers read by cause, on the frozen
-RTL of commit 22c1bcc. Every figure below is from the working build of the
-commits from 9568986 to the release commit, or from a build of release 1.1
-(commit 3aea379) where it says so. Sign-off of the final layouts is in run
+RTL of commit 22c1bcc. Every figure below is from the build of release 1.2
+(commit eefdb8b, whose layouts the release run rebuilt byte for byte), from a
+working build of an earlier commit between 9568986 and eefdb8b, or from a
+build of release 1.1 (commit 3aea379), where it says so. Sign-off of the final layouts is in run
 ``release_1_2``.
 
 Spare stage
@@ -20,10 +21,10 @@ Figure                                   Tile              Top
 =======================================  ================  ================
 clusters                                 4 general         2 register, 5 general
 spare cells                              224               430
-legalizer's largest move                 21.5 um           79.2 um
-farthest cell from a cluster             317.5 um          473.2 um
+legalizer's largest move                 21.5 um           77.8 um
+farthest cell from a cluster             317.5 um          471.3 um
 reach stated (stage fails beyond)        320 um            480 um
-farthest cell in the channels            none              1,125.0 um
+farthest cell in the channels            none              1,123.9 um
 =======================================  ================  ================
 
 Both of the stage's own checks were seen to fail once on a bad plan: the
@@ -35,8 +36,8 @@ excluded box``).
 Clock gate enable
 -----------------
 
-The first build tied each spare clock gate's functional enable low with a
-tie cell. Sign-off's ``constrained`` check then failed in both modes on 4
+The first working build tied each spare clock gate's functional enable low
+with a tie cell. Sign-off's ``constrained`` check then failed in both modes on 4
 endpoints in the tile, the scan data pins of the chain flops after the
 spares::
 
@@ -61,6 +62,17 @@ The enable is now held low by a flop of the cluster on the free-running
 clock whose reset pin is tied active. Its output is 0 in silicon, while the
 timer sees a register and times the spare flops in both modes. The tile's
 ``logic`` and ``timing`` groups then passed (``constrained`` 19 of 19).
+
+Clock of the tile's spare gates
+-------------------------------
+
+The first release candidate hung the tile's spare clock gates on the
+free-running clock, as the top's are. Every data register of the tile sits
+behind the tile's root clock gate, so the qualification patch then had to
+move the spare gate's clock pin under the root gate as well, a new branch of
+about 220 um on a built leaf, for the spare flop to be clocked exactly as the
+bit that it replaced. The gates now hang behind the root gate from the start,
+and the patch only moves the gate's enable (run ``eco_qualification``).
 
 Other changes that the spares needed
 ------------------------------------
@@ -128,9 +140,9 @@ as above, slew target 1.0 ns                     1                +0.27      3,6
 ===============================================  ===============  =========  =============  ==============
 
 The placement now keeps only the buffers of the placer's passes below 20%
-overflow. On the spared netlist, which had overflowed by 68 gcell edges with
-the early trees, the global route has none, and the routed top holds 4,996
-repair and 323 hold buffers (5,063 and 458 in release 1.1). A multicycle path
+overflow. On a spared netlist that had overflowed by 68 gcell edges with the
+early trees, the global route had none. Release 1.2's routed top holds 4,760
+repair and 413 hold buffers (5,063 and 458 in release 1.1). A multicycle path
 on ``scan_en`` in the layout's constraints would save about 600 more, but it
 rests on the tester changing scan enable only between shift cycles, which no
 testbench yet asserts, so it was not taken. The reset tree and the register
@@ -143,10 +155,10 @@ Crossing of the channels
 After placement                                            Release 1.1     With spares
 =========================================================  ==============  ==============
 gcell edges over capacity, global route stage              0               0
-tightest area of the global route                          115%            114%
-congestion map, gcells of the channels near the crossing   15 of 256       17 of 256
+tightest area of the global route                          115%            108%
+congestion map, gcells of the channels near the crossing   15 of 256       9 of 256
 at 95% or more (worst 100%)
-total wire length at the global route stage                2,228,335 um    2,164,622 um
+total wire length at the global route stage                2,228,335 um    2,173,759 um
 =========================================================  ==============  ==============
 
 The congestion map is the open router's own global route of the placed
