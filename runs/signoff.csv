@@ -22,6 +22,29 @@ rotation_tile,setup_slack_ns,0.466506
 rotation_tile,synth_cells,13998
 rotation_tile,timed_endpoints,9952
 rotation_tile,wire_length_um,630702
+rotation_tile_eco,bench_commit_wait_cycles,2174
+rotation_tile_eco,bench_cycles,20309
+rotation_tile_eco,bench_idle_from_ns,15389.3
+rotation_tile_eco,bench_idle_to_ns,105605
+rotation_tile_eco,bench_level_latency_cycles,14
+rotation_tile_eco,bench_pixel_interval_cycles,34
+rotation_tile_eco,bench_quarter_from_ns,14787.9
+rotation_tile_eco,bench_quarter_pixel_interval_cycles,136
+rotation_tile_eco,bench_quarter_to_ns,276535
+rotation_tile_eco,bench_workload_from_ns,33410
+rotation_tile_eco,bench_workload_to_ns,131565
+rotation_tile_eco,cell_area_um2,285548
+rotation_tile_eco,core_area_um2,400875
+rotation_tile_eco,die_area_um2,429287
+rotation_tile_eco,excepted_endpoints,0
+rotation_tile_eco,exceptions,4
+rotation_tile_eco,hold_slack_ns,0.078881
+rotation_tile_eco,period_ns,7.518
+rotation_tile_eco,power_mw,19.2249
+rotation_tile_eco,setup_slack_ns,0.185442
+rotation_tile_eco,synth_cells,16420
+rotation_tile_eco,timed_endpoints,9954
+rotation_tile_eco,wire_length_um,632575
 sunflower_pca,bench_commit_wait_cycles,2174
 sunflower_pca,bench_cycles,20309
 sunflower_pca,bench_idle_from_ns,15389.3
@@ -46,3 +69,27 @@ sunflower_pca,setup_slack_ns,0.692609
 sunflower_pca,synth_cells,15268
 sunflower_pca,timed_endpoints,20487
 sunflower_pca,wire_length_um,1.82755e+06
+sunflower_pca_eco,bench_commit_wait_cycles,2174
+sunflower_pca_eco,bench_cycles,20309
+sunflower_pca_eco,bench_idle_from_ns,15389.3
+sunflower_pca_eco,bench_idle_to_ns,105605
+sunflower_pca_eco,bench_level_latency_cycles,14
+sunflower_pca_eco,bench_pixel_interval_cycles,34
+sunflower_pca_eco,bench_quarter_from_ns,14787.9
+sunflower_pca_eco,bench_quarter_pixel_interval_cycles,136
+sunflower_pca_eco,bench_quarter_to_ns,276535
+sunflower_pca_eco,bench_workload_from_ns,33410
+sunflower_pca_eco,bench_workload_to_ns,131565
+sunflower_pca_eco,cell_area_um2,427805
+sunflower_pca_eco,core_area_um2,3.26256e+06
+sunflower_pca_eco,die_area_um2,3.48474e+06
+sunflower_pca_eco,excepted_endpoints,208
+sunflower_pca_eco,exceptions,14
+sunflower_pca_eco,hold_slack_ns,0.077387
+sunflower_pca_eco,max_delays_ns,82.518
+sunflower_pca_eco,period_ns,7.518
+sunflower_pca_eco,power_mw,87.0664
+sunflower_pca_eco,setup_slack_ns,0.692744
+sunflower_pca_eco,synth_cells,21152
+sunflower_pca_eco,timed_endpoints,20490
+sunflower_pca_eco,wire_length_um,1.82964e+06
