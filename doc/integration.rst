@@ -10,13 +10,15 @@ Ports, registers and protocols are in the Sunflower-PCA interface
 description, and the floorplan, grid and budgets are derived in the
 specification.
 
-For release 1.1 the top was rebuilt on a smaller outline, with the two
-block buffers standing at the west edge and the two drain buffers east of
-the keep-out (run ``area_recovery``). The tile's layout is unchanged, and
-the views of both levels are now written on each corner's wires. Every
-figure below was read from that build, in its hand-off views, layouts and
-sign-off reports, unless it names another run, and is refreshed each time
-the block is closed again.
+Release 1.2 adds clusters of spare cells to both levels (section Spare
+cells), and the top's global placement now keeps only the buffers of the
+placer's passes below 20% overflow (run ``spare_cells``). The outline, the
+floorplan and the power grid of both levels are those of release 1.1 (run
+``area_recovery``), and so are the tile's pins. In the tile the spare
+clusters' clock gates hang behind the tile's root clock gate. Every figure
+below was read from the release 1.2 build, in its hand-off views, layouts and
+sign-off reports (run ``release_1_2``), unless it names another run, and is
+refreshed each time the block is closed again.
 
 Views
 =====
@@ -65,7 +67,7 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. On the build of run ``area_recovery`` all eight committed views
+or 0.5 ps. On the build of run ``release_1_2`` all eight committed views
 equal the hand-off's. The copies leave out the writer's first line, which
 names the tool and its version, and any date, so that a rebuild of the same
 layout gives the same files.
@@ -157,19 +159,19 @@ give the pin centres:
    * - west
      - pixel stream, ``pix_*`` (67)
      - Metal3
-     - y 863.1 to 966.4
+     - y 863.1 to 1,013.5
    * - east
      - score stream, ``sco_*`` (35)
      - Metal3
-     - y 1,578.8 to 1,763.6
+     - y 1,572.1 to 1,704.8
    * - east
      - factor stream, ``fac_*`` (35)
      - Metal3
-     - y 1,606.5 to 1,637.6
+     - y 1,604.0 to 1,633.4
    * - south
      - register port, both clocks and resets, ``scan_*`` and
        ``test_mode`` (121)
-     - Metal2 (79) and Metal4 (42)
+     - Metal2 (74) and Metal4 (47)
      - x 189.1 to 1,214.4
    * - north
      - none, the keep-out's edge
@@ -178,18 +180,19 @@ give the pin centres:
 
 The pixel pins enter the west edge in the gap between the two block buffers.
 On the east edge the factor stream's pins lie inside the score stream's span,
-and two score pins (``sco_tdata[1]`` and ``sco_tdata[3]``) sit among them.
+and one score pin (``sco_tdata[5]``) sits among them.
 
-On the south edge the register port lies between x = 306.2 and 507.8 um, apart
+On the south edge the register port lies between x = 348.5 and 507.8 um, apart
 from ``reg_wdata[17:16]``, which sit further west at x = 189.12 um, 40 um east
 of the lower block buffer. ``reg_clk`` is at x = 483.84 um, ``reg_rst_n`` at
-492.48 um and ``reg_ack`` at 493.44 um, all on Metal2. The top's own chains
-lie at the east end of the register port, with ``scan_out[3:0]`` at x = 484.8
-to 488.6 um and ``scan_in[3:0]`` at 508.8 to 509.8 um. The core pins lie in
-the channel between ``u_tile0`` and ``u_tile1`` (x = 1,175.52 to 1,215.36 um):
-``rst_n`` (Metal2) at 1,176.00 um, ``test_mode`` (Metal4) at 1,183.68 um,
-``clk`` (Metal4) and ``scan_en`` (Metal2) at 1,184.64 um, and the tiles'
-chains, ``scan_in[19:4]`` and ``scan_out[19:4]``, from 1,176.0 to 1,214.4 um.
+493.44 um and ``reg_ack`` at 494.40 um, all on Metal2. The top's own chains
+lie at the east end of the register port, with ``scan_out[3:0]`` at x = 483.8
+to 487.7 um and ``scan_in[3:0]`` just east of the port at 508.8 to 509.8 um.
+The core pins lie in the channel between ``u_tile0`` and ``u_tile1``
+(x = 1,175.52 to 1,215.36 um): ``rst_n`` (Metal2) at 1,176.00 um,
+``test_mode`` (Metal4) at 1,183.68 um, ``clk`` (Metal4) and ``scan_en``
+(Metal2) at 1,184.64 um, and the tiles' chains, ``scan_in[19:4]`` and
+``scan_out[19:4]``, from 1,176.0 to 1,214.4 um.
 
 Supplies
 ========
@@ -238,22 +241,22 @@ on VDD and 189 on VSS, and there no point lies more than 56.8 um (VDD) and
      - VSS
      - Limit
    * - ``sunflower_pca``
-     - 0.456% (4.93 mV)
-     - 0.496% (5.36 mV)
+     - 0.343% (3.70 mV)
+     - 0.337% (3.64 mV)
      - 1.5%
    * - ``rotation_tile``
-     - 0.101% (1.09 mV)
-     - 0.080% (0.87 mV)
+     - 0.105% (1.13 mV)
+     - 0.075% (0.81 mV)
      - 1.5%
    * - both levels
-     - 0.557%
-     - 0.576%
+     - 0.447%
+     - 0.412%
      - 3%
 
 The drop in the chip's own grid and in the TopVia2 arrays comes on top. At
-the slow corner the full-load run draws 88.4 mW, tiles and SRAMs included,
-with each tile counted at the 19.62 mW of its own run. The drops and the
-power come from the sign-off of both levels in run ``area_recovery``.
+the slow corner the full-load run draws 86.80 mW, tiles and SRAMs included,
+with each tile counted at the 19.16 mW of its own run. The drops and the
+power come from the sign-off of both levels in run ``release_1_2``.
 
 Clocks and resets
 =================
@@ -275,34 +278,35 @@ count from, and the clock-to-output range of the timing models.
      - ``clk`` to outputs
      - ``reg_clk`` to outputs
    * - slow
-     - 1.884 ns
-     - 0.138 ns
-     - 2.30 to 4.10 ns
-     - 0.59 to 0.62 ns
+     - 2.051 ns
+     - 0.140 ns
+     - 2.46 to 4.02 ns
+     - 0.58 to 0.59 ns
    * - typical
-     - 1.174 ns
-     - 0.087 ns
-     - 1.42 to 2.43 ns
-     - 0.36 to 0.38 ns
+     - 1.301 ns
+     - 0.088 ns
+     - 1.53 to 2.42 ns
+     - 0.36 ns
    * - fast
-     - 0.776 ns
+     - 0.876 ns
      - 0.060 ns
-     - 0.92 to 1.50 ns
-     - 0.24 to 0.25 ns
+     - 0.99 to 1.50 ns
+     - 0.24 ns
 
-All these figures are from run ``area_recovery``. The arrivals are
+All these figures are from run ``release_1_2``. The arrivals are
 sign-off's, which times the top with the tiles' timing models and scales the
 wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 Sign-off also holds the port registers to the mean. At the slow corner every
-``clk`` port register lies within 0.130 ns of it (0.050 ns at the fast
-corner), and the farthest is the pixel stream's ``pix_tready`` register. The
-two ``reg_clk`` port registers lie within 0.001 ns. The flat timing over
-both levels, which counts 213 registers at the ports, gives their mean as
-1.916 ns at the slow corner and 0.763 ns at the fast one, as in the
-specification. The clock-to-output ranges are read from the timing models
-with an ideal clock edge at the pin and no load outside it. The upper ends
-of the ``clk`` range belong to ``scan_out``. ``reg_clk`` drives ``reg_ack``
-and ``scan_out[3]``, whereas ``reg_rdata`` is launched by ``clk``.
+``clk`` port register lies within 0.133 ns of it (0.046 ns at the fast
+corner), and the farthest is the factor drain's stream select register
+(``u_factor_drain.stream_select``), which is clocked early. The two
+``reg_clk`` port registers lie within 0.001 ns. The flat timing over both
+levels, which counts 213 registers at the ports, gives their mean as
+2.083 ns at the slow corner and 0.849 ns at the fast one. The clock-to-output
+ranges are read from the timing models with an ideal clock edge at the pin
+and no load outside it. The upper ends of the ``clk`` range belong to
+``scan_out``. ``reg_clk`` drives ``reg_ack`` and ``scan_out[3]``, whereas
+``reg_rdata`` is launched by ``clk``.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 active low and asserted asynchronously, and each is released inside the
@@ -362,12 +366,13 @@ Declaring the reset bounds again does no harm. The models are written from
 the functional constraints with ``scan_en`` left free, so they also hold the
 scan paths.
 
-The thinnest margin of the block is hold at the fast corner, +0.083 ns inside
-the tile, into the scan input of a drain FIFO register. In the top it is
-+0.090 ns, from the factor drain's write data into drain buffer 1. Setup
-keeps +0.528 ns in the tile and +0.543 ns in the top at the slow corner. The
-flat timing over both levels keeps +0.431 ns of setup at the slow corner and
-+0.100 ns of hold at the fast one (run ``area_recovery``).
+The thinnest margin of the block is hold at the fast corner. In the top it
+is +0.077 ns, from the factor drain's write data into drain buffer 1, and in
+the tile +0.079 ns, from the tile's ``dir_in_valid[2]`` into the data input
+of its direction port register (``u_direction.in_valid_q[2]``). Setup keeps
++0.467 ns in the tile and +0.693 ns in the top at the slow corner. The flat
+timing over both levels keeps +0.367 ns of setup at the slow corner and
++0.091 ns of hold at the fast one (run ``release_1_2``).
 
 Test
 ====
@@ -375,7 +380,7 @@ Test
 Scan uses ``scan_en``, ``test_mode`` and twenty chains on ``scan_in[19:0]``
 and ``scan_out[19:0]``. For shift the tester holds ``scan_en`` and
 ``test_mode`` high. The lengths below were traced in the final netlists and
-checked by a shift simulation through every chain (2,122 shift cycles).
+checked by a shift simulation through every chain (2,170 shift cycles).
 
 .. list-table::
    :header-rows: 1
@@ -385,15 +390,16 @@ checked by a shift simulation through every chain (2,122 shift cycles).
      - Flops each
      - Note
    * - 0 to 3
-     - 1,052 (chain 3 1,053)
+     - 1,068, 1,060, 1,060 and 1,077
      - the top's own. Chain 3 ends through a lockup latch in the register
        port's eight ``reg_clk`` flops
    * - 4k + 4 to 4k + 7
-     - 582 (chain 4k + 7 583)
+     - 598, 582, 582 and 599
      - through tile k, on its ``scan_in[3:0]`` and ``scan_out[3:0]``
 
-The chains hold all 13,525 flops of the block, 4,209 in the top and 2,329 in
-each tile.
+The chains hold 13,709 flops, 4,265 in the top and 2,361 in each tile, with
+the 56 spare flops of the top and the 32 of each tile. Only the spare
+clusters' hold flops (7 in the top and 4 in each tile) lie outside them.
 
 Antennas
 ========
@@ -410,7 +416,7 @@ ratios. The hand-off read-back sets every figure of each abstract, as
 OpenROAD reads it, against a sum over the final layout.
 
 In the top's abstract 120 inputs carry gate area and all 122 outputs carry
-their driver's diffusion area (0.7086 um2, or 0.7068 um2 on five stream
+their driver's diffusion area (0.7086 um2, or 0.7068 um2 on three stream
 outputs). The other 16 inputs, ``reg_wdata[31:16]``, reach no gate. The top's
 inputs have no diodes of their own, so a long chip net into one of them needs
 the chip's own diode (``sg13g2_antennanp``) near the pin.
@@ -429,25 +435,156 @@ only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
 to that layer, already reaches a diode. On the final GDS of the tile and of
 the top with its tiles and SRAMs merged it found no marker (run
-``layout_checks_1_1``).
+``release_1_2``).
+
+Spare cells
+===========
+
+Both levels carry spare cells for changes made in metal only. They stand in
+clusters, and every cell, tie and net of a spare is named
+``spare_<cluster>_<kind><n>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Level
+     - Clusters
+     - Places (centre, um)
+   * - tile
+     - c0 to c3, general
+     - the middle of each quarter of the core: (168, 168), (487, 168),
+       (168, 487), (487, 487). Every cell of the tile lies within 320 um.
+   * - top
+     - c0, c1, register
+     - the register port's read path, (430, 260) and (430, 400)
+   * - top
+     - c2 to c6, general
+     - the west column (290, 790) and (350, 1,200), the band north-west of
+       the array (480, 1,600), the corridor under the keep-out
+       (1,000, 1,420) and the stream outputs (1,600, 1,560). Every cell
+       outside the channels lies within 480 um. The channels hold none.
+
+A general cluster has 8 flops (``sg13g2_sdfrbpq_1``, named ``dff``), 6
+``nand`` (NAND2), 6 ``nor`` (NOR2), 6 ``inv``, 4 ``mux`` (MUX2), 2 ``xor``, 2
+``xnor``, 2 ``aoi`` (``sg13g2_a22oi_1``), 2 ``oai`` (``sg13g2_o21ai_1``), 2
+``buf`` (``sg13g2_buf_2``) and 2 ``diode`` (``sg13g2_antennanp``). A register
+cluster has 8 flops, 8 NAND2, 6 NOR2, 6 inverters, 4 MUX2, 6 XOR2, 4 XNOR2,
+8 AOI22, 2 OAI21, 2 buffers and 2 diodes. Each cluster also has its clock
+gate ``spare_<cluster>_cg`` (``sg13g2_slgcp_1``) and the flop
+``spare_<cluster>_hold``.
+
+The tile holds 224 spare cells and the top 430, ties included.
+
+- Clocks. In the top the gate's clock pin is on the root clock. In the tile
+  it hangs behind the tile's root clock gate (``u_activity.u_root.u_cell``),
+  as the gate of every data register does, so that taking over such a
+  register only moves a spare gate's enable. The tree is built and balanced
+  with the gates in place. Each gate's output ``spare_<cluster>_gclk`` clocks
+  the cluster's 8 flops and nothing else. In the top and in the tile's c0 and
+  c3 it reaches them through one clock-tree buffer (``sg13g2_buf_2``, or
+  ``sg13g2_buf_4`` in the top's c6). In the tile's c1 and c2 the tree has a
+  pair of inverters there instead (``sg13g2_inv_1``, then ``sg13g2_inv_8``
+  in c1 and ``sg13g2_inv_2`` in c2). The gate's test enable is on
+  ``scan_en``. Its functional enable is on ``spare_<cluster>_enable``, the
+  output of the hold flop, which runs on the free-running clock with its
+  reset pin tied active and so holds the enable low. The spare flops are
+  clocked only in shift.
+- Scan. Each cluster's flops form a run inside the chain of the nearest chain
+  flop, so the chains' lengths include them.
+- Ties. Every input of a spare is tied, flops' ``D`` and gates' inputs low and
+  flops' ``RESET_B`` high, by a tie cell of the cluster shared by at most 8
+  pins. Outputs are open. Gates, diodes and ties are ``dont_touch``.
+
+Metal-only changes
+==================
+
+A change of function on the released base is made in metal alone, on the
+spare cells, by the ECO stage of each level. It starts from the release's
+routed layout, checks that the layout's GDS has the digest that the release's
+manifest (``runs/release_1_2_manifest.txt``) gives, applies a patch, destroys
+and reroutes the nets whose pins changed, and writes the changed layout, GDS,
+netlist and views under ``build/eco``. It adds, moves, resizes and removes no
+cell, and it fails if the cells, pins, grid or outline of the two layouts
+differ, if the router leaves a violation, or if an antenna violation is left.
+
+A patch is a short text file, one command a line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Meaning
+   * - ``spare CELL``
+     - take a spare cell, which must be free: its output open and its inputs
+       on their tie nets
+   * - ``net NAME``
+     - declare a new net
+   * - ``connect CELL/PIN NET``
+     - move a pin onto a net
+   * - ``disconnect CELL/PIN``
+     - leave a pin open
+
+To take over a register, connect the spare flop's ``D`` to the new
+next-state logic and its ``RESET_B`` to the register's reset net, move the
+cluster gate's ``GATE`` pin from ``spare_<cluster>_enable`` to the enable of
+the register's own clock gate, and move the register's functional loads to
+the spare flop's output ``spare_<cluster>_q<n>``. The spare flop keeps its
+place in the scan chain. An antenna violation on a rerouted net is cured by a
+change of layers or by connecting one of the cluster's diodes in the patch.
+
+The stage and its checks run as::
+
+    make tile-metal-eco ECO_TILE_PATCH=FILE
+    make top-metal-eco ECO_TOP_PATCH=FILE
+    make eco-signoff-tile eco-signoff-top eco-checks
+
+``ECO_TILE_BASE`` and ``ECO_TOP_BASE`` name the released layouts (by default
+the build's own, which the stage builds first) and ``ECO_MANIFEST`` the
+manifest. The stage rejects a patch that names an occupied spare, an unknown
+cell, pin or net, or a cell that is not a spare where a spare is required
+(``make metal-eco-reject``). The sign-off configurations
+``signoff/rotation_tile_eco.toml`` and ``signoff/sunflower_pca_eco.toml``
+freeze the release's base layers, pins, outline and ports, and prove the
+change equal to the released netlist. The router also moves wires of
+neighbouring nets, clock nets among them, so the stage lists every net whose
+wiring changed and times the variant on its own extraction.
+
+The stage was qualified on release 1.2's own build (run
+``eco_qualification``). In the tile, cluster c3 took over ``x_partial[0]`` of
+the rotation unit's first gain stage, 262 um away, with two NAND2, a NOR2, an
+inverter, a MUX2, an XOR2, a flop and the clock gate; in the top, cluster c0
+took over bit 17 of the register port's block counter with a NAND2, a NOR2,
+an inverter, a MUX2, an XOR2, a flop and the clock gate. The tile's change
+rerouted 18 nets and the top's 19, the router moved no other net, and each
+stage took under 10 s (under a minute with GDS and views). Both changed
+levels gave SIGNOFF PASS with their ECO configurations, and the scan shift,
+gating share and flat timing checks passed on them. The top's change cost no
+slack. The tile's cost 0.28 ns of setup (+0.185 ns left), because the patch
+reads nets of a carry chain whose small drivers then also drive wires to the
+cluster; a change that reads critical nets from afar should take them
+through one of the cluster's buffers.
 
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``layout_checks_1_1``), fail on
-  every metal layer, as expected without fill. The merged top reads 30.0%
-  Activ, 25.5% Metal1, 9.8% to 13.7% on Metal2 to Metal5 and 9.8% on
-  TopMetal1, against minimums of 35% (25% on TopMetal1). The 862 rules of
-  the kit's DRC deck that sign-off runs found nothing at either level.
+  (run ``release_1_2``), fail on every metal layer, as expected without
+  fill. The merged top reads 30.1% Activ, 25.7% Metal1, 9.7% to 13.4% on
+  Metal2 to Metal5 and 9.8% on TopMetal1, against minimums of 35% (25% on
+  TopMetal1). In a release run of a layout of over 10,000 cells, sign-off
+  leaves out the kit's extra rules and runs 590 rules of the kit's DRC deck,
+  which found nothing at either level.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
   boxes, and the tile is checked in its own sign-off. The kit's whole DRC
-  deck without density, run outside sign-off on the merged GDS as one
-  layout (run ``layout_checks_1_1``), found only 1,536 Metal1 pin shapes off
-  grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
-  256x32), as on release 1.0's layout. The merged GDS has not been through
-  LVS as one layout.
+  deck without density, run outside sign-off on release 1.1's merged GDS as
+  one layout (run ``layout_checks_1_1``), found only 1,536 Metal1 pin shapes
+  off grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in
+  the 256x32), as on release 1.0's layout. It has not been run on the
+  layout of release 1.2. The merged GDS has not been through LVS as one
+  layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
   extraction with its capacitance scaled by 1.12 at the slow corner and

@@ -299,3 +299,12 @@ file under the name in the first column.
      - 0
      - 0
      - as spare_cells
+   * - eco_qualification
+     - a0d9d5c
+     - metal-only ECO stage on the release build, one register bit taken over by spares at each level, both variants SIGNOFF PASS with the base frozen, own checks PASS
+     - +0.185 tile, +0.693 top
+     - 0
+     - +0.079 tile, +0.077 top
+     - 0
+     - 0
+     - unchanged, no cell added or moved

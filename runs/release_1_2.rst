@@ -48,6 +48,13 @@ Metal1 25.68%, Metal2 to Metal5 9.69% to 13.38%, TopMetal1 9.75%; tile:
 Activ 35.76%, Metal1 30.63%). The kit's whole deck on the merged top as one
 layout was not run on this release.
 
+The project's own equivalence proof of the tile's placed netlist against its
+RTL is a CI step, which the release run does not take. At eefdb8b it ended
+inconclusive after 29 minutes on a control hazard: the spare clock gates'
+enable, held low by a flop kept in reset, is a control net unlike any of the
+RTL's. Commit d3203c1 turns that rule off in the job, and the proof of the
+same netlist then ends EQUIVALENT in 3 minutes (tools/README.rst).
+
 Figures
 -------
 

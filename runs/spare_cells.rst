@@ -14,7 +14,11 @@ Spare stage
 
 The stage (``05_spares``) reads the placed database, sets out each cluster
 at half density around its centre, connects it, shares its ties and
-legalizes. The tile's equivalence proof in CI runs on its netlist.
+legalizes. The tile's equivalence proof in CI runs on its netlist. It proved
+the first form of the spares (enables on tie cells, gates on the clock port)
+EQUIVALENT in 167 s; with the hold flops and the gates behind the root gate
+it ended inconclusive on a control hazard after 29 minutes, and passes in 3
+minutes with the job's control rule off.
 
 =======================================  ================  ================
 Figure                                   Tile              Top
@@ -133,7 +137,7 @@ Trial (global route of the tree stage)           Overflow at 06   Setup 08   Rep
 ===============================================  ===============  =========  =============  ==============
 release 1.1                                      0, 7, 2          +0.04      5,063          290
 placer keeps its late buffers only (taken)       0                -0.09      4,568          268
-scan enable given five cycles in the layout      6                          5,040 at 05
+scan enable given five cycles in the layout      6                -          5,040 at 05    -
 both                                             0, 0, 0          +0.52      4,436          305
 placer keeps no buffers, scan enable relaxed     2                +0.45      3,837          372
 as above, slew target 1.0 ns                     1                +0.27      3,602          362

@@ -12,57 +12,72 @@ hardened partition, `rotation_tile`, and four SRAMs.
 <img src="doc/images/sunflower_pca_routed.png" width="320" alt="Routed top level">
 
 *The routed top, 1,900.80 x 1,833.30 um, with the four 655.20 um tiles in the
-south-east, the two block buffers standing at the west edge, the drain
-buffers beside the process monitor's keep-out (run `area_recovery`, the layout
-that release 1.1 rebuilt).*
+south-east, the two block buffers standing at the west edge and the drain
+buffers beside the process monitor's keep-out (run `release_1_2`).*
 
-**Status: release 1.1, signed off.** Release 1.1 is commit 3aea379. It
-recovers area at the top: the die is 3,484,737 um2, 13.3% below release
-1.0's 4,017,327 um2, around the same tiles and the same RTL. The timing
-views of both levels are now written on each corner's wires, as sign-off
-scales them.
+**Status: release 1.2, signed off.** Release 1.2 is commit eefdb8b. Both
+levels now carry spare cells for changes made in metal only: four clusters in
+each tile and seven in the top, each with its own clock gate for its flops,
+stitched into the scan chains (specification, section Spare cells). A
+scripted metal-only ECO stage takes a short patch file and rewires spares on
+the released layout (integration notes, section Metal-only changes). The
+RTL, the function, both outlines and all pins are those of release 1.1.
 
 ## Closed and open
 
-Closed: on commit 3aea379, `make signoff RELEASE=1` from a clean clone
-rebuilt both levels in 56 minutes and gave SIGNOFF PASS for `rotation_tile`
+Closed: on commit eefdb8b, `make signoff RELEASE=1` from a clean clone
+rebuilt both levels in 47 minutes and gave SIGNOFF PASS for `rotation_tile`
 (30 passed) and `sunflower_pca` (32 passed) under the release bars, with the
-lock compared, the committed views equal to the rebuilt ones, every own check
-passed and every exit criterion held in that one run (run `release_1_1`).
-signoff/pending is empty.
+lock compared, the committed views equal to the rebuilt ones, every own check passed and every exit
+criterion held in that one run (run `release_1_2`). signoff/pending is empty.
+The metal-only ECO stage was qualified on that run's build: a patch that
+takes over a register bit with spares gave SIGNOFF PASS for both changed
+levels with the release's base frozen, and the own checks passed on them
+(run `eco_qualification`). CI (`make ci`) took 15 minutes on a clean clone
+of commit d3203c1.
 
-Release 1.0 (commit cae5624) stays buildable: `git checkout cae5624`, a fresh
-`build/` and `make signoff` rebuild it. Its sign-off configuration predates
-the tile's outline goal that the locked limits gained later, so its lock
-check now reports the tile's limits file as changed (runs `release_1_0`,
-`one_unit_clean`).
+Release 1.1 (commit 3aea379) and release 1.0 (commit cae5624) stay
+buildable: `git checkout 3aea379` (or `cae5624`), a fresh `build/` and `make
+signoff` rebuild them. Their sign-off configurations predate goals that the
+locked limits gained later (the top's outline for 1.1, also the tile's for
+1.0), so their lock checks now report those limits files as changed (runs
+`release_1_1`, `release_1_0`).
 
 Open, each written up in its run record:
 
-- The design places 86,512 cells (16,284 a tile and 21,376 in the top)
-  against the about 80,000 placed cells of the requirements; four tiles and
-  the top's synthesized cells alone come to 80,497 (specification, section
-  Sizing, run `area_recovery`).
-- Global routing of the top ends without overflow, but where the channel
-  between the northern tiles leaves the crossing it is marginal: small
-  changes of the netlist gave one to seven overflowed gcell edges there (run
-  `area_recovery`). A narrower outline (1,852.80 um) overflowed there and
-  was not taken further.
+- The design places 87,404 cells (16,490 a tile and 21,444 in the top, 1,326
+  of them spare cells) against the about 80,000 placed cells of the
+  requirements (specification, section Sizing, run `release_1_2`).
+- The top still holds 4,760 repair buffers. In release 1.1 about 1,100 drove
+  `scan_en`, which the layout times at the core clock; a multicycle path on
+  it would save about 600, but it rests on the tester's timing of scan
+  enable, which no testbench asserts yet (run `spare_cells`). The reset tree and the
+  register port's write data follow from the frozen RTL.
+- Port buffers are placed by the placer, not at their pins: 102 of the top's
+  239 stand more than 300 um from their pin (99 in release 1.1), the farthest
+  1,086 um (`fac_tdata[24]`), which lengthens the ports' wires inside the
+  block (run `release_1_2`).
+- Margins given away against release 1.1: tile setup +0.528 to +0.467 ns,
+  flat setup +0.431 to +0.367 ns, hold +0.083 to +0.079 ns in the tile and
+  +0.090 to +0.077 ns in the top, flat hold +0.100 to +0.091 ns; the top's
+  setup rose from +0.543 to +0.693 ns (run `release_1_2` gives the causes).
+- The metal-only qualification of the tile took 0.28 ns of setup, leaving
+  +0.185 ns: its register lies 262 um from the nearest cluster, and the
+  change reads nets of a carry chain driven by small gates (run
+  `eco_qualification`).
+- The channels between the tiles hold no spare cluster; their cells lie up
+  to 1,124 um from one.
 - Three of the top's 30 drawn mutants survive and two of its 20 in control
-  logic. Two of the tile's 30 survive its main bench, which binds at a
-  release (8 and 12), and two of its 20 in control; the tile bench catches 8
-  (runs `bench_additions`, `release_1_1`). None of the survivors is
-  reachable from the ports under the interface's rules.
-- The top's hold margin is +0.090 ns against release 1.0's +0.119 ns, since
-  the stages now keep 0.05 ns rather than 0.1 to 0.15 ns on each corner's
-  wires, and its repair buffers rose by 1,113 in the narrower west column
-  (run `area_recovery`).
+  logic; two of the tile's 30 survive its main bench, which binds at a
+  release, and two of its 20 in control. None of the survivors is reachable
+  from the ports under the interface's rules (runs `one_unit_signoff`,
+  `bench_additions`).
 - The kit's density rules fail on every metal layer without fill, which is
-  left to the chip: the top reads 30.0% Activ, 25.5% Metal1, 9.8% to 13.7%
-  on Metal2 to Metal5 and 9.8% on TopMetal1, against minimums of 35% (25% on
-  TopMetal1). The kit's whole deck on the merged top finds 1,536 off-grid
-  Metal1 pin shapes inside the kit's SRAM cells and nothing else (run
-  `layout_checks_1_1`).
+  left to the chip: the merged top reads 30.1% Activ, 25.7% Metal1, 9.7% to
+  13.4% on Metal2 to Metal5 and 9.8% on TopMetal1, against minimums of 35%
+  (25% on TopMetal1). The kit's whole deck on the merged top as one layout
+  ran on release 1.1's layout only (run `layout_checks_1_1`), where it found
+  only 1,536 off-grid pins inside the SRAM cells (run `release_1_2`).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
@@ -72,28 +87,30 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from run `release_1_1` (`make signoff RELEASE=1` on a clean clone of
-commit 3aea379) unless another run is named.
+Figures from run `release_1_2` (`make signoff RELEASE=1` on a clean clone of
+commit eefdb8b) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.528 ns setup, +0.083 ns hold (fast); top +0.543 ns, +0.090 ns | |
-| Scan shift, 25 MHz | setup and hold met | tile +13.77 ns, +0.083 ns; top +16.02 ns, +0.090 ns | |
-| Flat timing over both levels | met | setup +0.431 ns (slow), hold +0.100 ns (fast), each tile instance with its own parasitics | |
-| Clock arrival of `clk` | port budgets count from the mean | 1.916 ns at the port registers (slow), tiles 1.975 ns, top's registers 1.786 to 2.141 ns | flat timing |
+| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.467 ns setup, +0.079 ns hold (fast); top +0.693 ns, +0.077 ns | |
+| Scan shift, 25 MHz | setup and hold met | tile +13.82 ns, +0.079 ns; top +15.73 ns, +0.077 ns | |
+| Flat timing over both levels | met | setup +0.367 ns (slow), hold +0.091 ns (fast), each tile instance with its own parasitics | |
+| Clock arrival of `clk` | port budgets count from the mean | 2.083 ns at the port registers (slow), tiles 2.075 to 2.077 ns, top's registers 1.870 to 2.153 ns | flat timing |
 | Top outline | at most 3,600,000 um2 | 1,900.80 x 1,833.30 um, 3,484,737 um2 | |
 | Pixel interval | at most 34 cycles | 34 | testbench `workload` |
 | Level of the diagonal chain | at most 14 cycles | 14 (13 on levels 0 and 14) | testbench `latency` |
-| Tile outline | square at 58% starting utilization, at most 429,300 um2 | 655.20 um, 429,287 um2, 57.4% of the rows | `one_unit` |
+| Tile outline | square at 58% starting utilization, at most 429,300 um2 | 655.20 um, 429,287 um2, 57.4% of the rows at the floorplan | `one_unit` |
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | |
-| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,326 in the top (synthesis); placed 16,284 a tile, 21,376 in the top, 86,512 in all | `area_recovery` |
-| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.101%, top 0.496%; 0.597% in all | |
-| DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | antenna and density `layout_checks_1_1` |
-| Power, full load (slow corner) | | tile 19.62 mW; top 88.40 mW with tiles and SRAMs | |
-| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.0% and 34.0% | |
-| Flops behind clock gates | at least 90% | 93.37% over the design, 92.44% in a tile | |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90% by its main bench, which binds at a release (97% with the tile bench, run `final_clean`); top 90%, 90% | |
+| Spare cells | sized for the next change, within reach | tile 4 clusters, 224 cells, every cell within 320 um; top 7 clusters, 430 cells, every cell outside the channels within 480 um | `spare_cells` |
+| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,268 in the top (synthesis); placed 16,490 a tile, 21,444 in the top, 87,404 in all | |
+| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.105%, top 0.343%; 0.447% in all | |
+| DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | |
+| Power, full load (slow corner) | | tile 19.16 mW; top 86.80 mW with tiles and SRAMs | |
+| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.5% and 34.4% | |
+| Flops behind clock gates | at least 90% | 93.30% over the design, 92.39% in a tile, spare flops counted | |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90% by its main bench, which binds at a release; top 90%, 90% | |
 | Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
+| Metal-only ECO on the release build | SIGNOFF PASS of each changed level with its base frozen | tile and top SIGNOFF PASS; see the run | `eco_qualification` |
 
 ## Building and testing
 
@@ -107,17 +124,18 @@ table's check, the reference model's typed-in cases, the rotation unit's
 saturation test, the tile's flow through placement with its equivalence
 proof, the top through placement, the early sign-off of both levels and the
 floorplan checks. It ends with a count of passed and failed steps and took
-17 minutes on a clean clone of commit 3aea379. Other targets:
+15 minutes on a clean clone of commit d3203c1. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth-tile`, `make synth-top` | netlists under `build/tile/synth`, `build/top/synth` |
-| `make tile-place`, `make tile-groute` | the tile through placement or global route |
+| `make tile-place`, `make tile-spares`, `make tile-groute` | the tile through placement, its spare cells or global route |
 | `make tile-gds`, `make tile-views` | the routed tile's GDS, and its LEF, netlist, SDC, SPEF and Liberty at three corners under `build/tile/handoff` |
 | `make top-gds`, `make top-views` | the routed top's GDS, and the same views under `build/top/handoff` |
 | `make tile-eco`, `make top-eco` | an ECO round of repair and rerouting on the routed database; the top takes it by default (`TOP_FINAL=11_eco`), the tile when `TILE_FINAL=11_eco` is set |
 | `make feed-points`, `make update-feed-points` | the grids' feed points for the static drop, checked against or written to `signoff/*.feeds.toml` |
-| `make top-place`, `make top-groute` | the top through placement or global route; `TOP_WIDTH` and `TOP` build another outline in another folder for a comparison, and `KEEP_OVERFLOW=1` lets such a run go on past overflow |
+| `make top-place`, `make top-spares`, `make top-groute` | the top through placement, its spare cells or global route; `TOP_WIDTH` and `TOP` build another outline in another folder for a comparison, and `KEEP_OVERFLOW=1` lets such a run go on past overflow |
+| `make tile-metal-eco`, `make top-metal-eco` | a metal-only change of the released layout on its spare cells, from the patch in `ECO_TILE_PATCH` or `ECO_TOP_PATCH`, under `build/eco`; `make eco-signoff-tile eco-signoff-top eco-checks` sign it off and run the own checks on it, and `make metal-eco-reject` runs the three bad patches that the stage must refuse |
 | `make tile-picture`, `make top-pictures` | the pictures in `doc/images` |
 | `make handoff` | both levels' GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode under `build/handoff`, read back, with `manifest.txt` |
 | `make update-views`, `make check-views` | the committed abstracts and timing models under `views/`, written or compared |
