@@ -247,21 +247,25 @@ no count in BLOCKS. A lost beat anywhere in a block costs that block alone:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 45 15
+   :widths: 34 42 12 12
 
    * - What arrives
      - Outcome
      - Blocks lost
+     - Added to DROPPED
    * - 256 beats, ``pix_tlast`` on beat 255
      - block complete
+     - 0
      - 0
    * - beat k < 255 lost
      - the block's ``pix_tlast`` comes at count 254 and is early, so the block
        is dropped and the next block is complete
      - 1
+     - 1
    * - beat 255 lost
      - the next block's beat 0 comes at count 255 without ``pix_tlast``. Beats
        0 to 254 are dropped and the next block is received whole.
+     - 1
      - 1
    * - beat 255 present, its ``pix_tlast`` flag missing
      - the block is dropped, and its beat 255 starts a new block that
@@ -269,15 +273,23 @@ no count in BLOCKS. A lost beat anywhere in a block costs that block alone:
        starts another block that its beat 255 ends early. The block after is
        complete.
      - 2
+     - 3
    * - core reset while beat 100 is being sent
      - the count restarts at 0, and the rest of the block ends with an early
        ``pix_tlast`` and is dropped
      - 1, besides the blocks that the reset discards
+     - 1, counted from 0 after the reset
 
 The last case sets framing_error after the reset has cleared it, so after a
 reset in mid-block STATUS reads 0xA once the rest of the block has passed.
 That a missing flag alone costs two blocks is a known limitation of the
-scheme.
+scheme. The column Added to DROPPED counts the frames that the rules drop
+(see Dropped frames). A missing flag drops three: the block's beats 0 to
+254, at its beat 255; a frame of that beat 255 and the next block's beats 0
+to 253, at that block's beat 254; and a frame of the next block's beats 254
+and 255, which its ``pix_tlast`` ends early.
+After a core reset in mid-block DROPPED reads 0 at once and 1 once the rest of
+the block has passed.
 
 Score stream
 ------------
@@ -351,9 +363,16 @@ and ignore writes, and all requests are acknowledged.
      - 0
      - longest level of the diagonal chain since the core reset, in cycles, in
        bits 7:0. Reads 14 in normal operation.
+   * - 0x44
+     - DROPPED (from release 1.3)
+     - read
+     - 0
+     - frames dropped by the framing rules since the core reset, in bits
+       15:0, wraps from 0xFFFF to 0 (see Dropped frames). Bits 31:16 read 0.
 
 For example, entry 7 of eigenvector 2 is at 0x27, and 0.5 is written there as
-0x0000_4000.
+0x0000_4000. Releases before 1.3 read 0 at 0x44, as at any address that is not
+listed.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +410,30 @@ For example, entry 7 of eigenvector 2 is at 0x27, and 0.5 is written there as
      - read only
      - 0
      - read 0
+
+Dropped frames
+--------------
+
+DROPPED (address 0x44, from release 1.3) counts the frames that the framing
+rules drop: it goes up by one each time one of the three rules of Framing
+drops beats, which is also each time STATUS.framing_error is set, whether or
+not the flag was already 1. It counts frames, not blocks: a missing
+``pix_tlast`` drops three frames for two blocks lost (see the table in
+Framing). Bits 15:0 hold the count and wrap from 0xFFFF to 0; bits 31:16 read
+0. A write to 0x44 changes nothing and is acknowledged. A core reset clears
+the count; a register-port reset does not.
+
+A read returns the count as it stands when the access is carried out in the
+clk domain. The count goes up at the clk edge at which STATUS.framing_error
+is set, two clk edges after the transfer of the beat that ends the dropped
+frame; a read carried out at that same edge returns the count without that
+drop, and the next read returns it with the drop. Seen from the register
+port, whose accesses the processor cannot place on clk edges, a read that
+meets a drop returns the old or the new count.
+
+For example, after a core reset and then a block whose ``pix_tlast`` came
+on beat 200, DROPPED reads 0x0000_0001; after a further 65,535 drops it
+reads 0x0000_0000.
 
 Eigenvector sets
 ----------------
@@ -506,7 +549,7 @@ reset waits until the reset has ended.
 
 A core reset discards all blocks that have not completely left on both
 streams, the block being received included. It clears both eigenvector sets,
-BLOCKS, LEVEL_LATENCY, framing_error and commit_pending, and sets reset_seen,
+BLOCKS, LEVEL_LATENCY, DROPPED, framing_error and commit_pending, and sets reset_seen,
 so STATUS reads 0x8. The formatter's rest of a cut block is then dropped by
 the framing rules, and the next block is processed normally.
 
@@ -557,6 +600,12 @@ Where requests meet
      - the new error wins and framing_error stays 1
    * - BLOCKS or LEVEL_LATENCY read while it changes
      - the order is free, and the read returns the old or the new value
+   * - DROPPED read while a frame is dropped
+     - a read carried out at the clk edge at which the drop is counted
+       returns the count without it (see Dropped frames); from the register
+       port the order is free
+   * - write to DROPPED
+     - ignored and acknowledged, the count goes on
    * - register access during a core reset
      - waits, and is carried out after the reset ends
    * - core reset after an access was carried out, before its acknowledge
