@@ -22,6 +22,7 @@ gatesyn ref --threads "${EQ_THREADS:-8}" --top "$top" --lib "$liberty" --remove-
 "${PYTHON:-python3}" tools/strip_ports.py --remove-port "$port" "$netlist" > "$folder/in/netlist.v"
 cp "$liberty" "$folder/in/cells.lib"
 cp -r "$stages" "$folder/in/stages"
-cp "$job" "$folder/job.yaml"
+grep -v '^threads:' "$job" > "$folder/job.yaml"
+echo "threads: ${EQ_THREADS:-8}" >> "$folder/job.yaml"
 cd "$folder"
 eqcheck --config job.yaml

@@ -20,7 +20,12 @@ SIM_CMD = poppy sim
 # at their functional values.
 EQ_CMD = env EQ_THREADS=$(EQ_THREADS) PYTHON=$(PYTHON) tools/equivalence.sh
 EQ_JOB_TILE = tools/eq_rotation_tile.yaml
+EQ_JOB_TILE_PLACE = tools/eq_rotation_tile_place.yaml
 EQ_SCRIPTS = tools/equivalence.sh tools/strip_ports.py
+
+# Proofs that must fail, of netlist copies in which one clock gate can glitch
+# (the arguments of EQ_CMD with the gate's instance after the folder)
+EQ_REJECT_CMD = env EQ_THREADS=$(EQ_THREADS) PYTHON=$(PYTHON) tools/equivalence_reject.sh
 
 # Simulation runs of the project's own checks
 # $(call sim_run,TOP,FILES,LOG): four-state, seed 1, exits non-zero on an error
