@@ -198,13 +198,27 @@ doc/images/rotation_tile_placed.png: $(TILE)/stamps/05_spares
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/05_spares.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  IMAGE=$@ openroad -threads 2 -no_splash -exit flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
-# Tile equivalence, placed and stitched netlist with its spares against the RTL
-tile-equivalence: $(TILE)/stamps/equivalence
+# Tile equivalence, placed and stitched netlist against the RTL
+# The netlist before the spare stage is proved with the check for glitches on
+# gated clocks, and the netlist with the spares without it, because the check
+# takes the spare gates' enable, held low by a flop in reset, for a hazard.
+tile-equivalence: $(TILE)/stamps/equivalence_place $(TILE)/stamps/equivalence
+
+$(TILE)/stamps/equivalence_place: $(TILE)/stamps/05_place FORCE
+	@scripts/stamp $@ $(TILE)/logs/equivalence_place.log $(TILE)/05_place.v $(TILE_RTL) $(EQ_JOB_TILE_PLACE) $(EQ_SCRIPTS) -- -- \
+	  $(EQ_CMD) $(TILE)/eq_place rotation_tile $(EQ_JOB_TILE_PLACE) $(TILE)/05_place.v $(TILE)/synth/stages \
+	  $(CELL_LIB_SLOW) scan_out $(TILE_RTL)
 
 $(TILE)/stamps/equivalence: $(TILE)/stamps/05_spares FORCE
 	@scripts/stamp $@ $(TILE)/logs/equivalence.log $(TILE)/05_spares.v $(TILE_RTL) $(EQ_JOB_TILE) $(EQ_SCRIPTS) -- -- \
 	  $(EQ_CMD) $(TILE)/eq rotation_tile $(EQ_JOB_TILE) $(TILE)/05_spares.v $(TILE)/synth/stages \
 	  $(CELL_LIB_SLOW) scan_out $(TILE_RTL)
+
+# The glitch check's own test, on copies of the netlist before the spare stage
+.PHONY: tile-equivalence-reject
+tile-equivalence-reject: $(TILE)/stamps/05_place
+	$(EQ_REJECT_CMD) $(TILE)/eq_reject 'u_bank.g_entry[0].u_clock_gate.u_cell' rotation_tile $(EQ_JOB_TILE_PLACE) \
+	  $(TILE)/05_place.v $(TILE)/synth/stages $(CELL_LIB_SLOW) scan_out $(TILE_RTL)
 
 # Tile constraints and taps before routing
 tile-early: $(TILE)/stamps/05_spares
