@@ -158,11 +158,37 @@ proc gated_by {net name} {
   return 0
 }
 
+# The first load of a net other than a scan input, seen through the hold
+# buffers that shift paths get; empty when there is none
+proc scan_load {net {depth 0}} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set inst [$load getInst]
+    set name "[$inst getName]/[[$load getMTerm] getName]"
+    if {$depth < 4 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      set further [scan_load [$output getNet] [expr {$depth + 1}]]
+      if {$further ne ""} {
+        return "$name, then $further"
+      }
+      continue
+    }
+    return $name
+  }
+  return ""
+}
+
 # A spare is free while it stands as the spare stage left it: a gate with its
 # inputs tied and its output open, an open diode, a flop with D tied,
-# clocked by its cluster's gated clock and driving only scan inputs, or a
-# clock gate held shut by its cluster's idle enable (a flop kept in reset,
-# since the timer takes a tied enable for a stopped clock).
+# clocked by its cluster's gated clock and driving only scan inputs (through
+# hold buffers too), or a clock gate held shut by its cluster's idle enable
+# (a flop kept in reset, since the timer takes a tied enable for a stopped
+# clock).
 proc spare_use {inst cluster kind} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -190,10 +216,9 @@ proc spare_use {inst cluster kind} {
           }
         }
         Q {
-          foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
-              return "its output Q drives [[$load getInst] getName]/[[$load getMTerm] getName]"
-            }
+          set load [scan_load $net]
+          if {$load ne ""} {
+            return "its output Q drives $load"
           }
         }
       }
@@ -398,8 +423,11 @@ dict for {name pins} $pins_before {
 # Every changed net must have exactly one driver if anything reads it. A
 # net that nothing reads any more goes, and its driver's output is left open
 # as a spare's output stands, so that no driver is left without parasitics.
+# A tie cell keeps its net, without wires, since a cell with no pin on a net
+# counts as removed from the netlist.
 set faults {}
 set removed {}
+set unloaded_ties {}
 foreach name $changed {
   set net [find_net $name]
   if {$net eq "NULL"} {
@@ -425,13 +453,23 @@ foreach name $changed {
     lappend faults "net $name has $drivers drivers"
   } elseif {$drivers == 0 && $loads > 0} {
     lappend faults "net $name has $loads loads and no driver"
+  } elseif {$loads == 0 && [llength [$net getBTerms]] == 0 && [tie_driven $net]} {
+    lappend unloaded_ties $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   } elseif {$loads == 0 && [llength [$net getBTerms]] == 0} {
     lappend removed $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
+      $inst setDoNotTouch $kept
     }
     odb::dbNet_destroy $net
   }
@@ -465,6 +503,7 @@ foreach name [lsort $changed] {
 close $rerouted
 note "nets with changed pins, routed again: $routed_again"
 note "nets removed, with no load left: [expr {[llength $removed] ? [join $removed {, }] : {none}}]"
+note "tie nets left without loads: [expr {[llength $unloaded_ties] ? [join $unloaded_ties {, }] : {none}}]"
 
 set top_layer $::env(ROUTING_TOP_LAYER)
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
