@@ -8,7 +8,7 @@ ECO_TILE_BASE ?= $(TILE)
 ECO_TOP_BASE ?= $(TOP)
 ECO_MANIFEST ?= runs/release_1_2_manifest.txt
 ECO_TILE_PATCH ?= eco/rotation_tile_qualify.patch
-ECO_TOP_PATCH ?= eco/sunflower_pca_qualify.patch
+ECO_TOP_PATCH ?= eco/sunflower_pca_dropped.patch
 
 # Build folders
 ECO_DIR ?= build/eco
@@ -23,8 +23,9 @@ ECO_TILE_BASE_TARGETS := $(if $(filter $(TILE),$(ECO_TILE_BASE)),tile-gds tile-v
 ECO_TOP_BASE_TARGETS := $(if $(filter $(TOP),$(ECO_TOP_BASE)),top-gds top-views)
 
 # The tile that the top's change is built, streamed and timed with: the
-# changed tile by default, or a base folder for a change of the top alone
-ECO_TOP_TILE ?= $(ECO_TILE)
+# released tile by default, or the changed tile (ECO_TOP_TILE=$(ECO_TILE))
+# for a change of both levels
+ECO_TOP_TILE ?= $(TILE)
 ECO_TOP_TILE_STAMPS := $(if $(filter $(ECO_TILE),$(ECO_TOP_TILE)),$(ECO_TILE)/stamps/views)
 
 ECO_SCRIPTS := flow/common/metal_eco.tcl flow/common/kit.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl \
@@ -139,6 +140,15 @@ $(ECO_TOP)/stamps/views_%: $(ECO_TOP)/stamps/gds $(ECO_TOP)/handoff/views.sdc FO
 	  ANTENNA_LEFS="$(ECO_TOP_ANTENNA_LEFS)" KIT_DIR=$(KIT_DIR) SCAN_PINS_FREE=1 SDC=$(ECO_TOP)/handoff/views.sdc \
 	  $(PNR_CMD) flow/top/views.tcl
 
+# Constraints of each mode with the port budgets resolved, for the hand-off
+$(ECO_TOP)/stamps/sdc_%: $(ECO_TOP)/stamps/views_slow FORCE
+	@scripts/stamp $@ $(ECO_TOP)/logs/sdc_$*.log scripts/handoff_sdc.tcl flow/common/constraints.tcl $(ECO_TOP)/final.odb \
+	  constraints/sunflower_pca_$*.sdc $(ECO_TOP)/handoff/sunflower_pca_slow.spef $(ECO_TOP_VIEW_LIBS_slow) -- \
+	  $(ECO_TOP)/handoff/sunflower_pca_$*.sdc -- \
+	  env BUILD_DIR=$(ECO_TOP) LIBS="$(ECO_TOP_VIEW_LIBS_slow)" KIT_DIR=$(KIT_DIR) \
+	  SPEF=$(ECO_TOP)/handoff/sunflower_pca_slow.spef SDC=constraints/sunflower_pca_$*.sdc \
+	  OUTPUT=$(ECO_TOP)/handoff/sunflower_pca_$*.sdc $(PNR_CMD) scripts/handoff_sdc.tcl
+
 $(ECO_TOP)/stamps/views: $(addprefix $(ECO_TOP)/stamps/views_,slow typical fast)
 	@scripts/stamp $@ $(ECO_TOP)/logs/views_check.log flow/top/views.tcl \
 	  $(addprefix $(ECO_TOP)/handoff/sunflower_pca,.lef .v .sdc _slow.lib _typical.lib _fast.lib) -- -- \
@@ -152,8 +162,12 @@ eco-signoff-tile: tile-metal-eco
 	signoff run signoff/rotation_tile_eco.toml $(SIGNOFF_ARGS) -D base=$(ECO_TILE_BASE) -D change=$(ECO_TILE) \
 	  --out $(ECO_DIR)/signoff-rotation_tile
 
+# ECO_TOP_CONFIG is the change's own configuration; the release 1.2
+# qualification ran signoff/sunflower_pca_eco.toml with its patch.
+ECO_TOP_CONFIG ?= signoff/sunflower_pca_dropped.toml
+
 eco-signoff-top: top-metal-eco
-	signoff run signoff/sunflower_pca_eco.toml $(SIGNOFF_ARGS) -D base=$(ECO_TOP_BASE) -D change=$(ECO_TOP) \
+	signoff run $(ECO_TOP_CONFIG) $(SIGNOFF_ARGS) -D base=$(ECO_TOP_BASE) -D change=$(ECO_TOP) \
 	  -D tile=$(ECO_TOP_TILE) --out $(ECO_DIR)/signoff-sunflower_pca
 
 # Rejected patches
