@@ -9,7 +9,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Sign-off configuration of each level, and the make step that ran it
+# Sign-off configuration of each level, and the make step that ran it, unless
+# given with --level
 LEVELS = {"rotation_tile": "signoff-tile", "sunflower_pca": "signoff-top"}
 POWER_RUNS = ["workload", "quarter", "idle"]
 
@@ -177,8 +178,14 @@ parser.add_argument("--power", default="build/checks/power/figures.log", help="t
 parser.add_argument("--interval", type=float, required=True, help="claimed pixel interval, cycles")
 parser.add_argument("--limits", default="signoff/sunflower_pca.limits.toml")
 parser.add_argument("--config", default="signoff/sunflower_pca.toml")
+parser.add_argument("--level", action="append", metavar="NAME=STEP",
+                    help="a configuration's name and the make step that ran it, for each level")
 arguments = parser.parse_args()
 root = Path(arguments.root)
+if arguments.level:
+    if any("=" not in level for level in arguments.level):
+        parser.error("--level takes NAME=STEP")
+    LEVELS = dict(level.split("=", 1) for level in arguments.level)
 
 
 # Each part is read on its own, so that one run shows every miss.

@@ -2,6 +2,14 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)-checks
+
+# The top that is handed off, its views, the targets that make them and the
+# power figures that go with them; the Makefile points these at the changed
+# top of a release made by a metal change
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_VIEWS ?= $(TOP_HANDOFF)
+HANDOFF_TOP_TARGETS ?= top-gds top-views
+HANDOFF_POWER_DIR ?= $(POWER_DIR)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
@@ -28,7 +36,7 @@ TILE_DROP := $(HANDOFF_DIR)/rotation_tile
 TOP_DROP := $(HANDOFF_DIR)/sunflower_pca
 TILE_DROP_SOURCES := $(TILE)/final.gds $(addprefix $(TILE_HANDOFF)/rotation_tile,.lef .v \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
-TOP_DROP_SOURCES := $(TOP)/final.gds $(addprefix $(TOP_HANDOFF)/sunflower_pca,.lef .v \
+TOP_DROP_SOURCES := $(HANDOFF_TOP)/final.gds $(addprefix $(HANDOFF_TOP_VIEWS)/sunflower_pca,.lef .v \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 TILE_DROP_FILES := $(TILE_DROP)/rotation_tile.gds $(addprefix $(TILE_DROP)/,$(notdir $(filter-out %.gds,$(TILE_DROP_SOURCES))))
 TOP_DROP_FILES := $(TOP_DROP)/sunflower_pca.gds $(addprefix $(TOP_DROP)/,$(notdir $(filter-out %.gds,$(TOP_DROP_SOURCES))))
@@ -38,7 +46,7 @@ $(HANDOFF_CHECKS)/rotation_tile.gather: tile-gds tile-views $(HANDOFF_MODES:%=$(
 	  $(TILE_DROP_FILES) -- $(PYTHON) scripts/handoff.py gather --design rotation_tile \
 	  --generator flow/tile/views.tcl --into $(TILE_DROP) $(TILE_DROP_SOURCES)
 
-$(HANDOFF_CHECKS)/sunflower_pca.gather: top-gds top-views $(HANDOFF_MODES:%=$(TOP)/stamps/sdc_%) FORCE
+$(HANDOFF_CHECKS)/sunflower_pca.gather: $(HANDOFF_TOP_TARGETS) $(HANDOFF_MODES:%=$(HANDOFF_TOP)/stamps/sdc_%) FORCE
 	@scripts/stamp $@ $(HANDOFF_CHECKS)/sunflower_pca_gather.log scripts/handoff.py $(TOP_DROP_SOURCES) -- \
 	  $(TOP_DROP_FILES) -- $(PYTHON) scripts/handoff.py gather --design sunflower_pca \
 	  --generator flow/top/views.tcl --into $(TOP_DROP) $(TOP_DROP_SOURCES)
@@ -68,10 +76,10 @@ $(HANDOFF_CHECKS)/rotation_tile.check: $(HANDOFF_CHECKS)/rotation_tile.gather FO
 
 $(HANDOFF_CHECKS)/sunflower_pca.check: $(HANDOFF_CHECKS)/sunflower_pca.gather $(HANDOFF_CHECKS)/rotation_tile.check FORCE
 	@scripts/stamp $@ $(HANDOFF_CHECKS)/sunflower_pca_check.log $(HANDOFF_CHECK_SCRIPTS) $(TOP_DROP_FILES) \
-	  $(TOP)/final.def $(TILE_DROP_FILES) -- -- bash -c '$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	  $(HANDOFF_TOP)/final.def $(TILE_DROP_FILES) -- -- bash -c '$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	  $(call read_back,sunflower_pca,$(corner),$(mode),$(TOP_READ_LEFS), \
 	    $(VIEW_LIBS_$(corner)) $(HANDOFF_SRAM_LIBS_$(corner)) $(TILE_DROP)/rotation_tile_$(corner).lib))) \
-	  $(call antenna_back,sunflower_pca,$(CELL_LEF) $(TOP_READ_LEFS),$(TOP)/final.def)'
+	  $(call antenna_back,sunflower_pca,$(CELL_LEF) $(TOP_READ_LEFS),$(HANDOFF_TOP)/final.def)'
 
 # Both levels with a manifest of every file's digest and size, the commit and
 # whether the tree was clean; each GDS is read back on the way
@@ -79,15 +87,14 @@ $(HANDOFF_CHECKS)/sunflower_pca.check: $(HANDOFF_CHECKS)/sunflower_pca.gather $(
 # that name the bench run, netlist and parasitics they came from. They are
 # made by make check-power, which make signoff runs first.
 handoff: $(HANDOFF_CHECKS)/rotation_tile.check $(HANDOFF_CHECKS)/sunflower_pca.check
-	@test -s $(POWER_DIR)/figures.log || { echo "handoff: no power figures, run make check-power first" >&2; false; }
+	@test -s $(HANDOFF_POWER_DIR)/figures.log || { echo "handoff: no power figures in $(HANDOFF_POWER_DIR)" >&2; false; }
 	@rm -rf $(HANDOFF_DIR)/power
 	@mkdir -p $(HANDOFF_DIR)/power
-	cp $(POWER_DIR)/figures.log $(POWER_RUNS:%=$(POWER_DIR)/%.power) $(HANDOFF_DIR)/power/
+	cp $(HANDOFF_POWER_DIR)/figures.log $(POWER_RUNS:%=$(HANDOFF_POWER_DIR)/%.power) $(HANDOFF_DIR)/power/
 	$(GDS_PYTHON) scripts/handoff.py manifest $(HANDOFF_DIR)
 
 # Sign-off compares the committed views with the hand-off's.
 signoff-tile: $(HANDOFF_CHECKS)/rotation_tile.check
-signoff-top: $(HANDOFF_CHECKS)/sunflower_pca.check
 
 # Committed abstracts and timing models
 # make check-views fails when the hand-off now gives other files, and make
