@@ -17,7 +17,9 @@ schedule, projector and sample bus at the new rate, the floorplan's
 arithmetic) and found no serious fault. Its findings are R15 to R19. A
 fourth review covered the smaller top of release 1.1 (block buffers standing
 at the west edge, the die's derivation, the grid over standing memories and
-the clock plan); its findings are R20 to R25.
+the clock plan); its findings are R20 to R25. The findings on the spare
+cells and the metal-only stage of release 1.2, and on the dropped-frames
+counter of release 1.3, are R26 to R36.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +289,109 @@ the clock plan); its findings are R20 to R25.
        and the buffer takes 118.78 + 40 um. The 57.4% of rows is the tile
        floorplan's own measure.
      - None needed.
+   * - R26
+     - medium
+     - The router may cure an antenna on a rerouted net with a diode cell of
+       its own, which is a new cell and not a metal change, and a change
+       without a free diode nearby would then have no cure.
+     - Two spare diodes in every cluster. The metal-only stage compares
+       every cell's master, place and orientation with the base and fails on
+       any difference, runs check_antennas on the routed change and fails on
+       a violation, asking for a spare diode in the patch.
+     - The stage's cell and antenna checks and sign-off's antenna check on
+       both qualification changes and on release 1.3 (0 violations). A cure
+       by spare diode has not been needed yet, so it is not exercised.
+   * - R27
+     - high
+     - A flop taken after the clock tree is built needs a clock, and
+       joining a leaf net without a new buffer can break the leaf's slew or
+       fanout, or leave the flop unbalanced.
+     - Each cluster's flops hang on their own clock gate, placed before the
+       tree so that the builder balances it, with its enable held low by a
+       flop in reset (a tie cell made the timer stop the clock in shift
+       mode). A change moves only the gate's enable.
+     - Sign-off's clocks and slack checks on release 1.3, whose counter runs
+       on the gates of c0 and c1.
+   * - R28
+     - high
+     - A change applied to a layout rebuilt from the sources, but not the
+       released one (another thread count, another tool version), would ship
+       a GDS whose base layers differ from the masks already made.
+     - The stage reads the base GDS's digest and fails unless it equals the
+       release manifest's line. Sign-off's frozen check then compares the
+       changed layout with the release's routed DEF.
+     - The digest check, seen to fail on another build (run
+       ``eco_qualification``), and the frozen check of release 1.3.
+   * - R29
+     - medium
+     - A spare flop off the scan chains would leave a taken flop untested by
+       scan, and stitching it in later is a change of the base.
+     - Spare flops are stitched after the nearest chain flop on the same
+       clock port. A spare flop whose output reaches the next chain flop
+       through a hold buffer counts as free (release 1.3 met one in c0).
+     - The scan shift check through all twenty chains of the changed top.
+   * - R30
+     - medium
+     - When a change takes every pin that a tie cell held, the cell was left
+       with no pin on a net, and sign-off counted it as removed (13 cells in
+       the first trial of release 1.3).
+     - Ties are shared within a cluster only, and the stage keeps a tie
+       cell's net, without wires, when it loses its last load.
+     - Sign-off's goal cells_removed at most 0 on release 1.3.
+   * - R31
+     - medium
+     - DROPPED counts frames, not blocks: a missing ``pix_tlast`` drops three
+       frames for two blocks lost, so software that reads the count as blocks
+       lost would be one off for every such case.
+     - The interface's framing table gains the column Added to DROPPED, and
+       the text says how a missing flag drops three frames.
+     - The bench run ``dropped``, which checks each row's increment against
+       the model and the column.
+   * - R32
+     - high
+     - The read data register is clocked on every access and holds through
+       its load select, so a count ORed into its D input would load on a
+       write to 0x44, which the RTL does not, and the equivalence checks
+       would fail.
+     - The count enters each bit through the inverted read value, ahead of
+       the load select, which passes it only on a read.
+     - Sign-off's equiv and rtl checks on release 1.3, the bench's writes to
+       0x44, and a patch that feeds read bit 7 from the wrong count flop,
+       which the equivalence checks fail (run ``release_1_3``).
+   * - R33
+     - medium
+     - CI judged only the frozen design's function, so a change whose bench
+       or RTL patch no longer applied, or whose new logic a mutant survived
+       in, would pass CI.
+     - A fourth CI lane makes the patched copy and runs lock, design, bench,
+       mutants and coverage on the change's configuration.
+     - CI (``function-change``).
+   * - R34
+     - medium
+     - The recorded figures of the metal-change configuration were the
+       qualification's, so a release run's record check would compare the
+       change with another patch.
+     - The change has its own configuration, whose figures were recorded on
+       a rehearsal of the change on the working build before the release.
+     - The record check of the release run.
+   * - R35
+     - high
+     - The ECO make variables built and timed the changed top with the
+       tile's qualification variant, so the top would have been signed off
+       with a tile that is not the released one.
+     - The top's change defaults to the released tile's build, and the
+       configuration's tile to ``build/tile``.
+     - Sign-off's levels check in the release run, which finds the tile's
+       own passing run on the same GDS.
+   * - R36
+     - medium
+     - With the tile's equivalence proof run without its control rule, a
+       functional clock gate that can glitch would pass.
+     - The netlist before the spare stage is proved with the rule on, and
+       the netlist with spares with it off; the spare stage only adds cells
+       and rethreads four scan inputs.
+     - ``make tile-equivalence-reject`` in CI, which passes only when the
+       proof with the rule fails on two copies with a gate that can glitch.
 
 The design review also worked through cases that held, with estimates of
 its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM

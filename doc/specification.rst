@@ -1783,3 +1783,128 @@ The outlines at the freeze, which the floorplan scripts derive as above:
      - 2,138.40 um
      - 1,878.66 um
      - 4,017,327 um2
+
+Release 1.3: dropped-frames counter
+===================================
+
+STATUS.framing_error is sticky, so software learns that a block was dropped
+since it last cleared the bit, but not how many. Release 1.3 adds the
+read-only register DROPPED at 0x44 (Sunflower-PCA interface, section
+Dropped frames), which counts the pulses of the pixel input's framing strobe,
+one for each frame that the framing rules drop. The release takes the change
+as a production block takes a functional change after its base layers are
+fixed: the RTL change is written and verified, and the released top takes it
+on its spare cells through new wires only. The tile does not change.
+
+RTL and bench
+-------------
+
+The frozen RTL, bench and scripts stay as they are, so that make still
+builds release 1.2's layouts. The change is two patches that make applies to
+a copy of the sources in ``build/change/src``:
+
+- ``eco/dropped_rtl.patch`` adds to the register port a 16-bit counter behind
+  its own clock gate, enabled by the framing strobe as BLOCKS is by its own,
+  cleared by the core reset, and a case of the read value for 0x44. The read
+  data register is unchanged, so a write to 0x44 loads nothing.
+- ``eco/dropped_bench.patch`` adds a drop counter to the reference model and
+  checks of DROPPED to the bench: after every row of the framing table, in
+  every run's final checks, and in two new runs. ``dropped`` covers the
+  table's rows, writes to 0x44, addresses 0x45 to 0xFF, a read that meets a
+  drop at offsets around the counting edge, reads in the first cycle after
+  each reset and a core reset in mid-block. ``dropped_wrap`` drops 65,537
+  one-beat frames and reads the count at 0x7FFF, 0x8000, 0xFFFF, 0 and 1.
+  The patch only adds lines.
+
+Synthesized with the project's synthesis script, the patched top has 15,281
+cells against release 1.2's 15,276: 16 more flops and one more clock gate,
+with the rest of the logic mapped a little differently, which hides the
+increment and read share in the census. The layout plan below takes 16
+flops, 2 clock gates and 94 gates.
+
+Gate-level plan
+---------------
+
+The layout patch (``eco/sunflower_pca_dropped.patch``) is applied by the
+metal-only stage to release 1.2's routed top. It names the released
+layout's own nets where it taps existing logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Function
+     - Spare cells
+     - Existing nets tapped
+   * - count flops, bits 0 to 7 and 8 to 15
+     - the 8 flops of c0 and of c1, in the order of their scan chain
+     - four leaves of the core reset's tree (``net11181``, ``net5493``,
+       ``net7454``, ``net7620``) for their resets
+   * - clock
+     - the gates of c0 and c1, enable moved from the hold flop to the strobe
+     - the framing strobe ``_1825_`` (``u_pixel_input.framing_error``)
+   * - increment
+     - c0: NAND, inverter, XOR and XNOR ripple for bits 0 to 7; pairs of the
+       lower byte as AOI22 NANDs, with NOR and NAND in c1 for the carry into
+       bit 8; c1: the ripple for bits 8 to 15
+     - none
+   * - decode of 0x44
+     - c0: 4 NOR, 3 NAND; an inverter of the inverse select in c0 to c3,
+       through buffers in c0 and c2
+     - ``u_register_port.access_address[7:0]``
+   * - read share
+     - for bits 2, 3, 5, 7, 11, 13 and 15, an AOI22 as NAND of select and
+       count and a multiplexer as AND with the bit's inverted value (c0,
+       c1); bits 0, 4, 10 and 12 the same with a NAND (c2, c3); bits 6 and 14
+       an XNOR of the inverted value with that NAND (c3); bits 1, 8 and 9 a
+       multiplexer at the D input of the NOR4 that makes the inverted value
+       (c2, c3)
+     - the inverted read value at the A1 pin (A2 for bit 2) of each bit's
+       load o21ai, or the NOR4's D input; the counts for c3 leave through 4
+       buffers in c0, c1 and c2
+   * - scan
+     - none: the flops shift in their own chain places
+     - none
+
+The read data register loads through an o21ai per bit, whose A inputs are
+the inverted read value and the hold select and whose B input keeps the
+register's bit, so the count enters only through the inverted value, which
+the hold select passes only on a read. At 0x44 every other term of the read
+value is 0, so the multiplexer at a NOR4's input and the XNOR give the same
+as the AND. Bits were given to the cluster nearest their read path, and the
+three bits whose inverted value comes straight from a NOR4 far from a
+cluster take the count at that NOR4's input, so that its weak output keeps its
+own short wire.
+
+Spares left
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Cluster
+     - Taken
+     - Left
+   * - c0 (register)
+     - 48
+     - 1 multiplexer, 3 XOR, 1 AOI22, 2 OAI21, 2 diodes
+   * - c1 (register)
+     - 45
+     - 2 NOR, 2 XOR, 4 AOI22, 2 OAI21, 2 diodes
+   * - c2 (general)
+     - 7
+     - 8 flops and gate, 5 NAND, 6 NOR, 5 inverters, 1 multiplexer,
+       2 XOR, 2 XNOR, 2 AOI22, 2 OAI21, 2 diodes
+   * - c3 (general)
+     - 12
+     - 8 flops and gate, 1 NAND, 6 NOR, 5 inverters, 2 XOR, 2 AOI22,
+       2 OAI21, 2 buffers, 2 diodes
+   * - c4 to c6 (general)
+     - 0
+     - all 43 each
+
+The register clusters are used up, so the next register of the top needs a
+general cluster's flops. The hold flops of c0 and c1 stay in reset with
+their outputs open, and the tie cells whose pins were all taken keep their
+nets without loads.
