@@ -313,7 +313,7 @@ layout-checks: tile-gds top-gds
 # the metal change of the dropped-frames counter: the tile is signed off as
 # released, the changed top with the change's own configuration, and the own
 # checks run on the changed design.
-SIGNOFF_STEPS := tile-gds tile-views top-gds top-views feed-points signoff-tile top-metal-eco change-synth signoff-change \
+SIGNOFF_STEPS := tile-gds tile-views top-gds top-views eco-base-digests feed-points signoff-tile top-metal-eco change-synth signoff-change \
   eco-check-gating change-check-xreset eco-check-scan-tile eco-check-scan-top change-check-power eco-check-flat-timing
 
 signoff:

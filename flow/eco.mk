@@ -31,8 +31,23 @@ ECO_TOP_TILE_STAMPS := $(if $(filter $(ECO_TILE),$(ECO_TOP_TILE)),$(ECO_TILE)/st
 ECO_SCRIPTS := flow/common/metal_eco.tcl flow/common/kit.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl \
   flow/common/stages.tcl
 
-.PHONY: tile-metal-eco top-metal-eco metal-eco-reject eco-check-gating eco-check-scan-tile eco-check-scan-top \
+.PHONY: eco-base-digests tile-metal-eco top-metal-eco metal-eco-reject eco-check-gating eco-check-scan-tile eco-check-scan-top \
   eco-check-flat-timing eco-checks eco-signoff-tile eco-signoff-top
+
+# Both released layouts, as rebuilt from the frozen sources, against the
+# release's manifest
+ECO_BASE_GDS := $(TILE)/final.gds=rotation_tile/rotation_tile.gds $(TOP)/final.gds=sunflower_pca/sunflower_pca.gds
+
+eco-base-digests: tile-gds top-gds
+	@failed=0; \
+	for pair in $(ECO_BASE_GDS); do \
+	  file=$${pair%%=*}; entry=$${pair#*=}; \
+	  listed=$$(awk -v entry=$$entry '$$3 == entry {print $$1}' $(ECO_MANIFEST)); \
+	  actual=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ -n "$$listed" ] && [ "$$actual" = "$$listed" ]; then echo "PASS $$file is $$entry of $(ECO_MANIFEST)"; \
+	  else echo "FAIL $$file ($$actual) is not $$entry of $(ECO_MANIFEST) ($${listed:-not listed})"; failed=1; fi; \
+	done; \
+	test $$failed = 0
 
 # $(call metal_eco,FOLDER,BASE,PATCH,SDC,INPUTS,ENVIRONMENT)
 metal_eco = scripts/stamp $(1)/stamps/metal_eco $(1)/logs/metal_eco.log $(ECO_SCRIPTS) $(2)/final.odb $(2)/final.gds \
