@@ -69,6 +69,30 @@ sunflower_pca,setup_slack_ns,0.692609
 sunflower_pca,synth_cells,15268
 sunflower_pca,timed_endpoints,20487
 sunflower_pca,wire_length_um,1.82755e+06
+sunflower_pca_dropped,bench_commit_wait_cycles,2174
+sunflower_pca_dropped,bench_cycles,20338
+sunflower_pca_dropped,bench_idle_from_ns,15389.3
+sunflower_pca_dropped,bench_idle_to_ns,105605
+sunflower_pca_dropped,bench_level_latency_cycles,14
+sunflower_pca_dropped,bench_pixel_interval_cycles,34
+sunflower_pca_dropped,bench_quarter_from_ns,14787.9
+sunflower_pca_dropped,bench_quarter_pixel_interval_cycles,136
+sunflower_pca_dropped,bench_quarter_to_ns,276535
+sunflower_pca_dropped,bench_workload_from_ns,33410
+sunflower_pca_dropped,bench_workload_to_ns,131565
+sunflower_pca_dropped,cell_area_um2,427805
+sunflower_pca_dropped,core_area_um2,3.26256e+06
+sunflower_pca_dropped,die_area_um2,3.48474e+06
+sunflower_pca_dropped,excepted_endpoints,208
+sunflower_pca_dropped,exceptions,14
+sunflower_pca_dropped,hold_slack_ns,0.077387
+sunflower_pca_dropped,max_delays_ns,82.518
+sunflower_pca_dropped,period_ns,7.518
+sunflower_pca_dropped,power_mw,86.8056
+sunflower_pca_dropped,setup_slack_ns,0.69178
+sunflower_pca_dropped,synth_cells,15273
+sunflower_pca_dropped,timed_endpoints,20535
+sunflower_pca_dropped,wire_length_um,1.84531e+06
 sunflower_pca_eco,bench_commit_wait_cycles,2174
 sunflower_pca_eco,bench_cycles,20309
 sunflower_pca_eco,bench_idle_from_ns,15389.3
