@@ -254,9 +254,11 @@ eco-check-scan-top: $(ECO_CHECKS)/scan_top/chains.args
 	  || { tail -n 20 $(ECO_CHECKS)/scan_top/shift.log; false; }
 	@grep '^SCAN PASS' $(ECO_CHECKS)/scan_top/shift.log
 
-# Flat timing reads the views through the release check's own variables.
-eco-check-flat-timing: TILE_HANDOFF = $(ECO_TOP_TILE)/handoff
-eco-check-flat-timing: TOP_HANDOFF = $(ECO_TOP)/handoff
+# Flat timing reads the changed views through variables that only its
+# sessions use. The target's variables reach its prerequisites too, and the
+# handoff folders' names would also move the release's view rules.
+eco-check-flat-timing: FLAT_TILE_VIEWS = $(ECO_TOP_TILE)/handoff
+eco-check-flat-timing: FLAT_TOP_VIEWS = $(ECO_TOP)/handoff
 eco-check-flat-timing: FLAT_DIR = $(ECO_CHECKS)/flat_timing
 eco-check-flat-timing: $(ECO_TOP)/stamps/views
 	@mkdir -p $(FLAT_DIR)

@@ -112,6 +112,8 @@ check-power: $(POWER_RUNS:%=$(POWER_DIR)/%.power)
 # parasitics in every tile instance. Every session runs, and the summary
 # then sets them side by side.
 FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_TILE_VIEWS = $(TILE_HANDOFF)
+FLAT_TOP_VIEWS = $(TOP_HANDOFF)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
@@ -120,9 +122,9 @@ FLAT_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
 # $(call flat_session,MODE,CORNER,SCOPE)
 flat_session = env SCOPE=$(3) MODE=$(1) CORNER=$(2) LIBS="$(FLAT_LIBS_$(2))" \
   SDC=constraints/$(if $(filter tile,$(3)),rotation_tile,sunflower_pca)_$(1).sdc \
-  TILE_NETLIST=$(TILE_HANDOFF)/rotation_tile.v TILE_SPEF=$(TILE_HANDOFF)/rotation_tile_$(2).spef \
-  TILE_LIB=$(TILE_HANDOFF)/rotation_tile_$(2).lib \
-  TOP_NETLIST=$(TOP_HANDOFF)/sunflower_pca.v TOP_SPEF=$(TOP_HANDOFF)/sunflower_pca_$(2).spef \
+  TILE_NETLIST=$(FLAT_TILE_VIEWS)/rotation_tile.v TILE_SPEF=$(FLAT_TILE_VIEWS)/rotation_tile_$(2).spef \
+  TILE_LIB=$(FLAT_TILE_VIEWS)/rotation_tile_$(2).lib \
+  TOP_NETLIST=$(FLAT_TOP_VIEWS)/sunflower_pca.v TOP_SPEF=$(FLAT_TOP_VIEWS)/sunflower_pca_$(2).spef \
   BASELINES="$(if $(filter flat,$(3)),$(FLAT_DIR)/$(1)_$(2)_tile.txt $(FLAT_DIR)/$(1)_$(2)_top.txt)" \
   OUTPUT=$(FLAT_DIR)/$(1)_$(2)_$(3).txt timeout 900 $(PNR_CMD) scripts/flat_timing.tcl \
   > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 5 $(FLAT_DIR)/$(1)_$(2)_$(3).log; failed=1; };
