@@ -31,7 +31,7 @@ ECO_TOP_TILE_STAMPS := $(if $(filter $(ECO_TILE),$(ECO_TOP_TILE)),$(ECO_TILE)/st
 ECO_SCRIPTS := flow/common/metal_eco.tcl flow/common/kit.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl \
   flow/common/stages.tcl
 
-.PHONY: eco-base-digests tile-metal-eco top-metal-eco metal-eco-reject eco-check-gating eco-check-scan-tile eco-check-scan-top \
+.PHONY: eco-base-digests tile-metal-eco top-metal-eco top-metal-eco-picture metal-eco-reject eco-check-gating eco-check-scan-tile eco-check-scan-top \
   eco-check-flat-timing eco-checks eco-signoff-tile eco-signoff-top
 
 # Both released layouts, as rebuilt from the frozen sources, against the
@@ -170,6 +170,19 @@ $(ECO_TOP)/stamps/views: $(addprefix $(ECO_TOP)/stamps/views_,slow typical fast)
 	  env VIEW_STEP=check VIEW_DIR=$(ECO_TOP)/handoff LEFS="$(TECH_LEF) $(CELL_LEF)" $(PNR_CMD) flow/top/views.tcl
 	@cat $(ECO_TOP)/reports/metal_eco.rpt
 	@sed -n '1,/^$$/p' $(ECO_TOP)/reports/metal_eco_wiring.rpt
+
+# Picture of the top's change: its rewired nets over the area that they span
+# The highlight needs the GUI's session, run without a display, whose exit
+# status says nothing, so the image must exist.
+top-metal-eco-picture: doc/images/sunflower_pca_dropped.png
+
+doc/images/sunflower_pca_dropped.png: $(ECO_TOP)/stamps/wiring flow/eco/picture.tcl
+	mkdir -p $(dir $@)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/final.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEFS) $(ECO_TOP_TILE_LEF)" NETS=$(ECO_TOP)/reports/metal_eco_nets.txt IMAGE=$@ \
+	  openroad -gui -threads 2 -no_splash flow/eco/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1
+	@test -s $@ || { tail -n 3 $(ECO_TOP)/logs/picture.log; false; }
 
 # Sign-off of the changed levels, the tile first
 # The top's run finds the tile's beside its own folder, on the same GDS.
