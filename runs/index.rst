@@ -308,3 +308,21 @@ file under the name in the first column.
      - 0
      - 0
      - unchanged, no cell added or moved
+   * - dropped_counter
+     - bb74ed6
+     - release 1.3's change on release 1.2's routed top: five trials of the layout patch, the released one SIGNOFF PASS with its configuration on the working build, 112 spares taken, 235 nets rerouted
+     - +0.692
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - unchanged, no cell added, removed, moved or resized
+   * - release_1_3
+     - 28b6a2c
+     - make signoff RELEASE=1 on a clean clone, release 1.2's layouts rebuilt to its manifest's digests, the tile and the changed top SIGNOFF PASS under the release bars, exit criteria PASS; 44 minutes, and 30 minutes again on the replacement machine with an equal manifest
+     - +0.692
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - unchanged, no cell added, removed, moved or resized
