@@ -10,15 +10,19 @@ Ports, registers and protocols are in the Sunflower-PCA interface
 description, and the floorplan, grid and budgets are derived in the
 specification.
 
-Release 1.2 adds clusters of spare cells to both levels (section Spare
-cells), and the top's global placement now keeps only the buffers of the
-placer's passes below 20% overflow (run ``spare_cells``). The outline, the
-floorplan and the power grid of both levels are those of release 1.1 (run
-``area_recovery``), and so are the tile's pins. In the tile the spare
-clusters' clock gates hang behind the tile's root clock gate. Every figure
-below was read from the release 1.2 build, in its hand-off views, layouts and
-sign-off reports (run ``release_1_2``), unless it names another run, and is
-refreshed each time the block is closed again.
+Release 1.3 is release 1.2's layouts with one change made in metal alone:
+the register DROPPED at 0x44, which counts the frames that the framing rules
+drop (interface, section Dropped frames), built on spare cells of the top
+(section Metal-only changes). No cell was added, removed, moved or resized,
+and the tile, the top's cells, pins, outline, power grid and every layer
+above Metal5 are release 1.2's. Release 1.2 added clusters of spare cells to
+both levels (section Spare cells), and the top's global placement keeps only
+the buffers of the placer's passes below 20% overflow (run ``spare_cells``).
+The outline, the floorplan and the power grid of both levels are those of
+release 1.1 (run ``area_recovery``). Every figure below was read from the
+release 1.3 build, in its hand-off views, layouts and sign-off reports (run
+``release_1_3``), unless it names another run, and is refreshed each time
+the block is closed again.
 
 Views
 =====
@@ -67,8 +71,8 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. On the build of run ``release_1_2`` all eight committed views
-equal the hand-off's. The copies leave out the writer's first line, which
+or 0.5 ps. On the build of run ``release_1_3`` all eight committed views
+equal the hand-off's; the top's are those of the changed top. The copies leave out the writer's first line, which
 names the tool and its version, and any date, so that a rebuild of the same
 layout gives the same files.
 
@@ -254,9 +258,9 @@ on VDD and 189 on VSS, and there no point lies more than 56.8 um (VDD) and
      - 3%
 
 The drop in the chip's own grid and in the TopVia2 arrays comes on top. At
-the slow corner the full-load run draws 86.80 mW, tiles and SRAMs included,
+the slow corner the full-load run draws 86.81 mW, tiles and SRAMs included,
 with each tile counted at the 19.16 mW of its own run. The drops and the
-power come from the sign-off of both levels in run ``release_1_2``.
+power come from the sign-off of both levels in run ``release_1_3``.
 
 Clocks and resets
 =================
@@ -278,7 +282,7 @@ count from, and the clock-to-output range of the timing models.
      - ``clk`` to outputs
      - ``reg_clk`` to outputs
    * - slow
-     - 2.051 ns
+     - 2.052 ns
      - 0.140 ns
      - 2.46 to 4.02 ns
      - 0.58 to 0.59 ns
@@ -293,16 +297,16 @@ count from, and the clock-to-output range of the timing models.
      - 0.99 to 1.50 ns
      - 0.24 ns
 
-All these figures are from run ``release_1_2``. The arrivals are
+All these figures are from run ``release_1_3``. The arrivals are
 sign-off's, which times the top with the tiles' timing models and scales the
 wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 Sign-off also holds the port registers to the mean. At the slow corner every
-``clk`` port register lies within 0.133 ns of it (0.046 ns at the fast
+``clk`` port register lies within 0.134 ns of it (0.046 ns at the fast
 corner), and the farthest is the factor drain's stream select register
 (``u_factor_drain.stream_select``), which is clocked early. The two
 ``reg_clk`` port registers lie within 0.001 ns. The flat timing over both
 levels, which counts 213 registers at the ports, gives their mean as
-2.083 ns at the slow corner and 0.849 ns at the fast one. The clock-to-output
+2.084 ns at the slow corner and 0.849 ns at the fast one. The clock-to-output
 ranges are read from the timing models with an ideal clock edge at the pin
 and no load outside it. The upper ends of the ``clk`` range belong to
 ``scan_out``. ``reg_clk`` drives ``reg_ack`` and ``scan_out[3]``, whereas
@@ -370,9 +374,11 @@ The thinnest margin of the block is hold at the fast corner. In the top it
 is +0.077 ns, from the factor drain's write data into drain buffer 1, and in
 the tile +0.079 ns, from the tile's ``dir_in_valid[2]`` into the data input
 of its direction port register (``u_direction.in_valid_q[2]``). Setup keeps
-+0.467 ns in the tile and +0.693 ns in the top at the slow corner. The flat
++0.467 ns in the tile and +0.692 ns in the top at the slow corner. The flat
 timing over both levels keeps +0.367 ns of setup at the slow corner and
-+0.091 ns of hold at the fast one (run ``release_1_2``).
++0.091 ns of hold at the fast one (run ``release_1_3``). The read of DROPPED
+is timed as every other read: its paths end at the read data register, the
+nearest at +0.711 ns.
 
 Test
 ====
@@ -398,8 +404,10 @@ checked by a shift simulation through every chain (2,170 shift cycles).
      - through tile k, on its ``scan_in[3:0]`` and ``scan_out[3:0]``
 
 The chains hold 13,709 flops, 4,265 in the top and 2,361 in each tile, with
-the 56 spare flops of the top and the 32 of each tile. Only the spare
-clusters' hold flops (7 in the top and 4 in each tile) lie outside them.
+the 56 spare flops of the top and the 32 of each tile. Sixteen of the top's
+spare flops, those of clusters c0 and c1, now hold DROPPED and shift in the
+same places. Only the spare clusters' hold flops (7 in the top and 4 in each
+tile) lie outside the chains.
 
 Antennas
 ========
@@ -434,8 +442,8 @@ The kit's antenna deck lets a diode protect every gate of its net, even where
 only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
 to that layer, already reaches a diode. On the final GDS of the tile and of
-the top with its tiles and SRAMs merged it found no marker (run
-``release_1_2``).
+the changed top with its tiles and SRAMs merged it found no marker (run
+``release_1_3``), as on release 1.2's.
 
 Spare cells
 ===========
@@ -474,7 +482,11 @@ cluster has 8 flops, 8 NAND2, 6 NOR2, 6 inverters, 4 MUX2, 6 XOR2, 4 XNOR2,
 gate ``spare_<cluster>_cg`` (``sg13g2_slgcp_1``) and the flop
 ``spare_<cluster>_hold``.
 
-The tile holds 224 spare cells and the top 430, ties included.
+The tile holds 224 spare cells and the top 430, ties included. Release 1.3's
+change took 112 of the top's: the flops and gates of c0 and c1 and all but a
+few of their other cells, 7 cells of c2 and 12 of c3. What is left in each
+cluster is listed in the specification, section Release 1.3: dropped-frames
+counter. The next register of the top must take a general cluster's flops.
 
 - Clocks. In the top the gate's clock pin is on the root clock. In the tile
   it hangs behind the tile's root clock gate (``u_activity.u_root.u_cell``),
@@ -489,12 +501,16 @@ The tile holds 224 spare cells and the top 430, ties included.
   ``scan_en``. Its functional enable is on ``spare_<cluster>_enable``, the
   output of the hold flop, which runs on the free-running clock with its
   reset pin tied active and so holds the enable low. The spare flops are
-  clocked only in shift.
+  clocked only in shift. In the top's c0 and c1 the enable is the framing
+  strobe since release 1.3, and their hold flops stay in reset with their
+  outputs open.
 - Scan. Each cluster's flops form a run inside the chain of the nearest chain
   flop, so the chains' lengths include them.
 - Ties. Every input of a spare is tied, flops' ``D`` and gates' inputs low and
   flops' ``RESET_B`` high, by a tie cell of the cluster shared by at most 8
-  pins. Outputs are open. Gates, diodes and ties are ``dont_touch``.
+  pins. Outputs are open. Gates, diodes and ties are ``dont_touch``. A tie
+  cell whose pins a change took all keeps its net without loads (13 in the
+  top since release 1.3).
 
 Metal-only changes
 ==================
@@ -531,7 +547,8 @@ next-state logic and its ``RESET_B`` to the register's reset net, move the
 cluster gate's ``GATE`` pin from ``spare_<cluster>_enable`` to the enable of
 the register's own clock gate, and move the register's functional loads to
 the spare flop's output ``spare_<cluster>_q<n>``. The spare flop keeps its
-place in the scan chain. An antenna violation on a rerouted net is cured by a
+place in the scan chain, also where its output reaches the next chain flop
+through a hold buffer. An antenna violation on a rerouted net is cured by a
 change of layers or by connecting one of the cluster's diodes in the patch.
 
 The stage and its checks run as::
@@ -547,7 +564,13 @@ cell, pin or net, or a cell that is not a spare where a spare is required
 (``make metal-eco-reject``). The sign-off configurations
 ``signoff/rotation_tile_eco.toml`` and ``signoff/sunflower_pca_eco.toml``
 freeze the release's base layers, pins, outline and ports, and prove the
-change equal to the released netlist. The router also moves wires of
+change equal to the released netlist, which suits a change that keeps the
+function. A change of function has a configuration of its own, as release
+1.3's ``signoff/sunflower_pca_dropped.toml``: the same frozen layers, pins,
+outline and ports, goals of no cell added, removed, moved or resized, and
+equivalence with a new synthesis of the patched RTL, which make builds from
+the patches in ``eco/`` on a copy of the frozen sources (``make
+change-sources change-synth``). The router also moves wires of
 neighbouring nets, clock nets among them, so the stage lists every net whose
 wiring changed and times the variant on its own extraction.
 
@@ -566,12 +589,25 @@ reads nets of a carry chain whose small drivers then also drive wires to the
 cluster; a change that reads critical nets from afar should take them
 through one of the cluster's buffers.
 
+Release 1.3's change is ``eco/sunflower_pca_dropped.patch``: DROPPED's 16
+flops are those of c0 and c1, whose gates the framing strobe opens; the
+increment and the decode of 0x44 stand in c0 and c1; and each read bit takes
+the count ahead of the read data register's load select, in the cluster
+nearest its read path (c0 to c3). It took 112 spare cells and changed the pins
+of 188 nets (186 rerouted, the hold flops' two enables removed), and the
+router moved 47 other nets, four clock leaves of the register port among
+them, on Metal1 to Metal5. The stage took 7 s, and 38 s with the GDS and the
+views. The changed top gave SIGNOFF PASS with the release bars, with no cell
+added, removed, moved or resized and the base layers unchanged (run
+``release_1_3``; the trials that led to the patch are in run
+``dropped_counter``).
+
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``release_1_2``), fail on every metal layer, as expected without
+  (run ``release_1_3``), fail on every metal layer, as expected without
   fill. The merged top reads 30.1% Activ, 25.7% Metal1, 9.7% to 13.4% on
   Metal2 to Metal5 and 9.8% on TopMetal1, against minimums of 35% (25% on
   TopMetal1). In a release run of a layout of over 10,000 cells, sign-off
@@ -583,7 +619,7 @@ Known limitations
   one layout (run ``layout_checks_1_1``), found only 1,536 Metal1 pin shapes
   off grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in
   the 256x32), as on release 1.0's layout. It has not been run on the
-  layout of release 1.2. The merged GDS has not been through LVS as one
+  layouts of releases 1.2 and 1.3. The merged GDS has not been through LVS as one
   layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
