@@ -42,8 +42,9 @@ every exit criterion held in that one run, in 44 minutes, and again in 30
 minutes on the machine that replaced the build machine, with an equal
 hand-off manifest (run `release_1_3`). signoff/pending is empty. The bench checks DROPPED against
 the reference model after every case of the framing table, across its wrap
-and around the resets. CI (`make ci`) took 17 minutes on a clean clone of
-commit bb74ed6, in four lanes.
+and around the resets. CI (`make ci`) took 8 minutes on a clean clone of
+commit 82e07ac, in four lanes, with an empty home folder (13 passed, 0
+failed).
 
 Release 1.2 (commit eefdb8b) is what the frozen sources build:
 `git checkout eefdb8b`, a fresh `build/` and `make signoff RELEASE=1`
@@ -163,8 +164,8 @@ and the schedule table's check, the reference model's typed-in cases, the
 rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
 placement, the early sign-off of both levels and the floorplan checks. It
-ends with a count of passed and failed steps and took 17 minutes on a
-clean clone of commit bb74ed6. Other targets:
+ends with a count of passed and failed steps and took 8 minutes on a
+clean clone of commit 82e07ac. Other targets:
 
 | Target | Result |
 |---|---|
