@@ -320,14 +320,13 @@ signoff:
 	scripts/ci_steps build/signoff-logs $(SIGNOFF_STEPS)
 
 # Continuous integration; .ci/run calls this, the README's test command
-# Four lanes run side by side: the function of the top, of the tile and of
-# the changed top, and the own checks with the flow through placement at both
-# levels.
+# Three lanes run side by side: the function of the top and of the tile, and
+# the own checks with the flow through placement at both levels.
 CI_FLOW_STEPS := schedule-check model-check unit-test ci-flow tile-equivalence-reject tile-early tile-check top-spares \
   top-early top-check
 
 ci:
-	scripts/ci_lanes build/ci/logs function-top function-tile function-change "$(CI_FLOW_STEPS)"
+	scripts/ci_lanes build/ci/logs function-top function-tile "$(CI_FLOW_STEPS)"
 
 # Top layout
 include flow/top/top.mk

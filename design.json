@@ -71,7 +71,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=framing",
-      "+test=data"
+      "+test=data",
+      "+test=dropped",
+      "+test=dropped_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1765,6 +1765,13 @@ rotation unit a tile and one pixel every 34 cycles. From the freeze on, an RTL
 change needs a reason from a sign-off report, a review or a failing test, and
 its commit names that reason.
 
+The one RTL change since is release 1.3's dropped-frames counter (Sunflower-PCA
+interface, section Dropped frames). Release 1.3 made it in metal on release
+1.2's layout, from a patch of a copy of the sources (section Release 1.3:
+dropped-frames counter). Release 1.4 folds that patch into the register port
+and the same change of the bench into the testbench, byte for byte, and lays
+out both levels again from these sources.
+
 The outlines at the freeze, which the floorplan scripts derive as above:
 
 .. list-table::
@@ -1799,9 +1806,11 @@ on its spare cells through new wires only. The tile does not change.
 RTL and bench
 -------------
 
-The frozen RTL, bench and scripts stay as they are, so that make still
-builds release 1.2's layouts. The change is two patches that make applies to
-a copy of the sources in ``build/change/src``:
+In release 1.3 the frozen RTL, bench and scripts stayed as they were, so
+that make still built release 1.2's layouts, and the change was two patches
+that make applied to a copy of the sources in ``build/change/src``. Release
+1.4 folds both into the sources, and the patches stay at release 1.3's
+commit:
 
 - ``eco/dropped_rtl.patch`` adds to the register port a 16-bit counter behind
   its own clock gate, enabled by the framing strobe as BLOCKS is by its own,

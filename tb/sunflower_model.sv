@@ -234,4 +234,48 @@ package sunflower_model;
     endfunction
   endclass
 
+  // Frames dropped by the framing rules, as DROPPED counts them. Each drop is kept with the clk edge
+  // at which it is counted, so that a read can be judged by the edge at which it was carried out.
+  localparam int DROP_HISTORY = 256;
+
+  class drop_counter;
+    int total;
+    longint count_edges[$];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      total = 0;
+      count_edges.delete();
+    endfunction
+
+    function void record(longint count_edge);
+      total++;
+      count_edges.push_back(count_edge);
+      if (count_edges.size() > DROP_HISTORY)
+        void'(count_edges.pop_front());
+    endfunction
+
+    function logic [15:0] value();
+      return 16'(total);
+    endfunction
+
+    // A read carried out at the edge that counts a drop returns the count without it.
+    function logic [15:0] read_at(longint clk_edge);
+      int count;
+      count = total;
+      for (int i = count_edges.size() - 1; i >= 0 && count_edges[i] >= clk_edge; i--)
+        count--;
+      return 16'(count);
+    endfunction
+
+    function longint last_edge();
+      if (count_edges.size() == 0)
+        return -1;
+      return count_edges[count_edges.size() - 1];
+    endfunction
+  endclass
+
 endpackage
