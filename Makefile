@@ -309,12 +309,10 @@ signoff-top: top-gds
 layout-checks: tile-gds top-gds
 	FULL=$(FULL) scripts/layout_extra_checks.sh build/layout-checks $(TILE)/final.gds $(TOP)/final.gds
 
-# Release 1.3 is release 1.2's layouts, rebuilt from the frozen sources, with
-# the metal change of the dropped-frames counter: the tile is signed off as
-# released, the changed top with the change's own configuration, and the own
-# checks run on the changed design.
-SIGNOFF_STEPS := tile-gds tile-views top-gds top-views eco-base-digests feed-points signoff-tile top-metal-eco change-synth signoff-change \
-  eco-check-gating change-check-xreset eco-check-scan-tile eco-check-scan-top change-check-power eco-check-flat-timing
+# Both levels are built from the sources and signed off, the tile first,
+# then the own checks run on the built design.
+SIGNOFF_STEPS := tile-gds tile-views top-gds top-views feed-points signoff-tile signoff-top check-gating check-xreset \
+  check-scan-tile check-scan-top check-power check-flat-timing
 
 signoff:
 	scripts/ci_steps build/signoff-logs $(SIGNOFF_STEPS)
@@ -335,16 +333,7 @@ include flow/top/top.mk
 include scripts/checks.mk
 include flow/eco.mk
 
-# The hand-off of release 1.3 is the changed top's, with the power figures of
-# the change's bench.
-HANDOFF_TOP := $(ECO_TOP)
-HANDOFF_TOP_VIEWS := $(ECO_TOP)/handoff
-HANDOFF_TOP_TARGETS := top-metal-eco
-HANDOFF_POWER_DIR = $(CHANGE_CHECKS)/power
-EXIT_SUMMARY_ARGS ?= --level rotation_tile=signoff-tile --level sunflower_pca_dropped=signoff-change \
-  --power $(CHANGE_CHECKS)/power/figures.log --config $(CHANGE_CONFIG)
 include scripts/handoff.mk
-include flow/change.mk
 
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE)/stamps/05_spares

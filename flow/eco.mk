@@ -8,7 +8,7 @@ ECO_TILE_BASE ?= $(TILE)
 ECO_TOP_BASE ?= $(TOP)
 ECO_MANIFEST ?= runs/release_1_2_manifest.txt
 ECO_TILE_PATCH ?= eco/rotation_tile_qualify.patch
-ECO_TOP_PATCH ?= eco/sunflower_pca_dropped.patch
+ECO_TOP_PATCH ?= eco/sunflower_pca_qualify.patch
 
 # Build folders
 ECO_DIR ?= build/eco
@@ -23,9 +23,9 @@ ECO_TILE_BASE_TARGETS := $(if $(filter $(TILE),$(ECO_TILE_BASE)),tile-gds tile-v
 ECO_TOP_BASE_TARGETS := $(if $(filter $(TOP),$(ECO_TOP_BASE)),top-gds top-views)
 
 # The tile that the top's change is built, streamed and timed with: the
-# released tile by default, or the changed tile (ECO_TOP_TILE=$(ECO_TILE))
-# for a change of both levels
-ECO_TOP_TILE ?= $(TILE)
+# changed tile by default, or the released tile (ECO_TOP_TILE=$(TILE)) for a
+# change of the top alone
+ECO_TOP_TILE ?= $(ECO_TILE)
 ECO_TOP_TILE_STAMPS := $(if $(filter $(ECO_TILE),$(ECO_TOP_TILE)),$(ECO_TILE)/stamps/views)
 
 ECO_SCRIPTS := flow/common/metal_eco.tcl flow/common/kit.tcl flow/common/constraints.tcl flow/common/corner_wires.tcl \
@@ -34,7 +34,7 @@ ECO_SCRIPTS := flow/common/metal_eco.tcl flow/common/kit.tcl flow/common/constra
 .PHONY: eco-base-digests tile-metal-eco top-metal-eco top-metal-eco-picture metal-eco-reject eco-check-gating eco-check-scan-tile eco-check-scan-top \
   eco-check-flat-timing eco-checks eco-signoff-tile eco-signoff-top
 
-# Both released layouts, as rebuilt from the frozen sources, against the
+# Both released layouts, as rebuilt from the sources, against the
 # release's manifest
 ECO_BASE_GDS := $(TILE)/final.gds=rotation_tile/rotation_tile.gds $(TOP)/final.gds=sunflower_pca/sunflower_pca.gds
 
@@ -190,9 +190,8 @@ eco-signoff-tile: tile-metal-eco
 	signoff run signoff/rotation_tile_eco.toml $(SIGNOFF_ARGS) -D base=$(ECO_TILE_BASE) -D change=$(ECO_TILE) \
 	  --out $(ECO_DIR)/signoff-rotation_tile
 
-# ECO_TOP_CONFIG is the change's own configuration; the release 1.2
-# qualification ran signoff/sunflower_pca_eco.toml with its patch.
-ECO_TOP_CONFIG ?= signoff/sunflower_pca_dropped.toml
+# ECO_TOP_CONFIG is the configuration of the top's change.
+ECO_TOP_CONFIG ?= signoff/sunflower_pca_eco.toml
 
 eco-signoff-top: top-metal-eco
 	signoff run $(ECO_TOP_CONFIG) $(SIGNOFF_ARGS) -D base=$(ECO_TOP_BASE) -D change=$(ECO_TOP) \

@@ -4,8 +4,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)-checks
 
 # The top that is handed off, its views, the targets that make them and the
-# power figures that go with them; the Makefile points these at the changed
-# top of a release made by a metal change
+# power figures that go with them
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_TOP_VIEWS ?= $(TOP_HANDOFF)
 HANDOFF_TOP_TARGETS ?= top-gds top-views
@@ -95,6 +94,7 @@ handoff: $(HANDOFF_CHECKS)/rotation_tile.check $(HANDOFF_CHECKS)/sunflower_pca.c
 
 # Sign-off compares the committed views with the hand-off's.
 signoff-tile: $(HANDOFF_CHECKS)/rotation_tile.check
+signoff-top: $(HANDOFF_CHECKS)/sunflower_pca.check
 
 # Committed abstracts and timing models
 # make check-views fails when the hand-off now gives other files, and make

@@ -28,8 +28,15 @@ lef = "build/tile/handoff/rotation_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/handoff/rotation_tile_slow.lib", typical = "build/tile/handoff/rotation_tile_typical.lib", fast = "build/tile/handoff/rotation_tile_fast.lib" }
 
-# The committed abstract and timing models are the changed top's of release
-# 1.3, which signoff/sunflower_pca_dropped.toml compares with the hand-off.
+# Committed abstract and timing models, which must equal the hand-off's from
+# this checkout (make update-views copies them)
+[[rebuilt]]
+committed = "views/sunflower_pca.lef"
+built = "build/handoff/sunflower_pca/sunflower_pca.lef"
+
+[[rebuilt]]
+committed = "views/sunflower_pca_*.lib"
+built = "build/handoff/sunflower_pca/sunflower_pca_*.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,144 +1,0 @@
-# Release 1.3: the DROPPED register, as a metal-only change of the released top
-include = ["signoff/sunflower_pca.limits.toml", "signoff/sunflower_pca.feeds.toml"]
-design = "build/change/src/design.json"
-
-# Released layout, changed layout and the tile placed in it: the make
-# variables ECO_TOP_BASE, ECO_TOP and ECO_TOP_TILE, given here with
-# -D base=FOLDER -D change=FOLDER -D tile=FOLDER. The tile's own run must have
-# passed on that tile's GDS.
-[vars]
-base = "build/top"
-change = "build/eco/top"
-tile = "build/tile"
-
-# The function changes, so the layout is proved against a new synthesis of
-# the patched RTL (make change-synth). Neither netlist is renamed. The
-# counter's registers are u_register_port.dropped in the synthesis and the
-# RTL, and taken spare flops (spare_c0_dff*, spare_c1_dff*) in the layout, and
-# the rtl and equiv checks pair them by their logic.
-[files]
-synth = "build/change/synth/synth.v"
-def = "$change/final.def"
-gds = "$change/final.gds"
-
-# The release's cells, pins and outline stay, and the router keeps to
-# Metal2 to Metal5, below the grid on TopMetal1.
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "pins", "outline", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: spare cells placed in the release take over the new register and its read path through new wires on Metal1 to Metal5"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sunflower_pca_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sunflower_pca_shift.sdc"]
-
-# Kit memories
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# Hardened rotation tile
-[[macro]]
-name = "rotation_tile"
-lef = "$tile/handoff/rotation_tile.lef"
-gds = "$tile/final.gds"
-lib = { slow = "$tile/handoff/rotation_tile_slow.lib", typical = "$tile/handoff/rotation_tile_typical.lib", fast = "$tile/handoff/rotation_tile_fast.lib" }
-
-# Committed abstract and timing models, which must equal the hand-off's of
-# the changed top from this checkout (make update-views copies them)
-[[rebuilt]]
-committed = "views/sunflower_pca.lef"
-built = "build/handoff/sunflower_pca/sunflower_pca.lef"
-
-[[rebuilt]]
-committed = "views/sunflower_pca_*.lib"
-built = "build/handoff/sunflower_pca/sunflower_pca_*.lib"
-
-# The new synthesis has no scan chains, while the changed layout keeps the
-# release's, with taken spare flops shifting in their own places.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement, and a change moves loads of chained flops to spare flops of other chains"
-
-# Activity for power: the sustained full-load run, over whole blocks, at the
-# slow corner where the specification's power and drop targets stand
-[power]
-corner = "slow_1p08V_125C"
-workload = "test=workload"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
-
-# Cells and inputs that the netlist is allowed
-[[allow]]
-what = "latch"
-names = ["scan_lockup"]
-reason = "lockup latch at the end of scan chain 3, between the last clk flop and the register port's reg_clk flops"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register takes more than bits 15:0 of a write, and bits 31:16 are ignored (Sunflower-PCA interface, Registers)"
-
-# Clock-domain crossings of the register port
-[[crossing]]
-scheme = "synchroniser"
-from = ["reg_req"]
-to = ["u_register_port.u_request_sync.stage1"]
-reason = "the register port's request, asynchronous to clk, enters through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "the processor holds address, write data and direction while reg_req is high, and clk takes them only once the synchronized request is seen"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.access_done"]
-to = ["u_register_port.u_acknowledge_sync.stage1"]
-reason = "the acknowledge flag returns to reg_clk through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_register_port.reg_rdata"]
-to = ["reg_rdata"]
-reason = "the read data register on clk is loaded before the acknowledge flag rises and is held while reg_ack is high; the processor reads reg_rdata only after reg_ack, which follows at least three reg_clk edges later through the acknowledge synchronizer"
-
-# Reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_acknowledge_reset.stage1", "u_acknowledge_reset.stage2"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its synchronizer on clk, and through the acknowledge reset's on reg_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_port_reset.stage1", "u_port_reset.stage2", "u_acknowledge_reset.stage1", "u_acknowledge_reset.stage2"]
-modes = ["func"]
-reason = "the register port reset is asserted asynchronously and released through its synchronizers on reg_clk"
