@@ -55,7 +55,7 @@ stage = scripts/stamp $(1)/stamps/$(2) $(1)/logs/$(2).log $(3) $(COMMON_SCRIPTS)
 .PHONY: all synth-tile synth-top tile-floorplan tile-place tile-spares tile-groute tile-cts tile-global tile-route \
   tile-final tile-eco tile-gds tile-views tile-picture tile-equivalence tile-early \
   ci-flow tile-check model-check unit-test schedule-check function-top \
-  function-tile top-early count-tile count-placed ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
+  function-tile top-early count-tile count-placed trace-repair ci signoff signoff-tile signoff-top feed-points update-feed-points clean-tile FORCE
 
 all: top-gds top-views
 
@@ -84,14 +84,31 @@ count-tile: FORCE
 	  $(SYNTH_CMD) $(SYNTH_SCRIPT) > $(COUNTS)/tile.log 2>&1
 
 # Placed cells of both routed levels by cause
+# A cell counts as synthesized logic only if the level's netlist names it,
+# and a cell of no known cause stops the count.
+TILE_LAYOUT_LEFS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS=
+TOP_LAYOUT_LEFS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef"
+run_openroad = openroad -no_splash -threads 1 -exit $(1) > $(2) 2>&1 || { grep -v '^\[INFO' $(2) | tail -n 5; false; }
+
 count-placed: $(TILE)/stamps/final $(TOP)/stamps/final
 	@mkdir -p $(COUNTS)
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS= DEF=$(TILE)/final.def \
-	  openroad -no_splash -threads 1 -exit scripts/placed_cells.tcl > $(COUNTS)/placed_tile.log 2>&1
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" \
-	  DEF=$(TOP)/final.def openroad -no_splash -threads 1 -exit scripts/placed_cells.tcl > $(COUNTS)/placed_top.log 2>&1
+	$(TILE_LAYOUT_LEFS) DEF=$(TILE)/final.def NETLIST=$(TILE_NETLIST) \
+	  $(call run_openroad,scripts/placed_cells.tcl,$(COUNTS)/placed_tile.log)
+	$(TOP_LAYOUT_LEFS) DEF=$(TOP)/final.def NETLIST=$(TOP_NETLIST) \
+	  $(call run_openroad,scripts/placed_cells.tcl,$(COUNTS)/placed_top.log)
 	@echo "rotation_tile:"; grep -v '^\[' $(COUNTS)/placed_tile.log
 	@echo "sunflower_pca:"; grep -v '^\[' $(COUNTS)/placed_top.log
+
+# Repair and hold buffers of both routed levels by tree and by the stage
+# that made them
+trace-repair: $(TILE)/stamps/final $(TOP)/stamps/final
+	@mkdir -p $(COUNTS)
+	$(TILE_LAYOUT_LEFS) DEF=$(TILE)/final.def NETLIST=$(TILE_NETLIST) BUILD_DIR=$(TILE) FINAL_STAGE=$(TILE_FINAL) \
+	  $(call run_openroad,scripts/trace_repair.tcl,$(COUNTS)/repair_tile.log)
+	$(TOP_LAYOUT_LEFS) DEF=$(TOP)/final.def NETLIST=$(TOP_NETLIST) BUILD_DIR=$(TOP) FINAL_STAGE=$(TOP_FINAL) \
+	  $(call run_openroad,scripts/trace_repair.tcl,$(COUNTS)/repair_top.log)
+	@echo "rotation_tile:"; grep -v '^\[' $(COUNTS)/repair_tile.log
+	@echo "sunflower_pca:"; grep -v '^\[' $(COUNTS)/repair_top.log
 
 # Tile layout
 TILE_ENV := BUILD_DIR=$(TILE) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) SCAN_PINS_FREE=1 \
@@ -121,10 +138,10 @@ $(TILE)/stamps/04_stitch: $(TILE)/stamps/03_pdn FORCE
 	@$(call stage,$(TILE),04_stitch,flow/tile/scan.tcl,$(TILE)/03_pdn.odb $(TILE_SDC),$(TILE_ENV))
 
 $(TILE)/stamps/05_place: $(TILE)/stamps/04_stitch FORCE
-	@$(call stage,$(TILE),05_place,flow/tile/place.tcl,$(TILE)/04_stitch.odb $(TILE_SDC),$(TILE_ENV))
+	@$(call stage,$(TILE),05_place,flow/tile/place.tcl,flow/common/ties.tcl flow/common/trees.tcl $(TILE)/04_stitch.odb $(TILE_SDC),$(TILE_ENV))
 
 $(TILE)/stamps/05_spares: $(TILE)/stamps/05_place FORCE
-	@$(call stage,$(TILE),05_spares,flow/tile/spares.tcl,flow/common/spares.tcl flow/common/ties.tcl $(TILE)/05_place.odb $(TILE_SDC),$(TILE_ENV))
+	@$(call stage,$(TILE),05_spares,flow/tile/spares.tcl,flow/common/spares.tcl flow/common/ties.tcl flow/common/trees.tcl $(TILE)/05_place.odb $(TILE_SDC),$(TILE_ENV))
 
 $(TILE)/stamps/06_groute: $(TILE)/stamps/05_spares FORCE
 	@$(call stage,$(TILE),06_groute,flow/tile/groute.tcl,$(TILE)/05_spares.odb $(TILE_SDC),$(TILE_ENV))
@@ -312,7 +329,7 @@ layout-checks: tile-gds top-gds
 # Both levels are built from the sources and signed off, the tile first,
 # then the own checks run on the built design.
 SIGNOFF_STEPS := tile-gds tile-views top-gds top-views feed-points signoff-tile signoff-top check-gating check-xreset \
-  check-scan-tile check-scan-top check-power check-flat-timing
+  check-scan-tile check-scan-top check-scan-window-reject check-power check-flat-timing
 
 signoff:
 	scripts/ci_steps build/signoff-logs $(SIGNOFF_STEPS)

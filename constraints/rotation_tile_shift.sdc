@@ -14,8 +14,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is timed as data, so that the changes from shift to capture and
+# back are checked through the whole enable tree, clock gates included.
 # shift mode: test mode high, as the tester holds it
 set_case_analysis 1 [get_ports test_mode]
 
@@ -25,11 +25,13 @@ set_load 0.010 [all_outputs]
 
 # Port budgets
 # The tester drives and samples every port within half of the shift period,
-# counted from the mean clock arrival at the tile's registers.
+# counted from the mean clock arrival at the tile's registers. Scan enable
+# changes from 5 ns to 20 ns after the clock's edge at the top's port, which
+# lies within these budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set test_share 0.50
-set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode}]]
+set inputs [delete_from_list [all_inputs] [get_ports {clk test_mode}]]
 
 # Scan and data ports
 set_input_delay {*}$outside -max [expr {$test_share * $period}] $inputs

@@ -18,8 +18,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# shift: scan enable high, flops take scan data and clock gates stay open
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is timed as data, so that the changes from shift to capture and
+# back are checked through the whole enable tree, clock gates included.
 # shift: test mode high, resets held inactive
 set_case_analysis 1 [get_ports test_mode]
 
@@ -34,6 +34,10 @@ set register_side [at_mean_arrival reg_clk]
 set half_period [expr {0.5 * $period}]
 
 # Core clock ports
+# The tester changes scan_en from 5 ns to 20 ns after the clk port's rising
+# edge. The budgets below start at the mean clock arrival, about 2.1 ns after
+# that edge at the slow corner, so the minimum of 0 covers the early bound and
+# the maximum of half the period the late one.
 # Chain 3 ends in the register port's flops, so scan_out[3] goes with them.
 set core_inputs [get_ports {rst_n pix_tvalid pix_tlast pix_tdata[*] sco_tready fac_tready scan_en test_mode scan_in[*]}]
 set core_chain_outputs [lmap chain {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {string cat "scan_out\[$chain\]"}]

@@ -10,9 +10,26 @@ file mkdir $::env(BUILD_DIR)/reports
 
 # Buffers
 # Synthesis buffered its nets before anything had a place; placement buffers
-# them again by distance. Every port gets a buffer of its own.
+# them again by distance. Every port gets a buffer of its own, at its pin.
+source flow/common/trees.tcl
 remove_buffers
 buffer_ports
+place_port_buffers $block
+
+# Tie cells
+# Every flop without a reset has its reset pin tied high. One tie cell a pin
+# now, shared by neighbours after global placement, so that repair never
+# buffers a constant.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
+# Scan enable and reset kept whole until their trees are planned
+set scan_root [port_buffer_output $block scan_en]
+set reset_roots [reset_nets $block 64]
+set tree_roots [concat [list $scan_root] $reset_roots]
+foreach net $tree_roots {
+  $net setDoNotTouch 1
+}
 
 # Global placement
 # The target density keeps a tenth of the rows free above what the cells
@@ -29,6 +46,26 @@ foreach row [$block getRows] {
 }
 set density [expr {$cell_area / $row_area + 0.10}]
 global_placement -timing_driven -density $density
+
+release_port_buffers $block
+
+# Tie cells shared
+source flow/common/ties.tcl
+share_ties $block sg13g2_tielo L_LO 8 60.0
+share_ties $block sg13g2_tiehi L_HI 8 60.0
+
+# Planned trees
+# Scan enable reaches every flop and clock gate, the reset the flops that
+# have one; both trees are built from the placed loads.
+foreach net $tree_roots {
+  $net setDoNotTouch 0
+}
+plan_tree $block $scan_root scan_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set index 0
+foreach net $reset_roots {
+  plan_tree $block $net reset_tree_$index {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  incr index
+}
 
 # Repair
 estimate_parasitics -placement

@@ -16,10 +16,12 @@ file mkdir $::env(BUILD_DIR)/reports
 # gives the latency of its own tree (1.3 to 1.5 ns at the slow corner), and
 # the tree builder drives the tiles' pins that much earlier than the top's
 # registers, so that both ends of a path between a tile and the top see the
-# same clock. The kit's fanout limit of 8 holds on clock nets too, and
-# without a skew bound the builder trades skew for setup slack, which costs
-# hold buffers at the fast corner.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.18
+# same clock. The kit's fanout limit of 8 holds on clock nets too. A skew
+# limit of 0 keeps the builder from skewing registers on purpose: with the
+# port registers now at the die's edges it spent a 0.2 ns limit on skew for
+# setup, which made the tree three levels deeper, moved the mean clock
+# arrival 0.3 ns later and cost 500 more hold buffers (run release_1_4).
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -max_slew 0.18
 
 # Clock port buffers
 # Each clock port drives its tree through a buffer of its own. Sign-off

@@ -78,6 +78,25 @@ foreach bterm [$block getBTerms] {
     $net setDoNotTouch 1
   }
 }
+source flow/common/trees.tcl
+place_port_buffers $block
+
+# Reset synchronizers at the reset pin
+# rst_n has half the core period from the mean clock arrival, less its way to
+# the synchronizers, whose flops therefore stand beside the pin's buffer: the
+# core reset's on clk and the acknowledge reset's on reg_clk. Their outputs
+# then have a whole period of their own clock to spread over the die.
+place_beside_port $block rst_n [lmap inst [$block getInsts] {
+  expr {[regexp {^u_(core|acknowledge)_reset\.stage} [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+}]
+
+# Scan enable and the core reset kept whole until their trees are planned
+set scan_root [port_buffer_output $block scan_en]
+set reset_roots [reset_nets $block 64]
+set tree_roots [concat [list $scan_root] $reset_roots]
+foreach net $tree_roots {
+  $net setDoNotTouch 1
+}
 
 # Read data registers
 # An SRAM's read data comes 5.2 ns after its clock at the slow corner, so
@@ -155,10 +174,26 @@ puts "read data registers fixed in front of their pins: $fixed"
 set_routing_layers -signal Metal2-Metal5
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0.2
 
+release_port_buffers $block
+
 # Tie cells shared
 source flow/common/ties.tcl
 share_ties $block sg13g2_tielo L_LO 8 30.0
 share_ties $block sg13g2_tiehi L_HI 8 30.0
+
+# Planned trees
+# Scan enable reaches every flop, clock gate and tile, the core reset every
+# flop that has one and the tiles; both trees are built from the placed
+# loads.
+foreach net $tree_roots {
+  $net setDoNotTouch 0
+}
+plan_tree $block $scan_root scan_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set index 0
+foreach net $reset_roots {
+  plan_tree $block $net reset_tree_$index {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  incr index
+}
 
 # Regions released
 # The regions have placed their cells. Repair and clock buffers join no

@@ -35,6 +35,8 @@ proc channels {block} {
 # counter register with its share of the read multiplexer. Five general
 # clusters cover the west column, the band north-west of the array, the
 # corridor under the keep-out and the east side at the stream outputs.
+source flow/common/trees.tcl
+set scan_root [unplan_tree $block scan_tree]
 insert_spares $block {
   c0 register 430.0 260.0
   c1 register 430.0 400.0
@@ -45,6 +47,11 @@ insert_spares $block {
   c6 general 1600.0 1560.0
 } clk
 spare_reach $block 480.0 [channels $block]
+
+# The scan enable tree is planned again with the spare flops and gates.
+plan_tree $block $scan_root scan_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+detailed_placement
+check_placement -verbose
 
 # Supply pins
 global_connect

@@ -41,10 +41,10 @@ $(TOP)/stamps/04_stitch: $(TOP)/stamps/03_pdn FORCE
 	@$(call stage,$(TOP),04_stitch,flow/top/scan.tcl,flow/common/corner_wires.tcl $(TOP)/03_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/05_place: $(TOP)/stamps/04_stitch FORCE
-	@$(call stage,$(TOP),05_place,flow/top/place.tcl,flow/common/corner_wires.tcl flow/common/ties.tcl $(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call stage,$(TOP),05_place,flow/top/place.tcl,flow/common/corner_wires.tcl flow/common/ties.tcl flow/common/trees.tcl $(TOP)/04_stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/05_spares: $(TOP)/stamps/05_place FORCE
-	@$(call stage,$(TOP),05_spares,flow/top/spares.tcl,flow/common/corner_wires.tcl flow/common/spares.tcl flow/common/ties.tcl $(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
+	@$(call stage,$(TOP),05_spares,flow/top/spares.tcl,flow/common/corner_wires.tcl flow/common/spares.tcl flow/common/ties.tcl flow/common/trees.tcl $(TOP)/05_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
 
 $(TOP)/stamps/06_groute: $(TOP)/stamps/05_spares FORCE
 	@$(call stage,$(TOP),06_groute,flow/top/groute.tcl,flow/common/corner_wires.tcl $(TOP)/05_spares.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV))
