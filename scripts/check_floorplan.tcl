@@ -325,6 +325,87 @@ verdict "signal layers" [expr {![llength $high_wires] && ![llength $high_pins]}]
 verdict "supply layers" [expr {$supply_pins && ![llength $supply_off] && ![llength $high_supply]}] \
   "$supply_pins supply pin shapes on $supply_pin_layer($level), nothing above it[expr {[llength $supply_off] ? ", pins elsewhere: [lrange [lsort -unique $supply_off] 0 9]" : ""}][expr {[llength $high_supply] ? ", wires above: [lrange [lsort -unique $high_supply] 0 9]" : ""}]"
 
+# Port buffers at their pins
+# Every signal port with one buffer between it and the logic has that buffer
+# within reach of its pin, measured from the pin's centre to the buffer's
+# along x and y. A port that may stand farther off is listed with its reason
+# (port, then reason).
+set port_buffer_reach 50.0
+set port_buffer_exceptions(tile) {}
+set port_buffer_exceptions(top) {
+  pix_tvalid {the pixel input's registers fill the rows between the block buffers' pins, so once repair sizes the buffer up the legalizer finds it a site up to 80 um away}
+  pix_tready {as pix_tvalid}
+  pix_tlast {as pix_tvalid}
+  scan_out[6] {the channel's mouth between the southern tiles holds the clock, reset and 32 chain ports, and the nearest free site after repair lies 52 um from the pin}
+}
+
+set buffered {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffer NULL
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1} {
+      set buffer [[lindex $loads 0] getInst]
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  if {![$buffer isPlaced]} {
+    lappend unplaced [$bterm getName]
+    continue
+  }
+  set pin [$bterm getBBox]
+  set cell [$buffer getBBox]
+  set distance [expr {(abs([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax])
+    + abs([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax])) / (2.0 * [$block getDbUnitsPerMicron])}]
+  lappend buffered [list [$bterm getName] [$buffer getName] $distance]
+}
+set buffered [lsort -real -decreasing -index 2 $buffered]
+foreach entry [lrange $buffered 0 9] {
+  puts [format "  %-24s %-14s %9.1f um" {*}$entry]
+}
+set far {}
+set excepted 0
+foreach entry $buffered {
+  lassign $entry port buffer distance
+  if {$distance <= $port_buffer_reach} {
+    continue
+  }
+  if {[dict exists $port_buffer_exceptions($level) $port]} {
+    incr excepted
+  } else {
+    lappend far $port
+  }
+}
+set stale [lmap port [dict keys $port_buffer_exceptions($level)] {
+  expr {[lsearch -exact -index 0 $buffered $port] < 0 ? $port : [continue]}
+}]
+verdict "port buffers" [expr {[llength $buffered] && ![llength $far] && ![llength $unplaced] && ![llength $stale]}] \
+  [format "%d buffered ports, %d beyond %.0f um of their pins%s, farthest %s at %.1f um%s%s%s" \
+    [llength $buffered] [llength $far] $port_buffer_reach \
+    [expr {$excepted ? " and $excepted more excepted" : ""}] \
+    [lindex $buffered 0 0] [expr {[llength $buffered] ? [lindex $buffered 0 2] : 0.0}] \
+    [expr {[llength $far] ? ", beyond: [join [lrange $far 0 9] {, }][expr {[llength $far] > 10 ? ", ..." : ""}]" : ""}] \
+    [expr {[llength $unplaced] ? ", unplaced: [lrange $unplaced 0 9]" : ""}] \
+    [expr {[llength $stale] ? ", excepted but unbuffered: $stale" : ""}]]
+
 if {$level eq "tile"} {
   # Tile pins on the two inner edges, north and east in R0
   set off {}

@@ -7,42 +7,21 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# Causes, by cell and then by the name that the step gave it
-proc cause {inst} {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  switch -glob -- $master {
-    sg13g2_fill_* -
-    sg13g2_decap_* {return fill}
-  }
-  if {[string match spare_* $name]} {
-    return "spare cells"
-  }
-  switch -glob -- $master {
-    sg13g2_antennanp {return "antenna diodes"}
-    sg13g2_tiehi -
-    sg13g2_tielo {return "tie cells"}
-  }
-  if {[[$inst getMaster] isBlock]} {
-    return macros
-  }
-  switch -regexp -- $name {
-    {^(clkbuf|clkload|clkinv)_} -
-    {^(reg_)?clk_port[0-9]+$} {return "clock tree buffers and inverters"}
-    {^hold[0-9]+$} {return "hold buffers"}
-    {^(input|output)[0-9]+$} {return "port buffers"}
-    {^(rebuffer|load_slew|fanout|remap|split|wire|max_length|buffer)[0-9]+$} {return "timing, slew and fanout repair"}
-    {^scan_lockup$} {return "scan lockup latch"}
-  }
-  return "synthesized logic"
-}
+# Causes
+source scripts/cell_causes.tcl
+read_synthesized_names $::env(NETLIST)
 
 set counts [dict create]
 set cell_area 0.0
 set spare_area 0.0
+set unknown {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  set kind [cause $inst]
+  set kind [cell_cause $inst]
+  if {$kind eq "unknown"} {
+    lappend unknown [$inst getName]
+    continue
+  }
   dict incr counts $kind
   if {$kind ni {fill macros}} {
     set master [$inst getMaster]
@@ -53,9 +32,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[llength $unknown]} {
+  set shown [lrange [lsort $unknown] 0 19]
+  error "[llength $unknown] cells neither in the synthesized netlist nor of a known cause:\
+    [join $shown {, }][expr {[llength $unknown] > 20 ? ", ..." : ""}]"
+}
+
 set placed 0
 foreach kind {"synthesized logic" "timing, slew and fanout repair" "tie cells" "hold buffers" \
-    "clock tree buffers and inverters" "port buffers" "antenna diodes" "scan lockup latch" "spare cells"} {
+    "clock tree buffers and inverters" "scan enable tree buffers" "reset tree buffers" "port buffers" \
+    "antenna diodes" "scan lockup latch" "spare cells"} {
   set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
   puts [format "%-34s %7d" $kind $count]
   incr placed $count
@@ -79,5 +65,5 @@ foreach kind {fill macros} {
   }
 }
 if {[dict size $counts]} {
-  error "cells of no known cause: $counts"
+  error "causes left out of the table: $counts"
 }
