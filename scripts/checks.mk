@@ -2,7 +2,7 @@
 
 CHECK_DIR := build/checks
 
-.PHONY: check-gating check-xreset check-scan-tile check-scan-top check-power check-flat-timing
+.PHONY: check-gating check-xreset check-scan-tile check-scan-top check-scan-window-reject check-power check-flat-timing
 
 # Clock-gate share, on the final netlists
 GATING_TILE_NETLIST ?= $(TILE_HANDOFF)/rotation_tile.v
@@ -58,6 +58,27 @@ check-scan-top: $(CHECK_DIR)/scan_top/chains.args
 	  $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $$(cat $<),$(CHECK_DIR)/scan_top/shift.log) \
 	  || { tail -n 20 $(CHECK_DIR)/scan_top/shift.log; false; }
 	@grep '^SCAN PASS' $(CHECK_DIR)/scan_top/shift.log
+
+# The window check's own test
+# The tile's shift is run with scan_en moved to just after the rising edge and
+# to past the window's end. Each run must fail, not by the time limit, with the
+# window's message.
+SCAN_WINDOW_REJECT_NS := 2 25
+
+check-scan-window-reject: $(CHECK_DIR)/scan_tile/chains.args
+	@failed=0; \
+	for at_ns in $(SCAN_WINDOW_REJECT_NS); do \
+	  log=$(CHECK_DIR)/scan_tile/reject_$$at_ns.log; status=0; \
+	  timeout 900 $(call sim_run,scan_shift_tile_tb,tests/scan_shift_tile_tb.sv tests/scan_shift_check.sv \
+	    $(SCAN_TILE_NETLIST) $(SIM_CELL_MODELS) $$(cat $<) +scan_en_at_ns=$$at_ns,$$log) || status=$$?; \
+	  if [ $$status != 0 ] && [ $$status != 124 ] && grep -q 'SCAN WINDOW: scan_en changed' $$log \
+	    && ! grep -q '^SCAN PASS' $$log; then \
+	    echo "PASS scan_en at $$at_ns ns rejected (exit status $$status)"; grep -m 1 'SCAN WINDOW' $$log; \
+	  else \
+	    echo "FAIL scan_en at $$at_ns ns: exit status $$status, not rejected by the window check"; tail -n 5 $$log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed = 0
 
 # Standard-cell power at the slow corner over the bench's windows
 # The bench runs on the final top netlist with the routed tile in each tile

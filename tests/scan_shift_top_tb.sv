@@ -29,7 +29,7 @@ module scan_shift_top_tb;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
   logic reg_ack;
-  logic scan_en = 1'b1;
+  logic scan_en;
   logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
@@ -65,10 +65,24 @@ module scan_shift_top_tb;
     .scan_out   (scan_out)
   );
 
+  // Scan enable window, watched at the port
+  int window_changes;
+  int window_violations;
+
+  scan_enable_window u_window (
+    .clk        (dut.clk),
+    .scan_en    (dut.scan_en),
+    .changes    (window_changes),
+    .violations (window_violations)
+  );
+
   scan_shift_check #(.CHAINS(CHAINS)) u_check (
-    .clk      (clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .window_changes    (window_changes),
+    .window_violations (window_violations)
   );
 
 endmodule
