@@ -162,7 +162,9 @@ proc place_beside_port {block port insts} {
 # each group drives it; the buffers are split again, level by level, until
 # the net's own driver has fanout loads or fewer. The tree's nets stay out of
 # repair, which would otherwise rebuild the tree by slew alone; the root net
-# keeps it, so that a weak driver can be sized up.
+# keeps it, so that a weak driver can be sized up. A buffer's net takes its
+# name with _net added, since a parasitics file that gives a net and an
+# instance one name loses the net's wires.
 proc split_points {points groups fanout} {
   if {$groups <= 1} {
     return [list $points]
@@ -205,7 +207,7 @@ proc plan_tree {block net prefix masters {fanout 8}} {
     foreach group [split_points $points $groups $fanout] {
       set name ${prefix}_${level}_${index}
       set buffer [odb::dbInst_create $block $master $name]
-      set group_net [odb::dbNet_create $block $name]
+      set group_net [odb::dbNet_create $block ${name}_net]
       $group_net setSigType SIGNAL
       set sum_x 0
       set sum_y 0
