@@ -82,11 +82,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Synthesis and layout time scan_en with this file, where it would get half
 # the period. It switches only at the 40 ns shift clock, no later than 20 ns
 # after the clock's edge at the top's port (the scan shift simulation asserts
-# it), and the shift mode gives it half of that period. Five periods from a
-# launch 20 ns late leave the tree 17.6 ns, less than the shift mode's 20 ns,
-# and the hold check stays at the launching edge as there.
+# it), and the shift mode gives it half of that period. Three periods from
+# the launch at half a period leave the tree 18.8 ns, a little less than the
+# shift mode's 20 ns, and the hold check stays at the launching edge as there.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
-  set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
-  set_multicycle_path -setup 5 -from [get_ports scan_en]
-  set_multicycle_path -hold 4 -from [get_ports scan_en]
+  set_multicycle_path -setup 3 -from [get_ports scan_en]
+  set_multicycle_path -hold 2 -from [get_ports scan_en]
 }

@@ -76,17 +76,17 @@ set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[3]}]
 # Synthesis and layout time scan_en with this file, where it would get half
 # the core period. It switches only at the 40 ns shift clock, from 5 ns to
 # 20 ns after the clk port's edge (the scan shift simulation asserts both
-# bounds), and the shift mode gives it half of that period. Five core periods
-# from a launch 20 ns late leave the tree 17.6 ns, less than the shift mode's
-# 20 ns, and the hold check stays at the launching edge as there.
+# bounds), and the shift mode gives it half of that period. Three core
+# periods from the launch at half a period leave the tree 18.8 ns, a little
+# less than the shift mode's 20 ns, and the hold check stays at the launching
+# edge as there.
 if {[info exists ::env(SCAN_PINS_FREE)]} {
-  set_input_delay {*}$core_side -max 20.0 [get_ports scan_en]
-  set_multicycle_path -setup 5 -from [get_ports scan_en]
-  set_multicycle_path -hold 4 -from [get_ports scan_en]
+  set_multicycle_path -setup 3 -from [get_ports scan_en]
+  set_multicycle_path -hold 2 -from [get_ports scan_en]
   # The bound between the clocks below would take precedence over the
   # multicycle path at the register port's flops, so they get the same
-  # five core periods as a bound of their own.
-  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] [expr {5 * $core_period}]
+  # three core periods as a bound of their own.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] [expr {3 * $core_period}]
 }
 
 # Resets

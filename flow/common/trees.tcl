@@ -158,9 +158,12 @@ proc place_beside_port {block port insts} {
 # Planned trees
 # A net with thousands of loads (scan enable, a reset) gets a tree of buffers
 # by its loads' places: the loads split into the fewest groups of at most
-# fanout pins, by halving along the wider side, and a buffer at the middle of
-# each group drives it; the buffers are split again, level by level, until
-# the net's own driver has fanout loads or fewer. The tree's nets stay out of
+# fanout pins, by halving along the wider side, and a buffer beside the load
+# nearest the middle of each group drives it; the buffers are split again,
+# level by level, until the net's own driver has fanout loads or fewer. A
+# buffer of the upper levels at the middle itself would land in an empty
+# channel or at the crossing between the tiles, the busiest place of the
+# global route, where it ran over by five tracks. The tree's nets stay out of
 # repair, which would otherwise rebuild the tree by slew alone; the root net
 # keeps it, so that a weak driver can be sized up. A buffer's net takes its
 # name with _net added, since a parasitics file that gives a net and an
@@ -222,8 +225,19 @@ proc plan_tree {block net prefix masters {fanout 8}} {
       $group_net setDoNotTouch 1
       set input [$buffer findITerm A]
       $input connect $net
-      set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
-      set y [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set nearest ""
+      foreach point $group {
+        lassign $point iterm px py
+        set distance [expr {abs($px - $centre_x) + abs($py - $centre_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $px $py]
+        }
+      }
+      lassign $nearest - near_x near_y
+      set x [expr {$near_x - [$master getWidth] / 2}]
+      set y [expr {$near_y - [$master getHeight] / 2}]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend next [list $input [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]

@@ -13,9 +13,9 @@ file mkdir $::env(BUILD_DIR)/reports
 # whose output feeds the data clock gates. The tree builder buffers every one
 # of these nets and balances the gated branches against the free ones. The
 # kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8
-# sinks. A skew limit of 0 keeps the builder from skewing registers on
-# purpose, as at the top.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -max_slew 0.18
+# sinks. Without a skew bound the builder trades skew for setup slack, which
+# costs hold buffers at the fast corner.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.18
 detailed_placement
 
 # Port budgets against the built tree
