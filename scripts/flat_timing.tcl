@@ -174,6 +174,14 @@ if {$::env(SCOPE) ne "summary"} {
     }
   }
 
+  # Worst setup and hold paths of the flat design, by name, beside the figures
+  if {$scope eq "flat"} {
+    foreach {side delay} {setup max hold min} {
+      report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded \
+        > [file rootname $::env(OUTPUT)]_$side.rpt
+    }
+  }
+
   # Flat endpoints left unconstrained must be so in a level alone too.
   set unexpected {}
   if {$scope eq "flat"} {
