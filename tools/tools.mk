@@ -27,6 +27,14 @@ EQ_SCRIPTS = tools/equivalence.sh tools/strip_ports.py
 # (the arguments of EQ_CMD with the gate's instance after the folder)
 EQ_REJECT_CMD = env EQ_THREADS=$(EQ_THREADS) PYTHON=$(PYTHON) tools/equivalence_reject.sh
 
+# Folded sources against release 1.3's patched copy
+# $(FOLD_EQ_CMD) rtl FOLDER JOB TOP BOX "LIBERTY" GOLDEN_RTL... -- CANDIDATE_RTL...
+# $(FOLD_EQ_CMD) netlist FOLDER JOB TOP "LIBERTY" GOLDEN_NETLIST CANDIDATE_NETLIST
+# $(FOLD_EQ_CMD) reject FOLDER PORT JOB TOP BOX "LIBERTY" GOLDEN_RTL... -- CANDIDATE_RTL...
+FOLD_EQ_CMD = env EQ_THREADS=$(EQ_THREADS) PYTHON=$(PYTHON) tools/fold_equivalence.sh
+FOLD_EQ_JOB_RTL = tools/eq_fold_rtl.yaml
+FOLD_EQ_JOB_SYNTH = tools/eq_fold_synth.yaml
+
 # Simulation runs of the project's own checks
 # $(call sim_run,TOP,FILES,LOG): four-state, seed 1, exits non-zero on an error
 SIM_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
