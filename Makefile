@@ -351,6 +351,7 @@ include scripts/checks.mk
 include flow/eco.mk
 
 include scripts/handoff.mk
+include flow/fold.mk
 
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE)/stamps/05_spares
