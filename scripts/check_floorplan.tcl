@@ -332,12 +332,7 @@ verdict "supply layers" [expr {$supply_pins && ![llength $supply_off] && ![lleng
 # (port, then reason).
 set port_buffer_reach 50.0
 set port_buffer_exceptions(tile) {}
-set port_buffer_exceptions(top) {
-  pix_tvalid {the pixel input's registers fill the rows between the block buffers' pins, so once repair sizes the buffer up the legalizer finds it a site up to 80 um away}
-  pix_tready {as pix_tvalid}
-  pix_tlast {as pix_tvalid}
-  scan_out[6] {the channel's mouth between the southern tiles holds the clock, reset and 32 chain ports, and the nearest free site after repair lies 52 um from the pin}
-}
+set port_buffer_exceptions(top) {}
 
 set buffered {}
 set unplaced {}
