@@ -111,7 +111,7 @@ trace-repair: $(TILE)/stamps/final $(TOP)/stamps/final
 	@echo "sunflower_pca:"; grep -v '^\[' $(COUNTS)/repair_top.log
 
 # Tile layout
-TILE_ENV := BUILD_DIR=$(TILE) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) SCAN_PINS_FREE=1 \
+TILE_ENV := BUILD_DIR=$(TILE) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) SCAN_PINS_FREE=1 SCAN_ENABLE_AT_SHIFT=1 \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS= KIT_DIR=$(KIT_DIR) \
   LIBS_SLOW="$(CELL_LIB_SLOW)" LIBS_FAST="$(CELL_LIB_FAST)"
 

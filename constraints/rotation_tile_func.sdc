@@ -79,13 +79,15 @@ set_output_delay {*}$outside -max [expr {$test_share * $period}] [get_ports scan
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Scan enable in the layout
-# Synthesis and layout time scan_en with this file, where it would get half
-# the period. It switches only at the 40 ns shift clock, no later than 20 ns
+# The layout times scan_en with this file, where it would get half the
+# period. It switches only at the 40 ns shift clock, no later than 20 ns
 # after the clock's edge at the top's port (the scan shift simulation asserts
 # it), and the shift mode gives it half of that period. Three periods from
 # the launch at half a period leave the tree 18.8 ns, a little less than the
 # shift mode's 20 ns, and the hold check stays at the launching edge as there.
-if {[info exists ::env(SCAN_PINS_FREE)]} {
+# Synthesis builds no scan enable tree and keeps the half period, so that its
+# netlist stays release 1.3's.
+if {[info exists ::env(SCAN_ENABLE_AT_SHIFT)]} {
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   set_multicycle_path -hold 2 -from [get_ports scan_en]
 }

@@ -73,14 +73,15 @@ set_output_delay {*}$register_side -max [expr {0.5 * $register_period}] [get_por
 set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[3]}]
 
 # Scan enable in the layout
-# Synthesis and layout time scan_en with this file, where it would get half
-# the core period. It switches only at the 40 ns shift clock, from 5 ns to
-# 20 ns after the clk port's edge (the scan shift simulation asserts both
-# bounds), and the shift mode gives it half of that period. Three core
-# periods from the launch at half a period leave the tree 18.8 ns, a little
-# less than the shift mode's 20 ns, and the hold check stays at the launching
-# edge as there.
-if {[info exists ::env(SCAN_PINS_FREE)]} {
+# The layout times scan_en with this file, where it would get half the core
+# period. It switches only at the 40 ns shift clock, from 5 ns to 20 ns after
+# the clk port's edge (the scan shift simulation asserts both bounds), and
+# the shift mode gives it half of that period. Three core periods from the
+# launch at half a period leave the tree 18.8 ns, a little less than the
+# shift mode's 20 ns, and the hold check stays at the launching edge as
+# there. Synthesis builds no scan enable tree and keeps the half period, so
+# that its netlist stays release 1.3's.
+if {[info exists ::env(SCAN_ENABLE_AT_SHIFT)]} {
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   set_multicycle_path -hold 2 -from [get_ports scan_en]
   # The bound between the clocks below would take precedence over the

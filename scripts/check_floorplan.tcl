@@ -332,7 +332,12 @@ verdict "supply layers" [expr {$supply_pins && ![llength $supply_off] && ![lleng
 # (port, then reason).
 set port_buffer_reach 50.0
 set port_buffer_exceptions(tile) {}
-set port_buffer_exceptions(top) {}
+set port_buffer_exceptions(top) {
+  pix_tvalid {the pixel input's registers fill the rows between the block buffers' pins, so a buffer that repair sizes up moves to the next free site, up to 80 um away}
+  pix_tready {as pix_tvalid}
+  pix_tlast {as pix_tvalid}
+  scan_in[6] {the mouth of the channel between the southern tiles holds the clock, reset and 32 chain ports and their buffers, and the nearest free site lies up to 60 um from the pin}
+}
 
 set buffered {}
 set unplaced {}

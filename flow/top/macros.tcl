@@ -60,7 +60,10 @@ if {$block_right + $halo >= $west_x - $halo} {
 # drain buffers stay there, stacked at the north edge of the core with their
 # pins facing south, and the strip between them as wide as both halos plus
 # 40 um, for the registers that face the upper buffer's pins. The east edge
-# stays free for the stream pins.
+# stays free for the stream pins. The channel between the keep-out and the
+# buffers carries every wire from the corridor to the strip and the
+# north-east; it is 20 um wider than a halo and held free of cells, since at
+# a halo's width its mouth ran over at global route.
 lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] drain_buffer_width drain_buffer_height
 set drain_gap [expr {2 * $halo + 40.0}]
 set upper_y [snap_down [expr {$height - $margin - $drain_buffer_height}] $track_pitch]
@@ -68,7 +71,8 @@ set lower_y [snap_down [expr {$upper_y - $drain_gap - $drain_buffer_height}] $tr
 if {$lower_y - $halo < $array_top} {
   error "the lower drain buffer's halo reaches the tile array"
 }
-set drain_x [snap_up [expr {0.6 * $width + $halo}] $site_width]
+set drain_channel 20.0
+set drain_x [snap_up [expr {0.6 * $width + $halo + $drain_channel}] $site_width]
 set drain_buffers [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 if {[llength $drain_buffers] != 2} {
   error "expected two drain buffers, found [llength $drain_buffers]"
@@ -88,7 +92,8 @@ cut_rows
 set halo_dbu [ord::microns_to_dbu $halo]
 foreach buffer [concat $block_buffers $drain_buffers] {
   set box [[$block findInst $buffer] getBBox]
+  set west [expr {$buffer in $drain_buffers ? [ord::microns_to_dbu [expr {$halo + $drain_channel}]] : $halo_dbu}]
   odb::dbBlockage_create $block \
-    [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMin] - $west}] [expr {[$box yMin] - $halo_dbu}] \
     [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 }
