@@ -19,7 +19,9 @@ fourth review covered the smaller top of release 1.1 (block buffers standing
 at the west edge, the die's derivation, the grid over standing memories and
 the clock plan); its findings are R20 to R25. The findings on the spare
 cells and the metal-only stage of release 1.2, and on the dropped-frames
-counter of release 1.3, are R26 to R36.
+counter of release 1.3, are R26 to R36. The findings on release 1.4, which
+folds that counter into the RTL and lays both levels out again, are R37 to
+R41.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +394,64 @@ counter of release 1.3, are R26 to R36.
        and rethreads four scan inputs.
      - ``make tile-equivalence-reject`` in CI, which passes only when the
        proof with the rule fails on two copies with a gate that can glitch.
+   * - R37
+     - high
+     - The locked bench is release 1.3's, with DROPPED checked after every
+       framing row, and it fails the frozen RTL, where DROPPED reads 0. A
+       bench folded in one commit and the RTL in another, or a lock renewed
+       after the fold, leaves a landing between them whose CI fails.
+     - The RTL patch, the bench patch and the bench's two runs (``dropped``,
+       ``dropped_wrap``) are folded in one commit, on which ``signoff lock``
+       and ``make ci`` passed before anything else changed.
+     - The fold's commit (2d5ccb1) with LOCK PASS and CI 12 passed, and the
+       equivalence of the folded RTL and synthesis to release 1.3's patched
+       copies (run ``release_1_4``).
+   * - R38
+     - high
+     - With scan_en timed as data in the shift mode from the mean clock
+       arrival, sign-off assumes no change of scan_en before about 2.1 ns
+       after the clk port's edge. A tester that changes it right after the
+       edge races that edge into the flops whose clocks arrive late, and no
+       check would see it.
+     - The tester's window is stated from the clk port's edge, 5 ns to
+       20 ns (integration notes, section Test). The shift mode's minimum
+       input delay of 0 from the mean arrival (at most 2.5 ns at any corner)
+       lies before the window's early bound, so the hold check covers every
+       change that the window allows. The scan shift simulation drives
+       scan_en inside the window and fails on any change outside it.
+     - ``make check-scan-tile check-scan-top`` and
+       ``make check-scan-window-reject``, which passes only when changes at
+       2 ns and at 25 ns fail.
+   * - R39
+     - medium
+     - Buffers of planned trees under names that the placed-cell count does
+       not know fell into synthesized logic, so the count showed repair
+       buffers saved where they had only moved.
+     - The trees' buffers are named ``scan_tree_*`` and ``reset_tree_*`` and
+       counted as causes of their own; a cell counts as synthesized logic
+       only where the level's netlist names it, and any other cell of no
+       known cause stops the count.
+     - ``make count-placed``, seen to stop on a layout with one renamed
+       instance.
+   * - R40
+     - medium
+     - Views committed from release 1.3 fail the release run's rebuilt check
+       once the port buffers stand at their pins and the scan enable tree is
+       planned, since the ports' capacitances and arcs move.
+     - Views and the record are renewed on a rehearsal on the working build
+       and committed before the release commit.
+     - The rebuilt and record checks of the release run.
+   * - R41
+     - high
+     - ``make signoff`` still built release 1.2's layouts against its
+       manifest's digests and applied release 1.3's metal change, which
+       fails on any new layout.
+     - The metal change's steps, configuration and patches retire from main
+       (they stay at commit 28b6a2c); ``make signoff`` signs off build/top
+       with the top's own configuration, and the metal-only stage is
+       qualified again after the release, against release 1.4's manifest.
+     - The release run of release 1.4 and the stage's qualification on its
+       layouts (run ``eco_qualification``).
 
 The design review also worked through cases that held, with estimates of
 its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM

@@ -615,95 +615,138 @@ the 16,000 cells that the requirements estimate for each. Synthesized on the
 tiles' views of each corner's wires, the top's netlist has 15,326 cells (run
 ``area_recovery``), and the design 71,318.
 
-Layout adds cells. The routed design of release 1.2 (run ``release_1_2``)
-places 16,490 cells a tile and 21,444 in the top, 87,404 in all, which is
-9.3% over the requirements' estimate of about 80,000 placed cells. Of these,
-1,326 are spare cells (section Spare cells); without them the design places
-86,078 (release 1.1: 86,512). Fill cells are not counted. The table sorts the
-placed cells by what put them there (``make count-placed``).
+Layout adds cells. The routed design of release 1.4 (run ``release_1_4``)
+places 16,260 cells a tile and 20,769 in the top, 85,809 in all, which is
+7.3% over the requirements' estimate of about 80,000 placed cells (release
+1.3: 87,404). Of these, 1,326 are spare cells (section Spare cells). Fill
+cells are not counted. The table sorts the placed cells by what put them
+there (``make count-placed``). A cell counts as synthesized logic only where
+the level's netlist names it, and a cell of no known cause stops the count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Placed cells
      - Tile
      - Top
-     - Top, release 1.1
+     - Tile, 1.3
+     - Top, 1.3
    * - synthesized logic, after placement removed synthesis's buffers
+     - 13,577
+     - 13,705
      - 13,496
      - 14,048
-     - 14,017
    * - timing, slew and fanout repair buffers
+     - 1,116
+     - 3,436
      - 2,094
      - 4,760
-     - 5,063
+   * - scan enable tree buffers
+     - 349
+     - 621
+     - 0
+     - 0
+   * - reset tree buffers
+     - 21
+     - 335
+     - 0
+     - 0
    * - tie cells
+     - 279
+     - 498
      - 1
      - 502
-     - 508
    * - hold buffers
      - 22
+     - 466
+     - 22
      - 413
-     - 458
    * - clock tree buffers and inverters
+     - 489
+     - 760
      - 470
      - 773
-     - 820
    * - port buffers
      - 121
      - 239
+     - 121
      - 239
    * - antenna diodes
      - 62
      - 278
-     - 270
+     - 62
+     - 278
    * - scan lockup latch
      - 0
      - 1
+     - 0
      - 1
    * - spare cells, with their ties
      - 224
      - 430
-     - 0
+     - 224
+     - 430
    * - **total**
+     - **16,260**
+     - **20,769**
      - **16,490**
      - **21,444**
-     - **21,376**
 
-The floorplan gives every tied pin a tie cell of its own (1,881 reset pins of
-flops without a reset, the SRAMs' tied test and mask pins and the tiles'
-strap pins), so that the regions can place each beside its pin. After
+The synthesized logic is counted by name from this release on: a cell counts
+only where the level's netlist names it. The top's floorplan removes
+synthesis's buffers, so its count lies below release 1.3's, which counted
+every cell of no other cause.
+
+Both levels give every tied pin a tie cell of its own before placement (the
+reset pins of flops without a reset, the SRAMs' tied test and mask pins and
+the tiles' strap pins), so that each can stand beside its pin. After global
 placement the pins of one constant share a tie cell, up to eight pins whose
-cells lie within 30 um of the first, so that no tie net runs far: 2,524 tie
-cells become 508.
+cells lie within 30 um (60 um in the tile) of the first, so that no tie net
+runs far. The tile's 2,185 tied reset pins used to hang on one tie cell,
+which repair then buffered with 394 cells; they now share 279.
 
-Release 1.1's 5,063 repair buffers of the top were traced to the step and
-the net tree that made each of them (run ``spare_cells``). Timing-driven
-global placement made 3,104 of them, of which 1,832 survived, design repair
-at the 0.6 ns slew target 1,981 (996 survived) and setup repair the rest. By
-tree, 1,120 drive ``scan_en`` to its 4,249 pins, 821 serve the projector's
-band select and multiplier operands, 749 the register port's write data and
-decode into the 64 pending entries, 527 the reset to its 2,323 pins, and 423
-the pixel input. The kit's fanout limit of 8 alone needs 1,562 of them, and
-3,284 stand in the west column and the input strip.
+Scan enable and the resets that reach more than 64 flops are built as
+planned trees, not by repair. After global placement their loads are split
+into the fewest groups of at most eight pins by halving along the wider side,
+a buffer stands at the middle of each group, and the buffers are grouped in
+turn until the root drives eight or fewer. Each tree has exactly the least
+number of buffers that the kit's fanout limit of 8 needs for its pins: 621
+for the top's scan enable at 4,329 pins (spare cells included), 335 for the
+core reset at 2,339 pins, 349 for a tile's scan enable at 2,437 pins and 21
+for its reset at 144. Their nets stay out of repair. The leaves are
+sg13g2_buf_2, the next level sg13g2_buf_4 and the levels above sg13g2_buf_8.
+The scan enable tree is planned again after the spare clusters are placed,
+so that the spares' enables join it.
 
-Two causes lie in the settings. Global placement kept the trees of its early
-buffering passes, made while the cells were still heaped, which crowded the
-channels and which setup repair then rebuilt. It now keeps only the buffers
-of its passes below 20% overflow. That removed the overflow at the crossing
-(section Spare cells) and left 4,760 repair buffers in the top. The layout
-also times ``scan_en`` at the core clock, although sign-off holds it constant
-in every mode, and a multicycle path on it would save about 600 more; it was
-not taken, because it rests on the tester's timing of scan enable, which no
-testbench asserts yet. The reset tree and the write data fan-out follow from
-the frozen RTL.
+Release 1.3's repair buffers were traced by tree and by the stage that made
+them (``make trace-repair``, run ``release_1_4``). In the top, 1,201 of the
+4,760 buffered ``scan_en``, which the layout timed at half the core period,
+566 the core reset, 465 the register port's decode and write data, 384 the
+projector's band select and operands, 324 the pixel input's write data and
+270 the projector's accumulators; 3,556 came from placement. In the tile,
+488 buffered ``scan_en``, 394 the tied reset pins and 31 the reset, and
+1,712 of the 2,094 came from placement. Release 1.4 removes those causes:
+scan enable is timed at the test clock (section Scan) and built as a tree
+with the resets, and the tie cells are shared. The figure to beat, repair
+buffers alone in release 1.3, against repair and planned-tree buffers now, is
+4,760 against 4,392 in the top and 2,094 against 1,486 in a tile.
 
-The hold buffers fell to 413. Of these, 126 drive the SRAMs' inputs (105
-write data, 17 address and 4 other pins), whose hold time is 1.05 ns at the
-slow corner, 129 scan data pins, 102 further hold buffers and 56 other data
-inputs. Scan data took more of them than in release 1.1, which had 116
-there; the cause was not traced.
+The top's remaining repair buffers serve paths that need them: 486 the
+register port's decode and write data into the 64 pending entries, 458 the
+projector's band select and multiplier operands and 255 its accumulators,
+348 the pixel input's write data to the SRAM wrappers, and 452 stand behind
+gates that repair itself restructured. 2,510 of the 3,436 come from
+placement. In the tile, 589 serve the rotation unit's unnamed logic and 243
+its ``result_x`` bus, and 887 of the 1,116 come from placement.
+
+The top's hold buffers rose from 413 to 466. Of these, 134 delay the pixel
+input's write data and 108 the factor drain's write data into the SRAMs,
+whose hold time is 1.05 ns at the slow corner, 92 the pixel data inputs and
+26 the register port's copies between gated trees. The pixel inputs took 34
+more than in release 1.3, because their buffers now stand at the pins, right
+beside the registers that take them, so the ports' paths are shorter than
+their hold needs. The tile's 22 stand behind its input port buffers.
 
 ``UNITS`` is set from trial synthesis. The rule is to take, among the
 admissible values, the one whose tile count comes nearest 16,000 cells, and
@@ -909,6 +952,24 @@ gates take ``scan_en`` on their SCE pin.
 The tester sees twenty chains of similar length, about 800 flops each
 (estimate). No chain ends on a synchronizer's first stage.
 
+Scan enable is timed as data in the shift mode at both levels, from the
+40 ns test clock, so that sign-off checks the changes from shift to capture
+and back through the whole enable tree, the clock gates' test enables
+included. The tester changes ``scan_en`` no earlier than 5 ns and no later
+than 20 ns after the clk port's rising edge. The shift mode's budget gives
+it 0 to 20 ns from the mean clock arrival, which lies at most 2.5 ns after
+the port's edge, so the hold check covers every change from the edge's own
+arrival on, and the setup check leaves the tree 20 ns. Synthesis and layout
+The layout reads the functional constraints, where ``scan_en`` is free,
+and keeps its launch at half the core period with three core periods to
+arrive, which leaves the tree 18.8 ns, a little less than the shift mode. A
+launch 20 ns late with five periods would leave the tree as long, but made
+the tree builder keep the tile's clock tree to buffer families, at 0.58 mW
+more clock power. Synthesis builds no scan enable tree and keeps half the
+core period for it, so that its netlists stay release 1.3's. The scan shift simulation
+drives ``scan_en`` inside the window and fails on any change outside it.
+``test_mode`` stays held at 1 in shift and at 0 in functional mode.
+
 Clock gating
 ============
 
@@ -997,8 +1058,12 @@ rest of the column up to the array, and the band north of the array west of
 the keep-out. East of the keep-out the two 256x32 drain buffers lie flat,
 stacked at the north edge of the core with their pins facing south; the
 factor drain's write side stands in the corridor under them and in the strip
-between them, and the score FIFO east of them, next to the stream pins. A
-corridor at least 40 um tall runs below the keep-out and carries the score
+between them, and the score FIFO east of them, next to the stream pins.
+From release 1.4 the drain buffers stand 20 um further east than a halo
+from the keep-out, and the channel between them and the keep-out holds no
+cells: every wire from the corridor to the strip and the north-east passes
+through it, and at a halo's width its mouth ran over by two to five tracks
+at global route. A corridor at least 40 um tall runs below the keep-out and carries the score
 path east and the drain path from the channel between the northern tiles to
 the drain buffers. The sample bus leaves from registers in the channel west
 of the tiles, level with the channel between them.
@@ -1182,6 +1247,35 @@ Scan, the clock tree and timing repair are expected to add 25 to 30% to the
 synthesized area, so a tile's final utilization will be well above the
 starting 58%.
 
+Port buffers and reset synchronizers
+------------------------------------
+
+Every port that switches has a buffer of its own, and from release 1.4 each
+stands at the free site nearest its pin, fixed there before global
+placement, so the port's net is a stub and the logic behind it comes to the
+edge instead. Up to release 1.3 the placer left them where the logic pulled
+them, 102 of the top's 239 more than 300 um from their pins (the farthest,
+``fac_tdata[24]``, 1,078 um). After global placement repair may size a
+buffer up, and legalization may then move it to the next free site. The
+floorplan check holds every buffer within 50 um of its pin, except four of
+the top's, which it names with their reasons: ``pix_tvalid``,
+``pix_tready`` and ``pix_tlast``, whose rows between the block buffers'
+pins are taken by the pixel input's registers (up to 76 um), and
+``scan_in[6]`` in the crowded mouth of the channel between the southern
+tiles (52 um). A tile's farthest buffer stands 45 um from its pin.
+
+The rst_n port has half the core period from the mean clock arrival, and
+its budget is a maximum delay that ignores the clock's latency, so the mean
+arrival, which moved later as the port registers moved to the die's edges,
+comes off it. The flops of the core reset's synchronizer on clk and of the
+acknowledge reset's on reg_clk therefore stand beside rst_n's buffer, and
+their outputs have a whole period of their own clock to spread.
+
+The tree builder at both levels skews no register on purpose (skew limit 0).
+With a limit of 0.2 ns it skewed the top's registers for setup once the port
+registers stood at the edges, which made the tree three levels deeper,
+moved the mean arrival 0.3 ns later and cost about 500 more hold buffers.
+
 Spare cells
 ===========
 
@@ -1307,11 +1401,18 @@ route is most crowded.
      - 1,600, 1,560
      - the east side, at the score FIFO and the stream outputs
 
-Every cell of a tile lies within 320 um of a cluster (the farthest 317.5 um),
-and every cell of the top outside the channels within 480 um (the farthest
-471.3 um, in the centering logic at the north-west corner of the column).
-The channels hold no cluster. Their cells (the sample bus registers, the
-drain arbiter, clock and repair buffers) lie up to 1,124 um from one.
+Release 1.4 sets the clusters out anew on its own placement, at the same
+centres, the top's two register clusters included: DROPPED, which took
+their flops and gates in release 1.3, is now synthesized logic of the
+register port, and the clusters are whole again. Every cell of a tile lies
+within 320 um of a cluster (the farthest 317.6 um), and every cell of the
+top outside the channels within 480 um (the farthest 472.0 um, in the
+centering logic at the north-west corner of the column). The register
+port's read data, BLOCKS and DROPPED registers spread over 341 to 466 um in x
+and 57 to 1,391 um in y, with their mean at 409, 525 um, 130 um from the
+nearer register cluster. The channels hold no cluster. Their cells (the
+sample bus registers, the drain arbiter, clock and repair buffers) lie up to
+1,113 um from one.
 
 Clocks, scan and ties
 ---------------------
@@ -1917,3 +2018,33 @@ The register clusters are used up, so the next register of the top needs a
 general cluster's flops. The hold flops of c0 and c1 stay in reset with
 their outputs open, and the tie cells whose pins were all taken keep their
 nets without loads.
+
+The spares left above describe release 1.3's layout. Release 1.4 lays both
+levels out again with DROPPED in the RTL, and every cluster is whole again
+(section Places).
+
+Release 1.4: layouts again, with the change in the RTL
+=======================================================
+
+A production block folds a metal change into its RTL at its next full
+layout, and uses that layout to take back what the last one gave away.
+Release 1.4 does both. Its RTL and testbench are release 1.3's patched
+copies, folded byte for byte (section RTL freeze), and the equivalence tool
+proves the folded RTL and its synthesis equal to release 1.3's patched copy
+and its synthesis (``make fold-equivalence``). UNITS stays 1, and the
+outlines, the floorplan's structure, the pin sides and the memories stay.
+The changes of the layout are these, each derived in its section:
+
+- Scan enable is timed as data in the shift mode, inside the tester's window
+  of 5 to 20 ns after the clk port's edge (section Scan).
+- Scan enable and the resets are planned trees of the fewest buffers that
+  the fanout limit allows, and the tile's tied reset pins share tie cells
+  (section Sizing).
+- Every port buffer stands at its pin, and the top's reset synchronizers at
+  rst_n's buffer (section Port buffers and reset synchronizers).
+- The drain buffers stand 20 um further east, which widens the channel
+  between them and the keep-out (section Floorplan).
+- The spare clusters are set out anew (section Places).
+
+The figures of the release are in its run record (run ``release_1_4``).
+
