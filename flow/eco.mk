@@ -174,9 +174,9 @@ $(ECO_TOP)/stamps/views: $(addprefix $(ECO_TOP)/stamps/views_,slow typical fast)
 # Picture of the top's change: its rewired nets over the area that they span
 # The highlight needs the GUI's session, run without a display, whose exit
 # status says nothing, so the image must exist.
-top-metal-eco-picture: doc/images/sunflower_pca_dropped.png
+top-metal-eco-picture: doc/images/sunflower_pca_metal_eco.png
 
-doc/images/sunflower_pca_dropped.png: $(ECO_TOP)/stamps/wiring flow/eco/picture.tcl
+doc/images/sunflower_pca_metal_eco.png: $(ECO_TOP)/stamps/wiring flow/eco/picture.tcl
 	mkdir -p $(dir $@)
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/final.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
