@@ -6,7 +6,7 @@
 # must give the digest of each base's GDS.
 ECO_TILE_BASE ?= $(TILE)
 ECO_TOP_BASE ?= $(TOP)
-ECO_MANIFEST ?= runs/release_1_2_manifest.txt
+ECO_MANIFEST ?= runs/release_1_4_manifest.txt
 ECO_TILE_PATCH ?= eco/rotation_tile_qualify.patch
 ECO_TOP_PATCH ?= eco/sunflower_pca_qualify.patch
 
