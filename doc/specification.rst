@@ -1262,7 +1262,7 @@ the top's, which it names with their reasons: ``pix_tvalid``,
 ``pix_tready`` and ``pix_tlast``, whose rows between the block buffers'
 pins are taken by the pixel input's registers (up to 76 um), and
 ``scan_in[6]`` in the crowded mouth of the channel between the southern
-tiles (52 um). A tile's farthest buffer stands 45 um from its pin.
+tiles (52 um). A tile's farthest buffer stands 22.5 um from its pin.
 
 The rst_n port has half the core period from the mean clock arrival, and
 its budget is a maximum delay that ignores the clock's latency, so the mean

@@ -326,3 +326,12 @@ file under the name in the first column.
      - 0
      - 0
      - unchanged, no cell added, removed, moved or resized
+   * - release_1_4
+     - d0694dc
+     - make signoff RELEASE=1 on a clean clone, both levels laid out again with release 1.3's change in the RTL, SIGNOFF PASS of the tile (30 passed) and the top (32 passed) under the release bars, exit criteria PASS, in 30 minutes; scan enable timed at the test clock, planned scan enable and reset trees, port buffers at their pins
+     - +0.452 tile, +0.951 top
+     - 0
+     - +0.072 tile, +0.070 top
+     - 0
+     - 0
+     - tile 284,260 um2, 70.9%; top 424,169 um2, 38.8%
