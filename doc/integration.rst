@@ -10,19 +10,31 @@ Ports, registers and protocols are in the Sunflower-PCA interface
 description, and the floorplan, grid and budgets are derived in the
 specification.
 
-Release 1.3 is release 1.2's layouts with one change made in metal alone:
-the register DROPPED at 0x44, which counts the frames that the framing rules
-drop (interface, section Dropped frames), built on spare cells of the top
-(section Metal-only changes). No cell was added, removed, moved or resized,
-and the tile, the top's cells, pins, outline, power grid and every layer
-above Metal5 are release 1.2's. Release 1.2 added clusters of spare cells to
-both levels (section Spare cells), and the top's global placement keeps only
-the buffers of the placer's passes below 20% overflow (run ``spare_cells``).
-The outline, the floorplan and the power grid of both levels are those of
-release 1.1 (run ``area_recovery``). Every figure below was read from the
-release 1.3 build, in its hand-off views, layouts and sign-off reports (run
-``release_1_3``), unless it names another run, and is refreshed each time
-the block is closed again.
+Release 1.4 lays both levels out again from RTL that holds the register
+DROPPED at 0x44, which counts the frames that the framing rules drop
+(interface, section Dropped frames). Release 1.3 had built that register in
+metal on the top's spare cells. That change is now part of the sources, which
+the equivalence tool proves equal to release 1.3's patched copy, RTL and
+synthesis alike, and the tile's netlist is release 1.3's. Both layouts are
+new: placement, clock trees, repair and the spare clusters, which are whole
+again (section Spare cells). The outlines, the tile's pins and the power
+grid's pitch are those of release 1.1 (run ``area_recovery``), and the top's
+pins keep their edges but moved along them (section Pins). What changed for
+the chip:
+
+- Scan enable is timed as data in the shift mode, and the tester must change
+  it inside a window after the ``clk`` edge (section Test).
+- Every port buffer stands at its pin (section Pins), with the exceptions
+  listed under Known limitations.
+- The drain buffers stand 20 um further east, so the channel between them
+  and the keep-out is wider and holds no cells (section Placement and
+  outline).
+- The metal-only stage is back on its qualification patches, and release
+  1.3's change is retired from it (section Metal-only changes).
+
+Every figure below was read from the release 1.4 build, in its hand-off
+views, layouts and sign-off reports (run ``release_1_4``), unless it names
+another run, and is refreshed each time the block is closed again.
 
 Views
 =====
@@ -57,7 +69,9 @@ commit that made them and whether the tree was clean.
        written against the register clock pin that it counts from
 
 ``build/handoff/rotation_tile`` holds the same set for the tile, which the
-chip needs only for flat timing of the whole block.
+chip needs only for flat timing of the whole block. ``build/handoff/power``
+holds the standard-cell power of the bench's full-load, quarter-load and idle
+runs, with the netlist, parasitics and activity that each figure came from.
 
 Each corner's netlist, parasitics and model are read back in a fresh OpenROAD
 session in each mode. The netlist must link, every driver must carry
@@ -71,8 +85,8 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. On the build of run ``release_1_3`` all eight committed views
-equal the hand-off's; the top's are those of the changed top. The copies leave out the writer's first line, which
+or 0.5 ps. On the build of release 1.4 all eight committed views equal the
+hand-off's byte for byte. The copies leave out the writer's first line, which
 names the tool and its version, and any date, so that a rebuild of the same
 layout gives the same files.
 
@@ -117,11 +131,11 @@ them as follows:
      - west edge, lower
    * - ``u_drain_buffer0.u_macro``
      - R0, pins south
-     - (1,180.80, 1,684.20)
+     - (1,200.48, 1,684.20)
      - east of the keep-out, upper
    * - ``u_drain_buffer1.u_macro``
      - R0, pins south
-     - (1,180.80, 1,445.22)
+     - (1,200.48, 1,445.22)
      - east of the keep-out, lower
    * - ``u_tile0``
      - R0
@@ -142,9 +156,12 @@ them as follows:
 
 A standing block buffer takes 118.78 by 784.48 um, a drain buffer 416.64 by
 118.78 um and a tile 655.20 um square. The block buffers leave the west edge
-free from y = 814.72 to 1,018.50 um. The drain buffers start 40.32 um east of
-the keep-out. The channel between the tile columns runs from x = 1,175.52 to
-1,215.36 um, and the one between the tile rows from y = 685.44 to 725.34 um.
+free from y = 814.72 to 1,018.50 um. The drain buffers start 60.00 um east of
+the keep-out, 20 um further than in release 1.3, and the channel between them
+and the keep-out holds no cells, because every wire from the corridor under
+the keep-out to the drain buffers and the north-east corner passes through it.
+The channel between the tile columns runs from x = 1,175.52 to 1,215.36 um,
+and the one between the tile rows from y = 685.44 to 725.34 um.
 
 Pins
 ====
@@ -163,19 +180,19 @@ give the pin centres:
    * - west
      - pixel stream, ``pix_*`` (67)
      - Metal3
-     - y 863.1 to 1,013.5
+     - y 820.3 to 965.6
    * - east
      - score stream, ``sco_*`` (35)
      - Metal3
-     - y 1,572.1 to 1,704.8
+     - y 1,570.4 to 1,746.8
    * - east
      - factor stream, ``fac_*`` (35)
      - Metal3
-     - y 1,604.0 to 1,633.4
+     - y 1,606.5 to 1,635.9
    * - south
      - register port, both clocks and resets, ``scan_*`` and
        ``test_mode`` (121)
-     - Metal2 (74) and Metal4 (47)
+     - Metal2 (70) and Metal4 (51)
      - x 189.1 to 1,214.4
    * - north
      - none, the keep-out's edge
@@ -184,19 +201,30 @@ give the pin centres:
 
 The pixel pins enter the west edge in the gap between the two block buffers.
 On the east edge the factor stream's pins lie inside the score stream's span,
-and one score pin (``sco_tdata[5]``) sits among them.
+and one score pin (``sco_tdata[9]``) sits among them.
 
-On the south edge the register port lies between x = 348.5 and 507.8 um, apart
+On the south edge the register port lies between x = 353.3 and 507.8 um, apart
 from ``reg_wdata[17:16]``, which sit further west at x = 189.12 um, 40 um east
-of the lower block buffer. ``reg_clk`` is at x = 483.84 um, ``reg_rst_n`` at
-493.44 um and ``reg_ack`` at 494.40 um, all on Metal2. The top's own chains
-lie at the east end of the register port, with ``scan_out[3:0]`` at x = 483.8
-to 487.7 um and ``scan_in[3:0]`` just east of the port at 508.8 to 509.8 um.
-The core pins lie in the channel between ``u_tile0`` and ``u_tile1``
-(x = 1,175.52 to 1,215.36 um): ``rst_n`` (Metal2) at 1,176.00 um,
-``test_mode`` (Metal4) at 1,183.68 um, ``clk`` (Metal4) and ``scan_en``
-(Metal2) at 1,184.64 um, and the tiles' chains, ``scan_in[19:4]`` and
-``scan_out[19:4]``, from 1,176.0 to 1,214.4 um.
+of the lower block buffer. ``reg_clk`` is at x = 482.88 um on Metal2, and
+``reg_rst_n`` and ``reg_ack`` share x = 492.48 um, on Metal2 and Metal4. The
+top's own chains lie at the east end of the register port, with
+``scan_out[3:0]`` at x = 504.0 to 505.9 um and ``scan_in[3:0]`` just east of
+the port at 508.8 to 509.8 um. The core pins lie in the channel between
+``u_tile0`` and ``u_tile1`` (x = 1,175.52 to 1,215.36 um): ``rst_n`` (Metal2)
+at 1,176.00 um, ``test_mode`` (Metal4) at 1,183.68 um, ``clk`` (Metal4) and
+``scan_en`` (Metal2) at 1,184.64 um, and the tiles' chains, ``scan_in[19:4]``
+and ``scan_out[19:4]``, from 1,176.0 to 1,214.4 um.
+
+Every signal pin of the top except the two clocks, ``test_mode`` and the
+unread ``reg_wdata[31:16]`` has a buffer of its own (239 in all), and so does
+every pin of the tile except ``clk`` and the six inputs that reach no gate
+(121, section Antennas). Since release 1.4 each such buffer is placed at the
+free site nearest its pin before global placement, so the chip sees a short
+stub and one buffer's pin, and the logic behind the port comes to the edge. In
+the final layout every buffer of the tile stands within 27 um of its pin, and
+every buffer of the top within 50 um except nine, which are listed under Known
+limitations. Hold repair made 23 of the top's ``pix_tdata`` buffers into delay
+cells (``sg13g2_dlygate4sd2_1``), which stay at their pins.
 
 Supplies
 ========
@@ -206,18 +234,17 @@ pins. They are 4 um wide, one of each every 75.6 um, with VDD from x = 50.24
 um (20 um into the core) and VSS from x = 88.04 um. They run from about 30 um
 above the south edge to about 30 um below the north edge, and the ten under
 the keep-out stop at y = 1,451.50 um (VDD) and 1,452.15 um (VSS), below its
-south edge. Each net has two more pieces off that pitch. VSS has two in the
-channel between the tile columns at x = 1,196.36 um, one beside each row of
-tiles. VDD has two beside the keep-out at x = 1,159.88 um, level with the
-drain buffers. That gives 27 VDD and 26 VSS shapes. The grid generator adds
-these pieces by its channel repair. Each lies in a channel between two blocked
-areas (the tile columns, or the keep-out and a drain buffer's halo) in which
-the regular pitch puts a strap of the other net only, and it spans that
-channel's rows so that their rails of its own net are fed. The channel between
-the tile columns, for example, holds the VDD strap at 1,184.24 um, while the
-VSS straps on either side (1,146.44 and 1,222.04 um) fall over the tiles.
-Beside the keep-out, the channel between x = 1,140.48 um and the drain buffers
-holds only the VSS strap at 1,146.44 um.
+south edge. VSS has two more pieces off that pitch, in the channel between
+the tile columns at x = 1,196.36 um, one beside each row of tiles. That
+gives 25 VDD and 26 VSS shapes. The grid generator adds these pieces by its
+channel repair. The channel between the tile columns lies between two
+blocked areas, and the regular pitch puts only the VDD strap at 1,184.24 um
+into it, while the VSS straps on either side (1,146.44 and 1,222.04 um) fall
+over the tiles. Each piece spans the channel's rows beside one row of tiles,
+so that their VSS rails are fed. The channel between the keep-out and the
+drain buffers, 20 um wider since release 1.4, holds a strap of each net (VSS
+at 1,146.44 um and VDD at 1,184.24 um) and needs no piece, where release 1.3
+had two VDD pieces beside the keep-out.
 
 The chip feeds the straps from a TopMetal2 grid that must meet the rule in the
 specification, section TopMetal2 at chip integration: horizontal VDD and VSS
@@ -228,7 +255,7 @@ the coarsest such grid. Its pairs are centred at y = 100, 300, 500 and so on
 to 1,700 um, with one more at 1,733.30 um (100 um below the north edge), and
 the VDD strap of a pair lies 7.5 um below the centre and the VSS strap 7.5 um
 above it. Each crossing with a strap of the same net is a feed point, 4 um
-square, 238 on VDD and 231 on VSS. The tile was fed in the same way at the
+square, 235 on VDD and 231 on VSS. The tile was fed in the same way at the
 TopVia1 arrays that the top places over ``u_tile1``, which has the sparsest
 arrays of both nets (160 on VDD and 168 on VSS). There a point of the tile's
 Metal5 straps lies up to 71.4 um (VDD) and 73.0 um (VSS) from the nearest
@@ -245,22 +272,27 @@ on VDD and 189 on VSS, and there no point lies more than 56.8 um (VDD) and
      - VSS
      - Limit
    * - ``sunflower_pca``
-     - 0.343% (3.70 mV)
-     - 0.337% (3.64 mV)
+     - 0.490% (5.29 mV)
+     - 0.571% (6.17 mV)
      - 1.5%
    * - ``rotation_tile``
-     - 0.105% (1.13 mV)
-     - 0.075% (0.81 mV)
+     - 0.111% (1.20 mV)
+     - 0.073% (0.79 mV)
      - 1.5%
    * - both levels
-     - 0.447%
-     - 0.412%
+     - 0.601%
+     - 0.644%
      - 3%
 
-The drop in the chip's own grid and in the TopVia2 arrays comes on top. At
-the slow corner the full-load run draws 86.81 mW, tiles and SRAMs included,
-with each tile counted at the 19.16 mW of its own run. The drops and the
-power come from the sign-off of both levels in run ``release_1_3``.
+The drop in the chip's own grid and in the TopVia2 arrays comes on top. The
+top's worst points are clock buffers in the channel between the tile
+columns, on VDD at the crossing of the channels (1,192.1, 736.6) and on VSS
+beside the northern tiles (1,183.9, 1,179.0). Its drop rose from release
+1.3's 0.343% (VDD) and 0.337% (VSS) with the new layout, and the cause was
+not traced. At the slow corner the full-load run draws 86.25 mW, tiles and
+SRAMs included, with each tile counted at the 19.13 mW of its own run. The
+drops and the power come from the sign-off of both levels in run
+``release_1_4``.
 
 Clocks and resets
 =================
@@ -282,35 +314,38 @@ count from, and the clock-to-output range of the timing models.
      - ``clk`` to outputs
      - ``reg_clk`` to outputs
    * - slow
-     - 2.052 ns
-     - 0.140 ns
-     - 2.46 to 4.02 ns
-     - 0.58 to 0.59 ns
+     - 1.998 ns
+     - 0.318 ns
+     - 2.43 to 4.36 ns
+     - 0.75 to 0.76 ns
    * - typical
-     - 1.301 ns
-     - 0.088 ns
-     - 1.53 to 2.42 ns
-     - 0.36 ns
+     - 1.253 ns
+     - 0.196 ns
+     - 1.49 to 2.59 ns
+     - 0.46 to 0.47 ns
    * - fast
-     - 0.876 ns
-     - 0.060 ns
-     - 0.99 to 1.50 ns
-     - 0.24 ns
+     - 0.829 ns
+     - 0.130 ns
+     - 0.95 to 1.59 ns
+     - 0.30 to 0.31 ns
 
-All these figures are from run ``release_1_3``. The arrivals are
+All these figures are from run ``release_1_4``. The arrivals are
 sign-off's, which times the top with the tiles' timing models and scales the
 wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 Sign-off also holds the port registers to the mean. At the slow corner every
-``clk`` port register lies within 0.134 ns of it (0.046 ns at the fast
-corner), and the farthest is the factor drain's stream select register
-(``u_factor_drain.stream_select``), which is clocked early. The two
-``reg_clk`` port registers lie within 0.001 ns. The flat timing over both
+``clk`` port register lies within 0.081 ns of it (0.049 ns at the fast
+corner), and the farthest is a bit of the factor stream's output register
+(``u_factor_drain.fac_tdata[28]``), which is clocked late. The two
+``reg_clk`` port registers lie within 0.003 ns. The flat timing over both
 levels, which counts 213 registers at the ports, gives their mean as
-2.084 ns at the slow corner and 0.849 ns at the fast one. The clock-to-output
+2.076 ns at the slow corner and 0.821 ns at the fast one. The clock-to-output
 ranges are read from the timing models with an ideal clock edge at the pin
 and no load outside it. The upper ends of the ``clk`` range belong to
-``scan_out``. ``reg_clk`` drives ``reg_ack`` and ``scan_out[3]``, whereas
-``reg_rdata`` is launched by ``clk``.
+``reg_rdata`` (4.36 ns on ``reg_rdata[1]`` at the slow corner), which the
+processor takes on ``reg_clk`` under the crossing exception in section
+Timing. At the slow corner the stream outputs settle by 3.48 ns and the
+chain outputs by 3.81 ns. ``reg_clk`` drives ``reg_ack`` and
+``scan_out[3]``, whereas ``reg_rdata`` is launched by ``clk``.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 active low and asserted asynchronously, and each is released inside the
@@ -371,22 +406,50 @@ the functional constraints with ``scan_en`` left free, so they also hold the
 scan paths.
 
 The thinnest margin of the block is hold at the fast corner. In the top it
-is +0.077 ns, from the factor drain's write data into drain buffer 1, and in
-the tile +0.079 ns, from the tile's ``dir_in_valid[2]`` into the data input
-of its direction port register (``u_direction.in_valid_q[2]``). Setup keeps
-+0.467 ns in the tile and +0.692 ns in the top at the slow corner. The flat
-timing over both levels keeps +0.367 ns of setup at the slow corner and
-+0.091 ns of hold at the fast one (run ``release_1_3``). The read of DROPPED
-is timed as every other read: its paths end at the read data register, the
-nearest at +0.711 ns.
+is +0.070 ns, on a scan path between two entries of the register port
+(``u_register_port.g_current[0].entries[8]`` into the scan input of
+``g_pending[3].entries[16]``), and in the tile +0.072 ns, from the sample
+register ``smp_data_q[3]`` into the scan input of a drain entry
+(``u_drain.g_entry[3].value[27]``). Setup keeps +0.452 ns in the tile and
++0.951 ns in the top at the slow corner. The flat timing over both levels
+keeps +0.357 ns of setup at the slow corner, in the tiles' micro-rotation
+adders, and +0.055 ns of hold at the fast one, from ``pix_tdata[60]`` into
+the pixel input's register (``u_pixel_input.beat_data[60]``), whose port
+buffer now stands right beside it (run ``release_1_4``).
 
 Test
 ====
 
 Scan uses ``scan_en``, ``test_mode`` and twenty chains on ``scan_in[19:0]``
-and ``scan_out[19:0]``. For shift the tester holds ``scan_en`` and
-``test_mode`` high. The lengths below were traced in the final netlists and
-checked by a shift simulation through every chain (2,170 shift cycles).
+and ``scan_out[19:0]``, shifted at up to 25 MHz. The tester holds
+``test_mode`` high throughout, and drives ``scan_en`` high to shift and low
+for a capture. The chip's test logic must change ``scan_en`` only inside
+this window after the rising edge of ``clk`` at the block's pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ``scan_en`` change
+     - Time after the ``clk`` edge
+     - Why
+   * - earliest
+     - 5 ns
+     - the clocks reach the block's flops about 2.0 ns after the edge at
+       the slow corner (the latest at 2.14 ns), and a change right after
+       the edge would race them into the flops whose clocks arrive late
+   * - latest
+     - 20 ns
+     - the shift mode's budget, half of the 40 ns period, leaves the
+       enable tree, which reaches 4,329 pins in the top and 2,437 in each
+       tile, the rest of the period. Sign-off's shift mode keeps at least
+       15.3 ns of setup in the top and 13.7 ns in the tile
+
+The shift mode of the hand-off's constraints times ``scan_en`` as data
+within that window, and the scan shift simulation drives it inside the
+window, with a capture cycle between two loads, and fails on any change
+outside it. The lengths below were traced in the final netlists and checked
+by that simulation through every chain (4,356 shift cycles at the top).
 
 .. list-table::
    :header-rows: 1
@@ -396,18 +459,19 @@ checked by a shift simulation through every chain (2,170 shift cycles).
      - Flops each
      - Note
    * - 0 to 3
-     - 1,068, 1,060, 1,060 and 1,077
-     - the top's own. Chain 3 ends through a lockup latch in the register
-       port's eight ``reg_clk`` flops
+     - 1,072, 1,064, 1,064 and 1,081
+     - the top's own. Chain 3 ends through a lockup latch in the eight
+       ``reg_clk`` flops of the register port and its reset synchronizers
    * - 4k + 4 to 4k + 7
      - 598, 582, 582 and 599
      - through tile k, on its ``scan_in[3:0]`` and ``scan_out[3:0]``
 
-The chains hold 13,709 flops, 4,265 in the top and 2,361 in each tile, with
-the 56 spare flops of the top and the 32 of each tile. Sixteen of the top's
-spare flops, those of clusters c0 and c1, now hold DROPPED and shift in the
-same places. Only the spare clusters' hold flops (7 in the top and 4 in each
-tile) lie outside the chains.
+The chains hold 13,725 flops, 4,281 in the top and 2,361 in each tile, with
+the 56 spare flops of the top and the 32 of each tile. DROPPED's 16 flops are
+now synthesized flops of the register port beside the spares, so each of the
+top's chains is four flops longer than in release 1.3. Only the spare
+clusters' hold flops (7 in the top and 4 in each tile) lie outside the
+chains.
 
 Antennas
 ========
@@ -424,10 +488,10 @@ ratios. The hand-off read-back sets every figure of each abstract, as
 OpenROAD reads it, against a sum over the final layout.
 
 In the top's abstract 120 inputs carry gate area and all 122 outputs carry
-their driver's diffusion area (0.7086 um2, or 0.7068 um2 on three stream
-outputs). The other 16 inputs, ``reg_wdata[31:16]``, reach no gate. The top's
-inputs have no diodes of their own, so a long chip net into one of them needs
-the chip's own diode (``sg13g2_antennanp``) near the pin.
+their driver's diffusion area (0.7086 um2 on each). The other 16 inputs,
+``reg_wdata[31:16]``, reach no gate. The top's inputs have no diodes of their
+own, so a long chip net into one of them needs the chip's own diode
+(``sg13g2_antennanp``) near the pin.
 
 Each of the tile's 62 inputs has a diode next to its pin inside the tile,
 which its abstract shows as 2.0154 um2 of diffusion. Of these inputs, 56 also
@@ -442,8 +506,8 @@ The kit's antenna deck lets a diode protect every gate of its net, even where
 only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
 to that layer, already reaches a diode. On the final GDS of the tile and of
-the changed top with its tiles and SRAMs merged it found no marker (run
-``release_1_3``), as on release 1.2's.
+the top with its tiles and SRAMs merged it found no marker (run
+``release_1_4``), as on the layouts of releases 1.2 and 1.3.
 
 Spare cells
 ===========
@@ -462,7 +526,8 @@ clusters, and every cell, tie and net of a spare is named
    * - tile
      - c0 to c3, general
      - the middle of each quarter of the core: (168, 168), (487, 168),
-       (168, 487), (487, 487). Every cell of the tile lies within 320 um.
+       (168, 487), (487, 487). Every cell of the tile lies within 320 um
+       (317.6 um at most).
    * - top
      - c0, c1, register
      - the register port's read path, (430, 260) and (430, 400)
@@ -471,7 +536,8 @@ clusters, and every cell, tie and net of a spare is named
      - the west column (290, 790) and (350, 1,200), the band north-west of
        the array (480, 1,600), the corridor under the keep-out
        (1,000, 1,420) and the stream outputs (1,600, 1,560). Every cell
-       outside the channels lies within 480 um. The channels hold none.
+       outside the channels lies within 480 um (472.0 um at most). The
+       channels hold none.
 
 A general cluster has 8 flops (``sg13g2_sdfrbpq_1``, named ``dff``), 6
 ``nand`` (NAND2), 6 ``nor`` (NOR2), 6 ``inv``, 4 ``mux`` (MUX2), 2 ``xor``, 2
@@ -482,47 +548,46 @@ cluster has 8 flops, 8 NAND2, 6 NOR2, 6 inverters, 4 MUX2, 6 XOR2, 4 XNOR2,
 gate ``spare_<cluster>_cg`` (``sg13g2_slgcp_1``) and the flop
 ``spare_<cluster>_hold``.
 
-The tile holds 224 spare cells and the top 430, ties included. Release 1.3's
-change took 112 of the top's: the flops and gates of c0 and c1 and all but a
-few of their other cells, 7 cells of c2 and 12 of c3. What is left in each
-cluster is listed in the specification, section Release 1.3: dropped-frames
-counter. The next register of the top must take a general cluster's flops.
+The tile holds 224 spare cells and the top 430, ties included. Release 1.4
+set the clusters out anew on its own placement, at the same centres, and
+every cluster is whole: no spare is taken, every input is on its tie net and
+every output is open, apart from the flops' scan connections. The top's
+register clusters c0 and c1, which release 1.3's change used up, are free
+again, because DROPPED is now synthesized logic of the register port.
 
-- Clocks. In the top the gate's clock pin is on the root clock. In the tile
-  it hangs behind the tile's root clock gate (``u_activity.u_root.u_cell``),
-  as the gate of every data register does, so that taking over such a
-  register only moves a spare gate's enable. The tree is built and balanced
-  with the gates in place. Each gate's output ``spare_<cluster>_gclk`` clocks
-  the cluster's 8 flops and nothing else. In the top and in the tile's c0 and
-  c3 it reaches them through one clock-tree buffer (``sg13g2_buf_2``, or
-  ``sg13g2_buf_4`` in the top's c6). In the tile's c1 and c2 the tree has a
-  pair of inverters there instead (``sg13g2_inv_1``, then ``sg13g2_inv_8``
-  in c1 and ``sg13g2_inv_2`` in c2). The gate's test enable is on
-  ``scan_en``. Its functional enable is on ``spare_<cluster>_enable``, the
-  output of the hold flop, which runs on the free-running clock with its
+- Clocks. In the top the gate's clock pin is on the free-running core
+  clock. In the tile it hangs behind the tile's root clock gate
+  (``u_activity.u_root.u_cell``), as the gate of every data register does,
+  so that taking over such a register only moves a spare gate's enable. The
+  tree is built and balanced with the gates in place. Each gate's output
+  ``spare_<cluster>_gclk`` clocks the cluster's 8 flops and nothing else. In
+  the top it reaches them through one clock-tree buffer (``sg13g2_buf_2``,
+  or ``sg13g2_buf_4`` in c6). In the tile the tree has a pair of inverters
+  there instead (``sg13g2_inv_1`` then ``sg13g2_inv_2`` in c0, c1 and c3,
+  ``sg13g2_inv_2`` then ``sg13g2_inv_4`` in c2). The gate's test enable is
+  on ``scan_en``. Its functional enable is on ``spare_<cluster>_enable``,
+  the output of the hold flop, which runs on the free-running clock with its
   reset pin tied active and so holds the enable low. The spare flops are
-  clocked only in shift. In the top's c0 and c1 the enable is the framing
-  strobe since release 1.3, and their hold flops stay in reset with their
-  outputs open.
+  clocked only in shift.
 - Scan. Each cluster's flops form a run inside the chain of the nearest chain
-  flop, so the chains' lengths include them.
+  flop, so the chains' lengths include them. In four of the top's clusters
+  (c0, c2, c3 and c4) the last spare flop reaches the next chain flop
+  through a hold buffer.
 - Ties. Every input of a spare is tied, flops' ``D`` and gates' inputs low and
-  flops' ``RESET_B`` high, by a tie cell of the cluster shared by at most 8
-  pins. Outputs are open. Gates, diodes and ties are ``dont_touch``. A tie
-  cell whose pins a change took all keeps its net without loads (13 in the
-  top since release 1.3).
+  flops' ``RESET_B`` high, by a tie cell of the cluster shared by 4 to 8
+  pins. Outputs are open. Gates, diodes and ties are ``dont_touch``.
 
 Metal-only changes
 ==================
 
-A change of function on the released base is made in metal alone, on the
-spare cells, by the ECO stage of each level. It starts from the release's
-routed layout, checks that the layout's GDS has the digest that the release's
-manifest (``runs/release_1_2_manifest.txt``) gives, applies a patch, destroys
-and reroutes the nets whose pins changed, and writes the changed layout, GDS,
-netlist and views under ``build/eco``. It adds, moves, resizes and removes no
-cell, and it fails if the cells, pins, grid or outline of the two layouts
-differ, if the router leaves a violation, or if an antenna violation is left.
+A change of function on the released base is made in metal alone, on the spare
+cells, by the ECO stage of each level. It starts from the release's routed
+layout, checks that the layout's GDS has the digest that the release's
+manifest gives, applies a patch, destroys and reroutes the nets whose pins
+changed, and writes the changed layout, GDS, netlist and views under
+``build/eco``. It adds, moves, resizes and removes no cell, and it fails if
+the cells, pins, grid or outline of the two layouts differ, if the router
+leaves a violation, or if an antenna violation is left.
 
 A patch is a short text file, one command a line:
 
@@ -543,7 +608,9 @@ A patch is a short text file, one command a line:
      - leave a pin open
 
 To take over a register, connect the spare flop's ``D`` to the new
-next-state logic and its ``RESET_B`` to the register's reset net, move the
+next-state logic and its ``RESET_B`` to the register's reset net (through
+the cluster's buffer where the reset tree's leaf already drives eight
+pins), move the
 cluster gate's ``GATE`` pin from ``spare_<cluster>_enable`` to the enable of
 the register's own clock gate, and move the register's functional loads to
 the spare flop's output ``spare_<cluster>_q<n>``. The spare flop keeps its
@@ -559,68 +626,64 @@ The stage and its checks run as::
 
 ``ECO_TILE_BASE`` and ``ECO_TOP_BASE`` name the released layouts (by default
 the build's own, which the stage builds first) and ``ECO_MANIFEST`` the
-manifest. The stage rejects a patch that names an occupied spare, an unknown
-cell, pin or net, or a cell that is not a spare where a spare is required
-(``make metal-eco-reject``). The sign-off configurations
+release's manifest, which for a change on release 1.4 is
+``runs/release_1_4_manifest.txt``. The top's change is built and timed with
+the changed tile, or with the released one when ``ECO_TOP_TILE`` names the
+tile's own build folder. The stage rejects a patch that names an occupied
+spare, an unknown cell, pin or net, or a cell that is not a spare where a
+spare is required (``make metal-eco-reject``). The sign-off configurations
 ``signoff/rotation_tile_eco.toml`` and ``signoff/sunflower_pca_eco.toml``
 freeze the release's base layers, pins, outline and ports, and prove the
 change equal to the released netlist, which suits a change that keeps the
-function. A change of function has a configuration of its own, as release
-1.3's ``signoff/sunflower_pca_dropped.toml``: the same frozen layers, pins,
-outline and ports, goals of no cell added, removed, moved or resized, and
-equivalence with a new synthesis of the patched RTL, which make builds from
-the patches in ``eco/`` on a copy of the frozen sources (``make
-change-sources change-synth``). The router also moves wires of
-neighbouring nets, clock nets among them, so the stage lists every net whose
-wiring changed and times the variant on its own extraction.
+function. A change of function needs a configuration of its own, with the
+same frozen layers, pins, outline and ports, goals of no cell added,
+removed, moved or resized, and equivalence with a new synthesis of the
+patched RTL, made from RTL and bench patches on a copy of the sources. The
+router can also move wires of neighbouring nets, clock nets among them
+(release 1.3's change moved 47), so the stage lists every net whose wiring
+changed and times the variant on its own extraction.
 
-The stage was qualified on release 1.2's own build (run
-``eco_qualification``). In the tile, cluster c3 took over ``x_partial[0]`` of
-the rotation unit's first gain stage, 262 um away, with two NAND2, a NOR2, an
-inverter, a MUX2, an XOR2, a flop and the clock gate; in the top, cluster c0
-took over bit 17 of the register port's block counter with a NAND2, a NOR2,
-an inverter, a MUX2, an XOR2, a flop and the clock gate. The tile's change
-rerouted 18 nets and the top's 19, the router moved no other net, and each
-stage took under 10 s (under a minute with GDS and views). Both changed
-levels gave SIGNOFF PASS with their ECO configurations, and the scan shift,
-gating share and flat timing checks passed on them. The top's change cost no
-slack. The tile's cost 0.28 ns of setup (+0.185 ns left), because the patch
-reads nets of a carry chain whose small drivers then also drive wires to the
-cluster; a change that reads critical nets from afar should take them
-through one of the cluster's buffers.
+Release 1.3's change, which built DROPPED on the top's spares, had such a
+configuration, its patches and the rules that copied and synthesized the
+patched sources (run ``release_1_3``). Release 1.4 folded the change into
+the RTL, so these steps are retired from main. They stay at commit 28b6a2c,
+from which ``make fold-equivalence`` builds release 1.3's patched copy to
+prove the folded sources equal to it.
 
-Release 1.3's change is ``eco/sunflower_pca_dropped.patch``: DROPPED's 16
-flops are those of c0 and c1, whose gates the framing strobe opens; the
-increment and the decode of 0x44 stand in c0 and c1; and each read bit takes
-the count ahead of the read data register's load select, in the cluster
-nearest its read path (c0 to c3). It took 112 spare cells and changed the pins
-of 188 nets (186 rerouted, the hold flops' two enables removed), and the
-router moved 47 other nets, four clock leaves of the register port among
-them, on Metal1 to Metal5. The stage took 7 s, and 38 s with the GDS and the
-views. The changed top gave SIGNOFF PASS with the release bars, with no cell
-added, removed, moved or resized and the base layers unchanged (run
-``release_1_3``; the trials that led to the patch are in run
-``dropped_counter``).
+The stage now runs on its qualification patches,
+``eco/rotation_tile_qualify.patch`` and ``eco/sunflower_pca_qualify.patch``,
+written for release 1.4's layouts, which keep the function and take over a
+real register bit with spare cells. In the tile, cluster c0 takes over bit 0
+of row 12 of the direction store, 298 um from the cluster, and in the top,
+cluster c0 takes over bit 17 of the register port's block counter, 187 um
+away, where the reset tree's leaf already drives eight pins, so the
+cluster's buffer takes the register's pin on that leaf and drives both
+flops. On release 1.4's layouts both changed levels gave SIGNOFF PASS with
+their ECO configurations at no cost in setup or hold (run
+``eco_qualification``). A patch names the cells and nets of one layout,
+among them nets that the flow named (``net4876`` and ``net4892`` in the
+top's), so it must be checked against the layout that it is applied to:
+release 1.2's tile patch still applied to release 1.4's layout, whose
+synthesized names are unchanged, and took a register far from its cluster.
 
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``release_1_3``), fail on every metal layer, as expected without
-  fill. The merged top reads 30.1% Activ, 25.7% Metal1, 9.7% to 13.4% on
-  Metal2 to Metal5 and 9.8% on TopMetal1, against minimums of 35% (25% on
-  TopMetal1). In a release run of a layout of over 10,000 cells, sign-off
-  leaves out the kit's extra rules and runs 590 rules of the kit's DRC deck,
-  which found nothing at either level.
+  (run ``release_1_4``), fail on every metal layer, as expected without
+  fill. The merged top reads 30.0% Activ, 25.6% Metal1, 9.6% to 13.3% on
+  Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35% (25% on
+  TopMetal1). Sign-off on the build of release 1.4 ran the kit's DRC deck
+  with its extra rules (862 rules) at both levels and found nothing. A
+  release run of a layout of over 10,000 cells leaves the extra rules out.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
   boxes, and the tile is checked in its own sign-off. The kit's whole DRC
-  deck without density, run outside sign-off on release 1.1's merged GDS as
-  one layout (run ``layout_checks_1_1``), found only 1,536 Metal1 pin shapes
-  off grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in
-  the 256x32), as on release 1.0's layout. It has not been run on the
-  layouts of releases 1.2 and 1.3. The merged GDS has not been through LVS as one
-  layout.
+  deck without density, run outside sign-off on release 1.4's merged GDS as
+  one layout (run ``release_1_4``), found only 1,536 Metal1 pin shapes off
+  grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
+  256x32), as on the layouts of releases 1.0 and 1.1. The merged GDS has not
+  been through LVS as one layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
   extraction with its capacitance scaled by 1.12 at the slow corner and
@@ -631,6 +694,26 @@ Known limitations
   fast corner of -40 C as it is.
 - The power figure comes from activity without cell delays, so glitch power
   is left out.
+- Four of the top's port buffers stand more than 50 um from their pins at
+  placement, where the floorplan check holds them, and the check names each
+  with its reason. ``pix_tvalid``, ``pix_tready`` and ``pix_tlast`` stand 70.5
+  to 75.4 um off, because the pixel input's registers fill the rows between
+  the block buffers' pins and a buffer that repair sizes up moves to the next
+  free site. ``scan_in[6]`` stands 51.6 um off, in the mouth of the channel
+  between the southern tiles, which holds the clock, reset and 32 chain pins
+  and their buffers. Clock tree and repair then move some buffers in that
+  mouth a little further, so in the final layout ``scan_in[6]`` stands 59.9 um
+  from its pin, and ``scan_in[4]``, ``scan_out[4]``, ``scan_out[6]``,
+  ``scan_out[7]`` and ``scan_out[13]`` 50.9 to 55.4 um.
+- The top carries 466 hold buffers, 53 more than release 1.3. Of these, 134
+  delay the pixel input's write data and 108 the factor drain's write data
+  into the SRAMs, whose hold time is about 1 ns at the slow corner, 92 stand
+  on 41 of the pixel data inputs and 26 on copies between the register port's
+  gated trees. The pixel inputs took more than before, because their buffers
+  now stand at the pins right beside the registers that take them. They also
+  hold the thinnest margin of the flat timing (section Timing).
+- The metal-only stage was qualified on release 1.2's build. Its
+  qualification on release 1.4's layouts is in run ``eco_qualification``.
 
 Left to the chip
 ================
@@ -639,5 +722,7 @@ Left to the chip
 - The exceptions between ``clk`` and ``reg_clk`` in section Timing must be
   declared again.
 - Long chip nets into the top's inputs need diodes near the pins.
+- The chip's test logic must change ``scan_en`` only inside the window of
+  section Test.
 - The TopMetal2 grid and its share of the drop are the chip's, as under
   Supplies.

@@ -714,8 +714,10 @@ turn until the root drives eight or fewer. Each tree has exactly the least
 number of buffers that the kit's fanout limit of 8 needs for its pins: 621
 for the top's scan enable at 4,329 pins (spare cells included), 335 for the
 core reset at 2,339 pins, 349 for a tile's scan enable at 2,437 pins and 21
-for its reset at 144. Their nets stay out of repair. The leaves are
-sg13g2_buf_2, the next level sg13g2_buf_4 and the levels above sg13g2_buf_8.
+for its reset at 144. Their nets stay out of repair, which may still size
+the buffers: they are placed as sg13g2_buf_2 at the leaves, sg13g2_buf_4 at
+the next level and sg13g2_buf_8 above, and most leaves end as
+sg13g2_buf_1.
 The scan enable tree is planned again after the spare clusters are placed,
 so that the spares' enables join it.
 
@@ -957,17 +959,17 @@ Scan enable is timed as data in the shift mode at both levels, from the
 and back through the whole enable tree, the clock gates' test enables
 included. The tester changes ``scan_en`` no earlier than 5 ns and no later
 than 20 ns after the clk port's rising edge. The shift mode's budget gives
-it 0 to 20 ns from the mean clock arrival, which lies at most 2.5 ns after
-the port's edge, so the hold check covers every change from the edge's own
-arrival on, and the setup check leaves the tree 20 ns. Synthesis and layout
-The layout reads the functional constraints, where ``scan_en`` is free,
+it 0 to 20 ns from the mean clock arrival, which lies about 2.0 ns after
+the port's edge at the slow corner, so the hold check covers every change
+from the mean arrival on, and the setup check leaves the tree 20 ns. The
+layout reads the functional constraints, where ``scan_en`` is free,
 and keeps its launch at half the core period with three core periods to
 arrive, which leaves the tree 18.8 ns, a little less than the shift mode. A
 launch 20 ns late with five periods would leave the tree as long, but made
 the tree builder keep the tile's clock tree to buffer families, at 0.58 mW
 more clock power. Synthesis builds no scan enable tree and keeps half the
-core period for it, so that its netlists stay release 1.3's. The scan shift simulation
-drives ``scan_en`` inside the window and fails on any change outside it.
+core period for it, so that its netlists stay release 1.3's. The scan
+shift simulation drives ``scan_en`` inside the window and fails on any change outside it.
 ``test_mode`` stays held at 1 in shift and at 0 in functional mode.
 
 Clock gating
@@ -1262,7 +1264,12 @@ the top's, which it names with their reasons: ``pix_tvalid``,
 ``pix_tready`` and ``pix_tlast``, whose rows between the block buffers'
 pins are taken by the pixel input's registers (up to 76 um), and
 ``scan_in[6]`` in the crowded mouth of the channel between the southern
-tiles (52 um). A tile's farthest buffer stands 22.5 um from its pin.
+tiles (52 um). A tile's farthest buffer stands 22.5 um from its pin. The
+check reads the placed layout; the clock tree's and repair's legalization
+moves some buffers on, and in the final top nine stand beyond 50 um
+(``scan_in[4]``, ``scan_in[6]``, ``scan_out[4]``, ``scan_out[6]``,
+``scan_out[7]`` and ``scan_out[13]`` at 50.9 to 59.9 um besides the three
+pixel ports), and a tile's farthest 26.1 um.
 
 The rst_n port has half the core period from the mean clock arrival, and
 its budget is a maximum delay that ignores the clock's latency, so the mean
@@ -1519,7 +1526,8 @@ level above connects to it:
    * - ``sunflower_pca``
      - 1.5%
      - its TopMetal1 straps where the chip's TopMetal2 straps cross them,
-       238 on VDD and 231 on VSS
+       235 on VDD and 231 on VSS (238 on VDD up to release 1.3, before the
+       drain buffers moved east)
 
 ``scripts/feed_points.tcl`` finds these points in the routed layouts of both
 levels, and ``make update-feed-points`` writes them into
@@ -1566,9 +1574,9 @@ Results
 The sign-off configurations compute power and drop at the slow corner
 (1.08 V, 125 C), where the requirements' targets stand, with the activity of
 the full-load run, so a level's limit of 1.5% is 16.2 mV. The figures come
-from the sign-off of release 1.2 (run ``release_1_2``), in which each tile
-counts in the top with the 19.16 mW of its own run and the top draws
-86.80 mW in all.
+from the sign-off of release 1.4 (run ``release_1_4``), in which each tile
+counts in the top with the 19.13 mW of its own run and the top draws
+86.25 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -1580,28 +1588,33 @@ counts in the top with the 19.16 mW of its own run and the top draws
      - Worst cell (um)
    * - ``rotation_tile``
      - VDD
-     - 0.105% (1.13 mV)
-     - ``g_unit[0].u_unit.g_micro[5].x_q[6]`` (21.7, 575.1)
+     - 0.111% (1.20 mV)
+     - ``_18766_`` (12.6, 242.3)
    * - ``rotation_tile``
      - VSS
-     - 0.075% (0.81 mV)
-     - ``_15403_`` (129.2, 555.9)
+     - 0.073% (0.79 mV)
+     - ``clkbuf_leaf_4__00014_`` (191.0, 109.3)
    * - ``sunflower_pca``
      - VDD
-     - 0.343% (3.70 mV)
-     - ``_2413_`` (1,234.0, 706.6)
+     - 0.490% (5.29 mV)
+     - ``clkbuf_leaf_0_clk`` (1,192.1, 736.6)
    * - ``sunflower_pca``
      - VSS
-     - 0.337% (3.64 mV)
-     - ``clkbuf_leaf_1_clk`` (1,187.3, 755.6)
+     - 0.571% (6.17 mV)
+     - ``clkbuf_leaf_6_clk`` (1,183.9, 1,179.0)
    * - both levels
      - VDD
-     - 0.447%
+     - 0.601%
      - against 3%
    * - both levels
      - VSS
-     - 0.412%
+     - 0.644%
      - against 3%
+
+In release 1.2 the top dropped 0.343% (VDD) and 0.337% (VSS). In release 1.4
+its worst cells are clock buffers in the channel between the tile columns,
+at the crossing and beside the northern tiles; the rise was not traced
+further.
 
 Release 1.0's top dropped at most 0.329% (run ``one_unit_clean``) and release
 1.1's 0.496% (run ``release_1_1``), whose worst cells lay at the top of the
@@ -1610,8 +1623,8 @@ keep-out, which cuts the straps and the chip's TopMetal2 pairs above
 1,453 um. In release 1.2 the worst cells lie in the channels at the crossing (a gate
 of the top's own logic and a clock buffer) and the corner under the drain
 buffers is no longer the worst. The change came with the new placement
-(section Sizing); its cause was not traced further. The narrower die has 238 VDD and 231 VSS feed
-points against release 1.0's 255 and 272. The memories' own supply pins sit
+(section Sizing); its cause was not traced further. The narrower die has 235 VDD and 231 VSS feed
+points (238 and 231 up to release 1.3) against release 1.0's 255 and 272. The memories' own supply pins sit
 within 0.01 mV of the supply.
 
 Most of the drop lies in the via stacks that take the supply down to the
