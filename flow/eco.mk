@@ -52,7 +52,7 @@ eco-base-digests: tile-gds top-gds
 # $(call metal_eco,FOLDER,BASE,PATCH,SDC,INPUTS,ENVIRONMENT)
 metal_eco = scripts/stamp $(1)/stamps/metal_eco $(1)/logs/metal_eco.log $(ECO_SCRIPTS) $(2)/final.odb $(2)/final.gds \
   $(3) $(ECO_MANIFEST) $(4) $(5) -- $(1)/final.odb $(1)/final.def $(1)/final.v -- \
-  env BUILD_DIR=$(1) ECO_BASE=$(2) ECO_PATCH=$(3) ECO_MANIFEST=$(ECO_MANIFEST) SDC=$(4) SCAN_PINS_FREE=1 \
+  env BUILD_DIR=$(1) ECO_BASE=$(2) ECO_PATCH=$(3) ECO_MANIFEST=$(ECO_MANIFEST) SDC=$(4) SCAN_PINS_FREE=1 SCAN_ENABLE_AT_SHIFT=1 \
   KIT_DIR=$(KIT_DIR) $(6) $(PNR_CMD) flow/common/metal_eco.tcl
 
 # $(call eco_wiring,FOLDER,BASE)
@@ -217,7 +217,7 @@ metal-eco-reject: $(ECO_TILE)/stamps/gds
 	    echo "FAIL $$patch: no '# rejected: MESSAGE' line"; failed=1; continue; \
 	  fi; \
 	  if env BUILD_DIR=$$folder ECO_BASE=$(ECO_TILE) ECO_PATCH=$$patch ECO_MANIFEST=$(ECO_TILE)/manifest.txt \
-	      SDC=$(TILE_SDC) SCAN_PINS_FREE=1 KIT_DIR=$(KIT_DIR) $(ECO_TILE_ENV) \
+	      SDC=$(TILE_SDC) SCAN_PINS_FREE=1 SCAN_ENABLE_AT_SHIFT=1 KIT_DIR=$(KIT_DIR) $(ECO_TILE_ENV) \
 	      $(PNR_CMD) flow/common/metal_eco.tcl > $$folder/stage.log 2>&1; then \
 	    echo "FAIL $$patch: the stage took it"; failed=1; \
 	  elif grep -q -F "patch rejected: $$patch:" $$folder/stage.log && grep -q -F -- "$$expected" $$folder/stage.log; then \
