@@ -1,58 +1,46 @@
-# Qualification of the tile's metal-only change: bit 0 of the rotation
-# unit's first gain stage (x_partial[0]), some 260 um from cluster c3, is
-# taken over by c3's spares. The bit loads a ^ u ^ v, where a is the carry
-# of the sum below it (a21oi _14701_ on _03103_, _03106_ and _03107_), and
-# u and v are the two terms of the bit (_03063_, _03056_). The original
-# flop and gates stay where they are, with their inputs driven, and the
-# flop stays in its scan chain.
+# Qualification of the tile's metal-only change: bit 0 of row 12 of the
+# direction store (u_direction.g_row[12].g_stored.value[0]), 298 um from
+# cluster c0, is taken over by c0's spares. The bit loads delayed_bits_q[0]
+# when lane 0 writes row 12 and holds otherwise. The netlist builds this as
+# !((!d | hold) & !(q & hold)), where hold (_08695_) is the row's own hold
+# select. The original flop and gates stay where they are, with their inputs
+# driven, and the flop stays in its scan chain.
+#
+# The hold select is read as the row gives it and is not rebuilt from its
+# inputs, because one of them, the slot decode _00180_, lies on a path with
+# 0.62 ns of setup slack at the slow corner, and a tap from c0 cost that path
+# 0.73 ns.
 
-spare spare_c3_nand0
-spare spare_c3_inv0
-spare spare_c3_nor5
-spare spare_c3_nand1
-spare spare_c3_mux0
-spare spare_c3_xor0
-spare spare_c3_dff0
-spare spare_c3_cg
+spare spare_c0_inv0
+spare spare_c0_nand0
+spare spare_c0_oai0
+spare spare_c0_dff0
+spare spare_c0_cg
 
-# Carry a = !((_03103_ & _03106_) | _03107_)
-net eco_x_partial0_carry_nand
-net eco_x_partial0_carry_and
-net eco_x_partial0_carry
-connect spare_c3_nand0/A _03103_
-connect spare_c3_nand0/B _03106_
-connect spare_c3_nand0/Y eco_x_partial0_carry_nand
-connect spare_c3_inv0/A eco_x_partial0_carry_nand
-connect spare_c3_inv0/Y eco_x_partial0_carry_and
-connect spare_c3_nor5/A eco_x_partial0_carry_and
-connect spare_c3_nor5/B _03107_
-connect spare_c3_nor5/Y eco_x_partial0_carry
+# New bit and held bit
+net eco_row12_value0_bit_n
+net eco_row12_value0_held_n
+connect spare_c0_inv0/A u_direction.delayed_bits_q[0]
+connect spare_c0_inv0/Y eco_row12_value0_bit_n
+connect spare_c0_nand0/A spare_c0_q0
+connect spare_c0_nand0/B _08695_
+connect spare_c0_nand0/Y eco_row12_value0_held_n
 
-# Terms u ^ v, as u ? !(u & v) : v
-net eco_x_partial0_terms_nand
-net eco_x_partial0_terms
-connect spare_c3_nand1/A _03063_
-connect spare_c3_nand1/B _03056_
-connect spare_c3_nand1/Y eco_x_partial0_terms_nand
-connect spare_c3_mux0/S _03063_
-connect spare_c3_mux0/A0 _03056_
-connect spare_c3_mux0/A1 eco_x_partial0_terms_nand
-connect spare_c3_mux0/X eco_x_partial0_terms
-
-# Sum into the spare flop
-# The flop keeps its own tie on RESET_B: x_partial has no reset, and the
-# original's tie net already serves eight pins, the kit's fanout limit.
-net eco_x_partial0_next
-connect spare_c3_xor0/A eco_x_partial0_carry
-connect spare_c3_xor0/B eco_x_partial0_terms
-connect spare_c3_xor0/X eco_x_partial0_next
-connect spare_c3_dff0/D eco_x_partial0_next
+# Write or hold into the spare flop
+# The flop keeps its own tie on RESET_B, since the store has no reset.
+net eco_row12_value0_next
+connect spare_c0_oai0/A1 eco_row12_value0_bit_n
+connect spare_c0_oai0/A2 _08695_
+connect spare_c0_oai0/B1 eco_row12_value0_held_n
+connect spare_c0_oai0/Y eco_row12_value0_next
+connect spare_c0_dff0/D eco_row12_value0_next
 
 # Clock
-# The cluster's gate opens with the first gain stage, on valid[8]. It already
-# hangs behind the tile's activity gate, as the gain stage's own gate does, so
-# the spare flop is clocked exactly as the bit it replaces.
-connect spare_c3_cg/GATE g_unit[0].u_unit.valid[8]
+# The cluster's gate opens with the row's own gate, on row_enable_q. Both
+# gates hang behind the tile's activity gate, so the spare flop is clocked
+# as the bit that it replaces.
+connect spare_c0_cg/GATE u_direction.g_row[12].g_stored.row_enable_q
 
-# The functional load of x_partial[0] moves to the spare's output
-connect _13036_/A_N spare_c3_q0
+# The read of value[0] moves to the spare's output. The original's hold
+# input keeps reading the original.
+connect _15193_/A1 spare_c0_q0

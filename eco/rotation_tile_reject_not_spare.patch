@@ -1,9 +1,8 @@
-# rejected: _14703_ is not a spare cell
-# Deliberately bad patch for make metal-eco-reject: the XNOR of the original
-# x_partial[0] logic is named where a spare is required.
-spare _14703_
-net eco_second_sum
-connect _14703_/A _03063_
-connect _14703_/B _03056_
-connect _14703_/Y eco_second_sum
-connect _13036_/A_N eco_second_sum
+# rejected: _22691_ is not a spare cell
+# Deliberately bad patch for make metal-eco-reject: the OAI that writes or
+# holds the qualified store bit is named where a spare is required.
+spare _22691_
+net eco_second_value
+connect _22691_/A2 _08695_
+connect _22691_/Y eco_second_value
+connect _15193_/A1 eco_second_value

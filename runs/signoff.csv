@@ -23,7 +23,7 @@ rotation_tile,synth_cells,13998
 rotation_tile,timed_endpoints,12389
 rotation_tile,wire_length_um,618248
 rotation_tile_eco,bench_commit_wait_cycles,2174
-rotation_tile_eco,bench_cycles,20309
+rotation_tile_eco,bench_cycles,20338
 rotation_tile_eco,bench_idle_from_ns,15389.3
 rotation_tile_eco,bench_idle_to_ns,105605
 rotation_tile_eco,bench_level_latency_cycles,14
@@ -33,18 +33,18 @@ rotation_tile_eco,bench_quarter_pixel_interval_cycles,136
 rotation_tile_eco,bench_quarter_to_ns,276535
 rotation_tile_eco,bench_workload_from_ns,33410
 rotation_tile_eco,bench_workload_to_ns,131565
-rotation_tile_eco,cell_area_um2,285548
+rotation_tile_eco,cell_area_um2,284260
 rotation_tile_eco,core_area_um2,400875
 rotation_tile_eco,die_area_um2,429287
 rotation_tile_eco,excepted_endpoints,0
-rotation_tile_eco,exceptions,4
-rotation_tile_eco,hold_slack_ns,0.078881
+rotation_tile_eco,exceptions,3
+rotation_tile_eco,hold_slack_ns,0.072432
 rotation_tile_eco,period_ns,7.518
-rotation_tile_eco,power_mw,19.2249
-rotation_tile_eco,setup_slack_ns,0.185442
-rotation_tile_eco,synth_cells,16420
-rotation_tile_eco,timed_endpoints,9954
-rotation_tile_eco,wire_length_um,632575
+rotation_tile_eco,power_mw,19.1428
+rotation_tile_eco,setup_slack_ns,0.449549
+rotation_tile_eco,synth_cells,16190
+rotation_tile_eco,timed_endpoints,12391
+rotation_tile_eco,wire_length_um,619479
 sunflower_pca,bench_commit_wait_cycles,2174
 sunflower_pca,bench_cycles,20338
 sunflower_pca,bench_idle_from_ns,15389.3
@@ -94,7 +94,7 @@ sunflower_pca_dropped,synth_cells,15273
 sunflower_pca_dropped,timed_endpoints,20535
 sunflower_pca_dropped,wire_length_um,1.84531e+06
 sunflower_pca_eco,bench_commit_wait_cycles,2174
-sunflower_pca_eco,bench_cycles,20309
+sunflower_pca_eco,bench_cycles,20338
 sunflower_pca_eco,bench_idle_from_ns,15389.3
 sunflower_pca_eco,bench_idle_to_ns,105605
 sunflower_pca_eco,bench_level_latency_cycles,14
@@ -104,16 +104,16 @@ sunflower_pca_eco,bench_quarter_pixel_interval_cycles,136
 sunflower_pca_eco,bench_quarter_to_ns,276535
 sunflower_pca_eco,bench_workload_from_ns,33410
 sunflower_pca_eco,bench_workload_to_ns,131565
-sunflower_pca_eco,cell_area_um2,427805
+sunflower_pca_eco,cell_area_um2,424169
 sunflower_pca_eco,core_area_um2,3.26256e+06
 sunflower_pca_eco,die_area_um2,3.48474e+06
 sunflower_pca_eco,excepted_endpoints,208
-sunflower_pca_eco,exceptions,14
-sunflower_pca_eco,hold_slack_ns,0.077387
+sunflower_pca_eco,exceptions,13
+sunflower_pca_eco,hold_slack_ns,0.070272
 sunflower_pca_eco,max_delays_ns,82.518
 sunflower_pca_eco,period_ns,7.518
-sunflower_pca_eco,power_mw,87.0664
-sunflower_pca_eco,setup_slack_ns,0.692744
-sunflower_pca_eco,synth_cells,21152
-sunflower_pca_eco,timed_endpoints,20490
-sunflower_pca_eco,wire_length_um,1.82964e+06
+sunflower_pca_eco,power_mw,86.3091
+sunflower_pca_eco,setup_slack_ns,0.950872
+sunflower_pca_eco,synth_cells,20477
+sunflower_pca_eco,timed_endpoints,24901
+sunflower_pca_eco,wire_length_um,1.77356e+06
