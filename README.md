@@ -10,83 +10,74 @@ at 133 MHz as the top level `sunflower_pca`, which holds four instances of one
 hardened partition, `rotation_tile`, and four SRAMs.
 
 <img src="doc/images/sunflower_pca_routed.png" width="320" alt="Routed top level">
-<img src="doc/images/sunflower_pca_dropped.png" width="64" alt="Wires of the metal change">
 
-*The routed top, 1,900.80 x 1,833.30 um, with the four 655.20 um tiles in the
-south-east, the two block buffers standing at the west edge and the drain
-buffers beside the process monitor's keep-out (run `release_1_2`), and the
-wires of release 1.3's metal change along the register port in the west
-column, 261 x 1,522 um, the other wiring hidden (drawn on the working
-build, whose changed GDS equals that of run `release_1_3`).*
+*The routed top of release 1.4, 1,900.80 x 1,833.30 um, with the four
+655.20 um tiles in the south-east, the two block buffers standing at the
+west edge and the drain buffers beside the process monitor's keep-out (drawn
+on the working build, whose GDS equals that of run `release_1_4`).*
 
-**Status: release 1.3, signed off.** Release 1.3 is commit 28b6a2c. It
-adds the register DROPPED (0x44), a count of the frames that the framing
-rules drop (interface, section Dropped frames), made in metal alone on
-release 1.2's routed top: 112 spare cells and new wires on Metal1 to Metal5,
-no cell added, removed, moved or resized, and every base layer, the tile,
-the outlines and the pins those of release 1.2 (specification, section
-Release 1.3: dropped-frames counter). The frozen RTL, bench and scripts still
-build release 1.2, and the change's RTL and bench are patches that make
-applies to a copy (`eco/dropped_rtl.patch`, `eco/dropped_bench.patch`).
+**Status: release 1.4, signed off.** Release 1.4 is commit d0694dc. It
+lays both levels out again from RTL that holds release 1.3's dropped-frames
+counter (the register DROPPED at 0x44, interface, section Dropped frames),
+which release 1.3 had made in metal alone, and takes back what that layout
+gave away: scan enable is timed at the test clock inside a stated tester's
+window, scan enable and the resets are planned trees, every port buffer
+stands at its pin, and the design places 85,809 cells against release
+1.3's 87,404 (specification, section Release 1.4: layouts again, with the
+change in the RTL).
 
 ## Closed and open
 
-Closed: on commit 28b6a2c, `make signoff RELEASE=1` from a clean clone
-rebuilt release 1.2's layouts (their GDS digests equal to its manifest),
-applied the change and gave SIGNOFF PASS for `rotation_tile` (30 passed)
-and for the changed top with the change's configuration,
-`sunflower_pca_dropped` (33 passed), under the release bars, with the
-lock compared, the committed views equal to the rebuilt ones, no cell added,
-removed, moved or resized, every own check passed on the changed design and
-every exit criterion held in that one run, in 44 minutes, and again in 30
-minutes on the machine that replaced the build machine, with an equal
-hand-off manifest (run `release_1_3`). signoff/pending is empty. The bench checks DROPPED against
-the reference model after every case of the framing table, across its wrap
-and around the resets. CI (`make ci`) took 8 minutes on a clean clone of
-commit 82e07ac, in four lanes, with an empty home folder (13 passed, 0
-failed).
+Closed: on commit d0694dc, `make signoff RELEASE=1` from a clean clone built
+both levels from the sources and gave SIGNOFF PASS for `rotation_tile` and
+`sunflower_pca` under the release bars, with the lock compared and the
+committed views equal to the rebuilt ones, passed every own check and held
+every exit criterion in that one run (run `release_1_4`). signoff/pending is
+empty. The folded RTL and its synthesis are proved equal to release 1.3's
+patched copy and its synthesis (`make fold-equivalence`). Sign-off times
+scan enable as data in the shift mode, and the scan shift simulation fails
+on any change of it outside 5 to 20 ns after the clk port's edge. The top's
+repair buffers fell from 4,760 to 3,436, with 956 more in the planned scan
+enable and reset trees, and the tile's from 2,094 to 1,116, with 370 in its
+trees. Standard-cell power at full load fell from 86.169 to 85.990 mW, the
+top's own cells from 9.329 to 9.252 mW. CI (`make ci`) took 14 minutes on
+a clean clone of commit d0694dc, in three lanes, with an empty home folder
+(12 passed, 0 failed).
 
-Release 1.2 (commit eefdb8b) is what the frozen sources build:
-`git checkout eefdb8b`, a fresh `build/` and `make signoff RELEASE=1`
-rebuild and sign it off (run `release_1_2`); on later commits
-`make top-gds tile-gds` still build its layouts, which `make
-eco-base-digests` holds to its manifest.
-
-Release 1.1 (commit 3aea379) and release 1.0 (commit cae5624) stay
-buildable: `git checkout 3aea379` (or `cae5624`), a fresh `build/` and `make
-signoff` rebuild them. Their sign-off configurations predate goals that the
-locked limits gained later (the top's outline for 1.1, also the tile's for
-1.0), so their lock checks now report those limits files as changed (runs
-`release_1_1`, `release_1_0`).
+Release 1.3 (commit 28b6a2c) and release 1.2 (commit eefdb8b) stay buildable:
+`git checkout 28b6a2c` (or `eefdb8b`), a fresh `build/` and `make signoff
+RELEASE=1` rebuild them and run their sign-off (runs `release_1_3`,
+`release_1_2`). The lock now holds release 1.3's bench, which those commits
+keep as a patch, so their lock checks report `tb/` as changed, as those of
+release 1.1 (commit 3aea379) and release 1.0 (commit cae5624) report the
+limits that came later (runs `release_1_1`, `release_1_0`). Neither was
+rebuilt on this release's machine.
 
 Open, each written up in its run record:
 
-- The design places 87,404 cells (16,490 a tile and 21,444 in the top, 1,326
+- The design places 85,809 cells (16,260 a tile and 20,769 in the top, 1,326
   of them spare cells) against the about 80,000 placed cells of the
-  requirements (specification, section Sizing, run `release_1_2`).
-- The top still holds 4,760 repair buffers. In release 1.1 about 1,100 drove
-  `scan_en`, which the layout times at the core clock; a multicycle path on
-  it would save about 600, but it rests on the tester's timing of scan
-  enable, which no testbench asserts yet (run `spare_cells`). The reset tree and the
-  register port's write data follow from the frozen RTL.
-- Port buffers are placed by the placer, not at their pins: 102 of the top's
-  239 stand more than 300 um from their pin (99 in release 1.1), the farthest
-  1,086 um (`fac_tdata[24]`), which lengthens the ports' wires inside the
-  block (run `release_1_2`).
-- Margins given away against release 1.1: tile setup +0.528 to +0.467 ns,
-  flat setup +0.431 to +0.367 ns, hold +0.083 to +0.079 ns in the tile and
-  +0.090 to +0.077 ns in the top, flat hold +0.100 to +0.091 ns; the top's
-  setup rose from +0.543 to +0.693 ns (run `release_1_2` gives the causes),
-  and is +0.692 ns on the changed top of release 1.3.
-- The top's change took both register clusters' flops and nearly all their
-  gates, so the next register of the top needs a general cluster's flops
-  and gate. Its read share needs wires of up to about 1,300 um, because the
-  read data register's bits are spread over 1,100 um of the west column;
-  the read data paths lost 0.36 to 0.90 ns each, the nearest ending at
-  +0.711 ns (run `dropped_counter`).
-- The layout patch names nets that the release's layout made (`net11181`,
-  `_1825_`), so it applies to release 1.2's build alone. A cure of an
-  antenna by spare diode is still not exercised.
+  requirements (specification, section Sizing, run `release_1_4`).
+- Margins below release 1.3, each within 50 ps, with the cause in run
+  `release_1_4`: tile setup +0.467 to +0.452 ns and hold +0.079 to +0.072 ns,
+  top hold +0.077 to +0.070 ns, flat setup +0.367 to +0.357 ns and flat hold
+  +0.091 to +0.055 ns. The top's setup rose from +0.692 to +0.951 ns.
+- The top's hold buffers rose from 413 to 466: the pixel inputs' buffers now
+  stand at their pins, beside the registers that take them, and their short
+  paths need delay at the fast corner.
+- Port buffers beyond 50 um of their pins: at placement, where the floorplan
+  check holds them, four of the top's, named there with their reasons
+  (`pix_tvalid`, `pix_tready` and `pix_tlast` up to 76 um, `scan_in[6]` at
+  52 um); in the final top nine, since the clock tree's and repair's
+  legalization moves five more chain ports in the channel's mouth to 51 to
+  60 um. A tile's stand within 26.1 um.
+- The top's static drop rose from 0.343% to 0.571% of VDD (limit 1.5%), its
+  worst point in the channel between the tile columns beside the northern
+  tiles; the cause was not
+  traced further.
+- Every repair and tree count moves with small changes of the netlist: a
+  constraint that moved the tile's synthesis by 16 cells spread its clock
+  tree from 63 to 72 mm of wire (run `release_1_4`).
 - The tile's own equivalence proof checks glitches on gated clocks only on
   the netlist before the spare stage; the netlist with spares is proved with
   that rule off, since the rule's setting for spare registers is refused with
@@ -94,62 +85,66 @@ Open, each written up in its run record:
 - The bench's read that meets a drop places its request 1 ns after a clk
   edge, and its exact check assumes a read and a write raised together are
   carried out at the same clk edge (run `dropped_counter`).
-- The metal-only qualification of the tile took 0.28 ns of setup, leaving
-  +0.185 ns: its register lies 262 um from the nearest cluster, and the
-  change reads nets of a carry chain driven by small gates (run
+- The metal-only qualification patches name nets that the release's layout
+  made (`net4876`, `net4892` in the top's), so they apply to release 1.4's
+  layouts alone; a patch written for another layout can name nets that exist
+  there with another meaning, which the stage does not catch. The tile's
+  router moved 29 nets beside the patch's own, three clock nets among them.
+  A cure of an antenna by spare diode is still not exercised (run
   `eco_qualification`).
 - The channels between the tiles hold no spare cluster; their cells lie up
-  to 1,124 um from one.
-- Three of the changed top's 30 drawn mutants survive (24, 25, 31) and two
-  of its 20 in control logic (93, 104), all in the tiles' direction ports
-  and a drain arbiter's ready, logic that release 1.2 already had; two of
-  the tile's 30 survive its main bench, which binds at a release, and two of
-  its 20 in control. None of the survivors is reachable from the ports under
-  the interface's rules (runs `one_unit_signoff`, `bench_additions`,
-  `release_1_3`).
+  to 1,113 um from one.
+- Three of the top's 30 drawn mutants survive (24, 25, 31) and two of its 20
+  in control logic (93, 104), all in the tiles' direction ports and a drain
+  arbiter's ready, as in release 1.3; one of the tile's 30 survives (12, a
+  saturation bound of the rotation unit) and two of its 20 in control (101,
+  108). None of them is reachable from the ports under the interface's rules
+  (runs `one_unit_signoff`, `bench_additions`, `release_1_4`).
 - The kit's density rules fail on every metal layer without fill, which is
-  left to the chip: the merged changed top reads 30.1% Activ, 25.7% Metal1,
-  9.7% to 13.4% on Metal2 to Metal5 and 9.8% on TopMetal1, against minimums
-  of 35% (25% on TopMetal1) (run `release_1_3`). The kit's whole deck on the
-  merged top as one layout ran on release 1.1's layout only (run
-  `layout_checks_1_1`), where it found only 1,536 off-grid pins inside the
-  SRAM cells; it was not run on releases 1.2 and 1.3, nor was LVS of the
-  merged GDS as one layout.
+  left to the chip: the merged top reads 30.0% Activ, 25.6% Metal1, 9.6% to
+  13.3% on Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35%
+  (25% on TopMetal1). The kit's whole deck on the merged top as one layout
+  finds only 1,536 off-grid pins inside the SRAM cells; LVS of the merged
+  GDS as one layout was not run (run `release_1_4`).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
 specification, section Trial synthesis). The RTL is frozen at commit 22c1bcc
 (the specification, section RTL freeze): from there an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Its one change since is
+release 1.3's dropped-frames counter, folded into the RTL in release 1.4.
 
 ## Targets and results
 
-Figures from run `release_1_3` (`make signoff RELEASE=1` on a clean clone of
-commit 28b6a2c; the top is the changed top, signed off as
-`sunflower_pca_dropped`) unless another run is named.
+Figures from run `release_1_4` (`make signoff RELEASE=1` on a clean clone of
+commit d0694dc) unless another run is named; release 1.3's in parentheses.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.467 ns setup, +0.079 ns hold (fast); top +0.692 ns, +0.077 ns | |
-| Scan shift, 25 MHz | setup and hold met | tile +13.82 ns, +0.079 ns; top +15.72 ns, +0.077 ns | |
-| Flat timing over both levels | met | setup +0.367 ns (slow), hold +0.091 ns (fast), each tile instance with its own parasitics | |
-| Clock arrival of `clk` | port budgets count from the mean | 2.084 ns at the port registers (slow), tiles 2.075 to 2.077 ns, top's registers 1.870 to 2.154 ns | flat timing |
+| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.452 ns setup (+0.467), +0.072 ns hold (+0.079); top +0.951 ns (+0.692), +0.070 ns (+0.077) | |
+| Scan shift, 25 MHz, scan enable timed | setup and hold met; `scan_en` changes 5 to 20 ns after the clk edge | tile +13.69 ns, +0.072 ns; top +15.26 ns, +0.070 ns; the scan shift simulation asserts the window | |
+| Flat timing over both levels | met | setup +0.357 ns (+0.367) at the slow corner, hold +0.055 ns (+0.091) at the fast one, each tile instance with its own parasitics | |
+| Clock arrival of `clk` | port budgets count from the mean | 2.076 ns at the port registers (slow), tiles 1.920 to 1.926 ns, top's registers 1.872 to 2.144 ns | flat timing |
 | Top outline | at most 3,600,000 um2 | 1,900.80 x 1,833.30 um, 3,484,737 um2 | |
 | Pixel interval | at most 34 cycles | 34 | testbench `workload` |
 | Level of the diagonal chain | at most 14 cycles | 14 (13 on levels 0 and 14) | testbench `latency` |
 | Tile outline | square at 58% starting utilization, at most 429,300 um2 | 655.20 um, 429,287 um2, 57.4% of the rows at the floorplan | `one_unit` |
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | |
-| Spare cells | sized for the next change, within reach | tile 4 clusters, 224 cells, every cell within 320 um; top 7 clusters, 430 cells, every cell outside the channels within 480 um, of which release 1.3 took 112 | `spare_cells` |
-| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,273 in the changed top (synthesis); placed 16,490 a tile, 21,444 in the top, 87,404 in all | |
-| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.105%, top 0.343%; 0.447% in all | |
-| DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | |
-| Power, full load (slow corner) | | tile 19.16 mW; top 86.81 mW with tiles and SRAMs | |
-| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.5% and 34.4% | |
-| Flops behind clock gates | at least 90% | 93.30% over the design, 92.39% in a tile, spare flops counted | |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90% by its main bench, which binds at a release; changed top 90%, 90% | |
-| Coverage, lines and branches | 90% | tile 99.7%, 97.8%; changed top 99.5%, 99.0% | |
-| Metal-only ECO on the release build | SIGNOFF PASS of each changed level with its base frozen | tile and top SIGNOFF PASS; see the run | `eco_qualification` |
-| DROPPED (0x44), in metal only | SIGNOFF PASS with the change's configuration, no cell added, removed, moved or resized | SIGNOFF PASS `sunflower_pca_dropped` (33 passed); 0 cells added, removed, moved, resized; 112 spares taken, 235 nets rerouted; base layers, pins, outline unchanged | |
+| Port buffers at their pins | within 50 um | placed: all 121 of a tile (farthest 22.5 um), 235 of the top's 239, four named with their reasons (farthest 75.5 um); final: a tile's within 26.1 um, nine of the top's beyond 50 um (farthest 75.4 um); release 1.3: 102 of the top's beyond 300 um | floorplan check in CI |
+| Scan enable and reset trees | at most a quarter above the fanout limit's least count | exactly the least count: top 621 and 335, tile 349 and 21 | |
+| Repair buffers | fewer than release 1.3's, trees counted in | top 3,436 + 956 in trees (4,760), tile 1,116 + 370 (2,094) | `make count-placed` |
+| Spare cells | sized for the next change, within reach | tile 4 clusters, 224 cells, every cell within 320 um; top 7 clusters, 430 cells, every cell outside the channels within 480 um, all whole | |
+| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,301 in the top (synthesis); placed 16,260 a tile, 20,769 in the top, 85,809 in all (87,404) | |
+| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.111%, top 0.571%; 0.682% in all (0.447%) | |
+| DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; the kit's whole deck on the merged top finds only the SRAMs' own 1,536 off-grid pins; density rules fail without fill | |
+| Power, full load (slow corner) | | tile 19.13 mW (19.16); top 86.25 mW with tiles and SRAMs (86.81) | |
+| Standard-cell power, full load | below release 1.3 | 85.990 mW (86.169), the top's own cells 9.252 mW (9.329) | `make check-power` |
+| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.1% and 34.1% | |
+| Flops behind clock gates | at least 90% | 93.31% over the design, 92.39% in a tile, spare flops counted | |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 97%, 90%; top 90%, 90% | |
+| Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
+| Folded RTL and synthesis | equal to release 1.3's patched copies | both proved equivalent; a copy whose DROPPED steps by two fails | `make fold-equivalence` |
+| Metal-only ECO on the release build | SIGNOFF PASS of each changed level with its base frozen | tile and top SIGNOFF PASS on release 1.4's layouts (digests of its manifest), no setup or hold lost; the three bad patches refused | `eco_qualification` |
 
 ## Building and testing
 
@@ -157,15 +152,15 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs four lanes side by side: the sign-off of the function at the top
-(testbench, mutants and coverage), the same at the tile, the same on the
-changed top of release 1.3 with the RTL and bench patches applied to a copy,
-and the schedule table's check, the reference model's typed-in cases, the
+It runs three lanes side by side: the sign-off of the function at the top
+(lock, design, testbench, mutants and coverage), the same at the tile, and
+the schedule table's check, the reference model's typed-in cases, the
 rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
-placement, the early sign-off of both levels and the floorplan checks. It
-ends with a count of passed and failed steps and took 8 minutes on a
-clean clone of commit 82e07ac. Other targets:
+placement, the early sign-off of both levels and the floorplan checks, port
+buffers at their pins included. It ends with a count of passed and failed
+steps and took 14 minutes on a clean clone of commit d0694dc, beside the release run. Other
+targets:
 
 | Target | Result |
 |---|---|
@@ -176,19 +171,19 @@ clean clone of commit 82e07ac. Other targets:
 | `make tile-eco`, `make top-eco` | an ECO round of repair and rerouting on the routed database; the top takes it by default (`TOP_FINAL=11_eco`), the tile when `TILE_FINAL=11_eco` is set |
 | `make feed-points`, `make update-feed-points` | the grids' feed points for the static drop, checked against or written to `signoff/*.feeds.toml` |
 | `make top-place`, `make top-spares`, `make top-groute` | the top through placement, its spare cells or global route; `TOP_WIDTH` and `TOP` build another outline in another folder for a comparison, and `KEEP_OVERFLOW=1` lets such a run go on past overflow |
-| `make tile-metal-eco`, `make top-metal-eco` | a metal-only change of the released layout on its spare cells, from the patch in `ECO_TILE_PATCH` or `ECO_TOP_PATCH` (the tile's qualification patch and release 1.3's change by default), under `build/eco`; `make eco-signoff-tile eco-signoff-top eco-checks` sign it off and run the own checks on it, and `make metal-eco-reject` runs the three bad patches that the stage must refuse |
+| `make tile-metal-eco`, `make top-metal-eco` | a metal-only change of the released layout on its spare cells, from the patch in `ECO_TILE_PATCH` or `ECO_TOP_PATCH` (the qualification patches by default), under `build/eco`, after the base GDS's digest is checked against `ECO_MANIFEST`; `make eco-signoff-tile eco-signoff-top eco-checks` sign it off and run the own checks on it, `make metal-eco-reject` runs the three bad patches that the stage must refuse, and `make eco-base-digests` holds both rebuilt layouts to the manifest |
 | `make tile-picture`, `make top-pictures` | the pictures in `doc/images` |
-| `make handoff` | the tile's and the changed top's GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode under `build/handoff`, read back, with `manifest.txt` |
+| `make handoff` | the tile's and the top's GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode under `build/handoff`, read back, with `manifest.txt` |
 | `make update-views`, `make check-views` | the committed abstracts and timing models under `views/`, written or compared |
 | `make count-tile` | the tile synthesized with its hierarchy, for the cells by module |
-| `make count-placed` | the placed cells of both routed levels sorted by what put them there |
+| `make count-placed` | the placed cells of both routed levels sorted by what put them there; a cell that is neither in the level's synthesized netlist nor of a known cause stops the count |
+| `make trace-repair` | the repair and hold buffers of both routed levels by the tree they buffer and the stage that made them, in `build/counts/repair_*.log` |
+| `make fold-equivalence`, `make fold-equivalence-reject` | the folded RTL and its synthesis proved equal to release 1.3's patched copy and its synthesis, which release 1.3's own make files build from commit 28b6a2c under `build/fold`; and the proof's own test, which passes only when a copy whose DROPPED steps by two fails |
+| `make check-scan-window-reject` | the scan window check's own test: the tile's shift with `scan_en` changed at 2 ns and at 25 ns must fail |
 | `make layout-checks` | the stricter antenna deck (judged) and the density rules (reported) on both levels' GDS under `build/layout-checks`; `FULL=1` adds the kit's whole deck on the top's GDS as one layout |
-| `make change-sources`, `make change-synth` | the frozen RTL and bench with release 1.3's patches from `eco/` applied to a copy under `build/change`, and its synthesis, the change's reference for equivalence |
-| `make function-change`, `make signoff-change` | the sign-off of the changed top's function (lock, design, bench, mutants, coverage), and the whole sign-off of the changed top with `signoff/sunflower_pca_dropped.toml` |
-| `make eco-base-digests` | both rebuilt release 1.2 layouts held to the GDS digests of its manifest |
-| `make top-metal-eco-picture` | the picture of the change's wires in `doc/images` |
+| `make top-metal-eco-picture` | a picture of the top's metal change, its rewired nets highlighted, in `doc/images` |
 | `make tile-equivalence`, `make tile-equivalence-reject` | the tile's placed netlists proved equal to its RTL, before the spare stage with the glitch check on and with the spares without it; and the glitch check's own test, which passes only when the check fails on copies with a clock gate that can glitch |
-| `make signoff` | release 1.2's layouts rebuilt to GDS with their views and held to its manifest, the feed points checked, the sign-off of the tile, the metal change applied and the changed top signed off with the change's configuration, the own checks on the changed design (clock-gate share, four-state reset on the patched RTL, scan shift through all twenty chains, power figures from the patched bench, flat timing across the hierarchy), the hand-off of the changed top, and the exit criteria of that run (`make exit-summary`); `RELEASE=1` runs both levels with the release bars |
+| `make signoff` | both levels built to GDS with their views, the feed points checked, the sign-off of the tile and then of the top, the own checks (clock-gate share, four-state reset, scan shift through all twenty chains with `scan_en` inside its window and the window check's own test, power figures, flat timing across the hierarchy with its worst paths by name), the hand-off, and the exit criteria of that run (`make exit-summary`); `RELEASE=1` runs both levels with the release bars |
 
 The build folder `build/` is never committed. Each stage saves its database
 and reruns only when the content of its inputs changes.
