@@ -282,7 +282,7 @@ wire length                      618,248 um        619,479 um        1,772,376 u
 Neither change costs timing. The top's power includes its four changed
 tiles.
 
-``make eco-checks`` on the changed netlists passed: 93.31% of the flops
+``make eco-checks`` on the changed netlists passed, and again on the top made anew: 93.31% of the flops
 behind clock gates (92.39% in a tile, 95.34% in the top, as in the release),
 all 20 chains shift in 4,356 cycles, and flat timing passes in both modes at
 both corners (setup +0.355 ns at the slow corner against the release's
