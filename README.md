@@ -40,9 +40,10 @@ on any change of it outside 5 to 20 ns after the clk port's edge. The top's
 repair buffers fell from 4,760 to 3,436, with 956 more in the planned scan
 enable and reset trees, and the tile's from 2,094 to 1,116, with 370 in its
 trees. Standard-cell power at full load fell from 86.169 to 85.990 mW, the
-top's own cells from 9.329 to 9.252 mW. CI (`make ci`) took 14 minutes on
-a clean clone of commit d0694dc, in three lanes, with an empty home folder
-(12 passed, 0 failed).
+top's own cells from 9.329 to 9.252 mW. CI (`make ci`) took 8 minutes on
+a clean clone of commit 9b11d04, in three lanes, with an empty home folder
+(12 passed, 0 failed), and 14 minutes on one of d0694dc beside the release
+run.
 
 Release 1.3 (commit 28b6a2c) and release 1.2 (commit eefdb8b) stay buildable:
 `git checkout 28b6a2c` (or `eefdb8b`), a fresh `build/` and `make signoff
@@ -159,7 +160,7 @@ rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
 placement, the early sign-off of both levels and the floorplan checks, port
 buffers at their pins included. It ends with a count of passed and failed
-steps and took 14 minutes on a clean clone of commit d0694dc, beside the release run. Other
+steps and took 8 minutes on a clean clone of commit 9b11d04. Other
 targets:
 
 | Target | Result |
