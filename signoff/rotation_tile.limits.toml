@@ -22,9 +22,11 @@ modes = ["shift"]
 period_ns = 40.0                # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.225]
 
-# Outline: square at 58% starting utilization, 655.20 um on a side at the RTL
-# freeze (the synthesized cells' area over 0.58, plus the row margins, on the
-# 3.36 um pitch of both routing directions)
+# Outline: square at 58% starting utilization of the cells that placement
+# starts from, scan flops included, plus the row margins, on the 3.36 um pitch
+# of both routing directions. At the RTL freeze the synthesized cells take
+# 230,066 um2 and the scan flops add about 34,000 to 38,000 um2, so the side is
+# at most about 705.6 um (release 1.4 is 655.20 um, sized without the scan flops)
 [[goal]]
 figure = "die_area_um2"
-max = 429300                    # 655.20 um x 655.20 um = 429,287 um2
+max = 500000

@@ -71,8 +71,9 @@ max = 34                        # one rotation unit a tile, set by the trial syn
 figure = "bench_level_latency_cycles"
 max = 14
 
-# Outline: at most 3,600,000 um2 (specification, section Die size); release
-# 1.1 is 1,900.80 um x 1,833.30 um = 3,484,737 um2
+# Outline: at most 4,000,000 um2, room for tiles at 58% starting utilization
+# with their scan flops (specification, section Die size); release 1.1 is
+# 1,900.80 um x 1,833.30 um = 3,484,737 um2
 [[goal]]
 figure = "die_area_um2"
-max = 3600000
+max = 4000000
