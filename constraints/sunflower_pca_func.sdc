@@ -106,17 +106,18 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $register_period
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between the asynchronous clocks
-# reg_req reaches clk through a two-flop synchronizer, and address, write data
-# and reg_we are taken two clk edges after the first stage sees reg_req, with
-# all of them held by the processor. A bound just under two clk periods from
-# the reg_clk edge, port budget included, keeps them settled before use.
+# The register port's address, direction and data registers on reg_clk load
+# with the request phase and hold until the served phase has returned. clk
+# copies them two clk edges after the first stage of its synchronizer takes
+# the new phase, so a bound just under two clk periods from the reg_clk edge
+# keeps them settled before use.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 15.0
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# The acknowledge flag reaches reg_clk through a two-flop synchronizer.
-# reg_rdata is loaded from a clk register no later than the flag rises, and
-# reg_ack follows at least three reg_clk edges later, so one reg_clk period,
-# port budget included, leaves the read data settled at the pins. The scan
-# path through the lockup latch into the reg_clk flops stays within it too.
+# The served phase reaches reg_clk through a two-flop synchronizer. reg_rdata
+# is loaded at the clk edge that flips the phase, and reg_ack rises at the
+# third reg_clk edge after it, so one reg_clk period, port budget included,
+# leaves the read data settled at the pins. The scan path through the lockup
+# latch into the reg_clk flops stays within it too.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $register_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

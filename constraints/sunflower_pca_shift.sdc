@@ -55,11 +55,11 @@ set_input_delay {*}$register_side -min 0.0 $register_inputs
 set_output_delay {*}$register_side -max $half_period $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
 
-# Register port inputs
+# Register port crossings
 # In shift every flop takes its scan input, so the paths from the register
-# port's inputs into the request synchronizer and the address and data
-# registers on clk carry nothing; the scan chain itself only passes from clk
-# into reg_clk. As in functional mode these paths keep a bound, here one
+# port's reg_clk registers into the request synchronizer and the address and
+# data registers on clk carry nothing; the scan chain itself only passes from
+# clk into reg_clk. As in functional mode these paths keep a bound, here one
 # period without the clock latencies, and no hold check against the later
 # clk tree.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $period

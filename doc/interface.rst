@@ -463,8 +463,9 @@ reads 1:
    the commit was ignored, so the sequence starts again at step 1.
 
 Software clears framing_error by writing 0x2 alone, and writes bit 3 only in
-step 1. A write that is repeated after a core reset (see Where requests meet)
-then cannot clear the reset_seen that the reset has set.
+step 1. An access that waits through a core reset is carried out after it
+(see Resets), and a write of bit 3 at any other step could then clear the
+reset_seen that the reset has set.
 
 To change the set in normal operation, software writes the entries that
 change and commits. It may start on the next set at once, since each write
@@ -476,17 +477,26 @@ Handshake
 1. The processor drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
    ``reg_req`` at the same ``reg_clk`` edge or later, and holds all four until
    it sees ``reg_ack`` high.
-2. The access is carried out in the clk domain, and ``reg_ack`` rises.
+2. The port takes the request at the first ``reg_clk`` edge at which it sees
+   ``reg_req`` high, once it has seen ``reg_req`` low at an earlier edge. At
+   that edge it copies ``reg_addr``, ``reg_we`` and bits 15:0 of
+   ``reg_wdata`` into registers of its own, and it does not read them again
+   for this access.
+3. The access is carried out in the clk domain, and ``reg_ack`` rises.
    For a read, ``reg_rdata`` is valid from the edge at which
    ``reg_ack`` rises until ``reg_ack`` falls. For a write it has no defined
    value.
-3. The processor drops ``reg_req``, and may change the other inputs from then
-   on.
-4. ``reg_ack`` falls. The processor raises ``reg_req`` again only after it
-   has seen ``reg_ack`` low.
+4. The processor drops ``reg_req`` at any time after it has seen ``reg_ack``
+   high, however long it holds it first, and may change the other inputs from
+   then on.
+5. ``reg_ack`` falls at the first ``reg_clk`` edge at which the port sees
+   ``reg_req`` low. The processor raises ``reg_req`` again only after it has
+   seen ``reg_ack`` low.
 
-``reg_ack`` changes only at ``reg_clk`` edges, apart from its asynchronous
-fall at a register-port reset.
+``reg_ack`` rises once for each request, at a ``reg_clk`` edge at which
+``reg_req`` is high, and falls only after ``reg_req`` has fallen, apart from
+its asynchronous fall at a register-port reset. It changes only at
+``reg_clk`` edges otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -497,28 +507,39 @@ fall at a register-port reset.
    * - ``reg_req`` high to ``reg_ack`` high
      - 8 ``reg_clk`` cycles at most
    * - ``reg_req`` low to ``reg_ack`` low
-     - 8 ``reg_clk`` cycles at most
+     - 1 ``reg_clk`` cycle
    * - EIGEN write while commit_pending is 1
      - the wait for the commit, then as above
+   * - end of a reset to ``reg_ack`` high, for an access that the reset met
+     - 8 ``reg_clk`` cycles at most from the later of the end of a core
+       reset and the rise of ``reg_req``. An access that a register-port
+       reset meets is not acknowledged (see Resets)
 
-The request passes two clk flops, the access takes up to two clk cycles, and
-the acknowledge passes four ``reg_clk`` flops on the way back (two to
-synchronize and two to drive ``reg_ack``). This comes to five or six
-``reg_clk`` cycles. The commit's wait lasts until the last pixel of the block
-in the engine has started and passed the projector. At full load
-commit_pending stays 1 for at most 2,177 ``clk`` cycles, for a commit made
-just after a block's first pixel has passed its window. The wait has no
-bound while the score stream is held off in the middle of a block.
+Taking a request flips a request phase, which passes a two-flop
+synchronizer into the clk domain. The access is carried out at the second
+clk edge after the synchronizer's output has changed, the same edge for a
+read and for a write, unless an EIGEN write waits for a commit. The access
+flips a served phase, which passes a two-flop synchronizer back, and
+``reg_ack`` rises at the next ``reg_clk`` edge. So with ``reg_req`` raised
+after edge 0, the port takes the request at edge 1 and ``reg_ack`` rises at
+edge 5, or at edge 6 when a synchronizer resolves a cycle late. The commit's
+wait lasts until the last pixel of the block in the engine has started and
+passed the projector. At full load commit_pending stays 1 for at most 2,177
+``clk`` cycles, for a commit made just after a block's first pixel has
+passed its window. The wait has no bound while the score stream is held off
+in the middle of a block.
 
 Resets
 ======
 
-Each reset is asserted asynchronously. A domain leaves reset at the second
-rising edge of its clock after its reset input rises. No port accepts a
-transfer while the logic behind it is in reset. ``pix_tready``,
-``sco_tvalid`` and ``fac_tvalid`` are low during a core reset, ``reg_ack`` is
-low during a register-port reset, and a register access that meets a core
-reset waits until the reset has ended.
+Each reset is asserted asynchronously and must stay low for at least one
+cycle of its own clock. A domain leaves reset at the second rising edge of
+its clock after its reset input rises, and that edge is the end of the
+reset. No port accepts a transfer while the logic behind it is in reset.
+``pix_tready``, ``sco_tvalid`` and ``fac_tvalid`` are low during a core
+reset, ``reg_ack`` is low during a register-port reset, and a register access
+that has not been carried out when a core reset begins waits until the reset
+has ended.
 
 .. list-table::
    :header-rows: 1
@@ -536,35 +557,45 @@ reset waits until the reset has ended.
        ``tlast``.
      - unaffected
    * - ``reg_ack``
-     - does not rise for an access cut off by the reset (see Where requests
-       meet)
-     - low from the fall of ``reg_rst_n`` until the reset ends
+     - follows the handshake. It rises for an access carried out before the
+       reset, even during the reset, and for one that waited, after it. It
+       does not fall while ``reg_req`` is high.
+     - low from the fall of ``reg_rst_n`` until the next request after the
+       reset is acknowledged
    * - ``reg_rdata``
      - unchanged (its register has no reset)
      - unchanged
    * - requests
-     - wait and are carried out after the reset
-     - carried out in the clk domain as usual, acknowledged after the reset if
-       ``reg_req`` is still high
+     - taken as usual. An access not yet carried out waits and is carried
+       out after the reset. No access is carried out twice.
+     - the access in progress is carried out once with the inputs taken at
+       its request, or not at all, and is not acknowledged
 
 A core reset discards all blocks that have not completely left on both
 streams, the block being received included. It clears both eigenvector sets,
 BLOCKS, LEVEL_LATENCY, DROPPED, framing_error and commit_pending, and sets reset_seen,
 so STATUS reads 0x8. The formatter's rest of a cut block is then dropped by
-the framing rules, and the next block is processed normally.
+the framing rules, and the next block is processed normally. An access
+carried out just before a core reset is acknowledged as usual, although the
+reset may have undone it, and reset_seen tells software to load the set
+again (see Eigenvector sets).
 
-A register-port reset returns the reg_clk side of the handshake to idle. The
-clk side is not reset, so an access that has started is carried out once
-and is not repeated. The exception is an EIGEN write held behind a commit:
-if ``reg_req`` falls before the commit is taken, the write is dropped, so a
-request raised after the reset is never acknowledged with the old access. The eigenvector sets, the other registers, the engine and
+A register-port reset returns the handshake to idle on both clocks, so the
+access in progress gets no acknowledge. The port takes the next request only
+once it has seen ``reg_req`` low, so a request that the processor holds
+across the reset is not taken again, whether or not it was acknowledged
+before. The processor's side of the port is normally reset with
+``reg_rst_n``, which drops ``reg_req``. A processor that is not reset and is
+still waiting for ``reg_ack`` must drop ``reg_req`` and raise it again. An
+EIGEN write held behind a commit is dropped if the reset comes before the
+commit is taken. The eigenvector sets, the other registers, the engine and
 the streams are not touched.
 
 A transfer offered in the first cycle after a reset ends is handled like any
 other. A pixel beat offered then is held until ``pix_tready`` rises and is
 taken as beat 0 of a block. A register request raised in the first
-``reg_clk`` cycle after either reset ends is carried out and acknowledged
-within the bounds above.
+``reg_clk`` cycle after either reset ends, with ``reg_req`` low before it,
+is carried out and acknowledged within the bounds above.
 
 Where requests meet
 ===================
@@ -592,8 +623,8 @@ Where requests meet
    * - register-port reset with an EIGEN write held behind a commit, and
        ``reg_req`` falling at about the cycle in which the commit is taken
      - The order is free. The write goes into the pending set once, or is
-       dropped. Inputs that change after ``reg_req`` has fallen are never
-       taken for it.
+       dropped. Inputs that change after the request was taken are never
+       used for it.
    * - EIGEN read while a commit is pending
      - carried out at once, returns the pending entry
    * - STATUS write 1 to clear and a new framing error in the same cycle
@@ -607,21 +638,17 @@ Where requests meet
    * - write to DROPPED
      - ignored and acknowledged, the count goes on
    * - register access during a core reset
-     - waits, and is carried out after the reset ends
+     - taken, carried out after the reset ends and acknowledged then
    * - core reset after an access was carried out, before its acknowledge
-       has reached ``reg_ack``'s output flops
-     - ``reg_ack`` does not rise for it. If ``reg_req`` is still high when the
-       reset ends, the access is carried out again and acknowledged then.
-   * - core reset after the acknowledge has reached ``reg_ack``'s output flops
-     - ``reg_ack`` rises or stays high for at least one ``reg_clk`` cycle and
-       then falls, even with ``reg_req`` still high. The access took place
-       before the reset. If ``reg_req`` is still high when the reset ends, the
-       access is carried out once more and ``reg_ack`` rises again.
+     - ``reg_ack`` rises for it as usual, during or after the reset. The
+       access is not carried out again.
+   * - core reset while ``reg_ack`` is high
+     - ``reg_ack`` stays high until the port sees ``reg_req`` low
    * - register-port reset during an access
      - ``reg_ack`` falls at once and stays low during the reset. The access
-       is carried out once. If ``reg_req`` is still high when the reset ends,
-       ``reg_ack`` rises for it without a repeat. If ``reg_req`` falls during
-       the reset, the access ends without an acknowledge.
+       is carried out once with the inputs taken at its request, or not at
+       all, and gets no acknowledge. A ``reg_req`` still high when the reset
+       ends is not taken until it has been low.
    * - score stream held off
      - the score FIFO fills, the engine stops starting pixels, and the block
        buffers fill until ``pix_tready`` stays low. Nothing is lost.

@@ -1,15 +1,17 @@
 // Serves the four-phase register port and holds the eigenvector sets and status in the core domain.
-// The request crosses into the core clock through a synchronizer, the address and data are taken while it
-// is held, and the access is done in the core domain. Its acknowledge flag crosses back through a
-// synchronizer and two more flops. EIGEN writes wait while a commit is pending, so a set is never torn.
+// The reg_clk side takes address, direction and data into its own registers with the request and flips a
+// request phase. The clk side sees the phase through a synchronizer, carries the access out once and sets
+// its served phase to match, which returns through a second synchronizer to raise reg_ack. Both phases sit
+// on the register-port reset, so a core reset neither repeats an access nor drops an acknowledge.
+// EIGEN writes wait while a commit is pending, so a set is never torn.
 module register_port (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   handshake_rst_n,
   input  logic                   scan_en,
 
   input  logic                   reg_clk,
   input  logic                   reg_rst_n,
-  input  logic                   acknowledge_rst_n,
   input  logic                   reg_req,
   input  logic                   reg_we,
   input  logic [7:0]             reg_addr,
@@ -32,9 +34,20 @@ module register_port (
   localparam logic [7:0] LEVEL_LATENCY = 8'h43;
   localparam logic [7:0] DROPPED       = 8'h44;
 
-  logic                   request;
+  logic                   port_armed;
+  logic                   port_open;
+  logic                   port_take;
+  logic                   port_clk;
+  logic                   request_phase;
+  logic                   served_synced;
+  logic [7:0]             field_address;
+  logic                   field_write;
+  logic [15:0]            field_data;
+
+  logic                   request_synced;
+  logic                   served_phase;
+  logic                   outstanding;
   logic                   access_busy;
-  logic                   access_done;
   logic                   take;
   logic                   blocked;
   logic                   execute;
@@ -59,65 +72,106 @@ module register_port (
   logic [31:0]            read_value;
   logic                   read_clk;
 
-  logic                   acknowledge_synced;
-  logic                   acknowledge_stage;
+  // Register-port side
+  // The arm flag has no reset, so it goes on watching reg_req through a register-port reset. A request
+  // that is still held after its acknowledge, or across the reset, is not taken again until reg_req has
+  // been low.
+  assign port_take = reg_req & port_armed & !port_open & (served_synced == request_phase);
+
+  always_ff @(posedge reg_clk) begin
+    port_armed <= !reg_req | (port_armed & !port_open);
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      port_open     <= 1'b0;
+      request_phase <= 1'b0;
+      reg_ack       <= 1'b0;
+    end else begin
+      if (port_take) begin
+        port_open     <= 1'b1;
+        request_phase <= !request_phase;
+      end
+      if (port_open & (served_synced == request_phase)) begin
+        port_open <= 1'b0;
+        reg_ack   <= reg_req;
+      end
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk         (reg_clk),
+    .enable      (port_take),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    field_address <= reg_addr;
+    field_write   <= reg_we;
+    field_data    <= reg_wdata[15:0];
+  end
 
   // Request crossing
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (reg_req),
-    .q     (request)
+    .rst_n (handshake_rst_n),
+    .d     (request_phase),
+    .q     (request_synced)
   );
 
   // Access sequence
-  assign take    = request & !access_busy & !access_done;
-  assign blocked = (|eigen_write_group) & commit_pending;
-  assign execute = access_busy & !blocked;
+  // The served phase keeps its value through a core reset, which clears only the access in progress: one
+  // that was not carried out is taken again once the reset ends.
+  assign outstanding = request_synced ^ served_phase;
+  assign take        = outstanding & !access_busy;
+  assign blocked     = (|eigen_write_group) & commit_pending;
+  assign execute     = access_busy & outstanding & !blocked;
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      served_phase <= 1'b0;
+    end else if (execute) begin
+      served_phase <= request_synced;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_busy       <= 1'b0;
-      access_done       <= 1'b0;
       eigen_write_group <= 4'd0;
     end else begin
       if (take) begin
         access_busy <= 1'b1;
         for (int vector = 0; vector < 4; vector++) begin
-          eigen_write_group[vector] <= reg_we & (reg_addr[7:6] == 2'd0) & (reg_addr[5:4] == vector[1:0]);
+          eigen_write_group[vector] <= field_write & (field_address[7:6] == 2'd0) & (field_address[5:4] == vector[1:0]);
         end
       end
-      if (execute) begin
-        access_busy       <= 1'b0;
-        access_done       <= 1'b1;
-        eigen_write_group <= 4'd0;
-      end
-      // A request withdrawn while its write waits for a commit (only a register-port reset can do
-      // that) is dropped, so a later request is never acknowledged with the old access.
-      if (access_busy & !execute & !request) begin
+      // An access is dropped when a register-port reset withdraws it before it is carried out, as an
+      // EIGEN write waiting for a commit can be.
+      if (access_busy & (execute | !outstanding)) begin
         access_busy       <= 1'b0;
         eigen_write_group <= 4'd0;
-      end
-      if (access_done & !request) begin
-        access_done <= 1'b0;
       end
     end
   end
 
-  // The port holds address and data while reg_req is high, so they are stable whenever the
-  // synchronized request is.
+  // The port's field registers hold still from the request until the served phase has come back.
   clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (request),
+    .enable      (outstanding),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
 
   always_ff @(posedge access_clk) begin
     if (take) begin
-      access_address <= reg_addr;
-      access_write   <= reg_we;
-      access_data    <= reg_wdata[15:0];
+      access_address <= field_address;
+      access_write   <= field_write;
+      access_data    <= field_data;
     end
   end
 
@@ -254,7 +308,7 @@ module register_port (
     endcase
   end
 
-  // reg_rdata has no reset and only loads while reg_ack is low, so it is stable when sampled.
+  // reg_rdata has no reset and loads only when a read is carried out, so it holds while reg_ack is high.
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (access_busy),
@@ -269,23 +323,11 @@ module register_port (
   end
 
   // Acknowledge crossing
-  // A core reset clears the synchronizer but not the two output flops, so reg_ack falls cleanly and
-  // cannot rise for an access that the reset cut off.
   sync_2ff u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (acknowledge_rst_n),
-    .d     (access_done),
-    .q     (acknowledge_synced)
+    .rst_n (reg_rst_n),
+    .d     (served_phase),
+    .q     (served_synced)
   );
-
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      acknowledge_stage <= 1'b0;
-      reg_ack           <= 1'b0;
-    end else begin
-      acknowledge_stage <= acknowledge_synced;
-      reg_ack           <= acknowledge_stage;
-    end
-  end
 
 endmodule

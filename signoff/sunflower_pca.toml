@@ -67,38 +67,38 @@ reason = "no register takes more than bits 15:0 of a write, and bits 31:16 are i
 # Clock-domain crossings of the register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
+from = ["u_register_port.request_phase"]
 to = ["u_register_port.u_request_sync.stage1"]
-reason = "the register port's request, asynchronous to clk, enters through a two-flop synchronizer"
+reason = "the request phase, which reg_clk flips when the port takes a request, enters clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "the processor holds address, write data and direction while reg_req is high, and clk takes them only once the synchronized request is seen"
+from = ["u_register_port.field_address", "u_register_port.field_write", "u_register_port.field_data"]
+reason = "the port's own address, direction and data registers on reg_clk load only at the edge that takes a request and flips the request phase, and do not load again until the served phase has returned; clk copies them when the synchronized request phase shows the request, two clk edges after the flip"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.access_done"]
+from = ["u_register_port.served_phase"]
 to = ["u_register_port.u_acknowledge_sync.stage1"]
-reason = "the acknowledge flag returns to reg_clk through a two-flop synchronizer"
+reason = "the served phase, which clk flips when it carries an access out, returns to reg_clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["u_register_port.reg_rdata"]
 to = ["reg_rdata"]
-reason = "the read data register on clk is loaded before the acknowledge flag rises and is held while reg_ack is high; the processor reads reg_rdata only after reg_ack, which follows at least three reg_clk edges later through the acknowledge synchronizer"
+reason = "the read data register on clk loads only at the clk edge that carries a read out, which also flips the served phase, and holds until the next access, which the port takes only after reg_ack has fallen; reg_ack rises at least two reg_clk edges after the served phase reaches its synchronizer"
 
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_acknowledge_reset.stage1", "u_acknowledge_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its synchronizer on clk, and through the acknowledge reset's on reg_clk"
+reason = "the core reset is asserted asynchronously and released through its synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_port_reset.stage1", "u_port_reset.stage2", "u_acknowledge_reset.stage1", "u_acknowledge_reset.stage2"]
+to = ["u_port_reset.stage1", "u_port_reset.stage2", "u_handshake_reset.stage1", "u_handshake_reset.stage2"]
 modes = ["func"]
-reason = "the register port reset is asserted asynchronously and released through its synchronizers on reg_clk"
+reason = "the register port reset is asserted asynchronously and released through its synchronizers on reg_clk and, for the register port's handshake, on clk"
