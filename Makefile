@@ -45,7 +45,7 @@ TOP_NETLIST := $(TOP)/synth/synth.v
 # Constraints
 TILE_SDC ?= constraints/rotation_tile_func.sdc
 TOP_SDC ?= constraints/sunflower_pca_func.sdc
-COMMON_SCRIPTS := $(addprefix flow/common/,kit.tcl constraints.tcl stages.tcl lef.tcl tracks.tcl)
+COMMON_SCRIPTS := $(addprefix flow/common/,kit.tcl constraints.tcl stages.tcl lef.tcl tracks.tcl scan_twins.tcl)
 
 # A layout stage, run once its inputs change
 # $(call stage,FOLDER,NAME,SCRIPT,INPUTS,ENVIRONMENT)
@@ -355,7 +355,7 @@ include flow/fold.mk
 
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE)/stamps/05_spares
-	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/05_spares.def CHECK_FLOORPLAN_DEF=$(TILE)/01_floorplan.def \
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/05_spares.def CHECK_START_DEF=$(TILE)/04_stitch.def \
 	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS= \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check_floorplan.log
 

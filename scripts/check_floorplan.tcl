@@ -39,11 +39,12 @@ if {$level eq "top"} {
   read_lef $::env(TILE_LEF)
 }
 
-# Floorplan utilization of the tile
-# The floorplan's DEF is read as text, for its rows and its cells' masters,
-# since one session holds only one design.
+# Starting utilization of the tile
+# The scan-stitched netlist's DEF is read as text, for its rows and its
+# cells' masters, since one session holds only one design. Placement starts
+# by removing the buffers of synthesis, so they are not counted.
 if {$level eq "tile"} {
-  set file [open $::env(CHECK_FLOORPLAN_DEF)]
+  set file [open $::env(CHECK_START_DEF)]
   set text [read $file]
   close $file
   set libraries [[ord::get_db] getLibs]
@@ -59,16 +60,29 @@ if {$level eq "tile"} {
   }
   set components [string range $text [string first "\nCOMPONENTS" $text] [string first "\nEND COMPONENTS" $text]]
   set cell_area 0.0
+  set flops 0
+  set scan_flops 0
   foreach {- name} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $components] {
     set master [[ord::get_db] findMaster $name]
-    if {$master ne "NULL" && [$master getType] eq "CORE"} {
-      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {$master eq "NULL"} {
+      error "no LEF for the cell $name in $::env(CHECK_START_DEF)"
     }
+    if {[$master getType] ne "CORE" || [string match sg13g2_buf_* $name]} {
+      continue
+    }
+    if {[string match sg13g2_*df* $name]} {
+      incr flops
+      if {[string match sg13g2_sdf* $name]} {
+        incr scan_flops
+      }
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
   regexp {DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> x0 y0 x1 y1
   set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
+  verdict "scan flops at the start" [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flops are scan flops"
   verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% of the rows at floorplan, target %.0f%% +- %.0f" $utilization $utilization_target $utilization_tolerance]
+    [format "%.2f%% of the rows at the start of placement, target %.0f%% +- %.0f" $utilization $utilization_target $utilization_tolerance]
   verdict square [expr {$x1 - $x0 == $y1 - $y0}] "die [expr {$x1 - $x0}] x [expr {$y1 - $y0}] database units"
 }
 

@@ -9,22 +9,17 @@ set db [ord::get_db]
 # scan_replace crashes on this kit once the power grid is built, so the
 # kit's scan twins go in by hand, ahead of the grid. Each keeps the name of
 # the flop it replaces, and its scan input stays open until stitching.
-set twins {
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
+source flow/common/scan_twins.tcl
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach flop [$block getInsts] {
   set master [[$flop getMaster] getName]
-  if {![dict exists $twins $master]} {
+  if {![dict exists $scan_twins $master]} {
     continue
   }
   set name [$flop getName]
   set group [$flop getGroup]
-  set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name.scan]
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name.scan]
   if {$group ne "NULL"} {
     $group addInst $twin
   }

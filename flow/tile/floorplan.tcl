@@ -10,10 +10,21 @@ read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Synthesized cell area
+# Cell area at the start of placement
+# The scan swap after the floorplan widens every flop to its scan twin, and
+# placement begins by removing the buffers of synthesis, so the tile is sized
+# for the netlist that placement starts from.
+source flow/common/scan_twins.tcl
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match sg13g2_buf_* $name]} {
+    continue
+  }
+  if {[dict exists $scan_twins $name]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
@@ -37,7 +48,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
-puts [format "tile side %.2f um, cell area %.0f um2, starting utilization %.1f%%" \
+puts [format "tile side %.2f um, cell area at the start of placement %.0f um2, starting utilization %.2f%%" \
   $side $cell_area [expr {100.0 * $cell_area / $row_area}]]
 
 # Pins

@@ -49,13 +49,17 @@ set corridor 40.0
 # northern tiles must pass east of the keep-out, whose east edge lies at
 # 0.6 W, so W >= (m + T + 40) / 0.4 (design review R5). West of the array
 # the column holds the two block buffers standing and the input logic,
-# projector and register port beside them; its width is the choice that the
-# outlines compared in the specification's Floorplan section make, and
-# TOP_WIDTH sets it for such a comparison. The height holds the tile array,
+# projector and register port beside them; its width of 489.92 um is the
+# choice that the outlines compared in the specification's Floorplan section
+# make, and TOP_WIDTH sets the die's width for such a comparison. The height holds the tile array,
 # its channel, the corridor and the keep-out. W is rounded to 2.4 um so that
 # W/5 and the keep-out edges lie on the 5 nm grid and on the site grid.
 set least_width [expr {($margin + $tile_side + $channel) / 0.4}]
-set width [expr {[info exists ::env(TOP_WIDTH)] && $::env(TOP_WIDTH) ne "" ? $::env(TOP_WIDTH) : 1900.8}]
+set column 489.92
+set width [expr {2 * $margin + $column + 2 * $tile_side + $channel}]
+if {[info exists ::env(TOP_WIDTH)] && $::env(TOP_WIDTH) ne ""} {
+  set width $::env(TOP_WIDTH)
+}
 set width [snap_up $width 2.4]
 if {$width < $least_width} {
   error [format "a die %.2f um wide puts the keep-out over the channel between the northern tiles (at least %.2f um)" \
@@ -85,10 +89,13 @@ foreach layer [[$db getTech] getLayers] {
 
 # Rows stop a site short of the keep-out. Ending at its edge, their Metal1
 # rails would touch it and a cell's n-well, which reaches 0.24 um past its
-# outline, would cross into it.
+# outline, would cross into it. A row whose top comes within 1 um of the
+# keep-out's bottom is cut too, since the grid cannot reach its upper rail
+# there.
+set rail_clearance [ord::microns_to_dbu 1.0]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1} {
+  if {[$box yMax] + $rail_clearance <= $keepout_y0 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1} {
     continue
   }
   set name [$row getName]

@@ -81,13 +81,12 @@ foreach bterm [$block getBTerms] {
 source flow/common/trees.tcl
 place_port_buffers $block
 
-# Reset synchronizers at the reset pin
+# Core reset synchronizer at the reset pin
 # rst_n has half the core period from the mean clock arrival, less its way to
-# the synchronizers, whose flops therefore stand beside the pin's buffer: the
-# core reset's on clk and the acknowledge reset's on reg_clk. Their outputs
-# then have a whole period of their own clock to spread over the die.
+# the synchronizer, whose flops therefore stand beside the pin's buffer.
+# Their output then has a whole core period to spread over the die.
 place_beside_port $block rst_n [lmap inst [$block getInsts] {
-  expr {[regexp {^u_(core|acknowledge)_reset\.stage} [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+  expr {[regexp {^u_core_reset\.stage} [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
 }]
 
 # Scan enable and the core reset kept whole until their trees are planned
@@ -172,6 +171,13 @@ puts "read data registers fixed in front of their pins: $fixed"
 # pass were built around cells that were still heaped, and left the channels
 # more crowded and many trees for setup repair to rebuild.
 set_routing_layers -signal Metal2-Metal5
+
+# Drain arbiter spread along its channel
+# Packed at the channel's mouth, the arbiter's own wires and those from the
+# crossing overflowed its upright tracks there. A site on each side of every
+# cell of the group spreads it further north.
+set_placement_padding -instances [get_cells [lmap inst [[$block findGroup drain_path] getInsts] {$inst getName}]] -left 1 -right 1
+
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0.2
 
 release_port_buffers $block

@@ -183,8 +183,12 @@ puts "sample bus: [llength $bus_registers] registers"
 # Crossing of the channels
 # The pins of all four tiles lie along the edges that meet here, and the
 # wires to them need every track of the crossing. It holds no cells; the
-# drain arbiter stands north of it and the direction OR beside it.
-set crossing [list [expr {$west_x + $tile_side}] [expr {$south_y + $tile_side}] $east_x $north_y]
+# drain arbiter stands north of it and the direction OR beside it. The
+# blockage reaches two global-route cells (14.4 um) into the channel to the
+# north, whose mouth every upright wire from the crossing passes: with the
+# arbiter's cells packed up to the crossing, six to ten edges there
+# overflowed.
+set crossing [list [expr {$west_x + $tile_side}] [expr {$south_y + $tile_side}] $east_x [expr {$north_y + 14.4}]]
 odb::dbBlockage_create $block {*}[lmap value $crossing {ord::microns_to_dbu $value}]
 
 # Drain path

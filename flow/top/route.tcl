@@ -17,42 +17,6 @@ set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports
 
 if {$::env(ROUTE_STEP) eq "global"} {
-  # Diodes at the gates that the tiles drive
-  # The tile's abstract carries no antenna figures, so the router can't see
-  # how much of the tile's own metal hangs on a net that it drives. A diode
-  # beside every gate on such a net protects it whatever the tile holds.
-  # The tile has diodes at its own inputs already. A diode's name leaves out
-  # brackets, which the parasitics file would escape.
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  foreach tile [$block getInsts] {
-    if {[[$tile getMaster] getName] ne "rotation_tile"} {
-      continue
-    }
-    foreach output [$tile getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set net [$output getNet]
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {![$load isInputSignal] || [[$gate getMaster] isBlock]} {
-          continue
-        }
-        set name [string map {\[ _ \] {}} "[$gate getName]_[[$load getMTerm] getName]_diode"]
-        set diode [odb::dbInst_create $block $diode_master $name]
-        [$diode findITerm A] connect $net
-        lassign [$gate getLocation] x y
-        $diode setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
-        $diode setPlacementStatus PLACED
-        incr diodes
-      }
-    }
-  }
-  puts "diodes at gates driven by the tiles: $diodes"
-  detailed_placement
-  global_connect
-
   # Layers
   # As at the global route stage: Metal2 to Metal5, every layer keeping 85%
   # of its tracks. TopMetal1 holds the grid and TopMetal2 stays empty.

@@ -35,18 +35,25 @@ proc channels {block} {
 # counter register with its share of the read multiplexer. Five general
 # clusters cover the west column, the band north-west of the array, the
 # corridor under the keep-out and the east side at the stream outputs.
+# The column's clusters keep their places from the die's south-west corner,
+# the others follow the north and east edges, the array and the keep-out.
 source flow/common/trees.tcl
 set scan_root [unplan_tree $block scan_tree]
-insert_spares $block {
-  c0 register 430.0 260.0
-  c1 register 430.0 400.0
-  c2 general 290.0 790.0
-  c3 general 350.0 1200.0
-  c4 general 480.0 1600.0
-  c5 general 1000.0 1420.0
-  c6 general 1600.0 1560.0
-} clk
-spare_reach $block 480.0 [channels $block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set array_top [ord::dbu_to_microns [[[$block findInst u_tile2] getBBox] yMax]]
+set keepout_bottom [expr {$height - $width / 5}]
+insert_spares $block [list \
+  c0 register 430.0 260.0 \
+  c1 register 430.0 400.0 \
+  c2 general 290.0 840.0 \
+  c3 general 350.0 1250.0 \
+  c4 general 480.0 [expr {round($height - 233.0)}] \
+  c5 general [expr {round($width / 2)}] [expr {round(($array_top + $keepout_bottom) / 2)}] \
+  c6 general [expr {round($width - 375.0)}] [expr {round($array_top + 150.0)}] \
+] clk
+spare_reach $block 500.0 [channels $block]
 
 # The scan enable tree is planned again with the spare flops and gates.
 plan_tree $block $scan_root scan_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
