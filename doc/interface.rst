@@ -225,9 +225,13 @@ For example, a pixel whose band i holds 0x0100 + i is sent as:
 
 Pixel p of the block occupies beats 4p to 4p+3. ``pix_tready`` is high while
 a block buffer is free to receive, and low when both buffers hold blocks that
-have not been read out yet. At full load the engine needs 2,176 cycles per
-block and the stream 256, so ``pix_tready`` is low about seven eighths of the
-time.
+have not been read out yet. A block buffer goes back to the input side at the
+end of the pixel interval in which its block's last pixel started. While the
+other buffer holds a block that has not been read out, ``pix_tready`` can
+also be low for one or two cycles at a time from the 255th beat of a frame
+until two cycles after the frame ends. At full load the engine needs 2,176
+cycles per block and the stream 256, so ``pix_tready`` is low about seven
+eighths of the time.
 
 Framing
 ~~~~~~~
@@ -313,7 +317,8 @@ A block's factor is 136 beats in row-major order of the upper triangle:
 
 For example, R[2][5] = -3 is beat 34 (counting from 0) and reads
 0x25FF_FFFD. A block's factor stream starts after its last pixel has passed
-through the tiles.
+through the tiles. With ``fac_tready`` held high a factor leaves two beats in
+every five clk cycles, 136 beats in 337 cycles.
 
 The two output streams are independent. Scores of one block may leave before
 or after the factor of the block ahead, and the consumer must not rely on any
@@ -356,7 +361,9 @@ and ignore writes, and all requests are acknowledged.
      - read
      - 0
      - blocks whose factor stream has ended (``fac_tlast`` accepted), 32 bits,
-       wraps
+       wraps. It goes up at the clk edge after the one that transfers
+       ``fac_tlast``, and a read carried out at that edge returns the old
+       count.
    * - 0x43
      - LEVEL_LATENCY
      - read
@@ -397,9 +404,9 @@ listed.
      - engine_busy
      - read only
      - 0
-     - a block is in the engine, from its first pixel's start until its last
-       scores are in the score FIFO and its last factor entry is in its drain
-       buffer
+     - a complete block has been received and has not yet left on the
+       factor stream: from the fourth clk edge after its ``pix_tlast`` is
+       accepted until the clk edge after its ``fac_tlast`` is accepted
    * - 3
      - reset_seen
      - write 1 to clear
@@ -661,8 +668,9 @@ Where requests meet
        streams resume in order when released, with no beat lost or
        repeated.
    * - drain buffer still full when the next block would start
-     - the block does not start, bubbles pass until the buffer has streamed
-       out, and the block then starts with no loss
+     - the block does not start, bubbles pass until the buffer's
+       ``fac_tlast`` has been accepted, and the block then starts with no
+       loss
    * - framing error while earlier blocks are in the buffers or the engine
      - only the block being received is dropped
    * - ``pix_tvalid`` during a core reset

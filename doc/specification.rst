@@ -237,7 +237,7 @@ Sequencer
 ``engine_sequencer`` starts a pixel in slot 0 only when three things hold: the
 block is complete in its buffer, the score FIFO has room for all pixels in
 flight, and, for the first pixel of a block, the drain buffer that the block
-will use is empty. Otherwise the interval passes as a bubble with
+will use is free, which it is once its ``fac_tlast`` has been accepted. Otherwise the interval passes as a bubble with
 ``smp_valid`` low. Nothing inside the engine stalls, so back-pressure only
 delays the next start. The block is "in the engine" from its first pixel's
 start until its last scores are in the score FIFO and its last factor entry is
