@@ -65,10 +65,10 @@ $(TOP)/stamps/11_eco: $(TOP)/stamps/10_fill FORCE
 	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,flow/common/corner_wires.tcl $(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5 CORNER_WIRES=1 HOLD_MARGIN=0.05)
 
 # Final database
-# The top takes its ECO round: on the extracted routes the hold margin into
-# the block buffers' write data fell to 25 ps at the fast corner, with the
-# buffers' 0.36 ns hold time and their clock pins 66 ps behind the launching
-# registers, and the round repairs it to 0.1 ns on the routed wires.
+# The top takes its ECO round: on the detailed routes the block buffers'
+# write data miss hold at the fast corner by a few picoseconds (7 ps at
+# A_DIN[22] in run release_1_5), and the round repairs every endpoint to the
+# 0.05 ns margin that it is given on the routed wires.
 TOP_FINAL ?= 11_eco
 
 $(TOP)/stamps/final: $(TOP)/stamps/$(TOP_FINAL) FORCE
