@@ -452,6 +452,34 @@ R41.
        qualified again after the release, against release 1.4's manifest.
      - The release run of release 1.4 and the stage's qualification on its
        layouts (run ``eco_qualification``).
+   * - R42
+     - high
+     - The register port's handshake broke across either reset. A core reset
+       in the processor's hold after an acknowledge made the clk side carry
+       the access out again and hand its acknowledge to the next access; a
+       register-port reset in that hold gave the old access a second
+       acknowledge; the repeat after a core reset could take the next values
+       on the bus; and a register-port reset just after a request could turn
+       a read into a write, since clk took the fields from the pins after the
+       request had fallen.
+     - The reg_clk side takes the fields into registers of its own with the
+       request and flips a request phase; clk carries the access out once and
+       flips a served phase; both phases sit on the register-port reset, so a
+       core reset neither repeats an access nor drops its acknowledge (which
+       supersedes R8's cure). The port takes a request only once ``reg_req``
+       has been low since the last one.
+     - The four cases in the core_reset and reg_reset runs, each failing on
+       release 1.4, and a handshake monitor in every run.
+   * - R43
+     - medium
+     - The tile was sized from its synthesized cells, and the scan swap after
+       the floorplan widened every flop, so placement started at 65% of the
+       rows while the documents gave 57.4%.
+     - The floorplan sizes the tile for the scan flops without synthesis's
+       buffers, and the floorplan check measures the stitched netlist that
+       placement reads.
+     - ``make tile-check`` at 57.47%, seen to fail on the netlist before the
+       scan swap.
 
 The design review also worked through cases that held, with estimates of
 its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM

@@ -167,8 +167,8 @@ Top
        the middle of the array. Writes each entry into the block's 256x32
        drain buffer and streams a complete buffer out.
    * - ``register_port``
-     - The request/acknowledge crossing and the registers, which are in the
-       clk domain.
+     - The request/acknowledge handshake on reg_clk, its crossing, and the
+       registers, which are in the clk domain.
    * - ``latency_monitor``
      - Measures the level of the diagonal chain on lane 0 of the direction
        bus.
@@ -821,7 +821,9 @@ Clocks
    * - ``reg_clk``
      - 20 ns (50 MHz)
      - func
-     - the acknowledge synchronizer and reg_ack's two output flops
+     - the register port's side of the handshake: its address, direction
+       and data registers, the request phase, ``reg_ack`` and the served
+       phase's synchronizer
    * - both
      - 40 ns (25 MHz)
      - shift
@@ -831,8 +833,11 @@ Clocks
 the channel between tiles 0 and 1, runs north to the middle of the array where
 the four tiles' clock pins meet, and continues from there to the top's logic.
 
-The tree builder is asked for at most 0.2 ns of skew, and the tiles' clock
-pins are driven earlier by the latency that their views give. The port
+The top's tree builder is given a skew limit of 0, so that it skews no
+register on purpose, and the tiles' clock pins are driven earlier by the
+latency that their views give. The tile's tree builder has a limit of
+0.15 ns, since without one it trades skew for setup slack, which costs hold
+buffers at the fast corner. The port
 budgets count from the mean clock arrival, which the constraints take at
 each corner as the mean over the block's registers. The registers on the
 free-running tree that take ``sco_tready`` or ``fac_tready`` (the score
@@ -867,25 +872,30 @@ Resets
 ------
 
 ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low. Each is
-asserted asynchronously and released through a two-flop ``reset_sync`` in its
-domain, so a domain leaves reset at the second rising edge of its clock after
-the reset input rises. When ``test_mode`` is 1 the synchronized resets are
-held inactive.
+asserted asynchronously and released through a two-flop ``reset_sync``, so a
+domain leaves reset at the second rising edge of its clock after the reset
+input rises. ``rst_n`` has one synchronizer, on clk. ``reg_rst_n`` has one on
+reg_clk and a second on clk, which resets only the register port's
+handshake there. When ``test_mode`` is 1 the synchronized resets are held
+inactive.
 
 A core reset empties the engine and the tiles, frees all buffers, restarts
-the beat count, clears both eigenvector sets, BLOCKS, LEVEL_LATENCY, the
-framing error and the commit, and sets STATUS.reset_seen. Either reset also
-passes (ANDed) through a ``reset_sync`` clocked by ``reg_clk``, which clears
-the two stages of the acknowledge synchronizer. ``reg_ack``'s two output flops
-are reset only by ``reg_rst_n``, so a core reset cannot make ``reg_ack`` fall
-between ``reg_clk`` edges. ``reg_rdata``'s register is in the clk domain and
-has no reset.
+the beat count, clears both eigenvector sets, BLOCKS, LEVEL_LATENCY,
+DROPPED, the framing error and the commit, and sets STATUS.reset_seen. It
+clears the access in progress on clk, but not the handshake: the request
+phase's synchronizer and the served phase sit on the register-port reset.
+An access that the clk side had not carried out when the reset began shows
+as a request phase that differs from the served phase, and it is carried
+out once the reset ends. One that had been carried out flipped the served
+phase, and it is not carried out again, while its acknowledge goes on to
+``reg_ack``. ``reg_rdata``'s register is in the clk domain and has no reset.
 
-A register-port reset returns the reg_clk side of the handshake to idle with
-``reg_ack`` low. The clk side is not reset and keeps following ``reg_req``
-through its synchronizer. When the processor's reset drops the request, the
-clk side drops its acknowledge flag. The registers and the engine are not
-touched.
+A register-port reset clears the handshake on both clocks: the request
+phase, ``reg_ack``, the served phase and both synchronizers. An access that
+clk has taken but not carried out sees both phases equal and is dropped, so
+no access is carried out after the port has forgotten it. The arm flag that
+makes the port wait for ``reg_req`` low has no reset, so it goes on watching
+``reg_req`` through the reset. The registers and the engine are not touched.
 
 What each reset alone shows at the ports is given in the interface
 description, section Resets.
@@ -900,34 +910,34 @@ Crossings
    * - Signal
      - Direction
      - Scheme
-   * - ``reg_req``
+   * - request phase
      - reg_clk to clk
      - ``sync_2ff``
-   * - ``reg_addr``, ``reg_we``, ``reg_wdata``
+   * - the port's address, direction and data registers
      - reg_clk to clk
-     - held by the handshake, taken once the synchronized request is seen
-   * - acknowledge flag
+     - loaded with the request phase and held until the served phase
+       returns, taken once the synchronized request phase shows the request
+   * - served phase
      - clk to reg_clk
-     - ``sync_2ff``, then two flops
+     - ``sync_2ff``
    * - read data register to ``reg_rdata``
      - clk to reg_clk
-     - held by the handshake while ``reg_ack`` is high
+     - loaded with the served phase, held until the next access
    * - ``rst_n``
      - into clk
      - ``reset_sync``
    * - ``reg_rst_n``
-     - into reg_clk
-     - ``reset_sync``
-   * - ``rst_n`` and ``reg_rst_n`` ANDed
-     - into reg_clk
-     - ``reset_sync``, clearing the acknowledge synchronizer
+     - into reg_clk and into clk
+     - ``reset_sync`` on each clock
 
-No crossing has a hold check, and each has a maximum delay. Paths from
-reg_clk into clk are bounded at 15 ns from the reg_clk edge, port budget
-included, which is just under two clk periods, because the synchronized
-request qualifies the held address and data two clk edges after it arrives.
-Paths from clk into reg_clk are bounded at one reg_clk period (20 ns), because
-``reg_ack`` follows the read data by at least three reg_clk edges. The resets
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken only by
+reg_clk registers, with the port's input delay. No crossing has a hold
+check, and each has a maximum delay. Paths from reg_clk into clk are bounded
+at 15 ns from the reg_clk edge, which is just under two clk periods, because
+clk copies the port's registers two clk edges after the first stage of its
+synchronizer takes the new request phase. Paths from clk into reg_clk are
+bounded at one reg_clk period (20 ns), because ``reg_ack`` rises at the third
+reg_clk edge after the served phase flips, the read data with it. The resets
 are bounded at one period of their own clock.
 
 Scan
@@ -1045,7 +1055,10 @@ routes on Metal1 to Metal4, and its supply pins are its Metal5 straps.
 The process monitor's keep-out is a square of side W/5, centered on the north
 edge of the die, and blocks all layers. Rows stop a site (0.48 um) short of
 it, because a cell's n-well reaches 0.24 um past its outline, and the
-floorplan check holds every cell and row 0.24 um clear of it.
+floorplan check holds every cell and row 0.24 um clear of it. A row whose top
+comes within 1 um of the keep-out's bottom is cut in the same way, since the
+grid cannot reach its upper rail there (with the die of release 1.5 the
+keep-out's bottom lies 0.42 um above a row's top).
 
 West of the array the column holds the input side. The two 256x64 block
 buffers stand (turned R90, 118.78 um wide and 784.48 um tall) one above the
@@ -1113,7 +1126,9 @@ Die size
 --------
 
 The tile is square at 58% starting utilization, so its core side follows from
-the cell area A of its synthesized netlist::
+the cell area A of the netlist that placement starts from: the synthesized
+cells with every flop at its scan twin's area, less the buffers of
+synthesis, which placement removes first::
 
     T = sqrt(A / 0.58) + 2 x 11.34
 
@@ -1125,7 +1140,7 @@ channel between the northern tiles must pass east of the keep-out, whose east ed
 in the south-east corner of the core, so that channel lies at x = W - m - T -
 40 and::
 
-    W >= (m + T + 40) / 0.4 = 1,813.6 um          (design review R5)
+    W >= (m + T + 40) / 0.4 = 1,914.4 um          (design review R5)
 
 The height holds both margins, two tiles with their channel, the corridor c
 and the keep-out::
@@ -1136,8 +1151,9 @@ rounded up to whole rows. The top margin stays in H, although the keep-out
 covers it in the middle, because east of the keep-out the two drain buffers,
 the strip between them (two halos and 40 um) and the lower one's halo need
 2 x 118.78 + 120 + 40 = 397.6 um above the array, and H - m - (m + 2T + 40)
-leaves 422.4 um. West of the array the column is W - 2m - (2T + 40) wide, and
-a standing block buffer with its halo takes 118.78 + 40 um of it.
+leaves 440.1 um. West of the array the column is W - 2m - (2T + 40) wide,
+489.92 um as in release 1.4, and a standing block buffer with its halo takes
+118.78 + 40 um of it.
 Between the two levels of the standing buffers, which must leave at least a
 halo between them, the core is H - 2m tall, and 2 x 784.48 + 40 = 1,609 um
 fits from the least width up. So W is not set by a memory as in release 1.0,
@@ -1153,29 +1169,34 @@ channels, which three outlines measured (section Placement of the array).
      - Value
      - Source
    * - tile cell area A (one unit)
-     - 230,124 um2
-     - synthesis, as the floorplan counts it
+     - 261,145 um2
+     - the synthesized cells (230,124 um2) with 2,329 flops at their scan
+       twins' area and without 327 buffers, as the floorplan counts it
    * - tile side T
-     - 655.20 um
-     - the core side sqrt(A / 0.58) = 629.9 um plus two row margins of
+     - 695.52 um
+     - the core side sqrt(A / 0.58) = 671.0 um plus two row margins of
        11.34 um, rounded up to a multiple of 3.36 um so that mirrored copies
-       keep their pins on tracks (57.4% of the rows at the floorplan)
+       keep their pins on tracks (57.47% of the rows at the start of
+       placement, as the floorplan check measures it on the stitched netlist)
    * - core margin m, halo h
      - 30.24, 40 um
      - chosen
    * - die width W
-     - 1,900.80 um
-     - at least 1,813.6 um; chosen among three outlines
+     - 1,982.40 um
+     - at least 1,914.4 um; 2m + 489.92 + 2T + 40, the west column chosen
+       among three outlines
    * - die height H
-     - 1,833.30 um
+     - 1,931.58 um
      - 2m + 2T + 40 + c + W/5 with c = 40 um, the core height rounded up
        to whole rows of 3.78 um. The keep-out reaches the die edge, so the
        top margin lies under it
 
-The die is 3,484,737 um2, 13.3% below release 1.0's 4,017,327 um2 and below
-the target of 3,600,000 um2. At placement the macros take 2,002,486 um2 and
-the standard cells 410,584 um2 (run ``area_recovery``). The input strip and
-the west column are each 51% full at placement, against 33% in release 1.0.
+The die is 3,829,164 um2, below the target of 4,000,000 um2, which leaves
+room for tiles at 58% starting utilization with their scan flops. Up to
+release 1.4 the tile was sized from its synthesized cells alone (655.20 um)
+and placement started at 65% of its rows, and the die was 3,484,737 um2. In
+run ``release_1_5`` the macros take 2,220,329 um2 and the top's standard
+cells 424,573 um2 in the final layout.
 The floorplan check in CI holds the placed design to these rules (keep-out
 size and place, halos, channel widths, corridor height, memory orientations
 and pin sides).
@@ -1274,12 +1295,11 @@ pixel ports), and a tile's farthest 26.1 um.
 The rst_n port has half the core period from the mean clock arrival, and
 its budget is a maximum delay that ignores the clock's latency, so the mean
 arrival, which moved later as the port registers moved to the die's edges,
-comes off it. The flops of the core reset's synchronizer on clk and of the
-acknowledge reset's on reg_clk therefore stand beside rst_n's buffer, and
-their outputs have a whole period of their own clock to spread.
+comes off it. The flops of the core reset's synchronizer therefore stand
+beside rst_n's buffer, and their output has a whole core period to spread.
 
-The tree builder at both levels skews no register on purpose (skew limit 0).
-With a limit of 0.2 ns it skewed the top's registers for setup once the port
+The top's tree builder skews no register on purpose (skew limit 0). With a
+limit of 0.2 ns it skewed the top's registers for setup once the port
 registers stood at the edges, which made the tree three levels deeper,
 moved the mean arrival 0.3 ns later and cost about 500 more hold buffers.
 
@@ -1385,7 +1405,7 @@ route is most crowded.
      - Place
    * - tile
      - c0 to c3
-     - 168 or 487, 168 or 487
+     - 179 or 517, 180 or 516
      - the middle of each quarter of the core
    * - top
      - c0, c1 (register)
@@ -1393,28 +1413,30 @@ route is most crowded.
      - the register port's read data and blocks registers
    * - top
      - c2, c3
-     - 290, 790 and 350, 1,200
+     - 290, 840 and 350, 1,250
      - the west column, beside the pixel pins and further north
    * - top
      - c4
-     - 480, 1,600
+     - 480, H - 233
      - the north of the column and the band north-west of the array
    * - top
      - c5
-     - 1,000, 1,420
+     - W / 2, half way up the corridor
      - the corridor under the keep-out
    * - top
      - c6
-     - 1,600, 1,560
-     - the east side, at the score FIFO and the stream outputs
+     - W - 375, 150 um above the array
+     - the east side, between the drain buffers' strip and the stream
+       outputs
 
-Release 1.4 sets the clusters out anew on its own placement, at the same
-centres, the top's two register clusters included: DROPPED, which took
-their flops and gates in release 1.3, is now synthesized logic of the
-register port, and the clusters are whole again. Every cell of a tile lies
-within 320 um of a cluster (the farthest 317.6 um), and every cell of the
-top outside the channels within 480 um (the farthest 472.0 um, in the
-centering logic at the north-west corner of the column). The register
+A tile's clusters stand at the middles of its core's quarters, and every
+cell lies within half the core's side (340 um) of one, the farthest 334.6 um
+away (run ``release_1_5``). The top's clusters in the column keep their
+places from the die's south-west corner, and the others follow the north
+edge, the array, the keep-out and the east edge. Every cell of the top
+outside the channels lies within 500 um of a cluster, the farthest 492.2 um
+away. Up to release 1.4 the reaches were 320 and 480 um, on a smaller tile
+and die. The register
 port's read data, BLOCKS and DROPPED registers spread over 341 to 466 um in x
 and 57 to 1,391 um in y, with their mean at 409, 525 um, 130 um from the
 nearer register cluster. The channels hold no cluster. Their cells (the
@@ -1886,6 +1908,17 @@ dropped-frames counter). Release 1.4 folds that patch into the register port
 and the same change of the bench into the testbench, byte for byte, and lays
 out both levels again from these sources.
 
+The second change, in release 1.5, mends the register port's handshake
+across either reset. Its reason is four failing cases of the testbench's
+core_reset and reg_reset runs: a core reset in the processor's hold after an
+acknowledge, which made the port carry the access out again and hand its
+acknowledge to the next access, a register-port reset in that hold, which
+gave the old access a second acknowledge, a core reset whose repeated access
+took the next values on the bus, and a register-port reset just after a
+request, which turned a read into a write. The port now takes its inputs
+into registers of its own with the request and carries each access out once
+(section Resets).
+
 The outlines at the freeze, which the floorplan scripts derive as above:
 
 .. list-table::
@@ -2061,3 +2094,28 @@ The changes of the layout are these, each derived in its section:
 
 The figures of the release are in its run record (run ``release_1_4``).
 
+
+Release 1.5: the register port across resets, and the tile at its utilization
+==============================================================================
+
+Release 1.5 changes the register port's RTL and lays both levels out again.
+The port takes its inputs into registers of its own with the request and
+carries each access out once, so neither reset can repeat an access, hand an
+acknowledge to the next access or take inputs from after the request
+(sections RTL freeze and Resets). The tile's RTL is unchanged, but it is now
+sized at 58% of the cells that placement starts from, its scan flops
+included, which makes it 695.52 um square and the die 1,982.40 x
+1,931.58 um (section Die size). The changes of the layout that follow from
+the larger outline:
+
+- Rows whose top comes within 1 um of the keep-out are cut (section
+  Floorplan).
+- The crossing's blockage reaches 14.4 um into the channel to the north, and
+  the drain arbiter's cells keep a site free on each side, since packed at
+  that channel's mouth they overflowed its upright tracks.
+- The spare clusters follow the larger core and die (section Places).
+- The top no longer puts a diode beside every gate that a tile drives: the
+  tile's abstract carries antenna figures, and the router repairs the top's
+  antennas itself.
+
+The figures of the release are in its run record (run ``release_1_5``).
