@@ -60,6 +60,12 @@ module sunflower_pca_tb;
     bit last;
   } beat_t;
 
+  typedef struct {
+    bit write;
+    logic [7:0] address;
+    logic [31:0] data;
+  } bus_t;
+
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -517,6 +523,31 @@ module sunflower_pca_tb;
   class bench_tests;
 
     // Register accesses, four-phase on reg_clk
+    // The processor keeps reg_req high for hold cycles after it has seen reg_ack, and then drops it
+    // and drives next_bus if that is set, else random values.
+    int hold = 0;
+    bit next_bus_set = 1'b0;
+    bus_t next_bus;
+
+    task leave_on_bus(bit write, logic [7:0] address, logic [31:0] data);
+      next_bus = '{write, address, data};
+      next_bus_set = 1'b1;
+    endtask
+
+    task drive_bus(bus_t bus);
+      drive_reg_we = bus.write;
+      drive_reg_addr = bus.address;
+      drive_reg_wdata = bus.data;
+    endtask
+
+    function bus_t random_bus();
+      bus_t bus;
+      bus.address = 8'(source.word());
+      bus.write = source.word() % 2;
+      bus.data = source.word();
+      return bus;
+    endfunction
+
     task register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                          output logic [31:0] read_data);
       int edges;
@@ -534,11 +565,15 @@ module sunflower_pca_tb;
       read_active = !write;
       last_request_cycle = cycle;
       last_request_time = $realtime;
+
+      // A request that meets a core reset waits for it, and the bound starts when it ends.
       edges = 0;
       do begin
         @(negedge reg_clk);
         #2ps;
         edges++;
+        if (!rst_n)
+          edges = 0;
         if (edges > ACCESS_LIMIT)
           fail($sformatf("no acknowledge for the access to %h", address));
       end while (reg_ack !== 1'b1);
@@ -550,11 +585,16 @@ module sunflower_pca_tb;
         fail($sformatf("the access to %h took %0d reg_clk cycles", address, edges));
       if (!write && $isunknown(read_data))
         fail($sformatf("unknown read data %h from %h", read_data, address));
+      if (write)
+        written(address, data);
 
+      repeat (hold) begin
+        @(negedge reg_clk);
+        #2ps;
+      end
       drive_reg_req = 1'b0;
-      drive_reg_addr = 8'(source.word());
-      drive_reg_we = source.word() % 2;
-      drive_reg_wdata = source.word();
+      drive_bus(next_bus_set ? next_bus : random_bus());
+      next_bus_set = 1'b0;
       -> drive_update;
       edges = 0;
       do begin
@@ -567,10 +607,17 @@ module sunflower_pca_tb;
       read_active = 1'b0;
     endtask
 
+    // The processor's own reset drops reg_req at once and leaves the bus as given.
+    task processor_reset(bus_t bus);
+      drive_reg_req = 1'b0;
+      drive_bus(bus);
+      -> drive_update;
+      read_active = 1'b0;
+    endtask
+
     task register_write(logic [7:0] address, logic [31:0] data);
       logic [31:0] ignored;
       register_access(1'b1, address, data, ignored);
-      written(address, data);
     endtask
 
     task register_read(logic [7:0] address, output logic [31:0] data);
