@@ -214,7 +214,6 @@ module sunflower_pca_tb;
   logic [32:0] fac_stalled_beat = '0;
   bit backpressure_running = 1'b0;
   logic last_reg_ack = 1'b0;
-  int reset_edges = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -456,6 +455,52 @@ module sunflower_pca_tb;
     if (checking && reg_rst_n === 1'b1 && $realtime != reg_clk_edge_time)
       fail("reg_ack changed between reg_clk edges");
 
+  // Handshake rules
+  // Each reg_clk edge is judged from reg_req as the port sees it there and reg_ack on either side.
+  // A request interval ends at an edge that sees reg_req low. It gets one rise at most, none if it
+  // was still high when a register-port reset ended, and none at an edge in a core reset or the first
+  // edge after rst_n fell, because an access cut off by a core reset is carried out after it ends.
+  bit request_acknowledged = 1'b0;
+  bit request_held_over = 1'b0;
+  bit core_reset_fell = 1'b0;
+
+  always @(negedge rst_n)
+    core_reset_fell = 1'b1;
+
+  always @(posedge reg_rst_n)
+    request_held_over = reg_req === 1'b1;
+
+  always @(posedge reg_clk) begin
+    logic request;
+    logic acknowledged_before;
+
+    request = reg_req;
+    acknowledged_before = reg_ack;
+    #1ps;
+    if (checking && reg_rst_n === 1'b1) begin
+      if (acknowledged_before === 1'b0 && reg_ack === 1'b1) begin
+        if (request !== 1'b1)
+          fail("reg_ack rose at a reg_clk edge that saw reg_req low");
+        else if (request_acknowledged)
+          fail("reg_ack rose a second time while reg_req stayed high");
+        else if (request_held_over)
+          fail("reg_ack rose for a request held high across the register-port reset");
+        if (!rst_n || core_reset_fell)
+          fail("reg_ack rose in a core reset");
+        request_acknowledged = 1'b1;
+      end
+      if (acknowledged_before === 1'b1 && reg_ack === 1'b0 && request === 1'b1)
+        fail("reg_ack fell while reg_req was still high");
+      if (acknowledged_before === 1'b1 && reg_ack === 1'b1 && request === 1'b0)
+        fail("reg_ack stayed high at a reg_clk edge that saw reg_req low");
+    end
+    if (request === 1'b0) begin
+      request_acknowledged = 1'b0;
+      request_held_over = 1'b0;
+    end
+    core_reset_fell = 1'b0;
+  end
+
   // Register port checks
   initial begin
     forever begin
@@ -466,15 +511,6 @@ module sunflower_pca_tb;
           fail("reg_ack unknown");
         if (!reg_rst_n && reg_ack !== 1'b0)
           fail("reg_ack high during the register-port reset");
-
-        // The two output flops may still pass on an acknowledge that had reached them.
-        if (!rst_n) begin
-          reset_edges++;
-          if (reset_edges >= 3 && reg_ack !== 1'b0)
-            fail("reg_ack high during the core reset");
-        end else begin
-          reset_edges = 0;
-        end
 
         if (reg_ack && !last_reg_ack && !reg_req)
           fail("reg_ack rose with no request");
