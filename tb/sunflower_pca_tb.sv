@@ -200,6 +200,8 @@ module sunflower_pca_tb;
   longint last_ack_cycle = 0;
   realtime last_request_time = 0.0;
   realtime last_ack_time = 0.0;
+  realtime ack_rise_time = 0.0;
+  realtime core_reset_time = -1.0;
   longint held_first_beat_cycle = -1;
   realtime held_first_beat_time = 0.0;
   bit held_first_beat_at[longint];
@@ -246,6 +248,7 @@ module sunflower_pca_tb;
 
   // Core reset effects on the expected state
   function automatic void core_reset_model();
+    core_reset_time = $realtime;
     score_queue.delete();
     factor_queue.delete();
     score_index = 0;
@@ -451,6 +454,9 @@ module sunflower_pca_tb;
   always @(posedge reg_clk)
     reg_clk_edge_time = $realtime;
 
+  always @(posedge reg_ack)
+    ack_rise_time = $realtime;
+
   always @(reg_ack)
     if (checking && reg_rst_n === 1'b1 && $realtime != reg_clk_edge_time)
       fail("reg_ack changed between reg_clk edges");
@@ -621,7 +627,8 @@ module sunflower_pca_tb;
         fail($sformatf("the access to %h took %0d reg_clk cycles", address, edges));
       if (!write && $isunknown(read_data))
         fail($sformatf("unknown read data %h from %h", read_data, address));
-      if (write)
+      // A core reset between the edge that raised reg_ack and this sample has cleared the write.
+      if (write && core_reset_time <= ack_rise_time)
         written(address, data);
 
       repeat (hold) begin
@@ -738,6 +745,14 @@ module sunflower_pca_tb;
       fork
         check_ready_after_reset();
       join_none
+    endtask
+
+    task core_reset_pulse(realtime length);
+      drive_rst_n = 1'b0;
+      -> drive_update;
+      core_reset_model();
+      #(length);
+      release_core_reset();
     endtask
 
     task core_reset(int length);
@@ -1213,43 +1228,85 @@ module sunflower_pca_tb;
       while (reg_ack !== 1'b0);
     endtask
 
-    // A core reset while reg_ack is high, away from any reg_clk edge. reg_ack may only fall on a
-    // reg_clk edge, which the edge monitor checks, and the held request is served again after it.
-    task core_reset_with_acknowledge(logic [7:0] address);
-      int edges;
-
-      @(negedge reg_clk);
-      #2ps;
-      drive_reg_addr = address;
-      drive_reg_we = 1'b0;
-      drive_reg_req = 1'b1;
-      -> drive_update;
+    // Core reset after the acknowledge
+    // The reset comes delay after the edge at which reg_ack rises for an access to address.
+    task core_reset_after_acknowledge(logic [7:0] address, realtime delay, realtime length);
       do
-        @(negedge reg_clk);
-      while (reg_ack !== 1'b1);
-      #3ns;
-      drive_rst_n = 1'b0;
-      -> drive_update;
-      core_reset_model();
-      repeat (6)
-        @(negedge reg_clk);
-      @(posedge clk);
-      #1ns;
-      release_core_reset();
+        @(posedge reg_ack);
+      while (reg_addr !== address);
+      #(delay);
+      core_reset_pulse(length);
+    endtask
 
-      edges = 0;
+    // The write of entry 0x00 is acknowledged before the reset, so the reset clears it for good.
+    // The processor holds reg_req through the reset or drops it inside, and then leaves a read of
+    // 0x58 on the bus. Each later access must get its own reg_ack and data.
+    task core_reset_in_hold(int hold_cycles, realtime length);
+      string what;
+
+      what = $sformatf("core reset of %0.1f ns in a hold of %0d cycles", length, hold_cycles);
+      hold = hold_cycles;
+      fork
+        begin
+          leave_on_bus(1'b0, 8'h58, 32'(source.word()));
+          register_write(8'h00, 32'h00005555);
+          register_write(8'h01, 32'h00001111);
+          register_write(8'h02, 32'h00002222);
+          check_read(8'h01, 32'h00001111, '1, what);
+          check_read(8'h02, 32'h00002222, '1, what);
+          check_read(8'h00, 32'h00000000, '1, $sformatf("%s, acknowledged write", what));
+        end
+        core_reset_after_acknowledge(8'h00, 13ns, length);
+      join
+      hold = 0;
+      check_status(what);
+    endtask
+
+    // Reload after a core reset
+    // Software runs the sequence of the interface, section Eigenvector sets, until STATUS reads
+    // reset_seen as 0.
+    task reload_set(output int passes);
+      logic [31:0] data;
+
+      passes = 0;
       do begin
-        @(negedge reg_clk);
-        #2ps;
-        edges++;
-        if (edges > ACCESS_LIMIT)
-          fail($sformatf("read of %h not served again after the core reset", address));
-      end while (reg_ack !== 1'b1);
-      drive_reg_req = 1'b0;
-      -> drive_update;
-      do
-        @(negedge reg_clk);
-      while (reg_ack !== 1'b0);
+        passes++;
+        register_write(STATUS, RESET_SEEN);
+        load_staged_set(0, BANDS * VECTORS - 1);
+        commit();
+        register_read(STATUS, data);
+        if ((data & RESET_SEEN) !== (status_expected() & RESET_SEEN))
+          fail($sformatf("reload pass %0d: STATUS reads %h, expected reset_seen %0d", passes, data,
+                         reset_seen_expected));
+      end while ((data & RESET_SEEN) != 0 && passes < 4);
+    endtask
+
+    // A core reset in the hold after the STATUS clear or after the commit must send software round
+    // once more, and the block after must use the reloaded set. The reset comes delay after the
+    // edge at which reg_ack rises for the access to address.
+    task reload_across_core_reset(logic [7:0] address, realtime delay, realtime length);
+      int passes;
+      int block_n;
+
+      // The last read before the reload returns 0, so that a stale reg_rdata cannot pass for reset_seen.
+      check_read(DROPPED, 0, '1, "dropped frames before the reload");
+      hold = 2;
+      staged = source.random_set();
+      fork
+        reload_set(passes);
+        core_reset_after_acknowledge(address, delay, length);
+      join
+      hold = 0;
+      if (passes != 2)
+        fail($sformatf("reload with a core reset after the write of %h took %0d passes, expected 2", address,
+                       passes));
+
+      block_n = completed.size();
+      push_block(source.block(DATA_RANDOM));
+      wait_idle("block after the reload", 4 * BLOCK_CYCLES);
+      if (last_commit_number == 0 || completed[block_n].set_number != last_commit_number)
+        fail($sformatf("block after the reload ran with set %0d, expected the reloaded set %0d",
+                       completed[block_n].set_number, last_commit_number));
     endtask
 
     task test_core_reset();
@@ -1280,8 +1337,18 @@ module sunflower_pca_tb;
       check_status("status after the core resets");
 
       // Core reset with reg_ack high
-      core_reset_with_acknowledge(STATUS);
-      check_status("status after the reset under a held acknowledge");
+      core_reset_in_hold(2, 23ns);
+      core_reset_in_hold(0, 2 * clock_period_ns);
+      core_reset_in_hold(1, 40 * clock_period_ns);
+      core_reset_in_hold(3, 2 * clock_period_ns);
+      core_reset_in_hold(5, 11 * clock_period_ns);
+      core_reset_in_hold(7, 6 * clock_period_ns);
+      core_reset_in_hold(12, 20 * clock_period_ns);
+      core_reset_in_hold(12, 40 * clock_period_ns);
+      reload_across_core_reset(STATUS, 13ns, 23ns);
+      reload_across_core_reset(CONTROL, 13ns, 23ns);
+      reload_across_core_reset(STATUS, 1ns, 21ns);
+      reload_across_core_reset(CONTROL, 3ns, 2 * clock_period_ns);
 
       // Core reset during an update
       register_write(STATUS, RESET_SEEN);
