@@ -1262,6 +1262,27 @@ module sunflower_pca_tb;
       check_status(what);
     endtask
 
+    // The processor holds reg_req seven cycles after reg_ack, and then leaves its next write on the
+    // bus without raising reg_req. Nothing may take those values.
+    task core_reset_before_next_write(realtime length);
+      string what;
+
+      what = $sformatf("core reset of %0.1f ns with the next write on the bus", length);
+      hold = 7;
+      fork
+        begin
+          leave_on_bus(1'b1, 8'h11, 32'h0000dead);
+          register_write(8'h00, 32'h00005555);
+        end
+        core_reset_after_acknowledge(8'h00, 75ns, length);
+      join
+      hold = 0;
+      repeat (12) @(negedge reg_clk);
+      check_read(8'h11, 32'(pending_set[1][1]), '1, $sformatf("%s, entry 0x11", what));
+      check_read(8'h00, 32'(pending_set[0][0]), '1, $sformatf("%s, entry 0x00", what));
+      check_status(what);
+    endtask
+
     // Reload after a core reset
     // Software runs the sequence of the interface, section Eigenvector sets, until STATUS reads
     // reset_seen as 0.
@@ -1345,6 +1366,12 @@ module sunflower_pca_tb;
       core_reset_in_hold(7, 6 * clock_period_ns);
       core_reset_in_hold(12, 20 * clock_period_ns);
       core_reset_in_hold(12, 40 * clock_period_ns);
+      core_reset_before_next_write(33ns);
+      core_reset_before_next_write(2 * clock_period_ns);
+      core_reset_before_next_write(6 * clock_period_ns);
+      core_reset_before_next_write(13 * clock_period_ns);
+      core_reset_before_next_write(25 * clock_period_ns);
+      core_reset_before_next_write(40 * clock_period_ns);
       reload_across_core_reset(STATUS, 13ns, 23ns);
       reload_across_core_reset(CONTROL, 13ns, 23ns);
       reload_across_core_reset(STATUS, 1ns, 21ns);
