@@ -488,7 +488,7 @@ module sunflower_pca_tb;
         if (request !== 1'b1)
           fail("reg_ack rose at a reg_clk edge that saw reg_req low");
         else if (request_acknowledged)
-          fail("reg_ack rose a second time while reg_req stayed high");
+          fail("reg_ack rose twice for one request");
         else if (request_held_over)
           fail("reg_ack rose for a request held high across the register-port reset");
         if (!rst_n || core_reset_fell)
@@ -1565,6 +1565,35 @@ module sunflower_pca_tb;
       $display("withdrawals dropped up to cycle %0d and taken from %0d", latest_dropped, earliest_taken);
     endtask
 
+    // Register-port reset in the hold
+    // The processor is not reset and keeps reg_req high after the read of entry 0x01 while the port is
+    // reset. The port must ignore that request until it drops, so the next reads get their own data.
+    task register_port_reset_after_acknowledge(realtime delay, realtime length);
+      @(posedge reg_ack);
+      #(delay);
+      drive_reg_rst_n = 1'b0;
+      -> drive_update;
+      #(length);
+      drive_reg_rst_n = 1'b1;
+      -> drive_update;
+    endtask
+
+    // The reset falls 15 ns after the edge after reg_ack's, or 15 ns after reg_ack's own edge for a
+    // hold of one cycle, which ends 30 ns after that edge.
+    task register_port_reset_in_hold(int hold_cycles, realtime length);
+      string what;
+
+      what = $sformatf("register-port reset of %0.1f ns in a hold of %0d cycles", length, hold_cycles);
+      hold = hold_cycles;
+      fork
+        check_read(8'h01, 32'h00001111, '1, what);
+        register_port_reset_after_acknowledge((hold_cycles > 1) ? 35ns : 15ns, length);
+      join
+      hold = 0;
+      check_read(8'h02, 32'h00002222, '1, $sformatf("%s, next read", what));
+      check_read(8'h03, 32'h00003333, '1, $sformatf("%s, read after", what));
+    endtask
+
     // Register-port reset
     task test_reg_reset();
       logic [31:0] data;
@@ -1613,6 +1642,20 @@ module sunflower_pca_tb;
       repeat (2) @(posedge reg_clk);
       register_write(8'h0b, 32'h00001111);
       check_read(8'h0b, 32'h00001111, '1, "write in the first cycle after the register-port reset");
+
+      // Reset in the hold
+      register_write(8'h01, 32'h00001111);
+      register_write(8'h02, 32'h00002222);
+      register_write(8'h03, 32'h00003333);
+      register_port_reset_in_hold(4, 42ns);
+      register_port_reset_in_hold(1, REGISTER_PERIOD_NS);
+      register_port_reset_in_hold(1, 200ns);
+      register_port_reset_in_hold(2, 42ns);
+      register_port_reset_in_hold(3, 75ns);
+      register_port_reset_in_hold(6, REGISTER_PERIOD_NS);
+      register_port_reset_in_hold(8, 130ns);
+      register_port_reset_in_hold(12, 42ns);
+      register_port_reset_in_hold(12, 200ns);
 
       wait_idle("traffic across register-port resets", 8 * BLOCK_CYCLES);
       if (completed.size() - blocks_before != 4)
