@@ -1594,6 +1594,36 @@ module sunflower_pca_tb;
       check_read(8'h03, 32'h00003333, '1, $sformatf("%s, read after", what));
     endtask
 
+    // Register-port reset after a request
+    // A read of BLOCKS is raised just after a reg_clk edge, and delay after that edge the register-port
+    // reset falls with the processor's own, which drops reg_req and leaves a write of 0xDEADDEAD to
+    // entry 0x07 on the bus. The read gets no reg_ack and must not turn into that write.
+    task register_port_reset_after_request(realtime delay);
+      string what;
+      realtime raised;
+      logic [31:0] previous;
+
+      what = $sformatf("register-port reset %0.1f ns after a read", delay);
+      previous = {16'd0, 16'(source.word())};
+      register_write(8'h07, previous);
+      @(posedge reg_clk);
+      #50ps;
+      drive_reg_addr = BLOCKS;
+      drive_reg_we = 1'b0;
+      drive_reg_req = 1'b1;
+      -> drive_update;
+      raised = $realtime;
+      #(delay - 50ps);
+      drive_reg_rst_n = 1'b0;
+      processor_reset('{1'b1, 8'h07, 32'hdeaddead});
+      #71ns;
+      drive_reg_rst_n = 1'b1;
+      -> drive_update;
+      if (ack_rise_time >= raised)
+        fail($sformatf("%s: reg_ack rose for the read", what));
+      check_read(8'h07, previous, '1, $sformatf("%s, entry 0x07", what));
+    endtask
+
     // Register-port reset
     task test_reg_reset();
       logic [31:0] data;
@@ -1656,6 +1686,10 @@ module sunflower_pca_tb;
       register_port_reset_in_hold(8, 130ns);
       register_port_reset_in_hold(12, 42ns);
       register_port_reset_in_hold(12, 200ns);
+
+      // Reset just after a request
+      for (realtime delay = 0.1ns; delay <= 37ns; delay += 1.5ns)
+        register_port_reset_after_request(delay);
 
       wait_idle("traffic across register-port resets", 8 * BLOCK_CYCLES);
       if (completed.size() - blocks_before != 4)
