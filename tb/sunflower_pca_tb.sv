@@ -2012,7 +2012,6 @@ module sunflower_pca_tb;
       int drops_before;
       int blocks_before;
       int lost;
-      int edges;
 
       setup();
       check_dropped("DROPPED after the core reset");
@@ -2074,6 +2073,8 @@ module sunflower_pca_tb;
       check_dropped("DROPPED read in the first cycle after the register-port reset");
 
       // Register-port reset during a read of DROPPED, with the request held through it
+      // The port ignores a request still held at the end of the reset, so the processor, which was
+      // not reset, drops it and raises it again.
       @(negedge reg_clk);
       #2ps;
       drive_reg_addr = DROPPED;
@@ -2090,28 +2091,16 @@ module sunflower_pca_tb;
       #1ns;
       drive_reg_rst_n = 1'b1;
       -> drive_update;
-      edges = 0;
-      do begin
+      repeat (ACCESS_BOUND + 2) begin
         @(negedge reg_clk);
         #2ps;
-        edges++;
-        if (edges > ACCESS_BOUND + 2)
-          fail("no acknowledge after the register-port reset for the held read of DROPPED");
-      end while (reg_ack !== 1'b1);
-      if (reg_rdata !== 32'(drops.value()))
-        fail($sformatf("held read of DROPPED across the register-port reset returned %h, expected %h", reg_rdata,
-                       drops.value()));
+        if (reg_ack !== 1'b0)
+          fail("reg_ack rose for the read of DROPPED held across the register-port reset");
+      end
       drive_reg_req = 1'b0;
       -> drive_update;
-      edges = 0;
-      do begin
-        @(negedge reg_clk);
-        #2ps;
-        edges++;
-        if (edges > ACCESS_BOUND)
-          fail("reg_ack stays high after the held read of DROPPED");
-      end while (reg_ack !== 1'b0);
       read_active = 1'b0;
+      check_dropped("read of DROPPED raised again after the register-port reset");
       check_status("status after the register-port resets");
 
       // Core reset at beat 100
