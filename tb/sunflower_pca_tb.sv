@@ -463,15 +463,10 @@ module sunflower_pca_tb;
 
   // Handshake rules
   // Each reg_clk edge is judged from reg_req as the port sees it there and reg_ack on either side.
-  // A request interval ends at an edge that sees reg_req low. It gets one rise at most, none if it
-  // was still high when a register-port reset ended, and none at an edge in a core reset or the first
-  // edge after rst_n fell, because an access cut off by a core reset is carried out after it ends.
+  // A request interval ends at an edge that sees reg_req low. It gets one rise at most, and none if
+  // it was still high when a register-port reset ended.
   bit request_acknowledged = 1'b0;
   bit request_held_over = 1'b0;
-  bit core_reset_fell = 1'b0;
-
-  always @(negedge rst_n)
-    core_reset_fell = 1'b1;
 
   always @(posedge reg_rst_n)
     request_held_over = reg_req === 1'b1;
@@ -491,8 +486,6 @@ module sunflower_pca_tb;
           fail("reg_ack rose twice for one request");
         else if (request_held_over)
           fail("reg_ack rose for a request held high across the register-port reset");
-        if (!rst_n || core_reset_fell)
-          fail("reg_ack rose in a core reset");
         request_acknowledged = 1'b1;
       end
       if (acknowledged_before === 1'b1 && reg_ack === 1'b0 && request === 1'b1)
@@ -504,7 +497,6 @@ module sunflower_pca_tb;
       request_acknowledged = 1'b0;
       request_held_over = 1'b0;
     end
-    core_reset_fell = 1'b0;
   end
 
   // Register port checks
@@ -1178,9 +1170,14 @@ module sunflower_pca_tb;
     endtask
 
     // Access across a core reset
+    // rst_n falls 1 ns after the reset_edge-th falling reg_clk edge after the request. An access that
+    // the clk side has not carried out by then is carried out after the reset and acknowledged then.
+    // One already carried out is acknowledged as usual, during the reset or after it, and the reset
+    // undoes a write.
     task access_across_core_reset(bit write, logic [7:0] address, logic [31:0] data, int reset_edge,
-                                  output logic [31:0] read_data);
+                                  bit carried_out, output logic [31:0] read_data);
       int edges;
+      bit acknowledged;
 
       @(negedge reg_clk);
       #2ps;
@@ -1200,26 +1197,35 @@ module sunflower_pca_tb;
       drive_rst_n = 1'b0;
       -> drive_update;
       core_reset_model();
+      acknowledged = 1'b0;
       repeat (6) begin
         @(negedge reg_clk);
         #2ps;
-        if (reg_ack !== 1'b0)
-          fail($sformatf("reg_ack for the access to %h rose during the core reset", address));
+        if (reg_ack === 1'b1 && !acknowledged) begin
+          acknowledged = 1'b1;
+          read_data = reg_rdata;
+          if (!carried_out)
+            fail($sformatf("reg_ack for the access to %h rose during the core reset", address));
+        end
       end
       @(posedge clk);
       #1ns;
       release_core_reset();
 
       edges = 0;
-      do begin
+      while (!acknowledged) begin
         @(negedge reg_clk);
         #2ps;
         edges++;
-        if (edges > ACCESS_LIMIT)
-          fail($sformatf("access to %h never carried out after the core reset", address));
-      end while (reg_ack !== 1'b1);
-      read_data = reg_rdata;
-      if (write)
+        if (edges > ACCESS_BOUND)
+          fail($sformatf("no acknowledge for the access to %h within %0d cycles of the core reset", address,
+                         ACCESS_BOUND));
+        if (reg_ack === 1'b1) begin
+          acknowledged = 1'b1;
+          read_data = reg_rdata;
+        end
+      end
+      if (write && !carried_out)
         written(address, data);
       drive_reg_req = 1'b0;
       -> drive_update;
@@ -1347,15 +1353,28 @@ module sunflower_pca_tb;
           latency = last_ack_edges;
       end
 
-      // Core reset before reg_ack
-      access_across_core_reset(1'b1, 8'h25, 32'h00005a5a, latency - 2, data);
+      // Core reset before the access is carried out
+      // The port takes the request at the first reg_clk edge, and the clk side carries it out two clk
+      // edges after the request has passed two synchronizer flops, so a reset 11 ns after that edge
+      // comes first.
+      access_across_core_reset(1'b1, 8'h25, 32'h00005a5a, 1, 1'b0, data);
       check_read(8'h25, 32'h00005a5a, '1, "write carried out after the core reset");
       check_read(8'h24, 32'h0, '1, "entry cleared by the core reset");
       register_write(8'h31, 32'h00001357);
-      access_across_core_reset(1'b0, 8'h31, 32'h0, latency - 2, data);
+      access_across_core_reset(1'b0, 8'h31, 32'h0, 1, 1'b0, data);
       if (data !== 32'h0)
         fail($sformatf("read across the core reset returned %h, not the cleared entry", data));
       check_status("status after the core resets");
+
+      // Core reset after the access, before reg_ack
+      // One reg_clk edge before the earliest reg_ack the access has been carried out.
+      access_across_core_reset(1'b1, 8'h26, 32'h0000a5a5, latency - 1, 1'b1, data);
+      check_read(8'h26, 32'h0, '1, "write carried out before the core reset");
+      register_write(8'h32, 32'h00002468);
+      access_across_core_reset(1'b0, 8'h32, 32'h0, latency - 1, 1'b1, data);
+      if (data !== 32'h00002468)
+        fail($sformatf("read carried out before the core reset returned %h, not the entry before it", data));
+      check_status("status after the core resets before reg_ack");
 
       // Core reset with reg_ack high
       core_reset_in_hold(2, 23ns);
