@@ -10,30 +10,30 @@ Ports, registers and protocols are in the Sunflower-PCA interface
 description, and the floorplan, grid and budgets are derived in the
 specification.
 
-Release 1.4 lays both levels out again from RTL that holds the register
-DROPPED at 0x44, which counts the frames that the framing rules drop
-(interface, section Dropped frames). Release 1.3 had built that register in
-metal on the top's spare cells. That change is now part of the sources, which
-the equivalence tool proves equal to release 1.3's patched copy, RTL and
-synthesis alike, and the tile's netlist is release 1.3's. Both layouts are
-new: placement, clock trees, repair and the spare clusters, which are whole
-again (section Spare cells). The outlines, the tile's pins and the power
-grid's pitch are those of release 1.1 (run ``area_recovery``), and the top's
-pins keep their edges but moved along them (section Pins). What changed for
-the chip:
+Release 1.5 lays both levels out again. The tile is now 695.52 um square
+(655.20 um in release 1.4), sized so that the cells that placement starts
+from, scan flops included and synthesis's buffers left out, fill 58% of its
+rows. Its pins keep their distances from its north-east corner. The top grows
+with it to 1,982.40 by 1,931.58 um (1,900.80 by 1,833.30 um), keeps its
+489.92 um west column and moves the channels, memories and spare clusters
+with the array. The register port was also repaired (interface, section
+Handshake). Its reg_clk side now takes address, direction and data into
+registers of its own with the request, and ``clk`` carries each access out
+once. What changed for the chip:
 
-- Scan enable is timed as data in the shift mode, and the tester must change
-  it inside a window after the ``clk`` edge (section Test).
-- Every port buffer stands at its pin (section Pins), with the exceptions
-  listed under Known limitations.
-- The drain buffers stand 20 um further east, so the channel between them
-  and the keep-out is wider and holds no cells (section Placement and
-  outline).
-- The metal-only stage is back on its qualification patches, and release
-  1.3's change is retired from it (section Metal-only changes).
+- The outline, the keep-out, the pins, the supply straps and the feed points
+  all moved (sections Placement and outline, Pins and Supplies).
+- The register port's inputs set up to ``reg_clk`` in the timing models,
+  ``reg_ack`` comes from one ``reg_clk`` flop, and ``reg_rst_n`` is now
+  released on both clocks while ``rst_n`` is released on ``clk`` alone
+  (sections Clocks and resets and Timing).
+- The top no longer puts a diode beside every gate that a tile drives
+  (section Antennas).
+- The metal-only stage's qualification patches were written for release
+  1.4's layouts and do not fit the new ones (section Metal-only changes).
 
-Every figure below was read from the release 1.4 build, in its hand-off
-views, layouts and sign-off reports (run ``release_1_4``), unless it names
+Every figure below was read from the build of release 1.5, in its hand-off
+views, layouts and sign-off reports (run ``release_1_5``), unless it names
 another run, and is refreshed each time the block is closed again.
 
 Views
@@ -53,7 +53,7 @@ commit that made them and whether the tree was clean.
    * - ``sunflower_pca.gds``
      - the merged layout, tiles and SRAMs included
    * - ``sunflower_pca.lef``
-     - abstract, 1,900.80 x 1,833.30 um, with antenna figures on every signal
+     - abstract, 1,982.40 x 1,931.58 um, with antenna figures on every signal
        pin
    * - ``sunflower_pca_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
@@ -85,7 +85,7 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. On the build of release 1.4 all eight committed views equal the
+or 0.5 ps. On the build of release 1.5 all eight committed views equal the
 hand-off's byte for byte. The copies leave out the writer's first line, which
 names the tool and its version, and any date, so that a rebuild of the same
 layout gives the same files.
@@ -95,9 +95,9 @@ Placement and outline
 
 The block is placed unrotated, with its north edge towards the pads that the
 process and temperature monitor's analog lines run to. The monitor's
-keep-out is the square from (760.32, 1453.14) to (1140.48, 1833.30) in block
-coordinates, 380.16 um on a side (a fifth of the block's width) and centred
-on the north edge at x = 950.40 um. The chip must place the block so that
+keep-out is the square from (792.96, 1,535.10) to (1,189.44, 1,931.58) in
+block coordinates, 396.48 um on a side (a fifth of the block's width) and
+centred on the north edge at x = 991.20 um. The chip must place the block so that
 this square lies under the monitor's lines. The block leaves it empty on
 every layer, and the abstract leaves it open on every layer. In the release
 GDS no shape reaches into the square. The only shape over it is the block's
@@ -123,7 +123,7 @@ them as follows:
      - Place
    * - ``u_block_buffer0.u_macro``
      - R90, pins east
-     - (30.24, 1,018.50)
+     - (30.24, 1,116.78)
      - west edge, upper
    * - ``u_block_buffer1.u_macro``
      - R90, pins east
@@ -131,37 +131,40 @@ them as follows:
      - west edge, lower
    * - ``u_drain_buffer0.u_macro``
      - R0, pins south
-     - (1,200.48, 1,684.20)
+     - (1,249.44, 1,782.48)
      - east of the keep-out, upper
    * - ``u_drain_buffer1.u_macro``
      - R0, pins south
-     - (1,200.48, 1,445.22)
+     - (1,249.44, 1,543.50)
      - east of the keep-out, lower
    * - ``u_tile0``
      - R0
-     - (520.32, 30.24)
+     - (521.28, 30.24)
      - array, south-west
    * - ``u_tile1``
      - MY
-     - (1,215.36, 30.24)
+     - (1,256.64, 30.24)
      - array, south-east
    * - ``u_tile2``
      - MX
-     - (520.32, 725.34)
+     - (521.28, 765.66)
      - array, north-west
    * - ``u_tile3``
      - R180
-     - (1,215.36, 725.34)
+     - (1,256.64, 765.66)
      - array, north-east
 
 A standing block buffer takes 118.78 by 784.48 um, a drain buffer 416.64 by
-118.78 um and a tile 655.20 um square. The block buffers leave the west edge
-free from y = 814.72 to 1,018.50 um. The drain buffers start 60.00 um east of
-the keep-out, 20 um further than in release 1.3, and the channel between them
-and the keep-out holds no cells, because every wire from the corridor under
-the keep-out to the drain buffers and the north-east corner passes through it.
-The channel between the tile columns runs from x = 1,175.52 to 1,215.36 um,
-and the one between the tile rows from y = 685.44 to 725.34 um.
+118.78 um and a tile 695.52 um square. The block buffers leave the west edge
+free from y = 814.72 to 1,116.78 um. The drain buffers start 60.00 um east of
+the keep-out, as in release 1.4, and the channel between them and the
+keep-out is blocked for cells beside both buffers, because every wire from
+the corridor under the keep-out to the drain buffers and the north-east
+corner passes through it. Only where it opens into the strip between the two
+drain buffers (y = 1,702.28 to 1,742.48 um) does it hold cells, 23 repair and
+hold buffers in the final layout. The channel between the tile columns runs
+from x = 1,216.80 to 1,256.64 um, and the one between the tile rows from
+y = 725.76 to 765.66 um.
 
 Pins
 ====
@@ -180,40 +183,44 @@ give the pin centres:
    * - west
      - pixel stream, ``pix_*`` (67)
      - Metal3
-     - y 820.3 to 965.6
+     - y 909.3 to 1,111.7
    * - east
      - score stream, ``sco_*`` (35)
      - Metal3
-     - y 1,570.4 to 1,746.8
+     - y 1,605.7 to 1,759.4
    * - east
      - factor stream, ``fac_*`` (35)
      - Metal3
-     - y 1,606.5 to 1,635.9
+     - y 1,486.4 to 1,731.7
    * - south
      - register port, both clocks and resets, ``scan_*`` and
        ``test_mode`` (121)
-     - Metal2 (70) and Metal4 (51)
-     - x 189.1 to 1,214.4
+     - Metal2 (77) and Metal4 (44)
+     - x 189.1 to 1,255.7
    * - north
      - none, the keep-out's edge
      -
      -
 
 The pixel pins enter the west edge in the gap between the two block buffers.
-On the east edge the factor stream's pins lie inside the score stream's span,
-and one score pin (``sco_tdata[9]``) sits among them.
+On the east edge the factor stream's data pins (``fac_tdata``, y = 1,703.9
+to 1,731.7 um) lie inside the score stream's span, with two score pins
+(``sco_tdata[13]`` and ``sco_tdata[14]``) among them. The factor stream's
+``fac_tready``, ``fac_tvalid`` and ``fac_tlast`` stand apart further south,
+at y = 1,486.4 to 1,488.1 um, below the lower drain buffer.
 
-On the south edge the register port lies between x = 353.3 and 507.8 um, apart
-from ``reg_wdata[17:16]``, which sit further west at x = 189.12 um, 40 um east
-of the lower block buffer. ``reg_clk`` is at x = 482.88 um on Metal2, and
-``reg_rst_n`` and ``reg_ack`` share x = 492.48 um, on Metal2 and Metal4. The
-top's own chains lie at the east end of the register port, with
-``scan_out[3:0]`` at x = 504.0 to 505.9 um and ``scan_in[3:0]`` just east of
-the port at 508.8 to 509.8 um. The core pins lie in the channel between
-``u_tile0`` and ``u_tile1`` (x = 1,175.52 to 1,215.36 um): ``rst_n`` (Metal2)
-at 1,176.00 um, ``test_mode`` (Metal4) at 1,183.68 um, ``clk`` (Metal4) and
-``scan_en`` (Metal2) at 1,184.64 um, and the tiles' chains, ``scan_in[19:4]``
-and ``scan_out[19:4]``, from 1,176.0 to 1,214.4 um.
+On the south edge the register port lies between x = 359.0 and 481.9 um, apart
+from ``reg_wdata[31:16]``, which sit further west at x = 189.12 to 195.84 um,
+40 um east of the lower block buffer. ``reg_req`` is at x = 465.60 um,
+``reg_clk`` at 469.44 um, ``reg_ack`` at 472.32 um and ``reg_rst_n`` at
+481.92 um, all on Metal2. The top's own chains are split:
+``scan_in[3:0]`` lie just east of ``reg_wdata[31:16]`` at x = 196.80 to
+197.76 um, and ``scan_out[3:0]`` at the east end of the register port at
+483.84 to 485.76 um. The core pins lie in the channel between ``u_tile0``
+and ``u_tile1`` (x = 1,216.80 to 1,256.64 um): ``rst_n`` (Metal2) at
+1,217.28 um, ``test_mode`` (Metal4) at 1,224.96 um, ``clk`` (Metal4) and
+``scan_en`` (Metal2) at 1,225.92 um, and the tiles' chains, ``scan_in[19:4]``
+and ``scan_out[19:4]``, from 1,217.28 to 1,255.68 um.
 
 Every signal pin of the top except the two clocks, ``test_mode`` and the
 unread ``reg_wdata[31:16]`` has a buffer of its own (239 in all), and so does
@@ -221,10 +228,12 @@ every pin of the tile except ``clk`` and the six inputs that reach no gate
 (121, section Antennas). Since release 1.4 each such buffer is placed at the
 free site nearest its pin before global placement, so the chip sees a short
 stub and one buffer's pin, and the logic behind the port comes to the edge. In
-the final layout every buffer of the tile stands within 27 um of its pin, and
-every buffer of the top within 50 um except nine, which are listed under Known
-limitations. Hold repair made 23 of the top's ``pix_tdata`` buffers into delay
-cells (``sg13g2_dlygate4sd2_1``), which stay at their pins.
+the final layout every buffer of the tile stands within 30 um of its pin
+(29.4 um at most), and every buffer of the top within 50 um except three,
+which are listed under Known limitations. Hold repair made 62 of the top's
+port buffers into delay cells (51 ``sg13g2_dlygate4sd3_1`` and 11
+``sg13g2_dlygate4sd2_1``), on 60 of the ``pix_tdata`` pins, ``pix_tlast`` and
+``scan_in[0]``, and they stay where the buffers stood.
 
 Supplies
 ========
@@ -232,19 +241,17 @@ Supplies
 VDD and VSS are the vertical TopMetal1 straps, which are the block's supply
 pins. They are 4 um wide, one of each every 75.6 um, with VDD from x = 50.24
 um (20 um into the core) and VSS from x = 88.04 um. They run from about 30 um
-above the south edge to about 30 um below the north edge, and the ten under
-the keep-out stop at y = 1,451.50 um (VDD) and 1,452.15 um (VSS), below its
-south edge. VSS has two more pieces off that pitch, in the channel between
-the tile columns at x = 1,196.36 um, one beside each row of tiles. That
-gives 25 VDD and 26 VSS shapes. The grid generator adds these pieces by its
-channel repair. The channel between the tile columns lies between two
-blocked areas, and the regular pitch puts only the VDD strap at 1,184.24 um
-into it, while the VSS straps on either side (1,146.44 and 1,222.04 um) fall
-over the tiles. Each piece spans the channel's rows beside one row of tiles,
-so that their VSS rails are fed. The channel between the keep-out and the
-drain buffers, 20 um wider since release 1.4, holds a strap of each net (VSS
-at 1,146.44 um and VDD at 1,184.24 um) and needs no piece, where release 1.3
-had two VDD pieces beside the keep-out.
+above the south edge to about 30 um below the north edge, and the eleven
+under the keep-out stop at y = 1,533.46 um, below its south edge. VDD has
+four more pieces off that pitch, which the grid generator adds by its channel
+repair, so there are 30 VDD and 25 VSS shapes. The channel between the tile
+columns lies between two blocked areas, and the regular pitch puts only the
+VSS strap at 1,222.04 um into it, while the VDD straps on either side
+(1,184.24 and 1,259.84 um) fall over the tiles. Two VDD pieces at
+x = 1,239.68 um, one beside each row of tiles, feed the rails of the
+channel's rows. The channel between the keep-out and the drain buffers holds
+the same VSS strap, and two VDD pieces at x = 1,203.20 um, one beside each
+drain buffer, do the same there.
 
 The chip feeds the straps from a TopMetal2 grid that must meet the rule in the
 specification, section TopMetal2 at chip integration: horizontal VDD and VSS
@@ -252,16 +259,19 @@ pairs at most 200 um apart, the outer pairs at most 100 um inside the south
 and north edges, a TopVia2 array on every crossing with a strap of the same
 net, and nothing inside the keep-out. The block's static drop was computed for
 the coarsest such grid. Its pairs are centred at y = 100, 300, 500 and so on
-to 1,700 um, with one more at 1,733.30 um (100 um below the north edge), and
+to 1,700 um, with one more at 1,831.58 um (100 um below the north edge), and
 the VDD strap of a pair lies 7.5 um below the centre and the VSS strap 7.5 um
 above it. Each crossing with a strap of the same net is a feed point, 4 um
-square, 235 on VDD and 231 on VSS. The tile was fed in the same way at the
-TopVia1 arrays that the top places over ``u_tile1``, which has the sparsest
-arrays of both nets (160 on VDD and 168 on VSS). There a point of the tile's
-Metal5 straps lies up to 71.4 um (VDD) and 73.0 um (VSS) from the nearest
-array. ``u_tile3`` gets the same arrays. ``u_tile0`` and ``u_tile2`` get 160
-on VDD and 189 on VSS, and there no point lies more than 56.8 um (VDD) and
-37.8 um (VSS) from the nearest array.
+square, 256 on VDD and 240 on VSS. The lower VDD piece beside the drain
+buffers (x = 1,203.20 um, y = 1,537.83 to 1,667.61 um) lies between two pairs
+and gets no feed point, so it is fed through the block's own grid, in which
+sign-off finds no shape cut off. The tile was fed in the same way at the
+TopVia1 arrays that the top places over its tiles, 198 on each net over
+every tile. Over ``u_tile1`` and ``u_tile3`` a point of the tile's Metal5
+straps lies up to 68.7 um (VDD) and 39.6 um (VSS) from the nearest array,
+and over ``u_tile0`` and ``u_tile2`` up to 48.1 um (VDD) and 60.3 um (VSS).
+The tile's drop was therefore computed with the arrays over ``u_tile1`` for
+VDD and over ``u_tile0`` for VSS.
 
 .. list-table::
    :header-rows: 1
@@ -272,27 +282,27 @@ on VDD and 189 on VSS, and there no point lies more than 56.8 um (VDD) and
      - VSS
      - Limit
    * - ``sunflower_pca``
-     - 0.490% (5.29 mV)
-     - 0.571% (6.17 mV)
+     - 0.272% (2.94 mV)
+     - 0.281% (3.03 mV)
      - 1.5%
    * - ``rotation_tile``
-     - 0.111% (1.20 mV)
-     - 0.073% (0.79 mV)
+     - 0.090% (0.97 mV)
+     - 0.071% (0.77 mV)
      - 1.5%
    * - both levels
-     - 0.601%
-     - 0.644%
+     - 0.362%
+     - 0.352%
      - 3%
 
 The drop in the chip's own grid and in the TopVia2 arrays comes on top. The
 top's worst points are clock buffers in the channel between the tile
-columns, on VDD at the crossing of the channels (1,192.1, 736.6) and on VSS
-beside the northern tiles (1,183.9, 1,179.0). Its drop rose from release
-1.3's 0.343% (VDD) and 0.337% (VSS) with the new layout, and the cause was
-not traced. At the slow corner the full-load run draws 86.25 mW, tiles and
-SRAMs included, with each tile counted at the 19.13 mW of its own run. The
-drops and the power come from the sign-off of both levels in run
-``release_1_4``.
+columns, just north and south of the crossing of the channels: on VDD at
+(1,233.6, 782.9) beside the northern tiles and on VSS at (1,236.9, 710.3)
+beside the southern tiles. Release 1.4's layout gave 0.490% (VDD) and 0.571%
+(VSS) in the top. At the slow corner the full-load run draws 87.55 mW, tiles
+and SRAMs included, with each tile counted at the 19.41 mW of its own run.
+The drops and the power come from the sign-off of both levels in run
+``release_1_5``.
 
 Clocks and resets
 =================
@@ -314,43 +324,45 @@ count from, and the clock-to-output range of the timing models.
      - ``clk`` to outputs
      - ``reg_clk`` to outputs
    * - slow
-     - 1.998 ns
-     - 0.318 ns
-     - 2.43 to 4.36 ns
-     - 0.75 to 0.76 ns
+     - 2.124 ns
+     - 0.556 ns
+     - 2.56 to 4.29 ns
+     - 0.98 to 0.99 ns
    * - typical
-     - 1.253 ns
-     - 0.196 ns
-     - 1.49 to 2.59 ns
-     - 0.46 to 0.47 ns
+     - 1.356 ns
+     - 0.352 ns
+     - 1.58 to 2.60 ns
+     - 0.61 to 0.62 ns
    * - fast
-     - 0.829 ns
-     - 0.130 ns
-     - 0.95 to 1.59 ns
-     - 0.30 to 0.31 ns
+     - 0.913 ns
+     - 0.236 ns
+     - 1.02 to 1.62 ns
+     - 0.40 to 0.41 ns
 
-All these figures are from run ``release_1_4``. The arrivals are
+All these figures are from run ``release_1_5``. The arrivals are
 sign-off's, which times the top with the tiles' timing models and scales the
 wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 Sign-off also holds the port registers to the mean. At the slow corner every
-``clk`` port register lies within 0.081 ns of it (0.049 ns at the fast
-corner), and the farthest is a bit of the factor stream's output register
-(``u_factor_drain.fac_tdata[28]``), which is clocked late. The two
-``reg_clk`` port registers lie within 0.003 ns. The flat timing over both
-levels, which counts 213 registers at the ports, gives their mean as
-2.076 ns at the slow corner and 0.821 ns at the fast one. The clock-to-output
-ranges are read from the timing models with an ideal clock edge at the pin
-and no load outside it. The upper ends of the ``clk`` range belong to
-``reg_rdata`` (4.36 ns on ``reg_rdata[1]`` at the slow corner), which the
+``clk`` port register lies within 0.061 ns of it (0.041 ns at the fast
+corner), and the farthest is a bit of the pixel input's beat register
+(``u_pixel_input.beat_data[0]``), which is clocked early. The 30 ``reg_clk``
+port registers lie within 0.026 ns. The flat timing over both levels, which
+counts 185 registers at the ports, gives their mean as 2.173 ns at the slow
+corner and 0.877 ns at the fast one. The clock-to-output ranges are read from
+the timing models with an ideal clock edge at the pin and no load outside
+it. The upper ends of the ``clk`` range belong to the tiles' chain outputs
+(4.29 ns on ``scan_out[12]`` at the slow corner). At the slow corner the
+stream outputs settle by 3.58 ns and ``reg_rdata`` by 3.36 ns, which the
 processor takes on ``reg_clk`` under the crossing exception in section
-Timing. At the slow corner the stream outputs settle by 3.48 ns and the
-chain outputs by 3.81 ns. ``reg_clk`` drives ``reg_ack`` and
-``scan_out[3]``, whereas ``reg_rdata`` is launched by ``clk``.
+Timing. ``reg_clk`` drives ``reg_ack`` and ``scan_out[3]``, whereas
+``reg_rdata`` is launched by ``clk``.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 active low and asserted asynchronously, and each is released inside the
-block through two-flop synchronizers (``rst_n`` in both clock domains), so
-the chip can drive them from any source. What each reset alone does at the
+block through two-flop synchronizers, so the chip can drive them from any
+source. ``rst_n`` is released on ``clk`` alone. ``reg_rst_n`` is released on
+``reg_clk`` and, for the register port's handshake, also on ``clk``, so a
+core reset leaves the handshake alone. What each reset alone does at the
 ports is in the interface description, section Resets. In functional use
 ``scan_en`` and ``test_mode`` are tied low, and in scan ``test_mode`` holds
 both internal resets inactive.
@@ -366,8 +378,8 @@ The hand-off's SDC files hold them with the rest of each mode's
 constraints, resolved against the built clock tree at the slow corner.
 
 The register port crosses between the two clocks. In the timing models its
-inputs set up to ``clk`` and ``reg_rdata`` is launched by ``clk``, although
-the processor times all of them against ``reg_clk``. The block bounds those
+inputs set up to ``reg_clk``, as the processor times them, but ``reg_rdata``
+is launched by ``clk``, although the processor takes it on ``reg_clk``. The block bounds those
 paths with these exceptions:
 
 .. list-table::
@@ -379,23 +391,24 @@ paths with these exceptions:
      - Reason
    * - ``reg_clk`` to ``clk``
      - maximum delay 15.0 ns without clock latency, no hold check
-     - ``reg_req`` enters through a two-flop synchronizer, and the held
-       address, write data and ``reg_we`` are taken two ``clk`` edges after
-       it
+     - the request phase enters through a two-flop synchronizer, and
+       ``clk`` copies the port's address, direction and data registers two
+       ``clk`` edges after it, while they hold until the served phase
+       returns
    * - ``clk`` to ``reg_clk``
      - maximum delay 20.0 ns without clock latency, no hold check
-     - the acknowledge returns through a two-flop synchronizer, and
-       ``reg_rdata`` is loaded before it rises
+     - the served phase returns through a two-flop synchronizer, and
+       ``reg_rdata`` is loaded at the ``clk`` edge that flips it
    * - from ``rst_n``
      - maximum delay 7.518 ns, no hold check
-     - released through synchronizers, asserted asynchronously
+     - released through a synchronizer, asserted asynchronously
    * - from ``reg_rst_n``
      - maximum delay 20.0 ns, no hold check
      - released through synchronizers, asserted asynchronously
    * - ``reg_clk`` to ``clk``, shift mode
      - maximum delay 40.0 ns without clock latency, no hold check
-     - while shifting, the register port's inputs carry nothing into the
-       ``clk`` flops, and the chain into the ``reg_clk`` flops is timed
+     - while shifting, the register port's ``reg_clk`` registers carry
+       nothing into the ``clk`` flops, and the chain into the ``reg_clk`` flops is timed
        normally
 
 The timing models leave out every exception that names a ``-to`` or
@@ -406,16 +419,17 @@ the functional constraints with ``scan_en`` left free, so they also hold the
 scan paths.
 
 The thinnest margin of the block is hold at the fast corner. In the top it
-is +0.070 ns, on a scan path between two entries of the register port
-(``u_register_port.g_current[0].entries[8]`` into the scan input of
-``g_pending[3].entries[16]``), and in the tile +0.072 ns, from the sample
-register ``smp_data_q[3]`` into the scan input of a drain entry
-(``u_drain.g_entry[3].value[27]``). Setup keeps +0.452 ns in the tile and
-+0.951 ns in the top at the slow corner. The flat timing over both levels
-keeps +0.357 ns of setup at the slow corner, in the tiles' micro-rotation
-adders, and +0.055 ns of hold at the fast one, from ``pix_tdata[60]`` into
-the pixel input's register (``u_pixel_input.beat_data[60]``), whose port
-buffer now stands right beside it (run ``release_1_4``).
+is +0.054 ns, on a scan path between two entries of the register port
+(``u_register_port.g_current[2].entries[193]`` into the scan input of
+``g_current[3].entries[201]``), and in the tile +0.093 ns, from the sample
+register ``smp_data_q[13]`` into the scan input of a drain entry
+(``u_drain.g_entry[3].value[10]``). Setup keeps +0.519 ns in the tile and
++0.996 ns in the top at the slow corner. The flat timing over both levels
+keeps +0.435 ns of setup at the slow corner, in the tiles' micro-rotation
+registers, and +0.060 ns of hold at the fast one, from ``reg_addr[4]`` into
+the register port's own address register
+(``u_register_port.field_address[4]``) on ``reg_clk`` (run
+``release_1_5``).
 
 Test
 ====
@@ -435,21 +449,21 @@ this window after the rising edge of ``clk`` at the block's pin:
      - Why
    * - earliest
      - 5 ns
-     - the clocks reach the block's flops about 2.0 ns after the edge at
-       the slow corner (the latest at 2.14 ns), and a change right after
+     - the clocks reach the block's flops about 2.2 ns after the edge at
+       the slow corner (the latest at 2.29 ns), and a change right after
        the edge would race them into the flops whose clocks arrive late
    * - latest
      - 20 ns
      - the shift mode's budget, half of the 40 ns period, leaves the
-       enable tree, which reaches 4,329 pins in the top and 2,437 in each
+       enable tree, which reaches 4,357 pins in the top and 2,437 in each
        tile, the rest of the period. Sign-off's shift mode keeps at least
-       15.3 ns of setup in the top and 13.7 ns in the tile
+       15.3 ns of setup in the top and 13.8 ns in the tile
 
 The shift mode of the hand-off's constraints times ``scan_en`` as data
 within that window, and the scan shift simulation drives it inside the
 window, with a capture cycle between two loads, and fails on any change
 outside it. The lengths below were traced in the final netlists and checked
-by that simulation through every chain (4,356 shift cycles at the top).
+by that simulation through every chain (4,380 shift cycles at the top).
 
 .. list-table::
    :header-rows: 1
@@ -459,17 +473,15 @@ by that simulation through every chain (4,356 shift cycles at the top).
      - Flops each
      - Note
    * - 0 to 3
-     - 1,072, 1,064, 1,064 and 1,081
-     - the top's own. Chain 3 ends through a lockup latch in the eight
-       ``reg_clk`` flops of the register port and its reset synchronizers
+     - 1,087, 1,071, 1,063 and 1,087
+     - the top's own. Chain 3 ends through a lockup latch in the 33
+       ``reg_clk`` flops of the register port and its reset synchronizer
    * - 4k + 4 to 4k + 7
-     - 598, 582, 582 and 599
+     - 598, 582, 590 and 591
      - through tile k, on its ``scan_in[3:0]`` and ``scan_out[3:0]``
 
-The chains hold 13,725 flops, 4,281 in the top and 2,361 in each tile, with
-the 56 spare flops of the top and the 32 of each tile. DROPPED's 16 flops are
-now synthesized flops of the register port beside the spares, so each of the
-top's chains is four flops longer than in release 1.3. Only the spare
+The chains hold 13,752 flops, 4,308 in the top and 2,361 in each tile, with
+the 56 spare flops of the top and the 32 of each tile. Only the spare
 clusters' hold flops (7 in the top and 4 in each tile) lie outside the
 chains.
 
@@ -488,7 +500,8 @@ ratios. The hand-off read-back sets every figure of each abstract, as
 OpenROAD reads it, against a sum over the final layout.
 
 In the top's abstract 120 inputs carry gate area and all 122 outputs carry
-their driver's diffusion area (0.7086 um2 on each). The other 16 inputs,
+their driver's diffusion area (0.7086 um2 on each, 0.7068 um2 on
+``scan_out[3]``). The other 16 inputs,
 ``reg_wdata[31:16]``, reach no gate. The top's inputs have no diodes of their
 own, so a long chip net into one of them needs the chip's own diode
 (``sg13g2_antennanp``) near the pin.
@@ -498,7 +511,9 @@ which its abstract shows as 2.0154 um2 of diffusion. Of these inputs, 56 also
 carry gate area. The other six (``dir_in_parity``, ``dir_in_row[3:0]`` and
 ``test_mode``) reach no gate in the one-unit tile. With these figures the
 antenna check of the top's layout sees the 224 tile inputs with gates, with
-the diode's allowance, and finds no violation. Where a writer gives no layer,
+the diode's allowance, and finds no violation. The top places no diode
+of its own beside the gates that the tiles drive, since the tile's abstract
+carries these figures, and the router repairs the top's antennas itself. Where a writer gives no layer,
 the script puts the gate area on the pin's own layer and the diffusion on the
 highest layer of the pin's net, which is safe but strict.
 
@@ -507,7 +522,7 @@ only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
 to that layer, already reaches a diode. On the final GDS of the tile and of
 the top with its tiles and SRAMs merged it found no marker (run
-``release_1_4``), as on the layouts of releases 1.2 and 1.3.
+``release_1_5``), as on the layouts of releases 1.2 to 1.4.
 
 Spare cells
 ===========
@@ -525,19 +540,19 @@ clusters, and every cell, tie and net of a spare is named
      - Places (centre, um)
    * - tile
      - c0 to c3, general
-     - the middle of each quarter of the core: (168, 168), (487, 168),
-       (168, 487), (487, 487). Every cell of the tile lies within 320 um
-       (317.6 um at most).
+     - the middle of each quarter of the core: (179, 180), (517, 180),
+       (179, 516), (517, 516). Every cell of the tile lies within 340 um
+       (334.6 um at most).
    * - top
      - c0, c1, register
      - the register port's read path, (430, 260) and (430, 400)
    * - top
      - c2 to c6, general
-     - the west column (290, 790) and (350, 1,200), the band north-west of
-       the array (480, 1,600), the corridor under the keep-out
-       (1,000, 1,420) and the stream outputs (1,600, 1,560). Every cell
-       outside the channels lies within 480 um (472.0 um at most). The
-       channels hold none.
+     - the west column (290, 840) and (350, 1,250), the band north-west of
+       the array (480, 1,699), the corridor under the keep-out
+       (991, 1,498) and the stream outputs (1,607, 1,611), whose cells
+       stand around the lower drain buffer. Every cell outside the channels
+       lies within 500 um (486.5 um at most). The channels hold none.
 
 A general cluster has 8 flops (``sg13g2_sdfrbpq_1``, named ``dff``), 6
 ``nand`` (NAND2), 6 ``nor`` (NOR2), 6 ``inv``, 4 ``mux`` (MUX2), 2 ``xor``, 2
@@ -548,12 +563,10 @@ cluster has 8 flops, 8 NAND2, 6 NOR2, 6 inverters, 4 MUX2, 6 XOR2, 4 XNOR2,
 gate ``spare_<cluster>_cg`` (``sg13g2_slgcp_1``) and the flop
 ``spare_<cluster>_hold``.
 
-The tile holds 224 spare cells and the top 430, ties included. Release 1.4
-set the clusters out anew on its own placement, at the same centres, and
-every cluster is whole: no spare is taken, every input is on its tie net and
-every output is open, apart from the flops' scan connections. The top's
-register clusters c0 and c1, which release 1.3's change used up, are free
-again, because DROPPED is now synthesized logic of the register port.
+The tile holds 224 spare cells and the top 430, ties included. Release 1.5
+set the clusters out anew on its own placement, and every cluster is whole:
+no spare is taken, every input is on its tie net and every output is open,
+apart from the flops' scan connections.
 
 - Clocks. In the top the gate's clock pin is on the free-running core
   clock. In the tile it hangs behind the tile's root clock gate
@@ -562,17 +575,17 @@ again, because DROPPED is now synthesized logic of the register port.
   tree is built and balanced with the gates in place. Each gate's output
   ``spare_<cluster>_gclk`` clocks the cluster's 8 flops and nothing else. In
   the top it reaches them through one clock-tree buffer (``sg13g2_buf_2``,
-  or ``sg13g2_buf_4`` in c6). In the tile the tree has a pair of inverters
-  there instead (``sg13g2_inv_1`` then ``sg13g2_inv_2`` in c0, c1 and c3,
-  ``sg13g2_inv_2`` then ``sg13g2_inv_4`` in c2). The gate's test enable is
+  or ``sg13g2_buf_8`` in c6). In the tile the tree has a pair of inverters
+  there instead (``sg13g2_inv_2`` then ``sg13g2_inv_4`` in c0, two
+  ``sg13g2_inv_2`` in c1, ``sg13g2_inv_1`` then ``sg13g2_inv_2`` in c2), and
+  one ``sg13g2_buf_16`` in c3. The gate's test enable is
   on ``scan_en``. Its functional enable is on ``spare_<cluster>_enable``,
   the output of the hold flop, which runs on the free-running clock with its
   reset pin tied active and so holds the enable low. The spare flops are
   clocked only in shift.
 - Scan. Each cluster's flops form a run inside the chain of the nearest chain
-  flop, so the chains' lengths include them. In four of the top's clusters
-  (c0, c2, c3 and c4) the last spare flop reaches the next chain flop
-  through a hold buffer.
+  flop, so the chains' lengths include them. In both levels the last spare
+  flop reaches the next chain flop directly.
 - Ties. Every input of a spare is tied, flops' ``D`` and gates' inputs low and
   flops' ``RESET_B`` high, by a tie cell of the cluster shared by 4 to 8
   pins. Outputs are open. Gates, diodes and ties are ``dont_touch``.
@@ -626,8 +639,8 @@ The stage and its checks run as::
 
 ``ECO_TILE_BASE`` and ``ECO_TOP_BASE`` name the released layouts (by default
 the build's own, which the stage builds first) and ``ECO_MANIFEST`` the
-release's manifest, which for a change on release 1.4 is
-``runs/release_1_4_manifest.txt``. The top's change is built and timed with
+release's manifest (``runs/release_1_4_manifest.txt`` for a change on
+release 1.4). The top's change is built and timed with
 the changed tile, or with the released one when ``ECO_TOP_TILE`` names the
 tile's own build folder. The stage rejects a patch that names an occupied
 spare, an unknown cell, pin or net, or a cell that is not a spare where a
@@ -665,16 +678,19 @@ among them nets that the flow named (``net4876`` and ``net4892`` in the
 top's), so it must be checked against the layout that it is applied to:
 release 1.2's tile patch still applied to release 1.4's layout, whose
 synthesized names are unchanged, and took a register far from its cluster.
+Neither ``net4876`` nor ``net4892`` exists in release 1.5's top, so the top's
+patch must be written again for the new layouts, and the stage has not been
+qualified on them.
 
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``release_1_4``), fail on every metal layer, as expected without
-  fill. The merged top reads 30.0% Activ, 25.6% Metal1, 9.6% to 13.3% on
+  (run ``release_1_5``), fail on every metal layer, as expected without
+  fill. The merged top reads 29.7% Activ, 24.3% Metal1, 9.7% to 12.6% on
   Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35% (25% on
-  TopMetal1). Sign-off on the build of release 1.4 ran the kit's DRC deck
+  TopMetal1). Sign-off on the build of release 1.5 ran the kit's DRC deck
   with its extra rules (862 rules) at both levels and found nothing. A
   release run of a layout of over 10,000 cells leaves the extra rules out.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
@@ -682,7 +698,8 @@ Known limitations
   deck without density, run outside sign-off on release 1.4's merged GDS as
   one layout (run ``release_1_4``), found only 1,536 Metal1 pin shapes off
   grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
-  256x32), as on the layouts of releases 1.0 and 1.1. The merged GDS has not
+  256x32), as on the layouts of releases 1.0 and 1.1. This deck has not been
+  run on release 1.5's layout. The merged GDS has not
   been through LVS as one layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
@@ -694,26 +711,20 @@ Known limitations
   fast corner of -40 C as it is.
 - The power figure comes from activity without cell delays, so glitch power
   is left out.
-- Four of the top's port buffers stand more than 50 um from their pins at
-  placement, where the floorplan check holds them, and the check names each
-  with its reason. ``pix_tvalid``, ``pix_tready`` and ``pix_tlast`` stand 70.5
-  to 75.4 um off, because the pixel input's registers fill the rows between
-  the block buffers' pins and a buffer that repair sizes up moves to the next
-  free site. ``scan_in[6]`` stands 51.6 um off, in the mouth of the channel
-  between the southern tiles, which holds the clock, reset and 32 chain pins
-  and their buffers. Clock tree and repair then move some buffers in that
-  mouth a little further, so in the final layout ``scan_in[6]`` stands 59.9 um
-  from its pin, and ``scan_in[4]``, ``scan_out[4]``, ``scan_out[6]``,
-  ``scan_out[7]`` and ``scan_out[13]`` 50.9 to 55.4 um.
-- The top carries 466 hold buffers, 53 more than release 1.3. Of these, 134
-  delay the pixel input's write data and 108 the factor drain's write data
-  into the SRAMs, whose hold time is about 1 ns at the slow corner, 92 stand
-  on 41 of the pixel data inputs and 26 on copies between the register port's
-  gated trees. The pixel inputs took more than before, because their buffers
-  now stand at the pins right beside the registers that take them. They also
-  hold the thinnest margin of the flat timing (section Timing).
-- The metal-only stage was qualified on release 1.2's build. Its
-  qualification on release 1.4's layouts is in run ``eco_qualification``.
+- Three of the top's port buffers stand more than 50 um from their pins,
+  where the floorplan check holds them, and the check names each with its
+  reason. ``pix_tvalid``, ``pix_tready`` and ``pix_tlast`` stand 57.5 to
+  74.8 um off at placement and 58.5 to 76.7 um in the final layout, because
+  the pixel input's registers fill the rows between the block buffers' pins
+  and a buffer that repair sizes up moves to the next free site. The check
+  still excepts ``scan_in[6]`` too, which now stands 44.2 um from its pin.
+- The top carries 337 hold buffers, against 466 in release 1.4. Of these,
+  167 delay the pixel input's writes into the block buffers and 93 the
+  factor drain's writes into the drain buffers, whose hold time is about
+  1 ns at the slow corner, 36 stand on scan paths between entries of the
+  register port and 13 on five pixel data inputs.
+- The metal-only stage was last qualified on release 1.4's layouts (run
+  ``eco_qualification``), not on release 1.5's.
 
 Left to the chip
 ================
