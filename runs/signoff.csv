@@ -1,27 +1,27 @@
 name,figure,value
-rotation_tile,bench_commit_wait_cycles,2174
-rotation_tile,bench_cycles,20338
-rotation_tile,bench_idle_from_ns,15389.3
-rotation_tile,bench_idle_to_ns,105605
+rotation_tile,bench_commit_wait_cycles,2171
+rotation_tile,bench_cycles,19583
+rotation_tile,bench_idle_from_ns,10111.7
+rotation_tile,bench_idle_to_ns,100328
 rotation_tile,bench_level_latency_cycles,14
 rotation_tile,bench_pixel_interval_cycles,34
-rotation_tile,bench_quarter_from_ns,14787.9
+rotation_tile,bench_quarter_from_ns,9510.3
 rotation_tile,bench_quarter_pixel_interval_cycles,136
-rotation_tile,bench_quarter_to_ns,276535
-rotation_tile,bench_workload_from_ns,33410
-rotation_tile,bench_workload_to_ns,131565
-rotation_tile,cell_area_um2,284260
-rotation_tile,core_area_um2,400875
-rotation_tile,die_area_um2,429287
+rotation_tile,bench_quarter_to_ns,271257
+rotation_tile,bench_workload_from_ns,28042.1
+rotation_tile,bench_workload_to_ns,126197
+rotation_tile,cell_area_um2,285882
+rotation_tile,core_area_um2,454409
+rotation_tile,die_area_um2,483748
 rotation_tile,excepted_endpoints,0
 rotation_tile,exceptions,3
-rotation_tile,hold_slack_ns,0.072432
+rotation_tile,hold_slack_ns,0.092953
 rotation_tile,period_ns,7.518
-rotation_tile,power_mw,19.1278
-rotation_tile,setup_slack_ns,0.451551
+rotation_tile,power_mw,19.4121
+rotation_tile,setup_slack_ns,0.518749
 rotation_tile,synth_cells,13998
 rotation_tile,timed_endpoints,12389
-rotation_tile,wire_length_um,618248
+rotation_tile,wire_length_um,652078
 rotation_tile_eco,bench_commit_wait_cycles,2174
 rotation_tile_eco,bench_cycles,20338
 rotation_tile_eco,bench_idle_from_ns,15389.3
@@ -45,30 +45,30 @@ rotation_tile_eco,setup_slack_ns,0.449549
 rotation_tile_eco,synth_cells,16190
 rotation_tile_eco,timed_endpoints,12391
 rotation_tile_eco,wire_length_um,619479
-sunflower_pca,bench_commit_wait_cycles,2174
-sunflower_pca,bench_cycles,20338
-sunflower_pca,bench_idle_from_ns,15389.3
-sunflower_pca,bench_idle_to_ns,105605
+sunflower_pca,bench_commit_wait_cycles,2171
+sunflower_pca,bench_cycles,19583
+sunflower_pca,bench_idle_from_ns,10111.7
+sunflower_pca,bench_idle_to_ns,100328
 sunflower_pca,bench_level_latency_cycles,14
 sunflower_pca,bench_pixel_interval_cycles,34
-sunflower_pca,bench_quarter_from_ns,14787.9
+sunflower_pca,bench_quarter_from_ns,9510.3
 sunflower_pca,bench_quarter_pixel_interval_cycles,136
-sunflower_pca,bench_quarter_to_ns,276535
-sunflower_pca,bench_workload_from_ns,33410
-sunflower_pca,bench_workload_to_ns,131565
-sunflower_pca,cell_area_um2,424169
-sunflower_pca,core_area_um2,3.26256e+06
-sunflower_pca,die_area_um2,3.48474e+06
-sunflower_pca,excepted_endpoints,208
+sunflower_pca,bench_quarter_to_ns,271257
+sunflower_pca,bench_workload_from_ns,28042.1
+sunflower_pca,bench_workload_to_ns,126197
+sunflower_pca,cell_area_um2,424573
+sunflower_pca,core_area_um2,3.5961e+06
+sunflower_pca,die_area_um2,3.82916e+06
+sunflower_pca,excepted_endpoints,204
 sunflower_pca,exceptions,13
-sunflower_pca,hold_slack_ns,0.070272
+sunflower_pca,hold_slack_ns,0.054395
 sunflower_pca,max_delays_ns,82.518
 sunflower_pca,period_ns,7.518
-sunflower_pca,power_mw,86.2497
-sunflower_pca,setup_slack_ns,0.950974
-sunflower_pca,synth_cells,15301
-sunflower_pca,timed_endpoints,24898
-sunflower_pca,wire_length_um,1.77238e+06
+sunflower_pca,power_mw,87.5489
+sunflower_pca,setup_slack_ns,0.996186
+sunflower_pca,synth_cells,15002
+sunflower_pca,timed_endpoints,25037
+sunflower_pca,wire_length_um,1.81157e+06
 sunflower_pca_dropped,bench_commit_wait_cycles,2174
 sunflower_pca_dropped,bench_cycles,20338
 sunflower_pca_dropped,bench_idle_from_ns,15389.3
