@@ -335,3 +335,12 @@ file under the name in the first column.
      - 0
      - 0
      - tile 284,260 um2, 70.9%; top 424,169 um2, 38.8%
+   * - release_1_5
+     - 5b0a18c
+     - make signoff RELEASE=1 on a clean clone, both levels laid out again with the register port repaired and the tile at 58% of the cells that placement starts from; the tile SIGNOFF PASS under the release bars, the top every check but the mutants (25 of 30 caught against 26, listed in signoff/pending), so the exit criteria fail on the top
+     - +0.519 tile, +0.996 top
+     - 0
+     - +0.093 tile, +0.054 top
+     - 0
+     - 0
+     - tile 285,882 um2, 62.9%; top 424,573 um2, 35.6%
