@@ -24,6 +24,7 @@
     "rtl/sram_256x64.sv",
     "rtl/sunflower_pca.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_clear.sv",
     "rtl/tile_activity.sv"
   ],
   "inc": [],

@@ -42,6 +42,7 @@
       "rtl/sram_256x64.sv",
       "rtl/sunflower_pca.sv",
       "rtl/sync_2ff.sv",
+      "rtl/sync_2ff_clear.sv",
       "tb/sunflower_model.sv",
       "tb/sunflower_stimulus.sv",
       "tb/sunflower_pca_tb.sv"

@@ -35,8 +35,9 @@ module register_port (
   localparam logic [7:0] DROPPED       = 8'h44;
 
   logic                   port_armed;
-  logic                   port_open;
   logic                   port_take;
+  logic                   port_open;
+  logic                   served;
   logic                   port_clk;
   logic                   request_phase;
   logic                   served_synced;
@@ -48,14 +49,9 @@ module register_port (
   logic                   served_phase;
   logic                   outstanding;
   logic                   access_busy;
-  logic                   take;
+  logic                   eigen_write;
   logic                   blocked;
   logic                   execute;
-  logic                   access_clk;
-  logic [7:0]             access_address;
-  logic                   access_write;
-  logic [15:0]            access_data;
-  logic [3:0]             eigen_write_group;
 
   logic [3:0]             pending_clk;
   logic [3:0][15:0][15:0] eigen_pending;
@@ -73,13 +69,14 @@ module register_port (
   logic                   read_clk;
 
   // Register-port side
-  // The arm flag has no reset, so it goes on watching reg_req through a register-port reset. A request
-  // that is still held after its acknowledge, or across the reset, is not taken again until reg_req has
-  // been low.
-  assign port_take = reg_req & port_armed & !port_open & (served_synced == request_phase);
+  // The arm flag has no reset, so it goes on watching reg_req through a register-port reset. A request is
+  // taken at the first edge out of reset that sees reg_req high after one that saw it low, so a request that
+  // is still held after its acknowledge, or across the reset, is not taken again until reg_req has been low.
+  assign port_take = reg_req & port_armed & reg_rst_n;
+  assign served    = served_synced == request_phase;
 
   always_ff @(posedge reg_clk) begin
-    port_armed <= !reg_req | (port_armed & !port_open);
+    port_armed <= !reg_req | (port_armed & !port_take);
   end
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -88,17 +85,9 @@ module register_port (
       request_phase <= 1'b0;
       reg_ack       <= 1'b0;
     end else begin
-      if (port_take) begin
-        port_open     <= 1'b1;
-        request_phase <= !request_phase;
-      end
-      if (port_open & (served_synced == request_phase)) begin
-        port_open <= 1'b0;
-        reg_ack   <= reg_req;
-      end
-      if (!reg_req) begin
-        reg_ack <= 1'b0;
-      end
+      port_open     <= port_take | (port_open & !served);
+      request_phase <= request_phase ^ port_take;
+      reg_ack       <= reg_req & (reg_ack | (port_open & served));
     end
   end
 
@@ -116,7 +105,9 @@ module register_port (
   end
 
   // Request crossing
-  sync_2ff u_request_sync (
+  // The output stage clears at once with the handshake's reset, so that an access already carried out is not
+  // seen again.
+  sync_2ff_clear u_request_sync (
     .clk   (clk),
     .rst_n (handshake_rst_n),
     .d     (request_phase),
@@ -124,11 +115,13 @@ module register_port (
   );
 
   // Access sequence
-  // The served phase keeps its value through a core reset, which clears only the access in progress: one
-  // that was not carried out is taken again once the reset ends.
+  // The field registers hold from the take until the served phase has returned. An access is carried out
+  // once, at the second clk edge after the request shows. A core reset clears only access_busy, so an access
+  // not yet carried out waits for the reset to end. A register-port reset clears both phases at once and so
+  // withdraws it, as it can an EIGEN write waiting for a commit.
   assign outstanding = request_synced ^ served_phase;
-  assign take        = outstanding & !access_busy;
-  assign blocked     = (|eigen_write_group) & commit_pending;
+  assign eigen_write = field_write & (field_address[7:6] == 2'd0);
+  assign blocked     = eigen_write & commit_pending;
   assign execute     = access_busy & outstanding & !blocked;
 
   always_ff @(posedge clk or negedge handshake_rst_n) begin
@@ -141,37 +134,9 @@ module register_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_busy       <= 1'b0;
-      eigen_write_group <= 4'd0;
+      access_busy <= 1'b0;
     end else begin
-      if (take) begin
-        access_busy <= 1'b1;
-        for (int vector = 0; vector < 4; vector++) begin
-          eigen_write_group[vector] <= field_write & (field_address[7:6] == 2'd0) & (field_address[5:4] == vector[1:0]);
-        end
-      end
-      // An access is dropped when a register-port reset withdraws it before it is carried out, as an
-      // EIGEN write waiting for a commit can be.
-      if (access_busy & (execute | !outstanding)) begin
-        access_busy       <= 1'b0;
-        eigen_write_group <= 4'd0;
-      end
-    end
-  end
-
-  // The port's field registers hold still from the request until the served phase has come back.
-  clock_gate u_access_gate (
-    .clk         (clk),
-    .enable      (outstanding),
-    .test_enable (scan_en),
-    .gated_clk   (access_clk)
-  );
-
-  always_ff @(posedge access_clk) begin
-    if (take) begin
-      access_address <= field_address;
-      access_write   <= field_write;
-      access_data    <= field_data;
+      access_busy <= outstanding;
     end
   end
 
@@ -179,7 +144,7 @@ module register_port (
   for (genvar vector = 0; vector < 4; vector++) begin : g_pending
     clock_gate u_pending_gate (
       .clk         (clk),
-      .enable      (eigen_write_group[vector]),
+      .enable      (execute & eigen_write & (field_address[5:4] == vector[1:0])),
       .test_enable (scan_en),
       .gated_clk   (pending_clk[vector])
     );
@@ -191,8 +156,8 @@ module register_port (
         entries <= '0;
       end else begin
         for (int band = 0; band < 16; band++) begin
-          if (execute & (access_address[3:0] == band[3:0])) begin
-            entries[band] <= access_data;
+          if (field_address[3:0] == band[3:0]) begin
+            entries[band] <= field_data;
           end
         end
       end
@@ -212,7 +177,7 @@ module register_port (
       if (commit_load) begin
         commit_pending <= 1'b0;
       end
-      if (execute & access_write & (access_address == CONTROL) & access_data[0] & !reset_seen) begin
+      if (execute & field_write & (field_address == CONTROL) & field_data[0] & !reset_seen) begin
         commit_pending <= 1'b1;
       end
     end
@@ -246,11 +211,11 @@ module register_port (
       framing_flag <= 1'b0;
       reset_seen   <= 1'b1;
     end else begin
-      if (execute & access_write & (access_address == STATUS)) begin
-        if (access_data[1]) begin
+      if (execute & field_write & (field_address == STATUS)) begin
+        if (field_data[1]) begin
           framing_flag <= 1'b0;
         end
-        if (access_data[3]) begin
+        if (field_data[3]) begin
           reset_seen <= 1'b0;
         end
       end
@@ -296,10 +261,10 @@ module register_port (
   // Read data
   always_comb begin
     read_value = 32'd0;
-    if (access_address[7:6] == 2'd0) begin
-      read_value[15:0] = eigen_pending[access_address[5:4]][access_address[3:0]];
+    if (field_address[7:6] == 2'd0) begin
+      read_value[15:0] = eigen_pending[field_address[5:4]][field_address[3:0]];
     end
-    case (access_address)
+    case (field_address)
       STATUS:        read_value = {28'd0, reset_seen, engine_busy, framing_flag, commit_pending};
       BLOCKS:        read_value = blocks;
       LEVEL_LATENCY: read_value = {24'd0, level_latency};
@@ -308,24 +273,24 @@ module register_port (
     endcase
   end
 
-  // reg_rdata has no reset and loads only when a read is carried out, so it holds while reg_ack is high.
+  // reg_rdata has no reset and loads only when an access is carried out, so it holds while reg_ack is high.
+  // A write loads it too, where the interface leaves its value open.
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (access_busy),
+    .enable      (execute),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (execute & !access_write) begin
-      reg_rdata <= read_value;
-    end
+    reg_rdata <= read_value;
   end
 
   // Acknowledge crossing
+  // No reset of its own: the handshake's reset holds the served phase at 0 for as long as the register-port
+  // reset, which spans at least three reg_clk edges, and they clear both stages before the port leaves reset.
   sync_2ff u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
     .d     (served_phase),
     .q     (served_synced)
   );

@@ -1,9 +1,6 @@
-// Two-flop synchronizer for one level signal
-module sync_2ff #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+// Two-flop synchronizer for one level signal, without a reset: the source's reset sets its value
+module sync_2ff (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
@@ -11,14 +8,9 @@ module sync_2ff #(
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
-    end else begin
-      stage1 <= d;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
   end
 
   assign q = stage2;

@@ -21,6 +21,7 @@ rtl/sram_256x32.sv
 rtl/sram_256x64.sv
 rtl/sunflower_pca.sv
 rtl/sync_2ff.sv
+rtl/sync_2ff_clear.sv
 rtl/tile_activity.sv
 tb/sunflower_model.sv
 tb/sunflower_stimulus.sv
