@@ -7,7 +7,6 @@
 module register_port (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   handshake_rst_n,
   input  logic                   scan_en,
 
   input  logic                   reg_clk,
@@ -105,11 +104,11 @@ module register_port (
   end
 
   // Request crossing
-  // The output stage clears at once with the handshake's reset, so that an access already carried out is not
-  // seen again.
+  // The output stage clears at once with the port's reset, so that an access already carried out is not seen
+  // again.
   sync_2ff_clear u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (reg_rst_n),
     .d     (request_phase),
     .q     (request_synced)
   );
@@ -124,8 +123,10 @@ module register_port (
   assign blocked     = eigen_write & commit_pending;
   assign execute     = access_busy & outstanding & !blocked;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // The port's reset on reg_clk also clears the clk side's phases. When it ends they are 0, with 0 at their
+  // inputs until the next take, so its release needs no synchronizer on clk.
+  always_ff @(posedge clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       served_phase <= 1'b0;
     end else if (execute) begin
       served_phase <= request_synced;

@@ -44,7 +44,6 @@ module sunflower_pca #(
 
   logic                   core_rst_n;
   logic                   port_rst_n;
-  logic                   handshake_rst_n;
 
   logic [1:0]             block_ready;
   logic [1:0]             block_release;
@@ -104,8 +103,6 @@ module sunflower_pca #(
   logic [7:0]             level_latency;
 
   // Resets
-  // The register port's handshake on clk sits on the register-port reset, synchronized into clk, so that
-  // a core reset leaves its phases alone.
   reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -118,13 +115,6 @@ module sunflower_pca #(
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (port_rst_n)
-  );
-
-  reset_sync u_handshake_reset (
-    .clk       (clk),
-    .rst_n_in  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (handshake_rst_n)
   );
 
   // Input side
@@ -419,7 +409,6 @@ module sunflower_pca #(
   register_port u_register_port (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .handshake_rst_n   (handshake_rst_n),
     .scan_en           (scan_en),
     .reg_clk           (reg_clk),
     .reg_rst_n         (port_rst_n),

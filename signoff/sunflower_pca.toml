@@ -99,6 +99,6 @@ reason = "the core reset is asserted asynchronously and released through its syn
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_port_reset.stage1", "u_port_reset.stage2", "u_handshake_reset.stage1", "u_handshake_reset.stage2"]
+to = ["u_port_reset.stage1", "u_port_reset.stage2"]
 modes = ["func"]
-reason = "the register port reset is asserted asynchronously and released through its synchronizers on reg_clk and, for the register port's handshake, on clk"
+reason = "the register port reset is asserted asynchronously and released through its synchronizer on reg_clk"
