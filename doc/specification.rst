@@ -615,96 +615,65 @@ the 16,000 cells that the requirements estimate for each. Synthesized on the
 tiles' views of each corner's wires, the top's netlist has 15,326 cells (run
 ``area_recovery``), and the design 71,318.
 
-Layout adds cells. The routed design of release 1.4 (run ``release_1_4``)
-places 16,260 cells a tile and 20,769 in the top, 85,809 in all, which is
-7.3% over the requirements' estimate of about 80,000 placed cells (release
-1.3: 87,404). Of these, 1,326 are spare cells (section Spare cells). Fill
-cells are not counted. The table sorts the placed cells by what put them
-there (``make count-placed``). A cell counts as synthesized logic only where
-the level's netlist names it, and a cell of no known cause stops the count.
+Layout adds cells. In run ``release_1_4`` the routed design places 16,260
+cells a tile and 20,769 in the top, 85,809 in all, which is 7.3% over the
+requirements' estimate of about 80,000 placed cells. Of these, 1,326 are
+spare cells (section Spare cells). Fill cells are not counted. The table
+sorts the placed cells by what put them there (``make count-placed``). A
+cell counts as synthesized logic only where the level's netlist names it,
+and a cell of no known cause stops the count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 60 20 20
 
-   * - Placed cells
+   * - Placed cells (run ``release_1_4``)
      - Tile
      - Top
-     - Tile, 1.3
-     - Top, 1.3
    * - synthesized logic, after placement removed synthesis's buffers
      - 13,577
      - 13,705
-     - 13,496
-     - 14,048
    * - timing, slew and fanout repair buffers
      - 1,116
      - 3,436
-     - 2,094
-     - 4,760
    * - scan enable tree buffers
      - 349
      - 621
-     - 0
-     - 0
    * - reset tree buffers
      - 21
      - 335
-     - 0
-     - 0
    * - tie cells
      - 279
      - 498
-     - 1
-     - 502
    * - hold buffers
      - 22
      - 466
-     - 22
-     - 413
    * - clock tree buffers and inverters
      - 489
      - 760
-     - 470
-     - 773
    * - port buffers
-     - 121
-     - 239
      - 121
      - 239
    * - antenna diodes
      - 62
      - 278
-     - 62
-     - 278
    * - scan lockup latch
-     - 0
-     - 1
      - 0
      - 1
    * - spare cells, with their ties
      - 224
      - 430
-     - 224
-     - 430
    * - **total**
      - **16,260**
      - **20,769**
-     - **16,490**
-     - **21,444**
-
-The synthesized logic is counted by name from this release on: a cell counts
-only where the level's netlist names it. The top's floorplan removes
-synthesis's buffers, so its count lies below release 1.3's, which counted
-every cell of no other cause.
 
 Both levels give every tied pin a tie cell of its own before placement (the
 reset pins of flops without a reset, the SRAMs' tied test and mask pins and
 the tiles' strap pins), so that each can stand beside its pin. After global
 placement the pins of one constant share a tie cell, up to eight pins whose
 cells lie within 30 um (60 um in the tile) of the first, so that no tie net
-runs far. The tile's 2,185 tied reset pins used to hang on one tie cell,
-which repair then buffered with 394 cells; they now share 279.
+runs far and repair never buffers a constant. A tile's 2,185 tied reset pins
+share 279 tie cells (run ``release_1_4``).
 
 Scan enable and the resets that reach more than 64 flops are built as
 planned trees, not by repair. After global placement their loads are split
@@ -714,41 +683,30 @@ turn until the root drives eight or fewer. Each tree has exactly the least
 number of buffers that the kit's fanout limit of 8 needs for its pins: 621
 for the top's scan enable at 4,329 pins (spare cells included), 335 for the
 core reset at 2,339 pins, 349 for a tile's scan enable at 2,437 pins and 21
-for its reset at 144. Their nets stay out of repair, which may still size
-the buffers: they are placed as sg13g2_buf_2 at the leaves, sg13g2_buf_4 at
-the next level and sg13g2_buf_8 above, and most leaves end as
-sg13g2_buf_1.
+for its reset at 144 (run ``release_1_4``). Their nets stay out of repair,
+which may still size the buffers: they are placed as sg13g2_buf_2 at the
+leaves, sg13g2_buf_4 at the next level and sg13g2_buf_8 above, and most
+leaves end as sg13g2_buf_1.
 The scan enable tree is planned again after the spare clusters are placed,
 so that the spares' enables join it.
 
-Release 1.3's repair buffers were traced by tree and by the stage that made
-them (``make trace-repair``, run ``release_1_4``). In the top, 1,201 of the
-4,760 buffered ``scan_en``, which the layout timed at half the core period,
-566 the core reset, 465 the register port's decode and write data, 384 the
-projector's band select and operands, 324 the pixel input's write data and
-270 the projector's accumulators; 3,556 came from placement. In the tile,
-488 buffered ``scan_en``, 394 the tied reset pins and 31 the reset, and
-1,712 of the 2,094 came from placement. Release 1.4 removes those causes:
-scan enable is timed at the test clock (section Scan) and built as a tree
-with the resets, and the tie cells are shared. The figure to beat, repair
-buffers alone in release 1.3, against repair and planned-tree buffers now, is
-4,760 against 4,392 in the top and 2,094 against 1,486 in a tile.
+Repair buffers are traced by tree and by the stage that made them with
+``make trace-repair``. In run ``release_1_4`` the top's repair buffers serve
+paths that need them: 486 the register port's decode and write data into
+the 64 pending entries, 458 the projector's band select and multiplier
+operands and 255 its accumulators, 348 the pixel input's write data to the
+SRAM wrappers, and 452 stand behind gates that repair itself restructured.
+2,510 of the 3,436 come from placement. In the tile, 589 serve the rotation
+unit's unnamed logic and 243 its ``result_x`` bus, and 887 of the 1,116 come
+from placement.
 
-The top's remaining repair buffers serve paths that need them: 486 the
-register port's decode and write data into the 64 pending entries, 458 the
-projector's band select and multiplier operands and 255 its accumulators,
-348 the pixel input's write data to the SRAM wrappers, and 452 stand behind
-gates that repair itself restructured. 2,510 of the 3,436 come from
-placement. In the tile, 589 serve the rotation unit's unnamed logic and 243
-its ``result_x`` bus, and 887 of the 1,116 come from placement.
-
-The top's hold buffers rose from 413 to 466. Of these, 134 delay the pixel
-input's write data and 108 the factor drain's write data into the SRAMs,
-whose hold time is 1.05 ns at the slow corner, 92 the pixel data inputs and
-26 the register port's copies between gated trees. The pixel inputs took 34
-more than in release 1.3, because their buffers now stand at the pins, right
-beside the registers that take them, so the ports' paths are shorter than
-their hold needs. The tile's 22 stand behind its input port buffers.
+Of the top's 466 hold buffers in that run, 134 delay the pixel input's write
+data and 108 the factor drain's write data into the SRAMs, whose hold time
+is 1.05 ns at the slow corner, 92 the pixel data inputs and 26 the register
+port's copies between gated trees. The pixel inputs need theirs because
+their buffers stand at the pins, right beside the registers that take them,
+so the ports' paths are shorter than their hold needs. The tile's 22 stand
+behind its input port buffers.
 
 ``UNITS`` is set from trial synthesis. The rule is to take, among the
 admissible values, the one whose tile count comes nearest 16,000 cells, and
@@ -793,12 +751,11 @@ unit alone, and run ``one_unit`` the tile at one unit.
 
 One unit is nearest 16,000 cells a tile, so the design is built with one
 unit and takes one pixel every 34 cycles, which section 3 of the customer's
-requirements accepts after trial synthesis. The two-unit design, which had
-been kept for the throughput of one pixel per 17 cycles, came to about
-122,000 cells in all and was 50% over the requirements' estimate. The
-specification's limit for ``bench_pixel_interval_cycles`` is now 34, and the
-projector and the sample bus are matched to it. Three units would be further
-from 16,000 still.
+requirements accepts after trial synthesis. At two units the design comes
+to about 122,000 cells in all, 50% over the requirements' estimate, and
+three units would be further from 16,000 still. The specification's limit
+for ``bench_pixel_interval_cycles`` is 34, and the projector and the sample
+bus are matched to it.
 
 Clocks, resets and test
 =======================
@@ -835,20 +792,22 @@ the four tiles' clock pins meet, and continues from there to the top's logic.
 
 The top's tree builder is given a skew limit of 0, so that it skews no
 register on purpose, and the tiles' clock pins are driven earlier by the
-latency that their views give. The tile's tree builder has a limit of
-0.15 ns, since without one it trades skew for setup slack, which costs hold
-buffers at the fast corner. The port
-budgets count from the mean clock arrival, which the constraints take at
+latency that their views give. With the port registers at the die's edges,
+a limit of 0.2 ns lets it skew the top's registers for setup, which makes the
+tree three levels deeper, moves the mean arrival 0.3 ns later and costs
+about 500 more hold buffers (run ``release_1_4``). The tile's tree builder
+has a limit of 0.15 ns, since without one it trades skew for setup slack,
+which costs hold buffers at the fast corner. The port budgets count from the
+mean clock arrival, which the constraints take at
 each corner as the mean over the block's registers. The registers on the
 free-running tree that take ``sco_tready`` or ``fac_tready`` (the score
 FIFO's output and count registers, the factor drain's stream and buffer
 state) are hung on the tree net of the same phase whose arrival at the slow
 corner lies closest to that mean, where the ready inputs' window of 0 to
 4.1 ns starts. Left at their leaves, up to 0.8 ns after the mean in the tree
-stage's estimate, they needed delay cells at the fast corner, and hold repair
-put one on the port's own buffer (0.61 ns in the trial with the tiles' views
-on each corner's wires), which the long paths of the same input then paid at
-the slow corner.
+stage's estimate, they need delay cells at the fast corner, and hold repair
+puts one on the port's own buffer, which the long paths of the same input
+then pay for at the slow corner (run ``area_recovery``).
 
 The flat timing check measures the routed tree. At the slow corner the
 clock reaches the top's registers between 1.870 and 2.153 ns (mean 2.098 ns),
@@ -857,16 +816,13 @@ tile's registers between 2.001 and 2.155 ns (means 2.075 to 2.077 ns), so
 the tree is balanced across the hierarchy to 23 ps of mean and spreads
 0.285 ns in all, gated branches and spare clusters included. At the fast
 corner the means are 0.847, 0.849 and 0.836 to 0.838 ns (run
-``release_1_2``; release 1.1 had means of 1.949, 1.916 and 1.975 ns at the
-slow corner).
+``release_1_2``).
 
-The memories' clock pins stay at the leaves of the tree. Hanging them on a
-net about 0.6 ns earlier at the slow corner (0.28 ns earlier at the pin, after
-the buffer in front of it, and 0.11 ns at the fast corner) took the delay
-cells on their write data from 233 to 165 and gave their read paths 0.27 ns,
-but their read data then reached registers on gated branches too early, and
-the top's hold buffers rose from 458 to 564 while its routed setup slack
-fell from +0.30 to +0.24 ns (run ``area_recovery``).
+The memories' clock pins stay at the leaves of the tree. An earlier clock at
+the memories saves delay cells on their write data and gives their read
+paths time, but their read data then reaches registers on gated branches too
+early, and the hold buffers that this costs outweigh the saving, with less
+setup slack as well (run ``area_recovery``).
 
 Resets
 ------
@@ -975,11 +931,13 @@ from the mean arrival on, and the setup check leaves the tree 20 ns. The
 layout reads the functional constraints, where ``scan_en`` is free,
 and keeps its launch at half the core period with three core periods to
 arrive, which leaves the tree 18.8 ns, a little less than the shift mode. A
-launch 20 ns late with five periods would leave the tree as long, but made
+launch 20 ns late with five periods would leave the tree as long, but makes
 the tree builder keep the tile's clock tree to buffer families, at 0.58 mW
 more clock power. Synthesis builds no scan enable tree and keeps half the
-core period for it, so that its netlists stay release 1.3's. The scan
-shift simulation drives ``scan_en`` inside the window and fails on any change outside it.
+core period for it, since the exception in synthesis changes the tile's
+netlist and spreads its clock tree (run ``release_1_4``). The scan shift
+simulation drives ``scan_en`` inside the window and fails on any change
+outside it.
 ``test_mode`` stays held at 1 in shift and at 0 in functional mode.
 
 Clock gating
@@ -1057,7 +1015,7 @@ edge of the die, and blocks all layers. Rows stop a site (0.48 um) short of
 it, because a cell's n-well reaches 0.24 um past its outline, and the
 floorplan check holds every cell and row 0.24 um clear of it. A row whose top
 comes within 1 um of the keep-out's bottom is cut in the same way, since the
-grid cannot reach its upper rail there (with the die of release 1.5 the
+grid cannot reach its upper rail there (in run ``release_1_5`` the
 keep-out's bottom lies 0.42 um above a row's top).
 
 West of the array the column holds the input side. The two 256x64 block
@@ -1074,18 +1032,22 @@ the keep-out. East of the keep-out the two 256x32 drain buffers lie flat,
 stacked at the north edge of the core with their pins facing south; the
 factor drain's write side stands in the corridor under them and in the strip
 between them, and the score FIFO east of them, next to the stream pins.
-From release 1.4 the drain buffers stand 20 um further east than a halo
-from the keep-out, and the channel between them and the keep-out holds no
-cells: every wire from the corridor to the strip and the north-east passes
-through it, and at a halo's width its mouth ran over by two to five tracks
-at global route. A corridor at least 40 um tall runs below the keep-out and carries the score
-path east and the drain path from the channel between the northern tiles to
-the drain buffers. The sample bus leaves from registers in the channel west
-of the tiles, level with the channel between them.
+The drain buffers stand 20 um further east than a halo from the keep-out,
+and the channel between them and the keep-out holds no cells, because every
+wire from the corridor to the strip and the north-east passes through it. At
+a halo's width its mouth runs over by two to five tracks at global route
+(run ``release_1_4``). A corridor at least 40 um tall runs below the
+keep-out and carries the score path east and the drain path from the channel
+between the northern tiles to the drain buffers. The sample bus leaves from
+registers in the channel west of the tiles, level with the channel between
+them.
 
 The crossing of the channels holds no cells, since the pins of all four tiles
-lie along the edges that meet there and their wires need its tracks; the
+lie along the edges that meet there and their wires need its tracks. The
 drain arbiter stands in the channel between the northern tiles next to it.
+The blockage over the crossing reaches 14.4 um into that channel, and the
+arbiter's cells keep a free site on each side, because packed at the
+channel's mouth they overflow its upright tracks (run ``release_1_5``).
 
 .. list-table::
    :header-rows: 1
@@ -1119,8 +1081,7 @@ the tiles' chains in the mouth of the channel between the southern tiles.
      - west edge of the core, upper and lower
    * - ``u_drain_buffer0``, ``u_drain_buffer1`` (256x32)
      - R0, pins south
-     - north edge of the core east of the keep-out, upper and lower, their
-       halos ending at the keep-out
+     - north edge of the core east of the keep-out, upper and lower
 
 Die size
 --------
@@ -1152,14 +1113,13 @@ covers it in the middle, because east of the keep-out the two drain buffers,
 the strip between them (two halos and 40 um) and the lower one's halo need
 2 x 118.78 + 120 + 40 = 397.6 um above the array, and H - m - (m + 2T + 40)
 leaves 440.1 um. West of the array the column is W - 2m - (2T + 40) wide,
-489.92 um as in release 1.4, and a standing block buffer with its halo takes
-118.78 + 40 um of it.
+489.92 um, and a standing block buffer with its halo takes 118.78 + 40 um of
+it.
 Between the two levels of the standing buffers, which must leave at least a
 halo between them, the core is H - 2m tall, and 2 x 784.48 + 40 = 1,609 um
-fits from the least width up. So W is not set by a memory as in release 1.0,
-where a flat 256x64 buffer beside the keep-out needed W >= 2,137 um, but by
-the fill of the west column and the congestion at the crossing of the
-channels, which three outlines measured (section Placement of the array).
+fits from the least width up. W is therefore set not by a memory but by the
+fill of the west column and the congestion at the crossing of the channels,
+which three outlines measured (section Placement of the array).
 
 .. list-table::
    :header-rows: 1
@@ -1192,9 +1152,7 @@ channels, which three outlines measured (section Placement of the array).
        top margin lies under it
 
 The die is 3,829,164 um2, below the target of 4,000,000 um2, which leaves
-room for tiles at 58% starting utilization with their scan flops. Up to
-release 1.4 the tile was sized from its synthesized cells alone (655.20 um)
-and placement started at 65% of its rows, and the die was 3,484,737 um2. In
+room for tiles at 58% starting utilization with their scan flops. In
 run ``release_1_5`` the macros take 2,220,329 um2 and the top's standard
 cells 424,573 um2 in the final layout.
 The floorplan check in CI holds the placed design to these rules (keep-out
@@ -1204,13 +1162,12 @@ and pin sides).
 Placement of the array
 ----------------------
 
-Release 1.0 compared two placements of the array on one outline (run
-``one_unit``): the array in the south-east corner (chosen), with 0 overflowed
-gcell edges and 2,023,747 um of wire, against the array centred, with 29 and
-2,129,018 um. The array stays in the south-east corner, since the data flow
-runs from the pixel pins in the west to the stream pins in the east.
+The array stands in the south-east corner, since the data flow runs from the
+pixel pins in the west to the stream pins in the east. On one outline it
+gives 0 overflowed gcell edges and 2,023,747 um of wire, against 29 and
+2,129,018 um with the array centred (run ``one_unit``).
 
-Three outlines of the new floorplan were taken to global route on the same
+Three outlines were taken to global route on the same
 netlist, with the tiles' views on each corner's wires (run
 ``area_recovery``). Fill is that of the input strip and of the west column
 at placement; the slack is the worst setup slack at global route over all
@@ -1256,15 +1213,20 @@ route without overflow. The congestion maps of the three show the same
 picture elsewhere: the busiest places are the crossing, the strip along the
 block buffers' pins and the column next to it.
 
-Release 1.0's channel overflow was cured by regions, and two more were
-needed here. Left free, the placer put the factor drain's write data
-registers below the crossing, half way between the tiles' drain ports and
-nothing, so every write data wire crossed the crossing twice (151 tracks over
-capacity); the write side now stays beside the drain buffers. The crossing
-itself is closed to cells. Holding the channels near the crossing to 30% of
-cells, or starting the drain arbiter's region a quarter tile north of the
-crossing, made the overflow worse (1,027 and 280 tracks), because the logic
-that serves the tiles' pins then stood further from them.
+Two placement rules keep the crossing clear. The factor drain's write side
+is held beside the drain buffers, because left free the placer puts its
+write data registers below the crossing, half way between the tiles' drain
+ports and nothing, so that every write data wire crosses the crossing twice.
+The crossing itself is closed to cells. Holding the channels near the
+crossing to 30% of cells, or starting the drain arbiter's region a quarter
+tile north of the crossing, makes the overflow worse, because the logic that
+serves the tiles' pins then stands further from them (run
+``area_recovery``).
+
+Timing-driven global placement keeps only the buffers of its passes below
+20% overflow. The trees of its early passes are built while the cells are
+still heaped, and they crowd the channels at the crossing (run
+``spare_cells``).
 
 Scan, the clock tree and timing repair are expected to add 25 to 30% to the
 synthesized area, so a tile's final utilization will be well above the
@@ -1273,35 +1235,27 @@ starting 58%.
 Port buffers and reset synchronizers
 ------------------------------------
 
-Every port that switches has a buffer of its own, and from release 1.4 each
-stands at the free site nearest its pin, fixed there before global
-placement, so the port's net is a stub and the logic behind it comes to the
-edge instead. Up to release 1.3 the placer left them where the logic pulled
-them, 102 of the top's 239 more than 300 um from their pins (the farthest,
-``fac_tdata[24]``, 1,078 um). After global placement repair may size a
-buffer up, and legalization may then move it to the next free site. The
-floorplan check holds every buffer within 50 um of its pin, except four of
-the top's, which it names with their reasons: ``pix_tvalid``,
-``pix_tready`` and ``pix_tlast``, whose rows between the block buffers'
-pins are taken by the pixel input's registers (up to 76 um), and
-``scan_in[6]`` in the crowded mouth of the channel between the southern
-tiles (52 um). A tile's farthest buffer stands 22.5 um from its pin. The
-check reads the placed layout; the clock tree's and repair's legalization
-moves some buffers on, and in the final top nine stand beyond 50 um
-(``scan_in[4]``, ``scan_in[6]``, ``scan_out[4]``, ``scan_out[6]``,
-``scan_out[7]`` and ``scan_out[13]`` at 50.9 to 59.9 um besides the three
-pixel ports), and a tile's farthest 26.1 um.
+Every port that switches has a buffer of its own, which stands at the free
+site nearest its pin, fixed there before global placement, so the port's net
+is a stub and the logic behind it comes to the edge. After global placement
+repair may size a buffer up, and legalization may then move it to the next
+free site. The floorplan check holds every buffer within 50 um of its pin,
+except four of the top's, which it names with their reasons: ``pix_tvalid``,
+``pix_tready`` and ``pix_tlast``, whose rows between the block buffers' pins
+are taken by the pixel input's registers (up to 76 um), and ``scan_in[6]``
+in the crowded mouth of the channel between the southern tiles (52 um). A
+tile's farthest buffer stands 22.5 um from its pin (run ``release_1_4``).
+The check reads the placed layout. The clock tree's and repair's
+legalization moves some buffers on, and in the final top of that run nine
+stand beyond 50 um (``scan_in[4]``, ``scan_in[6]``, ``scan_out[4]``,
+``scan_out[6]``, ``scan_out[7]`` and ``scan_out[13]`` at 50.9 to 59.9 um
+besides the three pixel ports), and a tile's farthest 26.1 um.
 
 The rst_n port has half the core period from the mean clock arrival, and
 its budget is a maximum delay that ignores the clock's latency, so the mean
-arrival, which moved later as the port registers moved to the die's edges,
-comes off it. The flops of the core reset's synchronizer therefore stand
-beside rst_n's buffer, and their output has a whole core period to spread.
-
-The top's tree builder skews no register on purpose (skew limit 0). With a
-limit of 0.2 ns it skewed the top's registers for setup once the port
-registers stood at the edges, which made the tree three levels deeper,
-moved the mean arrival 0.3 ns later and cost about 500 more hold buffers.
+arrival, which lies late with the port registers at the die's edges, comes
+off it. The flops of the core reset's synchronizer therefore stand beside
+rst_n's buffer, and their output has a whole core period to spread.
 
 Spare cells
 ===========
@@ -1311,7 +1265,7 @@ function can be made later in metal alone. They stand in clusters, each with
 its own clock gate for its flops, and a metal change takes cells from the
 nearest cluster that holds what it needs. The integration notes, section
 Metal-only changes, tell how such a change is made. The figures below are
-from run ``spare_cells`` on the build of release 1.2.
+from run ``spare_cells`` unless they name another run.
 
 Sizing
 ------
@@ -1381,9 +1335,8 @@ A general cluster has 56 cells and a register cluster 75. The tile has four
 general clusters, 224 cells or 1.4% of its 16,490 placed cells, since four
 already bring every cell within 320 um. The top has two register and five
 general clusters, 430 cells or 2.0% of its 21,444. The spares take 4,035 um2
-of a tile's 285,548 um2 of cells (71.2% of its rows, against 70.7% in release
-1.1) and 7,468 um2 of the top's 427,805 um2 (39.1% of all its rows, the
-channels and halos included).
+of a tile's 285,548 um2 of cells (71.2% of its rows) and 7,468 um2 of the
+top's 427,805 um2 (39.1% of all its rows, the channels and halos included).
 
 Places
 ------
@@ -1435,11 +1388,9 @@ away (run ``release_1_5``). The top's clusters in the column keep their
 places from the die's south-west corner, and the others follow the north
 edge, the array, the keep-out and the east edge. Every cell of the top
 outside the channels lies within 500 um of a cluster, the farthest 492.2 um
-away. Up to release 1.4 the reaches were 320 and 480 um, on a smaller tile
-and die. The register
-port's read data, BLOCKS and DROPPED registers spread over 341 to 466 um in x
-and 57 to 1,391 um in y, with their mean at 409, 525 um, 130 um from the
-nearer register cluster. The channels hold no cluster. Their cells (the
+away. The register port's read data, BLOCKS and DROPPED registers spread
+over 341 to 466 um in x and 57 to 1,391 um in y, with their mean at 409,
+525 um, 130 um from the nearer register cluster. The channels hold no cluster. Their cells (the
 sample bus registers, the drain arbiter, clock and repair buffers) lie up to
 1,113 um from one.
 
@@ -1473,34 +1424,6 @@ within their cluster only. Gates, diodes and tie cells are kept from repair
 (``dont_touch``), and their outputs are left open. The flops and clock gates
 stay free, because the tree builder must connect their clock pins.
 
-Crossing of the channels
-------------------------
-
-The spares stay out of the channels, but adding them changed the top's
-netlist and placement a little, and the global route at the crossing, which
-was marginal in release 1.1, overflowed by 1 and then by 68 gcell edges on
-two such netlists. The cause was the placer's own buffering: timing-driven
-global placement buffered the netlist in an early pass while the cells were
-still heaped, kept those trees, and they crowded the channels. The placement
-now keeps only the buffers of its passes below 20% overflow (section Sizing).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - Crossing, after placement
-     - Release 1.1
-     - With spares
-   * - gcell edges over capacity, global route stage
-     - 0
-     - 0
-   * - tightest area of the global route (28.8 um square)
-     - 115%, at the crossing
-     - 108%, at the crossing
-   * - congestion map: worst gcell within 120 um, gcells at 95% or more
-     - 100%, 15 of 256
-     - 100%, 9 of 256
-
 Power grid
 ==========
 
@@ -1523,8 +1446,7 @@ cross them and join each strip through stacked vias: with the buffers at
 x = 30.24 to 149.02 um, VDD crosses them at 50.24 um (over VDDARRAY!) and at
 125.84 um (over VDD!), and VSS at 88.04 um. The power stage of the flow
 checks every Metal4 strip of every memory for a via to the grid and stops if
-one has none; before the straps were moved to start with VDD, the 64 short
-VDD! strips of each block buffer had none.
+one has none.
 
 Feed points
 -----------
@@ -1548,8 +1470,7 @@ level above connects to it:
    * - ``sunflower_pca``
      - 1.5%
      - its TopMetal1 straps where the chip's TopMetal2 straps cross them,
-       235 on VDD and 231 on VSS (238 on VDD up to release 1.3, before the
-       drain buffers moved east)
+       235 on VDD and 231 on VSS in run ``release_1_4``
 
 ``scripts/feed_points.tcl`` finds these points in the routed layouts of both
 levels, and ``make update-feed-points`` writes them into
@@ -1596,9 +1517,8 @@ Results
 The sign-off configurations compute power and drop at the slow corner
 (1.08 V, 125 C), where the requirements' targets stand, with the activity of
 the full-load run, so a level's limit of 1.5% is 16.2 mV. The figures come
-from the sign-off of release 1.4 (run ``release_1_4``), in which each tile
-counts in the top with the 19.13 mW of its own run and the top draws
-86.25 mW in all.
+from the sign-off in run ``release_1_4``, in which each tile counts in the
+top with the 19.13 mW of its own run and the top draws 86.25 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -1633,21 +1553,9 @@ counts in the top with the 19.13 mW of its own run and the top draws
      - 0.644%
      - against 3%
 
-In release 1.2 the top dropped 0.343% (VDD) and 0.337% (VSS). In release 1.4
-its worst cells are clock buffers in the channel between the tile columns,
-at the crossing and beside the northern tiles; the rise was not traced
-further.
-
-Release 1.0's top dropped at most 0.329% (run ``one_unit_clean``) and release
-1.1's 0.496% (run ``release_1_1``), whose worst cells lay at the top of the
-channel between the northern tiles, under the drain buffers and beside the
-keep-out, which cuts the straps and the chip's TopMetal2 pairs above
-1,453 um. In release 1.2 the worst cells lie in the channels at the crossing (a gate
-of the top's own logic and a clock buffer) and the corner under the drain
-buffers is no longer the worst. The change came with the new placement
-(section Sizing); its cause was not traced further. The narrower die has 235 VDD and 231 VSS feed
-points (238 and 231 up to release 1.3) against release 1.0's 255 and 272. The memories' own supply pins sit
-within 0.01 mV of the supply.
+The top's worst cells are clock buffers in the channel between the tile
+columns, at the crossing and beside the northern tiles. The memories' own
+supply pins sit within 0.01 mV of the supply.
 
 Most of the drop lies in the via stacks that take the supply down to the
 Metal1 rails. In the top these have a single cut on each of Via1 to Via4; a
@@ -1892,230 +1800,12 @@ for:
 RTL freeze
 ==========
 
-The RTL was first frozen at commit 1e91366 with two units a tile. It was
-changed after that freeze for one reason, the trial synthesis (section Trial
-synthesis, run ``one_unit``): the two-unit tile counted 26,121 cells against
-the 16,000 of the customer's requirements, and one unit is the size nearest
-that figure. The RTL is frozen again at commit 22c1bcc (2026-12-21), with one
-rotation unit a tile and one pixel every 34 cycles. From the freeze on, an RTL
-change needs a reason from a sign-off report, a review or a failing test, and
-its commit names that reason.
-
-The one RTL change since is release 1.3's dropped-frames counter (Sunflower-PCA
-interface, section Dropped frames). Release 1.3 made it in metal on release
-1.2's layout, from a patch of a copy of the sources (section Release 1.3:
-dropped-frames counter). Release 1.4 folds that patch into the register port
-and the same change of the bench into the testbench, byte for byte, and lays
-out both levels again from these sources.
-
-The second change, in release 1.5, mends the register port's handshake
-across either reset. Its reason is four failing cases of the testbench's
-core_reset and reg_reset runs: a core reset in the processor's hold after an
-acknowledge, which made the port carry the access out again and hand its
-acknowledge to the next access, a register-port reset in that hold, which
-gave the old access a second acknowledge, a core reset whose repeated access
-took the next values on the bus, and a register-port reset just after a
-request, which turned a read into a write. The port now takes its inputs
-into registers of its own with the request and carries each access out once
-(section Resets).
-
-The outlines at the freeze, which the floorplan scripts derive as above:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Level
-     - Width
-     - Height
-     - Area
-   * - ``rotation_tile``
-     - 655.20 um
-     - 655.20 um
-     - 429,287 um2 (57.4% of the rows at the floorplan)
-   * - ``sunflower_pca``
-     - 2,138.40 um
-     - 1,878.66 um
-     - 4,017,327 um2
-
-Release 1.3: dropped-frames counter
-===================================
-
-STATUS.framing_error is sticky, so software learns that a block was dropped
-since it last cleared the bit, but not how many. Release 1.3 adds the
-read-only register DROPPED at 0x44 (Sunflower-PCA interface, section
-Dropped frames), which counts the pulses of the pixel input's framing strobe,
-one for each frame that the framing rules drop. The release takes the change
-as a production block takes a functional change after its base layers are
-fixed: the RTL change is written and verified, and the released top takes it
-on its spare cells through new wires only. The tile does not change.
-
-RTL and bench
--------------
-
-In release 1.3 the frozen RTL, bench and scripts stayed as they were, so
-that make still built release 1.2's layouts, and the change was two patches
-that make applied to a copy of the sources in ``build/change/src``. Release
-1.4 folds both into the sources, and the patches stay at release 1.3's
-commit:
-
-- ``eco/dropped_rtl.patch`` adds to the register port a 16-bit counter behind
-  its own clock gate, enabled by the framing strobe as BLOCKS is by its own,
-  cleared by the core reset, and a case of the read value for 0x44. The read
-  data register is unchanged, so a write to 0x44 loads nothing.
-- ``eco/dropped_bench.patch`` adds a drop counter to the reference model and
-  checks of DROPPED to the bench: after every row of the framing table, in
-  every run's final checks, and in two new runs. ``dropped`` covers the
-  table's rows, writes to 0x44, addresses 0x45 to 0xFF, a read that meets a
-  drop at offsets around the counting edge, reads in the first cycle after
-  each reset and a core reset in mid-block. ``dropped_wrap`` drops 65,537
-  one-beat frames and reads the count at 0x7FFF, 0x8000, 0xFFFF, 0 and 1.
-  The patch only adds lines.
-
-Synthesized with the project's synthesis script, the patched top has 15,281
-cells against release 1.2's 15,276: 16 more flops and one more clock gate,
-with the rest of the logic mapped a little differently, which hides the
-increment and read share in the census. The layout plan below takes 16
-flops, 2 clock gates and 94 gates.
-
-Gate-level plan
----------------
-
-The layout patch (``eco/sunflower_pca_dropped.patch``) is applied by the
-metal-only stage to release 1.2's routed top. It names the released
-layout's own nets where it taps existing logic.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - Function
-     - Spare cells
-     - Existing nets tapped
-   * - count flops, bits 0 to 7 and 8 to 15
-     - the 8 flops of c0 and of c1, in the order of their scan chain
-     - four leaves of the core reset's tree (``net11181``, ``net5493``,
-       ``net7454``, ``net7620``) for their resets
-   * - clock
-     - the gates of c0 and c1, enable moved from the hold flop to the strobe
-     - the framing strobe ``_1825_`` (``u_pixel_input.framing_error``)
-   * - increment
-     - c0: NAND, inverter, XOR and XNOR ripple for bits 0 to 7; pairs of the
-       lower byte as AOI22 NANDs, with NOR and NAND in c1 for the carry into
-       bit 8; c1: the ripple for bits 8 to 15
-     - none
-   * - decode of 0x44
-     - c0: 4 NOR, 3 NAND; an inverter of the inverse select in c0 to c3,
-       through buffers in c0 and c2
-     - ``u_register_port.access_address[7:0]``
-   * - read share
-     - for bits 2, 3, 5, 7, 11, 13 and 15, an AOI22 as NAND of select and
-       count and a multiplexer as AND with the bit's inverted value (c0,
-       c1); bits 0, 4, 10 and 12 the same with a NAND (c2, c3); bits 6 and 14
-       an XNOR of the inverted value with that NAND (c3); bits 1, 8 and 9 a
-       multiplexer at the D input of the NOR4 that makes the inverted value
-       (c2, c3)
-     - the inverted read value at the A1 pin (A2 for bit 2) of each bit's
-       load o21ai, or the NOR4's D input; the counts for c3 leave through 4
-       buffers in c0, c1 and c2
-   * - scan
-     - none: the flops shift in their own chain places
-     - none
-
-The read data register loads through an o21ai per bit, whose A inputs are
-the inverted read value and the hold select and whose B input keeps the
-register's bit, so the count enters only through the inverted value, which
-the hold select passes only on a read. At 0x44 every other term of the read
-value is 0, so the multiplexer at a NOR4's input and the XNOR give the same
-as the AND. Bits were given to the cluster nearest their read path, and the
-three bits whose inverted value comes straight from a NOR4 far from a
-cluster take the count at that NOR4's input, so that its weak output keeps its
-own short wire.
-
-Spares left
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 70
-
-   * - Cluster
-     - Taken
-     - Left
-   * - c0 (register)
-     - 48
-     - 1 multiplexer, 3 XOR, 1 AOI22, 2 OAI21, 2 diodes
-   * - c1 (register)
-     - 45
-     - 2 NOR, 2 XOR, 4 AOI22, 2 OAI21, 2 diodes
-   * - c2 (general)
-     - 7
-     - 8 flops and gate, 5 NAND, 6 NOR, 5 inverters, 1 multiplexer,
-       2 XOR, 2 XNOR, 2 AOI22, 2 OAI21, 2 diodes
-   * - c3 (general)
-     - 12
-     - 8 flops and gate, 1 NAND, 6 NOR, 5 inverters, 2 XOR, 2 AOI22,
-       2 OAI21, 2 buffers, 2 diodes
-   * - c4 to c6 (general)
-     - 0
-     - all 43 each
-
-The register clusters are used up, so the next register of the top needs a
-general cluster's flops. The hold flops of c0 and c1 stay in reset with
-their outputs open, and the tie cells whose pins were all taken keep their
-nets without loads.
-
-The spares left above describe release 1.3's layout. Release 1.4 lays both
-levels out again with DROPPED in the RTL, and every cluster is whole again
-(section Places).
-
-Release 1.4: layouts again, with the change in the RTL
-=======================================================
-
-A production block folds a metal change into its RTL at its next full
-layout, and uses that layout to take back what the last one gave away.
-Release 1.4 does both. Its RTL and testbench are release 1.3's patched
-copies, folded byte for byte (section RTL freeze), and the equivalence tool
-proves the folded RTL and its synthesis equal to release 1.3's patched copy
-and its synthesis (``make fold-equivalence``). UNITS stays 1, and the
-outlines, the floorplan's structure, the pin sides and the memories stay.
-The changes of the layout are these, each derived in its section:
-
-- Scan enable is timed as data in the shift mode, inside the tester's window
-  of 5 to 20 ns after the clk port's edge (section Scan).
-- Scan enable and the resets are planned trees of the fewest buffers that
-  the fanout limit allows, and the tile's tied reset pins share tie cells
-  (section Sizing).
-- Every port buffer stands at its pin, and the top's reset synchronizers at
-  rst_n's buffer (section Port buffers and reset synchronizers).
-- The drain buffers stand 20 um further east, which widens the channel
-  between them and the keep-out (section Floorplan).
-- The spare clusters are set out anew (section Places).
-
-The figures of the release are in its run record (run ``release_1_4``).
-
-
-Release 1.5: the register port across resets, and the tile at its utilization
-==============================================================================
-
-Release 1.5 changes the register port's RTL and lays both levels out again.
-The port takes its inputs into registers of its own with the request and
-carries each access out once, so neither reset can repeat an access, hand an
-acknowledge to the next access or take inputs from after the request
-(sections RTL freeze and Resets). The tile's RTL is unchanged, but it is now
-sized at 58% of the cells that placement starts from, its scan flops
-included, which makes it 695.52 um square and the die 1,982.40 x
-1,931.58 um (section Die size). The changes of the layout that follow from
-the larger outline:
-
-- Rows whose top comes within 1 um of the keep-out are cut (section
-  Floorplan).
-- The crossing's blockage reaches 14.4 um into the channel to the north, and
-  the drain arbiter's cells keep a site free on each side, since packed at
-  that channel's mouth they overflowed its upright tracks.
-- The spare clusters follow the larger core and die (section Places).
-- The top no longer puts a diode beside every gate that a tile drives: the
-  tile's abstract carries antenna figures, and the router repairs the top's
-  antennas itself.
-
-The figures of the release are in its run record (run ``release_1_5``).
+The RTL is frozen at commit 22c1bcc, with one rotation unit a tile and one
+pixel every 34 cycles. An RTL change after the freeze needs a reason from a
+sign-off report, a review or a failing test, and its commit names that
+reason. Two changes have been made since: the dropped-frames counter DROPPED
+(Sunflower-PCA interface, section Dropped frames), because
+STATUS.framing_error tells software that a frame was dropped but not how
+many, and the register port's handshake across resets (section Resets),
+because four cases of the testbench's core_reset and reg_reset runs failed
+(design review, R42).

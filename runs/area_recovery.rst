@@ -40,8 +40,10 @@ Floorplan
 ---------
 
 The 256x64 block buffers stand (R90) at the west edge, the pixel pins enter
-between them, and the drain buffers stay flat beside the keep-out. The first
-placement at W = 1,900.80 um overflowed at the crossing of the channels (95
+between them, and the drain buffers stay flat beside the keep-out. In
+release 1.0 each side of the keep-out held two flat buffers, and a flat
+256x64 buffer with its halo beside the keep-out needed W >= 2,137 um. The
+first placement at W = 1,900.80 um overflowed at the crossing of the channels (95
 gcell edges, 151 tracks). The congestion report and the nets through the hot
 gcells showed why: the factor drain's 32 write data registers stood below the
 crossing, in the channel between the southern tiles, half way between the
@@ -60,9 +62,11 @@ drain arbiter's region starting north of the crossing       0                 2,
 crossing closed to cells (taken)                            0                 2,177,611
 ==========================================================  ================  ==============
 
-Moving the drain arbiter's region a quarter tile further north (280 tracks
-over) or one channel width north (18 edges), and holding the direction OR in
-the crossing as a region (37 edges, 2,521,022 um), made it worse. A global
+Holding the channels near the crossing to 30% of cells ran over by 1,027
+tracks. Moving the drain arbiter's region a quarter tile further north (280
+tracks over) or one channel width north (18 edges), and holding the
+direction OR in the crossing as a region (37 edges, 2,521,022 um), made it
+worse. A global
 routing reserve of 12% in place of 15% still left 3 edges, so the overflow
 where the channel between the northern tiles leaves the crossing exceeds the
 layers' real capacity there, by one track in gcells that the tiles' edges

@@ -7,8 +7,44 @@ the first layout patch to the one that was released. The layouts, the stage's
 reports and the sign-off runs below are those of the working build, which was
 rebuilt from the frozen sources and whose GDS digests equal release 1.2's
 manifest. The released patch's rehearsal, ``make signoff`` with ``--record``
-from commit bb74ed6, recorded the change's figures (commit 84db3e4). The release run (run ``release_1_3``) gave the same changed layout
-byte for byte.
+from commit bb74ed6, recorded the change's figures (commit 84db3e4). The
+release run (run ``release_1_3``) gave the same changed layout byte for byte.
+
+Change
+------
+
+STATUS.framing_error is sticky, so software learns that a block was dropped
+since it last cleared the bit, but not how many. Release 1.3 adds the
+read-only register DROPPED at 0x44 (Sunflower-PCA interface, section Dropped
+frames), which counts the pulses of the pixel input's framing strobe, one for
+each frame that the framing rules drop. The release takes the change as a
+production block takes a functional change after its base layers are fixed.
+The RTL change is written and verified, and the released top takes it on its
+spare cells through new wires only. The tile does not change.
+
+In release 1.3 the frozen RTL, bench and scripts stayed as they were, so that
+make still built release 1.2's layouts, and the change was two patches that
+make applied to a copy of the sources in ``build/change/src``. Release 1.4
+folded both into the sources, and the patches stay at release 1.3's commit:
+
+- ``eco/dropped_rtl.patch`` adds to the register port a 16-bit counter behind
+  its own clock gate, enabled by the framing strobe as BLOCKS is by its own,
+  cleared by the core reset, and a case of the read value for 0x44. The read
+  data register is unchanged, so a write to 0x44 loads nothing.
+- ``eco/dropped_bench.patch`` adds a drop counter to the reference model and
+  checks of DROPPED to the bench: after every row of the framing table, in
+  every run's final checks, and in two new runs. ``dropped`` covers the
+  table's rows, writes to 0x44, addresses 0x45 to 0xFF, a read that meets a
+  drop at offsets around the counting edge, reads in the first cycle after
+  each reset and a core reset in mid-block. ``dropped_wrap`` drops 65,537
+  one-beat frames and reads the count at 0x7FFF, 0x8000, 0xFFFF, 0 and 1.
+  The patch only adds lines.
+
+Synthesized with the project's synthesis script, the patched top has 15,281
+cells against release 1.2's 15,276. It has 16 more flops and one more clock
+gate, and the rest of the logic maps a little differently, which hides the
+increment and the read share in the census. The released layout patch takes
+16 flops, 2 clock gates and 94 gates.
 
 Plan
 ----
@@ -34,12 +70,12 @@ Trials
 ====  ===========================================================  ======================  ===============================
 Run   Read share                                                   Setup (slow, stage's)   Worst new path
 ====  ===========================================================  ======================  ===============================
-1     AOI22 per bit in c0 and c1 replacing the hold NAND; bits       -0.570 ns               ``reg_rdata[8]``, through the
+1     AOI22 per bit in c0 and c1 replacing the hold NAND; bits     -0.570 ns               ``reg_rdata[8]``, through the
       far north in c2 and c3 as NAND and multiplexer after it                              hold net's buffer chain
 2     NAND of select and count and a multiplexer as AND on the     -0.119 ns               ``reg_rdata[8]``, through its
       inverted read value, at the o21ai's A1 pin; carry ripple                             NOR4 driving to c2 and back
 3     run 2 with a tree for the carry into bit 8, bits 1, 8 and 9  +0.220 ns               ``reg_rdata[8]`` +0.216 ns
-      at c2                                                                               (sign-off +0.174 ns)
+      at c2                                                                                (sign-off +0.174 ns)
 4     bits 1, 8 and 9 take the count at their NOR4's D input       +0.301 ns               ``reg_rdata[8]``, sign-off
       (c2), bit 2 on c0's multiplexer nearest its wire                                     +0.266 ns
 5     bit 8 at the NOR4 input from c3's nearest multiplexer, bits  +0.316 ns (no change)   ``reg_rdata[8]``, sign-off
@@ -79,8 +115,58 @@ the scan input and keeps a tie cell's net without loads or wires.
 Released change
 ---------------
 
-``eco/sunflower_pca_dropped.patch``; the specification, section Release 1.3:
-dropped-frames counter, gives the plan by function.
+The layout patch (``eco/sunflower_pca_dropped.patch``) is applied by the
+metal-only stage to release 1.2's routed top. It names the released layout's
+own nets where it taps existing logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Function
+     - Spare cells
+     - Existing nets tapped
+   * - count flops, bits 0 to 7 and 8 to 15
+     - the 8 flops of c0 and of c1, in the order of their scan chain
+     - four leaves of the core reset's tree (``net11181``, ``net5493``,
+       ``net7454``, ``net7620``) for their resets
+   * - clock
+     - the gates of c0 and c1, enable moved from the hold flop to the strobe
+     - the framing strobe ``_1825_`` (``u_pixel_input.framing_error``)
+   * - increment
+     - c0: NAND, inverter, XOR and XNOR ripple for bits 0 to 7; pairs of the
+       lower byte as AOI22 NANDs, with NOR and NAND in c1 for the carry into
+       bit 8; c1: the ripple for bits 8 to 15
+     - none
+   * - decode of 0x44
+     - c0: 4 NOR, 3 NAND; an inverter of the inverse select in c0 to c3,
+       through buffers in c0 and c2
+     - ``u_register_port.access_address[7:0]``
+   * - read share
+     - for bits 2, 3, 5, 7, 11, 13 and 15, an AOI22 as NAND of select and
+       count and a multiplexer as AND with the bit's inverted value (c0,
+       c1); bits 0, 4, 10 and 12 the same with a NAND (c2, c3); bits 6 and 14
+       an XNOR of the inverted value with that NAND (c3); bits 1, 8 and 9 a
+       multiplexer at the D input of the NOR4 that makes the inverted value
+       (c2, c3)
+     - the inverted read value at the A1 pin (A2 for bit 2) of each bit's
+       load o21ai, or the NOR4's D input; the counts for c3 leave through 4
+       buffers in c0, c1 and c2
+   * - scan
+     - none: the flops shift in their own chain places
+     - none
+
+The read data register loads through an o21ai per bit, whose A inputs are
+the inverted read value and the hold select and whose B input keeps the
+register's bit, so the count enters only through the inverted value, which
+the hold select passes only on a read. At 0x44 every other term of the read
+value is 0, so the multiplexer at a NOR4's input and the XNOR give the same
+as the AND. Bits were given to the cluster nearest their read path, and the
+three bits whose inverted value comes straight from a NOR4 far from a
+cluster take the count at that NOR4's input, so that its weak output keeps its
+own short wire.
+
+The spare cells taken, by cluster:
 
 ==========  ======  =========================================================
 Cluster     Taken   Cells
@@ -128,6 +214,41 @@ The router moved 47 nets besides the patch's own, where the qualification's
 moved none. The new wires of the read share run along the register port, and
 the four clock leaves among the moved nets changed the register port's clock
 arrivals by a few picoseconds.
+
+Spares left
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Cluster
+     - Taken
+     - Left
+   * - c0 (register)
+     - 48
+     - 1 multiplexer, 3 XOR, 1 AOI22, 2 OAI21, 2 diodes
+   * - c1 (register)
+     - 45
+     - 2 NOR, 2 XOR, 4 AOI22, 2 OAI21, 2 diodes
+   * - c2 (general)
+     - 7
+     - 8 flops and gate, 5 NAND, 6 NOR, 5 inverters, 1 multiplexer,
+       2 XOR, 2 XNOR, 2 AOI22, 2 OAI21, 2 diodes
+   * - c3 (general)
+     - 12
+     - 8 flops and gate, 1 NAND, 6 NOR, 5 inverters, 2 XOR, 2 AOI22,
+       2 OAI21, 2 buffers, 2 diodes
+   * - c4 to c6 (general)
+     - 0
+     - all 43 each
+
+The register clusters are used up, so the next register of the top needs a
+general cluster's flops. The hold flops of c0 and c1 stay in reset with their
+outputs open, and the tie cells whose pins were all taken keep their nets
+without loads. These are the spares left on release 1.3's layout. Release
+1.4 laid both levels out again with DROPPED in the RTL, and every cluster was
+whole again.
 
 Slack and power
 ---------------

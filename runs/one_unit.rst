@@ -104,3 +104,16 @@ setup WNS at global route   +0.496 ns         +0.583 ns
 The south-east placement is kept: it follows the data flow from the pixel pins
 to the stream pins, has no overflow and 5% less wire. Centring gives no area,
 because the block buffer fixes the die's width.
+
+RTL freeze
+----------
+
+The RTL had first been frozen at commit 1e91366 with two units a tile. This
+run's synthesis is the reason for the one change after that freeze: the
+two-unit tile counted 26,121 cells against the 16,000 of the customer's
+requirements, and one unit is the size nearest that figure. The RTL was
+frozen again at commit 22c1bcc (2026-12-21), with one rotation unit a tile
+and one pixel every 34 cycles. The outlines at that freeze, as the floorplan
+scripts derived them, were a tile 655.20 um square (429,287 um2, 57.4% of
+the rows at the floorplan) and a top of 2,138.40 x 1,878.66 um
+(4,017,327 um2).

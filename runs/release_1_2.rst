@@ -107,8 +107,9 @@ slow corner: the top's registers between 1.870 and 2.153 ns (mean 2.098), the
 213 port registers between 1.948 and 2.132 ns (mean 2.083), and each tile's
 registers between 2.001 and 2.155 ns (means 2.075 to 2.077 ns). The tree is
 balanced across the hierarchy to 23 ps of mean and spreads 0.285 ns in all
-(release 1.1: 0.355 ns). At the fast corner the means are 0.847, 0.849 and
-0.836 to 0.838 ns. Sign-off gives the top's port registers a spread of
+(release 1.1: means of 1.949, 1.916 and 1.975 ns, and a spread of
+0.355 ns). At the fast corner the means are 0.847, 0.849 and 0.836 to
+0.838 ns. Sign-off gives the top's port registers a spread of
 0.133 ns (1.1: 0.130 ns) and the tile's 0.044 ns.
 
 Margins and their causes
@@ -142,9 +143,12 @@ Margins and their causes
   the free-running clock and the top's seven spare clock gates take the
   clock in every cycle and are the likely share of it; the split by cell was
   not measured.
-- The top's drop fell from 0.496% to 0.343%, with the worst cells now in the
-  channels at the crossing (specification, section Power grid). The tile's
-  rose from 0.101% to 0.105%.
+- The top's drop fell from 0.496% to 0.343%, with the worst cells now in
+  the channels at the crossing (a gate of the top's own logic and a clock
+  buffer). The corner under the drain buffers, where release 1.1's worst
+  cells lay, is no longer the worst. The change came with the new placement,
+  and its cause was not traced further. The tile's drop rose from 0.101% to
+  0.105%.
 
 Hand-off
 --------

@@ -5,11 +5,10 @@ Release 1.3 of Sunflower-PCA is commit 28b6a2c on main: release 1.2's
 layouts, rebuilt from the frozen RTL, bench and scripts, with the top changed
 in metal alone to add the register DROPPED (0x44). The change's RTL and bench
 are patches applied to a copy of the sources, and its layout patch takes
-spare cells of the released top (specification, section Release 1.3:
-dropped-frames counter; the trials in run ``dropped_counter``). The commits
-after it add the release's manifest, the picture of the change, this record
-and the other records, the integration notes and the README, which sign-off
-does not read.
+spare cells of the released top (run ``dropped_counter`` gives the change,
+its plan by function and its trials). The commits after it add the
+release's manifest, the picture of the change, this record and the other
+records, the integration notes and the README, which sign-off does not read.
 
 Run
 ---

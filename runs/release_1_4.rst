@@ -10,6 +10,12 @@ the repair buffers fall at both levels. The commits after it add this record
 and the other records, the integration notes, the README and the metal-only
 stage's qualification on the release's layouts, which sign-off does not read.
 
+UNITS stays 1, and the outlines, the floorplan's structure, the pin sides and
+the memories are release 1.3's. Besides the trees and the port buffers, the
+top's reset synchronizers stand at rst_n's buffer, the drain buffers stand
+20 um further east, the tile's tied reset pins share tie cells, and the spare
+clusters are set out anew.
+
 Run
 ---
 
@@ -78,8 +84,8 @@ The layout reached its form in these steps, each judged at placement or
 global route and on sign-off's timing of the routed build:
 
 - Trees, port buffers and scan enable's new timing, first with a launch
-  20 ns late and five core periods: the top's tree builder then skewed
-  registers on purpose for setup, which made the tree three levels deeper,
+  20 ns late and five core periods: the top's tree builder, at a skew limit
+  of 0.2 ns, then skewed registers on purpose for setup, which made the tree three levels deeper,
   moved the mean clock arrival 0.3 ns later and cost about 500 more hold
   buffers. The top's builder now keeps a skew limit of 0 (none on purpose).
   In the tile the same launch made the builder keep to buffer families
@@ -141,6 +147,46 @@ mW and the port buffers 0.037 mW less. The planned trees draw nothing at
 full load, since scan enable and the resets hold still. 93.31% of the flops
 are behind clock gates (92.39% in a tile).
 
+The top's feed points fell from 238 to 235 on VDD, since the drain buffers
+moved east, and stay at 231 on VSS.
+
+Placed cells
+------------
+
+``make count-placed`` sorts the placed cells by what put them there. From
+this release on the synthesized logic is counted by name, so a cell counts as
+synthesized logic only where the level's netlist names it. The top's
+floorplan removes synthesis's buffers, so its count lies below release 1.3's,
+which counted every cell of no other cause.
+
+==============================================================  ==========  ==========  ==========  ==========
+Placed cells                                                    Tile, 1.3   Tile, 1.4   Top, 1.3    Top, 1.4
+==============================================================  ==========  ==========  ==========  ==========
+synthesized logic, after placement removed synthesis's buffers  13,496      13,577      14,048      13,705
+timing, slew and fanout repair buffers                          2,094       1,116       4,760       3,436
+scan enable tree buffers                                        0           349         0           621
+reset tree buffers                                              0           21          0           335
+tie cells                                                       1           279         502         498
+hold buffers                                                    22          22          413         466
+clock tree buffers and inverters                                470         489         773         760
+port buffers                                                    121         121         239         239
+antenna diodes                                                  62          62          278         278
+scan lockup latch                                               0           0           1           1
+spare cells, with their ties                                    224         224         430         430
+total                                                           16,490      16,260      21,444      20,769
+==============================================================  ==========  ==========  ==========  ==========
+
+In release 1.3 the tile's 2,185 tied reset pins hung on one tie cell, which
+repair then buffered with 394 cells. They now share 279 tie cells. The
+top's hold buffers rose from 413 to 466, and the pixel data inputs took 34
+more than in release 1.3, because their buffers now stand at the pins, right
+beside the registers that take them, so the ports' paths are shorter than
+their hold needs.
+
+In release 1.3 the placer left the port buffers where the logic pulled them,
+102 of the top's 239 more than 300 um from their pins (the farthest,
+``fac_tdata[24]``, 1,078 um).
+
 Repair by tree
 --------------
 
@@ -171,6 +217,11 @@ tied reset pins                394          0 (279 tie cells)
 all                            2,094        1,116
 made at placement              1,712        887
 =============================  ===========  =================
+
+Release 1.3's layout timed ``scan_en`` at half the core period, hence its
+1,201 buffers in the top. The figure to beat, repair buffers alone in
+release 1.3 against repair and planned-tree buffers in release 1.4, is 4,760
+against 4,392 in the top and 2,094 against 1,486 in a tile.
 
 Worst paths
 -----------

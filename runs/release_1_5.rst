@@ -108,10 +108,12 @@ Layout
 The tile is sized for the scan-swapped netlist without synthesis's 327
 buffers, 261,145 um2, which gives 695.52 um and 57.47% of the rows; the
 floorplan check reads the stitched netlist (``make tile-check``) and fails on
-the netlist before the scan swap (0 of 2,329 scan flops, 50.03%). The top
-keeps its 489.92 um west column, so the die is 1,982.40 x 1,931.58 um. The
-layout reached its form in these steps, each judged at placement or global
-route:
+the netlist before the scan swap (0 of 2,329 scan flops, 50.03%). Up to
+release 1.4 the tile was sized from its synthesized cells alone, 655.20 um
+square, so placement started at 65% of its rows, and the die was 1,900.80 x
+1,833.30 um (3,484,737 um2). The top keeps its 489.92 um west column, so the
+die is 1,982.40 x 1,931.58 um. The layout reached its form in these steps,
+each judged at placement or global route:
 
 - The top's placement stopped on the grid's check: a row's top edge lay
   0.42 um below the keep-out, and the grid could not reach its upper rail
@@ -123,7 +125,8 @@ route:
   core's side (340 um, farthest 334.6 um). The top's clusters that follow the
   east and north edges moved with the die; the cells at the east edge and
   between the drain buffers lie up to 490 um from the one that serves both,
-  and the top's reach is 500 um (farthest 492.2 um).
+  and the top's reach is 500 um (farthest 492.2 um). Up to release 1.4 the
+  reaches were 320 um in the tile and 480 um in the top.
 - The trial global route overflowed 10 gcell edges at the mouth of the
   channel between the northern tiles, where the drain arbiter's cells were
   packed up to the crossing (28 of the 34 cells in its first 14.4 um).
@@ -132,9 +135,10 @@ route:
   blockage now reaches 14.4 um into the channel, which left 3 edges at the
   new edge of the cells, and a site of padding on each side of the arbiter's
   cells spread them: no overflow.
-- The 280 diodes beside the gates that the tiles drive are gone. The
-  router's antenna repair after detailed routing cured 113 violations, and
-  the stricter antenna deck finds no marker at either level.
+- The 280 diodes beside the gates that the tiles drive are gone, since the
+  tile's abstract carries antenna figures. The router's antenna repair after
+  detailed routing cured 113 violations, and the stricter antenna deck finds
+  no marker at either level.
 - A hold margin of 0.08 ns in the top's ECO round took 625 hold buffers
   instead of 108; the round keeps 0.05 ns.
 

@@ -31,6 +31,10 @@ reach stated (stage fails beyond)        320 um            480 um
 farthest cell in the channels            none              1,123.9 um
 =======================================  ================  ================
 
+The spares take 4,035 um2 of a tile's 285,548 um2 of cells, which fill 71.2%
+of its rows against 70.7% in release 1.1, and 7,468 um2 of the top's
+427,805 um2.
+
 Both of the stage's own checks were seen to fail once on a bad plan: the
 tile with a reach of 300 um (``a cell lies 316.1 um from the nearest spare
 cluster, beyond 300.0 um``) and the top with an eighth cluster put in the
@@ -154,6 +158,13 @@ port's write data fan-out to 64 pending entries follow from the frozen RTL.
 
 Crossing of the channels
 ------------------------
+
+The spares stay out of the channels, but adding them changed the top's
+netlist and placement a little, and the global route at the crossing, which
+was marginal in release 1.1, overflowed by 1 and then by 68 gcell edges on
+two such netlists while the placer kept its early trees. With only its late
+buffers kept, the crossing compares with release 1.1 as follows (the
+tightest area is a square of 28.8 um).
 
 =========================================================  ==============  ==============
 After placement                                            Release 1.1     With spares

@@ -23,7 +23,7 @@ carries each access out once, so no reset repeats an access, hands an
 acknowledge to the next access or takes inputs from after the request
 (interface, sections Handshake, Resets and Where requests meet). Both levels
 are laid out again, with the tile sized at 58% of the cells that placement
-starts from, scan flops included (specification, section Release 1.5).
+starts from, scan flops included (specification, section Die size).
 
 ## Closed and open
 
