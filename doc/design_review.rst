@@ -2,26 +2,23 @@
 Sunflower-PCA design review
 ===========================
 
-Before design work the architecture was reviewed against the customer's
-requirements by working concrete cases through it: area and pin counts
-against the floorplan, timing budgets across boundaries and corners, the clock
-and power plans, and the design's hazards. Only faults that could be shown
-with a failing case were reported. The schedule at two units was checked with
-small search models, which found tables that meet all constraints of the
-specification, section Tile schedule. A second design review of the corrected
-architecture found three more cases (R12 to R14). Each finding below has been
-fixed in the specification and the interface description. A row is closed
-when the test or run in its last column has passed and is recorded in runs/.
-A third review covered the change to one rotation unit a tile (34-cycle
-schedule, projector and sample bus at the new rate, the floorplan's
-arithmetic) and found no serious fault. Its findings are R15 to R19. A
-fourth review covered the smaller top of release 1.1 (block buffers standing
-at the west edge, the die's derivation, the grid over standing memories and
-the clock plan); its findings are R20 to R25. The findings on the spare
-cells and the metal-only stage of release 1.2, and on the dropped-frames
-counter of release 1.3, are R26 to R36. The findings on release 1.4, which
-folds that counter into the RTL and lays both levels out again, are R37 to
-R41.
+The architecture was reviewed against the customer's requirements before
+design work, and each later change of it is reviewed in the same way, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's hazards. Only faults that could
+be shown with a failing case are reported. Each finding below has been fixed
+in the specification and the interface description, or gives the reason for
+no fix. A row is closed when the test or run in its last column has passed
+and is recorded in runs/.
+
+R1 to R14 concern the architecture, R12 to R14 being found on the corrected
+plan. R15 to R19 concern one rotation unit a tile, R20 to R25 the top with
+its block buffers standing at the west edge, R26 to R36 the spare cells, the
+metal-only stage and the dropped-frames counter, R37 to R41 the layouts with
+that counter in the RTL, and R42 and R43 the register port across resets and
+the tile at its starting utilization. The record of each later change in
+runs/ names its group of findings.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +478,10 @@ R41.
      - ``make tile-check`` at 57.47%, seen to fail on the netlist before the
        scan swap.
 
-The design review also worked through cases that held, with estimates of
-its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM
+The schedule at two units was checked with small search models, which found
+tables that meet all constraints of the specification, section Tile
+schedule. The design review also worked through cases that held, with
+estimates of its own: the micro-rotation pair (about 4.8 ns against 6.3 ns usable), the SRAM
 read path (about 1.45 ns of slack), the 13-cycle level, the wire delays of the
 registered buses, hold on the direction bus at the fast corner, idle power
 (about 2% of full load) and quarter-load power (about 28%), the grid's layers

@@ -10,31 +10,9 @@ Ports, registers and protocols are in the Sunflower-PCA interface
 description, and the floorplan, grid and budgets are derived in the
 specification.
 
-Release 1.5 lays both levels out again. The tile is now 695.52 um square
-(655.20 um in release 1.4), sized so that the cells that placement starts
-from, scan flops included and synthesis's buffers left out, fill 58% of its
-rows. Its pins keep their distances from its north-east corner. The top grows
-with it to 1,982.40 by 1,931.58 um (1,900.80 by 1,833.30 um), keeps its
-489.92 um west column and moves the channels, memories and spare clusters
-with the array. The register port was also repaired (interface, section
-Handshake). Its reg_clk side now takes address, direction and data into
-registers of its own with the request, and ``clk`` carries each access out
-once. What changed for the chip:
-
-- The outline, the keep-out, the pins, the supply straps and the feed points
-  all moved (sections Placement and outline, Pins and Supplies).
-- The register port's inputs set up to ``reg_clk`` in the timing models,
-  ``reg_ack`` comes from one ``reg_clk`` flop, and ``reg_rst_n`` is now
-  released on both clocks while ``rst_n`` is released on ``clk`` alone
-  (sections Clocks and resets and Timing).
-- The top no longer puts a diode beside every gate that a tile drives
-  (section Antennas).
-- The metal-only stage's qualification patches were written for release
-  1.4's layouts and do not fit the new ones (section Metal-only changes).
-
-Every figure below was read from the build of release 1.5, in its hand-off
-views, layouts and sign-off reports (run ``release_1_5``), unless it names
-another run, and is refreshed each time the block is closed again.
+Every figure below was read from the hand-off views, layouts and sign-off
+reports of run ``release_1_5`` unless it names another run, and is
+refreshed each time the block is closed again.
 
 Views
 =====
@@ -85,7 +63,7 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. On the build of release 1.5 all eight committed views equal the
+or 0.5 ps. In run ``release_1_5`` all eight committed views equal the
 hand-off's byte for byte. The copies leave out the writer's first line, which
 names the tool and its version, and any date, so that a rebuild of the same
 layout gives the same files.
@@ -157,10 +135,9 @@ them as follows:
 A standing block buffer takes 118.78 by 784.48 um, a drain buffer 416.64 by
 118.78 um and a tile 695.52 um square. The block buffers leave the west edge
 free from y = 814.72 to 1,116.78 um. The drain buffers start 60.00 um east of
-the keep-out, as in release 1.4, and the channel between them and the
-keep-out is blocked for cells beside both buffers, because every wire from
-the corridor under the keep-out to the drain buffers and the north-east
-corner passes through it. Only where it opens into the strip between the two
+the keep-out, and the channel between them and the keep-out is blocked for
+cells beside both buffers, because every wire from the corridor under the
+keep-out to the drain buffers and the north-east corner passes through it. Only where it opens into the strip between the two
 drain buffers (y = 1,702.28 to 1,742.48 um) does it hold cells, 23 repair and
 hold buffers in the final layout. The channel between the tile columns runs
 from x = 1,216.80 to 1,256.64 um, and the one between the tile rows from
@@ -225,10 +202,10 @@ and ``scan_out[19:4]``, from 1,217.28 to 1,255.68 um.
 Every signal pin of the top except the two clocks, ``test_mode`` and the
 unread ``reg_wdata[31:16]`` has a buffer of its own (239 in all), and so does
 every pin of the tile except ``clk`` and the six inputs that reach no gate
-(121, section Antennas). Since release 1.4 each such buffer is placed at the
-free site nearest its pin before global placement, so the chip sees a short
-stub and one buffer's pin, and the logic behind the port comes to the edge. In
-the final layout every buffer of the tile stands within 30 um of its pin
+(121, section Antennas). Each such buffer is placed at the free site
+nearest its pin before global placement, so the chip sees a short stub and
+one buffer's pin, and the logic behind the port comes to the edge. In the
+final layout every buffer of the tile stands within 30 um of its pin
 (29.4 um at most), and every buffer of the top within 50 um except three,
 which are listed under Known limitations. Hold repair made 62 of the top's
 port buffers into delay cells (51 ``sg13g2_dlygate4sd3_1`` and 11
@@ -298,9 +275,9 @@ The drop in the chip's own grid and in the TopVia2 arrays comes on top. The
 top's worst points are clock buffers in the channel between the tile
 columns, just north and south of the crossing of the channels: on VDD at
 (1,233.6, 782.9) beside the northern tiles and on VSS at (1,236.9, 710.3)
-beside the southern tiles. Release 1.4's layout gave 0.490% (VDD) and 0.571%
-(VSS) in the top. At the slow corner the full-load run draws 87.55 mW, tiles
-and SRAMs included, with each tile counted at the 19.41 mW of its own run.
+beside the southern tiles. At the slow corner the full-load run draws
+87.55 mW, tiles and SRAMs included, with each tile counted at the 19.41 mW
+of its own run.
 The drops and the power come from the sign-off of both levels in run
 ``release_1_5``.
 
@@ -522,7 +499,7 @@ only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
 to that layer, already reaches a diode. On the final GDS of the tile and of
 the top with its tiles and SRAMs merged it found no marker (run
-``release_1_5``), as on the layouts of releases 1.2 to 1.4.
+``release_1_5``).
 
 Spare cells
 ===========
@@ -563,10 +540,9 @@ cluster has 8 flops, 8 NAND2, 6 NOR2, 6 inverters, 4 MUX2, 6 XOR2, 4 XNOR2,
 gate ``spare_<cluster>_cg`` (``sg13g2_slgcp_1``) and the flop
 ``spare_<cluster>_hold``.
 
-The tile holds 224 spare cells and the top 430, ties included. Release 1.5
-set the clusters out anew on its own placement, and every cluster is whole:
-no spare is taken, every input is on its tie net and every output is open,
-apart from the flops' scan connections.
+The tile holds 224 spare cells and the top 430, ties included. Every
+cluster is whole: no spare is taken, every input is on its tie net and every
+output is open, apart from the flops' scan connections.
 
 - Clocks. In the top the gate's clock pin is on the free-running core
   clock. In the tile it hangs behind the tile's root clock gate
@@ -653,17 +629,10 @@ same frozen layers, pins, outline and ports, goals of no cell added,
 removed, moved or resized, and equivalence with a new synthesis of the
 patched RTL, made from RTL and bench patches on a copy of the sources. The
 router can also move wires of neighbouring nets, clock nets among them
-(release 1.3's change moved 47), so the stage lists every net whose wiring
-changed and times the variant on its own extraction.
+(the change of run ``dropped_counter`` moved 47), so the stage lists every
+net whose wiring changed and times the variant on its own extraction.
 
-Release 1.3's change, which built DROPPED on the top's spares, had such a
-configuration, its patches and the rules that copied and synthesized the
-patched sources (run ``release_1_3``). Release 1.4 folded the change into
-the RTL, so these steps are retired from main. They stay at commit 28b6a2c,
-from which ``make fold-equivalence`` builds release 1.3's patched copy to
-prove the folded sources equal to it.
-
-The stage now runs on its qualification patches,
+The stage is qualified with two patches,
 ``eco/rotation_tile_qualify.patch`` and ``eco/sunflower_pca_qualify.patch``,
 written for release 1.4's layouts, which keep the function and take over a
 real register bit with spare cells. In the tile, cluster c0 takes over bit 0
@@ -671,15 +640,16 @@ of row 12 of the direction store, 298 um from the cluster, and in the top,
 cluster c0 takes over bit 17 of the register port's block counter, 187 um
 away, where the reset tree's leaf already drives eight pins, so the
 cluster's buffer takes the register's pin on that leaf and drives both
-flops. On release 1.4's layouts both changed levels gave SIGNOFF PASS with
+flops. On release 1.4's layouts both changed levels give SIGNOFF PASS with
 their ECO configurations at no cost in setup or hold (run
 ``eco_qualification``). A patch names the cells and nets of one layout,
 among them nets that the flow named (``net4876`` and ``net4892`` in the
-top's), so it must be checked against the layout that it is applied to:
-release 1.2's tile patch still applied to release 1.4's layout, whose
-synthesized names are unchanged, and took a register far from its cluster.
-Neither ``net4876`` nor ``net4892`` exists in release 1.5's top, so the top's
-patch must be written again for the new layouts, and the stage has not been
+top's), so it must be checked against the layout that it is applied to. On
+another layout whose synthesized names are unchanged a patch may still
+apply in full, and then take over a register that stands far from its
+cluster. Neither
+``net4876`` nor ``net4892`` exists in the top of run ``release_1_5``, so the
+top's patch must be written again for those layouts, and the stage is not
 qualified on them.
 
 Known limitations
@@ -690,17 +660,16 @@ Known limitations
   (run ``release_1_5``), fail on every metal layer, as expected without
   fill. The merged top reads 29.7% Activ, 24.3% Metal1, 9.7% to 12.6% on
   Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35% (25% on
-  TopMetal1). Sign-off on the build of release 1.5 ran the kit's DRC deck
-  with its extra rules (862 rules) at both levels and found nothing. A
+  TopMetal1). Sign-off in run ``release_1_5`` ran the kit's DRC deck with
+  its extra rules (862 rules) at both levels and found nothing. A
   release run of a layout of over 10,000 cells leaves the extra rules out.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
   boxes, and the tile is checked in its own sign-off. The kit's whole DRC
   deck without density, run outside sign-off on release 1.4's merged GDS as
   one layout (run ``release_1_4``), found only 1,536 Metal1 pin shapes off
   grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
-  256x32), as on the layouts of releases 1.0 and 1.1. This deck has not been
-  run on release 1.5's layout. The merged GDS has not
-  been through LVS as one layout.
+  256x32). This deck has not been run on the layouts of run
+  ``release_1_5``. The merged GDS has not been through LVS as one layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
   extraction with its capacitance scaled by 1.12 at the slow corner and
@@ -717,14 +686,14 @@ Known limitations
   74.8 um off at placement and 58.5 to 76.7 um in the final layout, because
   the pixel input's registers fill the rows between the block buffers' pins
   and a buffer that repair sizes up moves to the next free site. The check
-  still excepts ``scan_in[6]`` too, which now stands 44.2 um from its pin.
-- The top carries 337 hold buffers, against 466 in release 1.4. Of these,
-  167 delay the pixel input's writes into the block buffers and 93 the
-  factor drain's writes into the drain buffers, whose hold time is about
-  1 ns at the slow corner, 36 stand on scan paths between entries of the
-  register port and 13 on five pixel data inputs.
-- The metal-only stage was last qualified on release 1.4's layouts (run
-  ``eco_qualification``), not on release 1.5's.
+  also excepts ``scan_in[6]``, which stands 44.2 um from its pin.
+- The top carries 337 hold buffers. Of these, 167 delay the pixel input's
+  writes into the block buffers and 93 the factor drain's writes into the
+  drain buffers, whose hold time is about 1 ns at the slow corner, 36 stand
+  on scan paths between entries of the register port and 13 on five pixel
+  data inputs.
+- The metal-only stage is qualified on release 1.4's layouts (run
+  ``eco_qualification``), not on those of run ``release_1_5``.
 
 Left to the chip
 ================

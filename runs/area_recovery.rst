@@ -7,6 +7,9 @@ each corner's wires. The tile's layout is release 1.0's (its GDS and netlist
 hash as in the release manifest). The flow scripts are those of commits
 6980c57 to 3aea379; every figure below is from the working build of the
 commit named, and sign-off of the final layout ran on commit 3aea379's build.
+The review of this outline (block buffers standing at the west edge, the
+die's derivation, the grid over standing memories and the clock plan) gave
+the design review's findings R20 to R25.
 
 Views on each corner's wires
 ----------------------------

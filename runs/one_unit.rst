@@ -117,3 +117,7 @@ and one pixel every 34 cycles. The outlines at that freeze, as the floorplan
 scripts derived them, were a tile 655.20 um square (429,287 um2, 57.4% of
 the rows at the floorplan) and a top of 2,138.40 x 1,878.66 um
 (4,017,327 um2).
+
+The review of the change to one unit a tile (the 34-cycle schedule, the
+projector and the sample bus at the new rate, the floorplan's arithmetic)
+found no serious fault. Its findings are the design review's R15 to R19.

@@ -9,6 +9,8 @@ spare cells of the released top (run ``dropped_counter`` gives the change,
 its plan by function and its trials). The commits after it add the
 release's manifest, the picture of the change, this record and the other
 records, the integration notes and the README, which sign-off does not read.
+The design review's findings on release 1.2's spare cells and metal-only
+stage and on this release's counter are R26 to R36.
 
 Run
 ---

@@ -14,7 +14,9 @@ UNITS stays 1, and the outlines, the floorplan's structure, the pin sides and
 the memories are release 1.3's. Besides the trees and the port buffers, the
 top's reset synchronizers stand at rst_n's buffer, the drain buffers stand
 20 um further east, the tile's tied reset pins share tie cells, and the spare
-clusters are set out anew.
+clusters are set out anew. Release 1.3's metal change, with its steps, its
+configuration and its patches, is retired from main and stays at commit
+28b6a2c. The design review's findings on this release are R37 to R41.
 
 Run
 ---

@@ -7,7 +7,7 @@ both levels out again with the tile sized at 58% of the cells that placement
 starts from. The tile is signed off; the top passes every check but the
 mutants, where 25 of its 30 drawn mutants are caught against a bar of 26.
 The commits after it add this record and the README, which sign-off does
-not read.
+not read. The design review's findings on this release are R42 and R43.
 
 Run
 ---
@@ -141,6 +141,26 @@ each judged at placement or global route:
   no marker at either level.
 - A hold margin of 0.08 ns in the top's ECO round took 625 hold buffers
   instead of 108; the round keeps 0.05 ns.
+
+For the chip
+------------
+
+Against release 1.4, the release changes these for chip integration:
+
+- The tile is 695.52 um square (655.20 um), and its pins keep their
+  distances from its north-east corner. The top is 1,982.40 by 1,931.58 um
+  (1,900.80 by 1,833.30 um), keeps its 489.92 um west column and moves the
+  channels, memories and spare clusters with the array. The outline, the
+  keep-out, the pins, the supply straps and the feed points all moved.
+- The register port's inputs set up to ``reg_clk`` in the timing models,
+  ``reg_ack`` comes from one ``reg_clk`` flop, and ``reg_rst_n`` is released
+  on both clocks while ``rst_n`` is released on ``clk`` alone.
+- The top places no diode beside the gates that a tile drives.
+- The metal-only stage's qualification patches were written for release
+  1.4's layouts and do not fit the new ones.
+
+The top's static drop fell from 0.490% (VDD) and 0.571% (VSS) to 0.272% and
+0.281%.
 
 Figures
 -------
