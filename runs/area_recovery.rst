@@ -125,9 +125,17 @@ drop checks passed on the final layout.
 Memory clocks and hold
 ----------------------
 
-With the hold margin at 0.05 ns the top's hold buffers fell from about 2,150
-to 458. Moving each memory's clock pin to a tree net about 0.6 ns earlier at
-the slow corner (0.28 ns at the pin after its buffer, 0.11 ns at the fast
+Release 1.0's stages kept 0.1 ns of hold margin at the clock tree stage and
+0.15 ns on the global routes, because they timed nominal wires at the fast
+corner, where sign-off takes the capacitance 12% lower, and the routed wires
+then took 0.08 ns off the SRAMs' data inputs. With each corner's own wires
+timed, the larger margin only bought delay cells on about 2,000 short paths
+(scan data and the register port's copies between gated trees) that only
+extraction differences could have broken. With the hold margin at 0.05 ns
+the top's hold buffers fell from about 2,150 to 458.
+
+Moving each memory's clock pin to a tree net about 0.6 ns earlier at the
+slow corner (0.28 ns at the pin after its buffer, 0.11 ns at the fast
 corner) cut the delay cells on the memories' write data from 233 to 165 and
 gave the block buffers' read path 0.27 ns, but the read data then reached
 registers on gated branches early, and the hold buffers rose to 564 while

@@ -163,8 +163,8 @@ proc place_beside_port {block port insts} {
 # level by level, until the net's own driver has fanout loads or fewer. A
 # buffer of the upper levels at the middle itself would land in an empty
 # channel or at the crossing between the tiles, the busiest place of the
-# global route, where it ran over by five tracks. The tree's nets stay out of
-# repair, which would otherwise rebuild the tree by slew alone; the root net
+# global route, which then runs over by five tracks. The tree's nets stay out
+# of repair, which would otherwise rebuild the tree by slew alone; the root net
 # keeps it, so that a weak driver can be sized up. A buffer's net takes its
 # name with _net added, since a parasitics file that gives a net and an
 # instance one name loses the net's wires.

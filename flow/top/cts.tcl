@@ -17,10 +17,11 @@ file mkdir $::env(BUILD_DIR)/reports
 # the tree builder drives the tiles' pins that much earlier than the top's
 # registers, so that both ends of a path between a tile and the top see the
 # same clock. The kit's fanout limit of 8 holds on clock nets too. A skew
-# limit of 0 keeps the builder from skewing registers on purpose: with the
-# port registers now at the die's edges it spent a 0.2 ns limit on skew for
-# setup, which made the tree three levels deeper, moved the mean clock
-# arrival 0.3 ns later and cost 500 more hold buffers (run release_1_4).
+# limit of 0 keeps the builder from skewing registers on purpose. With the
+# port registers at the die's edges it spends a limit of 0.2 ns on skew for
+# setup, which makes the tree three levels deeper, moves the mean clock
+# arrival 0.3 ns later and costs about 500 more hold buffers (run
+# release_1_4).
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -max_slew 0.18
 
 # Clock port buffers
@@ -80,9 +81,9 @@ set block [ord::get_db_block]
 # Registers of the stream ready inputs clocked at the mean arrival
 # sco_tready and fac_tready may change from 0 to 4.1 ns after the mean clock
 # arrival. A register that takes one of them over a short path, with its
-# clock later than the mean, needed a delay cell at the fast corner, and hold
-# repair put it on the port's own buffer, where every long path of the same
-# input paid about twice as much at the slow corner. Such registers on the
+# clock later than the mean, needs a delay cell at the fast corner, and hold
+# repair puts it on the port's own buffer, where every long path of the same
+# input pays about twice as much at the slow corner. Such registers on the
 # free-running tree move to the net whose arrival lies closest to the mean,
 # so that the input's window is met where it is captured.
 set mean [mean_clock_arrival clk slow]
@@ -150,13 +151,10 @@ read_constraints $::env(SDC)
 
 # Repair at both corners
 # Hold keeps 0.05 ns beyond the constraints' own 0.05 ns of uncertainty.
-# Release 1.0 kept 0.1 ns here and 0.15 ns on the global routes, because its
-# stages timed nominal wires at the fast corner, where sign-off takes the
-# capacitance 12% lower, and the routed wires then took 0.08 ns off the
-# SRAMs' data inputs. The stages now time each corner's own wires, and the
-# larger margin bought delay cells on about 2,000 short paths (scan data and
-# the register port's copies between gated trees) that only extraction
-# differences could have broken.
+# The stages time each corner's own wires, so a larger margin only buys
+# delay cells on about 2,000 short paths (scan data and the register port's
+# copies between gated trees) that only extraction differences could
+# break.
 repair_placed 0.05
 
 write_stage 07_cts

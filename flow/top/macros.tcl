@@ -56,14 +56,14 @@ if {$block_right + $halo >= $west_x - $halo} {
 }
 
 # Drain buffers flat at the north edge east of the keep-out
-# Each side of the keep-out held two buffers in release 1.0; now only the
-# drain buffers stay there, stacked at the north edge of the core with their
-# pins facing south, and the strip between them as wide as both halos plus
-# 40 um, for the registers that face the upper buffer's pins. The east edge
-# stays free for the stream pins. The channel between the keep-out and the
-# buffers carries every wire from the corridor to the strip and the
-# north-east; it is 20 um wider than a halo and held free of cells, since at
-# a halo's width its mouth ran over at global route.
+# Only the drain buffers stand beside the keep-out, stacked at the north edge
+# of the core with their pins facing south, and the strip between them as
+# wide as both halos plus 40 um, for the registers that face the upper
+# buffer's pins. The east edge stays free for the stream pins. The channel
+# between the keep-out and the buffers carries every wire from the corridor
+# to the strip and the north-east. It is 20 um wider than a halo and held
+# free of cells, since at a halo's width its mouth runs over at global
+# route.
 lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] drain_buffer_width drain_buffer_height
 set drain_gap [expr {2 * $halo + 40.0}]
 set upper_y [snap_down [expr {$height - $margin - $drain_buffer_height}] $track_pitch]

@@ -167,14 +167,14 @@ puts "read data registers fixed in front of their pins: $fixed"
 
 # Global placement
 # Timing-driven placement buffers the netlist as it goes, and only its
-# passes below 20% overflow keep their buffers. Trees kept from the earlier
-# pass were built around cells that were still heaped, and left the channels
+# passes below 20% overflow keep their buffers. Trees from the early passes
+# are built around cells that are still heaped, and they leave the channels
 # more crowded and many trees for setup repair to rebuild.
 set_routing_layers -signal Metal2-Metal5
 
 # Drain arbiter spread along its channel
 # Packed at the channel's mouth, the arbiter's own wires and those from the
-# crossing overflowed its upright tracks there. A site on each side of every
+# crossing overflow its upright tracks there. A site on each side of every
 # cell of the group spreads it further north.
 set_placement_padding -instances [get_cells [lmap inst [[$block findGroup drain_path] getInsts] {$inst getName}]] -left 1 -right 1
 

@@ -185,9 +185,9 @@ puts "sample bus: [llength $bus_registers] registers"
 # wires to them need every track of the crossing. It holds no cells; the
 # drain arbiter stands north of it and the direction OR beside it. The
 # blockage reaches two global-route cells (14.4 um) into the channel to the
-# north, whose mouth every upright wire from the crossing passes: with the
+# north, whose mouth every upright wire from the crossing passes. With the
 # arbiter's cells packed up to the crossing, six to ten edges there
-# overflowed.
+# overflow.
 set crossing [list [expr {$west_x + $tile_side}] [expr {$south_y + $tile_side}] $east_x [expr {$north_y + 14.4}]]
 odb::dbBlockage_create $block {*}[lmap value $crossing {ord::microns_to_dbu $value}]
 
@@ -227,9 +227,9 @@ puts "drain path: [llength $drain_cells] cells"
 # The rest of the factor drain, its write data registers and the logic of
 # the drain buffers' pins, stays beside the drain buffers: in the corridor
 # under the lower one, from the keep-out to the output side, and in the strip
-# between the two, which the upper one's pins face. Left free, the placer put
+# between the two, which the upper one's pins face. Left free, the placer puts
 # the write data registers in the channel between the southern tiles, below
-# the crossing, and every write data wire then crossed it twice.
+# the crossing, and every write data wire then crosses it twice.
 set drain_write_boxes [list \
   [list [expr {0.6 * $width}] $array_top [expr {$drain_x + $drain_buffer_width + $halo}] [expr {$lower_y - $halo}]] \
   [list $drain_x [expr {$lower_y + $drain_buffer_height + $halo}] [expr {$drain_x + $drain_buffer_width}] \
