@@ -7,6 +7,9 @@ each corner's wires. The tile's layout is release 1.0's (its GDS and netlist
 hash as in the release manifest). The flow scripts are those of commits
 6980c57 to 3aea379; every figure below is from the working build of the
 commit named, and sign-off of the final layout ran on commit 3aea379's build.
+The review of this outline (block buffers standing at the west edge, the
+die's derivation, the grid over standing memories and the clock plan) gave
+the design review's findings R20 to R25.
 
 Views on each corner's wires
 ----------------------------
@@ -40,8 +43,10 @@ Floorplan
 ---------
 
 The 256x64 block buffers stand (R90) at the west edge, the pixel pins enter
-between them, and the drain buffers stay flat beside the keep-out. The first
-placement at W = 1,900.80 um overflowed at the crossing of the channels (95
+between them, and the drain buffers stay flat beside the keep-out. In
+release 1.0 each side of the keep-out held two flat buffers, and a flat
+256x64 buffer with its halo beside the keep-out needed W >= 2,137 um. The
+first placement at W = 1,900.80 um overflowed at the crossing of the channels (95
 gcell edges, 151 tracks). The congestion report and the nets through the hot
 gcells showed why: the factor drain's 32 write data registers stood below the
 crossing, in the channel between the southern tiles, half way between the
@@ -60,9 +65,11 @@ drain arbiter's region starting north of the crossing       0                 2,
 crossing closed to cells (taken)                            0                 2,177,611
 ==========================================================  ================  ==============
 
-Moving the drain arbiter's region a quarter tile further north (280 tracks
-over) or one channel width north (18 edges), and holding the direction OR in
-the crossing as a region (37 edges, 2,521,022 um), made it worse. A global
+Holding the channels near the crossing to 30% of cells ran over by 1,027
+tracks. Moving the drain arbiter's region a quarter tile further north (280
+tracks over) or one channel width north (18 edges), and holding the
+direction OR in the crossing as a region (37 edges, 2,521,022 um), made it
+worse. A global
 routing reserve of 12% in place of 15% still left 3 edges, so the overflow
 where the channel between the northern tiles leaves the crossing exceeds the
 layers' real capacity there, by one track in gcells that the tiles' edges
@@ -118,9 +125,17 @@ drop checks passed on the final layout.
 Memory clocks and hold
 ----------------------
 
-With the hold margin at 0.05 ns the top's hold buffers fell from about 2,150
-to 458. Moving each memory's clock pin to a tree net about 0.6 ns earlier at
-the slow corner (0.28 ns at the pin after its buffer, 0.11 ns at the fast
+Release 1.0's stages kept 0.1 ns of hold margin at the clock tree stage and
+0.15 ns on the global routes, because they timed nominal wires at the fast
+corner, where sign-off takes the capacitance 12% lower, and the routed wires
+then took 0.08 ns off the SRAMs' data inputs. With each corner's own wires
+timed, the larger margin only bought delay cells on about 2,000 short paths
+(scan data and the register port's copies between gated trees) that only
+extraction differences could have broken. With the hold margin at 0.05 ns
+the top's hold buffers fell from about 2,150 to 458.
+
+Moving each memory's clock pin to a tree net about 0.6 ns earlier at the
+slow corner (0.28 ns at the pin after its buffer, 0.11 ns at the fast
 corner) cut the delay cells on the memories' write data from 233 to 165 and
 gave the block buffers' read path 0.27 ns, but the read data then reached
 registers on gated branches early, and the hold buffers rose to 564 while
