@@ -20,6 +20,9 @@ module sunflower_pca_tb;
   localparam int ACCESS_BOUND = 8;
   localparam int READY_BOUND = 4;
 
+  // reg_ack rises at the fourth reg_clk edge after the edge that takes the request.
+  localparam int TAKE_TO_ACK_EDGES = 4;
+
   // Withdrawals step this many cycles, at most this many times, to cross the commit
   localparam int WITHDRAW_STEP = 2;
   localparam int WITHDRAW_TRIES = 6;
@@ -451,11 +454,16 @@ module sunflower_pca_tb;
   // because the processor samples it on reg_clk and is not held by a core reset
   realtime reg_clk_edge_time = 0.0;
 
+  realtime ack_fall_time = 0.0;
+
   always @(posedge reg_clk)
     reg_clk_edge_time = $realtime;
 
   always @(posedge reg_ack)
     ack_rise_time = $realtime;
+
+  always @(negedge reg_ack)
+    ack_fall_time = $realtime;
 
   always @(reg_ack)
     if (checking && reg_rst_n === 1'b1 && $realtime != reg_clk_edge_time)
@@ -464,11 +472,12 @@ module sunflower_pca_tb;
   // Handshake rules
   // Each reg_clk edge is judged from reg_req as the port sees it there and reg_ack on either side.
   // A request interval ends at an edge that sees reg_req low. It gets one rise at most, and none if
-  // it was still high when a register-port reset ended.
+  // it was already high when a register-port reset began. A request raised in the reset, after
+  // reg_req was low, is served once the reset has ended.
   bit request_acknowledged = 1'b0;
   bit request_held_over = 1'b0;
 
-  always @(posedge reg_rst_n)
+  always @(negedge reg_rst_n)
     request_held_over = reg_req === 1'b1;
 
   always @(posedge reg_clk) begin
@@ -557,9 +566,11 @@ module sunflower_pca_tb;
   class bench_tests;
 
     // Register accesses, four-phase on reg_clk
-    // The processor keeps reg_req high for hold cycles after it has seen reg_ack, and then drops it
-    // and drives next_bus if that is set, else random values.
+    // The processor keeps reg_req high for hold cycles after it has seen reg_ack, and further until
+    // hold_until_started blocks have started, and then drops it and drives next_bus if that is set,
+    // else random values.
     int hold = 0;
+    int hold_until_started = 0;
     bit next_bus_set = 1'b0;
     bus_t next_bus;
 
@@ -624,6 +635,10 @@ module sunflower_pca_tb;
         written(address, data);
 
       repeat (hold) begin
+        @(negedge reg_clk);
+        #2ps;
+      end
+      while (blocks_started < hold_until_started) begin
         @(negedge reg_clk);
         #2ps;
       end
@@ -1643,8 +1658,226 @@ module sunflower_pca_tb;
       check_read(8'h07, previous, '1, $sformatf("%s, entry 0x07", what));
     endtask
 
+    // Request raised in a register-port reset
+    // The processor is not reset. Its reg_req was low before the reset and rises raise_delay after
+    // reg_rst_n falls, and a held frame of one beat is released drop_delay after the fall (none for
+    // a negative delay). The port takes the request at the edge that ends the reset at the earliest
+    // (the interface, section Resets), so reg_ack rises four to eight reg_clk edges after that
+    // edge, and an access taken early in the reset would miss the drop.
+    task request_in_register_port_reset(bit write, logic [7:0] address, logic [31:0] data, int reset_cycles,
+                                        realtime raise_delay, realtime drop_delay, output logic [31:0] read_data);
+      string what;
+      string kind;
+      longint end_cycle;
+      int edges;
+
+      if (write)
+        kind = "write";
+      else
+        kind = "read";
+      what = $sformatf("%s of %h raised %0.1f ns into a register-port reset of %0d cycles", kind, address, raise_delay,
+                       reset_cycles);
+      if (drop_delay >= 0) begin
+        hold_count = 0;
+        push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      end
+      @(posedge reg_clk);
+      #1ns;
+      drive_reg_rst_n = 1'b0;
+      -> drive_update;
+      fork
+        begin
+          #(raise_delay);
+          drive_reg_addr = address;
+          drive_reg_we = write;
+          drive_reg_wdata = data;
+          drive_reg_req = 1'b1;
+          -> drive_update;
+          read_active = !write;
+        end
+        begin
+          if (drop_delay >= 0) begin
+            #(drop_delay);
+            hold_count = -1;
+          end
+        end
+        begin
+          repeat (reset_cycles) @(posedge reg_clk);
+          #1ns;
+          if (!reg_req)
+            fail($sformatf("%s: reg_req was not raised before reg_rst_n rose", what));
+          drive_reg_rst_n = 1'b1;
+          -> drive_update;
+        end
+      join
+
+      // The reset ends at the second reg_clk edge after reg_rst_n rises, and edges counts from there.
+      repeat (2) @(posedge reg_clk);
+      #1ps;
+      end_cycle = cycle;
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges <= 2 * ACCESS_BOUND) begin
+        @(posedge reg_clk);
+        #1ps;
+        edges++;
+      end
+      @(negedge reg_clk);
+      #2ps;
+      read_data = reg_rdata;
+      if (reg_ack !== 1'b1)
+        fail($sformatf("%s: no reg_ack within %0d reg_clk edges of the end of the reset", what, 2 * ACCESS_BOUND));
+      else if (edges < TAKE_TO_ACK_EDGES || edges > ACCESS_BOUND)
+        fail($sformatf("%s: reg_ack rose %0d reg_clk edges after the end of the reset, expected %0d to %0d", what,
+                       edges, TAKE_TO_ACK_EDGES, ACCESS_BOUND));
+      if (drop_delay >= 0 && (drops.last_edge() < 0 || drops.last_edge() > end_cycle))
+        fail($sformatf("%s: the frame was dropped at clk edge %0d, not in the reset (ended at edge %0d)", what,
+                       drops.last_edge(), end_cycle));
+      if (write && reg_ack === 1'b1)
+        written(address, data);
+
+      drive_reg_req = 1'b0;
+      drive_bus(random_bus());
+      -> drive_update;
+      edges = 0;
+      do begin
+        @(negedge reg_clk);
+        #2ps;
+        edges++;
+        if (edges > ACCESS_BOUND)
+          fail($sformatf("%s: reg_ack stays high after the access", what));
+      end while (reg_ack !== 1'b0);
+      read_active = 1'b0;
+    endtask
+
+    // Register-port reset after an access
+    // Each case starts with a register-port reset between accesses and makes one or two accesses,
+    // so that the request phase, which flips with each access, is left at either value. The port
+    // is then reset offset after reg_ack has fallen for the last access. The reset touches no
+    // register and leaves reg_rdata as it was (the interface, section Resets), so that access must
+    // not be carried out again.
+    task register_port_reset_pulse(realtime length);
+      drive_reg_rst_n = 1'b0;
+      -> drive_update;
+      #(length);
+      drive_reg_rst_n = 1'b1;
+      -> drive_update;
+      repeat (2) @(posedge reg_clk);
+    endtask
+
+    task begin_accesses(int accesses);
+      @(posedge reg_clk);
+      #1ns;
+      register_port_reset_pulse(2 * REGISTER_PERIOD_NS);
+      for (int n = 1; n < accesses; n++)
+        check_read(8'h05, 32'(pending_set[0][5]) & 32'hffff, '1, "entry 0x05 before the access under test");
+    endtask
+
+    task reset_after_acknowledge_fall(realtime offset, realtime length, output longint fall_cycle);
+      #(ack_fall_time + offset - $realtime);
+      fall_cycle = cycle;
+      register_port_reset_pulse(length);
+    endtask
+
+    // The held frame is released once the bench has seen reg_ack, after the access was carried out.
+    task drop_after_acknowledge();
+      @(posedge reg_ack);
+      @(negedge reg_clk);
+      #3ps;
+      hold_count = -1;
+    endtask
+
+    function string reset_case(string access, int accesses, realtime offset, realtime length);
+      return $sformatf("%s as access %0d since the last register-port reset, then a reset of %0.1f ns falling %0.1f ns after reg_ack fell",
+                       access, accesses, length, offset);
+    endfunction
+
+    // A frame dropped after the STATUS clear sets framing_error again, and the reset must leave it set.
+    task status_clear_before_reset(int accesses, realtime offset, realtime length);
+      string what;
+      longint fall_cycle;
+
+      what = reset_case("STATUS clear", accesses, offset, length);
+      begin_accesses(accesses);
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      hold = 2;
+      fork
+        register_write(STATUS, FRAMING_ERROR);
+        drop_after_acknowledge();
+      join
+      hold = 0;
+      reset_after_acknowledge_fall(offset, length, fall_cycle);
+      if (drops.last_edge() > fall_cycle)
+        fail($sformatf("%s: the frame was dropped at clk edge %0d, after the reset fell at %0d", what,
+                       drops.last_edge(), fall_cycle));
+      check_status(what);
+    endtask
+
+    // The count goes up after the read, and reg_rdata must keep the value read through the reset.
+    task read_before_reset(int accesses, realtime offset, realtime length);
+      string what;
+      logic [31:0] data;
+      longint fall_cycle;
+      int edges;
+      bit changed;
+
+      what = reset_case("read of DROPPED", accesses, offset, length);
+      begin_accesses(accesses);
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      hold = 2;
+      fork
+        register_read(DROPPED, data);
+        drop_after_acknowledge();
+      join
+      hold = 0;
+      edges = int'(length / REGISTER_PERIOD_NS) + 5;
+      fork
+        reset_after_acknowledge_fall(offset, length, fall_cycle);
+        begin
+          changed = 1'b0;
+          #(ack_fall_time + offset - $realtime);
+          repeat (edges) begin
+            @(posedge reg_clk);
+            #1ps;
+            if (reg_rdata !== data && !changed) begin
+              fail($sformatf("%s: reg_rdata reads %h in or after the reset, expected %h from the read", what, reg_rdata,
+                             data));
+              changed = 1'b1;
+            end
+          end
+        end
+      join
+      if (drops.last_edge() > fall_cycle || data !== {16'd0, drops.value() - 16'd1})
+        fail($sformatf("%s: the read returned %h and the count is %h, so the frame was not dropped between the read and the reset",
+                       what, data, drops.value()));
+      check_dropped($sformatf("%s, next read", what));
+    endtask
+
+    // The commit is made while a block is in the engine, and the processor holds reg_req until the
+    // next block has started, by when the commit has been taken. A commit carried out again by the
+    // reset would wait for that block and show in commit_pending.
+    task commit_before_reset(int accesses, realtime offset, realtime length);
+      string what;
+      longint fall_cycle;
+      int started;
+
+      what = reset_case("commit", accesses, offset, length);
+      started = blocks_started;
+      push_block(source.block(DATA_RANDOM));
+      begin_accesses(accesses);
+      hold_until_started = started + 1;
+      register_write(CONTROL, 32'h1);
+      hold_until_started = 0;
+      reset_after_acknowledge_fall(offset, length, fall_cycle);
+      check_read(STATUS, status_expected() | ENGINE_BUSY, COMMIT_PENDING | FRAMING_ERROR | ENGINE_BUSY | RESET_SEEN,
+                 what);
+    endtask
+
     // Register-port reset
     task test_reg_reset();
+      realtime reset_offsets[5] = '{11ns, 23ns, 36ns, 48ns, 59ns};
+      realtime reset_lengths[5] = '{25ns, 64ns, 21ns, 45ns, 70ns};
       logic [31:0] data;
       int blocks_before;
 
@@ -1713,6 +1946,37 @@ module sunflower_pca_tb;
       wait_idle("traffic across register-port resets", 8 * BLOCK_CYCLES);
       if (completed.size() - blocks_before != 4)
         fail("a block was lost across the register-port reset");
+
+      // Requests raised in the reset
+      request_in_register_port_reset(1'b0, DROPPED, source.word(), 6, 5ns, 60ns, data);
+      if (data !== {16'd0, drops.value()})
+        fail($sformatf("read of DROPPED raised in a register-port reset returned %h, expected %h with the frame dropped in the reset",
+                       data, drops.value()));
+      request_in_register_port_reset(1'b1, STATUS, FRAMING_ERROR, 6, 5ns, 60ns, data);
+      check_status("STATUS clear raised early in a register-port reset, with a frame dropped later in it");
+      request_in_register_port_reset(1'b1, STATUS, FRAMING_ERROR, 4, 77ns, 78ns, data);
+      check_status("STATUS clear raised late in a register-port reset, with a frame dropped after it");
+      request_in_register_port_reset(1'b1, 8'h0c, 32'h00004c4c, 3, 57ns, -1ns, data);
+      check_read(8'h0c, 32'h00004c4c, '1, "write raised in a register-port reset");
+      request_in_register_port_reset(1'b0, 8'h0c, source.word(), 1, 12ns, -1ns, data);
+      if (data !== 32'h00004c4c)
+        fail($sformatf("read of entry 0x0c raised in a register-port reset of one cycle returned %h, expected 00004c4c",
+                       data));
+
+      // Reset after an access
+      // Offsets run from half a reg_clk cycle to three cycles after reg_ack falls.
+      foreach (reset_offsets[i])
+        for (int accesses = 1; accesses <= 2; accesses++) begin
+          status_clear_before_reset(accesses, reset_offsets[i], reset_lengths[i]);
+          read_before_reset(accesses, reset_offsets[i], reset_lengths[i]);
+        end
+      commit();
+      push_block(source.block(DATA_RANDOM));
+      wait_started(blocks_started + 1, "block ahead of the commits");
+      foreach (reset_offsets[i])
+        for (int accesses = 1; accesses <= 2; accesses++)
+          commit_before_reset(accesses, reset_offsets[i], reset_lengths[i]);
+      wait_idle("blocks under commits and register-port resets", 4 * BLOCK_CYCLES);
 
       // Held write dropped by the reset
       // A short block sets framing_error first, so that a STATUS write made from the inputs that follow
