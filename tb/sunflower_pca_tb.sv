@@ -23,6 +23,12 @@ module sunflower_pca_tb;
   // reg_ack rises at the fourth reg_clk edge after the edge that takes the request.
   localparam int TAKE_TO_ACK_EDGES = 4;
 
+  // The synchronizer's output changes at the second clk edge after the reg_clk edge that takes a
+  // request, and the access is carried out at the second clk edge after that (the interface,
+  // section Handshake). The taking edge is kept this far from every clk edge.
+  localparam int CARRY_EDGES = 4;
+  localparam real EDGE_CLEARANCE_NS = 0.5;
+
   // Withdrawals step this many cycles, at most this many times, to cross the commit
   localparam int WITHDRAW_STEP = 2;
   localparam int WITHDRAW_TRIES = 6;
@@ -179,6 +185,7 @@ module sunflower_pca_tb;
   int blocks_completed = 0;
   int blocks_started = 0;
   int blocks_finished = 0;
+  longint last_factor_edge = -1;
   int blocks_dropped = 0;
   int block_count = 0;
   longint start_cycle[int];
@@ -391,6 +398,7 @@ module sunflower_pca_tb;
     if (factor_index == ENTRIES) begin
       factor_index = 0;
       blocks_finished++;
+      last_factor_edge = cycle + 1;
       void'(factor_queue.pop_front());
     end
   endfunction
@@ -454,16 +462,26 @@ module sunflower_pca_tb;
   // because the processor samples it on reg_clk and is not held by a core reset
   realtime reg_clk_edge_time = 0.0;
 
+  realtime clk_edge_time = 0.0;
   realtime ack_fall_time = 0.0;
+  longint ack_rise_cycle = 0;
+  longint ack_fall_cycle = 0;
 
   always @(posedge reg_clk)
     reg_clk_edge_time = $realtime;
 
-  always @(posedge reg_ack)
-    ack_rise_time = $realtime;
+  always @(posedge clk)
+    clk_edge_time = $realtime;
 
-  always @(negedge reg_ack)
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_cycle = cycle;
+  end
+
+  always @(negedge reg_ack) begin
     ack_fall_time = $realtime;
+    ack_fall_cycle = cycle;
+  end
 
   always @(reg_ack)
     if (checking && reg_rst_n === 1'b1 && $realtime != reg_clk_edge_time)
@@ -474,8 +492,11 @@ module sunflower_pca_tb;
   // A request interval ends at an edge that sees reg_req low. It gets one rise at most, and none if
   // it was already high when a register-port reset began. A request raised in the reset, after
   // reg_req was low, is served once the reset has ended.
+  // For a read, reg_rdata as the port shows it at each edge of the acknowledge must be the value
+  // just after the edge at which reg_ack rose.
   bit request_acknowledged = 1'b0;
   bit request_held_over = 1'b0;
+  logic [31:0] acknowledged_data = '0;
 
   always @(negedge reg_rst_n)
     request_held_over = reg_req === 1'b1;
@@ -483,9 +504,11 @@ module sunflower_pca_tb;
   always @(posedge reg_clk) begin
     logic request;
     logic acknowledged_before;
+    logic [31:0] data_before;
 
     request = reg_req;
     acknowledged_before = reg_ack;
+    data_before = reg_rdata;
     #1ps;
     if (checking && reg_rst_n === 1'b1) begin
       if (acknowledged_before === 1'b0 && reg_ack === 1'b1) begin
@@ -496,6 +519,10 @@ module sunflower_pca_tb;
         else if (request_held_over)
           fail("reg_ack rose for a request held high across the register-port reset");
         request_acknowledged = 1'b1;
+        acknowledged_data = reg_rdata;
+      end else if (read_active && acknowledged_before === 1'b1 && data_before !== acknowledged_data) begin
+        fail($sformatf("reg_rdata reads %h at a reg_clk edge with reg_ack high, expected %h as when reg_ack rose",
+                       data_before, acknowledged_data));
       end
       if (acknowledged_before === 1'b1 && reg_ack === 1'b0 && request === 1'b1)
         fail("reg_ack fell while reg_req was still high");
@@ -2286,6 +2313,191 @@ module sunflower_pca_tb;
                  crossing + 1);
     endtask
 
+    // Carried-out edge
+    // An access carried out at the edge that counts a drop, sets framing_error or raises BLOCKS sees
+    // the old value, and its STATUS clear loses to the new error (the interface, sections Registers,
+    // Dropped frames and Where requests meet). The tasks below place that event one edge before,
+    // at and one edge after the carried-out edge, beside the sweep's windows.
+    //
+    // plan_request waits for a falling reg_clk edge whose next rising edge, which takes a request
+    // raised now, lies at least EDGE_CLEARANCE_NS from every clk edge, and gives the number of clk
+    // edges up to it.
+    task plan_request(output longint take_cycle);
+      realtime take_time;
+      realtime next_edge;
+      bit clear;
+
+      do begin
+        @(negedge reg_clk);
+        #2ps;
+        take_time = reg_clk_edge_time + REGISTER_PERIOD_NS;
+        take_cycle = cycle;
+        next_edge = clk_edge_time + clock_period_ns;
+        while (next_edge <= take_time) begin
+          take_cycle++;
+          next_edge += clock_period_ns;
+        end
+        clear = take_time - (next_edge - clock_period_ns) >= EDGE_CLEARANCE_NS &&
+                next_edge - take_time >= EDGE_CLEARANCE_NS;
+      end while (!clear);
+    endtask
+
+    // The access is raised where its carried-out edge is known, and the held frame beat, or with
+    // factor set the held fac_tlast beat, is released so that it transfers transfer_offset clk
+    // edges from that edge.
+    task access_against_transfer(bit write, logic [7:0] address, logic [31:0] data, bit factor, int transfer_offset,
+                                 output logic [31:0] read_data, output longint carry_edge);
+      longint take_cycle;
+      longint release_cycle;
+      longint first_edge;
+      longint ack_cycle;
+
+      plan_request(take_cycle);
+      carry_edge = take_cycle + CARRY_EDGES;
+      release_cycle = carry_edge + transfer_offset - 1;
+      if (cycle >= release_cycle)
+        fail($sformatf("a transfer at clk edge %0d was planned after it could be released", release_cycle + 1));
+      fork
+        access_now(write, address, data, read_data, first_edge, ack_cycle);
+        begin
+          @(posedge reg_clk);
+          #1ps;
+          if (cycle != take_cycle)
+            fail($sformatf("the request was taken after clk edge %0d, planned after %0d", cycle, take_cycle));
+        end
+        begin
+          // Released after a rising clk edge, the beat is offered at the falling edge and transfers at the next.
+          while (cycle < release_cycle) begin
+            @(posedge clk);
+            #1ns;
+          end
+          if (factor)
+            fac_ready_percent = 100;
+          else
+            hold_count = -1;
+        end
+      join
+    endtask
+
+    // A one-beat frame is dropped offset clk edges from the edge that carries out a read of DROPPED.
+    task read_dropped_at_edge(int offset);
+      logic [31:0] data;
+      logic [15:0] expected;
+      longint carry_edge;
+
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      expected = drops.value() + ((offset < 0) ? 16'd1 : 16'd0);
+      access_against_transfer(1'b0, DROPPED, source.word(), 1'b0, offset - DROP_COUNT_EDGES, data, carry_edge);
+      wait_idle("drop against a read of DROPPED", 4 * BLOCK_CYCLES);
+      if (drops.last_edge() != carry_edge + offset)
+        fail($sformatf("a drop planned at clk edge %0d was counted at %0d", carry_edge + offset, drops.last_edge()));
+      else if (data !== {16'd0, expected})
+        fail($sformatf("DROPPED read carried out at clk edge %0d, with a drop counted at edge %0d, returned %h, expected %h",
+                       carry_edge, carry_edge + offset, data, expected));
+    endtask
+
+    // A one-beat frame sets framing_error offset clk edges from the edge that carries out a STATUS clear.
+    task clear_status_at_edge(int offset);
+      logic [31:0] data;
+      longint carry_edge;
+      bit expected;
+
+      register_write(STATUS, FRAMING_ERROR);
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      access_against_transfer(1'b1, STATUS, FRAMING_ERROR, 1'b0, offset - DROP_COUNT_EDGES, data, carry_edge);
+      wait_idle("drop against a STATUS clear", 4 * BLOCK_CYCLES);
+      register_read(STATUS, data);
+      expected = offset >= 0;
+      framing_error_expected = expected;
+      if (drops.last_edge() != carry_edge + offset)
+        fail($sformatf("a drop planned at clk edge %0d was counted at %0d", carry_edge + offset, drops.last_edge()));
+      else if (data[1] !== expected)
+        fail($sformatf("STATUS clear carried out at clk edge %0d, with a framing error at edge %0d, left framing_error %b, expected %b",
+                       carry_edge, carry_edge + offset, data[1], expected));
+    endtask
+
+    // Holds the last factor beat of a new block, with fac_tlast, until fac_ready_percent is raised.
+    // The bench counts a beat at the falling edge before its transfer, so once the beat before the
+    // last has been counted, the ready drawn at the next falling edge is the first to meet the last.
+    task hold_last_factor();
+      fac_ready_percent = 100;
+      push_block(source.block(DATA_RANDOM));
+      while (factor_queue.size() == 0 || factor_index != ENTRIES - 1) begin
+        @(negedge clk);
+        #2ps;
+      end
+      fac_ready_percent = 0;
+      wait_cycles(8);
+      #2ps;
+      if (fac_tvalid !== 1'b1 || fac_tlast !== 1'b1)
+        fail($sformatf("the held last factor beat is not offered: fac_tvalid %b fac_tlast %b", fac_tvalid, fac_tlast));
+    endtask
+
+    // BLOCKS goes up offset clk edges from the edge that carries out a read of it.
+    task read_blocks_at_edge(int offset);
+      logic [31:0] data;
+      logic [31:0] expected;
+      longint carry_edge;
+
+      hold_last_factor();
+      expected = 32'(blocks_finished) + ((offset < 0) ? 32'd1 : 32'd0);
+      access_against_transfer(1'b0, BLOCKS, source.word(), 1'b1, offset - 1, data, carry_edge);
+      wait_idle("fac_tlast against a read of BLOCKS", 4 * BLOCK_CYCLES);
+      if (last_factor_edge + 1 != carry_edge + offset)
+        fail($sformatf("BLOCKS was planned to go up at clk edge %0d, but fac_tlast transferred at %0d",
+                       carry_edge + offset, last_factor_edge));
+      else if (data !== expected)
+        fail($sformatf("BLOCKS read carried out at clk edge %0d, with the count going up at edge %0d, returned %h, expected %h",
+                       carry_edge, carry_edge + offset, data, expected));
+    endtask
+
+    // Reads held while the count moves
+    // The processor holds reg_req for many reg_clk cycles after reg_ack while the register read goes
+    // up, and the handshake monitor checks reg_rdata at every reg_clk edge until reg_ack falls (the
+    // interface, section Handshake, step 3).
+    task read_dropped_held();
+      block_reference block;
+      logic [31:0] data;
+
+      block = source.block(DATA_RANDOM);
+      for (int n = 0; n < 60; n++)
+        push_beats(block, n, n, 1'b1);
+      hold = 12;
+      register_read(DROPPED, data);
+      hold = 0;
+      check_dropped_read(data, last_request_cycle + 1, last_ack_cycle, "DROPPED read held while frames are dropped");
+      if (drops.read_at(ack_rise_cycle + 1) == drops.read_at(ack_fall_cycle + 1))
+        fail($sformatf("DROPPED stayed at %h while reg_ack was high, so the held read was not tested",
+                       drops.read_at(ack_rise_cycle + 1)));
+      wait_idle("frames dropped under a held read", 4 * BLOCK_CYCLES);
+    endtask
+
+    task read_blocks_held();
+      logic [31:0] data;
+      logic [31:0] expected;
+
+      hold_last_factor();
+      expected = 32'(blocks_finished);
+      hold = 10;
+      fork
+        register_read(BLOCKS, data);
+        begin
+          @(posedge reg_ack);
+          #1ns;
+          fac_ready_percent = 100;
+        end
+      join
+      hold = 0;
+      wait_idle("fac_tlast under a held read of BLOCKS", 4 * BLOCK_CYCLES);
+      if (data !== expected)
+        fail($sformatf("BLOCKS read before the held fac_tlast returned %h, expected %h", data, expected));
+      if (last_factor_edge + 1 <= ack_rise_cycle || last_factor_edge + 1 > ack_fall_cycle)
+        fail($sformatf("BLOCKS went up at clk edge %0d, outside the acknowledge from %0d to %0d, so the held read was not tested",
+                       last_factor_edge + 1, ack_rise_cycle, ack_fall_cycle));
+    endtask
+
     task test_dropped();
       block_reference block;
       logic [31:0] writes[3];
@@ -2342,6 +2554,17 @@ module sunflower_pca_tb;
         check_read(8'(address), 0, '1, "address above DROPPED");
 
       sweep_drops_against_access();
+
+      // Exact edges
+      for (int offset = -1; offset <= 1; offset++) begin
+        read_dropped_at_edge(offset);
+        clear_status_at_edge(offset);
+        read_blocks_at_edge(offset);
+      end
+
+      // Reads held while the count moves
+      read_dropped_held();
+      read_blocks_held();
 
       // Register-port reset between accesses
       @(posedge reg_clk);
