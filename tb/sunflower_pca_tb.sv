@@ -20,6 +20,15 @@ module sunflower_pca_tb;
   localparam int ACCESS_BOUND = 8;
   localparam int READY_BOUND = 4;
 
+  // reg_ack rises at the fourth reg_clk edge after the edge that takes the request.
+  localparam int TAKE_TO_ACK_EDGES = 4;
+
+  // The synchronizer's output changes at the second clk edge after the reg_clk edge that takes a
+  // request, and the access is carried out at the second clk edge after that (the interface,
+  // section Handshake). The taking edge is kept this far from every clk edge.
+  localparam int CARRY_EDGES = 4;
+  localparam real EDGE_CLEARANCE_NS = 0.5;
+
   // Withdrawals step this many cycles, at most this many times, to cross the commit
   localparam int WITHDRAW_STEP = 2;
   localparam int WITHDRAW_TRIES = 6;
@@ -176,6 +185,7 @@ module sunflower_pca_tb;
   int blocks_completed = 0;
   int blocks_started = 0;
   int blocks_finished = 0;
+  longint last_factor_edge = -1;
   int blocks_dropped = 0;
   int block_count = 0;
   longint start_cycle[int];
@@ -388,6 +398,7 @@ module sunflower_pca_tb;
     if (factor_index == ENTRIES) begin
       factor_index = 0;
       blocks_finished++;
+      last_factor_edge = cycle + 1;
       void'(factor_queue.pop_front());
     end
   endfunction
@@ -451,11 +462,26 @@ module sunflower_pca_tb;
   // because the processor samples it on reg_clk and is not held by a core reset
   realtime reg_clk_edge_time = 0.0;
 
+  realtime clk_edge_time = 0.0;
+  realtime ack_fall_time = 0.0;
+  longint ack_rise_cycle = 0;
+  longint ack_fall_cycle = 0;
+
   always @(posedge reg_clk)
     reg_clk_edge_time = $realtime;
 
-  always @(posedge reg_ack)
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
+    ack_rise_cycle = cycle;
+  end
+
+  always @(negedge reg_ack) begin
+    ack_fall_time = $realtime;
+    ack_fall_cycle = cycle;
+  end
 
   always @(reg_ack)
     if (checking && reg_rst_n === 1'b1 && $realtime != reg_clk_edge_time)
@@ -464,19 +490,25 @@ module sunflower_pca_tb;
   // Handshake rules
   // Each reg_clk edge is judged from reg_req as the port sees it there and reg_ack on either side.
   // A request interval ends at an edge that sees reg_req low. It gets one rise at most, and none if
-  // it was still high when a register-port reset ended.
+  // it was already high when a register-port reset began. A request raised in the reset, after
+  // reg_req was low, is served once the reset has ended.
+  // For a read, reg_rdata as the port shows it at each edge of the acknowledge must be the value
+  // just after the edge at which reg_ack rose.
   bit request_acknowledged = 1'b0;
   bit request_held_over = 1'b0;
+  logic [31:0] acknowledged_data = '0;
 
-  always @(posedge reg_rst_n)
+  always @(negedge reg_rst_n)
     request_held_over = reg_req === 1'b1;
 
   always @(posedge reg_clk) begin
     logic request;
     logic acknowledged_before;
+    logic [31:0] data_before;
 
     request = reg_req;
     acknowledged_before = reg_ack;
+    data_before = reg_rdata;
     #1ps;
     if (checking && reg_rst_n === 1'b1) begin
       if (acknowledged_before === 1'b0 && reg_ack === 1'b1) begin
@@ -487,6 +519,10 @@ module sunflower_pca_tb;
         else if (request_held_over)
           fail("reg_ack rose for a request held high across the register-port reset");
         request_acknowledged = 1'b1;
+        acknowledged_data = reg_rdata;
+      end else if (read_active && acknowledged_before === 1'b1 && data_before !== acknowledged_data) begin
+        fail($sformatf("reg_rdata reads %h at a reg_clk edge with reg_ack high, expected %h as when reg_ack rose",
+                       data_before, acknowledged_data));
       end
       if (acknowledged_before === 1'b1 && reg_ack === 1'b0 && request === 1'b1)
         fail("reg_ack fell while reg_req was still high");
@@ -557,9 +593,11 @@ module sunflower_pca_tb;
   class bench_tests;
 
     // Register accesses, four-phase on reg_clk
-    // The processor keeps reg_req high for hold cycles after it has seen reg_ack, and then drops it
-    // and drives next_bus if that is set, else random values.
+    // The processor keeps reg_req high for hold cycles after it has seen reg_ack, and further until
+    // hold_until_started blocks have started, and then drops it and drives next_bus if that is set,
+    // else random values.
     int hold = 0;
+    int hold_until_started = 0;
     bit next_bus_set = 1'b0;
     bus_t next_bus;
 
@@ -624,6 +662,10 @@ module sunflower_pca_tb;
         written(address, data);
 
       repeat (hold) begin
+        @(negedge reg_clk);
+        #2ps;
+      end
+      while (blocks_started < hold_until_started) begin
         @(negedge reg_clk);
         #2ps;
       end
@@ -1643,8 +1685,226 @@ module sunflower_pca_tb;
       check_read(8'h07, previous, '1, $sformatf("%s, entry 0x07", what));
     endtask
 
+    // Request raised in a register-port reset
+    // The processor is not reset. Its reg_req was low before the reset and rises raise_delay after
+    // reg_rst_n falls, and a held frame of one beat is released drop_delay after the fall (none for
+    // a negative delay). The port takes the request at the edge that ends the reset at the earliest
+    // (the interface, section Resets), so reg_ack rises four to eight reg_clk edges after that
+    // edge, and an access taken early in the reset would miss the drop.
+    task request_in_register_port_reset(bit write, logic [7:0] address, logic [31:0] data, int reset_cycles,
+                                        realtime raise_delay, realtime drop_delay, output logic [31:0] read_data);
+      string what;
+      string kind;
+      longint end_cycle;
+      int edges;
+
+      if (write)
+        kind = "write";
+      else
+        kind = "read";
+      what = $sformatf("%s of %h raised %0.1f ns into a register-port reset of %0d cycles", kind, address, raise_delay,
+                       reset_cycles);
+      if (drop_delay >= 0) begin
+        hold_count = 0;
+        push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      end
+      @(posedge reg_clk);
+      #1ns;
+      drive_reg_rst_n = 1'b0;
+      -> drive_update;
+      fork
+        begin
+          #(raise_delay);
+          drive_reg_addr = address;
+          drive_reg_we = write;
+          drive_reg_wdata = data;
+          drive_reg_req = 1'b1;
+          -> drive_update;
+          read_active = !write;
+        end
+        begin
+          if (drop_delay >= 0) begin
+            #(drop_delay);
+            hold_count = -1;
+          end
+        end
+        begin
+          repeat (reset_cycles) @(posedge reg_clk);
+          #1ns;
+          if (!reg_req)
+            fail($sformatf("%s: reg_req was not raised before reg_rst_n rose", what));
+          drive_reg_rst_n = 1'b1;
+          -> drive_update;
+        end
+      join
+
+      // The reset ends at the second reg_clk edge after reg_rst_n rises, and edges counts from there.
+      repeat (2) @(posedge reg_clk);
+      #1ps;
+      end_cycle = cycle;
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges <= 2 * ACCESS_BOUND) begin
+        @(posedge reg_clk);
+        #1ps;
+        edges++;
+      end
+      @(negedge reg_clk);
+      #2ps;
+      read_data = reg_rdata;
+      if (reg_ack !== 1'b1)
+        fail($sformatf("%s: no reg_ack within %0d reg_clk edges of the end of the reset", what, 2 * ACCESS_BOUND));
+      else if (edges < TAKE_TO_ACK_EDGES || edges > ACCESS_BOUND)
+        fail($sformatf("%s: reg_ack rose %0d reg_clk edges after the end of the reset, expected %0d to %0d", what,
+                       edges, TAKE_TO_ACK_EDGES, ACCESS_BOUND));
+      if (drop_delay >= 0 && (drops.last_edge() < 0 || drops.last_edge() > end_cycle))
+        fail($sformatf("%s: the frame was dropped at clk edge %0d, not in the reset (ended at edge %0d)", what,
+                       drops.last_edge(), end_cycle));
+      if (write && reg_ack === 1'b1)
+        written(address, data);
+
+      drive_reg_req = 1'b0;
+      drive_bus(random_bus());
+      -> drive_update;
+      edges = 0;
+      do begin
+        @(negedge reg_clk);
+        #2ps;
+        edges++;
+        if (edges > ACCESS_BOUND)
+          fail($sformatf("%s: reg_ack stays high after the access", what));
+      end while (reg_ack !== 1'b0);
+      read_active = 1'b0;
+    endtask
+
+    // Register-port reset after an access
+    // Each case starts with a register-port reset between accesses and makes one or two accesses,
+    // so that the request phase, which flips with each access, is left at either value. The port
+    // is then reset offset after reg_ack has fallen for the last access. The reset touches no
+    // register and leaves reg_rdata as it was (the interface, section Resets), so that access must
+    // not be carried out again.
+    task register_port_reset_pulse(realtime length);
+      drive_reg_rst_n = 1'b0;
+      -> drive_update;
+      #(length);
+      drive_reg_rst_n = 1'b1;
+      -> drive_update;
+      repeat (2) @(posedge reg_clk);
+    endtask
+
+    task begin_accesses(int accesses);
+      @(posedge reg_clk);
+      #1ns;
+      register_port_reset_pulse(2 * REGISTER_PERIOD_NS);
+      for (int n = 1; n < accesses; n++)
+        check_read(8'h05, 32'(pending_set[0][5]) & 32'hffff, '1, "entry 0x05 before the access under test");
+    endtask
+
+    task reset_after_acknowledge_fall(realtime offset, realtime length, output longint fall_cycle);
+      #(ack_fall_time + offset - $realtime);
+      fall_cycle = cycle;
+      register_port_reset_pulse(length);
+    endtask
+
+    // The held frame is released once the bench has seen reg_ack, after the access was carried out.
+    task drop_after_acknowledge();
+      @(posedge reg_ack);
+      @(negedge reg_clk);
+      #3ps;
+      hold_count = -1;
+    endtask
+
+    function string reset_case(string access, int accesses, realtime offset, realtime length);
+      return $sformatf("%s as access %0d since the last register-port reset, then a reset of %0.1f ns falling %0.1f ns after reg_ack fell",
+                       access, accesses, length, offset);
+    endfunction
+
+    // A frame dropped after the STATUS clear sets framing_error again, and the reset must leave it set.
+    task status_clear_before_reset(int accesses, realtime offset, realtime length);
+      string what;
+      longint fall_cycle;
+
+      what = reset_case("STATUS clear", accesses, offset, length);
+      begin_accesses(accesses);
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      hold = 2;
+      fork
+        register_write(STATUS, FRAMING_ERROR);
+        drop_after_acknowledge();
+      join
+      hold = 0;
+      reset_after_acknowledge_fall(offset, length, fall_cycle);
+      if (drops.last_edge() > fall_cycle)
+        fail($sformatf("%s: the frame was dropped at clk edge %0d, after the reset fell at %0d", what,
+                       drops.last_edge(), fall_cycle));
+      check_status(what);
+    endtask
+
+    // The count goes up after the read, and reg_rdata must keep the value read through the reset.
+    task read_before_reset(int accesses, realtime offset, realtime length);
+      string what;
+      logic [31:0] data;
+      longint fall_cycle;
+      int edges;
+      bit changed;
+
+      what = reset_case("read of DROPPED", accesses, offset, length);
+      begin_accesses(accesses);
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      hold = 2;
+      fork
+        register_read(DROPPED, data);
+        drop_after_acknowledge();
+      join
+      hold = 0;
+      edges = int'(length / REGISTER_PERIOD_NS) + 5;
+      fork
+        reset_after_acknowledge_fall(offset, length, fall_cycle);
+        begin
+          changed = 1'b0;
+          #(ack_fall_time + offset - $realtime);
+          repeat (edges) begin
+            @(posedge reg_clk);
+            #1ps;
+            if (reg_rdata !== data && !changed) begin
+              fail($sformatf("%s: reg_rdata reads %h in or after the reset, expected %h from the read", what, reg_rdata,
+                             data));
+              changed = 1'b1;
+            end
+          end
+        end
+      join
+      if (drops.last_edge() > fall_cycle || data !== {16'd0, drops.value() - 16'd1})
+        fail($sformatf("%s: the read returned %h and the count is %h, so the frame was not dropped between the read and the reset",
+                       what, data, drops.value()));
+      check_dropped($sformatf("%s, next read", what));
+    endtask
+
+    // The commit is made while a block is in the engine, and the processor holds reg_req until the
+    // next block has started, by when the commit has been taken. A commit carried out again by the
+    // reset would wait for that block and show in commit_pending.
+    task commit_before_reset(int accesses, realtime offset, realtime length);
+      string what;
+      longint fall_cycle;
+      int started;
+
+      what = reset_case("commit", accesses, offset, length);
+      started = blocks_started;
+      push_block(source.block(DATA_RANDOM));
+      begin_accesses(accesses);
+      hold_until_started = started + 1;
+      register_write(CONTROL, 32'h1);
+      hold_until_started = 0;
+      reset_after_acknowledge_fall(offset, length, fall_cycle);
+      check_read(STATUS, status_expected() | ENGINE_BUSY, COMMIT_PENDING | FRAMING_ERROR | ENGINE_BUSY | RESET_SEEN,
+                 what);
+    endtask
+
     // Register-port reset
     task test_reg_reset();
+      realtime reset_offsets[5] = '{11ns, 23ns, 36ns, 48ns, 59ns};
+      realtime reset_lengths[5] = '{25ns, 64ns, 21ns, 45ns, 70ns};
       logic [31:0] data;
       int blocks_before;
 
@@ -1713,6 +1973,37 @@ module sunflower_pca_tb;
       wait_idle("traffic across register-port resets", 8 * BLOCK_CYCLES);
       if (completed.size() - blocks_before != 4)
         fail("a block was lost across the register-port reset");
+
+      // Requests raised in the reset
+      request_in_register_port_reset(1'b0, DROPPED, source.word(), 6, 5ns, 60ns, data);
+      if (data !== {16'd0, drops.value()})
+        fail($sformatf("read of DROPPED raised in a register-port reset returned %h, expected %h with the frame dropped in the reset",
+                       data, drops.value()));
+      request_in_register_port_reset(1'b1, STATUS, FRAMING_ERROR, 6, 5ns, 60ns, data);
+      check_status("STATUS clear raised early in a register-port reset, with a frame dropped later in it");
+      request_in_register_port_reset(1'b1, STATUS, FRAMING_ERROR, 4, 77ns, 78ns, data);
+      check_status("STATUS clear raised late in a register-port reset, with a frame dropped after it");
+      request_in_register_port_reset(1'b1, 8'h0c, 32'h00004c4c, 3, 57ns, -1ns, data);
+      check_read(8'h0c, 32'h00004c4c, '1, "write raised in a register-port reset");
+      request_in_register_port_reset(1'b0, 8'h0c, source.word(), 1, 12ns, -1ns, data);
+      if (data !== 32'h00004c4c)
+        fail($sformatf("read of entry 0x0c raised in a register-port reset of one cycle returned %h, expected 00004c4c",
+                       data));
+
+      // Reset after an access
+      // Offsets run from half a reg_clk cycle to three cycles after reg_ack falls.
+      foreach (reset_offsets[i])
+        for (int accesses = 1; accesses <= 2; accesses++) begin
+          status_clear_before_reset(accesses, reset_offsets[i], reset_lengths[i]);
+          read_before_reset(accesses, reset_offsets[i], reset_lengths[i]);
+        end
+      commit();
+      push_block(source.block(DATA_RANDOM));
+      wait_started(blocks_started + 1, "block ahead of the commits");
+      foreach (reset_offsets[i])
+        for (int accesses = 1; accesses <= 2; accesses++)
+          commit_before_reset(accesses, reset_offsets[i], reset_lengths[i]);
+      wait_idle("blocks under commits and register-port resets", 4 * BLOCK_CYCLES);
 
       // Held write dropped by the reset
       // A short block sets framing_error first, so that a STATUS write made from the inputs that follow
@@ -2022,6 +2313,191 @@ module sunflower_pca_tb;
                  crossing + 1);
     endtask
 
+    // Carried-out edge
+    // An access carried out at the edge that counts a drop, sets framing_error or raises BLOCKS sees
+    // the old value, and its STATUS clear loses to the new error (the interface, sections Registers,
+    // Dropped frames and Where requests meet). The tasks below place that event one edge before,
+    // at and one edge after the carried-out edge, beside the sweep's windows.
+    //
+    // plan_request waits for a falling reg_clk edge whose next rising edge, which takes a request
+    // raised now, lies at least EDGE_CLEARANCE_NS from every clk edge, and gives the number of clk
+    // edges up to it.
+    task plan_request(output longint take_cycle);
+      realtime take_time;
+      realtime next_edge;
+      bit clear;
+
+      do begin
+        @(negedge reg_clk);
+        #2ps;
+        take_time = reg_clk_edge_time + REGISTER_PERIOD_NS;
+        take_cycle = cycle;
+        next_edge = clk_edge_time + clock_period_ns;
+        while (next_edge <= take_time) begin
+          take_cycle++;
+          next_edge += clock_period_ns;
+        end
+        clear = take_time - (next_edge - clock_period_ns) >= EDGE_CLEARANCE_NS &&
+                next_edge - take_time >= EDGE_CLEARANCE_NS;
+      end while (!clear);
+    endtask
+
+    // The access is raised where its carried-out edge is known, and the held frame beat, or with
+    // factor set the held fac_tlast beat, is released so that it transfers transfer_offset clk
+    // edges from that edge.
+    task access_against_transfer(bit write, logic [7:0] address, logic [31:0] data, bit factor, int transfer_offset,
+                                 output logic [31:0] read_data, output longint carry_edge);
+      longint take_cycle;
+      longint release_cycle;
+      longint first_edge;
+      longint ack_cycle;
+
+      plan_request(take_cycle);
+      carry_edge = take_cycle + CARRY_EDGES;
+      release_cycle = carry_edge + transfer_offset - 1;
+      if (cycle >= release_cycle)
+        fail($sformatf("a transfer at clk edge %0d was planned after it could be released", release_cycle + 1));
+      fork
+        access_now(write, address, data, read_data, first_edge, ack_cycle);
+        begin
+          @(posedge reg_clk);
+          #1ps;
+          if (cycle != take_cycle)
+            fail($sformatf("the request was taken after clk edge %0d, planned after %0d", cycle, take_cycle));
+        end
+        begin
+          // Released after a rising clk edge, the beat is offered at the falling edge and transfers at the next.
+          while (cycle < release_cycle) begin
+            @(posedge clk);
+            #1ns;
+          end
+          if (factor)
+            fac_ready_percent = 100;
+          else
+            hold_count = -1;
+        end
+      join
+    endtask
+
+    // A one-beat frame is dropped offset clk edges from the edge that carries out a read of DROPPED.
+    task read_dropped_at_edge(int offset);
+      logic [31:0] data;
+      logic [15:0] expected;
+      longint carry_edge;
+
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      expected = drops.value() + ((offset < 0) ? 16'd1 : 16'd0);
+      access_against_transfer(1'b0, DROPPED, source.word(), 1'b0, offset - DROP_COUNT_EDGES, data, carry_edge);
+      wait_idle("drop against a read of DROPPED", 4 * BLOCK_CYCLES);
+      if (drops.last_edge() != carry_edge + offset)
+        fail($sformatf("a drop planned at clk edge %0d was counted at %0d", carry_edge + offset, drops.last_edge()));
+      else if (data !== {16'd0, expected})
+        fail($sformatf("DROPPED read carried out at clk edge %0d, with a drop counted at edge %0d, returned %h, expected %h",
+                       carry_edge, carry_edge + offset, data, expected));
+    endtask
+
+    // A one-beat frame sets framing_error offset clk edges from the edge that carries out a STATUS clear.
+    task clear_status_at_edge(int offset);
+      logic [31:0] data;
+      longint carry_edge;
+      bit expected;
+
+      register_write(STATUS, FRAMING_ERROR);
+      hold_count = 0;
+      push_beats(source.block(DATA_RANDOM), 0, 0, 1'b1);
+      access_against_transfer(1'b1, STATUS, FRAMING_ERROR, 1'b0, offset - DROP_COUNT_EDGES, data, carry_edge);
+      wait_idle("drop against a STATUS clear", 4 * BLOCK_CYCLES);
+      register_read(STATUS, data);
+      expected = offset >= 0;
+      framing_error_expected = expected;
+      if (drops.last_edge() != carry_edge + offset)
+        fail($sformatf("a drop planned at clk edge %0d was counted at %0d", carry_edge + offset, drops.last_edge()));
+      else if (data[1] !== expected)
+        fail($sformatf("STATUS clear carried out at clk edge %0d, with a framing error at edge %0d, left framing_error %b, expected %b",
+                       carry_edge, carry_edge + offset, data[1], expected));
+    endtask
+
+    // Holds the last factor beat of a new block, with fac_tlast, until fac_ready_percent is raised.
+    // The bench counts a beat at the falling edge before its transfer, so once the beat before the
+    // last has been counted, the ready drawn at the next falling edge is the first to meet the last.
+    task hold_last_factor();
+      fac_ready_percent = 100;
+      push_block(source.block(DATA_RANDOM));
+      while (factor_queue.size() == 0 || factor_index != ENTRIES - 1) begin
+        @(negedge clk);
+        #2ps;
+      end
+      fac_ready_percent = 0;
+      wait_cycles(8);
+      #2ps;
+      if (fac_tvalid !== 1'b1 || fac_tlast !== 1'b1)
+        fail($sformatf("the held last factor beat is not offered: fac_tvalid %b fac_tlast %b", fac_tvalid, fac_tlast));
+    endtask
+
+    // BLOCKS goes up offset clk edges from the edge that carries out a read of it.
+    task read_blocks_at_edge(int offset);
+      logic [31:0] data;
+      logic [31:0] expected;
+      longint carry_edge;
+
+      hold_last_factor();
+      expected = 32'(blocks_finished) + ((offset < 0) ? 32'd1 : 32'd0);
+      access_against_transfer(1'b0, BLOCKS, source.word(), 1'b1, offset - 1, data, carry_edge);
+      wait_idle("fac_tlast against a read of BLOCKS", 4 * BLOCK_CYCLES);
+      if (last_factor_edge + 1 != carry_edge + offset)
+        fail($sformatf("BLOCKS was planned to go up at clk edge %0d, but fac_tlast transferred at %0d",
+                       carry_edge + offset, last_factor_edge));
+      else if (data !== expected)
+        fail($sformatf("BLOCKS read carried out at clk edge %0d, with the count going up at edge %0d, returned %h, expected %h",
+                       carry_edge, carry_edge + offset, data, expected));
+    endtask
+
+    // Reads held while the count moves
+    // The processor holds reg_req for many reg_clk cycles after reg_ack while the register read goes
+    // up, and the handshake monitor checks reg_rdata at every reg_clk edge until reg_ack falls (the
+    // interface, section Handshake, step 3).
+    task read_dropped_held();
+      block_reference block;
+      logic [31:0] data;
+
+      block = source.block(DATA_RANDOM);
+      for (int n = 0; n < 60; n++)
+        push_beats(block, n, n, 1'b1);
+      hold = 12;
+      register_read(DROPPED, data);
+      hold = 0;
+      check_dropped_read(data, last_request_cycle + 1, last_ack_cycle, "DROPPED read held while frames are dropped");
+      if (drops.read_at(ack_rise_cycle + 1) == drops.read_at(ack_fall_cycle + 1))
+        fail($sformatf("DROPPED stayed at %h while reg_ack was high, so the held read was not tested",
+                       drops.read_at(ack_rise_cycle + 1)));
+      wait_idle("frames dropped under a held read", 4 * BLOCK_CYCLES);
+    endtask
+
+    task read_blocks_held();
+      logic [31:0] data;
+      logic [31:0] expected;
+
+      hold_last_factor();
+      expected = 32'(blocks_finished);
+      hold = 10;
+      fork
+        register_read(BLOCKS, data);
+        begin
+          @(posedge reg_ack);
+          #1ns;
+          fac_ready_percent = 100;
+        end
+      join
+      hold = 0;
+      wait_idle("fac_tlast under a held read of BLOCKS", 4 * BLOCK_CYCLES);
+      if (data !== expected)
+        fail($sformatf("BLOCKS read before the held fac_tlast returned %h, expected %h", data, expected));
+      if (last_factor_edge + 1 <= ack_rise_cycle || last_factor_edge + 1 > ack_fall_cycle)
+        fail($sformatf("BLOCKS went up at clk edge %0d, outside the acknowledge from %0d to %0d, so the held read was not tested",
+                       last_factor_edge + 1, ack_rise_cycle, ack_fall_cycle));
+    endtask
+
     task test_dropped();
       block_reference block;
       logic [31:0] writes[3];
@@ -2078,6 +2554,17 @@ module sunflower_pca_tb;
         check_read(8'(address), 0, '1, "address above DROPPED");
 
       sweep_drops_against_access();
+
+      // Exact edges
+      for (int offset = -1; offset <= 1; offset++) begin
+        read_dropped_at_edge(offset);
+        clear_status_at_edge(offset);
+        read_blocks_at_edge(offset);
+      end
+
+      // Reads held while the count moves
+      read_dropped_held();
+      read_blocks_held();
 
       // Register-port reset between accesses
       @(posedge reg_clk);
