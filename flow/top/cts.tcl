@@ -22,7 +22,10 @@ file mkdir $::env(BUILD_DIR)/reports
 # setup, which makes the tree three levels deeper, moves the mean clock
 # arrival 0.3 ns later and costs about 500 more hold buffers (run
 # release_1_4).
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -max_slew 0.18
+# The tree is built of buffers. For some netlists the builder picks
+# inverters, and its inverter tree for this one ran the factor drain's
+# leaves 0.9 ns later than the mean arrival (run release_1_6).
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -max_slew 0.18 -no_inverters
 
 # Clock port buffers
 # Each clock port drives its tree through a buffer of its own. Sign-off
