@@ -102,3 +102,10 @@ from = ["reg_rst_n"]
 to = ["u_port_reset.stage1", "u_port_reset.stage2"]
 modes = ["func"]
 reason = "the register port reset is asserted asynchronously and released through its synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port_reset.stage2"]
+to = ["u_register_port.served_phase", "u_register_port.u_request_sync.stage2"]
+modes = ["func"]
+reason = "the register-port reset on reg_clk also clears the clk side's served phase and the request synchronizer's output stage; when it is released both hold 0 with 0 at their inputs, because the request phase stays 0 until a take at a later reg_clk edge, so a release close to a clk edge leaves them at 0; the bench's register-port resets cover the release"
