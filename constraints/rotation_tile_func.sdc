@@ -86,7 +86,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # the launch at half a period leave the tree 18.8 ns, a little less than the
 # shift mode's 20 ns, and the hold check stays at the launching edge as there.
 # Synthesis builds no scan enable tree and keeps the half period, since the
-# exception there changes the netlist and spreads the clock tree.
+# exception there changes the netlist.
 if {[info exists ::env(SCAN_ENABLE_AT_SHIFT)]} {
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   set_multicycle_path -hold 2 -from [get_ports scan_en]

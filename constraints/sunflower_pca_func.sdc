@@ -96,10 +96,10 @@ set_input_delay {*}$core_side -min 0.0 [get_ports rst_n]
 set_input_delay {*}$register_side -max 8.0 [get_ports reg_rst_n]
 set_input_delay {*}$register_side -min 0.0 [get_ports reg_rst_n]
 
-# Both resets are asserted asynchronously and released through two-flop
-# synchronizers (rst_n in both domains), so a late release only costs one
-# more cycle. A bound of one period of the reset's own clock keeps the release
-# skew between the synchronizers small, and removal is not checked.
+# Both resets are asserted asynchronously and released through a two-flop
+# synchronizer on their own clock, so a late release only costs one more
+# cycle. A bound of one period of that clock keeps the release within the
+# cycle, and removal is not checked.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $register_period
@@ -108,9 +108,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Crossings between the asynchronous clocks
 # The register port's address, direction and data registers on reg_clk load
 # with the request phase and hold until the served phase has returned. clk
-# copies them two clk edges after the first stage of its synchronizer takes
-# the new phase, so a bound just under two clk periods from the reg_clk edge
-# keeps them settled before use.
+# uses them only at the edge that carries the access out, three clk edges
+# after the first stage of its synchronizer takes the new phase, so a bound
+# just under two clk periods from the reg_clk edge keeps them settled before
+# use. The synchronized register-port reset that clears the clk side's phases
+# is released while they and their inputs are 0, and takes the same bound.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 15.0
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 

@@ -16,8 +16,9 @@ R1 to R14 concern the architecture, R12 to R14 being found on the corrected
 plan. R15 to R19 concern one rotation unit a tile, R20 to R25 the top with
 its block buffers standing at the west edge, R26 to R36 the spare cells, the
 metal-only stage and the dropped-frames counter, R37 to R41 the layouts with
-that counter in the RTL, and R42 and R43 the register port across resets and
-the tile at its starting utilization. The record of each later change in
+that counter in the RTL, R42 and R43 the register port across resets and
+the tile at its starting utilization, and R44 the logic that the register
+port's handshake needs. The record of each later change in
 runs/ names its group of findings.
 
 .. list-table::
@@ -477,6 +478,25 @@ runs/ names its group of findings.
        placement reads.
      - ``make tile-check`` at 57.47%, seen to fail on the netlist before the
        scan swap.
+   * - R44
+     - high
+     - R42's port left logic that no input could make matter, and the top's
+       mutants check failed on it: clk copied the field registers, which
+       already held still, into registers of its own, so the condition and
+       the busy term of that copy changed nothing; the acknowledge
+       synchronizer's reset repeated what its input held through the port's
+       reset; and the handshake's reset synchronizer on clk released phases
+       that stood at 0 with 0 at their inputs.
+     - clk reads the field registers at the edge that carries the access out,
+       with access_busy as the request's outstanding one edge before. The
+       acknowledge synchronizer has no reset, the request synchronizer clears
+       only its output stage, and the clk side's phases take the port's reset
+       from reg_clk. A take needs the port out of reset, so the arm flag keeps
+       a request raised during the reset.
+     - The top's mutants check (27 of 30, 18 of 20), and the reg_reset and
+       dropped runs' checks of a reset after an access, of the exact clk
+       edge that carries an access out and of ``reg_rdata`` while
+       ``reg_ack`` is high, each seen to fail on a broken copy of the port.
 
 The schedule at two units was checked with small search models, which found
 tables that meet all constraints of the specification, section Tile

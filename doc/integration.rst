@@ -369,9 +369,10 @@ paths with these exceptions:
    * - ``reg_clk`` to ``clk``
      - maximum delay 15.0 ns without clock latency, no hold check
      - the request phase enters through a two-flop synchronizer, and
-       ``clk`` copies the port's address, direction and data registers two
-       ``clk`` edges after it, while they hold until the served phase
-       returns
+       ``clk`` uses the port's address, direction and data registers three
+       ``clk`` edges after its first stage, while they hold until the served
+       phase returns. The same bound covers the synchronized register-port
+       reset into the ``clk`` side's phases
    * - ``clk`` to ``reg_clk``
      - maximum delay 20.0 ns without clock latency, no hold check
      - the served phase returns through a two-flop synchronizer, and
@@ -381,7 +382,7 @@ paths with these exceptions:
      - released through a synchronizer, asserted asynchronously
    * - from ``reg_rst_n``
      - maximum delay 20.0 ns, no hold check
-     - released through synchronizers, asserted asynchronously
+     - released through a synchronizer, asserted asynchronously
    * - ``reg_clk`` to ``clk``, shift mode
      - maximum delay 40.0 ns without clock latency, no hold check
      - while shifting, the register port's ``reg_clk`` registers carry

@@ -491,8 +491,8 @@ Handshake
    for this access.
 3. The access is carried out in the clk domain, and ``reg_ack`` rises.
    For a read, ``reg_rdata`` is valid from the edge at which
-   ``reg_ack`` rises until ``reg_ack`` falls. For a write it has no defined
-   value.
+   ``reg_ack`` rises until ``reg_ack`` falls, and it keeps that value until
+   the next access is carried out. For a write it has no defined value.
 4. The processor drops ``reg_req`` at any time after it has seen ``reg_ack``
    high, however long it holds it first, and may change the other inputs from
    then on.
@@ -521,6 +521,9 @@ its asynchronous fall at a register-port reset. It changes only at
      - 8 ``reg_clk`` cycles at most from the later of the end of a core
        reset and the rise of ``reg_req``. An access that a register-port
        reset meets is not acknowledged (see Resets)
+   * - end of a register-port reset to ``reg_ack`` high, for a request
+       raised during the reset with ``reg_req`` low before it
+     - 8 ``reg_clk`` cycles at most
 
 Taking a request flips a request phase, which passes a two-flop
 synchronizer into the clk domain. The access is carried out at the second
@@ -576,7 +579,8 @@ has ended.
      - taken as usual. An access not yet carried out waits and is carried
        out after the reset. No access is carried out twice.
      - the access in progress is carried out once with the inputs taken at
-       its request, or not at all, and is not acknowledged
+       its request, or not at all, and is not acknowledged. No access is
+       carried out twice.
 
 A core reset discards all blocks that have not completely left on both
 streams, the block being received included. It clears both eigenvector sets,
@@ -602,7 +606,9 @@ A transfer offered in the first cycle after a reset ends is handled like any
 other. A pixel beat offered then is held until ``pix_tready`` rises and is
 taken as beat 0 of a block. A register request raised in the first
 ``reg_clk`` cycle after either reset ends, with ``reg_req`` low before it,
-is carried out and acknowledged within the bounds above.
+is carried out and acknowledged within the bounds above. A request raised
+while the register port is in reset, with ``reg_req`` low before it, is
+taken at the first ``reg_clk`` edge after the reset ends.
 
 Where requests meet
 ===================
@@ -654,8 +660,8 @@ Where requests meet
    * - register-port reset during an access
      - ``reg_ack`` falls at once and stays low during the reset. The access
        is carried out once with the inputs taken at its request, or not at
-       all, and gets no acknowledge. A ``reg_req`` still high when the reset
-       ends is not taken until it has been low.
+       all, and gets no acknowledge. A ``reg_req`` that was high when the
+       reset began is not taken until it has been low.
    * - score stream held off
      - the score FIFO fills, the engine stops starting pixels, and the block
        buffers fill until ``pix_tready`` stays low. Nothing is lost.

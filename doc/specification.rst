@@ -828,12 +828,10 @@ Resets
 ------
 
 ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low. Each is
-asserted asynchronously and released through a two-flop ``reset_sync``, so a
-domain leaves reset at the second rising edge of its clock after the reset
-input rises. ``rst_n`` has one synchronizer, on clk. ``reg_rst_n`` has one on
-reg_clk and a second on clk, which resets only the register port's
-handshake there. When ``test_mode`` is 1 the synchronized resets are held
-inactive.
+asserted asynchronously and released through a two-flop ``reset_sync`` on
+its own clock, so a domain leaves reset at the second rising edge of its
+clock after the reset input rises. When ``test_mode`` is 1 the synchronized
+resets are held inactive.
 
 A core reset empties the engine and the tiles, frees all buffers, restarts
 the beat count, clears both eigenvector sets, BLOCKS, LEVEL_LATENCY,
@@ -846,12 +844,26 @@ out once the reset ends. One that had been carried out flipped the served
 phase, and it is not carried out again, while its acknowledge goes on to
 ``reg_ack``. ``reg_rdata``'s register is in the clk domain and has no reset.
 
-A register-port reset clears the handshake on both clocks: the request
-phase, ``reg_ack``, the served phase and both synchronizers. An access that
-clk has taken but not carried out sees both phases equal and is dropped, so
-no access is carried out after the port has forgotten it. The arm flag that
-makes the port wait for ``reg_req`` low has no reset, so it goes on watching
-``reg_req`` through the reset. The registers and the engine are not touched.
+A register-port reset clears the handshake on both clocks: on reg_clk the
+request phase, the open flag and ``reg_ack``, and on clk the served phase
+and the output stage of the request synchronizer, which take the
+synchronized register-port reset from reg_clk. Their release needs no
+synchronizer on clk. When the reset ends they are 0, and so are their
+inputs, because the request phase stays 0 until the port takes a request
+at a later reg_clk edge, so a release close to a clk edge leaves them at 0.
+The acknowledge synchronizer and the first stage of the request
+synchronizer have no reset. The reset holds their inputs at 0 for at least
+three reg_clk edges (one cycle low and the two edges of the release), which
+clears them.
+
+An access that clk has taken but not carried out sees both phases equal and
+is dropped, so no access is carried out after the port has forgotten it.
+The arm flag that makes the port wait for ``reg_req`` low has no reset, so
+it goes on watching ``reg_req`` through the reset, and a take needs the port
+out of reset. A request raised during the reset after ``reg_req`` was low is
+taken at the first reg_clk edge after the reset ends, and one that was
+already high when the reset began waits for ``reg_req`` to fall. The
+registers and the engine are not touched.
 
 What each reset alone shows at the ports is given in the interface
 description, section Resets.
@@ -868,33 +880,48 @@ Crossings
      - Scheme
    * - request phase
      - reg_clk to clk
-     - ``sync_2ff``
+     - ``sync_2ff_clear``, whose output stage clears with the
+       register-port reset
    * - the port's address, direction and data registers
      - reg_clk to clk
-     - loaded with the request phase and held until the served phase
-       returns, taken once the synchronized request phase shows the request
+     - loaded at the edge that takes the request and flips the request
+       phase, held until the served phase returns, and used on clk only at
+       the edge that carries the access out
    * - served phase
      - clk to reg_clk
-     - ``sync_2ff``
+     - ``sync_2ff``, without reset
    * - read data register to ``reg_rdata``
      - clk to reg_clk
-     - loaded with the served phase, held until the next access
+     - loaded at the edge that carries an access out and flips the served
+       phase, held until the next access is carried out
+   * - synchronized register-port reset
+     - reg_clk to clk
+     - clears the served phase and the request synchronizer's output
+       stage, and is released while both and their inputs are 0
    * - ``rst_n``
      - into clk
      - ``reset_sync``
    * - ``reg_rst_n``
-     - into reg_clk and into clk
-     - ``reset_sync`` on each clock
+     - into reg_clk
+     - ``reset_sync``
 
 ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken only by
 reg_clk registers, with the port's input delay. No crossing has a hold
 check, and each has a maximum delay. Paths from reg_clk into clk are bounded
-at 15 ns from the reg_clk edge, which is just under two clk periods, because
-clk copies the port's registers two clk edges after the first stage of its
-synchronizer takes the new request phase. Paths from clk into reg_clk are
-bounded at one reg_clk period (20 ns), because ``reg_ack`` rises at the third
-reg_clk edge after the served phase flips, the read data with it. The resets
-are bounded at one period of their own clock.
+at 15 ns from the reg_clk edge, which is just under two clk periods. The
+first stage of the request synchronizer takes the new phase at the first
+clk edge after the take, its output changes at the next, and clk uses the
+port's registers only at the edge that carries the access out, two edges
+later, so the bound leaves a period to spare. Paths from clk into reg_clk
+are bounded at one reg_clk period (20 ns), because ``reg_ack`` rises at the
+third reg_clk edge after the served phase flips, the read data with it. The
+resets are bounded at one period of their own clock.
+
+For example, with a take at a reg_clk edge 2 ns before clk edge 0, the
+synchronizer's first stage takes the new phase at edge 0, its output
+changes at edge 1, and the access is carried out at edge 3. With reg_clk at
+20 ns, ``reg_ack`` rises at the fourth reg_clk edge after the take, 80 ns
+later.
 
 Scan
 ----
