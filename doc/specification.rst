@@ -750,8 +750,8 @@ unit alone, and run ``one_unit`` the tile at one unit.
      -
 
 One unit is nearest 16,000 cells a tile, so the design is built with one
-unit and takes one pixel every 34 cycles, which section 3 of the customer's
-requirements accepts after trial synthesis. At two units the design comes
+unit and takes one pixel every 34 cycles, which the customer's requirements
+accept after trial synthesis (item Size, estimated). At two units the design comes
 to about 122,000 cells in all, 50% over the requirements' estimate, and
 three units would be further from 16,000 still. The specification's limit
 for ``bench_pixel_interval_cycles`` is 34, and the projector and the sample
@@ -1830,9 +1830,10 @@ RTL freeze
 The RTL is frozen at commit 22c1bcc, with one rotation unit a tile and one
 pixel every 34 cycles. An RTL change after the freeze needs a reason from a
 sign-off report, a review or a failing test, and its commit names that
-reason. Two changes have been made since: the dropped-frames counter DROPPED
-(Sunflower-PCA interface, section Dropped frames), because
+reason. Three changes have been made since: the dropped-frames counter
+DROPPED (Sunflower-PCA interface, section Dropped frames), because
 STATUS.framing_error tells software that a frame was dropped but not how
-many, and the register port's handshake across resets (section Resets),
-because four cases of the testbench's core_reset and reg_reset runs failed
-(design review, R42).
+many; the register port's handshake across resets (section Resets), because
+four cases of the testbench's core_reset and reg_reset runs failed (design
+review, R42); and the removal of the handshake's logic that could change no
+output, because the top's mutants check failed on it (design review, R44).
