@@ -615,8 +615,8 @@ the 16,000 cells that the requirements estimate for each. Synthesized on the
 tiles' views of each corner's wires, the top's netlist has 15,326 cells (run
 ``area_recovery``), and the design 71,318.
 
-Layout adds cells. In run ``release_1_4`` the routed design places 16,260
-cells a tile and 20,769 in the top, 85,809 in all, which is 7.3% over the
+Layout adds cells. In run ``release_1_6`` the routed design places 16,250
+cells a tile and 19,370 in the top, 84,370 in all, which is 5.5% over the
 requirements' estimate of about 80,000 placed cells. Of these, 1,326 are
 spare cells (section Spare cells). Fill cells are not counted. The table
 sorts the placed cells by what put them there (``make count-placed``). A
@@ -627,36 +627,36 @@ and a cell of no known cause stops the count.
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Placed cells (run ``release_1_4``)
+   * - Placed cells (run ``release_1_6``)
      - Tile
      - Top
    * - synthesized logic, after placement removed synthesis's buffers
-     - 13,577
-     - 13,705
+     - 13,587
+     - 12,509
    * - timing, slew and fanout repair buffers
-     - 1,116
-     - 3,436
+     - 1,125
+     - 3,418
    * - scan enable tree buffers
      - 349
-     - 621
+     - 620
    * - reset tree buffers
      - 21
-     - 335
+     - 334
    * - tie cells
-     - 279
-     - 498
+     - 280
+     - 501
    * - hold buffers
-     - 22
-     - 466
-   * - clock tree buffers and inverters
-     - 489
-     - 760
+     - 12
+     - 532
+   * - clock tree buffers
+     - 469
+     - 780
    * - port buffers
      - 121
      - 239
    * - antenna diodes
      - 62
-     - 278
+     - 6
    * - scan lockup latch
      - 0
      - 1
@@ -664,8 +664,8 @@ and a cell of no known cause stops the count.
      - 224
      - 430
    * - **total**
-     - **16,260**
-     - **20,769**
+     - **16,250**
+     - **19,370**
 
 Both levels give every tied pin a tie cell of its own before placement (the
 reset pins of flops without a reset, the SRAMs' tied test and mask pins and
@@ -673,40 +673,37 @@ the tiles' strap pins), so that each can stand beside its pin. After global
 placement the pins of one constant share a tie cell, up to eight pins whose
 cells lie within 30 um (60 um in the tile) of the first, so that no tie net
 runs far and repair never buffers a constant. A tile's 2,185 tied reset pins
-share 279 tie cells (run ``release_1_4``).
+share 280 tie cells.
 
 Scan enable and the resets that reach more than 64 flops are built as
 planned trees, not by repair. After global placement their loads are split
 into the fewest groups of at most eight pins by halving along the wider side,
 a buffer stands at the middle of each group, and the buffers are grouped in
 turn until the root drives eight or fewer. Each tree has exactly the least
-number of buffers that the kit's fanout limit of 8 needs for its pins: 621
-for the top's scan enable at 4,329 pins (spare cells included), 335 for the
-core reset at 2,339 pins, 349 for a tile's scan enable at 2,437 pins and 21
-for its reset at 144 (run ``release_1_4``). Their nets stay out of repair,
-which may still size the buffers: they are placed as sg13g2_buf_2 at the
-leaves, sg13g2_buf_4 at the next level and sg13g2_buf_8 above, and most
-leaves end as sg13g2_buf_1.
+number of buffers that the kit's fanout limit of 8 needs for its pins: 620
+for the top's scan enable at 4,325 pins (spare cells included), 334 for the
+core reset at 2,332 pins, 349 for a tile's scan enable at 2,437 pins and 21
+for its reset at 144. Their nets stay out of repair, which may still size
+the buffers: they are placed as sg13g2_buf_2 at the leaves, sg13g2_buf_4 at
+the next level and sg13g2_buf_8 above, and most leaves end as sg13g2_buf_1.
 The scan enable tree is planned again after the spare clusters are placed,
 so that the spares' enables join it.
 
 Repair buffers are traced by tree and by the stage that made them with
-``make trace-repair``. In run ``release_1_4`` the top's repair buffers serve
-paths that need them: 486 the register port's decode and write data into
-the 64 pending entries, 458 the projector's band select and multiplier
-operands and 255 its accumulators, 348 the pixel input's write data to the
-SRAM wrappers, and 452 stand behind gates that repair itself restructured.
-2,510 of the 3,436 come from placement. In the tile, 589 serve the rotation
-unit's unnamed logic and 243 its ``result_x`` bus, and 887 of the 1,116 come
-from placement.
+``make trace-repair``. In the top they serve paths that need them: 690 the
+register port's decode and its field registers' data into the 64 pending
+entries, 550 the projector's band select and multiplier operands and 264
+its accumulators, 374 the pixel input's write data to the SRAM wrappers,
+and 500 stand behind gates that repair itself restructured. 2,622 of the
+3,418 come from placement. In the tile 600 serve unnamed logic, and 897 of
+the 1,125 come from placement.
 
-Of the top's 466 hold buffers in that run, 134 delay the pixel input's write
-data and 108 the factor drain's write data into the SRAMs, whose hold time
-is 1.05 ns at the slow corner, 92 the pixel data inputs and 26 the register
-port's copies between gated trees. The pixel inputs need theirs because
-their buffers stand at the pins, right beside the registers that take them,
-so the ports' paths are shorter than their hold needs. The tile's 22 stand
-behind its input port buffers.
+Of the top's 532 hold buffers, 192 delay the pixel data inputs, 152 the
+pixel input's write and beat data and 74 the factor drain's write data into
+the SRAMs, whose hold time is 1.05 ns at the slow corner. The pixel inputs
+need theirs because their buffers stand at the pins, right beside the
+registers that take them, so the ports' paths are shorter than their hold
+needs. The tile has 12.
 
 ``UNITS`` is set from trial synthesis. The rule is to take, among the
 admissible values, the one whose tile count comes nearest 16,000 cells, and
@@ -1180,8 +1177,8 @@ which three outlines measured (section Placement of the array).
 
 The die is 3,829,164 um2, below the target of 4,000,000 um2, which leaves
 room for tiles at 58% starting utilization with their scan flops. In
-run ``release_1_5`` the macros take 2,220,329 um2 and the top's standard
-cells 424,573 um2 in the final layout.
+run ``release_1_6`` the macros take 2,220,330 um2 and the top's standard
+cells 424,354 um2 in the final layout.
 The floorplan check in CI holds the placed design to these rules (keep-out
 size and place, halos, channel widths, corridor height, memory orientations
 and pin sides).
@@ -1267,16 +1264,14 @@ site nearest its pin, fixed there before global placement, so the port's net
 is a stub and the logic behind it comes to the edge. After global placement
 repair may size a buffer up, and legalization may then move it to the next
 free site. The floorplan check holds every buffer within 50 um of its pin,
-except four of the top's, which it names with their reasons: ``pix_tvalid``,
-``pix_tready`` and ``pix_tlast``, whose rows between the block buffers' pins
-are taken by the pixel input's registers (up to 76 um), and ``scan_in[6]``
-in the crowded mouth of the channel between the southern tiles (52 um). A
-tile's farthest buffer stands 22.5 um from its pin (run ``release_1_4``).
-The check reads the placed layout. The clock tree's and repair's
-legalization moves some buffers on, and in the final top of that run nine
-stand beyond 50 um (``scan_in[4]``, ``scan_in[6]``, ``scan_out[4]``,
-``scan_out[6]``, ``scan_out[7]`` and ``scan_out[13]`` at 50.9 to 59.9 um
-besides the three pixel ports), and a tile's farthest 26.1 um.
+and names four of the top's ports that it lets stand further, with their
+reasons: ``pix_tvalid``, ``pix_tready`` and ``pix_tlast``, whose rows
+between the block buffers' pins are taken by the pixel input's registers,
+and ``scan_in[6]`` in the crowded mouth of the channel between the southern
+tiles. In run ``release_1_6`` every placed buffer of the top stands within
+44.2 um of its pin (``scan_out[6]`` the farthest) and a tile's within
+24.6 um. The check reads the placed layout, and the clock tree's and
+repair's legalization can move some buffers on.
 
 The rst_n port has half the core period from the mean clock arrival, and
 its budget is a maximum delay that ignores the clock's latency, so the mean
@@ -1411,15 +1406,13 @@ route is most crowded.
 
 A tile's clusters stand at the middles of its core's quarters, and every
 cell lies within half the core's side (340 um) of one, the farthest 334.6 um
-away (run ``release_1_5``). The top's clusters in the column keep their
+away (run ``release_1_6``). The top's clusters in the column keep their
 places from the die's south-west corner, and the others follow the north
 edge, the array, the keep-out and the east edge. Every cell of the top
-outside the channels lies within 500 um of a cluster, the farthest 492.2 um
-away. The register port's read data, BLOCKS and DROPPED registers spread
-over 341 to 466 um in x and 57 to 1,391 um in y, with their mean at 409,
-525 um, 130 um from the nearer register cluster. The channels hold no cluster. Their cells (the
-sample bus registers, the drain arbiter, clock and repair buffers) lie up to
-1,113 um from one.
+outside the channels lies within 500 um of a cluster, the farthest 486.3 um
+away. The channels hold no cluster, and their cells (the sample bus
+registers, the drain arbiter, clock and repair buffers) lie up to 1,081 um
+from one.
 
 Clocks, scan and ties
 ---------------------

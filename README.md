@@ -11,139 +11,123 @@ hardened partition, `rotation_tile`, and four SRAMs.
 
 <img src="doc/images/sunflower_pca_routed.png" width="320" alt="Routed top level">
 
-*The routed top of release 1.5, 1,982.40 x 1,931.58 um, with the four
+*The routed top of release 1.6, 1,982.40 x 1,931.58 um, with the four
 695.52 um tiles in the south-east, the two block buffers standing at the
 west edge and the drain buffers beside the process monitor's keep-out (drawn
-on the working build, whose GDS equals that of run `release_1_5`).*
+on the working build, whose GDS equals that of run `release_1_6`).*
 
-**Status: release 1.5, the tile signed off, the top open on its mutants check.** Release 1.5 is commit 5b0a18c.
-It mends the register port's handshake across either reset: the port takes
-address, direction and data into registers of its own with the request and
-carries each access out once, so no reset repeats an access, hands an
-acknowledge to the next access or takes inputs from after the request
-(interface, sections Handshake, Resets and Where requests meet). Both levels
-are laid out again, with the tile sized at 58% of the cells that placement
-starts from, scan flops included (specification, section Die size).
+**Status: release 1.6, both levels signed off.** Release 1.6 is commit
+42f1255. Its register port keeps only the logic that the handshake needs:
+clk uses the port's own address, direction and data registers at the edge
+that carries an access out, and the port's reset on reg_clk also clears the
+phases on clk (interface, sections Handshake, Resets and Where requests
+meet; specification, sections Resets and Crossings). The top is laid out
+again, and the tile's layout is unchanged.
 
 ## Closed and open
 
-Closed: on commit 5b0a18c, `make signoff RELEASE=1` from a clean clone
+Closed: on commit 42f1255, `make signoff RELEASE=1` from a clean clone
 built both levels from the sources, with the lock compared and the committed
-views equal to the rebuilt ones (run `release_1_5`). `rotation_tile` gave
-SIGNOFF PASS under the release bars. `sunflower_pca` passed every check but
-the mutants, which signoff/pending lists as open (see below), so the top is
-not signed off and the exit criteria fail on it; every own check passed. The
-four cases of a reset around a register access, each failing on release
-1.4's port, are in the testbench's `core_reset` and `reg_reset` runs, with a
-handshake monitor in every run. The tile starts placement at 57.47% of its
-rows, measured by the floorplan check on the stitched netlist (release 1.4:
-65% on a tile sized without its scan flops, while the documents gave 57.4%).
-The top's hold buffers fell from 466 to 337, its static drop from 0.571% to
-0.281%, and the 280 diodes beside the gates that the tiles drive are gone:
-the tile's abstract carries antenna figures, and the stricter antenna deck
-finds nothing at either level without them. CI (`make ci`) took 9 minutes on a clean clone of commit 5b0a18c, in three
-lanes, with an empty home folder (12 passed, 0 failed).
+views equal to the rebuilt ones, and gave SIGNOFF PASS for `rotation_tile`
+and `sunflower_pca` under the release bars, every own check passed and the
+exit criteria met (run `release_1_6`). signoff/pending is empty. The top's
+mutants check catches 27 of its 30 drawn mutants and 18 of 20 in control,
+with no survivor in the register port. The testbench checks that a
+register-port reset carries nothing out again and touches no register, that
+an access is carried out at exactly the clk edge that the interface gives,
+and that `reg_rdata` holds while `reg_ack` is high, each seen to fail on a
+bad input. CI (`make ci`) took 11 minutes on a clean clone
+of commit 42f1255, in three lanes, with an empty home folder (12 passed,
+0 failed).
 
-Scripts and patches that the new layouts no longer use stay in the tree,
+Scripts and patches that the current layouts do not use stay in the tree,
 outside `make signoff` and CI, and run at the commits where they were made:
 the metal-only stage's qualification on release 1.4's layouts (`flow/eco.mk`,
 `eco/`, `signoff/*_eco.toml`) at commit 9b11d04, and the fold's proofs
-against release 1.3 (`flow/fold.mk`) at commit d0694dc. Release 1.4
-(d0694dc), 1.3 (28b6a2c) and 1.2 (eefdb8b) stay buildable from their commits
-with a fresh `build/` and `make signoff RELEASE=1` (runs `release_1_4`,
-`release_1_3`, `release_1_2`); their lock checks report the limits and the
-bench that came later, and none of them was rebuilt on this release's
-machine.
+against release 1.3 (`flow/fold.mk`) at commit d0694dc. Releases 1.5
+(5b0a18c), 1.4 (d0694dc), 1.3 (28b6a2c) and 1.2 (eefdb8b) stay buildable
+from their commits with a fresh `build/` and `make signoff RELEASE=1` (runs
+`release_1_5`, `release_1_4`, `release_1_3`, `release_1_2`). Their lock
+checks report the bench and limits that came later, and only release 1.5
+was rebuilt on this machine.
 
 Open, each written up in its run record:
 
-- The top's mutants check fails: 25 of its 30 drawn mutants are caught
-  against the bar of 26. Two of the five survivors lie in the new register
-  port and cannot change any output: a lost reset of the acknowledge
-  synchronizer's second stage (mutant 19), which the first stage clears at
-  every edge of the port's reset, and the busy term of the clk side's take
-  (mutant 30), which the later clear overrides. The sign-off's proof runs out
-  of time on both, and no test can catch them. The other three (24, 25 and
-  32, in the tiles' direction ports and the drain arbiter's ready) survived
-  in release 1.4 too and are not reachable from the ports. Four of the 20
-  control mutants survive (93, 102, 105, 108), within the bar. The design
-  and the draw stay as they are, so the top is not signed off. The check is
-  listed in signoff/pending, where it still runs and prints its result, and
-  a release run fails on it (run `release_1_5`).
-- The top's hold margin fell from +0.070 to +0.054 ns, between scan-adjacent
-  registers of the current eigenvector set, and the flat hold to +0.060 ns at
-  the new field registers' address inputs; the ECO round keeps its 0.05 ns
-  margin, since 0.08 ns took 625 hold buffers instead of 108.
-- Standard-cell power at full load rose from 85.990 to 87.394 mW (the top's
-  own cells from 9.252 to 9.428 mW, a tile from 19.13 to 19.49 mW), with the
-  longer wires of the larger tile and die.
-- The design places 85,054 cells (16,250 a tile and 20,054 in the top, 1,326
+- The design places 84,370 cells (16,250 a tile and 19,370 in the top, 1,326
   of them spare cells) against the about 80,000 placed cells of the
   requirements (specification, section Sizing).
-- Three of the top's port buffers stand beyond 50 um of their pins
-  (`pix_tvalid`, `pix_tready` and `pix_tlast`, up to 74.8 um), whose rows
-  between the block buffers' pins are taken by the pixel input's registers;
-  the floorplan check names them and reads only the placed layout.
-- Every repair and tree count moves with small changes of the netlist:
-  packing the drain arbiter at its channel's mouth left 3 to 10 gcell edges
-  over capacity in three trials before its padding (run `release_1_5`).
+- The tile's repair and planned-tree buffers number 1,495 (1,125 and 370)
+  against the 1,486 that the repair target allows (runs `release_1_5`,
+  `release_1_6`).
+- Every repair, tree and hold count moves with small changes of the
+  netlist: the top's new run needed its clock tree held to buffers, after
+  the tree builder picked inverters for it and ran some leaves 0.9 ns late,
+  and it takes 532 hold buffers, most on the pixel inputs and the SRAMs'
+  write data (run `release_1_6`).
+- The top's pins follow its placement, so a new run of the top moves them
+  along their edges (199 of 260 in run `release_1_6`), and the chip must take
+  each release's abstract.
+- The crossing check takes the register-port reset into the clk side's
+  phases on its written reason (scheme other), and sign-off does not judge
+  reset-domain crossings. The testbench's register-port resets cover its
+  release in simulation, where no flop goes metastable.
 - The tile's own equivalence proof checks glitches on gated clocks only on
   the netlist before the spare stage; the netlist with spares is proved with
   that rule off, since the rule's setting for spare registers is refused with
   the word-level reference (`tools/README.rst`).
-- The metal-only stage is not qualified on release 1.5's layouts: its
+- The metal-only stage is not qualified on the current layouts: its
   qualification patches name nets that release 1.4's layouts made, and a
   patch written for another layout can name nets that exist there with
   another meaning, which the stage does not catch. A cure of an antenna by
   spare diode is still not exercised (run `eco_qualification`).
 - The channels between the tiles hold no spare cluster; their cells lie up
-  to 1,056 um from one.
-- One of the tile's 30 drawn mutants survives (12, a saturation bound of the
-  rotation unit) and two of its 20 in control (101, 108), none reachable from
-  the ports under the interface's rules.
+  to 1,081 um from one.
+- Two of the tile's 30 drawn mutants survive (a bound of the drain FIFO's
+  output enable and a saturation bound of the rotation unit) and three of
+  the top's (the tiles' direction ports and the drain arbiter's ready), with
+  two of each level's 20 in control, none reachable from the ports under the
+  interface's rules (run `release_1_6`).
 - The kit's density rules fail on every metal layer without fill, which is
-  left to the chip: the top reads 29.7% Activ and 24.3% Metal1 against
-  minimums of 35%. LVS of the merged GDS as one layout was not run, nor the
-  kit's whole deck on the new merged top (run `release_1_5`).
+  left to the chip. LVS of the merged GDS as one layout was not run, nor the
+  kit's whole deck on the merged top (run `release_1_6`).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
 specification, section Trial synthesis). The RTL is frozen at commit 22c1bcc
 (the specification, section RTL freeze): from there an RTL change needs a
-reason from a report, a review or a failing test. Its changes since are
-release 1.3's dropped-frames counter, folded into the RTL in release 1.4, and
-release 1.5's repair of the register port, whose reason is the four failing
-cases above.
+reason from a report, a review or a failing test. Its changes since are the
+dropped-frames counter, the register port's handshake across resets and the
+removal of the handshake's logic that could change no output.
 
 ## Targets and results
 
-Figures from run `release_1_5` (`make signoff RELEASE=1` on a clean clone of
-commit 5b0a18c) unless another run is named; release 1.4's in parentheses.
+Figures from run `release_1_6` (`make signoff RELEASE=1` on a clean clone of
+commit 42f1255) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.519 ns setup (+0.452), +0.093 ns hold (+0.072); top +0.996 ns (+0.951), +0.054 ns (+0.070) | |
-| Scan shift, 25 MHz, scan enable timed | setup and hold met; `scan_en` changes 5 to 20 ns after the clk edge | tile +13.89 ns, +0.093 ns; top +15.36 ns, +0.054 ns; the scan shift simulation asserts the window | |
-| Flat timing over both levels | met | setup +0.435 ns (+0.357) at the slow corner, hold +0.060 ns (+0.055) at the fast one, each tile instance with its own parasitics | |
-| Clock arrival of `clk` | port budgets count from the mean | 2.173 ns at the port registers (slow), tiles 2.174 to 2.175 ns, top's registers 2.024 to 2.285 ns | flat timing |
-| Top outline | at most 4,000,000 um2 | 1,982.40 x 1,931.58 um, 3,829,164 um2 (3,484,737) | |
+| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.519 ns setup, +0.093 ns hold; top +0.981 ns, +0.061 ns | |
+| Scan shift, 25 MHz, scan enable timed | setup and hold met; `scan_en` changes 5 to 20 ns after the clk edge | tile +13.89 ns, +0.093 ns; top +15.03 ns, +0.061 ns; the scan shift simulation asserts the window | |
+| Flat timing over both levels | met | setup +0.435 ns at the slow corner, hold +0.062 ns at the fast one, each tile instance with its own parasitics | |
+| Clock arrival of `clk` | port budgets count from the mean | 2.041 ns at the port registers (slow), tiles 2.039 to 2.095 ns, top's registers 1.917 to 2.110 ns | flat timing |
+| Top outline | at most 4,000,000 um2 | 1,982.40 x 1,931.58 um, 3,829,164 um2 | |
 | Pixel interval | at most 34 cycles | 34 | testbench `workload` |
 | Level of the diagonal chain | at most 14 cycles | 14 (13 on levels 0 and 14) | testbench `latency` |
-| Tile outline | square at 58% starting utilization with the scan flops, at most 500,000 um2 | 695.52 um, 483,748 um2, 57.47% of the rows at the start of placement (655.20 um, 65%) | floorplan check in CI |
-| Register port across resets | each reset alone at any time; one acknowledge for each request, only while `reg_req` is high; no access with inputs from after its request | the four cases and the handshake monitor pass; each case fails on release 1.4's port | testbench `core_reset`, `reg_reset` |
-| Port buffers at their pins | within 50 um | placed: all 121 of a tile (farthest 24.6 um), 236 of the top's 239, three named with their reasons (`pix_tvalid`, `pix_tready`, `pix_tlast`, farthest 74.8 um); final: a tile's within 29.4 um, the top's same three beyond 50 um | floorplan check in CI |
-| Channels between tiles | at most 40 um | 39.84 and 39.90 um (floorplan check in CI) | |
-| Scan enable and reset trees | at most a quarter above the fanout limit's least count | exactly the least count: top 625 and 334, tile 349 and 21 | |
-| Repair buffers | no more than release 1.4's, trees counted in | top 3,130 + 959 in trees (3,436 + 956), tile 1,125 + 370 (1,116 + 370) | `make count-placed` |
+| Tile outline | square at 58% starting utilization with the scan flops, at most 500,000 um2 | 695.52 um, 483,748 um2, 57.47% of the rows at the start of placement | floorplan check in CI |
+| Register port across resets | each reset alone at any time; one acknowledge for each request, only while `reg_req` is high; no access carried out twice or with inputs from after its request | the cases of both resets, the exact carried-out edge and the handshake monitor pass | testbench `core_reset`, `reg_reset`, `dropped` |
+| Port buffers at their pins | within 50 um | placed: all 121 of a tile (farthest 24.6 um) and all 239 of the top (farthest 44.2 um) | floorplan check in CI |
+| Channels between tiles | at most 40 um | 39.84 and 39.90 um | floorplan check in CI |
+| Scan enable and reset trees | at most a quarter above the fanout limit's least count | exactly the least count: top 620 and 334, tile 349 and 21 | |
+| Repair buffers | at most 4,392 in the top and 1,486 in the tile, trees counted in | top 3,418 + 954 in trees (4,372), tile 1,125 + 370 (1,495, miss) | `make count-placed` |
 | Spare cells | sized for the next change, within reach | tile 4 clusters, 224 cells, every cell within 340 um; top 7 clusters, 430 cells, every cell outside the channels within 500 um, all whole | |
-| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 15,002 in the top (synthesis); placed 16,250 a tile, 20,054 in the top, 85,054 in all (85,809) | |
-| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.090%, top 0.281%; 0.371% in all (0.682%) | |
+| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 13,985 in the top (synthesis); placed 16,250 a tile, 19,370 in the top, 84,370 in all | |
+| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.090%, top 0.456%; 0.527% in all (VSS) | |
 | DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | |
-| Power, full load (slow corner) | | tile 19.41 mW (19.13); top 87.55 mW with tiles and SRAMs (86.25) | |
-| Standard-cell power, full load | | 87.394 mW (85.990), the top's own cells 9.428 mW (9.252) | `make check-power` |
-| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.3% and 34.2% | |
-| Flops behind clock gates | at least 90% | 93.31% over the design, 92.39% in a tile, spare flops counted | |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 97%, 90%; top 83% (miss), 80% | |
+| Power, full load (slow corner) | | tile 19.41 mW; top 87.62 mW with tiles and SRAMs | |
+| Standard-cell power, full load | | 87.458 mW, the top's own cells 9.492 mW | `make check-power` |
+| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.2% and 34.2% | |
+| Flops behind clock gates | at least 90% | 93.34% over the design, 92.39% in a tile, spare flops counted | |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90%; top 90%, 90% | |
 | Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
 
 ## Building and testing
@@ -159,7 +143,7 @@ rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
 placement, the early sign-off of both levels and the floorplan checks, port
 buffers at their pins included. It ends with a count of passed and failed
-steps and took 9 minutes on a clean clone of commit 5b0a18c. Other
+steps and took 11 minutes on a clean clone of commit 42f1255. Other
 targets:
 
 | Target | Result |
@@ -209,7 +193,7 @@ only Python.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations, locked limits, generated feed points and the pending list (the top's mutants) |
+| `signoff/` | sign-off configurations, locked limits, generated feed points and the pending list (empty) |
 | `views/` | generated abstracts and timing models of both levels, which sign-off compares with the rebuilt ones |
 | `doc/` | specification (with the floorplan, power grid, timing budgets and RTL freeze), interface, integration notes, design review, schedule table |
 | `runs/` | the table of runs and a record of each run that decided something |
