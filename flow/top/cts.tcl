@@ -22,10 +22,12 @@ file mkdir $::env(BUILD_DIR)/reports
 # setup, which makes the tree three levels deeper, moves the mean clock
 # arrival 0.3 ns later and costs about 500 more hold buffers (run
 # release_1_4).
-# The tree is built of buffers. For some netlists the builder picks
-# inverters, and its inverter tree for this one ran the factor drain's
-# leaves 0.9 ns later than the mean arrival (run release_1_6).
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -max_slew 0.18 -no_inverters
+# The tree is built of the kit's buffers alone. Left to pick from the
+# libraries, the builder took inverters for this netlist, and that tree ran
+# the factor drain's leaves 0.9 ns later than the mean arrival (run
+# release_1_6).
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -max_slew 0.18 \
+  -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock port buffers
 # Each clock port drives its tree through a buffer of its own. Sign-off
