@@ -494,9 +494,10 @@ runs/ names its group of findings.
        from reg_clk. A take needs the port out of reset, so the arm flag keeps
        a request raised during the reset.
      - The top's mutants check (27 of 30, 18 of 20), and the reg_reset and
-       dropped runs' checks of a reset after an access, of the exact clk
-       edge that carries an access out and of ``reg_rdata`` while
-       ``reg_ack`` is high, each seen to fail on a broken copy of the port.
+       dropped runs' checks of a reset after an access and of ``reg_rdata``
+       while ``reg_ack`` is high, seen to fail on broken copies of the port,
+       and of the exact clk edge that carries an access out, seen to fail
+       against the edge after it.
 
 The schedule at two units was checked with small search models, which found
 tables that meet all constraints of the specification, section Tile

@@ -345,7 +345,7 @@ file under the name in the first column.
      - 0
      - tile 285,882 um2, 62.9%; top 424,573 um2, 35.6%
    * - release_1_6
-     - 42f1255
+     - 30147e8
      - make signoff RELEASE=1 on a clean clone, the top laid out again with the register port's logic that could change no output taken out and its clock tree held to buffers, the tile's layout unchanged; SIGNOFF PASS at both levels under the release bars, 27 of 30 and 18 of 20 of the top's mutants caught, exit criteria met
      - +0.519 tile, +0.981 top
      - 0

@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 of Sunflower-PCA is commit 42f1255 on main. It takes out of the
+Release 1.6 of Sunflower-PCA is commit 30147e8 on main. It takes out of the
 register port the logic that release 1.5's repair had added and that no
 input could make matter, so that the top passes its mutants check, and lays
 the top out again. Both levels are signed off, and the exit criteria are
@@ -12,25 +12,25 @@ finding on this release is R44.
 Run
 ---
 
-``make signoff RELEASE=1`` on a clean clone of 42f1255 in ``/work`` (so that
+``make signoff RELEASE=1`` on a clean clone of 30147e8 in ``/work`` (so that
 the lock was compared), with an empty build folder and an empty home folder,
-built both levels from the sources and ran every step, in 31 minutes::
+built both levels from the sources and ran every step, in 26 minutes::
 
-    PASS tile-gds (33 s)
-    PASS tile-views (6 s)
-    PASS top-gds (60 s)
-    PASS top-views (17 s)
-    PASS feed-points (9 s)
-    PASS signoff-tile (592 s)
-    PASS signoff-top (871 s)
-    PASS check-gating (7 s)
+    PASS tile-gds (26 s)
+    PASS tile-views (4 s)
+    PASS top-gds (40 s)
+    PASS top-views (8 s)
+    PASS feed-points (5 s)
+    PASS signoff-tile (456 s)
+    PASS signoff-top (744 s)
+    PASS check-gating (5 s)
     PASS check-xreset (0 s)
-    PASS check-scan-tile (14 s)
-    PASS check-scan-top (39 s)
-    PASS check-scan-window-reject (2 s)
-    PASS check-power (209 s)
-    PASS check-flat-timing (12 s)
-    PASS handoff (5 s)
+    PASS check-scan-tile (11 s)
+    PASS check-scan-top (28 s)
+    PASS check-scan-window-reject (1 s)
+    PASS check-power (189 s)
+    PASS check-flat-timing (11 s)
+    PASS handoff (4 s)
     PASS exit-summary (1 s)
     ci: 16 passed, 0 failed
 
@@ -38,14 +38,22 @@ Both levels ran ``signoff run --release`` with their own configurations::
 
     SIGNOFF PASS rotation_tile: 30 passed; not applicable: frozen, macros, levels, faults
     SIGNOFF PASS sunflower_pca: 32 passed; not applicable: frozen, faults
-    EXIT CRITERIA PASS   (checkout: commit 42f12556854b, tree clean)
+    EXIT CRITERIA PASS   (checkout: commit 30147e8a4d6b, tree clean)
 
 The lock, the committed views and the record (26 of 26 figures as recorded,
 written with ``--record`` on a rehearsal on the working build) passed. The
 hand-off manifest is committed as ``runs/release_1_6_manifest.txt``. Its GDS
 digests equal those of the working build, and the tile's equals release
-1.5's. CI (``make ci``) passed on a clean clone of 42f1255 with an empty
-home folder, 12 steps in 11 minutes, run beside the release.
+1.5's.
+
+A first release run on commit 42f1255 gave the same verdicts in 31
+minutes. Its top's clock tree was kept from inverters by a switch of the
+router's own, and 30147e8 gives the tree the kit's five buffers as its cell
+list, an option of OpenROAD's, instead. The tree and the GDS came out the
+same, and the two runs' hand-off manifests are equal file for file but for
+the commit line. CI (``make ci``) passed on clean clones with an empty home
+folder, 12 steps in 11 minutes on 42f1255 beside the first release run and
+in 9 minutes on 029173b.
 
 Cause
 -----
@@ -199,7 +207,7 @@ buffers, and the factor drain's leaves arrived at up to 3.24 ns against a
 mean of 2.29 ns at the slow corner. The stage that moves the fac_tready
 registers up their branch then hung five of them on
 ``clknet_9_7_0_clk``, driven by an sg13g2_buf_1 240 um north of them, which
-gave the slew. With ``-no_inverters`` the tree is of buffers again, its
+gave the slew. With the kit's buffers alone as its cells the tree is of buffers again, its
 latest register arrives at 2.36 ns, no register needs moving, and the
 clocks check passes (port skew 0.119 ns, worst clock slew 107.6 ps).
 

@@ -17,7 +17,7 @@ west edge and the drain buffers beside the process monitor's keep-out (drawn
 on the working build, whose GDS equals that of run `release_1_6`).*
 
 **Status: release 1.6, both levels signed off.** Release 1.6 is commit
-42f1255. Its register port keeps only the logic that the handshake needs:
+30147e8. Its register port keeps only the logic that the handshake needs:
 clk uses the port's own address, direction and data registers at the edge
 that carries an access out, and the port's reset on reg_clk also clears the
 phases on clk (interface, sections Handshake, Resets and Where requests
@@ -26,7 +26,7 @@ again, and the tile's layout is unchanged.
 
 ## Closed and open
 
-Closed: on commit 42f1255, `make signoff RELEASE=1` from a clean clone
+Closed: on commit 30147e8, `make signoff RELEASE=1` from a clean clone
 built both levels from the sources, with the lock compared and the committed
 views equal to the rebuilt ones, and gave SIGNOFF PASS for `rotation_tile`
 and `sunflower_pca` under the release bars, every own check passed and the
@@ -36,9 +36,8 @@ with no survivor in the register port. The testbench checks that a
 register-port reset carries nothing out again and touches no register, that
 an access is carried out at exactly the clk edge that the interface gives,
 and that `reg_rdata` holds while `reg_ack` is high, each seen to fail on a
-bad input. CI (`make ci`) took 11 minutes on a clean clone
-of commit 42f1255, in three lanes, with an empty home folder (12 passed,
-0 failed).
+bad input. CI (`make ci`) took 9 minutes on a clean clone of commit
+029173b, in three lanes, with an empty home folder (12 passed, 0 failed).
 
 Scripts and patches that the current layouts do not use stay in the tree,
 outside `make signoff` and CI, and run at the commits where they were made:
@@ -71,6 +70,10 @@ Open, each written up in its run record:
   phases on its written reason (scheme other), and sign-off does not judge
   reset-domain crossings. The testbench's register-port resets cover its
   release in simulation, where no flop goes metastable.
+- The clock tree scripts of both levels (`flow/tile/cts.tcl`,
+  `flow/top/cts.tcl`) give the tree builder a skew and a slew limit in
+  options of the router's own, which OpenROAD's command does not take, so
+  these lines stand outside tools/ although they hold the router's options.
 - The tile's own equivalence proof checks glitches on gated clocks only on
   the netlist before the spare stage; the netlist with spares is proved with
   that rule off, since the rule's setting for spare registers is refused with
@@ -102,7 +105,7 @@ removal of the handshake's logic that could change no output.
 ## Targets and results
 
 Figures from run `release_1_6` (`make signoff RELEASE=1` on a clean clone of
-commit 42f1255) unless another run is named.
+commit 30147e8) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -143,7 +146,7 @@ rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
 placement, the early sign-off of both levels and the floorplan checks, port
 buffers at their pins included. It ends with a count of passed and failed
-steps and took 11 minutes on a clean clone of commit 42f1255. Other
+steps and took 9 minutes on a clean clone of commit 029173b. Other
 targets:
 
 | Target | Result |
