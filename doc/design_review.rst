@@ -498,6 +498,26 @@ runs/ names its group of findings.
        while ``reg_ack`` is high, seen to fail on broken copies of the port,
        and of the exact clk edge that carries an access out, seen to fail
        against the edge after it.
+   * - R45
+     - high
+     - R44's port took a request that was already high when a register-port
+       reset began once the reset had ended, and its take no longer waited
+       for the open access. A processor that then dropped ``reg_req`` and
+       raised it again got a second take while the first access was still
+       open, which flipped the request phase back: an EIGEN write held
+       behind a commit was acknowledged and never carried out, and an access
+       that did not wait was carried out twice.
+     - The arm flag is set only by an edge that sees ``reg_req`` low while
+       no access is open. A flag on reg_clk with an asynchronous clear,
+       raised_in_reset, keeps the order of a rise of ``reg_req`` and the
+       fall of the reset between two edges, and a request raised before the
+       reset loses its arm at the first edge in reset.
+     - The reg_reset run's requests held across a register-port reset (a
+       read of DROPPED while it counts and an EIGEN write behind a commit,
+       with ``reg_req`` dropped 0 to 6 edges after the reset ends), which
+       fail on R44's port for 1 to 6 edges, and its requests raised again
+       one or two edges after their take, which fail on R44's port and on a
+       copy whose arm flag is set while an access is open.
 
 The schedule at two units was checked with small search models, which found
 tables that meet all constraints of the specification, section Tile

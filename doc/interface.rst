@@ -485,8 +485,8 @@ Handshake
    ``reg_req`` at the same ``reg_clk`` edge or later, and holds all four until
    it sees ``reg_ack`` high.
 2. The port takes the request at the first ``reg_clk`` edge at which it sees
-   ``reg_req`` high, once it has seen ``reg_req`` low at an earlier edge. At
-   that edge it copies ``reg_addr``, ``reg_we`` and bits 15:0 of
+   ``reg_req`` high, once it has seen ``reg_req`` low at an earlier edge
+   while no access that it took was waiting for ``reg_ack``. At that edge it copies ``reg_addr``, ``reg_we`` and bits 15:0 of
    ``reg_wdata`` into registers of its own, and it does not read them again
    for this access.
 3. The access is carried out in the clk domain, and ``reg_ack`` rises.
@@ -595,7 +595,11 @@ A register-port reset returns the handshake to idle on both clocks, so the
 access in progress gets no acknowledge. The port takes the next request only
 once it has seen ``reg_req`` low, so a request that the processor holds
 across the reset is not taken again, whether or not it was acknowledged
-before. The processor's side of the port is normally reset with
+before, and neither is one raised just before the reset and not yet taken.
+The port tells such a request from one raised in the reset by the order of
+the rise of ``reg_req`` and the fall of ``reg_rst_n``, also when both come
+between the same two ``reg_clk`` edges. When they come together, either
+order may be taken. The processor's side of the port is normally reset with
 ``reg_rst_n``, which drops ``reg_req``. A processor that is not reset and is
 still waiting for ``reg_ack`` must drop ``reg_req`` and raise it again. An
 EIGEN write held behind a commit is dropped if the reset comes before the
@@ -662,6 +666,14 @@ Where requests meet
        is carried out once with the inputs taken at its request, or not at
        all, and gets no acknowledge. A ``reg_req`` that was high when the
        reset began is not taken until it has been low.
+   * - ``reg_req`` dropped and raised again before ``reg_ack``, while the
+       port holds an access that it took (a processor that retries after a
+       register-port reset, although its request was raised in the reset
+       and taken after it)
+     - The raise is not taken. ``reg_ack`` rises for it once the access
+       already taken has been carried out, which can be sooner than for a
+       new request. The access is carried out once, with the inputs taken
+       at its request.
    * - score stream held off
      - the score FIFO fills, the engine stops starting pixels, and the block
        buffers fill until ``pix_tready`` stays low. Nothing is lost.

@@ -857,9 +857,25 @@ An access that clk has taken but not carried out sees both phases equal and
 is dropped, so no access is carried out after the port has forgotten it.
 The arm flag that makes the port wait for ``reg_req`` low has no reset, so
 it goes on watching ``reg_req`` through the reset, and a take needs the port
-out of reset. A request raised during the reset after ``reg_req`` was low is
-taken at the first reg_clk edge after the reset ends, and one that was
-already high when the reset began waits for ``reg_req`` to fall. The
+out of reset. The flag is set only at an edge that sees ``reg_req`` low
+while no access is open, so a raise that comes before the acknowledge is
+never taken while an access is outstanding, and it rides on the open
+access's acknowledge.
+
+A request raised just before the reset began and one raised in the reset
+can look the same at every reg_clk edge, when the rise and the reset's fall
+come between the same two edges. We tell them apart with a second flag,
+raised_in_reset, which is set at each edge that sees ``reg_req`` low and is
+cleared at once, through its asynchronous clear, while ``reg_req`` is high
+and the port is out of reset. At an edge in reset that sees ``reg_req``
+high, a request raised in the reset after ``reg_req`` was low finds the flag
+set and keeps its arm, so it is taken at the first reg_clk edge after the
+reset ends. One raised before the reset began finds it clear and loses its
+arm, so it waits for ``reg_req`` to fall. When the rise and the reset's fall
+come together, the clear is cut short and the flag may settle either way,
+and either outcome is allowed. The clear comes from ``reg_req``, timed on
+reg_clk, and from the synchronized reset, and its recovery and removal are
+timed against reg_clk. In test mode it is held off, as the resets are. The
 registers and the engine are not touched.
 
 What each reset alone shows at the ports is given in the interface
@@ -1823,10 +1839,13 @@ RTL freeze
 The RTL is frozen at commit 22c1bcc, with one rotation unit a tile and one
 pixel every 34 cycles. An RTL change after the freeze needs a reason from a
 sign-off report, a review or a failing test, and its commit names that
-reason. Three changes have been made since: the dropped-frames counter
+reason. Four changes have been made since: the dropped-frames counter
 DROPPED (Sunflower-PCA interface, section Dropped frames), because
 STATUS.framing_error tells software that a frame was dropped but not how
 many; the register port's handshake across resets (section Resets), because
 four cases of the testbench's core_reset and reg_reset runs failed (design
 review, R42); and the removal of the handshake's logic that could change no
-output, because the top's mutants check failed on it (design review, R44).
+output, because the top's mutants check failed on it (design review, R44);
+and the take across a register-port reset, because a request that was high
+when the reset began was taken after it and a retry was then taken while the
+first access was still open (design review, R45).

@@ -8,6 +8,7 @@ module register_port (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   test_mode,
 
   input  logic                   reg_clk,
   input  logic                   reg_rst_n,
@@ -35,6 +36,8 @@ module register_port (
 
   logic                   port_armed;
   logic                   port_take;
+  logic                   raise_live;
+  logic                   raised_in_reset;
   logic                   port_open;
   logic                   served;
   logic                   port_clk;
@@ -68,14 +71,26 @@ module register_port (
   logic                   read_clk;
 
   // Register-port side
-  // The arm flag has no reset, so it goes on watching reg_req through a register-port reset. A request is
-  // taken at the first edge out of reset that sees reg_req high after one that saw it low, so a request that
-  // is still held after its acknowledge, or across the reset, is not taken again until reg_req has been low.
-  assign port_take = reg_req & port_armed & reg_rst_n;
-  assign served    = served_synced == request_phase;
+  // The arm flag has no reset and watches reg_req through a register-port reset. An edge that sees reg_req low
+  // while no access is open sets it, and a take needs it and the port out of reset.
+  // raised_in_reset keeps the order of a rise of reg_req and a fall of the reset between two edges, since it
+  // clears at once while reg_req is high out of reset. At an edge in reset that sees reg_req high, a request
+  // raised before the reset then loses the arm and one raised in the reset keeps it. Test mode holds the
+  // clear off, as it holds the resets.
+  assign port_take  = reg_req & port_armed & reg_rst_n;
+  assign served     = served_synced == request_phase;
+  assign raise_live = reg_req & reg_rst_n & !test_mode;
 
   always_ff @(posedge reg_clk) begin
-    port_armed <= !reg_req | (port_armed & !port_take);
+    port_armed <= (!reg_req & !port_open) | (port_armed & !port_take & (reg_rst_n | raised_in_reset));
+  end
+
+  always_ff @(posedge reg_clk or posedge raise_live) begin
+    if (raise_live) begin
+      raised_in_reset <= 1'b0;
+    end else begin
+      raised_in_reset <= !reg_req | raised_in_reset;
+    end
   end
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin

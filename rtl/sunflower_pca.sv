@@ -410,6 +410,7 @@ module sunflower_pca #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .reg_clk           (reg_clk),
     .reg_rst_n         (port_rst_n),
     .reg_req           (reg_req),
