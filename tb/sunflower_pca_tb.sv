@@ -216,6 +216,7 @@ module sunflower_pca_tb;
   realtime held_first_beat_time = 0.0;
   bit held_first_beat_at[longint];
   bit refill_running = 1'b0;
+  bit drop_stream_running = 1'b0;
 
   // Output handshakes
   int sco_ready_percent = 100;
@@ -1901,6 +1902,311 @@ module sunflower_pca_tb;
                  what);
     endtask
 
+    // Frames of one beat, each dropped by its pix_tlast on beat 0, keep DROPPED moving every cycle or
+    // two while drop_stream_running is set, so that a read carried out at another edge returns another
+    // count.
+    task keep_dropping();
+      block_reference block;
+      int n;
+
+      block = source.block(DATA_RANDOM);
+      n = 0;
+      while (drop_stream_running) begin
+        if (beat_queue.size() < 2) begin
+          push_beats(block, n % BEATS, n % BEATS, 1'b1);
+          n++;
+        end
+        @(negedge clk);
+      end
+    endtask
+
+    task start_drops();
+      drop_stream_running = 1'b1;
+      fork
+        keep_dropping();
+      join_none
+      wait_cycles(4);
+    endtask
+
+    task stop_drops(string what);
+      drop_stream_running = 1'b0;
+      while (beat_queue.size() != 0 || presented)
+        @(negedge clk);
+      wait_cycles(DROP_COUNT_EDGES + 2);
+      check_dropped(what);
+      register_write(STATUS, FRAMING_ERROR);
+    endtask
+
+    task check_moving_read(logic [31:0] data, longint first_edge, longint last_edge, string what);
+      check_dropped_read(data, first_edge, last_edge, what);
+      if (drops.read_at(first_edge) == drops.read_at(last_edge))
+        fail($sformatf("%s: DROPPED stayed at %h from clk edge %0d to %0d, so the read was not tested", what,
+                       drops.read_at(first_edge), first_edge, last_edge));
+    endtask
+
+    // reg_rdata keeps the value read until the next access is carried out (the interface, section
+    // Handshake), so a second carry-out of the read would change it while DROPPED moves.
+    task watch_read_data(logic [31:0] data, string what);
+      longint first_edge;
+      bit changed;
+
+      first_edge = cycle;
+      changed = 1'b0;
+      repeat (ACCESS_BOUND) begin
+        @(posedge reg_clk);
+        #1ps;
+        if (reg_rdata !== data && !changed) begin
+          fail($sformatf("%s: reg_rdata reads %h after the access, expected %h from the read", what, reg_rdata, data));
+          changed = 1'b1;
+        end
+      end
+      if (drops.read_at(first_edge) == drops.read_at(cycle))
+        fail($sformatf("%s: DROPPED stayed at %h after the read, so reg_rdata was not tested", what,
+                       drops.read_at(cycle)));
+    endtask
+
+    // Processor across a register-port reset
+    // Edges count from edge 0, a reg_clk edge before the reset. reg_rst_n falls fall_delay after edge
+    // 0 and rises just after edge 2, so the reset ends at edge 4. The processor is not reset. It raises
+    // an access raise_delay after edge 0, drops reg_req just after edge drop_edge and raises it again
+    // just after edge retry_edge with retry_data on reg_wdata. The task returns at the edge that shows
+    // reg_ack high.
+    //
+    // No access may be carried out before the take of the access under test, so reg_rdata must keep
+    // the value of the access before it up to edge quiet_edge (the interface, section Handshake).
+    task request_around_reset(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] retry_data,
+                              realtime raise_delay, realtime fall_delay, int drop_edge, int retry_edge,
+                              int quiet_edge, string what, output int ack_edge, output longint end_cycle,
+                              output longint retry_cycle);
+      logic [31:0] previous_data;
+      int edge_number;
+      bit changed;
+
+      @(posedge reg_clk);
+      #1ps;
+      previous_data = reg_rdata;
+      changed = 1'b0;
+      fork
+        begin
+          #(raise_delay);
+          drive_reg_addr = address;
+          drive_reg_we = write;
+          drive_reg_wdata = data;
+          drive_reg_req = 1'b1;
+          -> drive_update;
+          read_active = !write;
+        end
+        begin
+          #(fall_delay);
+          drive_reg_rst_n = 1'b0;
+          -> drive_update;
+        end
+      join
+
+      edge_number = 0;
+      end_cycle = -1;
+      retry_cycle = -1;
+      do begin
+        @(posedge reg_clk);
+        #1ps;
+        edge_number++;
+        if (edge_number == 4)
+          end_cycle = cycle;
+        if (edge_number <= quiet_edge && reg_rdata !== previous_data && !changed) begin
+          fail($sformatf("%s: reg_rdata changed from %h to %h at edge %0d, before the access was taken", what,
+                         previous_data, reg_rdata, edge_number));
+          changed = 1'b1;
+        end
+        if (reg_ack !== 1'b1) begin
+          #1ns;
+          if (edge_number == 2) begin
+            drive_reg_rst_n = 1'b1;
+            -> drive_update;
+          end
+          if (edge_number == drop_edge) begin
+            drive_reg_req = 1'b0;
+            -> drive_update;
+          end
+          if (edge_number == retry_edge) begin
+            drive_reg_wdata = retry_data;
+            drive_reg_req = 1'b1;
+            -> drive_update;
+            retry_cycle = cycle;
+          end
+        end
+      end while (reg_ack !== 1'b1 && edge_number <= retry_edge + ACCESS_LIMIT);
+      ack_edge = edge_number;
+      if (reg_ack !== 1'b1)
+        fail($sformatf("%s: no acknowledge", what));
+      if (!drive_reg_rst_n) begin
+        drive_reg_rst_n = 1'b1;
+        -> drive_update;
+      end
+    endtask
+
+    // The processor samples reg_ack on the falling reg_clk edge and then drops reg_req, and reg_ack
+    // must fall at the next rising edge.
+    task end_access(bit write, logic [7:0] address, logic [31:0] data, string what);
+      int edges;
+
+      if (write && reg_ack === 1'b1)
+        written(address, data);
+      @(negedge reg_clk);
+      #2ps;
+      drive_reg_req = 1'b0;
+      -> drive_update;
+      edges = 0;
+      do begin
+        @(posedge reg_clk);
+        #1ps;
+        edges++;
+        if (edges > 1)
+          fail($sformatf("%s: reg_ack stays high %0d reg_clk edges after reg_req fell", what, edges));
+      end while (reg_ack !== 1'b0 && edges <= ACCESS_BOUND);
+      read_active = 1'b0;
+    endtask
+
+    // Request held across a register-port reset
+    // The processor raises an access just after edge 0, at which the port sees reg_req low, and
+    // reg_rst_n falls 10 ns after that edge, so the request was high when the reset began. The
+    // processor still waits for reg_ack and, as the interface asks in section Resets, drops reg_req
+    // just after edge 4 + held_edges and raises the same access two edges later. The held request
+    // must never be taken, so the raise is the one access, taken at the next edge. reg_ack rises four
+    // or five edges after that take, or after the commit for a write that waits.
+    task request_held_across_reset(bit write, logic [7:0] address, logic [31:0] data, int held_edges,
+                                   bit waits, output logic [31:0] read_data, output longint retry_cycle,
+                                   output longint ack_cycle);
+      string kind;
+      string what;
+      int retry_edge;
+      int ack_edge;
+      int first_edge;
+      int last_edge;
+      longint end_cycle;
+
+      kind = write ? "write" : "read";
+      what = $sformatf("%s of %h held across a register-port reset, dropped %0d edges after it ended", kind, address,
+                       held_edges);
+      retry_edge = 4 + held_edges + 2;
+      request_around_reset(write, address, data, data, 1ns, 10ns, 4 + held_edges, retry_edge, retry_edge + 1, what,
+                           ack_edge, end_cycle, retry_cycle);
+      read_data = reg_rdata;
+      ack_cycle = cycle;
+
+      first_edge = retry_edge + 1 + TAKE_TO_ACK_EDGES;
+      last_edge = waits ? retry_edge + ACCESS_LIMIT : first_edge + 1;
+      if (ack_edge < first_edge || ack_edge > last_edge)
+        fail($sformatf("%s: reg_ack rose at edge %0d for a raise after edge %0d, expected from edge %0d to %0d", what,
+                       ack_edge, retry_edge, first_edge, last_edge));
+      end_access(write, address, data, what);
+    endtask
+
+    // Request raised again before reg_ack
+    // The processor raises an access 5 ns into a register-port reset, with reg_req low before it, so
+    // the port takes it at the first edge after the reset ends (edge 5). The processor drops reg_req
+    // just after edge 5 + drop_edges and raises it again one edge later, before reg_ack. The port holds
+    // an access that it took, so the raise must not be taken. reg_ack rises for the raise, and the
+    // access is carried out once with the inputs of the first take.
+    task request_raised_again(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] retry_data,
+                              int drop_edges, bit waits, output logic [31:0] read_data, output longint end_cycle,
+                              output longint retry_cycle, output longint ack_cycle);
+      string kind;
+      string what;
+      int retry_edge;
+      int ack_edge;
+
+      kind = write ? "write" : "read";
+      what = $sformatf("%s of %h raised in a register-port reset, dropped %0d edges after its take and raised again",
+                       kind, address, drop_edges);
+      retry_edge = 6 + drop_edges;
+      request_around_reset(write, address, data, retry_data, 6ns, 1ns, 5 + drop_edges, retry_edge, 4, what, ack_edge,
+                           end_cycle, retry_cycle);
+      read_data = reg_rdata;
+      ack_cycle = cycle;
+
+      if (ack_edge <= retry_edge)
+        fail($sformatf("%s: reg_ack rose at edge %0d, before the raise after edge %0d", what, ack_edge, retry_edge));
+      else if (!waits && (ack_edge < 4 + TAKE_TO_ACK_EDGES || ack_edge > 4 + ACCESS_BOUND))
+        fail($sformatf("%s: reg_ack rose at edge %0d, expected from edge %0d to %0d", what, ack_edge,
+                       4 + TAKE_TO_ACK_EDGES, 4 + ACCESS_BOUND));
+      end_access(write, address, data, what);
+    endtask
+
+    // A block runs in the engine with a commit pending, so STATUS reads 0x5 and an eigenvector write
+    // waits for the commit. Each entry is first set to a value that differs from the write under test.
+    task begin_pending_commit(logic [7:0] address, logic [31:0] data, string what);
+      logic [31:0] previous;
+
+      previous = {16'd0, 16'(source.word())};
+      if (previous == data)
+        previous = data ^ 32'h0000ffff;
+      register_write(address, previous);
+      push_block(source.block(DATA_RANDOM));
+      wait_started(blocks_started + 1, what);
+      commit();
+      check_read(STATUS, COMMIT_PENDING | ENGINE_BUSY | status_expected(), STATUS_BITS,
+                 $sformatf("%s, STATUS with the commit pending", what));
+    endtask
+
+    // Once reg_ack has risen for an eigenvector write behind the commit, the commit has been taken and
+    // the write has gone into the pending set.
+    task check_write_after_commit(logic [7:0] address, logic [31:0] data, string what);
+      check_read(STATUS, ENGINE_BUSY | status_expected(), STATUS_BITS, $sformatf("%s, STATUS after reg_ack", what));
+      check_read(address, data, '1, $sformatf("%s, entry after reg_ack", what));
+    endtask
+
+    task held_request_case(int held_edges);
+      string what;
+      logic [31:0] data;
+      longint retry_cycle;
+      longint ack_cycle;
+
+      what = $sformatf("request held across a register-port reset and dropped %0d edges after it", held_edges);
+      begin_pending_commit(8'h14, 32'h0000ef97, what);
+
+      // Read while DROPPED moves
+      start_drops();
+      request_held_across_reset(1'b0, DROPPED, 32'(source.word()), held_edges, 1'b0, data, retry_cycle,
+                                ack_cycle);
+      check_moving_read(data, retry_cycle + 1, ack_cycle, $sformatf("%s, read of DROPPED", what));
+      watch_read_data(data, $sformatf("%s, read of DROPPED", what));
+      stop_drops($sformatf("%s, DROPPED after the read", what));
+      check_read(STATUS, COMMIT_PENDING | ENGINE_BUSY | status_expected(), STATUS_BITS,
+                 $sformatf("%s, STATUS after the read", what));
+
+      // Write behind the commit
+      request_held_across_reset(1'b1, 8'h14, 32'h0000ef97, held_edges, 1'b1, data, retry_cycle, ack_cycle);
+      check_write_after_commit(8'h14, 32'h0000ef97, what);
+      wait_idle(what, 4 * BLOCK_CYCLES);
+    endtask
+
+    // The read must return the count from the carry-out of the first take, which comes before the
+    // raise. The write's raise carries other data, which would show if the port took it.
+    task raised_again_case(int drop_edges);
+      string what;
+      logic [31:0] data;
+      longint end_cycle;
+      longint retry_cycle;
+      longint ack_cycle;
+
+      what = $sformatf("request raised again %0d edges after its take", drop_edges);
+      begin_pending_commit(8'h15, 32'h00003c5a, what);
+
+      // Read while DROPPED moves
+      start_drops();
+      request_raised_again(1'b0, DROPPED, 32'(source.word()), 32'(source.word()), drop_edges, 1'b0, data, end_cycle,
+                           retry_cycle, ack_cycle);
+      check_moving_read(data, end_cycle + 1, retry_cycle, $sformatf("%s, read of DROPPED", what));
+      watch_read_data(data, $sformatf("%s, read of DROPPED", what));
+      stop_drops($sformatf("%s, DROPPED after the read", what));
+
+      // Write behind the commit
+      request_raised_again(1'b1, 8'h15, 32'h00003c5a, 32'h0000a5c3, drop_edges, 1'b1, data, end_cycle, retry_cycle,
+                           ack_cycle);
+      check_write_after_commit(8'h15, 32'h00003c5a, what);
+      wait_idle(what, 4 * BLOCK_CYCLES);
+    endtask
+
     // Register-port reset
     task test_reg_reset();
       realtime reset_offsets[5] = '{11ns, 23ns, 36ns, 48ns, 59ns};
@@ -2051,6 +2357,14 @@ module sunflower_pca_tb;
       // Withdrawn around the commit
       withdraw_around_commit();
       wait_idle("blocks under withdrawn writes", 4 * BLOCK_CYCLES);
+
+      // Requests held across the reset
+      for (int held_edges = 0; held_edges <= 6; held_edges++)
+        held_request_case(held_edges);
+
+      // Requests raised again before reg_ack
+      for (int drop_edges = 1; drop_edges <= 2; drop_edges++)
+        raised_again_case(drop_edges);
       final_checks();
     endtask
 
@@ -2735,7 +3049,7 @@ module sunflower_pca_tb;
         tests.test_core_reset();
       end
       "reg_reset": begin
-        watchdog_blocks = 40;
+        watchdog_blocks = 56;
         tests.test_reg_reset();
       end
       "framing": begin
