@@ -174,9 +174,10 @@ set_routing_layers -signal Metal2-Metal5
 
 # Drain arbiter spread along its channel
 # Packed at the channel's mouth, the arbiter's own wires and those from the
-# crossing overflow its upright tracks there. A site on each side of every
-# cell of the group spreads it further north.
-set_placement_padding -instances [get_cells [lmap inst [[$block findGroup drain_path] getInsts] {$inst getName}]] -left 1 -right 1
+# crossing overflow its upright tracks there. Two sites on each side of
+# every cell of the group spread it further north. With one, the gcell at the
+# north-eastern tile's edge just north of the crossing ended one track over.
+set_placement_padding -instances [get_cells [lmap inst [[$block findGroup drain_path] getInsts] {$inst getName}]] -left 2 -right 2
 
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0.2
 
