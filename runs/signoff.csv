@@ -56,19 +56,19 @@ sunflower_pca,bench_quarter_pixel_interval_cycles,136
 sunflower_pca,bench_quarter_to_ns,271257
 sunflower_pca,bench_workload_from_ns,28042.1
 sunflower_pca,bench_workload_to_ns,126197
-sunflower_pca,cell_area_um2,424354
+sunflower_pca,cell_area_um2,427411
 sunflower_pca,core_area_um2,3.5961e+06
 sunflower_pca,die_area_um2,3.82916e+06
 sunflower_pca,excepted_endpoints,4344
 sunflower_pca,exceptions,13
-sunflower_pca,hold_slack_ns,0.061351
+sunflower_pca,hold_slack_ns,0.060313
 sunflower_pca,max_delays_ns,82.518
 sunflower_pca,period_ns,7.518
-sunflower_pca,power_mw,87.618
-sunflower_pca,setup_slack_ns,0.980733
-sunflower_pca,synth_cells,13985
-sunflower_pca,timed_endpoints,24872
-sunflower_pca,wire_length_um,1.74045e+06
+sunflower_pca,power_mw,87.5615
+sunflower_pca,setup_slack_ns,1.04099
+sunflower_pca,synth_cells,13928
+sunflower_pca,timed_endpoints,24878
+sunflower_pca,wire_length_um,1.73456e+06
 sunflower_pca_dropped,bench_commit_wait_cycles,2174
 sunflower_pca_dropped,bench_cycles,20338
 sunflower_pca_dropped,bench_idle_from_ns,15389.3
