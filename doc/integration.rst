@@ -11,7 +11,7 @@ description, and the floorplan, grid and budgets are derived in the
 specification.
 
 Every figure below was read from the hand-off views, layouts and sign-off
-reports of run ``release_1_6`` unless it names another run, and is
+reports of run ``release_1_7`` unless it names another run, and is
 refreshed each time the block is closed again.
 
 Views
@@ -63,7 +63,7 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. In run ``release_1_6`` all eight committed views equal the
+or 0.5 ps. In run ``release_1_7`` all eight committed views equal the
 hand-off's byte for byte. The copies leave out the writer's first line, which
 names the tool and its version, and any date, so that a rebuild of the same
 layout gives the same files.
@@ -259,26 +259,26 @@ VDD and over ``u_tile0`` for VSS.
      - VSS
      - Limit
    * - ``sunflower_pca``
-     - 0.435% (4.70 mV)
-     - 0.456% (4.93 mV)
+     - 0.443% (4.78 mV)
+     - 0.444% (4.80 mV)
      - 1.5%
    * - ``rotation_tile``
      - 0.090% (0.97 mV)
      - 0.071% (0.77 mV)
      - 1.5%
    * - both levels
-     - 0.525%
-     - 0.527%
+     - 0.533%
+     - 0.515%
      - 3%
 
 The drop in the chip's own grid and in the TopVia2 arrays comes on top. The
 top's worst point on both nets is a leaf buffer of the clock tree in the
-channel between the tile columns, just south of the crossing of the
-channels (``clkbuf_leaf_0_clk`` at 1,239.6, 700 um). At the slow corner the
-full-load run draws 87.62 mW, tiles and SRAMs included, with each tile
+channel between the tile columns, just north of the crossing of the
+channels (``clkbuf_leaf_1_clk`` at 1,236.7, 788 um). At the slow corner the
+full-load run draws 87.56 mW, tiles and SRAMs included, with each tile
 counted at the 19.41 mW of its own run.
 The drops and the power come from the sign-off of both levels in run
-``release_1_6``.
+``release_1_7``.
 
 Clocks and resets
 =================
@@ -300,35 +300,36 @@ count from, and the clock-to-output range of the timing models.
      - ``clk`` to outputs
      - ``reg_clk`` to outputs
    * - slow
-     - 1.975 ns
-     - 0.558 ns
-     - 2.48 to 4.18 ns
-     - 0.99 to 1.00 ns
+     - 2.128 ns
+     - 0.571 ns
+     - 2.50 to 4.11 ns
+     - 0.98 to 1.02 ns
    * - typical
-     - 1.250 ns
-     - 0.353 ns
-     - 1.54 to 2.53 ns
-     - 0.62 to 0.63 ns
+     - 1.349 ns
+     - 0.361 ns
+     - 1.56 to 2.48 ns
+     - 0.62 to 0.65 ns
    * - fast
-     - 0.832 ns
-     - 0.238 ns
-     - 1.00 to 1.58 ns
-     - 0.41 to 0.42 ns
+     - 0.901 ns
+     - 0.242 ns
+     - 1.02 to 1.56 ns
+     - 0.41 to 0.43 ns
 
-All these figures are from run ``release_1_6``. The arrivals are
+All these figures are from run ``release_1_7``. The arrivals are
 sign-off's, which times the top with the tiles' timing models and scales the
 wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 Sign-off also holds the port registers to the mean. At the slow corner every
-``clk`` port register lies within 0.056 ns of it (0.034 ns at the fast
-corner), and the farthest is an entry of the current eigenvector set
-(``u_register_port.g_current[3].entries[28]``), which is clocked late. The
-30 ``reg_clk`` port registers lie within 0.021 ns. The flat timing over both
-levels gives the mean over the registers at the ports as 2.041 ns at the
-slow corner and 0.824 ns at the fast one. The clock-to-output ranges are read from
+``clk`` port register lies within 0.093 ns of it (0.069 ns at the fast
+corner), and the farthest is the ``pix_tready`` register
+(``u_pixel_input.pix_tready``), which is clocked early. The 31 ``reg_clk``
+port registers lie within 0.009 ns. The flat timing over both levels gives
+the mean over the registers at the ports as 2.195 ns at the slow corner and
+0.893 ns at the fast one. The clock-to-output ranges are read from
 the timing models with an ideal clock edge at the pin and no load outside
 it. The upper ends of the ``clk`` range belong to the tiles' chain outputs
-(4.18 ns on ``scan_out[8]`` at the slow corner). At the slow corner the
-stream outputs settle by 3.16 ns and ``reg_rdata`` by 2.64 ns, which the
+(4.11 ns on ``scan_out[8]`` at the slow corner). At the slow corner the
+score and factor streams settle by 3.39 ns, ``pix_tready`` by 3.55 ns and
+``reg_rdata`` by 2.65 ns, which the
 processor takes on ``reg_clk`` under the crossing exception in section
 Timing. ``reg_clk`` drives ``reg_ack`` and ``scan_out[3]``, whereas
 ``reg_rdata`` is launched by ``clk``.
@@ -497,7 +498,7 @@ only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
 to that layer, already reaches a diode. On the final GDS of the tile and of
 the top with its tiles and SRAMs merged it found no marker (run
-``release_1_6``).
+``release_1_7``).
 
 Spare cells
 ===========
@@ -646,20 +647,21 @@ top's), so it must be checked against the layout that it is applied to. On
 another layout whose synthesized names are unchanged a patch may still
 apply in full, and then take over a register that stands far from its
 cluster. Neither
-``net4876`` nor ``net4892`` exists in the top of run ``release_1_5``, and in that of run
-``release_1_6`` ``net4876`` names another net, between two repair buffers.
-The top's patch must be written again for those layouts, and the stage is
-not qualified on them.
+``net4876`` nor ``net4892`` exists in the top of run ``release_1_5``. In
+that of run ``release_1_6`` ``net4876`` names another net, between two
+repair buffers, and in that of run ``release_1_7`` a repair buffer's net
+into the pixel input. The top's patch must be written again for those
+layouts, and the stage is not qualified on them.
 
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``release_1_6``), fail on every metal layer, as expected without
+  (run ``release_1_7``), fail on every metal layer, as expected without
   fill. The merged top reads 29.7% Activ, 24.3% Metal1, 9.6% to 12.5% on
   Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35% (25% on
-  TopMetal1). Sign-off in run ``release_1_6`` ran the kit's DRC deck with
+  TopMetal1). Sign-off in run ``release_1_7`` ran the kit's DRC deck with
   its extra rules (862 rules) at both levels and found nothing. A
   release run of a layout of over 10,000 cells leaves the extra rules out.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
@@ -668,8 +670,8 @@ Known limitations
   one layout (run ``release_1_4``), found only 1,536 Metal1 pin shapes off
   grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
   256x32). This deck has not been run on the layouts of runs
-  ``release_1_5`` and ``release_1_6``. The merged GDS has not been through
-  LVS as one layout.
+  ``release_1_5``, ``release_1_6`` and ``release_1_7``. The merged GDS has
+  not been through LVS as one layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
   extraction with its capacitance scaled by 1.12 at the slow corner and
@@ -681,17 +683,17 @@ Known limitations
 - The power figure comes from activity without cell delays, so glitch power
   is left out.
 - The floorplan check holds the top's port buffers within 50 um of their
-  pins at placement, where all stand within 44.2 um. It excepts
-  ``pix_tvalid``, ``pix_tready``, ``pix_tlast`` and ``scan_in[6]``, which
-  have stood further off, and it does not read the final layout, where
-  legalization after repair can move a buffer on.
-- The top carries 532 hold buffers. Of these, 192 delay the pixel data
-  inputs, 152 the pixel input's write and beat data into the block buffers
-  and 74 the factor drain's writes into the drain buffers, whose hold time
-  is about 1 ns at the slow corner.
+  pins at placement. It excepts ``pix_tvalid``, ``pix_tready``,
+  ``pix_tlast`` and ``scan_in[6]``, and the first three stand 64.2 to
+  74.8 um off, the others within 44.2 um. It does not read the final
+  layout, where legalization after repair can move a buffer on.
+- The top carries 600 hold buffers. Of these, 256 delay the pixel input's
+  phase sums and means, 111 its write data into the block buffers and 83
+  the factor drain's writes into the drain buffers, whose hold time is
+  about 1 ns at the slow corner.
 - The metal-only stage is qualified on release 1.4's layouts (run
-  ``eco_qualification``), not on those of runs ``release_1_5`` and
-  ``release_1_6``.
+  ``eco_qualification``), not on those of runs ``release_1_5``,
+  ``release_1_6`` and ``release_1_7``.
 
 Left to the chip
 ================

@@ -486,9 +486,9 @@ Handshake
    it sees ``reg_ack`` high.
 2. The port takes the request at the first ``reg_clk`` edge at which it sees
    ``reg_req`` high, once it has seen ``reg_req`` low at an earlier edge
-   while no access that it took was waiting for ``reg_ack``. At that edge it copies ``reg_addr``, ``reg_we`` and bits 15:0 of
-   ``reg_wdata`` into registers of its own, and it does not read them again
-   for this access.
+   while no access that it took was waiting for ``reg_ack``. At that edge
+   it copies ``reg_addr``, ``reg_we`` and bits 15:0 of ``reg_wdata`` into
+   registers of its own, and it does not read them again for this access.
 3. The access is carried out in the clk domain, and ``reg_ack`` rises.
    For a read, ``reg_rdata`` is valid from the edge at which
    ``reg_ack`` rises until ``reg_ack`` falls, and it keeps that value until

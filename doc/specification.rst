@@ -615,8 +615,8 @@ the 16,000 cells that the requirements estimate for each. Synthesized on the
 tiles' views of each corner's wires, the top's netlist has 15,326 cells (run
 ``area_recovery``), and the design 71,318.
 
-Layout adds cells. In run ``release_1_6`` the routed design places 16,250
-cells a tile and 19,370 in the top, 84,370 in all, which is 5.5% over the
+Layout adds cells. In run ``release_1_7`` the routed design places 16,250
+cells a tile and 19,631 in the top, 84,631 in all, which is 5.8% over the
 requirements' estimate of about 80,000 placed cells. Of these, 1,326 are
 spare cells (section Spare cells). Fill cells are not counted. The table
 sorts the placed cells by what put them there (``make count-placed``). A
@@ -627,15 +627,15 @@ and a cell of no known cause stops the count.
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Placed cells (run ``release_1_6``)
+   * - Placed cells (run ``release_1_7``)
      - Tile
      - Top
    * - synthesized logic, after placement removed synthesis's buffers
      - 13,587
-     - 12,509
+     - 12,395
    * - timing, slew and fanout repair buffers
      - 1,125
-     - 3,418
+     - 3,712
    * - scan enable tree buffers
      - 349
      - 620
@@ -644,13 +644,13 @@ and a cell of no known cause stops the count.
      - 334
    * - tie cells
      - 280
-     - 501
+     - 499
    * - hold buffers
      - 12
-     - 532
+     - 600
    * - clock tree buffers
      - 469
-     - 780
+     - 795
    * - port buffers
      - 121
      - 239
@@ -665,7 +665,7 @@ and a cell of no known cause stops the count.
      - 430
    * - **total**
      - **16,250**
-     - **19,370**
+     - **19,631**
 
 Both levels give every tied pin a tie cell of its own before placement (the
 reset pins of flops without a reset, the SRAMs' tied test and mask pins and
@@ -690,12 +690,13 @@ The scan enable tree is planned again after the spare clusters are placed,
 so that the spares' enables join it.
 
 Repair buffers are traced by tree and by the stage that made them with
-``make trace-repair``. In the top they serve paths that need them: 690 the
+``make trace-repair``. In the top they serve paths that need them: 699 the
 register port's decode and its field registers' data into the 64 pending
-entries, 550 the projector's band select and multiplier operands and 264
-its accumulators, 374 the pixel input's write data to the SRAM wrappers,
-and 500 stand behind gates that repair itself restructured. 2,622 of the
-3,418 come from placement. In the tile 600 serve unnamed logic, and 897 of
+entries, 741 the projector's band select and multiplier operands and 221
+its accumulators, 388 the pixel input's write data to the SRAM wrappers,
+and 498 stand behind gates that repair itself restructured. 2,581 of the
+3,712 come from placement, 826 from the clock tree stage and 305 from the
+repair on the global routes, most of those on the projector's multiplier. In the tile 600 serve unnamed logic, and 897 of
 the 1,125 come from placement.
 
 Of the top's 532 hold buffers, 192 delay the pixel data inputs, 152 the
@@ -1193,8 +1194,8 @@ which three outlines measured (section Placement of the array).
 
 The die is 3,829,164 um2, below the target of 4,000,000 um2, which leaves
 room for tiles at 58% starting utilization with their scan flops. In
-run ``release_1_6`` the macros take 2,220,330 um2 and the top's standard
-cells 424,354 um2 in the final layout.
+run ``release_1_7`` the macros take 2,220,330 um2 and the top's standard
+cells 427,411 um2 in the final layout.
 The floorplan check in CI holds the placed design to these rules (keep-out
 size and place, halos, channel widths, corridor height, memory orientations
 and pin sides).
@@ -1284,9 +1285,9 @@ and names four of the top's ports that it lets stand further, with their
 reasons: ``pix_tvalid``, ``pix_tready`` and ``pix_tlast``, whose rows
 between the block buffers' pins are taken by the pixel input's registers,
 and ``scan_in[6]`` in the crowded mouth of the channel between the southern
-tiles. In run ``release_1_6`` every placed buffer of the top stands within
-44.2 um of its pin (``scan_out[6]`` the farthest) and a tile's within
-24.6 um. The check reads the placed layout, and the clock tree's and
+tiles. In run ``release_1_7`` the three pixel handshake buffers stand 64.2
+to 74.8 um from their pins, every other placed buffer of the top within
+44.2 um (``scan_out[6]`` the farthest), and a tile's within 24.6 um. The check reads the placed layout, and the clock tree's and
 repair's legalization can move some buffers on.
 
 The rst_n port has half the core period from the mean clock arrival, and
@@ -1422,12 +1423,12 @@ route is most crowded.
 
 A tile's clusters stand at the middles of its core's quarters, and every
 cell lies within half the core's side (340 um) of one, the farthest 334.6 um
-away (run ``release_1_6``). The top's clusters in the column keep their
+away (run ``release_1_7``). The top's clusters in the column keep their
 places from the die's south-west corner, and the others follow the north
 edge, the array, the keep-out and the east edge. Every cell of the top
-outside the channels lies within 500 um of a cluster, the farthest 486.3 um
+outside the channels lies within 500 um of a cluster, the farthest 487.3 um
 away. The channels hold no cluster, and their cells (the sample bus
-registers, the drain arbiter, clock and repair buffers) lie up to 1,081 um
+registers, the drain arbiter, clock and repair buffers) lie up to 1,083 um
 from one.
 
 Clocks, scan and ties

@@ -11,61 +11,84 @@ hardened partition, `rotation_tile`, and four SRAMs.
 
 <img src="doc/images/sunflower_pca_routed.png" width="320" alt="Routed top level">
 
-*The routed top of release 1.6, 1,982.40 x 1,931.58 um, with the four
+*The routed top of release 1.7, 1,982.40 x 1,931.58 um, with the four
 695.52 um tiles in the south-east, the two block buffers standing at the
 west edge and the drain buffers beside the process monitor's keep-out (drawn
-on the working build, whose GDS equals that of run `release_1_6`).*
+on the working build, run `release_1_7`).*
 
-**Status: release 1.6, both levels signed off.** Release 1.6 is commit
-30147e8. Its register port keeps only the logic that the handshake needs:
-clk uses the port's own address, direction and data registers at the edge
-that carries an access out, and the port's reset on reg_clk also clears the
-phases on clk (interface, sections Handshake, Resets and Where requests
-meet; specification, sections Resets and Crossings). The top is laid out
-again, and the tile's layout is unchanged.
+**Status: release 1.7, both levels signed off.** Its register port no longer
+takes a request that was high when a register-port reset began, and takes no
+raise of `reg_req` while an access is open, so a processor that drops its
+request after the reset and raises it again gets one access, carried out
+once (interface, sections Handshake, Resets and Where requests meet;
+specification, section Resets). The top is laid out again, and the tile's
+layout is unchanged.
 
 ## Closed and open
 
-Closed: on commit 30147e8, `make signoff RELEASE=1` from a clean clone
-built both levels from the sources, with the lock compared and the committed
-views equal to the rebuilt ones, and gave SIGNOFF PASS for `rotation_tile`
-and `sunflower_pca` under the release bars, every own check passed and the
-exit criteria met (run `release_1_6`). signoff/pending is empty. The top's
-mutants check catches 27 of its 30 drawn mutants and 18 of 20 in control,
-with no survivor in the register port. The testbench checks that a
-register-port reset carries nothing out again and touches no register, that
-an access is carried out at exactly the clk edge that the interface gives,
-and that `reg_rdata` holds while `reg_ack` is high, each seen to fail on a
-bad input. CI (`make ci`) took 9 minutes on a clean clone of commit
-029173b, in three lanes, with an empty home folder (12 passed, 0 failed).
+Closed: `make signoff RELEASE=1` from a clean clone built both levels from
+the sources, with the lock compared and the committed views equal to the
+rebuilt ones, and gave SIGNOFF PASS for `rotation_tile` and `sunflower_pca`
+under the release bars, every own check passed and the exit criteria met
+(run `release_1_7`). signoff/pending is empty. The top's mutants check
+catches 27 of its 30 drawn mutants and 18 of 20 in control, with no
+survivor in the register port. The testbench runs a request held across a
+register-port reset and dropped 0 to 6 edges after the reset, for a read and
+for an EIGEN write behind a commit, and a request raised again before its
+acknowledge while the port holds it; these fail on release 1.6's port. It
+also checks that a register-port reset carries nothing out again, that an
+access is carried out at exactly the clk edge that the interface gives, and
+that `reg_rdata` holds while `reg_ack` is high, each seen to fail on a bad
+input.
 
 Scripts and patches that the current layouts do not use stay in the tree,
 outside `make signoff` and CI, and run at the commits where they were made:
 the metal-only stage's qualification on release 1.4's layouts (`flow/eco.mk`,
 `eco/`, `signoff/*_eco.toml`) at commit 9b11d04, and the fold's proofs
-against release 1.3 (`flow/fold.mk`) at commit d0694dc. Releases 1.5
-(5b0a18c), 1.4 (d0694dc), 1.3 (28b6a2c) and 1.2 (eefdb8b) stay buildable
-from their commits with a fresh `build/` and `make signoff RELEASE=1` (runs
-`release_1_5`, `release_1_4`, `release_1_3`, `release_1_2`). Their lock
-checks report the bench and limits that came later, and only release 1.5
-was rebuilt on this machine.
+against release 1.3 (`flow/fold.mk`) at commit d0694dc. Releases 1.6
+(30147e8), 1.5 (5b0a18c), 1.4 (d0694dc), 1.3 (28b6a2c) and 1.2 (eefdb8b)
+stay buildable from their commits with a fresh `build/` and `make signoff
+RELEASE=1` (runs `release_1_6`, `release_1_5`, `release_1_4`,
+`release_1_3`, `release_1_2`). Their lock checks report the bench and
+limits that came later. Release 1.5 was built again from its commit on this
+machine, and the others were not built again after their release runs.
 
 Open, each written up in its run record:
 
-- The design places 84,370 cells (16,250 a tile and 19,370 in the top, 1,326
+- The design places 84,631 cells (16,250 a tile and 19,631 in the top, 1,326
   of them spare cells) against the about 80,000 placed cells of the
   requirements (specification, section Sizing).
+- The top's repair and planned-tree buffers number 4,666 (3,712 and 954)
+  against the 4,392 that the repair target allows. The repair on the global
+  routes after the clock tree added 305 of them, against 31 in release 1.6,
+  most on the projector's multiplier, whose worst slack after the tree was
+  +0.057 ns against +0.187 ns (run `release_1_7`).
 - The tile's repair and planned-tree buffers number 1,495 (1,125 and 370)
-  against the 1,486 that the repair target allows (runs `release_1_5`,
-  `release_1_6`).
+  against the 1,486 that the repair target allows (runs `release_1_5` to
+  `release_1_7`).
 - Every repair, tree and hold count moves with small changes of the
-  netlist: the top's new run needed its clock tree held to buffers, after
-  the tree builder picked inverters for it and ran some leaves 0.9 ns late,
-  and it takes 532 hold buffers, most on the pixel inputs and the SRAMs'
-  write data (run `release_1_6`).
+  netlist: the top's new run needed two sites of padding beside the drain
+  arbiter's cells, after one gcell edge at the crossing of the channels ended
+  one track over at global route, and it takes 600 hold buffers, most on the
+  pixel input's phase sums, means and write data (run `release_1_7`).
+- The three pixel handshake ports' buffers stand 64.2 to 74.8 um from their
+  pins again, inside the floorplan check's exception, and `pix_tready` now
+  leaves 3.55 ns after `clk` at the slow corner (2.71 ns in release 1.6).
 - The top's pins follow its placement, so a new run of the top moves them
-  along their edges (199 of 260 in run `release_1_6`), and the chip must take
+  along their edges (200 of 260 in run `release_1_7`), and the chip must take
   each release's abstract.
+- The register port keeps the order of a rise of `reg_req` and a fall of
+  `reg_rst_n` between two `reg_clk` edges with a flag whose asynchronous
+  clear comes from `reg_req`. Its removal slack, +0.095 ns at the fast
+  corner, is the top's thinnest, test mode holds the clear off so scan does
+  not test it, and the testbench covers the order in simulation, where no
+  flop goes metastable.
+- A raise of `reg_req` before `reg_ack` while the port holds an access is
+  not taken, and `reg_ack` rises for it when the held access is done. A
+  processor that retries a different access there gets the acknowledge of
+  the first (interface, section Where requests meet). A write carried out
+  twice with the same value cannot be told from the ports, so the testbench
+  sees a second carry-out only for reads and writes of other data.
 - The crossing check takes the register-port reset into the clk side's
   phases on its written reason (scheme other), and sign-off does not judge
   reset-domain crossings. The testbench's register-port resets cover its
@@ -84,52 +107,53 @@ Open, each written up in its run record:
   another meaning, which the stage does not catch. A cure of an antenna by
   spare diode is still not exercised (run `eco_qualification`).
 - The channels between the tiles hold no spare cluster; their cells lie up
-  to 1,081 um from one.
+  to 1,083 um from one.
 - Two of the tile's 30 drawn mutants survive (a bound of the drain FIFO's
   output enable and a saturation bound of the rotation unit) and three of
   the top's (the tiles' direction ports and the drain arbiter's ready), with
   two of each level's 20 in control, none reachable from the ports under the
-  interface's rules (run `release_1_6`).
+  interface's rules (run `release_1_7`).
 - The kit's density rules fail on every metal layer without fill, which is
   left to the chip. LVS of the merged GDS as one layout was not run, nor the
-  kit's whole deck on the merged top (run `release_1_6`).
+  kit's whole deck on the merged top (run `release_1_7`).
 
 The design has one rotation unit a tile and takes one pixel every 34 cycles,
 which the requirements accept once trial synthesis sets the unit count (the
 specification, section Trial synthesis). The RTL is frozen at commit 22c1bcc
 (the specification, section RTL freeze): from there an RTL change needs a
 reason from a report, a review or a failing test. Its changes since are the
-dropped-frames counter, the register port's handshake across resets and the
-removal of the handshake's logic that could change no output.
+dropped-frames counter, the register port's handshake across resets, the
+removal of the handshake's logic that could change no output and the take
+across a register-port reset.
 
 ## Targets and results
 
-Figures from run `release_1_6` (`make signoff RELEASE=1` on a clean clone of
-commit 30147e8) unless another run is named.
+Figures from run `release_1_7` (`make signoff RELEASE=1` on a clean clone)
+unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.519 ns setup, +0.093 ns hold; top +0.981 ns, +0.061 ns | |
-| Scan shift, 25 MHz, scan enable timed | setup and hold met; `scan_en` changes 5 to 20 ns after the clk edge | tile +13.89 ns, +0.093 ns; top +15.03 ns, +0.061 ns; the scan shift simulation asserts the window | |
-| Flat timing over both levels | met | setup +0.435 ns at the slow corner, hold +0.062 ns at the fast one, each tile instance with its own parasitics | |
-| Clock arrival of `clk` | port budgets count from the mean | 2.041 ns at the port registers (slow), tiles 2.039 to 2.095 ns, top's registers 1.917 to 2.110 ns | flat timing |
+| Core clock, 133 MHz (7.518 ns), 5% OCV | setup met at the slow corner, hold at slow and fast | tile +0.519 ns setup, +0.093 ns hold; top +1.041 ns, +0.060 ns | |
+| Scan shift, 25 MHz, scan enable timed | setup and hold met; `scan_en` changes 5 to 20 ns after the clk edge | tile +13.89 ns, +0.093 ns; top +15.27 ns, +0.060 ns; the scan shift simulation asserts the window | |
+| Flat timing over both levels | met | setup +0.435 ns at the slow corner, hold +0.061 ns at the fast one, each tile instance with its own parasitics | |
+| Clock arrival of `clk` | port budgets count from the mean | 2.195 ns at the port registers (slow), tiles 2.136 to 2.193 ns, top's registers 2.027 to 2.273 ns | flat timing |
 | Top outline | at most 4,000,000 um2 | 1,982.40 x 1,931.58 um, 3,829,164 um2 | |
 | Pixel interval | at most 34 cycles | 34 | testbench `workload` |
 | Level of the diagonal chain | at most 14 cycles | 14 (13 on levels 0 and 14) | testbench `latency` |
 | Tile outline | square at 58% starting utilization with the scan flops, at most 500,000 um2 | 695.52 um, 483,748 um2, 57.47% of the rows at the start of placement | floorplan check in CI |
-| Register port across resets | each reset alone at any time; one acknowledge for each request, only while `reg_req` is high; no access carried out twice or with inputs from after its request | the cases of both resets, the exact carried-out edge and the handshake monitor pass | testbench `core_reset`, `reg_reset`, `dropped` |
-| Port buffers at their pins | within 50 um | placed: all 121 of a tile (farthest 24.6 um) and all 239 of the top (farthest 44.2 um) | floorplan check in CI |
+| Register port across resets | each reset alone at any time; one acknowledge for each request, only while `reg_req` is high; a request that was high when a register-port reset began not taken; no access carried out twice or with inputs from after its request | the cases of both resets, the requests held across a register-port reset or raised again before their acknowledge, the exact carried-out edge and the handshake monitor pass | testbench `core_reset`, `reg_reset`, `dropped` |
+| Port buffers at their pins | within 50 um | placed: all 121 of a tile (farthest 24.6 um) and 236 of the top's 239 (farthest 44.2 um); the three pixel handshake ports' at 64.2 to 74.8 um, inside the check's exception | floorplan check in CI |
 | Channels between tiles | at most 40 um | 39.84 and 39.90 um | floorplan check in CI |
 | Scan enable and reset trees | at most a quarter above the fanout limit's least count | exactly the least count: top 620 and 334, tile 349 and 21 | |
-| Repair buffers | at most 4,392 in the top and 1,486 in the tile, trees counted in | top 3,418 + 954 in trees (4,372), tile 1,125 + 370 (1,495, miss) | `make count-placed` |
+| Repair buffers | at most 4,392 in the top and 1,486 in the tile, trees counted in | top 3,712 + 954 in trees (4,666, miss), tile 1,125 + 370 (1,495, miss) | `make count-placed` |
 | Spare cells | sized for the next change, within reach | tile 4 clusters, 224 cells, every cell within 340 um; top 7 clusters, 430 cells, every cell outside the channels within 500 um, all whole | |
-| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 13,985 in the top (synthesis); placed 16,250 a tile, 19,370 in the top, 84,370 in all | |
-| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.090%, top 0.456%; 0.527% in all (VSS) | |
+| Cells, estimated | 16,000 a tile, 16,000 in the top, 80,000 in all | 13,998 a tile, 13,928 in the top (synthesis); placed 16,250 a tile, 19,631 in the top, 84,631 in all | |
+| Static IR drop at the real feed points | 1.5% a level, 3% in all | tile 0.090%, top 0.444%; 0.533% in all (VDD) | |
 | DRC, LVS, antennas | clean | both levels clean; the stricter antenna deck finds nothing at either level; density rules fail without fill | |
-| Power, full load (slow corner) | | tile 19.41 mW; top 87.62 mW with tiles and SRAMs | |
-| Standard-cell power, full load | | 87.458 mW, the top's own cells 9.492 mW | `make check-power` |
-| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.2% and 34.2% | |
-| Flops behind clock gates | at least 90% | 93.34% over the design, 92.39% in a tile, spare flops counted | |
+| Power, full load (slow corner) | | tile 19.41 mW; top 87.56 mW with tiles and SRAMs | |
+| Standard-cell power, full load | | 87.400 mW, the top's own cells 9.434 mW | `make check-power` |
+| Idle and quarter-load power, standard cells | at most 15% and 40% of full load | 11.1% and 34.1% | |
+| Flops behind clock gates | at least 90% | 93.33% over the design, 92.39% in a tile, spare flops counted | |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 93%, 90%; top 90%, 90% | |
 | Coverage, lines and branches | 90% | tile 99.7%, 97.8%; top 99.5%, 99.0% | |
 
