@@ -661,9 +661,11 @@ Known limitations
   (run ``release_1_7``), fail on every metal layer, as expected without
   fill. The merged top reads 29.7% Activ, 24.3% Metal1, 9.6% to 12.5% on
   Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35% (25% on
-  TopMetal1). Sign-off in run ``release_1_7`` ran the kit's DRC deck with
-  its extra rules (862 rules) at both levels and found nothing. A
-  release run of a layout of over 10,000 cells leaves the extra rules out.
+  TopMetal1). Sign-off on the working build before run ``release_1_7``
+  ran the kit's DRC deck with its extra rules (862 rules) at both levels
+  and found nothing. A release run of a layout of over 10,000 cells leaves
+  the extra rules out, and run ``release_1_7`` ran 590 rules and found
+  nothing.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
   boxes, and the tile is checked in its own sign-off. The kit's whole DRC
   deck without density, run outside sign-off on release 1.4's merged GDS as

@@ -353,3 +353,12 @@ file under the name in the first column.
      - 0
      - 0
      - tile 285,882 um2, 62.9%; top 424,354 um2, 35.6%
+   * - release_1_7
+     - 3a377eb
+     - make signoff RELEASE=1 on a clean clone, the top laid out again with the register port's take across a register-port reset mended and the drain arbiter padded by two sites, the tile's layout unchanged; SIGNOFF PASS at both levels under the release bars, 27 of 30 and 18 of 20 of the top's mutants caught, exit criteria met
+     - +0.519 tile, +1.041 top
+     - 0
+     - +0.093 tile, +0.060 top
+     - 0
+     - 0
+     - tile 285,882 um2, 62.9%; top 427,411 um2, 35.9%

@@ -16,7 +16,8 @@ hardened partition, `rotation_tile`, and four SRAMs.
 west edge and the drain buffers beside the process monitor's keep-out (drawn
 on the working build, run `release_1_7`).*
 
-**Status: release 1.7, both levels signed off.** Its register port no longer
+**Status: release 1.7, both levels signed off.** Release 1.7 is commit
+3a377eb. Its register port no longer
 takes a request that was high when a register-port reset began, and takes no
 raise of `reg_req` while an access is open, so a processor that drops its
 request after the reset and raises it again gets one access, carried out
@@ -26,7 +27,8 @@ layout is unchanged.
 
 ## Closed and open
 
-Closed: `make signoff RELEASE=1` from a clean clone built both levels from
+Closed: on commit 3a377eb, `make signoff RELEASE=1` from a clean clone, in
+24 minutes, built both levels from
 the sources, with the lock compared and the committed views equal to the
 rebuilt ones, and gave SIGNOFF PASS for `rotation_tile` and `sunflower_pca`
 under the release bars, every own check passed and the exit criteria met
@@ -39,7 +41,8 @@ acknowledge while the port holds it; these fail on release 1.6's port. It
 also checks that a register-port reset carries nothing out again, that an
 access is carried out at exactly the clk edge that the interface gives, and
 that `reg_rdata` holds while `reg_ack` is high, each seen to fail on a bad
-input.
+input. CI (`make ci`) took 9 minutes on a clean clone of commit b40f8e7,
+in three lanes, with an empty home folder (12 passed, 0 failed).
 
 Scripts and patches that the current layouts do not use stay in the tree,
 outside `make signoff` and CI, and run at the commits where they were made:
@@ -128,7 +131,8 @@ across a register-port reset.
 
 ## Targets and results
 
-Figures from run `release_1_7` (`make signoff RELEASE=1` on a clean clone)
+Figures from run `release_1_7` (`make signoff RELEASE=1` on a clean clone of
+commit 3a377eb)
 unless another run is named.
 
 | Target | Specification | Measured | Run |
@@ -170,7 +174,7 @@ rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
 placement, the early sign-off of both levels and the floorplan checks, port
 buffers at their pins included. It ends with a count of passed and failed
-steps and took 9 minutes on a clean clone of commit 029173b. Other
+steps and took 9 minutes on a clean clone of commit b40f8e7. Other
 targets:
 
 | Target | Result |
