@@ -17,8 +17,9 @@ plan. R15 to R19 concern one rotation unit a tile, R20 to R25 the top with
 its block buffers standing at the west edge, R26 to R36 the spare cells, the
 metal-only stage and the dropped-frames counter, R37 to R41 the layouts with
 that counter in the RTL, R42 and R43 the register port across resets and
-the tile at its starting utilization, and R44 the logic that the register
-port's handshake needs. The record of each later change in
+the tile at its starting utilization, R44 the logic that the register
+port's handshake needs, and R45 and R46 the register port's take across a
+register-port reset. The record of each later change in
 runs/ names its group of findings.
 
 .. list-table::
@@ -518,6 +519,23 @@ runs/ names its group of findings.
        fail on R44's port for 1 to 6 edges, and its requests raised again
        one or two edges after their take, which fail on R44's port and on a
        copy whose arm flag is set while an access is open.
+   * - R46
+     - high
+     - R45's port closed the open access at the edge at which its served
+       phase came back, whatever ``reg_req`` was, and raised ``reg_ack``
+       only if ``reg_req`` was high there. A processor that had dropped
+       ``reg_req`` to retry, and held it low at that edge, lost the
+       acknowledge. With ``reg_req`` high at the next edge the port never
+       acknowledged nor took a request again, and with it still low the
+       port armed and carried the raise out as a second access.
+     - The access stays open until the edge that raises its ``reg_ack``,
+       the first edge that sees ``reg_req`` high once the served phase is
+       back. The top takes the change as a metal-only change of release
+       1.7's layout, on a NAND2 and an inverter of its spare cells.
+     - The reg_reset run's requests raised in a register-port reset,
+       dropped 1 to 6 edges after the reset ends and held low for 1 to 7
+       edges, for a read and an EIGEN write, which fail on R45's port where
+       the low edges hold the served edge.
 
 The schedule at two units was checked with small search models, which found
 tables that meet all constraints of the specification, section Tile

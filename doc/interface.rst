@@ -670,10 +670,12 @@ Where requests meet
        port holds an access that it took (a processor that retries after a
        register-port reset, although its request was raised in the reset
        and taken after it)
-     - The raise is not taken. ``reg_ack`` rises for it once the access
-       already taken has been carried out, which can be sooner than for a
-       new request. The access is carried out once, with the inputs taken
-       at its request.
+     - The raise is not taken. ``reg_ack`` rises for it at the first
+       ``reg_clk`` edge that sees ``reg_req`` high once the access already
+       taken has been carried out and its served phase is back, however
+       many edges saw ``reg_req`` low, which can be sooner than for a new
+       request. The access is carried out once, with the inputs taken at
+       its request.
    * - score stream held off
      - the score FIFO fills, the engine stops starting pixels, and the block
        buffers fill until ``pix_tready`` stays low. Nothing is lost.

@@ -859,9 +859,13 @@ is dropped, so no access is carried out after the port has forgotten it.
 The arm flag that makes the port wait for ``reg_req`` low has no reset, so
 it goes on watching ``reg_req`` through the reset, and a take needs the port
 out of reset. The flag is set only at an edge that sees ``reg_req`` low
-while no access is open, so a raise that comes before the acknowledge is
-never taken while an access is outstanding, and it rides on the open
-access's acknowledge.
+while no access is open. An access stays open from its take until the edge
+that raises its ``reg_ack``, which is the first edge that sees ``reg_req``
+high once the served phase is back, however many edges before it see
+``reg_req`` low. A raise that comes before the acknowledge is therefore
+never taken, and it gets the open access's acknowledge. For example, with a
+take at edge 1, ``reg_req`` dropped after edge 4 and raised after edge 5,
+the served phase is back at edge 5 and ``reg_ack`` rises at edge 6.
 
 A request raised just before the reset began and one raised in the reset
 can look the same at every reg_clk edge, when the rise and the reset's fall
@@ -1840,13 +1844,16 @@ RTL freeze
 The RTL is frozen at commit 22c1bcc, with one rotation unit a tile and one
 pixel every 34 cycles. An RTL change after the freeze needs a reason from a
 sign-off report, a review or a failing test, and its commit names that
-reason. Four changes have been made since: the dropped-frames counter
+reason. Five changes have been made since: the dropped-frames counter
 DROPPED (Sunflower-PCA interface, section Dropped frames), because
 STATUS.framing_error tells software that a frame was dropped but not how
 many; the register port's handshake across resets (section Resets), because
 four cases of the testbench's core_reset and reg_reset runs failed (design
 review, R42); and the removal of the handshake's logic that could change no
 output, because the top's mutants check failed on it (design review, R44);
-and the take across a register-port reset, because a request that was high
+the take across a register-port reset, because a request that was high
 when the reset began was taken after it and a retry was then taken while the
-first access was still open (design review, R45).
+first access was still open (design review, R45); and the open access that
+lasts until its acknowledge, because a retry with ``reg_req`` low at the
+edge that served the access hung the port or was carried out again (design
+review, R46).

@@ -71,8 +71,11 @@ module register_port (
   logic                   read_clk;
 
   // Register-port side
-  // The arm flag has no reset and watches reg_req through a register-port reset. An edge that sees reg_req low
-  // while no access is open sets it, and a take needs it and the port out of reset.
+  // An access is open from its take until the edge that raises its reg_ack: the first edge that sees reg_req
+  // high once its served phase is back, however many edges see reg_req low before that. The arm flag has no
+  // reset and watches reg_req through a register-port reset. An edge that sees reg_req low while no access is
+  // open sets it, and a take needs it and the port out of reset, so a raise of reg_req before reg_ack is
+  // never taken.
   // raised_in_reset keeps the order of a rise of reg_req and a fall of the reset between two edges, since it
   // clears at once while reg_req is high out of reset. At an edge in reset that sees reg_req high, a request
   // raised before the reset then loses the arm and one raised in the reset keeps it. Test mode holds the
@@ -99,7 +102,7 @@ module register_port (
       request_phase <= 1'b0;
       reg_ack       <= 1'b0;
     end else begin
-      port_open     <= port_take | (port_open & !served);
+      port_open     <= port_take | (port_open & !(served & reg_req));
       request_phase <= request_phase ^ port_take;
       reg_ack       <= reg_req & (reg_ack | (port_open & served));
     end
