@@ -1970,14 +1970,14 @@ module sunflower_pca_tb;
     // 0 and rises just after edge 2, so the reset ends at edge 4. The processor is not reset. It raises
     // an access raise_delay after edge 0, drops reg_req just after edge drop_edge and raises it again
     // just after edge retry_edge with retry_data on reg_wdata. The task returns at the edge that shows
-    // reg_ack high.
+    // reg_ack high, or fails ack_limit edges after edge retry_edge.
     //
     // No access may be carried out before the take of the access under test, so reg_rdata must keep
     // the value of the access before it up to edge quiet_edge (the interface, section Handshake).
     task request_around_reset(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] retry_data,
                               realtime raise_delay, realtime fall_delay, int drop_edge, int retry_edge,
-                              int quiet_edge, string what, output int ack_edge, output longint end_cycle,
-                              output longint retry_cycle);
+                              int quiet_edge, int ack_limit, string what, output int ack_edge,
+                              output longint end_cycle, output longint retry_cycle);
       logic [31:0] previous_data;
       int edge_number;
       bit changed;
@@ -2034,10 +2034,11 @@ module sunflower_pca_tb;
             retry_cycle = cycle;
           end
         end
-      end while (reg_ack !== 1'b1 && edge_number <= retry_edge + ACCESS_LIMIT);
+      end while (reg_ack !== 1'b1 && edge_number <= retry_edge + ack_limit);
       ack_edge = edge_number;
       if (reg_ack !== 1'b1)
-        fail($sformatf("%s: no acknowledge", what));
+        fail($sformatf("%s: no reg_ack by edge %0d, %0d edges after the raise after edge %0d", what, edge_number,
+                       ack_limit + 1, retry_edge));
       if (!drive_reg_rst_n) begin
         drive_reg_rst_n = 1'b1;
         -> drive_update;
@@ -2088,8 +2089,8 @@ module sunflower_pca_tb;
       what = $sformatf("%s of %h held across a register-port reset, dropped %0d edges after it ended", kind, address,
                        held_edges);
       retry_edge = 4 + held_edges + 2;
-      request_around_reset(write, address, data, data, 1ns, 10ns, 4 + held_edges, retry_edge, retry_edge + 1, what,
-                           ack_edge, end_cycle, retry_cycle);
+      request_around_reset(write, address, data, data, 1ns, 10ns, 4 + held_edges, retry_edge, retry_edge + 1,
+                           ACCESS_LIMIT, what, ack_edge, end_cycle, retry_cycle);
       read_data = reg_rdata;
       ack_cycle = cycle;
 
@@ -2119,8 +2120,8 @@ module sunflower_pca_tb;
       what = $sformatf("%s of %h raised in a register-port reset, dropped %0d edges after its take and raised again",
                        kind, address, drop_edges);
       retry_edge = 6 + drop_edges;
-      request_around_reset(write, address, data, retry_data, 6ns, 1ns, 5 + drop_edges, retry_edge, 4, what, ack_edge,
-                           end_cycle, retry_cycle);
+      request_around_reset(write, address, data, retry_data, 6ns, 1ns, 5 + drop_edges, retry_edge, 4, ACCESS_LIMIT,
+                           what, ack_edge, end_cycle, retry_cycle);
       read_data = reg_rdata;
       ack_cycle = cycle;
 
@@ -2205,6 +2206,140 @@ module sunflower_pca_tb;
                            ack_cycle);
       check_write_after_commit(8'h15, 32'h00003c5a, what);
       wait_idle(what, 4 * BLOCK_CYCLES);
+    endtask
+
+    // Request raised again around its served edge
+    // The processor raises an access 5 ns into a register-port reset, with reg_req low before it, so
+    // the port takes it at edge 5, the first edge after the reset ends, and its served phase comes
+    // back at edge 9 or 10 (the served edge). The processor is not reset and still waits for reg_ack.
+    // It drops reg_req just after edge 4 + drop_after, keeps it low for low_edges edges and raises
+    // the same access again with retry_data on reg_wdata. The raise must not be taken. reg_ack must
+    // rise at the first edge from the served edge on that sees reg_req high, at most eight cycles
+    // after the raise, and the access is carried out once with the inputs of the take.
+    //
+    // The wait for reg_ack gives up two access bounds after the raise, so that a port that never
+    // answers fails its case and the later cases still run.
+    task request_raised_around_service(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] retry_data,
+                                       int drop_after, int low_edges, string what, output logic [31:0] read_data,
+                                       output longint end_cycle, output longint served_cycle);
+      int drop_edge;
+      int retry_edge;
+      int served_edge;
+      int early_edge;
+      int late_edge;
+      int ack_edge;
+      bit acknowledged;
+      longint retry_cycle;
+
+      drop_edge = 4 + drop_after;
+      retry_edge = drop_edge + low_edges;
+      served_edge = 5 + TAKE_TO_ACK_EDGES;
+      early_edge = first_high_edge(served_edge, drop_edge, retry_edge);
+      late_edge = first_high_edge(served_edge + 1, drop_edge, retry_edge);
+      served_cycle = -1;
+      fork
+        begin
+          request_around_reset(write, address, data, retry_data, 6ns, 1ns, drop_edge, retry_edge, 4, 2 * ACCESS_BOUND,
+                               what, ack_edge, end_cycle, retry_cycle);
+          acknowledged = reg_ack === 1'b1;
+          read_data = reg_rdata;
+          end_access(write, address, data, what);
+        end
+        if (!write)
+          hold_after_service(served_edge, retry_edge + 3 * ACCESS_BOUND, what, served_cycle);
+      join
+
+      if (!acknowledged)
+        return;
+      if (early_edge == late_edge && ack_edge != early_edge)
+        fail($sformatf("%s: reg_ack rose at edge %0d, expected at edge %0d, the first edge with reg_req high from the served edge on",
+                       what, ack_edge, early_edge));
+      else if (ack_edge != early_edge && ack_edge != late_edge)
+        fail($sformatf("%s: reg_ack rose at edge %0d, expected at edge %0d for a served edge %0d or at edge %0d for %0d",
+                       what, ack_edge, early_edge, served_edge, late_edge, served_edge + 1));
+      if (retry_cycle >= 0 && ack_edge - retry_edge > ACCESS_BOUND)
+        fail($sformatf("%s: reg_ack rose at edge %0d, %0d cycles after the raise after edge %0d", what, ack_edge,
+                       ack_edge - retry_edge, retry_edge));
+      else if (retry_cycle < 0 && ack_edge - 4 > ACCESS_BOUND)
+        fail($sformatf("%s: reg_ack rose at edge %0d, %0d cycles after the reset ended at edge 4", what, ack_edge,
+                       ack_edge - 4));
+    endtask
+
+    // reg_req is low from edge drop_edge + 1 to edge retry_edge.
+    function int first_high_edge(int from_edge, int drop_edge, int retry_edge);
+      if (from_edge > drop_edge && from_edge <= retry_edge)
+        return retry_edge + 1;
+      return from_edge;
+    endfunction
+
+    // The access has been carried out by its served edge, so reg_rdata must keep one value from there
+    // until ACCESS_BOUND edges after reg_ack rises, or up to last_edge without reg_ack. Edges count
+    // as in request_around_reset, which starts at the same reg_clk edge.
+    task hold_after_service(int served_edge, int last_edge, string what, output longint served_cycle);
+      logic [31:0] served_data;
+      int edge_number;
+      int ack_edge;
+      bit changed;
+
+      @(posedge reg_clk);
+      #1ps;
+      edge_number = 0;
+      ack_edge = -1;
+      changed = 1'b0;
+      do begin
+        @(posedge reg_clk);
+        #1ps;
+        edge_number++;
+        if (ack_edge < 0 && reg_ack === 1'b1)
+          ack_edge = edge_number;
+        if (edge_number == served_edge) begin
+          served_data = reg_rdata;
+          served_cycle = cycle;
+        end else if (edge_number > served_edge && reg_rdata !== served_data && !changed) begin
+          fail($sformatf("%s: reg_rdata changed from %h to %h at edge %0d, after the access was carried out, so it was carried out again",
+                         what, served_data, reg_rdata, edge_number));
+          changed = 1'b1;
+        end
+      end while (edge_number < last_edge && (ack_edge < 0 || edge_number < ack_edge + ACCESS_BOUND));
+    endtask
+
+    function string around_service_case(string access, int drop_after, int low_edges);
+      return $sformatf("%s raised in a register-port reset and taken at edge 5, with reg_req low at edges %0d to %0d unless reg_ack rises first",
+                       access, 5 + drop_after, 4 + drop_after + low_edges);
+    endfunction
+
+    // The read must return the count from its one carry-out, between the take and the served edge,
+    // and DROPPED must move after that, or a second carry-out would not show in reg_rdata.
+    task read_raised_around_service(int drop_after, int low_edges);
+      string what;
+      logic [31:0] data;
+      longint end_cycle;
+      longint served_cycle;
+
+      what = around_service_case("read of DROPPED", drop_after, low_edges);
+      request_raised_around_service(1'b0, DROPPED, 32'(source.word()), 32'(source.word()), drop_after, low_edges, what,
+                                    data, end_cycle, served_cycle);
+      check_moving_read(data, end_cycle + 1, served_cycle, what);
+      if (drops.read_at(served_cycle) == drops.read_at(cycle))
+        fail($sformatf("%s: DROPPED stayed at %h after the served edge, so a second carry-out was not tested", what,
+                       drops.read_at(cycle)));
+    endtask
+
+    // The raise carries other data, which would land if the port took it.
+    task write_raised_around_service(int drop_after, int low_edges);
+      string what;
+      logic [31:0] data;
+      logic [31:0] ignored;
+      longint end_cycle;
+      longint served_cycle;
+
+      what = around_service_case("write of entry 0x16", drop_after, low_edges);
+      data = {16'd0, 16'(source.word())};
+      if (data[15:0] == 16'(pending_set[1][6]))
+        data = data ^ 32'h0000ffff;
+      request_raised_around_service(1'b1, 8'h16, data, data ^ 32'h0000ffff, drop_after, low_edges, what, ignored,
+                                    end_cycle, served_cycle);
+      check_read(8'h16, data, '1, $sformatf("%s, entry after reg_ack", what));
     endtask
 
     // Register-port reset
@@ -2365,6 +2500,16 @@ module sunflower_pca_tb;
       // Requests raised again before reg_ack
       for (int drop_edges = 1; drop_edges <= 2; drop_edges++)
         raised_again_case(drop_edges);
+
+      // Requests raised again around the served edge
+      start_drops();
+      for (int drop_after = 1; drop_after <= 6; drop_after++)
+        for (int low_edges = 1; low_edges <= 7; low_edges++)
+          read_raised_around_service(drop_after, low_edges);
+      stop_drops("DROPPED after the reads raised again around the served edge");
+      for (int drop_after = 1; drop_after <= 6; drop_after++)
+        for (int low_edges = 1; low_edges <= 7; low_edges++)
+          write_raised_around_service(drop_after, low_edges);
       final_checks();
     endtask
 
