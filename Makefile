@@ -88,13 +88,16 @@ count-tile: FORCE
 # and a cell of no known cause stops the count.
 TILE_LAYOUT_LEFS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS=
 TOP_LAYOUT_LEFS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef"
+# The metal change keeps release 1.7's cells, so its netlist and stages name them.
+TOP_LAYOUT_NETLIST = $(if $(filter 12_metal,$(TOP_FINAL)),$(TOP_BASE)/synth/synth.v,$(TOP_NETLIST))
+TOP_LAYOUT_STAGES = $(if $(filter 12_metal,$(TOP_FINAL)),BUILD_DIR=$(TOP_BASE) FINAL_STAGE=11_eco,BUILD_DIR=$(TOP) FINAL_STAGE=$(TOP_FINAL))
 run_openroad = openroad -no_splash -threads 1 -exit $(1) > $(2) 2>&1 || { grep -v '^\[INFO' $(2) | tail -n 5; false; }
 
 count-placed: $(TILE)/stamps/final $(TOP)/stamps/final
 	@mkdir -p $(COUNTS)
 	$(TILE_LAYOUT_LEFS) DEF=$(TILE)/final.def NETLIST=$(TILE_NETLIST) \
 	  $(call run_openroad,scripts/placed_cells.tcl,$(COUNTS)/placed_tile.log)
-	$(TOP_LAYOUT_LEFS) DEF=$(TOP)/final.def NETLIST=$(TOP_NETLIST) \
+	$(TOP_LAYOUT_LEFS) DEF=$(TOP)/final.def NETLIST=$(TOP_LAYOUT_NETLIST) \
 	  $(call run_openroad,scripts/placed_cells.tcl,$(COUNTS)/placed_top.log)
 	@echo "rotation_tile:"; grep -v '^\[' $(COUNTS)/placed_tile.log
 	@echo "sunflower_pca:"; grep -v '^\[' $(COUNTS)/placed_top.log
@@ -105,7 +108,7 @@ trace-repair: $(TILE)/stamps/final $(TOP)/stamps/final
 	@mkdir -p $(COUNTS)
 	$(TILE_LAYOUT_LEFS) DEF=$(TILE)/final.def NETLIST=$(TILE_NETLIST) BUILD_DIR=$(TILE) FINAL_STAGE=$(TILE_FINAL) \
 	  $(call run_openroad,scripts/trace_repair.tcl,$(COUNTS)/repair_tile.log)
-	$(TOP_LAYOUT_LEFS) DEF=$(TOP)/final.def NETLIST=$(TOP_NETLIST) BUILD_DIR=$(TOP) FINAL_STAGE=$(TOP_FINAL) \
+	$(TOP_LAYOUT_LEFS) DEF=$(TOP)/final.def NETLIST=$(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_STAGES) \
 	  $(call run_openroad,scripts/trace_repair.tcl,$(COUNTS)/repair_top.log)
 	@echo "rotation_tile:"; grep -v '^\[' $(COUNTS)/repair_tile.log
 	@echo "sunflower_pca:"; grep -v '^\[' $(COUNTS)/repair_top.log
@@ -317,7 +320,7 @@ SIGNOFF_ARGS := -j 4 $(if $(filter 1,$(RELEASE)),--release)
 signoff-tile: tile-gds tile-views
 	signoff run signoff/rotation_tile.toml $(SIGNOFF_ARGS)
 
-signoff-top: top-gds
+signoff-top: top-gds synth-top
 	signoff run signoff/sunflower_pca.toml $(SIGNOFF_ARGS)
 
 # Layout checks outside sign-off: the stricter antenna deck (judged) and the

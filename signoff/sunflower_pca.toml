@@ -6,6 +6,15 @@ synth = "build/top/synth/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# The top is a metal-only change of release 1.7's, built again from its
+# commit: spare cells placed in that release take over the logic through new
+# wires on Metal1 to Metal5, below the grid on TopMetal1.
+[frozen]
+start = "build/base/tree/build/top/final.def"
+keep = ["ports", "pins", "outline", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change of release 1.7's top on its spare cells"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sunflower_pca_func.sdc"]

@@ -64,12 +64,70 @@ $(TOP)/stamps/10_fill: $(TOP)/stamps/09_route FORCE
 $(TOP)/stamps/11_eco: $(TOP)/stamps/10_fill FORCE
 	@$(call stage,$(TOP),11_eco,flow/common/eco.tcl,flow/common/corner_wires.tcl $(TOP)/10_fill.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) ROUTING_TOP_LAYER=Metal5 CORNER_WIRES=1 HOLD_MARGIN=0.05)
 
+# Metal-only change of release 1.7's top
+# The register port's change of release 1.8 is one gate on reg_clk, which
+# the spare cells carry, so the top keeps release 1.7's cells, pins and grid.
+# That layout is built again from its commit in a tree of its own, and its
+# GDS is held to the release's manifest before the patch is applied.
+TOP_BASE_COMMIT := 3a377eb
+TOP_BASE_MANIFEST := runs/release_1_7_manifest.txt
+TOP_BASE_TREE := build/base/tree
+TOP_BASE := $(TOP_BASE_TREE)/build/top
+TOP_PATCH := eco/sunflower_pca_open_until_ack.patch
+TOP_METAL := $(TOP)/metal
+
+.PHONY: top-base top-metal top-metal-picture
+
+top-base: build/base/stamps/top
+top-metal: $(TOP)/stamps/12_metal
+
+# The base tree's make must not see this make's variables.
+build/base/stamps/top: FORCE
+	@scripts/stamp $@ build/base/logs/top.log -- $(TOP_BASE)/final.odb $(TOP_BASE)/final.def $(TOP_BASE)/final.gds -- \
+	  sh -c 'rm -rf $(TOP_BASE_TREE) && mkdir -p $(TOP_BASE_TREE) && \
+	    git archive $(TOP_BASE_COMMIT) | tar -x -C $(TOP_BASE_TREE) && \
+	    env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL make -C $(TOP_BASE_TREE) top-gds'
+
+TOP_METAL_ENV := BUILD_DIR=$(TOP_METAL) ECO_BASE=$(TOP_BASE) ECO_PATCH=$(TOP_PATCH) ECO_MANIFEST=$(TOP_BASE_MANIFEST) \
+  ECO_MANIFEST_ENTRY=sunflower_pca/sunflower_pca.gds SDC=$(TOP_SDC) SCAN_PINS_FREE=1 SCAN_ENABLE_AT_SHIFT=1 \
+  KIT_DIR=$(KIT_DIR) ROUTING_TOP_LAYER=Metal5 CORNER_WIRES=1 \
+  LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_HANDOFF)/rotation_tile_slow.lib" \
+  LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(TILE_HANDOFF)/rotation_tile_fast.lib"
+TOP_METAL_SCRIPTS := flow/common/metal_eco.tcl flow/common/kit.tcl flow/common/constraints.tcl \
+  flow/common/corner_wires.tcl flow/common/stages.tcl
+
+$(TOP)/stamps/12_metal: build/base/stamps/top $(TILE)/stamps/handoff_slow $(TILE)/stamps/handoff_fast FORCE
+	@scripts/stamp $@ $(TOP)/logs/12_metal.log $(TOP_METAL_SCRIPTS) $(TOP_BASE)/final.odb $(TOP_BASE)/final.gds \
+	  $(TOP_PATCH) $(TOP_BASE_MANIFEST) $(TOP_SDC) $(TOP_VIEWS) -- $(TOP)/12_metal.odb $(TOP)/12_metal.def -- \
+	  sh -c 'env $(TOP_METAL_ENV) $(PNR_CMD) flow/common/metal_eco.tcl && \
+	    cp $(TOP_METAL)/final.odb $(TOP)/12_metal.odb && cp $(TOP_METAL)/final.def $(TOP)/12_metal.def'
+	@scripts/stamp $(TOP)/stamps/12_metal_wiring $(TOP)/logs/12_metal_wiring.log flow/eco/wiring_diff.py \
+	  $(TOP_BASE)/final.def $(TOP)/12_metal.def $(TOP_METAL)/reports/metal_eco_nets.txt -- \
+	  $(TOP_METAL)/reports/metal_eco_wiring.rpt -- \
+	  $(PYTHON) flow/eco/wiring_diff.py $(TOP_BASE)/final.def $(TOP)/12_metal.def $(TECH_LEF) \
+	  $(TOP_METAL)/reports/metal_eco_nets.txt $(TOP_METAL)/reports/metal_eco_wiring.rpt
+	@cat $(TOP_METAL)/reports/metal_eco.rpt
+	@sed -n '1,/^$$/p' $(TOP_METAL)/reports/metal_eco_wiring.rpt
+
+# Picture of the metal change, its rewired nets highlighted
+# The highlight needs the GUI's session, run without a display, whose exit
+# status says nothing, so the image must exist.
+top-metal-picture: doc/images/sunflower_pca_metal_change.png
+
+doc/images/sunflower_pca_metal_change.png: $(TOP)/stamps/12_metal flow/eco/picture.tcl
+	mkdir -p $(dir $@)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/12_metal.def TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(SRAM_LEFS) $(TILE_HANDOFF)/rotation_tile.lef" NETS=$(TOP_METAL)/reports/metal_eco_nets.txt IMAGE=$@ \
+	  openroad -gui -threads 2 -no_splash flow/eco/picture.tcl > $(TOP)/logs/metal_picture.log 2>&1
+	@test -s $@ || { tail -n 3 $(TOP)/logs/metal_picture.log; false; }
+
 # Final database
-# The top takes its ECO round: on the detailed routes the block buffers'
-# write data miss hold at the fast corner by a few picoseconds (7 ps at
-# A_DIN[22] in run release_1_5), and the round repairs every endpoint to the
-# 0.05 ns margin that it is given on the routed wires.
-TOP_FINAL ?= 11_eco
+# Release 1.8's top is the metal change of release 1.7's. TOP_FINAL=11_eco
+# takes the new run of this tree's own stages instead, whose ECO round
+# repairs hold on the routed wires to a 0.05 ns margin (the block buffers'
+# write data missed by 7 ps at A_DIN[22] in run release_1_5).
+TOP_FINAL ?= 12_metal
 
 $(TOP)/stamps/final: $(TOP)/stamps/$(TOP_FINAL) FORCE
 	@scripts/stamp $@ $(TOP)/logs/final.log $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).def -- \
