@@ -61,14 +61,14 @@ sunflower_pca,core_area_um2,3.5961e+06
 sunflower_pca,die_area_um2,3.82916e+06
 sunflower_pca,excepted_endpoints,4344
 sunflower_pca,exceptions,13
-sunflower_pca,hold_slack_ns,0.060313
+sunflower_pca,hold_slack_ns,0.060312
 sunflower_pca,max_delays_ns,82.518
 sunflower_pca,period_ns,7.518
-sunflower_pca,power_mw,87.5615
+sunflower_pca,power_mw,87.5616
 sunflower_pca,setup_slack_ns,1.04099
-sunflower_pca,synth_cells,13928
+sunflower_pca,synth_cells,13913
 sunflower_pca,timed_endpoints,24878
-sunflower_pca,wire_length_um,1.73456e+06
+sunflower_pca,wire_length_um,1.73522e+06
 sunflower_pca_dropped,bench_commit_wait_cycles,2174
 sunflower_pca_dropped,bench_cycles,20338
 sunflower_pca_dropped,bench_idle_from_ns,15389.3
