@@ -11,7 +11,7 @@ description, and the floorplan, grid and budgets are derived in the
 specification.
 
 Every figure below was read from the hand-off views, layouts and sign-off
-reports of run ``release_1_7`` unless it names another run, and is
+reports of run ``release_1_8`` unless it names another run, and is
 refreshed each time the block is closed again.
 
 Views
@@ -63,7 +63,7 @@ header names the script that generated them. ``make update-views`` copies
 them from the hand-off folder, and ``make check-views`` fails where the
 hand-off now gives other files. Sign-off compares them too. An abstract must
 equal the rebuilt one byte for byte, and a model's figures may differ by 1%
-or 0.5 ps. In run ``release_1_7`` all eight committed views equal the
+or 0.5 ps. In run ``release_1_8`` all eight committed views equal the
 hand-off's byte for byte. The copies leave out the writer's first line, which
 names the tool and its version, and any date, so that a rebuild of the same
 layout gives the same files.
@@ -278,7 +278,7 @@ channels (``clkbuf_leaf_1_clk`` at 1,236.7, 788 um). At the slow corner the
 full-load run draws 87.56 mW, tiles and SRAMs included, with each tile
 counted at the 19.41 mW of its own run.
 The drops and the power come from the sign-off of both levels in run
-``release_1_7``.
+``release_1_8``.
 
 Clocks and resets
 =================
@@ -315,7 +315,7 @@ count from, and the clock-to-output range of the timing models.
      - 1.02 to 1.56 ns
      - 0.41 to 0.43 ns
 
-All these figures are from run ``release_1_7``. The arrivals are
+All these figures are from run ``release_1_8``. The arrivals are
 sign-off's, which times the top with the tiles' timing models and scales the
 wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 Sign-off also holds the port registers to the mean. At the slow corner every
@@ -497,8 +497,8 @@ The kit's antenna deck lets a diode protect every gate of its net, even where
 only a metal above the gate's own joins them. A stricter form of the deck
 (``make layout-checks``) counts each layer's metal unless the net, joined up
 to that layer, already reaches a diode. On the final GDS of the tile and of
-the top with its tiles and SRAMs merged it found no marker (run
-``release_1_7``).
+the top with its tiles and SRAMs merged it found no marker (runs
+``release_1_7`` and ``release_1_8``, on the working build's GDS).
 
 Spare cells
 ===========
@@ -572,8 +572,8 @@ A change of function on the released base is made in metal alone, on the spare
 cells, by the ECO stage of each level. It starts from the release's routed
 layout, checks that the layout's GDS has the digest that the release's
 manifest gives, applies a patch, destroys and reroutes the nets whose pins
-changed, and writes the changed layout, GDS, netlist and views under
-``build/eco``. It adds, moves, resizes and removes no cell, and it fails if
+changed, and writes the changed layout and netlist, from which the level's
+GDS and views are made as for a new run. It adds, moves, resizes and removes no cell, and it fails if
 the cells, pins, grid or outline of the two layouts differ, if the router
 leaves a violation, or if an antenna violation is left.
 
@@ -606,73 +606,57 @@ place in the scan chain, also where its output reaches the next chain flop
 through a hold buffer. An antenna violation on a rerouted net is cured by a
 change of layers or by connecting one of the cluster's diodes in the patch.
 
-The stage and its checks run as::
+Release 1.8's top is such a change of release 1.7's. ``make top-gds``
+builds release 1.7's layout again from its commit, 3a377eb, in a tree of its
+own under ``build/base`` (``make top-base``, which needs the repository's
+history), and the stage holds that GDS to ``runs/release_1_7_manifest.txt``
+before it applies ``eco/sunflower_pca_open_until_ack.patch`` (``make
+top-metal``, with ``make top-metal-picture`` for a picture of the rewired
+nets). The patch takes a NAND2 and an inverter of cluster c0, about 250 um
+from the register port, so that the open flag's next state reads
+``served & reg_req`` where it read ``served``. The top's sign-off
+configuration freezes release 1.7's ports, pins, outline and base layers,
+and proves the changed layout equal to a new synthesis of the RTL and to the
+RTL itself. ``TOP_FINAL=11_eco`` builds the top by a new run of this tree's
+own stages instead.
 
-    make tile-metal-eco ECO_TILE_PATCH=FILE
-    make top-metal-eco ECO_TOP_PATCH=FILE
-    make eco-signoff-tile eco-signoff-top eco-checks
+A patch names the cells and nets of one layout, among them nets that the
+flow named (``net2602``, the input buffer of ``reg_req``, in release 1.8's
+patch), so it must be checked against the layout that it is applied to. A
+name that meant another net there would leave a layout that the equivalence
+checks of sign-off refuse. The router can also move wires of neighbouring
+nets, so the stage lists every net whose wiring changed (7 in release 1.8's
+change) and times the change on its own extraction.
 
-``ECO_TILE_BASE`` and ``ECO_TOP_BASE`` name the released layouts (by default
-the build's own, which the stage builds first) and ``ECO_MANIFEST`` the
-release's manifest (``runs/release_1_4_manifest.txt`` for a change on
-release 1.4). The top's change is built and timed with
-the changed tile, or with the released one when ``ECO_TOP_TILE`` names the
-tile's own build folder. The stage rejects a patch that names an occupied
-spare, an unknown cell, pin or net, or a cell that is not a spare where a
-spare is required (``make metal-eco-reject``). The sign-off configurations
-``signoff/rotation_tile_eco.toml`` and ``signoff/sunflower_pca_eco.toml``
-freeze the release's base layers, pins, outline and ports, and prove the
-change equal to the released netlist, which suits a change that keeps the
-function. A change of function needs a configuration of its own, with the
-same frozen layers, pins, outline and ports, goals of no cell added,
-removed, moved or resized, and equivalence with a new synthesis of the
-patched RTL, made from RTL and bench patches on a copy of the sources. The
-router can also move wires of neighbouring nets, clock nets among them
-(the change of run ``dropped_counter`` moved 47), so the stage lists every
-net whose wiring changed and times the variant on its own extraction.
-
-The stage is qualified with two patches,
-``eco/rotation_tile_qualify.patch`` and ``eco/sunflower_pca_qualify.patch``,
-written for release 1.4's layouts, which keep the function and take over a
-real register bit with spare cells. In the tile, cluster c0 takes over bit 0
-of row 12 of the direction store, 298 um from the cluster, and in the top,
-cluster c0 takes over bit 17 of the register port's block counter, 187 um
-away, where the reset tree's leaf already drives eight pins, so the
-cluster's buffer takes the register's pin on that leaf and drives both
-flops. On release 1.4's layouts both changed levels give SIGNOFF PASS with
-their ECO configurations at no cost in setup or hold (run
-``eco_qualification``). A patch names the cells and nets of one layout,
-among them nets that the flow named (``net4876`` and ``net4892`` in the
-top's), so it must be checked against the layout that it is applied to. On
-another layout whose synthesized names are unchanged a patch may still
-apply in full, and then take over a register that stands far from its
-cluster. Neither
-``net4876`` nor ``net4892`` exists in the top of run ``release_1_5``. In
-that of run ``release_1_6`` ``net4876`` names another net, between two
-repair buffers, and in that of run ``release_1_7`` a repair buffer's net
-into the pixel input. The top's patch must be written again for those
-layouts, and the stage is not qualified on them.
+The stage was qualified on release 1.4's layouts with two patches that keep
+the function and take over a real register bit with spare cells
+(``eco/rotation_tile_qualify.patch`` and ``eco/sunflower_pca_qualify.patch``),
+three patches that it must refuse (``make metal-eco-reject``) and sign-off
+configurations of their own (``signoff/rotation_tile_eco.toml`` and
+``signoff/sunflower_pca_eco.toml``), all with the targets of
+``flow/eco.mk`` at commit 9b11d04 (run ``eco_qualification``). Their patches
+name nets of release 1.4's layouts and were not run on later ones.
 
 Known limitations
 =================
 
 - The block carries fill cells but no metal or active fill. The kit's
   density rules, run on the release GDS of both levels outside sign-off
-  (run ``release_1_7``), fail on every metal layer, as expected without
-  fill. The merged top reads 29.7% Activ, 24.3% Metal1, 9.6% to 12.5% on
-  Metal2 to Metal5 and 9.7% on TopMetal1, against minimums of 35% (25% on
-  TopMetal1). Sign-off on the working build before run ``release_1_7``
-  ran the kit's DRC deck with its extra rules (862 rules) at both levels
-  and found nothing. A release run of a layout of over 10,000 cells leaves
-  the extra rules out, and run ``release_1_7`` ran 590 rules and found
-  nothing.
+  (runs ``release_1_7`` and ``release_1_8``), fail on every metal layer,
+  as expected without fill. The merged top reads 29.7% Activ, 24.3%
+  Metal1, 9.6% to 12.5% on Metal2 to Metal5 and 9.7% on TopMetal1, against
+  minimums of 35% (25% on TopMetal1). Sign-off on the working build before
+  runs ``release_1_7`` and ``release_1_8`` ran the kit's DRC deck with its
+  extra rules (862 rules) at both levels and found nothing. A release run
+  of a layout of over 10,000 cells leaves the extra rules out, and runs
+  ``release_1_7`` and ``release_1_8`` ran 590 rules and found nothing.
 - The top's DRC and LVS in sign-off take the tiles and SRAMs as black
   boxes, and the tile is checked in its own sign-off. The kit's whole DRC
   deck without density, run outside sign-off on release 1.4's merged GDS as
   one layout (run ``release_1_4``), found only 1,536 Metal1 pin shapes off
   grid, all inside the kit's SRAM cells (1,024 in the 256x64 and 512 in the
   256x32). This deck has not been run on the layouts of runs
-  ``release_1_5``, ``release_1_6`` and ``release_1_7``. The merged GDS has
+  ``release_1_5`` to ``release_1_8``. The merged GDS has
   not been through LVS as one layout.
 - The timing models and the SPEF files of both levels are computed on each
   corner's wires in the way sign-off computes them: the kit's nominal
@@ -693,9 +677,10 @@ Known limitations
   phase sums and means, 111 its write data into the block buffers and 83
   the factor drain's writes into the drain buffers, whose hold time is
   about 1 ns at the slow corner.
-- The metal-only stage is qualified on release 1.4's layouts (run
-  ``eco_qualification``), not on those of runs ``release_1_5``,
-  ``release_1_6`` and ``release_1_7``.
+- The metal-only stage's refused patches were run on release 1.4's layouts
+  only (run ``eco_qualification``), and its cure of an antenna by a spare
+  diode has never been exercised. On release 1.7's layout the stage made
+  release 1.8's change, which sign-off proves.
 
 Left to the chip
 ================
