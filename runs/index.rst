@@ -362,3 +362,12 @@ file under the name in the first column.
      - 0
      - 0
      - tile 285,882 um2, 62.9%; top 427,411 um2, 35.9%
+   * - release_1_8
+     - 1cd87af
+     - make signoff RELEASE=1 on a clean clone, release 1.7's top rebuilt from its commit with the register port's open flag held until its acknowledge made in metal on two spare cells, the tile's layout unchanged; SIGNOFF PASS at both levels under the release bars, frozen layers unchanged, 27 of 30 and 18 of 20 of the top's mutants caught, exit criteria met
+     - +0.519 tile, +1.041 top
+     - 0
+     - +0.093 tile, +0.060 top
+     - 0
+     - 0
+     - tile 285,882 um2, 62.9%; top 427,411 um2, 35.9%

@@ -17,19 +17,20 @@ in the south-east, the two block buffers standing at the west edge and the
 drain buffers beside the process monitor's keep-out (drawn on the working
 build, run `release_1_7`).*
 
-**Status: release 1.8, both levels signed off.** Its register port keeps
-an access open until the edge that raises its `reg_ack`, so a processor that drops `reg_req` to retry and
-holds it low at the edge that serves the access still gets its one
-acknowledge, and the access is carried out once (interface, section Where
-requests meet; specification, section Resets). The top is release 1.7's
-layout with that change made in metal on two spare cells: its cells, pins,
-abstract and grid are unchanged, and the tile's layout is unchanged.
+**Status: release 1.8, both levels signed off.** Release 1.8 is commit
+1cd87af. Its register port keeps an access open until the edge that raises
+its `reg_ack`, so a processor that drops `reg_req` to retry and holds it low
+at the edge that serves the access still gets its one acknowledge, and the
+access is carried out once (interface, section Where requests meet;
+specification, section Resets). The top is release 1.7's layout with that
+change made in metal on two spare cells: its cells, pins, abstract and grid
+are unchanged, and the tile's layout is unchanged.
 
 ## Closed and open
 
-Closed: `make signoff RELEASE=1` from a clean clone built both levels from
-the sources (release 1.7's top from its own commit, then the metal
-change), with the
+Closed: on commit 1cd87af, `make signoff RELEASE=1` from a clean clone, in
+66 minutes with CI running beside it, built both levels from the sources
+(release 1.7's top from its own commit, then the metal change), with the
 lock compared and the committed views equal to the rebuilt ones, and gave
 SIGNOFF PASS for `rotation_tile` and `sunflower_pca` under the release
 bars, every own check passed and the exit criteria met (run
@@ -45,7 +46,9 @@ also runs a request held across a register-port reset and dropped 0 to 6
 edges after it, checks that a register-port reset carries nothing out
 again, that an access is carried out at exactly the clk edge that the
 interface gives, and that `reg_rdata` holds while `reg_ack` is high, each
-seen to fail on a bad input.
+seen to fail on a bad input. CI (`make ci`) took 18 minutes on a clean
+clone of commit 1cd87af beside the release run, in three lanes, with an
+empty home folder (12 passed, 0 failed).
 
 Scripts and patches that the current layouts do not use stay in the tree,
 outside `make signoff` and CI, and run at the commits where they were made:
@@ -152,8 +155,8 @@ acknowledge.
 
 ## Targets and results
 
-Figures from run `release_1_8` (`make signoff RELEASE=1` on a clean clone)
-unless another run is named.
+Figures from run `release_1_8` (`make signoff RELEASE=1` on a clean clone of
+commit 1cd87af) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -194,8 +197,8 @@ rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
 placement, the early sign-off of both levels and the floorplan checks, port
 buffers at their pins included. It ends with a count of passed and failed
-steps and took 8 minutes on a clean clone of commit 689e0aa. Other
-targets:
+steps and took 18 minutes on a clean clone of commit 1cd87af, beside a
+release run, and 8 minutes alone on commit 689e0aa. Other targets:
 
 | Target | Result |
 |---|---|
