@@ -1380,6 +1380,9 @@ already bring every cell within 320 um. The top has two register and five
 general clusters, 430 cells or 2.0% of its 21,444. The spares take 4,035 um2
 of a tile's 285,548 um2 of cells (71.2% of its rows) and 7,468 um2 of the
 top's 427,805 um2 (39.1% of all its rows, the channels and halos included).
+Release 1.8's change of the register port took a NAND2 and an inverter of
+the register cluster c0 (design review, R46), so 428 of the top's spare
+cells are free, with all 16 flops of the register clusters.
 
 Places
 ------
