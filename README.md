@@ -68,7 +68,7 @@ machine, and the others were not built again after their release runs.
 Open, each written up in its run record:
 
 - The design places 84,631 cells (16,250 a tile and 19,631 in the top, 1,326
-  of them spare cells) against the about 80,000 placed cells of the
+  of them spare cells, 2 of which release 1.8's change uses) against the about 80,000 placed cells of the
   requirements (specification, section Sizing).
 - The top's repair and planned-tree buffers number 4,666 (3,712 and 954)
   against the 4,392 that the repair target allows. The repair on the global
@@ -78,7 +78,7 @@ Open, each written up in its run record:
   keeps).
 - The tile's repair and planned-tree buffers number 1,495 (1,125 and 370)
   against the 1,486 that the repair target allows (runs `release_1_5` to
-  `release_1_7`).
+  `release_1_8`).
 - Every repair, tree and hold count moves with small changes of the
   netlist: the top's new run needed two sites of padding beside the drain
   arbiter's cells, after one gcell edge at the crossing of the channels ended
