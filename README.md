@@ -46,9 +46,9 @@ also runs a request held across a register-port reset and dropped 0 to 6
 edges after it, checks that a register-port reset carries nothing out
 again, that an access is carried out at exactly the clk edge that the
 interface gives, and that `reg_rdata` holds while `reg_ack` is high, each
-seen to fail on a bad input. CI (`make ci`) took 18 minutes on a clean
-clone of commit 1cd87af beside the release run, in three lanes, with an
-empty home folder (12 passed, 0 failed).
+seen to fail on a bad input. CI (`make ci`) took 16 minutes on a clean
+clone of commit 37b78aa, in three lanes, with an empty home folder (12
+passed, 0 failed).
 
 Scripts and patches that the current layouts do not use stay in the tree,
 outside `make signoff` and CI, and run at the commits where they were made:
@@ -197,8 +197,8 @@ rotation unit's saturation test, the tile's flow through placement with its
 equivalence proofs and the glitch check's own test, the top through
 placement, the early sign-off of both levels and the floorplan checks, port
 buffers at their pins included. It ends with a count of passed and failed
-steps and took 18 minutes on a clean clone of commit 1cd87af, beside a
-release run, and 8 minutes alone on commit 689e0aa. Other targets:
+steps and took 16 minutes on a clean clone of commit 37b78aa, most of it
+in the top's mutants check (12.5 minutes). Other targets:
 
 | Target | Result |
 |---|---|
